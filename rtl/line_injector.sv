@@ -45,18 +45,202 @@ module line_injector
   output logic irq
 );
 
-  // stub: ports only, until the unit is written
-  assign staged_ready = '0;
-  assign read_valid = '0;
-  assign read_slot = '0;
-  assign free_valid = '0;
-  assign free_slot = '0;
-  assign stash_valid = '0;
-  assign stash_addr = '0;
-  assign stash_addr_parity = '0;
-  assign stash_data = '0;
-  assign stash_parity = '0;
-  assign reg_read_data = '0;
-  assign irq = '0;
+  localparam logic [15:0] ADDRESS_ERROR = INJECTOR_BASE + 16'(UNIT_ERROR);
+  localparam logic [15:0] ADDRESS_STASHED = INJECTOR_BASE + 16'(UNIT_COUNTER0);
+  localparam logic [15:0] ADDRESS_INVALID = INJECTOR_BASE + 16'(UNIT_COUNTER0) + 16'h0004;
+
+  logic skid_valid;
+  logic transferred;
+  logic [LINE_ADDRESS_BITS-1:0] lookup_base;
+  logic [RING_INDEX_BITS-1:0] lookup_size;
+  logic [RING_INDEX_BITS-1:0] lookup_head;
+  logic [RING_INDEX_BITS-1:0] lookup_tail;
+  logic lookup_enable;
+  logic [1:0] lookup_parity;
+  logic [SLOT_BITS-1:0] decided_slot;
+  logic [QUEUE_BITS-1:0] decided_queue;
+  logic [RING_INDEX_BITS-1:0] advance_tail;
+  logic queue_drop;
+  logic stage_drop_valid;
+  logic stage_drop_invalid;
+  logic [31:0] ring_read_data;
+
+  // decide while read_ready is low, so that the read follows at once
+  logic [1:0] lines_held;
+  logic room;
+  logic decide;
+
+  // count lines held or arriving; a read is never pending here
+  assign lines_held = 2'(stash_valid) + 2'(skid_valid) + 2'(read_data_valid);
+  assign room = lines_held <= 2'd1;
+  assign staged_ready = !read_ready && room;
+  assign decide = staged_valid && staged_ready;
+
+  // check the ring of the line at the head
+  logic queue_valid;
+  logic [RING_INDEX_BITS-1:0] tail_step;
+  logic [RING_INDEX_BITS-1:0] tail_next;
+  logic ring_full;
+  logic parity_error;
+  logic send;
+
+  assign queue_valid = int'(staged_queue) < NUM_QUEUES;
+  assign tail_step = lookup_tail + 1'b1;
+  assign tail_next = tail_step == lookup_size ? '0 : tail_step;
+  assign ring_full = tail_next == lookup_head;
+  assign parity_error = parity64(64'({lookup_size, lookup_base})) != lookup_parity;
+  assign send = queue_valid && !parity_error && lookup_enable && lookup_size != '0 && !ring_full;
+
+  // register the decision
+  logic invalid_drop;
+  logic parity_failed;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+      free_valid <= 1'b0;
+      queue_drop <= 1'b0;
+      invalid_drop <= 1'b0;
+      parity_failed <= 1'b0;
+    end else begin
+      read_valid <= decide && send;
+      free_valid <= decide;
+      queue_drop <= decide && queue_valid && !send;
+      invalid_drop <= decide && !queue_valid;
+      parity_failed <= decide && queue_valid && parity_error;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (decide) begin
+      decided_slot <= staged_slot;
+      decided_queue <= staged_queue;
+      advance_tail <= tail_next;
+    end
+  end
+
+  assign read_slot = decided_slot;
+  assign free_slot = decided_slot;
+
+  // add the line address in the cycle after the decision
+  logic [LINE_ADDRESS_BITS-1:0] send_base;
+  logic [RING_INDEX_BITS-1:0] send_tail;
+  logic [LINE_ADDRESS_BITS-1:0] line_address;
+  logic [1:0] line_address_parity;
+
+  always_ff @(posedge clock) begin
+    if (decide) begin
+      send_base <= lookup_base;
+      send_tail <= lookup_tail;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_valid) begin
+      line_address <= send_base + LINE_ADDRESS_BITS'(send_tail);
+    end
+  end
+
+  assign line_address_parity = parity64(64'(line_address));
+
+  // look up and advance the rings
+  assign stage_drop_valid = drop_valid && int'(drop_queue) < NUM_QUEUES;
+  assign stage_drop_invalid = drop_valid && int'(drop_queue) >= NUM_QUEUES;
+
+  ring_table u_rings (
+    .clock(clock),
+    .reset_n(reset_n),
+    .lookup_queue(staged_queue),
+    .lookup_base(lookup_base),
+    .lookup_size(lookup_size),
+    .lookup_head(lookup_head),
+    .lookup_tail(lookup_tail),
+    .lookup_enable(lookup_enable),
+    .lookup_parity(lookup_parity),
+    .advance_valid(read_valid),
+    .advance_queue(decided_queue),
+    .advance_tail(advance_tail),
+    .drop_valid({stage_drop_valid, queue_drop}),
+    .drop_queue({drop_queue, decided_queue}),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_write_data(reg_write_data),
+    .reg_read_data(ring_read_data)
+  );
+
+  // hold lines for the stash port
+  stash_output u_output (
+    .clock(clock),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .load_valid(read_data_valid),
+    .load_data(read_data),
+    .load_parity(read_parity),
+    .load_address(line_address),
+    .load_address_parity(line_address_parity),
+    .skid_valid(skid_valid),
+    .transferred(transferred),
+    .stash_valid(stash_valid),
+    .stash_ready(stash_ready),
+    .stash_addr(stash_addr),
+    .stash_addr_parity(stash_addr_parity),
+    .stash_data(stash_data),
+    .stash_parity(stash_parity)
+  );
+
+  // flag ring parity errors; a new error wins over the clear
+  logic parity_flag;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      parity_flag <= 1'b0;
+    end else if (parity_failed) begin
+      parity_flag <= 1'b1;
+    end else if (reg_write && reg_address == ADDRESS_ERROR && reg_write_data[0]) begin
+      parity_flag <= 1'b0;
+    end
+  end
+
+  assign irq = parity_flag;
+
+  // count stashed lines and lines with an invalid queue; a write clears
+  logic [COUNTER_BITS-1:0] stashed_count;
+  logic [COUNTER_BITS-1:0] invalid_count;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      stashed_count <= '0;
+      invalid_count <= '0;
+    end else begin
+      if (reg_write && reg_address == ADDRESS_STASHED) begin
+        stashed_count <= '0;
+      end else if (transferred) begin
+        stashed_count <= stashed_count + 1'b1;
+      end
+      if (reg_write && reg_address == ADDRESS_INVALID) begin
+        invalid_count <= '0;
+      end else begin
+        invalid_count <= invalid_count + COUNTER_BITS'(invalid_drop) + COUNTER_BITS'(stage_drop_invalid);
+      end
+    end
+  end
+
+  // read the registers
+  always_comb begin
+    reg_read_data = ring_read_data;
+    case (reg_address)
+      ADDRESS_ERROR: reg_read_data = 32'(parity_flag);
+      ADDRESS_STASHED: reg_read_data = 32'(stashed_count);
+      ADDRESS_INVALID: reg_read_data = 32'(invalid_count);
+      default: reg_read_data = ring_read_data;
+    endcase
+  end
+
+  // reads are taken in the cycle they are offered
+  always_ff @(posedge clock) begin
+    if (reset_n) begin
+      assert (!read_valid || read_ready);
+    end
+  end
 
 endmodule

@@ -44,18 +44,333 @@ module stage_buffer
   output logic irq
 );
 
-  // stub: ports only, until the unit is written
-  assign line_ready = '0;
-  assign staged_valid = '0;
-  assign staged_slot = '0;
-  assign staged_queue = '0;
-  assign read_ready = '0;
-  assign read_data_valid = '0;
-  assign read_data = '0;
-  assign read_parity = '0;
-  assign drop_valid = '0;
-  assign drop_queue = '0;
-  assign reg_read_data = '0;
-  assign irq = '0;
+  localparam int LANE_BITS = 2;
+  localparam int ORDER_BITS = SLOT_BITS + QUEUE_BITS;
+  localparam logic [15:0] ADDRESS_STAGED = STAGE_BASE + 16'(UNIT_COUNTER0);
+  localparam logic [15:0] ADDRESS_DROPPED = STAGE_BASE + 16'(UNIT_COUNTER0) + 16'h0004;
+  localparam logic [15:0] ADDRESS_IN_USE = STAGE_BASE + 16'(UNIT_COUNTER0) + 16'h0008;
+
+  // alternate write and read cycles from reset
+  logic phase_odd;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      phase_odd <= 1'b0;
+    end else begin
+      phase_odd <= !phase_odd;
+    end
+  end
+
+  assign read_ready = phase_odd;
+
+  // count a slot returned in this cycle as free
+  logic [STAGE_SLOTS-1:0] slot_free;
+  logic [STAGE_SLOTS-1:0] slot_returned;
+  logic [STAGE_SLOTS-1:0] slot_available;
+  logic [SLOT_BITS-1:0] candidate_slot;
+  logic candidate_found;
+
+  always_comb begin
+    slot_returned = '0;
+    if (free_valid) begin
+      slot_returned[free_slot] = 1'b1;
+    end
+  end
+
+  assign slot_available = slot_free | slot_returned;
+
+  // find the lowest free slot
+  always_comb begin
+    candidate_found = 1'b0;
+    candidate_slot = '0;
+    for (int slot = STAGE_SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_available[slot]) begin
+        candidate_found = 1'b1;
+        candidate_slot = SLOT_BITS'(slot);
+      end
+    end
+  end
+
+  // pick the first lane after the last one served, else the lowest
+  logic [LANE_BITS-1:0] last_lane;
+  logic [LANE_BITS-1:0] pick_lane;
+  logic pick_found;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_lane = '0;
+    for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
+      if (line_valid[lane]) begin
+        pick_found = 1'b1;
+        pick_lane = LANE_BITS'(lane);
+      end
+    end
+    for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
+      if (line_valid[lane] && LANE_BITS'(lane) > last_lane) begin
+        pick_lane = LANE_BITS'(lane);
+      end
+    end
+  end
+
+  // accept one line at the end of each odd cycle
+  logic accept;
+  logic store;
+  logic drop;
+
+  assign accept = phase_odd && pick_found;
+  assign store = accept && candidate_found;
+  assign drop = accept && !candidate_found;
+
+  // register the grant, write slot and drop for the even cycle
+  logic [NUM_LANES-1:0] grant;
+  logic write_enable;
+  logic [SLOT_BITS-1:0] write_slot;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      grant <= '0;
+      write_enable <= 1'b0;
+      drop_valid <= 1'b0;
+      last_lane <= '0;
+    end else begin
+      grant <= '0;
+      if (accept) begin
+        grant[pick_lane] <= 1'b1;
+        last_lane <= pick_lane;
+      end
+      write_enable <= store;
+      drop_valid <= drop;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (store) begin
+      write_slot <= candidate_slot;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (drop) begin
+      drop_queue <= line_queue[pick_lane];
+    end
+  end
+
+  assign line_ready = grant;
+
+  // update the free slots
+  logic [STAGE_SLOTS-1:0] slot_taken;
+
+  always_comb begin
+    slot_taken = '0;
+    if (store) begin
+      slot_taken[candidate_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      slot_free <= '1;
+    end else begin
+      slot_free <= slot_available & ~slot_taken;
+    end
+  end
+
+  // select the granted line
+  logic [LINE_BITS-1:0] write_line;
+  logic [LINE_PARITY_BITS-1:0] write_parity;
+
+  always_comb begin
+    write_line = '0;
+    write_parity = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (grant[lane]) begin
+        write_line = write_line | line_data[lane];
+        write_parity = write_parity | line_parity[lane];
+      end
+    end
+  end
+
+  // share the macro port between the two phases
+  logic memory_enable;
+  logic [SLOT_BITS-1:0] memory_address;
+
+  assign memory_enable = phase_odd ? read_valid : write_enable;
+  assign memory_address = phase_odd ? read_slot : write_slot;
+
+  sram_64x256 u_low (
+    .clock(clock),
+    .enable(memory_enable),
+    .write(!phase_odd),
+    .address(memory_address),
+    .write_data(write_line[255:0]),
+    .read_data(read_data[255:0])
+  );
+
+  sram_64x256 u_high (
+    .clock(clock),
+    .enable(memory_enable),
+    .write(!phase_odd),
+    .address(memory_address),
+    .write_data(write_line[511:256]),
+    .read_data(read_data[511:256])
+  );
+
+  // keep line parity in flops, one gated word per slot
+  logic [LINE_PARITY_BITS-1:0] slot_parity [STAGE_SLOTS];
+
+  for (genvar slot = 0; slot < STAGE_SLOTS; slot++) begin : g_parity
+    logic parity_clock;
+    logic [LINE_PARITY_BITS-1:0] parity_word;
+
+    clock_gate u_gate (
+      .clock(clock),
+      .enable(write_enable && write_slot == SLOT_BITS'(slot)),
+      .test_enable(scan_en),
+      .gated_clock(parity_clock)
+    );
+
+    always_ff @(posedge parity_clock) begin
+      parity_word <= write_parity;
+    end
+
+    assign slot_parity[slot] = parity_word;
+  end
+
+  // read a slot; the line follows in the next cycle
+  logic read_accept;
+
+  assign read_accept = read_valid && phase_odd;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_data_valid <= 1'b0;
+    end else begin
+      read_data_valid <= read_accept;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_accept) begin
+      read_parity <= slot_parity[read_slot];
+    end
+  end
+
+  // keep staged lines in order: a head register before a ring
+  logic [ORDER_BITS-1:0] order_entry [STAGE_SLOTS];
+  logic [SLOT_BITS-1:0] order_write_pointer;
+  logic [SLOT_BITS-1:0] order_read_pointer;
+  logic [SLOT_BITS:0] order_count;
+  logic head_open;
+  logic head_from_ring;
+  logic head_from_store;
+  logic ring_push;
+
+  assign head_open = !staged_valid || staged_ready;
+  assign head_from_ring = head_open && order_count != '0;
+  assign head_from_store = head_open && order_count == '0 && store;
+  assign ring_push = store && !head_from_store;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      staged_valid <= 1'b0;
+      order_write_pointer <= '0;
+      order_read_pointer <= '0;
+      order_count <= '0;
+    end else begin
+      if (head_open) begin
+        staged_valid <= head_from_ring || head_from_store;
+      end
+      if (ring_push) begin
+        order_write_pointer <= order_write_pointer + 1'b1;
+      end
+      if (head_from_ring) begin
+        order_read_pointer <= order_read_pointer + 1'b1;
+      end
+      order_count <= order_count + (SLOT_BITS + 1)'(ring_push) - (SLOT_BITS + 1)'(head_from_ring);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (head_from_ring) begin
+      {staged_slot, staged_queue} <= order_entry[order_read_pointer];
+    end else if (head_from_store) begin
+      staged_slot <= candidate_slot;
+      staged_queue <= line_queue[pick_lane];
+    end
+  end
+
+  for (genvar entry = 0; entry < STAGE_SLOTS; entry++) begin : g_order
+    logic entry_clock;
+    logic [ORDER_BITS-1:0] entry_word;
+
+    clock_gate u_gate (
+      .clock(clock),
+      .enable(ring_push && order_write_pointer == SLOT_BITS'(entry)),
+      .test_enable(scan_en),
+      .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_word <= {candidate_slot, line_queue[pick_lane]};
+    end
+
+    assign order_entry[entry] = entry_word;
+  end
+
+  // count slots in use
+  logic [SLOT_BITS:0] slots_in_use;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      slots_in_use <= '0;
+    end else begin
+      slots_in_use <= slots_in_use + (SLOT_BITS + 1)'(store) - (SLOT_BITS + 1)'(free_valid);
+    end
+  end
+
+  // count staged and dropped lines; a write clears
+  logic [COUNTER_BITS-1:0] staged_count;
+  logic [COUNTER_BITS-1:0] dropped_count;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      staged_count <= '0;
+      dropped_count <= '0;
+    end else begin
+      if (reg_write && reg_address == ADDRESS_STAGED) begin
+        staged_count <= '0;
+      end else if (store) begin
+        staged_count <= staged_count + 1'b1;
+      end
+      if (reg_write && reg_address == ADDRESS_DROPPED) begin
+        dropped_count <= '0;
+      end else if (drop) begin
+        dropped_count <= dropped_count + 1'b1;
+      end
+    end
+  end
+
+  // read the registers
+  always_comb begin
+    reg_read_data = '0;
+    case (reg_address)
+      ADDRESS_STAGED: reg_read_data[COUNTER_BITS-1:0] = staged_count;
+      ADDRESS_DROPPED: reg_read_data[COUNTER_BITS-1:0] = dropped_count;
+      ADDRESS_IN_USE: reg_read_data[SLOT_BITS:0] = slots_in_use;
+      default: reg_read_data = '0;
+    endcase
+  end
+
+  // raise no interrupt: no error flags are defined
+  assign irq = 1'b0;
+
+  // check the handshakes that the buffer relies on
+  always_ff @(posedge clock) begin
+    if (reset_n) begin
+      assert ((grant & ~line_valid) == '0);
+      assert (!free_valid || !slot_free[free_slot]);
+      assert (slots_in_use <= (SLOT_BITS + 1)'(STAGE_SLOTS));
+    end
+  end
 
 endmodule
