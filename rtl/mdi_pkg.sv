@@ -4,7 +4,7 @@ package mdi_pkg;
 
   // block sizes
   localparam int NUM_LANES = 4;
-  localparam int NUM_QUEUES = 16;
+  localparam int NUM_QUEUES = 8;
   localparam int QUEUE_BITS = 5;
   localparam int CHANNEL_BITS = 8;
   localparam int WINDOW_BITS = 24;

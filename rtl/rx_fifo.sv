@@ -32,15 +32,15 @@ module rx_fifo (
 
   localparam int DEPTH = 8;
   localparam int STAMP_DEPTH = 4;
-  localparam int ENTRY_BITS = 77;
-  localparam int STAMP_BITS = 66;
+  localparam int ENTRY_BITS = 76;
+  localparam int STAMP_BITS = 65;
 
   // entry fields
   localparam int KEEP_LSB = 64;
   localparam int LAST_BIT = 72;
   localparam int ERROR_BIT = 73;
   localparam int START_BIT = 74;
-  localparam int PARITY_LSB = 75;
+  localparam int PARITY_ERROR_BIT = 75;
 
   // port registers
   logic in_valid;
@@ -51,6 +51,8 @@ module rx_fifo (
   logic [1:0] in_parity;
   logic [63:0] in_stamp;
   logic [1:0] in_stamp_parity;
+  logic in_parity_error;
+  logic in_stamp_parity_error;
 
   // write side state, mac_clock
   logic [3:0] write_pointer;
@@ -118,6 +120,11 @@ module rx_fifo (
     in_stamp_parity <= rx_tstamp_parity;
   end
 
+  // Check parity on the write side, where the mac_clock cycle leaves room,
+  // and carry only the result across.
+  assign in_parity_error = (mdi_pkg::parity64(in_data) != in_parity) & (|in_keep);
+  assign in_stamp_parity_error = mdi_pkg::parity64(in_stamp) != in_stamp_parity;
+
   // compare Gray pointers, full when the top two bits differ
   assign full = write_gray == {~read_gray_mac[3:2], read_gray_mac[1:0]};
   assign stamp_full = stamp_write_gray == {~stamp_read_gray_mac[2:1], stamp_read_gray_mac[0]};
@@ -133,9 +140,9 @@ module rx_fifo (
 
   // pick the entry to write
   always_comb begin
-    write_word = {in_parity, at_start, in_user, in_last, in_keep, in_data};
+    write_word = {in_parity_error, at_start, in_user, in_last, in_keep, in_data};
     if (write_abort) begin
-      write_word[PARITY_LSB +: 2] = 2'b00;
+      write_word[PARITY_ERROR_BIT] = 1'b0;
       write_word[START_BIT] = 1'b0;
       write_word[ERROR_BIT] = 1'b1;
       write_word[LAST_BIT] = 1'b1;
@@ -212,7 +219,7 @@ module rx_fifo (
     );
 
     always_ff @(posedge stamp_clock) begin
-      word <= {in_stamp_parity, in_stamp};
+      word <= {in_stamp_parity_error, in_stamp};
     end
 
     assign stamp_word[i] = word;
@@ -291,7 +298,7 @@ module rx_fifo (
   assign read_word = entry_word[read_pointer[2:0]];
   assign stamp_read_word = stamp_word[stamp_read_pointer[1:0]];
 
-  // output register, parity checked on the way in
+  // output register
   logic output_clock;
   logic stamp_output_clock;
 
@@ -308,7 +315,7 @@ module rx_fifo (
     beat_last <= read_word[LAST_BIT];
     beat_error <= read_word[ERROR_BIT];
     beat_start <= read_word[START_BIT];
-    beat_parity_error <= (mdi_pkg::parity64(read_word[63:0]) != read_word[PARITY_LSB +: 2]) & (|read_word[KEEP_LSB +: 8]);
+    beat_parity_error <= read_word[PARITY_ERROR_BIT];
   end
 
   clock_gate u_stamp_output_gate (
@@ -320,7 +327,7 @@ module rx_fifo (
 
   always_ff @(posedge stamp_output_clock) begin
     beat_stamp <= stamp_read_word[63:0];
-    beat_stamp_parity_error <= mdi_pkg::parity64(stamp_read_word[63:0]) != stamp_read_word[65:64];
+    beat_stamp_parity_error <= stamp_read_word[64];
   end
 
 endmodule

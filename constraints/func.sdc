@@ -1,0 +1,136 @@
+# Functional mode constraints
+
+source /opt/signoff/sdc.tcl
+set_units -time ps -capacitance fF
+
+# Test controls
+# Hold test mode off, so that the clock muxes pass the functional clocks
+# and the reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+# Hold scan enable off, so that the flops load their functional data and
+# every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# core_clk
+create_clock -name core_clk -period 941 [get_ports core_clk]
+
+# cfg_clk
+# Define the divided clock on the buffer after the divider flop, never on
+# the flop itself, which stops the tree builder.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
+  [get_pins u_cfg_divider.u_buffer/Y]
+# Forward cfg_clk to the configuration master. The AXI4-Lite budgets
+# count from this pin.
+create_generated_clock -name cfg_clk_out -source [get_pins u_cfg_divider.u_buffer/Y] \
+  -divide_by 1 [get_ports cfg_clk_out]
+
+# mac_clk
+create_clock -name mac_clk -period 2560 [get_ports mac_clk]
+
+# Margins and derates
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# Widen the derates on the SRAMs to 10%, since they have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rx* stash_* axil_*} -filter "direction == input"]
+set_load 5 [all_outputs]
+set_load 10 [get_ports stash_* -filter "direction == output"]
+
+# MAC receive ports
+set mac_inputs [get_ports {rx0_* rx1_* rx2_* rx3_*}]
+set_input_delay {*}[at_mean_arrival mac_clk] -max 1020 $mac_inputs
+set_input_delay {*}[at_mean_arrival mac_clk] -min 0 $mac_inputs
+
+# L2 stash port
+set stash_outputs [get_ports stash_* -filter "direction == output"]
+set_input_delay {*}[at_mean_arrival core_clk] -max 470 [get_ports stash_ready]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports stash_ready]
+set_output_delay {*}[at_mean_arrival core_clk] -max 515 $stash_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $stash_outputs
+
+# AXI4-Lite slave, against the forwarded clock pin
+set axil_inputs [get_ports axil_* -filter "direction == input"]
+set axil_outputs [get_ports axil_* -filter "direction == output"]
+set_input_delay -clock cfg_clk_out -max 850 $axil_inputs
+set_input_delay -clock cfg_clk_out -min 0 $axil_inputs
+set_output_delay -clock cfg_clk_out -max 850 $axil_outputs
+set_output_delay -clock cfg_clk_out -min 0 $axil_outputs
+
+# Resets
+set_input_delay {*}[at_mean_arrival core_clk] -max 470 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival mac_clk] -max 470 [get_ports mac_rst_n]
+set_input_delay {*}[at_mean_arrival mac_clk] -min 0 [get_ports mac_rst_n]
+set_input_delay {*}[at_mean_arrival cfg_clk] -max 470 [get_ports cfg_rst_n]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports cfg_rst_n]
+set resets [get_ports {core_rst_n mac_rst_n cfg_rst_n}]
+# Bound the asynchronous reset inputs. Each asserts the flops of its
+# synchronizers at once and is released through two of their stages.
+set_max_delay -ignore_clock_latency 940 -from $resets -to [all_registers -async_pins]
+# Cut hold on the asynchronous resets, whose release the synchronizers retime.
+set_false_path -hold -from $resets
+# Register data pins other than asynchronous ones
+set async_pins {}
+foreach pin [all_registers -async_pins] {
+  dict set async_pins [get_full_name $pin] 1
+}
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {![dict exists $async_pins [get_full_name $pin]]} {
+    lappend data_pins $pin
+  }
+}
+# Cut the paths from the reset ports to data pins. In this mode the resets
+# reach only the synchronizers' asynchronous pins. The test bypass is held
+# off by test_mode, but it is built as a hazard-free mux whose redundant
+# term keeps its arcs alive under case analysis.
+set_false_path -from $resets -to $data_pins
+# Cut the same bypass paths to the outputs, for the same reason.
+set_false_path -from $resets -to [all_outputs]
+
+# mac_clk and core_clk crossings
+set write_pointers [get_pins {u_lane*.u_fifo.u_write_sync.stage1*/D u_lane*.u_fifo.u_stamp_write_sync.stage1*/D}]
+set read_pointers [get_pins {u_lane*.u_fifo.u_read_sync.stage1*/D u_lane*.u_fifo.u_stamp_read_sync.stage1*/D}]
+set fifo_words [get_cells {u_lane*.u_fifo.g_entry*.word* u_lane*.u_fifo.g_stamp*.word*}]
+# Bound the Gray write pointers into their core-side synchronizers to one
+# core period, so that each pointer settles before the second stage
+# samples it.
+set_max_delay -ignore_clock_latency 940 -from [get_clocks mac_clk] -to $write_pointers
+# Cut hold on the write pointers. Their capture is asynchronous and the
+# synchronizer absorbs it.
+set_false_path -hold -from [get_clocks mac_clk] -to $write_pointers
+# Bound the Gray read pointers into their MAC-side synchronizers to one
+# core period, for the same reason.
+set_max_delay -ignore_clock_latency 940 -from [get_clocks core_clk] -to $read_pointers
+# Cut hold on the read pointers, whose capture is asynchronous.
+set_false_path -hold -from [get_clocks core_clk] -to $read_pointers
+# Bound the FIFO data words to one core period. A word is read only after
+# its write pointer has passed two synchronizer stages, so it has settled
+# for at least two core periods by then.
+set_max_delay -ignore_clock_latency 940 -from $fifo_words -to [get_clocks core_clk]
+# Cut hold on the FIFO data words, which stay still while they are read.
+set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
+
+# Scan ports
+set_input_delay {*}[at_mean_arrival core_clk] -max 470 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
+set_output_delay {*}[at_mean_arrival core_clk] -max 515 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
+# Bound the scan inputs of the MAC-domain chains to one core period. The
+# scan ports carry no data in this mode and take core_clk budgets, so the
+# MAC chains meet them as crossings.
+set_max_delay -ignore_clock_latency 940 -from [get_ports scan_in*] -to [get_clocks mac_clk]
+# Cut hold on the same crossings, whose capture is asynchronous.
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks mac_clk]
+# Bound the scan outputs of the MAC-domain chains, for the same reason.
+set_max_delay -ignore_clock_latency 940 -from [get_clocks mac_clk] -to [get_ports scan_out*]
+# Cut hold on the same crossings, whose capture is asynchronous.
+set_false_path -hold -from [get_clocks mac_clk] -to [get_ports scan_out*]

@@ -1,0 +1,18 @@
+# Global placement
+
+source flow/settings.tcl
+source flow/common.tcl
+open_stage pdn
+
+set_dont_use $DONT_USE_CELLS
+
+set options [list -density $PLACE_DENSITY]
+if {$GPL_TIMING_DRIVEN} {
+  lappend options -timing_driven
+}
+if {$GPL_ROUTABILITY_DRIVEN} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+
+save_stage place
