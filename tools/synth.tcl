@@ -50,7 +50,8 @@ puts "wrapper cells kept: [llength $wrapper_cells]"
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# Keep the inner stages beside the netlist for the equivalence check
+synthesize -stages [file rootname $netlist]_stages
 
 file mkdir $report_dir
 report_results > $report_dir/synth_results.rpt
