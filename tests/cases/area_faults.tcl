@@ -1,0 +1,32 @@
+# Area faults for the area report
+# expect utilization
+# expect hold_buffers
+# expect slvt
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Add 2,500 um2 of hold buffers at the core's corner
+set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+for {set i 0} {$i * $area < 2500.0} {incr i} {
+  set inst [odb::dbInst_create $block $master hold_fault_$i]
+  $inst setLocation [$core xMin] [$core yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# Swap every third LVT or RVT cell for its SLVT twin
+set index 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+    continue
+  }
+  if {[incr index] % 3} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
+  }
+}
