@@ -57,7 +57,10 @@ module cfg_regs
     .data_out(state_reset_n)
   );
 
-  // hold handshake outputs low from the reset assertion on
+  // Hold the handshake outputs low from the reset assertion on, and until
+  // the delayed reset has cleared their registers: after a core reset the
+  // first cfg_clk edges release reset_n before those registers are reset.
+  logic outputs_enabled;
   logic awready_register;
   logic wready_register;
   logic arready_register;
@@ -65,12 +68,13 @@ module cfg_regs
   logic rvalid_register;
   logic irq_register;
 
-  assign axil_awready = awready_register && reset_n;
-  assign axil_wready = wready_register && reset_n;
-  assign axil_arready = arready_register && reset_n;
-  assign axil_bvalid = bvalid_register && reset_n;
-  assign axil_rvalid = rvalid_register && reset_n;
-  assign axil_irq = irq_register && reset_n;
+  assign outputs_enabled = reset_n && state_reset_n;
+  assign axil_awready = awready_register && outputs_enabled;
+  assign axil_wready = wready_register && outputs_enabled;
+  assign axil_arready = arready_register && outputs_enabled;
+  assign axil_bvalid = bvalid_register && outputs_enabled;
+  assign axil_rvalid = rvalid_register && outputs_enabled;
+  assign axil_irq = irq_register && outputs_enabled;
   assign axil_bresp = 2'b00;
   assign axil_rresp = 2'b00;
 
