@@ -57,7 +57,32 @@
    "sync": false
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "loggia_mdi_tb",
+  "files": [
+   "model/mdi_model.sv",
+   "tb/mdi_bench.sv",
+   "tb/axil_master.sv",
+   "tb/mac_driver.sv",
+   "tb/stash_sink.sv",
+   "tb/loggia_mdi_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 15,
+  "timescale": "1ns/1fs",
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=saturation",
+   "+test=arbitration",
+   "+test=filter",
+   "+test=rings",
+   "+test=errors",
+   "+test=config",
+   "+test=resets"
+  ]
+ },
  "spec": "doc/specification.rst",
  "model": "model/mdi_model.sv",
  "macros": [
