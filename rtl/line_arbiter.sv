@@ -294,7 +294,7 @@ module line_arbiter
   logic difference_late;
 
   assign difference = read_sequence - stored_word[ENTRY_EXPECTED_LSB +: 32];
-  assign difference_advance = difference[31:5] == '0 && difference[4:0] <= 5'd24;
+  assign difference_advance = difference[31:5] == '0 && difference[4:0] <= 5'd23;
   assign difference_gapped = difference_advance && difference[4:0] != '0;
   assign difference_far = !difference[31] && !difference_advance;
   assign difference_back = difference[31:5] == '1 && difference[4:0] >= 5'd8;
