@@ -1,0 +1,237 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and
+the plan, and who worked concrete cases through it. Findings R1 to R12 come from that
+review. A second review of the changed arbitration, buffering and reset details added
+S1 to S4. M1, M2 and P1 are the counterexamples of :doc:`protocol_models`, and F1 to F3
+were found later by reasoning on the RTL.
+
+Each row gives the failing case, its severity, the fix (or the reason for none) and the
+test or run that covers it. Runs named ``+test=...`` are testbench runs, followed by the
+names of their cases in quotes. A row is "tested" when those cases exist and pass at
+commit 47b05f5, and "planned" where the test does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 27 23 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+     - status
+   * - R1
+     - Packet 1001 is lost on feed A. A's 1002 passes with a gap, and B's 1001, the
+       only copy, arrives after it and is dropped as lower than expected.
+     - critical
+     - Each channel entry keeps a 24-bit window of missing sequences below the expected
+       one. A lower packet passes once if its bit is set. Older copies are counted as
+       late, so the window is the A/B skew covered. A jump of 24 or more is a far jump
+       (decision D1), so no skipped sequence leaves the window at once.
+     - protocol models; ``+test=arbitration`` "gaps and fills", "window edge" (fill at
+       the edge and just past it), "fill racing a jump"
+     - tested
+   * - R2
+     - No unit forms the channel. From the session's low byte the two pairs share
+       entries and drop each other's packets. From the multicast group A and B never
+       share one, and every B copy passes.
+     - major
+     - Channel = pair and session[6:0]. A pair's sessions share session[15:7] with a
+       configured base, and other sessions are dropped and counted.
+     - ``+test=arbitration`` "pairs apart", "same cycle", "foreign and late"
+     - tested
+   * - R3
+     - A's copy wins and its messages are stashed, then ``tuser`` flags an error at
+       ``tlast``. B's clean copy is dropped as a duplicate, so the host has only a
+       corrupt copy and no mark.
+     - major
+     - A frame error on a winning copy revokes its sequence into the window and sets the
+       gap flag. Lines still in the lane carry the error bit. The interface states that a
+       sequence can reach a ring twice and which copy the host keeps.
+     - protocol models; ``+test=errors`` "tdata parity", "frame error with the other
+       copy before, during and after", "truncation"
+     - tested
+   * - R4
+     - An upset in a ring base sends a line far away, and neither the address nor the
+       timestamp carries parity, so nobody can see it.
+     - major
+     - Ports ``stash_addr_parity`` and ``rxN_tstamp_parity`` added. Ring state carries
+       parity from each configuration write and is checked at each use.
+     - ``+test=errors`` "header and timestamp parity", "channel table parity", "filter
+       table parity", "ring parity"; every run checks the parity of each stashed line
+       and address
+     - tested
+   * - R5
+     - ``cfg_rst_n`` held the divider, so ``cfg_clk`` stopped and the configuration reset
+       could neither act nor release. ``awready`` stayed high and a write was taken in
+       reset and never answered.
+     - critical
+     - Only the core reset holds the divider. The AXI4-Lite handshake outputs and
+       ``axil_irq`` are low while either the synchronized configuration reset or its
+       two-flop delayed copy is low. The minimum length covers the synchronizer and the
+       delayed reset.
+     - ``+test=resets`` "configuration reset" (a write held on ``awvalid``, an ID read
+       right after the release), "every reset together"; ``+test=config`` "reset
+       values"
+     - tested
+   * - R6
+     - SRAMs start with random data. An all-ones channel entry reads valid with expected
+       0xFFFFFFFF, and random filter entries give false hits and parity errors.
+     - critical
+     - After every core reset a sweep writes an empty entry with good parity to all
+       addresses of the nine 256x64 macros. Lanes discard frames until it ends, and a
+       status bit shows it.
+     - ``+test=config`` "reset values" (entries after the sweep); ``+test=resets`` "core
+       reset at each beat of a frame" (frames across the sweep's end); gate-level
+       simulation from all-ones and random contents in sign-off
+     - tested in RTL; gate-level planned
+   * - R7
+     - ``mac_rst_n`` alone in mid-frame drops beats while the core side is still inside
+       the frame. Later beats are spliced on, and the timestamps pop one packet late from
+       then on.
+     - critical
+     - Each FIFO entry carries a start bit, which alone pops the timestamp FIFO. After a
+       reset or a dropped beat the write side discards to the next ``tlast`` and writes an
+       abort entry. Either reset clears both sides of the lane.
+     - ``+test=resets`` "MAC reset at each core cycle of a frame", "core reset at each
+       beat of a frame", each followed by three checked packets on both pairs
+     - tested
+   * - R8
+     - Length prefixes of 0 give four messages a beat. The lane falls to a beat every 8
+       cycles, and its FIFO overflows in about 33 cycles.
+     - major
+     - A length below 12 or above 48, or one past the UDP payload, drops the rest of the
+       packet as malformed, so the parser keeps its rate. Truncation by ``tlast`` is a
+       frame error.
+     - ``+test=errors`` "malformed at line rate" (prefixes 0, 1, 9, 65,535, 49 and 11, a
+       length past the payload and a truncated packet, each between good packets)
+     - tested
+   * - R9
+     - The way-tile channels leave rows of 6 to 8 um after keep-outs, which the stock
+       tap insertion skips, so 620 row segments are beyond 30 um of a tap.
+     - major
+     - The floorplan script taps every row segment of the channels. Gaps under 14 um get
+       a hard blockage, wider ones taps and a soft blockage.
+     - ``signoff run --early`` in CI (``make signoff-early``);
+       ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+     - both pass at place-2; not yet run by CI
+   * - R10
+     - The macro rows draw about 2 W/mm². With one feed point per rail every 50 um, a
+       measured ASAP7 case at 1.6 W/mm² dropped 2.7%, above the 2% limit.
+     - major
+     - Each connection is modelled as several points along the M9 straps under a pad,
+       and the M8 straps over the macro rows are widened.
+     - ``signoff ir`` in the first full sign-off pass, with the macro powers of the
+       limits
+     - planned
+   * - R11
+     - The locked cell count is twice the estimate, so the size check would accept
+       150,000 cells.
+     - minor
+     - No change. Synthesis settings alone move the count by half. ``NUM_QUEUES`` is set
+       to the accepted value that comes nearest 50,000 cells, and the placed count is
+       reported against that.
+     - run ``sizing``; the placed count in the README's targets table at every run
+     - done, count above the estimate (see :doc:`specification`)
+   * - R12
+     - 159 x 207 um is 588.9 rows by 3,833.3 sites, off the row and site grid.
+     - minor
+     - The outline is snapped to whole rows and sites, now and at RTL freeze.
+     - ``scripts/check_floorplan.tcl``, outline item
+     - passes at place-2
+   * - S1
+     - One corrupted sequence number (bit 20 flipped) is taken as a far jump. Expected
+       moves ahead and every later packet is late on both feeds, so the channel is
+       blocked.
+     - critical
+     - A jump beyond the window is applied only at the packet's clean end (commit) and
+       forgotten at a revoke. The first packet on an invalid entry is not covered (F2).
+     - protocol models; ``+test=arbitration`` "far jump" (revoked, committed,
+       shadowed)
+     - tested
+   * - S2
+     - During a gap fill both feeds of a pair pass at once (rx0 lost 100 and sends 101
+       while rx1 sends 100), and rx2 passes too. With 116 messages of 12 bytes a packet
+       the filter falls behind by about 100 messages, against about 20 messages of
+       buffering ahead of it, and an ``rx_fifo`` overflows.
+     - major
+     - Needs beat buffering sized for a derived worst overlap.
+     - ``+test=workload`` with a gap fill on one pair, planned (its traffic has no
+       gap yet)
+     - open
+   * - S3
+     - B lags A by 50 ns and A's 1,000-byte frame ends with ``tuser``. B's good copy was
+       already dropped as shadowed when A fails, so no copy survives.
+     - major
+     - Each lane's open packet is kept and the dropped copy counted as shadowed. The
+       revoke marks the sequence missing and sets the gap flag, so the host sees the
+       loss. No error line is sent to every ring.
+     - protocol models; ``+test=errors`` "frame error with the other copy before,
+       during and after"
+     - tested
+   * - S4
+     - An asynchronous reset assertion could change the divider's input inside its
+       setup window and glitch ``cfg_clk``.
+     - major
+     - The divider is held from two further core flops after the reset synchronizer, and
+       the configuration state is reset from the synchronized reset delayed by two
+       ``cfg_clk`` flops.
+     - ``+test=resets`` (each reset asserted at a different cycle of a frame, and all
+       together)
+     - tested
+   * - M1
+     - With no record of a provisional pass, A's and B's headers of the first packet on
+       an invalid entry both pass, and the packet reaches the ring twice.
+     - critical
+     - The arbiter keeps each lane's open packet for every pass (decision D3), so the
+       second copy is shadowed.
+     - protocol models; ``+test=arbitration`` "same cycle" (both copies in the same
+       MAC cycle, and up to two MAC cycles apart)
+     - tested
+   * - M2
+     - The same fault with a valid entry: after a loss longer than the window on both
+       feeds, both copies of the next packet pass as far jumps.
+     - critical
+     - Decision D3, as for M1.
+     - protocol models; ``+test=arbitration`` "far jump" (shadowed case)
+     - tested
+   * - P1
+     - A request two cycles behind a commit or table write of the same channel reads the
+       table before the write, so the compare-update sees the old entry and passes a
+       duplicate.
+     - critical
+     - The read stage takes the write-back register when the channels match (decision
+       D11).
+     - protocol models; ``+test=arbitration`` "back to back", "software write racing a
+       packet"
+     - tested
+   * - F1
+     - A ``mac_rst_n`` cuts a passed packet part-way. The arbiter forgets the open
+       packet without a revoke, so its stashed lines carry no error bit and its sequence
+       counts as passed.
+     - major
+     - None yet. Found by reasoning. :doc:`interface` states it as a known weakness.
+     - None. ``+test=resets`` "MAC reset at each core cycle of a frame" runs the case,
+       but its reference model forgets the packet in the same way.
+     - open
+   * - F2
+     - After the sweep, the first header of a channel carries a corrupted sequence (bit
+       20 flipped) and ends with a parity error. The entry takes that sequence at once,
+       the revoke only marks it missing, and every later packet is late on both feeds.
+     - major
+     - None yet. Found by reasoning. Decision D2 of the models holds the first pass
+       until its commit, and the RTL does not follow it.
+     - none
+     - open
+   * - F3
+     - Expected is 100, both feeds lose 100 to 129, and B also loses 130. B passes 131
+       as a far jump. A lags by more than a frame and passes 130 as a far jump while
+       B's frame is open. B's commit writes expected 132, and A's commit then writes
+       131, so A's copy of 131 passes as well.
+     - major
+     - None yet. Found by reasoning. Decision D4 of the models applies the jump from the
+       current entry, and the RTL writes the entry at the commit without reading it.
+     - none
+     - open

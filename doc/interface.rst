@@ -1,0 +1,939 @@
+Interface
+=========
+
+Loggia-MDI takes Ethernet frames from four MAC receive ports, writes each accepted
+message as one 64-byte line through the stash port into a ring in L2, and is set up
+through an AXI4-Lite slave. This document gives everything that you can see at those
+ports and registers. The internal pipeline is in :doc:`specification`.
+
+Ports
+-----
+
+Ports ``rx0`` and ``rx1`` are feeds A and B of pair 0, and ``rx2`` and ``rx3`` are
+feeds A and B of pair 1. Each takes one quarter of the west edge, ``rx0`` at the north
+end. In the table, N stands for 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 11 7 30
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - budget (functional mode)
+   * - ``core_clk``
+     - in
+     - 1
+     - clock
+     - south
+     - main clock, from the chip PLL
+   * - ``mac_clk``
+     - in
+     - 1
+     - clock
+     - west
+     - from the MAC, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - in
+     - 1
+     - clock
+     - south
+     - scan shift only
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     - clock
+     - south
+     - ``core_clk`` divided by two, the clock of the AXI4-Lite interface
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - active low, asynchronous assertion
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - active low, asynchronous assertion
+   * - ``mac_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - active low, asynchronous assertion
+   * - ``rxN_tvalid``
+     - in
+     - 1
+     - ``mac_clk``
+     - west
+     - input 1,020 ps
+   * - ``rxN_tdata``
+     - in
+     - 64
+     - ``mac_clk``
+     - west
+     - input 1,020 ps
+   * - ``rxN_tkeep``
+     - in
+     - 8
+     - ``mac_clk``
+     - west
+     - input 1,020 ps
+   * - ``rxN_tlast``
+     - in
+     - 1
+     - ``mac_clk``
+     - west
+     - input 1,020 ps
+   * - ``rxN_tuser``
+     - in
+     - 1
+     - ``mac_clk``
+     - west
+     - input 1,020 ps
+   * - ``rxN_tparity``
+     - in
+     - 2
+     - ``mac_clk``
+     - west
+     - input 1,020 ps
+   * - ``rxN_tstamp``
+     - in
+     - 64
+     - ``mac_clk``
+     - west
+     - input 1,020 ps
+   * - ``rxN_tstamp_parity``
+     - in
+     - 2
+     - ``mac_clk``
+     - west
+     - input 1,020 ps
+   * - ``stash_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - output 515 ps
+   * - ``stash_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - east
+     - input 470 ps
+   * - ``stash_addr``
+     - out
+     - 34
+     - ``core_clk``
+     - east
+     - output 515 ps
+   * - ``stash_addr_parity``
+     - out
+     - 2
+     - ``core_clk``
+     - east
+     - output 515 ps
+   * - ``stash_data``
+     - out
+     - 512
+     - ``core_clk``
+     - east
+     - output 515 ps, bits 511:256 in the north half of the edge and 255:0 in the south half
+   * - ``stash_parity``
+     - out
+     - 16
+     - ``core_clk``
+     - east
+     - output 515 ps, bits 15:8 in the north half of the edge and 7:0 in the south half
+   * - ``axil_awvalid``, ``axil_awaddr[15:0]``, ``axil_wvalid``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_bready``, ``axil_arvalid``, ``axil_araddr[15:0]``, ``axil_rready``
+     - in
+     -
+     - ``cfg_clk_out``
+     - south
+     - input 850 ps from the ``cfg_clk_out`` pin
+   * - ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_bresp[1:0]``, ``axil_arready``, ``axil_rvalid``, ``axil_rdata[31:0]``, ``axil_rresp[1:0]``, ``axil_irq``
+     - out
+     -
+     - ``cfg_clk_out``
+     - south
+     - output 850 ps to the ``cfg_clk_out`` pin
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - 0 in functional mode, 1 in shift mode
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - south
+     - input 4.0 ns in shift mode
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - south
+     - output 4.0 ns in shift mode
+
+An input budget is the latest arrival at the pin after the clock edge, and an output
+budget is the time left outside the block before the next edge. Minimum delays are 0.
+The MAC and stash budgets count from the mean clock arrival at the block's port
+registers. The AXI4-Lite budgets count from the edge at the ``cfg_clk_out`` pin, so an
+output of the block is valid at its pin at most 1,032 ps after that edge.
+
+Receive ports
+-------------
+
+Each receive port is AXI4-Stream without ``tready``: the MAC cannot be stalled, and
+the block takes a beat on every ``mac_clk`` edge at which ``tvalid`` is high. Byte k
+of a beat is ``tdata[8k+7:8k]`` and is the k-th byte on the wire. ``tkeep`` marks the
+valid bytes of the last beat. ``tuser`` is sampled with ``tlast`` and flags a frame
+error. ``tparity`` covers all 64 bits of ``tdata``, and is checked on every beat that
+has at least one ``tkeep`` bit set.
+``tstamp`` and ``tstamp_parity`` are sampled with the first beat of a frame, which is
+the first beat after a ``tlast`` (or after a reset, see `Resets`_).
+
+Packet format
+-------------
+
+A frame is accepted when it is a UDP multicast packet in this format. Multi-byte header
+fields are big-endian. Offsets are for a frame without a VLAN tag; a tag adds 4 to every
+offset from the IPv4 header on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - bytes
+     - field
+     - rule
+   * - 0 to 5
+     - destination MAC
+     - multicast (bit 0 of byte 0 set)
+   * - 12 to 13
+     - ethertype
+     - 0x0800, or 0x8100 followed by a 2-byte tag and then 0x0800
+   * - 14
+     - version and IHL
+     - 0x45 (version 4, no options)
+   * - 16 to 17
+     - IPv4 total length
+     - at least 36
+   * - 20 to 21
+     - flags and fragment offset
+     - MF = 0 and offset = 0
+   * - 23
+     - protocol
+     - 17 (UDP)
+   * - 30 to 33
+     - destination address
+     - first octet 224 to 239
+   * - 38 to 39
+     - UDP length
+     - IPv4 total length minus 20
+   * - 42 to 43
+     - session
+     - session[15:7] equal to the pair's ``SESSION_BASE``
+   * - 44 to 47
+     - sequence
+     - 32 bits
+   * - 48 to 49
+     - message count
+     - carried, not checked
+   * - 50 on
+     - messages
+     - to the end of the UDP payload
+
+The IPv4 header checksum, the UDP checksum and the UDP ports are not checked. Bytes
+after the UDP payload (Ethernet padding) are ignored.
+
+Each message starts with a 16-bit length that counts the whole message, the two length
+bytes included. Message bytes 2 to 5 hold the 32-bit instrument ID. A valid length is
+12 to 48.
+
+The channel of a packet is ``{pair, session[6:0]}``, where the pair is bit 1 of the
+port number, so the A and B copies of one packet always share a channel and the two
+pairs never do. The feed is bit 0 of the port number (0 for A, 1 for B).
+
+What happens to a frame is decided in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - condition
+     - outcome
+     - lane counter
+   * - Ethernet, IPv4 or UDP check fails
+     - frame ignored (not an error)
+     - frames ignored
+   * - UDP length not equal to the IPv4 total length minus 20
+     - packet dropped
+     - malformed packets
+   * - session[15:7] differs from the pair's ``SESSION_BASE``
+     - packet dropped
+     - foreign sessions
+   * - arbiter verdict other than pass
+     - rest of the packet dropped
+     - packets dropped by the arbiter
+   * - a length below 12 or above 48, or a message that runs past the UDP payload
+     - the rest of the packet dropped, complete messages kept
+     - malformed packets
+   * - frame error (``tuser``, a ``tdata`` or ``tstamp`` parity mismatch, ``tlast``
+       before the end of the UDP payload, or an abort entry that ends the frame)
+     - see `Frame errors`_
+     - frame errors, and for an abort also aborted frames
+
+A frame that ends before the beat holding the UDP length is ignored, and one that ends
+later but inside its UDP payload is truncated (a frame error). The lane counts as
+received every frame that starts while it is enabled. The instrument ID of a malformed
+message is still looked up, so each malformed packet adds one filter lookup that gives
+no line.
+
+While ``CONTROL.enable`` is 0, or while the clear sweep after a core reset runs
+(``STATUS.sweep_done`` is 0), each lane discards whole frames and counts their beats
+(beats discarded while disabled). A frame that started while the lane was enabled is
+finished normally.
+
+Feed arbitration
+----------------
+
+When a lane has read the session header it asks the arbiter about the packet's channel
+and sequence, and waits for the verdict before it passes any message. The arbiter keeps
+one entry per channel (see `Channel table`_) with the expected sequence and a window of
+24 bits, in which bit i set means that sequence expected - 1 - i is missing. With
+d = sequence - expected in 32-bit serial arithmetic (signed), the verdicts are these.
+The first row that matches applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 40 20
+
+   * - case
+     - verdict
+     - entry afterwards
+     - arbiter counter
+   * - channel and sequence equal to the open packet of another lane
+     - duplicate
+     - unchanged
+     - shadowed
+   * - parity error in the entry read
+     - error
+     - rewritten as not valid
+     - parity errors
+   * - entry not valid
+     - pass
+     - expected = sequence + 1, window 0, feed = this feed, gap 0, valid
+     - passed
+   * - d = 0
+     - pass
+     - expected + 1, window shifted up by one
+     - passed
+   * - 1 <= d <= 23
+     - pass with gap
+     - expected = sequence + 1, the skipped sequences marked missing (window shifted
+       up by d + 1, then bits d to 1 set), gap flag set
+     - passed, gaps
+   * - d >= 24
+     - pass with gap
+     - unchanged until the packet ends (see below)
+     - passed, gaps
+   * - -24 <= d <= -1, window bit (-d - 1) set
+     - pass (fill)
+     - that bit cleared
+     - passed, fills
+   * - -24 <= d <= -1, bit clear
+     - duplicate
+     - unchanged
+     - duplicates
+   * - d < -24
+     - late
+     - unchanged
+     - late
+
+The arbiter remembers, for each lane, the packet that it passed until the lane reports
+that packet's end. A clean end (commit) closes it. For a jump of 24 or more (a far
+jump), the commit then applies the jump: expected = sequence + 1, the 23 sequences below
+the packet marked missing, and the gap flag set (see also `Requests that meet`_). A frame
+error (revoke) marks the packet's sequence missing again if it lies in the window, sets
+the gap flag and forgets a pending jump, so the other feed's copy can still pass. A
+corrupted sequence number that looks like a far jump therefore never moves a valid entry.
+The first packet on an entry that is not valid is applied at once, so a corrupted
+sequence there does set the channel's expected sequence, and you must then rewrite the
+entry. The arbiter counts revokes, and commits that apply a far jump. A revoke that finds
+a parity error in the entry rewrites it as not valid and counts a parity error.
+
+The gap bit of a line's descriptor is set on every line of a packet that passed with a
+gap. A window of 24 is the largest A/B skew, in packets per channel, that the block
+covers. A copy that arrives later than that is counted as late.
+
+Lines
+-----
+
+Every message that passes arbitration and whose instrument ID hits in the filter becomes
+one 512-bit line. Messages that miss are discarded. Message byte k is
+``line[8k+7:8k]`` for k up to 47, and bytes after the message's length are zero.
+The descriptor fills ``line[511:384]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - bits
+     - field
+     - content
+   * - 447:384
+     - stamp
+     - ``rxN_tstamp`` of the frame
+   * - 479:448
+     - sequence
+     - packet sequence
+   * - 487:480
+     - channel
+     - ``{pair, session[6:0]}``
+   * - 493:488
+     - length
+     - message length in bytes (12 to 48)
+   * - 495:494
+     - lane
+     - receive port number
+   * - 496
+     - gap
+     - the packet passed with a gap
+   * - 497
+     - error
+     - the packet had a frame error (see `Frame errors`_)
+   * - 498
+     - first
+     - first message of its packet
+   * - 503:499
+     - queue
+     - target queue from the filter
+   * - 511:504
+     - index
+     - message index in the packet, from 0, wrapping at 256
+
+The descriptor fields are binary values, so on a little-endian host the stamp is the
+64-bit word at byte 48 of the line and the sequence the 32-bit word at byte 56. The
+message bytes keep wire order.
+
+Stash port
+----------
+
+The stash port is a valid/ready interface. A line is transferred on a ``core_clk``
+edge at which ``stash_valid`` and ``stash_ready`` are both high. Once ``stash_valid``
+is high, it stays high, and ``stash_addr``, ``stash_data`` and the parity outputs hold,
+until the transfer. ``stash_addr`` is a line address (byte address divided by 64).
+Lines leave in the order in which they were staged. When ``stash_ready`` is held low,
+the staging buffer fills and then drops new lines (counted on their queue).
+
+Rings
+-----
+
+Each queue has a ring of ``RING_SIZE`` lines at line address ``RING_BASE``. A line for
+queue q goes to ``RING_BASE + RING_TAIL``, after which the tail advances modulo the size.
+The host consumes lines from ``RING_HEAD`` on and writes the new head when it has read
+them. A ring is full when ``(tail + 1) mod size = head``, so it holds at most size - 1
+lines. The head you write must be below the size.
+
+A line is dropped, and its queue's ``RING_DROPS`` incremented, when its ring is not
+enabled, its size is 0, its ring is full, or its ring state fails its parity check (which
+also sets the injector's error flag). A line whose queue is 8 or above is dropped and
+counted by the injector as dropped with an invalid queue. Each write of a ring's base,
+size or control stores a new ring parity. A write to ``RING_SIZE`` sets the tail to 0,
+so disable a ring, set its base and size, write its head to 0 and then enable it.
+
+Parity
+------
+
+Every parity field is two bits made by ``parity64``, as on the input and result buses of
+the Knowledge-based Processor (Development of a Knowledge-based Processor Controller for
+High Speed Track Trigger Applications, section 4.3.2). For a 64-bit word, bit 0 is the
+XOR of the even-numbered bits and bit 1 the XOR of the odd-numbered bits, so the parity
+is even. A narrower field is zero-extended to 64 bits first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - parity
+     - covers
+     - checked by
+   * - ``rxN_tparity``
+     - ``rxN_tdata``, every beat with a ``tkeep`` bit set
+     - the lane (frame error)
+   * - ``rxN_tstamp_parity``
+     - ``rxN_tstamp``, first beat
+     - the lane (frame error)
+   * - ``stash_parity[2w+1:2w]``
+     - ``stash_data[64w+63:64w]``, w = 0 to 7
+     - the receiver
+   * - ``stash_addr_parity``
+     - ``stash_addr``
+     - the receiver
+   * - channel entry bits 60:59
+     - entry bits 58:0
+     - the arbiter at each read
+   * - filter entry bits 39:38
+     - entry bits 37:0
+     - the filter at each read
+   * - ring state
+     - base and size
+     - the injector at each use
+
+The line parity is made when the line is assembled and travels with it, so a fault in
+the staging memory shows at the stash port. Hardware makes the table and ring parity at
+each write. For example, ``parity64(0x12345678)`` is 2.
+
+Frame errors
+------------
+
+A frame error found before the session header is complete (a timestamp parity error, or
+a ``tdata`` parity error in a header beat) drops the packet without asking the arbiter.
+Nothing is passed or revoked, so the other copy passes as the first copy. The lane counts
+such a packet only as a frame error.
+
+A frame error on a packet that has passed revokes its sequence (see
+`Feed arbitration`_). Lines of that packet that are still inside the lane when the error
+is found carry the descriptor's error bit. Lines that have already left the lane cannot
+be recalled, so one sequence can reach a ring twice: first the failed copy's early lines,
+then the other feed's copy, which passes as a fill.
+
+Keep the lines whose descriptor has no error bit, and discard a packet whose lines carry
+the error bit. You recognise the early lines of a failed copy, which carry no error bit,
+because a later line has the same channel and sequence from the other lane. Discard the
+earlier lane's lines of that sequence and keep the later lane's. The channel's gap flag
+and the arbiter's revoke counter also show that the sequence was revoked. A packet's
+lines can go to several rings, one per target queue, so compare across the rings that
+you consume.
+
+Where no other copy comes (it was lost, or it was dropped as shadowed while the failed
+copy was still open), the sequence stays missing in the window and the gap flag is set,
+and this is how you see the loss. No error line is sent to every ring.
+
+Register bus
+------------
+
+The AXI4-Lite slave uses a 16-bit byte address and 32-bit data, and answers every
+access with OKAY. Address bits 1:0 are ignored, so every access is to a whole 32-bit
+register. It holds one write and one read in flight. AW and W can arrive in either order
+or together. Unmapped addresses read zero and ignore writes.
+
+A write with all four strobes set writes the register. A write with no strobe set writes
+nothing. A write with some strobes set is done as a read of the register, a merge of the
+strobed bytes and a write of the whole register, so the other bytes are written back as
+they were read. Keep this in mind for registers whose write has a side effect (counters,
+``UNIT_ERROR`` and ``TABLE_COMMAND``).
+
+Inside the block, a register write is presented to the core units for one ``cfg_clk_out``
+cycle, which is two ``core_clk`` cycles, and the units apply it in both. Every register is
+therefore written so that applying a write twice gives the same result. A read samples the
+register at the end of the second ``cfg_clk_out`` cycle after the address is presented.
+
+Register map
+------------
+
+Addresses are byte addresses. RW registers reset to 0 unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 12 50
+
+   * - address
+     - register
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D444901
+     - block identifier
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 enable (lanes take frames)
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``sweep_done`` (set when the clear sweep after a core reset has ended)
+   * - 0x000C
+     - ``IRQ_STATUS``
+     - RO
+     - 0
+     - bits 3:0 lanes 0 to 3, bit 4 arbiter, 5 filter, 6 staging buffer, 7 injector
+   * - 0x0010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 7:0, as ``IRQ_STATUS``
+   * - 0x0014
+     - ``SESSION_BASE0``
+     - RW
+     - 0
+     - bits 8:0, session[15:7] of pair 0
+   * - 0x0018
+     - ``SESSION_BASE1``
+     - RW
+     - 0
+     - bits 8:0, session[15:7] of pair 1
+   * - 0x001C
+     - ``SCRATCH``
+     - RW
+     - 0
+     - bits 31:0, no function
+   * - 0x0100
+     - arbiter
+     -
+     -
+     - unit registers below
+   * - 0x0200
+     - filter
+     -
+     -
+     - unit registers below
+   * - 0x0300
+     - staging buffer
+     -
+     -
+     - unit registers below
+   * - 0x0400 + 0x100 x lane
+     - lane 0 to 3
+     -
+     -
+     - unit registers below
+   * - 0x1000
+     - injector
+     -
+     -
+     - unit registers below
+   * - 0x1100 + 0x20 x q
+     - queue 0 to 7
+     -
+     -
+     - ring registers below
+
+Each unit's registers sit at these offsets from its base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 14 54
+
+   * - offset
+     - register
+     - access
+     - fields
+   * - 0x00
+     - ``TABLE_ADDRESS``
+     - RW
+     - arbiter bits 7:0 channel; filter bits 10:9 way, bits 8:0 set
+   * - 0x04
+     - ``TABLE_DATA_LOW``
+     - RW
+     - entry bits 31:0
+   * - 0x08
+     - ``TABLE_DATA_HIGH``
+     - RW
+     - entry bits 63:32 (arbiter) or 39:32 (filter)
+   * - 0x0C
+     - ``TABLE_COMMAND``
+     - WO, bit 31 RO
+     - write bits 1:0 = 1 to read the entry, 2 to write it; bit 4 with a write stores
+       the parity inverted; bit 31 reads 1 while the access is busy
+   * - 0x10
+     - ``UNIT_ERROR``
+     - W1C
+     - sticky error flags, write 1 to clear
+   * - 0x20 + 4k
+     - counter k
+     - RO, write clears
+     - 16 bits, wrapping; a write of any value clears it
+
+Only the arbiter and the filter have the table registers. All counters and flags reset
+to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - unit
+     - ``UNIT_ERROR`` flags
+     - counters, k = 0 upward
+   * - lane
+     - bit 0 ``tdata`` parity, bit 1 ``tstamp`` parity, bit 2 abort
+     - frames received, packets passed, packets dropped by the arbiter, frames ignored,
+       foreign sessions, malformed packets, frame errors, aborted frames, beats discarded
+       while disabled
+   * - arbiter
+     - bit 0 entry parity
+     - passed, duplicates, late, gaps, fills, revokes, far jumps committed, shadowed,
+       parity errors
+   * - filter
+     - bit 0 entry parity
+     - lookups, hits, misses, parity errors
+   * - staging buffer
+     - none (reads 0)
+     - lines staged, lines dropped while full, slots in use (read only, not cleared)
+   * - injector
+     - bit 0 ring parity
+     - lines stashed, lines dropped with an invalid queue
+
+Each queue q from 0 to 7 has these registers at 0x1100 + 0x20 x q. The addresses of
+queues 8 and above read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 14 54
+
+   * - offset
+     - register
+     - access
+     - fields
+   * - 0x00
+     - ``RING_BASE_LOW``
+     - RW
+     - line address bits 31:0
+   * - 0x04
+     - ``RING_BASE_HIGH``
+     - RW
+     - bits 1:0, line address bits 33:32
+   * - 0x08
+     - ``RING_SIZE``
+     - RW
+     - bits 15:0, lines
+   * - 0x0C
+     - ``RING_HEAD``
+     - RW
+     - bits 15:0, written by the host
+   * - 0x10
+     - ``RING_TAIL``
+     - RO
+     - bits 15:0, next line to write
+   * - 0x14
+     - ``RING_CONTROL``
+     - RW
+     - bit 0 enable; bit 4 (write only) stores the ring parity inverted
+   * - 0x18
+     - ``RING_DROPS``
+     - RO, write clears
+     - bits 15:0, lines dropped on this queue
+
+All ring registers reset to 0.
+
+Tables
+------
+
+Channel table
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - expected
+     - next expected sequence
+   * - 55:32
+     - window
+     - bit i set: sequence expected - 1 - i is missing
+   * - 56
+     - feed
+     - feed of the packet that last moved ``expected``
+   * - 57
+     - gap
+     - a gap or a revoke was seen on this channel; stays set until software rewrites
+       the entry
+   * - 58
+     - valid
+     - entry in use
+   * - 60:59
+     - parity
+     - over bits 58:0
+   * - 63:61
+     - zero
+     -
+
+An all-zero word is a valid-parity entry that is not in use, and this is what the clear
+sweep writes.
+
+Filter table
+~~~~~~~~~~~~
+
+The filter holds 4 ways of 512 sets. An instrument ID maps to the set
+
+``h = id[8:0] ^ id[17:9] ^ id[26:18] ^ {4'b0, id[31:27]}``
+
+(for example, ID 0x12345678 maps to set 0x0DC). All four ways of the set are compared,
+and when more than one hits, the lowest way wins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - id
+     - instrument ID
+   * - 32
+     - valid
+     - entry in use
+   * - 37:33
+     - queue
+     - target queue
+   * - 39:38
+     - parity
+     - over bits 37:0
+   * - 63:40
+     - zero
+     -
+
+An entry with a parity error counts as a miss for its way and sets the filter's error
+flag, and the filter's parity error counter counts each such way.
+
+Table access
+~~~~~~~~~~~~
+
+To write an entry, write ``TABLE_ADDRESS``, ``TABLE_DATA_LOW`` and ``TABLE_DATA_HIGH``,
+then write 2 to ``TABLE_COMMAND``, and poll until bit 31 reads 0. Hardware stores the
+protected bits (58:0 of a channel entry, 37:0 of a filter entry) and makes the parity, so
+the other bits that you write are ignored. With bit 4 set, parity bit 0 (entry bit 59 or
+38) is stored inverted. To read an entry, write its address, write 1 to
+``TABLE_COMMAND``, poll bit 31, then read the two data registers, which return the whole
+entry with its parity.
+
+A command starts one access, even though the bus applies the write twice. A command
+written while bit 31 reads 1, or with bits 1:0 other than 1 or 2, is ignored. A command
+written during the clear sweep waits until the sweep has ended.
+
+Interrupts
+----------
+
+A unit's interrupt is the OR of its ``UNIT_ERROR`` flags, and ``IRQ_STATUS`` shows all
+of them. ``axil_irq`` is a registered level output, high while any bit of ``IRQ_STATUS``
+is set together with the same bit of ``IRQ_ENABLE``. Clear it by writing 1 to the flags
+in the unit's ``UNIT_ERROR``.
+
+Resets
+------
+
+Each reset port is active low. Its assertion is asynchronous, and its release is
+synchronized inside the block. Either ``core_rst_n`` or ``mac_rst_n`` clears both
+sides of every lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - reset alone
+     - clears
+     - effect on the other domains
+   * - ``core_rst_n``
+     - every core unit with its registers, rings included, and both sides of every
+       lane; starts the clear sweep of both tables (256 core cycles)
+     - ``cfg_clk_out`` stops low two ``core_clk`` cycles after the synchronized reset
+       and restarts after it, so an AXI4-Lite access pauses and then completes; the
+       configuration registers keep their values
+   * - ``mac_rst_n``
+     - both sides of every lane, with the lane counters and flags; the arbiter forgets
+       the lanes' open packets
+     - the other units, the tables, the rings and the configuration are kept
+   * - ``cfg_rst_n``
+     - the configuration registers, which return to 0, so ``CONTROL.enable`` is 0
+     - lanes finish their current frame and then discard frames; tables, rings and
+       counters are kept, and lines already accepted still reach the stash port
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - minimum length
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles and 4 ``mac_clk`` cycles, whichever is longer
+   * - ``mac_rst_n``
+     - 4 ``mac_clk`` cycles and 16 ``core_clk`` cycles, whichever is longer
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk_out`` cycles
+
+``cfg_clk_out`` does not run during a core reset. When you assert ``cfg_rst_n`` and
+``core_rst_n`` together, hold both for the longer minimum. The configuration logic then
+completes its reset in the first ``cfg_clk_out`` cycles after the clock restarts.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- The AXI4-Lite ready and valid outputs and ``axil_irq`` are low while either the
+  synchronized configuration reset or its copy delayed by two flops is low. During a
+  core reset ``cfg_clk_out`` stops, so no transfer can complete.
+- ``stash_valid`` is low during a core reset.
+- A receive port has no ready, so beats that arrive while its lane is in reset are lost.
+  After a lane reset the lane cannot tell whether a beat starts a frame, so it discards
+  beats up to and including the next ``tlast``. It counts that frame as aborted and sets
+  its abort flag (while the lane is disabled, it counts one discarded beat instead), and
+  receives normally from the following frame on.
+
+A lane also aborts a frame, in the same way, when a beat finds its input FIFO full.
+
+A lane reset has a known weakness, found by reasoning and not fixed. ``mac_rst_n`` makes
+the arbiter forget the lanes' open packets without revoking them. A packet cut by the
+reset part-way leaves the lines that it has already stashed without an error bit, and its
+sequence counts as passed, so the other feed's copy cannot replace it. Lines stashed
+just before a ``mac_rst_n`` can therefore belong to an incomplete packet.
+
+Requests that meet
+------------------
+
+Wherever two requests can meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - requests
+     - outcome
+   * - A and B copies of one packet ask the arbiter in the same cycle
+     - The arbiter takes one request every second cycle at most, lanes in round-robin
+       order, so which copy wins is free. Exactly one passes, and the other is dropped as
+       shadowed while the first is open, or as a duplicate after it.
+   * - Back-to-back packets on one channel
+     - The next request that the arbiter can accept is two cycles behind the first.
+       Requests take effect in the order in which the arbiter accepts them, and the
+       second sees the entry as the first left it.
+   * - A far jump's commit against a packet of the other feed on the same channel
+     - The commit rewrites the entry without reading it, so it undoes what the other
+       packet did to the entry while the far jump was open.
+   * - A ``mac_rst_n`` against a packet open in the arbiter
+     - The open packet is forgotten without a revoke (see `Resets`_).
+   * - A software write of a channel entry against a compare-update of the same entry
+     - They take effect in the order in which they enter the arbiter. In the same cycle,
+       software goes first.
+   * - A software write of a filter entry against a lookup of the same set
+     - The write uses a cycle in which no lookup reads the table. A lookup that read the
+       table before that cycle sees the old entry, and every later one the new entry. The
+       order is free within the cycles of the write.
+   * - A ring's tail update against the next line's ring-full check
+     - Lines are decided one at a time, so the next check sees the new tail.
+   * - A ``RING_HEAD`` write against a ring-full check in the same cycle
+     - The check sees the old head, so the line can be dropped as full.
+   * - Lanes with a line for the staging buffer in the same cycle
+     - One line is written every second cycle, lanes in round-robin order. The others
+       keep their line and are taken later.
+   * - A staging-buffer drop and an injector drop on one queue in the same cycle
+     - Both are counted in ``RING_DROPS``.
+   * - A counter clear against a count
+     - The clear wins, so a count in either core cycle of the clear is lost.
+   * - A ``UNIT_ERROR`` clear against a new error
+     - The flag stays set.
+   * - An AXI4-Lite write and read pending together
+     - The write goes first, so a read of the same address returns the new value.

@@ -1,0 +1,465 @@
+Specification
+=============
+
+Loggia-MDI is the market-data receive injector of a low-latency trading NIC. It takes
+UDP multicast market data from the four ports of a quad 25G MAC, which form two
+redundant A/B feed pairs, keeps the first copy of every packet, filters each message by
+its instrument ID, and writes each accepted message as one 64-byte line into one of 8
+receive rings in the L2 of the pinned core. It is one flat level, ``loggia_mdi``, in
+ASAP7 at 1.0625 GHz, with 11 SRAM macros and about 50,000 placed cells (an estimate).
+
+The ports, registers and all behaviour that you can see from outside are given in
+:doc:`interface`. This document gives the design behind them, its budgets and its
+physical plan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 12 44
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``core_clk``
+     - port, chip PLL
+     - 941 ps
+     - every core unit
+   * - ``mac_clk``
+     - port, from the MAC
+     - 2,560 ps
+     - write side of the four receive FIFOs; asynchronous to ``core_clk``
+   * - ``cfg_clk``
+     - ``core_clk`` divided by two
+     - 1,882 ps
+     - configuration registers and AXI4-Lite slave
+   * - ``cfg_clk_out``
+     - output port
+     - 1,882 ps
+     - ``cfg_clk`` forwarded to the AXI4-Lite master
+   * - ``scan_clk``
+     - port
+     - 10 ns
+     - scan shift only
+
+The MAC clock follows from the port rate, since a 64-bit beat every MAC cycle is
+25 Gb/s.
+
+``cfg_clk`` is made by a toggle flop on the core tree (``clock_divider``), so its rising
+edges fall on every second rising edge of ``core_clk``. The generated clock is defined
+on the buffer after the flop. A clock mux then selects ``scan_clk`` in test mode, and its
+output drives both the ``cfg_clk`` tree and the port ``cfg_clk_out``, which carries a
+generated clock of its own. The AXI4-Lite master is clocked from that pin, so its
+budgets count from there and the block's insertion delay on ``cfg_clk`` does not eat into
+them. Because the two clocks are synchronous, paths between ``core_clk`` and ``cfg_clk``
+are timed both ways at one core period and need no synchronizers. The ``cfg_clk``
+registers are balanced to the ``core_clk`` registers for the same reason.
+
+There are two modes. Functional mode (``func``) holds ``test_mode`` and ``scan_en`` at 0.
+Shift mode (``shift``) holds both at 1. A clock mux at the root of each functional tree
+then selects ``scan_clk``, every clock gate is transparent, and only ``scan_clk`` and its
+copy on ``cfg_clk_out`` are defined. The clock muxes, the divider, the clock gates, the
+synchronizers and the SRAMs stand behind wrappers (``clock_mux``, ``clock_divider``,
+``clock_gate``, ``sync_cell``, ``reset_sync``, ``sram_256x64`` and ``sram_64x256``).
+
+Resets
+------
+
+Each domain has an active-low reset port, asserted asynchronously and released through a
+two-stage ``reset_sync`` in its domain. The logic behind the synchronizers uses
+synchronous resets, because no ASAP7 scan flop has an asynchronous reset. Wide datapath
+registers carry no reset.
+
+``core_rst_n`` resets the core units. Two further core flops after its synchronizer hold
+the divider, so an asynchronous assertion never changes the divider's input inside its
+setup window, and ``cfg_clk`` stops low two core cycles after the synchronized reset.
+``cfg_rst_n`` resets the configuration registers. The register state is reset by the
+synchronized reset delayed by two more ``cfg_clk`` flops, so an asynchronous assertion
+never reaches live logic inside a setup window. The AXI4-Lite handshake outputs and
+``axil_irq`` are held low while either the synchronized reset or its delayed copy is
+low. Both are needed, because after a core reset the first ``cfg_clk`` edges release the
+synchronized reset before the delayed copy has cleared the output registers. ``cfg_clk``
+keeps running through a configuration reset, because that reset needs its edges.
+
+Each lane has a reset of its own in each of its two domains, from ``core_rst_n`` and
+``mac_rst_n`` together, so either port clears both sides of the lane's FIFO and the two
+sides are never reset apart.
+
+The minimum lengths and what each reset does alone are in :doc:`interface`. They follow
+from what each reset must clear. An assertion reaches the logic at once through the
+synchronizer, and a synchronous reset then needs one edge. The divider is held from the
+third core edge. In each lane FIFO, the write side resets at its first ``mac_clk`` edge,
+and the reset read pointer reaches it through a two-stage synchronizer, so the MAC side
+needs about three ``mac_clk`` edges and the core side three ``core_clk`` edges before
+release. The configuration state resets from the third ``cfg_clk`` edge, after the two
+delay flops. The minimum lengths in :doc:`interface` give each of these a margin of at
+least one edge.
+
+Units and data flow
+-------------------
+
+Data flows west to east through these units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - module
+     - count
+     - function
+   * - ``rx_fifo``
+     - 4
+     - asynchronous FIFO from ``mac_clk`` to ``core_clk``, 8 beats of flops, Gray
+       pointers through ``sync_cell``, with a 4-entry timestamp FIFO beside it
+   * - ``rx_parser``
+     - 4
+     - Ethernet, VLAN, IPv4, UDP and session header checks, arbiter request, message
+       split and byte alignment
+   * - ``msg_buffer``
+     - 4
+     - two message buffers and a line register; filter lookup; line and descriptor
+       assembly with parity
+   * - ``line_arbiter``
+     - 1
+     - channel table in one ``sram_256x64``; verdict per packet; clear sweep after reset
+   * - ``instrument_filter``
+     - 1
+     - 4 ways of 512 sets in eight ``sram_256x64``, two banks a way; returns hit and queue
+   * - ``stage_buffer``
+     - 1
+     - 64 line slots in two ``sram_64x256``, with a slot free list and an in-order list
+   * - ``line_injector``
+     - 1
+     - ring state for 8 queues, ring-full drop, stash address, stash output registers
+       and a two-entry skid buffer
+   * - ``cfg_regs``
+     - 1
+     - AXI4-Lite slave and register file on ``cfg_clk``; interrupt
+
+``rx_fifo``, ``rx_parser`` and ``msg_buffer`` form one ``rx_lane`` for each port.
+
+Receive lane
+~~~~~~~~~~~~
+
+A beat crosses the FIFO in three steps. The port register takes it at a ``mac_clk``
+edge and the FIFO storage at the next ``mac_clk`` edge. The write pointer then crosses
+through a two-stage ``sync_cell``, and the core side reads the beat (its output register
+loads) at the third ``core_clk`` edge after the storage write. The write side checks the
+``tdata`` and timestamp parity, because the ``mac_clk`` cycle leaves room for the 64-bit
+parity trees, and one error bit per beat and one per timestamp cross with the data.
+
+Each FIFO entry carries a start-of-frame bit, set on the first beat after a ``tlast``,
+and only a start entry pops the timestamp FIFO. A start entry is not presented until its
+timestamp has crossed. After a reset, and after a beat is dropped because either FIFO is
+full, the write side discards beats up to the next ``tlast`` and then writes an abort
+entry as soon as there is room. The parser can then never splice two frames or take a
+timestamp from the wrong one.
+
+The parser takes one beat per core cycle, against one beat every 2.72 core cycles from
+the MAC, so a lane keeps up with its port whatever the frames hold. It stalls only while
+the previous packet's arbiter request is outstanding at the next check, or while both
+message buffers are busy at a new message. A length below the 12-byte minimum drops the
+rest of the packet, which keeps that rate: without the check, zero-length messages would
+make the lane fall behind. When the session header is complete, the parser asks the
+arbiter for a verdict and holds the packet's messages until it comes. At the packet's end
+it reports a commit (clean end) or a revoke (frame error) for a packet that passed.
+
+The message buffer holds two messages and a line register. It looks up a message in
+the filter as soon as its four ID bytes are in and its packet has passed, taking the ID
+straight from the beat where it completes there. Messages of a packet still waiting for
+its verdict are stored but not looked up, so duplicate copies take no filter slots and
+the throughput bound below holds. A message that is complete moves to the line register,
+where it can still wait for its filter result. A hit is offered to the staging buffer as
+a line with its queue, and a miss is discarded. The line parity is made when the line is
+assembled. Until a line leaves the lane, a frame error of its packet still sets its
+error bit.
+
+Line arbiter
+~~~~~~~~~~~~
+
+The arbiter has four stages. In the first it accepts a request and reads the channel
+entry. In the second it checks the entry's parity, forms the sequence difference and its
+ranges, and compares the request with the open packet of the other lane of the pair, all
+into the entry registers. In the third it decides and makes the new entry (the
+compare-update), and in the fourth writes it back. The table has a single port, so a
+request is accepted at most every second cycle and never in a write-back cycle, software
+first and then lanes in round-robin order. The verdict reaches the lane three cycles
+after the accepting cycle. Software table access uses the same pipeline.
+
+The next request that the arbiter can accept is therefore two cycles behind the previous
+one, and this is what the requirement's back-to-back packet means here. That request
+reads the table in the cycle in which the earlier entry is written, so it would see the
+old entry (counterexample P1 in :doc:`protocol_models`). When the channels match, the
+second stage takes the write-back register instead of the macro's output (decision D11).
+No request can be one cycle behind, and one three cycles behind reads after the write.
+The compare-update closes in one core cycle. No clock offset helps this loop, because its
+register feeds itself, so it must close in logic.
+
+That rate is enough. The shortest Ethernet frame, 60 bytes without its check sequence,
+takes 8 beats, which arrive in about 21.8 core cycles. Four lanes, each with a check and
+a commit for every packet, then ask about 0.37 times a cycle, against 0.5.
+
+For each lane, the arbiter also holds the channel and sequence of the packet that it
+passed until that packet's commit or revoke. These open packets make the second copy of
+a packet in flight a duplicate, and hold a far jump (24 or more ahead of the expected
+sequence) until the packet ends cleanly. A lane reset clears the lane's open packet
+without a revoke (see :doc:`interface`).
+
+The RTL departs from three decisions of :doc:`protocol_models`. The first packet on an
+invalid entry is applied at once rather than at its commit (D2). A far jump's commit
+writes the entry without reading it, so it does not start from the current expected
+sequence (D4). A revoke of a far jump sets the gap flag (D5). :doc:`design_review` gives
+the failing cases of the first two as F2 and F3.
+
+After every core reset, the SRAMs hold random data (also after power-up and scan), so a
+sweep writes an all-zero entry into all 256 addresses of the nine ``sram_256x64`` in
+parallel, one address a cycle. The lanes discard frames until it ends, and
+``STATUS.sweep_done`` then rises.
+
+Instrument filter
+~~~~~~~~~~~~~~~~~
+
+The filter takes a lookup every second cycle at most, lanes in round-robin order. The
+pipeline registers the 9-bit hash, reads the addressed bank of all four ways, and then
+in one core cycle selects the bank, compares the tags and checks parity into the hit
+register. The macros' clock is scheduled early for that cycle (see
+`Clock structure and skew schedule`_). A priority encoder (lowest way first) after the
+hit register gives the hit and the queue, three cycles after the accepting cycle.
+Software uses the free cycle between lookups.
+
+Staging buffer and injector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging buffer writes on even cycles and reads on odd cycles, from a phase bit that
+starts at reset. At the end of each odd cycle it takes one line from the lanes, in
+round-robin order, into the lowest free slot, and writes the line into both macros in the
+following even cycle. The slot and queue go on an in-order list, so lines leave in the
+order in which they were staged. With no free slot, the line is taken and dropped, and
+the drop is counted on its queue.
+
+The injector decides on the oldest staged line in an even cycle. It checks the queue, the
+ring's enable, size, parity and fullness, and either sends the line or drops it and frees
+the slot. A line that is sent is read from the staging macros in the next odd cycle and
+reaches the stash output registers at the following edge. One line is decided at a time,
+so the next line's full check sees the new tail. The injector decides only while at most
+one line is held between the read and the port, so the two-entry skid buffer in front of
+``stash_ready`` never overflows.
+
+Throughput
+----------
+
+A port carries 8 bytes every 2.56 ns, and only the winning copy of each pair reaches the
+filter. The smallest message is 12 bytes, the length prefix included. If every byte on
+the wire were message bytes, each unique feed would bring 260.4 million messages a
+second, and the two unique feeds 520.8 million. The filter and the injector each take one
+message every two core cycles, which is 531.25 million a second, 2% above the feeds.
+Headers only lower the message rate, so the bound holds for every packet.
+
+This bound rests on one copy of each packet passing. While a lane fills a gap from the
+other feed, both copies of a pair can pass at once for the length of a packet. The
+buffering ahead of the filter then decides whether beats are lost. This case is open (see
+:doc:`design_review`). The measured message interval also misses its limit (see
+`Verification`_), and a fix is in progress.
+
+The staging buffer and the line buffers absorb bursts. A stash port held not ready fills
+the 64 staging slots and then drops new lines, counted on their queue.
+
+Latency
+-------
+
+The latency counts core edges from the core-side read of the beat that completes a
+message (the edge at which the FIFO's output register loads, see `Receive lane`_) to the
+edge at which the stash port completes that line's handshake. Without contention it must
+be at most 12. The two ``mac_clk`` edges and the pointer crossing ahead of the read are
+outside the count.
+
+Along the path, a message is looked up once its packet has passed and its ID is in, the
+filter answers as described under `Instrument filter`_, and the staging buffer and the
+injector take 5 or 6 edges from ``line_valid`` to the stash handshake (5 when
+``line_valid`` rises in an odd cycle). A lookup waits one cycle when the filter accepted
+another in the cycle before. A message whose ID arrived in an earlier beat than its last
+byte has its filter result by the time it completes, and ``line_valid`` rises one edge
+after the read. The measured worst case is in `Verification`_.
+
+Sizes and margins
+-----------------
+
+The macros take 9,432 um², from nine ``sram_256x64`` of 16.72 x 42.0 um and two
+``sram_64x256`` of 33.25 x 46.8 um. Utilization is the standard-cell area (taps, tree,
+repair and hold buffers included, fill and decap excluded) plus the macro area, over the
+core area, and the target is 56%.
+
+``NUM_QUEUES`` sets most of the ring state. The plan gave 16, and 8 to 24 are accepted.
+It was set after the first synthesis of the whole RTL (run ``sizing``, commit 2b20330),
+to the setting whose count comes nearest the 50,000-cell estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_QUEUES``
+     - cells after synthesis
+   * - 8
+     - 59,807
+   * - 12
+     - 61,821
+   * - 16
+     - 64,165
+   * - 24
+     - 68,561
+
+``NUM_QUEUES`` is therefore 8.
+
+The plan's first outline, 588 rows by 3,834 sites, came from the estimate of the cells.
+The first placement of the full netlist on it reached 62.6% (run ``place-1``), above the
+target before any tree, repair or hold buffer. The outline was then derived from the
+measured area: 639 rows by 4,154 sites (rows of 0.27 um, sites of 0.054 um), a core of
+224.316 x 172.530 um at 1.300:1, long east-west. Placement on it reached 53.1% (run
+``place-2``), which leaves about three points for the tree, repair and hold buffers. The
+die adds 5.4 um on each side of the core. The outline is fixed at RTL freeze, which has
+not been declared yet.
+
+Floorplan
+---------
+
+Data flows from west to east. The four lanes fill a band along the west edge, rx0 at the
+north end to rx3 at the south end, with the ``mac_clk`` FIFO write sides next to the
+pins.
+
+The macros stand in a north row and a south row, flush with the core edge, in
+orientation N or FN only, with their M4 pins facing their logic. Each filter way is a
+tile of its two banks facing each other across a channel of about 12 um. The channel
+holds that way's bank mux, tag compare and parity check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - row
+     - macros, from west to east
+   * - north
+     - channel table (pins west, toward the lanes), way 0, way 1, high staging half
+   * - south
+     - way 2, way 3, low staging half
+
+The staging macros stand about 20 um from the east edge with their pins facing east.
+That east band holds the stash output registers, with ``stash_data`` bits 511:256 at the
+north half of the east edge and bits 255:0 at the south half. The band between the rows
+holds, from west to east, the arbiter, the line buffers, the filter hash and priority
+logic, the staging control and the ring state.
+
+Each macro has a keep-out of a few um. The stock tap insertion skips rows shorter than
+14 um beside a macro, while a tap is needed within 30 um along both wells of every cell.
+The floorplan script therefore puts taps into every row segment of the way-tile channels,
+which hold logic and no blockage. A gap between neighbouring macros narrower than 14 um
+gets a hard blockage. A wider gap gets taps and a soft blockage, so that the placer
+leaves it to buffers and routing.
+
+Clock structure and skew schedule
+---------------------------------
+
+Each tree is built to at most 350 ps of insertion delay (420 ps on ``cfg_clk``, divider
+included) and 80 ps of skew within its domain, outside the schedule. The clock cells are
+LVT, because an RVT tree for ``cfg_clk`` lands at its limit. Register clock wires are
+estimated on M5.
+
+The schedule moves only macro clock pins, and only earlier. Port registers are never
+moved. The first plan is below, and it is set from the placed paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - sinks
+     - offset
+     - path served
+   * - eight filter macros (``u_filter/u_way*_bank*``)
+     - -100 ps
+     - way read, bank mux and tag compare into the hit register
+   * - channel-table macro (``u_arbiter/u_table``)
+     - -60 ps
+     - entry read, forwarding mux, parity check and sequence difference into the entry
+       registers
+   * - two staging macros (``u_stage/u_low``, ``u_stage/u_high``)
+     - -100 ps
+     - 512-bit line read to the stash output registers at the east edge
+
+Every offset is at most 150 ps and must be met on the routed database within 20 ps.
+The schedule is kept in ``constraints/skew_schedule.tsv``. Scan chains avoid
+hold-critical hops between flops of different offsets. The last stage of the flow trims
+each macro tap on the routed wires, moving its buffers to RVT when it is early and to
+SLVT when it is late. On the routed database of run ``route-3`` all eleven macro offsets
+then lie within 8.1 ps of plan at SS. The ``cfg_clk`` registers there land 58.7 ps after
+the ``core_clk`` registers, so their balance is not met yet.
+
+Power grid
+----------
+
+Rails run on M1 and M2. Straps on M5 and M6 cross the core and the macros, whose supply
+pins are on M4. Straps on M8 and M9 lie above the signal layers, and M7 carries only the
+via stacks between them. Signals route on M2 to M7.
+
+Static IR drop must stay within 2% of the supply on each rail at the slow corner (12.6 mV
+at 0.63 V). The power of each ``sram_256x64`` is taken as 2.0 mW and of each
+``sram_64x256`` as 3.0 mW (estimates), 24 mW for the eleven. Over their own outlines this
+is 2.8 W/mm² for the 256x64 macros and 1.9 W/mm² for the 64x256, so the M8 straps
+over the macro rows are wider than over the logic.
+
+The block is fed where the chip grid joins it, not over every strap. There is one
+connection every 50 um for each rail, and each is modelled as several points along the
+M9 straps under a pad about 16 um wide. A single point per connection would overstate the
+drop. The drop is computed by ``signoff ir`` in the first full sign-off pass, with the
+macro powers above, and has not been run yet. The block's own share of the chip's drop is
+discussed in :doc:`integration`.
+
+Scan
+----
+
+The design has full scan with 16 chains, on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Flops are replaced by scan flops after the floorplan and stitched by location after a
+first global placement. Until then the RTL ties ``scan_out`` low. No chain crosses a
+clock domain, so the ``mac_clk``, ``core_clk`` and ``cfg_clk`` flops have chains of their
+own and need no lockup latches. The chains are shared out among the domains by flop
+count, at least one each, and each chain covers a strip of its domain's flops from west
+to east, starting and ending at the south edge, where the scan ports are. No chain ends
+on a synchronizer's first stage. In test mode the reset synchronizers are bypassed, so
+the reset ports control every reset during test, and every clock gate is transparent
+while ``scan_en`` is high.
+
+Verification
+------------
+
+The feed arbitration is model-checked before its RTL (see :doc:`protocol_models`). The
+self-checking testbench is written from :doc:`interface` and this document, not from the
+RTL. It runs in Verilator, and each run prints the figures that the sign-off limits
+bound. These are the figures of the sign-off bench check at commit 47b05f5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 14 32
+
+   * - run
+     - figure
+     - limit
+     - result
+   * - ``+test=workload``
+     - ``lost_beats``, every beat valid on all four ports
+     - 0
+     - 0
+   * - ``+test=latency``
+     - ``latency_cycles``, uncontended, worst case
+     - at most 12
+     - 10, a short first message
+   * - ``+test=saturation``
+     - ``message_interval_cycles``, filter kept busy
+     - at most 2.0
+     - 2.051, over the limit; a fix is in progress
+
+The other runs are ``arbitration``, ``filter``, ``rings``, ``errors``, ``config`` and
+``resets``, and every run passes its own checks at that commit. Between them they cover
+the arbitration cases, the filter ways and table updates, ring full and backpressure,
+malformed packets and parity injection, the register bus, each reset alone and together,
+and the requests-that-meet table of :doc:`interface` except its rows on a far jump's
+commit and on a lane reset. :doc:`design_review` names the cases that cover each
+finding.
