@@ -550,7 +550,7 @@ package mdi_model;
     bit open_valid[NUM_LANES];
     logic [7:0] open_channel[NUM_LANES];
     logic [31:0] open_sequence[NUM_LANES];
-    bit open_far[NUM_LANES];
+    bit open_provisional[NUM_LANES];
     int counters[ARBITER_COUNTERS];
     int counter_slack[ARBITER_COUNTERS];
     bit parity_flag;
@@ -571,7 +571,7 @@ package mdi_model;
       other.open_valid = open_valid;
       other.open_channel = open_channel;
       other.open_sequence = open_sequence;
-      other.open_far = open_far;
+      other.open_provisional = open_provisional;
       other.counters = counters;
       other.counter_slack = counter_slack;
       other.parity_flag = parity_flag;
@@ -603,7 +603,8 @@ package mdi_model;
         end
       end
       for (int l = 0; l < NUM_LANES; l++) begin
-        text = {text, $sformatf("%0d/%h/%h/%0d ", open_valid[l], open_channel[l], open_sequence[l], open_far[l])};
+        text = {text, $sformatf("%0d/%h/%h/%0d ", open_valid[l], open_channel[l], open_sequence[l],
+                                open_provisional[l])};
       end
       return {text, $sformatf("%0d", parity_flag)};
     endfunction
@@ -618,7 +619,8 @@ package mdi_model;
         end
       end
       for (int l = 0; l < NUM_LANES; l++) begin
-        text = {text, $sformatf("%0d/%h/%h/%0d ", open_valid[l], open_channel[l], open_sequence[l], open_far[l])};
+        text = {text, $sformatf("%0d/%h/%h/%0d ", open_valid[l], open_channel[l], open_sequence[l],
+                                open_provisional[l])};
       end
       foreach (counters[c]) begin
         text = {text, $sformatf("%0d ", counters[c])};
@@ -637,7 +639,7 @@ package mdi_model;
     function void forget_all();
       for (int l = 0; l < NUM_LANES; l++) begin
         open_valid[l] = 1'b0;
-        open_far[l] = 1'b0;
+        open_provisional[l] = 1'b0;
         open_channel[l] = '0;
         open_sequence[l] = '0;
       end
@@ -666,37 +668,22 @@ package mdi_model;
         return int'(VERDICT_ERROR);
       end
 
-      // first packet of the channel
+      // first packet of the channel: provisional until its commit
       if (!entry.valid) begin
-        entry = '0;
-        entry.expected = sequence_number + 1;
-        entry.feed = 1'(lane);
-        entry.valid = 1'b1;
-        entries[channel] = entry;
-        open_packet(lane, channel, sequence_number, 1'b0);
+        open_packet(lane, channel, sequence_number, 1'b1);
         counters[ARBITER_PASSED]++;
         return int'(VERDICT_PASS);
       end
 
       difference = signed'(sequence_number - entry.expected);
       if (difference == 0) begin
-        entry.expected = sequence_number + 1;
-        entry.window = entry.window << 1;
-        entry.feed = 1'(lane);
-        entries[channel] = entry;
+        entries[channel] = advanced(entry, lane, sequence_number, difference);
         open_packet(lane, channel, sequence_number, 1'b0);
         counters[ARBITER_PASSED]++;
         return int'(VERDICT_PASS);
       end
       if (difference > 0 && difference < WINDOW_BITS) begin
-        logic [47:0] widened;
-        widened = {24'b0, entry.window} << (difference + 1);
-        widened = widened | (((48'd1 << difference) - 1) << 1);
-        entry.expected = sequence_number + 1;
-        entry.window = widened[23:0];
-        entry.feed = 1'(lane);
-        entry.gap = 1'b1;
-        entries[channel] = entry;
+        entries[channel] = advanced(entry, lane, sequence_number, difference);
         open_packet(lane, channel, sequence_number, 1'b0);
         gap = 1'b1;
         counters[ARBITER_PASSED]++;
@@ -728,54 +715,93 @@ package mdi_model;
       return int'(VERDICT_LATE);
     endfunction
 
-    function void open_packet(input int lane, input logic [7:0] channel, input logic [31:0] sequence_number, input bit far);
+    // entry after sequence_number passed difference 0 .. WINDOW_BITS-1 ahead of expected
+    function channel_state_t advanced(input channel_state_t entry, input int lane, input logic [31:0] sequence_number,
+                                      input int difference);
+      logic [47:0] widened;
+      widened = {24'b0, entry.window} << (difference + 1);
+      widened = widened | (((48'd1 << difference) - 1) << 1);
+      entry.expected = sequence_number + 1;
+      entry.window = widened[23:0];
+      entry.feed = 1'(lane);
+      entry.gap = entry.gap || difference != 0;
+      return entry;
+    endfunction
+
+    function void open_packet(input int lane, input logic [7:0] channel, input logic [31:0] sequence_number,
+                              input bit provisional);
       open_valid[lane] = 1'b1;
       open_channel[lane] = channel;
       open_sequence[lane] = sequence_number;
-      open_far[lane] = far;
+      open_provisional[lane] = provisional;
     endfunction
 
-    // clean end of a passed packet
+    // clean end of a passed packet: a provisional one (first packet or far
+    // jump) is applied from the entry as it is now
     function void commit(input int lane);
-      if (open_valid[lane] && open_far[lane]) begin
+      if (open_valid[lane] && open_provisional[lane]) begin
         channel_state_t entry;
+        logic [31:0] sequence_number;
+        logic signed [31:0] difference;
         entry = entries[open_channel[lane]];
-        entry.expected = open_sequence[lane] + 1;
-        entry.window = FAR_JUMP_WINDOW;
-        entry.gap = 1'b1;
-        entry.feed = 1'(lane);
-        entry.valid = 1'b1;
+        sequence_number = open_sequence[lane];
+        difference = signed'(sequence_number - entry.expected);
+        if (entry.parity_bad) begin
+          entry = '0;
+          counters[ARBITER_PARITY]++;
+          parity_flag = 1'b1;
+        end else if (!entry.valid) begin
+          entry = '0;
+          entry.expected = sequence_number + 1;
+          entry.feed = 1'(lane);
+          entry.valid = 1'b1;
+        end else if (difference >= 0 && difference < WINDOW_BITS) begin
+          entry = advanced(entry, lane, sequence_number, difference);
+        end else if (difference >= WINDOW_BITS) begin
+          entry.expected = sequence_number + 1;
+          entry.window = FAR_JUMP_WINDOW;
+          entry.gap = 1'b1;
+          entry.feed = 1'(lane);
+          counters[ARBITER_FAR_COMMITS]++;
+        end else if (difference >= -WINDOW_BITS) begin
+          entry.window[-difference - 1] = 1'b0;
+        end
         entries[open_channel[lane]] = entry;
-        counters[ARBITER_FAR_COMMITS]++;
       end
       open_valid[lane] = 1'b0;
-      open_far[lane] = 1'b0;
+      open_provisional[lane] = 1'b0;
     endfunction
 
-    // frame error on a passed packet
+    // frame error on a passed packet: a provisional one changes nothing
     function void revoke(input int lane);
       if (open_valid[lane]) begin
-        channel_state_t entry;
-        logic [31:0] behind;
-        entry = entries[open_channel[lane]];
-        if (!open_far[lane]) begin
-          behind = entry.expected - 1 - open_sequence[lane];
-          if (behind < WINDOW_BITS) begin
-            entry.window[behind[4:0]] = 1'b1;
+        if (!open_provisional[lane]) begin
+          channel_state_t entry;
+          logic [31:0] behind;
+          entry = entries[open_channel[lane]];
+          if (entry.parity_bad) begin
+            entry = '0;
+            counters[ARBITER_PARITY]++;
+            parity_flag = 1'b1;
+          end else begin
+            behind = entry.expected - 1 - open_sequence[lane];
+            if (behind < WINDOW_BITS) begin
+              entry.window[behind[4:0]] = 1'b1;
+            end
+            entry.gap = 1'b1;
           end
+          entries[open_channel[lane]] = entry;
         end
-        entry.gap = 1'b1;
-        entries[open_channel[lane]] = entry;
         counters[ARBITER_REVOKES]++;
       end
       open_valid[lane] = 1'b0;
-      open_far[lane] = 1'b0;
+      open_provisional[lane] = 1'b0;
     endfunction
 
     // lane reset: open packets are forgotten
     function void forget(input int lane);
       open_valid[lane] = 1'b0;
-      open_far[lane] = 1'b0;
+      open_provisional[lane] = 1'b0;
     endfunction
 
     // software write of an entry

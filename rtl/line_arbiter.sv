@@ -182,12 +182,19 @@ module line_arbiter
     end
   end
 
+  // open packets of the lanes
+  logic [NUM_LANES-1:0] open_valid;
+  logic [NUM_LANES-1:0] open_provisional;
+  logic [NUM_LANES-1:0][CHANNEL_BITS-1:0] open_channel;
+  logic [NUM_LANES-1:0][31:0] open_sequence;
+
   // decode the accepted request
   logic request_check;
   logic request_commit;
   logic request_revoke;
   logic request_table_read;
   logic request_table_write;
+  logic request_provisional;
   logic request_reads;
   logic request_accept;
   logic [CHANNEL_BITS-1:0] request_channel;
@@ -197,9 +204,13 @@ module line_arbiter
   assign request_revoke = lane_grant && arb_kind[pick_lane] == ARB_REVOKE;
   assign request_table_read = table_grant && !command_write;
   assign request_table_write = table_grant && command_write;
-  assign request_reads = request_check || request_revoke || request_table_read;
   assign request_accept = lane_grant || table_grant;
   assign request_channel = table_grant ? table_address : arb_channel[pick_lane];
+
+  // read the entry, except for a commit or revoke that leaves it alone
+  assign request_provisional = open_provisional[pick_lane];
+  assign request_reads = request_check || (request_commit && request_provisional)
+                         || (request_revoke && !request_provisional) || request_table_read;
 
   // table macro, written by the sweep and the write-back, read at acceptance
   logic table_enable;
@@ -266,12 +277,6 @@ module line_arbiter
     read_sequence <= arb_sequence[pick_lane];
   end
 
-  // open packets of the lanes
-  logic [NUM_LANES-1:0] open_valid;
-  logic [NUM_LANES-1:0] open_far;
-  logic [NUM_LANES-1:0][CHANNEL_BITS-1:0] open_channel;
-  logic [NUM_LANES-1:0][31:0] open_sequence;
-
   // forward the entry being written back to a request two cycles behind
   logic forward;
   logic [63:0] stored_word;
@@ -321,7 +326,7 @@ module line_arbiter
   logic [63:0] entry_word;
   logic entry_parity_bad;
   logic entry_shadowed;
-  logic entry_open_far;
+  logic entry_provisional;
   logic entry_advance;
   logic entry_gapped;
   logic entry_far;
@@ -361,7 +366,7 @@ module line_arbiter
     entry_word <= stored_word;
     entry_parity_bad <= stored_parity_bad;
     entry_shadowed <= shadowed;
-    entry_open_far <= open_far[read_lane];
+    entry_provisional <= open_provisional[read_lane];
     entry_advance <= difference_advance;
     entry_gapped <= difference_gapped;
     entry_far <= difference_far;
@@ -395,9 +400,17 @@ module line_arbiter
   logic check_pass;
   logic check_gap;
   logic window_missing;
+  logic commit_provisional;
+  logic commit_error;
+  logic commit_clean;
+  logic commit_first;
+  logic commit_jump;
+  logic commit_back;
   logic revoke_error;
   logic revoke_mark;
-  logic commit_jump;
+  logic update_advance;
+  logic update_back;
+  logic table_error;
   logic store_enable;
 
   assign entry_fields = entry_word[ENTRY_PROTECTED_BITS-1:0];
@@ -414,11 +427,25 @@ module line_arbiter
   assign check_duplicate = check_window && !window_missing;
   assign check_pass = check_first || check_advance || check_jump || check_fill;
   assign check_gap = (check_advance && entry_gapped) || check_jump;
-  assign revoke_error = entry_revoke && entry_parity_bad;
-  assign revoke_mark = entry_revoke && !entry_parity_bad;
-  assign commit_jump = entry_commit && entry_open_far;
-  assign store_enable = check_first || check_advance || check_fill || check_error || entry_revoke || commit_jump
-                        || entry_table_write;
+
+  // apply a provisional pass at its commit, from the entry as it is now
+  assign commit_provisional = entry_commit && entry_provisional;
+  assign commit_error = commit_provisional && entry_parity_bad;
+  assign commit_clean = commit_provisional && !entry_parity_bad;
+  assign commit_first = commit_clean && !entry_fields.valid;
+  assign commit_jump = commit_clean && entry_fields.valid && entry_far;
+  assign commit_back = commit_clean && entry_fields.valid && entry_back;
+
+  // mark a revoked pass missing, leave the entry alone for a provisional one
+  assign revoke_error = entry_revoke && !entry_provisional && entry_parity_bad;
+  assign revoke_mark = entry_revoke && !entry_provisional && !entry_parity_bad;
+
+  // share the advance and the bit clear between lookups and commits
+  assign update_advance = (check_clean || commit_clean) && entry_fields.valid && entry_advance;
+  assign update_back = (check_clean || commit_clean) && entry_fields.valid && entry_back;
+  assign table_error = check_error || commit_error || revoke_error;
+  assign store_enable = update_advance || check_fill || commit_back || commit_first || commit_jump || revoke_mark
+                        || table_error || entry_table_write;
 
   // shift the window by d + 1, marking the skipped sequences missing
   logic [WINDOW_BITS-2:0] window_filled;
@@ -434,31 +461,30 @@ module line_arbiter
     store_next = '0;
     if (entry_table_write) begin
       store_next = table_data[ENTRY_PROTECTED_BITS-1:0];
-    end else if (check_first) begin
+    end else if (commit_first) begin
       store_next.expected = entry_next_expected;
       store_next.feed = entry_lane[0];
       store_next.valid = 1'b1;
-    end else if (check_advance) begin
+    end else if (update_advance) begin
       store_next.expected = entry_next_expected;
       store_next.window = window_advanced;
       store_next.feed = entry_lane[0];
       store_next.gap = entry_fields.gap || entry_gapped;
       store_next.valid = 1'b1;
-    end else if (check_fill) begin
-      store_next = entry_fields;
-      store_next.window = entry_fields.window & ~entry_select;
-    end else if (revoke_mark) begin
-      store_next = entry_fields;
-      store_next.gap = 1'b1;
-      if (!entry_open_far) begin
-        store_next.window = entry_fields.window | entry_select;
-      end
     end else if (commit_jump) begin
       store_next.expected = entry_next_expected;
       store_next.window = JUMP_WINDOW;
       store_next.feed = entry_lane[0];
       store_next.gap = 1'b1;
       store_next.valid = 1'b1;
+    end else if (update_back) begin
+      // a duplicate takes this value too, but is not written
+      store_next = entry_fields;
+      store_next.window = entry_fields.window & ~entry_select;
+    end else if (revoke_mark) begin
+      store_next = entry_fields;
+      store_next.window = entry_fields.window | entry_select;
+      store_next.gap = 1'b1;
     end
   end
 
@@ -542,17 +568,17 @@ module line_arbiter
 
     logic [CHANNEL_BITS-1:0] channel_held;
     logic [31:0] sequence_held;
-    logic far_held;
+    logic provisional_held;
 
     always_ff @(posedge open_clock) begin
       channel_held <= entry_channel;
       sequence_held <= entry_sequence;
-      far_held <= check_jump;
+      provisional_held <= check_first || check_jump;
     end
 
     assign open_channel[lane] = channel_held;
     assign open_sequence[lane] = sequence_held;
-    assign open_far[lane] = far_held;
+    assign open_provisional[lane] = provisional_held;
   end
 
   // return a software read, finish a software access
@@ -588,7 +614,7 @@ module line_arbiter
       count_event[COUNT_REVOKES] <= entry_revoke;
       count_event[COUNT_JUMPS] <= commit_jump;
       count_event[COUNT_SHADOWED] <= check_shadowed;
-      count_event[COUNT_PARITY] <= check_error || revoke_error;
+      count_event[COUNT_PARITY] <= table_error;
     end
   end
 
