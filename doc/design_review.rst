@@ -147,7 +147,7 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        blocked.
      - critical
      - A jump beyond the window is applied only at the packet's clean end (commit) and
-       forgotten at a revoke. The first packet on an invalid entry is not covered (F2).
+       forgotten at a revoke. The first packet on an invalid entry is provisional too (F2).
      - protocol models; ``+test=arbitration`` "far jump" (revoked, committed,
        shadowed)
      - tested
@@ -221,17 +221,19 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        20 flipped) and ends with a parity error. The entry takes that sequence at once,
        the revoke only marks it missing, and every later packet is late on both feeds.
      - major
-     - None yet. Found by reasoning. Decision D2 of the models holds the first pass
-       until its commit, and the RTL does not follow it.
-     - none
-     - open
+     - Found by reasoning against decision D2. The first packet on an invalid entry is
+       now provisional and applied at its commit (commit aebccb7).
+     - a directed smoke run of the worked case outside the bench, which fails on the old
+       RTL; ``+test=arbitration`` case being added
+     - fixed
    * - F3
      - Expected is 100, both feeds lose 100 to 129, and B also loses 130. B passes 131
        as a far jump. A lags by more than a frame and passes 130 as a far jump while
        B's frame is open. B's commit writes expected 132, and A's commit then writes
        131, so A's copy of 131 passes as well.
      - major
-     - None yet. Found by reasoning. Decision D4 of the models applies the jump from the
-       current entry, and the RTL writes the entry at the commit without reading it.
-     - none
-     - open
+     - Found by reasoning against decision D4. A provisional commit now reads the entry
+       and applies from the current expected sequence (commit aebccb7).
+     - a directed smoke run of the worked case outside the bench, which fails on the old
+       RTL; ``+test=arbitration`` case being added
+     - fixed

@@ -327,8 +327,8 @@ The first row that matches applies.
      - rewritten as not valid
      - parity errors
    * - entry not valid
-     - pass
-     - expected = sequence + 1, window 0, feed = this feed, gap 0, valid
+     - pass (provisional)
+     - unchanged until the packet ends (see below)
      - passed
    * - d = 0
      - pass
@@ -357,16 +357,20 @@ The first row that matches applies.
      - late
 
 The arbiter remembers, for each lane, the packet that it passed until the lane reports
-that packet's end. A clean end (commit) closes it. For a jump of 24 or more (a far
-jump), the commit then applies the jump: expected = sequence + 1, the 23 sequences below
-the packet marked missing, and the gap flag set (see also `Requests that meet`_). A frame
-error (revoke) marks the packet's sequence missing again if it lies in the window, sets
-the gap flag and forgets a pending jump, so the other feed's copy can still pass. A
-corrupted sequence number that looks like a far jump therefore never moves a valid entry.
-The first packet on an entry that is not valid is applied at once, so a corrupted
-sequence there does set the channel's expected sequence, and you must then rewrite the
-entry. The arbiter counts revokes, and commits that apply a far jump. A revoke that finds
-a parity error in the entry rewrites it as not valid and counts a parity error.
+that packet's end. Two kinds of pass are provisional and leave the entry unchanged at the
+header: the first packet on an entry that is not valid, and a jump of 24 or more (a far
+jump). A clean end (commit) of a provisional pass reads the entry as it stands then and
+applies the packet to it: an entry that is not valid becomes valid with expected =
+sequence + 1, window 0, gap 0 and this feed; a sequence 0 to 23 ahead advances as in the
+table; 24 or more ahead sets expected = sequence + 1, the 23 sequences below it missing
+and the gap flag; a sequence up to 24 behind clears its window bit; one further behind
+changes nothing. Commits therefore apply in the order they arrive, from the current entry.
+A frame error (revoke) of a provisional pass changes nothing. A revoke of any other pass
+marks the packet's sequence missing again if it lies in the window and sets the gap flag,
+so the other feed's copy can still pass. A corrupted sequence number, first packet
+included, therefore never moves the entry. The arbiter counts revokes, and commits that
+apply a jump of 24 or more. A revoke or provisional commit that finds a parity error in
+the entry rewrites it as not valid and counts a parity error.
 
 The gap bit of a line's descriptor is set on every line of a packet that passed with a
 gap. A window of 24 is the largest A/B skew, in packets per channel, that the block

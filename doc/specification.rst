@@ -207,11 +207,9 @@ a packet in flight a duplicate, and hold a far jump (24 or more ahead of the exp
 sequence) until the packet ends cleanly. A lane reset clears the lane's open packet
 without a revoke (see :doc:`interface`).
 
-The RTL departs from three decisions of :doc:`protocol_models`. The first packet on an
-invalid entry is applied at once rather than at its commit (D2). A far jump's commit
-writes the entry without reading it, so it does not start from the current expected
-sequence (D4). A revoke of a far jump sets the gap flag (D5). :doc:`design_review` gives
-the failing cases of the first two as F2 and F3.
+The first packet on an invalid entry is provisional too, and a provisional commit applies
+from the entry as read through the pipeline, so the RTL follows decisions D2, D4 and D5 of
+:doc:`protocol_models` (commit aebccb7).
 
 After every core reset, the SRAMs hold random data (also after power-up and scan), so a
 sweep writes an all-zero entry into all 256 addresses of the nine ``sram_256x64`` in
