@@ -5,13 +5,16 @@ include tools/tools.mk
 DESIGN := loggia_mdi
 FLOW_BUILD := build/flow
 FLOW_HOME ?= /opt/orfs/flow
+KLAYOUT ?= klayout
 RTL_FILES ?= rtl/mdi_pkg.sv $(filter-out rtl/mdi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export FLOW_BUILD FLOW_HOME FLOW_THREADS RTL_FILES
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
+SKEW_SCHEDULE := constraints/skew_schedule.tsv
+CORNER_FILES := flow/corners.tcl $(SKEW_SCHEDULE)
 LOGS := $(FLOW_BUILD)/logs
 
-.PHONY: all synth floorplan scan pdn place stitch detail-place flow ci-flow \
+.PHONY: all synth floorplan scan pdn place stitch detail-place cts shift-balance route finish gds layout-picture handoff signoff flow ci-flow \
         check-flow check-flow-fails check-floorplan check-floorplan-fails signoff-early clean-flow FORCE
 
 all: detail-place
@@ -30,10 +33,10 @@ $(FLOW_BUILD)/$(1).inputs: $(2) FORCE | $(FLOW_BUILD)
 endef
 
 # Run one layout stage: flow/NAME.tcl reads the previous checkpoint and
-# writes NAME.odb and NAME.def
+# writes NAME.odb and NAME.def, or CHECKPOINT.odb and .def if given
 define layout_stage
 $(eval $(call stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) constraints/func.sdc $(2),$(LAYOUT)))
-$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs | $(LOGS)
+$(FLOW_BUILD)/$(or $(3),$(1)).odb: $(FLOW_BUILD)/$(1).inputs | $(LOGS)
 	@echo "== $(1)"
 	@$(LAYOUT) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
 	  || { tail -20 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }
@@ -55,6 +58,43 @@ $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/scan_swap.odb))
 $(eval $(call layout_stage,place,$(FLOW_BUILD)/pdn.odb))
 $(eval $(call layout_stage,stitch,$(FLOW_BUILD)/place.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_BUILD)/stitch.odb))
+$(eval $(call layout_stage,cts,$(FLOW_BUILD)/detail_place.odb $(CORNER_FILES)))
+$(eval $(call layout_stage,shift_balance,$(FLOW_BUILD)/cts.odb $(CORNER_FILES) constraints/shift.sdc))
+$(eval $(call layout_stage,route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
+$(eval $(call layout_stage,finish,$(FLOW_BUILD)/route.odb $(CORNER_FILES),final))
+
+# GDS: the final DEF with the kit's cell layouts
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds_merge.py | $(LOGS)
+	@echo "== gds"
+	@$(KLAYOUT) -zz -r flow/gds_merge.py -rd design_def=$(FLOW_BUILD)/final.def -rd gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; echo "gds failed, see $(LOGS)/gds.log"; exit 1; }
+
+# Layout picture for the README, generated and committed
+doc/layout.png: $(FLOW_BUILD)/final.gds flow/layout_image.py
+	@echo "== layout picture"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/layout_image.py -rd gds=$< -rd png=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/layout_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/layout_image.log; exit 1; }
+
+# Hand-off views, one corner a session
+HANDOFF := build/handoff
+HANDOFF_VIEWS := $(HANDOFF)/loggia_mdi.gds $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi.v \
+  $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggia_mdi_fast.lib \
+  $(HANDOFF)/loggia_mdi_slow.spef $(HANDOFF)/loggia_mdi_fast.spef
+$(HANDOFF)/loggia_mdi_%.lib: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(CORNER_FILES) | $(LOGS)
+	@mkdir -p $(HANDOFF)
+	@echo "== handoff $*"
+	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) $(LAYOUT) -log $(LOGS)/handoff_$*.log flow/handoff.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(LOGS)/handoff_$*.log; echo "handoff failed, see $(LOGS)/handoff_$*.log"; exit 1; }
+	@! grep -E $(LAYOUT_ERRORS) $(LOGS)/handoff_$*.log
+$(HANDOFF)/loggia_mdi_slow.spef $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi.v: $(HANDOFF)/loggia_mdi_slow.lib
+	@true
+$(HANDOFF)/loggia_mdi_fast.spef: $(HANDOFF)/loggia_mdi_fast.lib
+	@true
+$(HANDOFF)/loggia_mdi.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -63,6 +103,26 @@ pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
 stitch: $(FLOW_BUILD)/stitch.odb
 detail-place: $(FLOW_BUILD)/detail_place.odb
+cts: $(FLOW_BUILD)/cts.odb
+shift-balance: $(FLOW_BUILD)/shift_balance.odb
+route: $(FLOW_BUILD)/route.odb
+finish: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+layout-picture: doc/layout.png
+
+handoff: $(HANDOFF_VIEWS) constraints/func.sdc constraints/shift.sdc $(SKEW_SCHEDULE)
+	cp constraints/func.sdc constraints/shift.sdc $(SKEW_SCHEDULE) $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# Sign-off: every stage from a clean checkout to GDS, the sign-off command
+# and the project's own scripts, which are added to SIGNOFF_SCRIPTS
+SIGNOFF_SCRIPTS ?=
+signoff: $(FLOW_BUILD)/final.gds handoff
+	@status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$script"; $(MAKE) --no-print-directory $$script || status=1; \
+	done; \
+	exit $$status
 flow: detail-place
 
 # Checks on the placed design
@@ -115,3 +175,171 @@ ci-flow: check-flow check-flow-fails check-floorplan check-floorplan-fails
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Own measurements
+# Targets that sign-off does not measure: the clock trees against the
+# skew schedule, area shares, scan shift through every chain and a
+# four-state run of the RTL. Each -fails target runs its check on a
+# faulty case and requires every fault that the case lists to show.
+
+include tools/sim.mk
+
+MEASURE_BUILD := build/measure
+MEASURE_DB ?= $(FLOW_BUILD)/final.odb
+SCAN_DB ?= $(FLOW_BUILD)/stitch.odb
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+KIT_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
+MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
+MEASURE_LINES := '^(PASS|FAIL|NOTE|  |measuring|parasitics|schedule|applying|moved|clock|area|placed|counting|chain|scan|tracing|wrote build|Error)'
+
+.PHONY: measure measure-fails clock-report clock-report-fails area-report area-report-fails \
+        scan-sim scan-sim-fails xcheck xcheck-fails
+
+$(MEASURE_BUILD):
+	@mkdir -p $@
+
+# Run a measurement script in a fresh layout session: $(1) script,
+# $(2) log, $(3) case, $(4) more settings
+define measure_script
+MEASURE_DB=$(MEASURE_DB) MEASURE_CASE=$(3) $(4) $(LAYOUT) -log $(MEASURE_BUILD)/$(2).log $(1) > /dev/null 2>&1; \
+  status=$$?; grep -E $(MEASURE_LINES) $(MEASURE_BUILD)/$(2).log
+endef
+
+# Require a run to fail with every fault that its case lists: $(1) case,
+# $(2) log
+define expect_measure_faults
+if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
+  sed -n 's/^\(#\|\/\/\) expect //p' $(1) | while read -r check; do \
+    grep -qE "^FAIL $$check[:_]" $(MEASURE_BUILD)/$(2).log || { echo "fault not found: $$check"; exit 1; }; \
+  done || exit 1; \
+  echo "every fault of $(1) was found"
+endef
+
+# Insertion delay, skew, scheduled offsets and clock slew, in each mode at
+# both corners, one session each
+clock-report: $(MEASURE_DB) | $(MEASURE_BUILD)
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    echo "== clock-report $$mode $$corner"; \
+	    $(call measure_script,scripts/clock_report.tcl,clock_$${mode}_$${corner},,MEASURE_MODE=$$mode MEASURE_CORNER=$$corner); \
+	    [ $$status -eq 0 ] || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+clock-report-fails: $(MEASURE_DB) | $(MEASURE_BUILD)
+	@echo "== clock-report on tests/cases/clock_faults.tcl, which must fail"
+	@$(call measure_script,scripts/clock_report.tcl,clock_fails,tests/cases/clock_faults.tcl,MEASURE_MODE=func MEASURE_CORNER=SS); \
+	  $(call expect_measure_faults,tests/cases/clock_faults.tcl,clock_fails)
+
+# Utilization, hold buffer and SLVT shares, placed cells
+area-report: $(MEASURE_DB) | $(MEASURE_BUILD)
+	@echo "== area-report"
+	@$(call measure_script,scripts/area_report.tcl,area,,); exit $$status
+
+area-report-fails: $(MEASURE_DB) | $(MEASURE_BUILD)
+	@echo "== area-report on tests/cases/area_faults.tcl, which must fail"
+	@$(call measure_script,scripts/area_report.tcl,area_fails,tests/cases/area_faults.tcl,); \
+	  $(call expect_measure_faults,tests/cases/area_faults.tcl,area_fails)
+
+# Scan shift through every chain of a netlist: $(1) log, $(2) netlist to
+# simulate, $(3) netlist to write from SCAN_DB, $(4) case. The kit gives
+# cell models in RVT only, and its LVT and SLVT cells behave alike, so
+# they are simulated under the RVT names.
+define scan_sim
+MEASURE_DB=$(SCAN_DB) MEASURE_LENGTHS=$(MEASURE_BUILD)/$(1)_lengths.txt MEASURE_NETLIST=$(3) MEASURE_CASE=$(4) \
+  $(LAYOUT) -log $(MEASURE_BUILD)/$(1)_lengths.log scripts/scan_lengths.tcl > /dev/null 2>&1; \
+  status=$$?; grep -E $(MEASURE_LINES) $(MEASURE_BUILD)/$(1)_lengths.log; \
+  [ $$status -eq 0 ] || exit 1; \
+  echo "simulating $(2)"; \
+  sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' $(2) > $(MEASURE_BUILD)/$(1)_netlist.v; \
+  $(call simulate,scan_shift_tb,$(SIM_NETLIST_OPTIONS) tests/scan/scan_shift_tb.sv $(MEASURE_BUILD)/$(1)_netlist.v \
+    $(KIT_CELL_MODELS) $(MACRO_MODELS) +lengths=$(MEASURE_BUILD)/$(1)_lengths.txt) > $(MEASURE_BUILD)/$(1).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|read|shifting|scan shift|ERROR|Error|error)' $(MEASURE_BUILD)/$(1).log
+endef
+
+# The final netlist once it exists, else one written from SCAN_DB
+scan-sim: $(SCAN_DB) | $(MEASURE_BUILD)
+	@echo "== scan-sim, chains of $(SCAN_DB)"
+	@if [ -f $(SCAN_NETLIST) ]; then \
+	  $(call scan_sim,scan_sim,$(SCAN_NETLIST),,); \
+	else \
+	  $(call scan_sim,scan_sim,$(MEASURE_BUILD)/scan_written.v,$(MEASURE_BUILD)/scan_written.v,); \
+	fi; \
+	exit $$status
+
+scan-sim-fails: $(SCAN_DB) | $(MEASURE_BUILD)
+	@echo "== scan-sim on tests/cases/scan_faults.tcl, which must fail"
+	@$(call scan_sim,scan_fails,$(MEASURE_BUILD)/scan_faults.v,$(MEASURE_BUILD)/scan_faults.v,tests/cases/scan_faults.tcl); \
+	  $(call expect_measure_faults,tests/cases/scan_faults.tcl,scan_fails)
+
+# Four-state run of the RTL through each reset and some bus traffic
+XCHECK_FILES := tests/xcheck/reset_xcheck_tb.sv $(RTL_FILES) sim/kit_cells.v $(MACRO_MODELS)
+XCHECK_LINES := '^(FAIL|X at|read|wrote|ERROR|four-state|power-up|checking|all resets|[a-z_]+ low)'
+
+xcheck: | $(MEASURE_BUILD)
+	@echo "== xcheck"
+	@$(call simulate,reset_xcheck_tb,$(XCHECK_FILES)) > $(MEASURE_BUILD)/xcheck.log 2>&1; \
+	  status=$$?; grep -E $(XCHECK_LINES) $(MEASURE_BUILD)/xcheck.log; exit $$status
+
+xcheck-fails: | $(MEASURE_BUILD)
+	@echo "== xcheck on tests/cases/xcheck_faults.sv, which must fail"
+	@$(call simulate,reset_xcheck_tb xcheck_faults,$(XCHECK_FILES) tests/cases/xcheck_faults.sv) \
+	  > $(MEASURE_BUILD)/xcheck_fails.log 2>&1; \
+	  status=$$?; grep -E $(XCHECK_LINES) $(MEASURE_BUILD)/xcheck_fails.log; \
+	  $(call expect_measure_faults,tests/cases/xcheck_faults.sv,xcheck_fails)
+
+measure: clock-report area-report scan-sim xcheck
+
+measure-fails: clock-report-fails area-report-fails scan-sim-fails xcheck-fails
+
+# Equivalence check
+# The stitched netlist against the RTL in functional mode. Only a proof
+# passes, and equiv-fails must see the difference in a netlist with one
+# gate changed by tests/cases/equiv_gate_swap.tcl.
+include tools/equiv.mk
+EQUIV_BUILD := build/equiv
+
+.PHONY: equiv equiv-fails
+
+# Write the netlist of the stitched design: $(1) folder, $(2) case
+define write_netlist
+mkdir -p $(1); \
+  NETLIST_DB=$(FLOW_BUILD)/stitch.odb NETLIST_FILE=$(1)/stitch.v NETLIST_CASE=$(2) \
+  $(LAYOUT) -log $(1)/write_netlist.log scripts/write_netlist.tcl > /dev/null 2>&1 \
+  && ! grep -E $(LAYOUT_ERRORS) $(1)/write_netlist.log \
+  || { tail -20 $(1)/write_netlist.log; echo "FAIL equiv: no netlist written, see $(1)/write_netlist.log"; exit 1; }
+endef
+
+equiv: $(FLOW_BUILD)/stitch.odb
+	@echo "== equiv: stitched netlist against the RTL, where no answer is a failure"
+	@$(call write_netlist,$(EQUIV_BUILD)/stitched,)
+	@$(EQUIV_CHECK) $(EQUIV_BUILD)/stitched/stitch.v $(EQUIV_BUILD)/stitched
+
+equiv-fails: $(FLOW_BUILD)/stitch.odb
+	@echo "== equiv on tests/cases/equiv_gate_swap.tcl, which must differ"
+	@$(call write_netlist,$(EQUIV_BUILD)/gate_swap,tests/cases/equiv_gate_swap.tcl)
+	@grep '^changed' $(EQUIV_BUILD)/gate_swap/write_netlist.log
+	@$(EQUIV_CHECK) $(EQUIV_BUILD)/gate_swap/stitch.v $(EQUIV_BUILD)/gate_swap different
+
+SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck
+
+# Continuous integration
+# The function checks on the sources, the flow through global placement
+# with its checks, the equivalence of its netlist with the RTL, and the
+# early sign-off of the placed design. Each step runs even when one before
+# it failed; the last line counts them.
+CI_STEPS := ci-function ci-flow equiv signoff-early
+
+.PHONY: ci ci-function model
+
+ci:
+	@scripts/run_steps.sh $(CI_STEPS)
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model

@@ -65,7 +65,17 @@ set south_y $core_y
 proc place_sram {master pattern x y orient} {
   set inst [find_instance $master $pattern]
   $inst setOrient [dict get {N R0 FN MY} $orient]
-  $inst setLocation [dbu $x] [dbu $y]
+  # Put the M4 pins on the M4 tracks, inward from the core edge, or the
+  # router finds no way into them
+  set pitch [dbu 0.048]
+  set y_dbu [dbu $y]
+  if {$y < $::core_y + $::core_height / 2} {
+    set y_dbu [expr {(($y_dbu + $pitch - 1) / $pitch) * $pitch}]
+  } else {
+    set y_dbu [expr {($y_dbu / $pitch) * $pitch}]
+  }
+  set y [microns $y_dbu]
+  $inst setLocation [dbu $x] $y_dbu
   $inst setPlacementStatus FIRM
   puts "placed [$inst getName] at [format {%.3f %.3f} $x $y] $orient"
   return $inst

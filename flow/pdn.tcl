@@ -34,16 +34,21 @@ add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 3.2 -pitch 8.0 -offset [
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset [expr {$row_band + $logic_band + 1.0}] \
   -number_of_straps [expr {int($row_band / 6.0)}]
 
+# M7 straps under the M9 straps, which carry the M6 straps up to M8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.528
+
 # M9 straps; the chip grid joins the block on these
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
-# Vias. M6 and M8 both run east-west, so the M8 straps drop onto the M5
-# straps where they cross, and M6 and M7 carry only those stacks. The cut
-# pitches keep the stacked cuts apart as the rule deck asks.
+# Vias between neighbouring layers only. A stack from M5 straight to M8
+# leaves M6 and M7 pads as tall as the M8 strap is wide, which breaks the
+# deck's largest M6 width and its V7 enclosure. The cut pitches keep the
+# cuts apart as the rule deck asks.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid on the SRAMs' M4 supply pins

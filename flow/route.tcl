@@ -1,0 +1,47 @@
+# Global and detailed routing
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+open_corners shift_balance
+set_propagated_clock [all_clocks]
+
+set_dont_use $DONT_USE_CELLS
+set block [ord::get_db_block]
+set reports $RESULTS_DIR/reports
+
+# Global route, with a quarter of each layer kept for the detailed router
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER 0.25
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route: slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
+
+# Repair on the global routes, then route the changed nets again
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 3
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+clock_report $reports/route_global_clocks.rpt
+slack_report $reports/route_global_slack.rpt
+
+# Detailed route
+# The SRAM pins lie off the M4 track grid, so tracks are let move to them
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -spread_off_track
+check_antennas -report_file $reports/route_antennas.rpt
+
+save_stage route
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+write_spef $RESULTS_DIR/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $RESULTS_DIR/route.spef
+}
+clock_report $reports/route_clocks.rpt
+slack_report $reports/route_slack.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/route_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $reports/route_paths.rpt

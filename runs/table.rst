@@ -1,0 +1,132 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at the slow corner (SS) in ``func``,
+WNS and TNS in ps, hold as the worst hold slack in ps. Placement rows use
+ideal clocks and placement parasitics. Area is the standard-cell area in um²
+without the 9,432 um² of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - sizing
+     - 2b20330
+     - synthesis, ``NUM_QUEUES`` 8, 12, 16, 24
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,807 to 68,561
+     - 9,187 (8 queues)
+     - :doc:`2026-12-23-sizing`
+   * - place-1
+     - bdf38a8
+     - detailed placement, 588 x 3,834 outline
+     - -78.1
+     - -243.7
+     - +9.2
+     - n/a
+     - n/a
+     - 65,344
+     - 11,129
+     - :doc:`2026-12-23-first-placement`
+   * - place-2
+     - affd075
+     - detailed placement, 639 x 4,154 outline
+     - -18.9
+     - -18.9
+     - +11.4
+     - n/a
+     - n/a
+     - 65,269
+     - 11,118
+     - :doc:`2026-12-23-first-placement`
+   * - cts-1
+     - after affd075
+     - clock tree, first settings
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-23-clock-tree`
+   * - cts-2
+     - after affd075
+     - clock tree, divider and SRAM taps
+     - +15.7
+     - 0
+     - -80.9
+     - n/a
+     - n/a
+     - 69,734
+     - 11,591
+     - :doc:`2026-12-23-clock-tree`
+   * - route-1
+     - after affd075
+     - global route; detailed route stopped (DRT-0073)
+     - +10.9
+     - 0
+     - +6.1
+     - 0
+     - n/a
+     - 72,833
+     - 11,897
+     - :doc:`2026-12-23-route`
+   * - route-2
+     - after affd075
+     - detailed route, macros on the M4 tracks
+     - -61.3
+     - -122.4
+     - +7.1
+     - 0
+     - 0
+     - 72,833
+     - 11,897
+     - :doc:`2026-12-23-route`
+   * - route-3
+     - after affd075
+     - GDS, extracted
+     - +25.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 71,064
+     - 11,750
+     - :doc:`2026-12-23-route`
+   * - signoff-1
+     - after affd075
+     - whole sign-off of route-3
+     - +33.3
+     - 0
+     - -188.6 (shift)
+     - 0
+     - 791
+     - 71,064
+     - 11,750
+     - :doc:`2026-12-23-signoff-1`
+   * - route-4
+     - after b06d504
+     - GDS, extracted; trunk, M7 straps, shift balance and repair
+     - +11.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 72,301
+     - 11,784
+     - :doc:`2026-12-23-signoff-1`
