@@ -71,6 +71,7 @@ module msg_buffer
   logic [1:0] abandoned;
   logic [1:0] verified;
   logic [1:0] id_in;
+  logic [1:0] id_fresh;
   logic [1:0] sent;
   logic [1:0] result_in;
   logic [1:0] hit;
@@ -91,6 +92,8 @@ module msg_buffer
   logic tail;
   logic filling_valid;
   logic filling;
+  logic starved;
+  logic held_back;
 
   // line register state
   logic out_full;
@@ -190,38 +193,53 @@ module msg_buffer
     assign channel[b] = channel_value;
   end
 
-  // filter lookups, oldest message first
+  // Offer only a message sure to complete, so that no overflow wastes a
+  // filter slot: its last beat is in, or its ID came after the FIFO ran empty.
   logic [1:0] tag_blocked;
-  logic [1:0] pending;
-  logic comb_start;
-  logic comb_continue;
-  logic lookup_accept;
+  logic [1:0] last_in;
+  logic [1:0] eligible;
+  logic candidate_found;
+  logic candidate_tag;
+  logic lookup_load;
+  logic issue;
 
-  for (genvar b = 0; b < 2; b++) begin : g_pending
+  for (genvar b = 0; b < 2; b++) begin : g_eligible
     assign tag_blocked[b] = out_waiting & (out_tag == 1'(b));
-    assign pending[b] = busy[b] & verified[b] & id_in[b] & ~sent[b] & ~tag_blocked[b];
+    // a beat held back by the next message's start ends this one
+    assign last_in[b] = (continue_end | held_back) & (filling == 1'(b));
+    assign eligible[b] = busy[b] & verified[b] & ~abandoned[b] & ~sent[b] & ~tag_blocked[b] & (complete[b] | last_in[b] | (id_in[b] & id_fresh[b]));
   end
 
-  // Look up an ID completed by the beat being written in the same cycle.
-  assign comb_start = start_valid & start_passed & (start_offset <= 3'(8 - ID_END)) & ~tag_blocked[tail];
-  // A message of 12 bytes or more has its ID after its first continuation
-  // beat, which can be looked up as soon as it is offered, popped or not.
-  assign comb_continue = continue_offered & filling_valid & verified[filling] & ~id_in[filling] & ~sent[filling] & ~tag_blocked[filling];
+  // issue in message order
+  assign candidate_tag = sent[head] ? ~head : head;
+  assign candidate_found = eligible[candidate_tag];
 
-  always_comb begin
-    lookup_valid = 1'b1;
-    if (pending[head]) begin
-      lookup_tag = head;
-    end else if (pending[~head]) begin
-      lookup_tag = ~head;
-    end else begin
-      lookup_tag = (filling_valid & ~id_in[filling]) ? filling : tail;
-      lookup_valid = comb_start | comb_continue;
+  // hold the lookup in registers until the filter takes it
+  assign lookup_load = ~lookup_valid | lookup_ready;
+  assign issue = lookup_load & candidate_found;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      lookup_valid <= 1'b0;
+      lookup_tag <= 1'b0;
+    end else if (lookup_load) begin
+      lookup_valid <= candidate_found;
+      lookup_tag <= candidate_tag;
     end
   end
 
-  assign lookup_id = live_id[lookup_tag];
-  assign lookup_accept = lookup_valid & lookup_ready;
+  logic lookup_clock;
+
+  clock_gate u_lookup_gate (
+    .clock(clock),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clock(lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
+    lookup_id <= live_id[candidate_tag];
+  end
 
   // filter results, by tag
   logic result_to_out;
@@ -244,8 +262,8 @@ module msg_buffer
   assign known = result_in[head] | result_to_buffer[head];
   assign known_hit = result_in[head] ? hit[head] : result_hit;
   assign known_queue = result_in[head] ? queue[head] : result_queue;
-  assign drop = busy[head] & (abandoned[head] ? (~(sent[head] | (verified[head] & id_in[head])) | known) : (complete[head] & verified[head] & known & ~known_hit));
-  assign transfer = busy[head] & ~abandoned[head] & complete[head] & verified[head] & (sent[head] | known) & ~(known & ~known_hit) & ~out_full;
+  assign drop = busy[head] & (abandoned[head] ? (~sent[head] | known) : (complete[head] & verified[head] & known & ~known_hit));
+  assign transfer = busy[head] & ~abandoned[head] & complete[head] & verified[head] & (sent[head] | known) & ~(known & ~known_hit) & (~out_full | (line_valid & line_ready));
   assign retire = drop | transfer;
 
   // buffer control
@@ -256,6 +274,7 @@ module msg_buffer
       abandoned <= '0;
       verified <= '0;
       id_in <= '0;
+      id_fresh <= '0;
       sent <= '0;
       result_in <= '0;
       hit <= '0;
@@ -271,6 +290,8 @@ module msg_buffer
       head <= 1'b0;
       tail <= 1'b0;
       filling_valid <= 1'b0;
+      starved <= 1'b0;
+      held_back <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (write_start[b]) begin
@@ -279,7 +300,8 @@ module msg_buffer
           abandoned[b] <= abandon;
           verified[b] <= start_verified;
           id_in[b] <= position_next[b] >= 6'(ID_END);
-          sent[b] <= lookup_accept & (lookup_tag == 1'(b));
+          id_fresh[b] <= starved & (position_next[b] >= 6'(ID_END));
+          sent[b] <= 1'b0;
           result_in[b] <= 1'b0;
           open[b] <= 1'b1;
           error[b] <= start_error;
@@ -296,6 +318,9 @@ module msg_buffer
               length[b] <= message_length;
             end
             id_in[b] <= 1'b1;
+            if (~id_in[b]) begin
+              id_fresh[b] <= starved;
+            end
             complete[b] <= continue_end;
           end
           if (abandon & ~start_valid & filling_valid & (filling == 1'(b))) begin
@@ -314,7 +339,7 @@ module msg_buffer
           if (frame_end) begin
             open[b] <= 1'b0;
           end
-          if (lookup_accept & (lookup_tag == 1'(b))) begin
+          if (issue & (candidate_tag == 1'(b))) begin
             sent[b] <= 1'b1;
           end
           if (result_to_buffer[b]) begin
@@ -327,6 +352,10 @@ module msg_buffer
           end
         end
       end
+
+      // note the FIFO running empty or a beat held back inside a message
+      starved <= filling_valid & ~continue_offered;
+      held_back <= filling_valid & continue_offered & ~continue_valid;
 
       // ring pointers
       if (start_valid) begin
@@ -462,7 +491,7 @@ module msg_buffer
   // invariants
   always_ff @(posedge clock) begin
     if (reset_n) begin
-      assert (~(comb_start & comb_continue));
+      assert (~(held_back & continue_valid) | continue_end | abandon);
       assert (~start_valid | ~busy[tail]);
       assert (~continue_valid | filling_valid);
       for (int b = 0; b < 2; b++) begin

@@ -30,7 +30,7 @@ module rx_fifo (
   output logic beat_stamp_parity_error
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
   localparam int STAMP_DEPTH = 4;
   localparam int ENTRY_BITS = 76;
   localparam int STAMP_BITS = 65;
@@ -55,9 +55,9 @@ module rx_fifo (
   logic in_stamp_parity_error;
 
   // write side state, mac_clock
-  logic [3:0] write_pointer;
-  logic [3:0] write_gray;
-  logic [3:0] read_gray_mac;
+  logic [4:0] write_pointer;
+  logic [4:0] write_gray;
+  logic [4:0] read_gray_mac;
   logic [2:0] stamp_write_pointer;
   logic [2:0] stamp_write_gray;
   logic [2:0] stamp_read_gray_mac;
@@ -74,13 +74,13 @@ module rx_fifo (
   logic write_entry;
   logic write_stamp;
   logic [ENTRY_BITS-1:0] write_word;
-  logic [3:0] write_pointer_next;
+  logic [4:0] write_pointer_next;
   logic [2:0] stamp_write_pointer_next;
 
   // read side state, core_clock
-  logic [3:0] read_pointer;
-  logic [3:0] read_gray;
-  logic [3:0] write_gray_core;
+  logic [4:0] read_pointer;
+  logic [4:0] read_gray;
+  logic [4:0] write_gray_core;
   logic [2:0] stamp_read_pointer;
   logic [2:0] stamp_read_gray;
   logic [2:0] stamp_write_gray_core;
@@ -93,7 +93,7 @@ module rx_fifo (
   logic stamp_pop;
   logic output_load;
   logic stamp_load;
-  logic [3:0] read_pointer_next;
+  logic [4:0] read_pointer_next;
   logic [2:0] stamp_read_pointer_next;
 
   logic [ENTRY_BITS-1:0] entry_word [DEPTH];
@@ -126,7 +126,7 @@ module rx_fifo (
   assign in_stamp_parity_error = mdi_pkg::parity64(in_stamp) != in_stamp_parity;
 
   // compare Gray pointers, full when the top two bits differ
-  assign full = write_gray == {~read_gray_mac[3:2], read_gray_mac[1:0]};
+  assign full = write_gray == {~read_gray_mac[4:3], read_gray_mac[2:0]};
   assign stamp_full = stamp_write_gray == {~stamp_read_gray_mac[2:1], stamp_read_gray_mac[0]};
 
   // The abort entry takes the place of the tlast beat that ends a discard,
@@ -150,7 +150,7 @@ module rx_fifo (
     end
   end
 
-  assign write_pointer_next = write_pointer + 4'd1;
+  assign write_pointer_next = write_pointer + 5'd1;
   assign stamp_write_pointer_next = stamp_write_pointer + 3'd1;
 
   // write side control
@@ -194,7 +194,7 @@ module rx_fifo (
 
     clock_gate u_gate (
       .clock(mac_clock),
-      .enable(write_entry & (write_pointer[2:0] == 3'(i))),
+      .enable(write_entry & (write_pointer[3:0] == 4'(i))),
       .test_enable(scan_en),
       .gated_clock(entry_clock)
     );
@@ -227,7 +227,7 @@ module rx_fifo (
 
   // pointers across the domains
   sync_cell #(
-    .WIDTH(4)
+    .WIDTH(5)
   ) u_write_sync (
     .clock(core_clock),
     .data_in(write_gray),
@@ -243,7 +243,7 @@ module rx_fifo (
   );
 
   sync_cell #(
-    .WIDTH(4)
+    .WIDTH(5)
   ) u_read_sync (
     .clock(mac_clock),
     .data_in(read_gray),
@@ -268,7 +268,7 @@ module rx_fifo (
   assign stamp_pop = pop & beat_start;
   assign output_load = ~empty & (~output_valid | pop);
   assign stamp_load = ~stamp_empty & (~stamp_valid | stamp_pop);
-  assign read_pointer_next = read_pointer + 4'd1;
+  assign read_pointer_next = read_pointer + 5'd1;
   assign stamp_read_pointer_next = stamp_read_pointer + 3'd1;
 
   // read side control
@@ -295,7 +295,7 @@ module rx_fifo (
   end
 
   // read muxes, the only readers of the storage
-  assign read_word = entry_word[read_pointer[2:0]];
+  assign read_word = entry_word[read_pointer[3:0]];
   assign stamp_read_word = stamp_word[stamp_read_pointer[1:0]];
 
   // output register
