@@ -77,24 +77,6 @@ set resets [get_ports {core_rst_n mac_rst_n cfg_rst_n}]
 set_max_delay -ignore_clock_latency 940 -from $resets -to [all_registers -async_pins]
 # Cut hold on the asynchronous resets, whose release the synchronizers retime.
 set_false_path -hold -from $resets
-# Register data pins other than asynchronous ones
-set async_pins {}
-foreach pin [all_registers -async_pins] {
-  dict set async_pins [get_full_name $pin] 1
-}
-set data_pins {}
-foreach pin [all_registers -data_pins] {
-  if {![dict exists $async_pins [get_full_name $pin]]} {
-    lappend data_pins $pin
-  }
-}
-# Cut the paths from the reset ports to data pins. In this mode the resets
-# reach only the synchronizers' asynchronous pins. The test bypass is held
-# off by test_mode, but it is built as a hazard-free mux whose redundant
-# term keeps its arcs alive under case analysis.
-set_false_path -from $resets -to $data_pins
-# Cut the same bypass paths to the outputs, for the same reason.
-set_false_path -from $resets -to [all_outputs]
 
 # mac_clk and core_clk crossings
 set write_pointers [get_pins {u_lane*.u_fifo.u_write_sync.stage1*/D u_lane*.u_fifo.u_stamp_write_sync.stage1*/D}]

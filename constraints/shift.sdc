@@ -10,6 +10,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Hold scan enable on, so that every flop shifts and every clock gate is
 # open.
 set_case_analysis 1 [get_ports scan_en]
+# Hold every reset released, as the tester does while it shifts, so that
+# the bypassed synchronizers leave the flops' resets alone.
+set_case_analysis 1 [get_ports {core_rst_n mac_rst_n cfg_rst_n}]
 
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -34,7 +37,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Scan and data ports
-set data_inputs [get_ports {rx* stash_ready axil_* core_rst_n mac_rst_n cfg_rst_n scan_in*} -filter "direction == input"]
+set data_inputs [get_ports {rx* stash_ready axil_* scan_in*} -filter "direction == input"]
 set data_outputs [get_ports {stash_* axil_* scan_out*} -filter "direction == output"]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $data_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $data_inputs

@@ -46,3 +46,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_fifo.write_gray", "u_lane*.u_fifo.read_gray", "u_lane*.u_fifo.stamp_write_gray", "u_lane*.u_fifo.stamp_read_gray"]
+reason = "Gray-coded pointers of the receive FIFOs, through two sync_cell stages in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_fifo.g_entry[*].word", "u_lane*.u_fifo.g_stamp[*].word"]
+to = ["u_lane*.u_fifo.beat_*"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane*.u_fifo.g_entry[*].word", "u_lane*.u_fifo.g_stamp[*].word"]
+to = ["scan_out"]
+reason = "the last flop of a mac_clk scan chain drives its scan_out port, which is read only in shift mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mac_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, asserted at once and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mac_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset released while it shifts"
