@@ -44,7 +44,7 @@ link_design $top
 
 # Keep the cells that the wrappers place
 set wrapper_cells [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_*" \
-  {*u_select_inverter *u_mux *u_cfg_divider.u_buffer *u_cell}]
+  {*u_select_inverter *u_mux *u_test_inverter *u_bypass *u_cfg_divider.u_buffer *u_cell}]
 set_dont_touch $wrapper_cells
 puts "wrapper cells kept: [llength $wrapper_cells]"
 
