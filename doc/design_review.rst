@@ -237,3 +237,14 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - a directed smoke run of the worked case outside the bench, which fails on the old
        RTL; ``+test=arbitration`` case being added
      - fixed
+   * - A1
+     - Architecture change after the review. Under overload the four 8-beat FIFOs
+       overflowed together and the discards took the next frames' headers, so the
+       filter stood idle and the saturation run measured 2.051 cycles a message
+       against 2.0.
+     - major
+     - The FIFO holds 16 beats, and a message is looked up only once it is sure to
+       complete. About 2,600 more flops (``runs/2026-12-24-saturation.rst``).
+     - ``+test=saturation`` (2.000), ``+test=workload`` (no lost beat), ``+test=latency``
+       (11)
+     - fixed

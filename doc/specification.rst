@@ -111,7 +111,7 @@ Data flows west to east through these units.
      - function
    * - ``rx_fifo``
      - 4
-     - asynchronous FIFO from ``mac_clk`` to ``core_clk``, 8 beats of flops, Gray
+     - asynchronous FIFO from ``mac_clk`` to ``core_clk``, 16 beats of flops, Gray
        pointers through ``sync_cell``, with a 4-entry timestamp FIFO beside it
    * - ``rx_parser``
      - 4
@@ -167,14 +167,23 @@ arbiter for a verdict and holds the packet's messages until it comes. At the pac
 it reports a commit (clean end) or a revoke (frame error) for a packet that passed.
 
 The message buffer holds two messages and a line register. It looks up a message in
-the filter as soon as its four ID bytes are in and its packet has passed, taking the ID
-straight from the beat where it completes there. Messages of a packet still waiting for
-its verdict are stored but not looked up, so duplicate copies take no filter slots and
-the throughput bound below holds. A message that is complete moves to the line register,
-where it can still wait for its filter result. A hit is offered to the staging buffer as
-a line with its queue, and a miss is discarded. The line parity is made when the line is
-assembled. Until a line leaves the lane, a frame error of its packet still sets its
-error bit.
+the filter only once its packet has passed and the message is sure to complete: its last
+beat is in, or its ID arrived after the FIFO had run empty, so that no overflow can cut it.
+Lookups are registered in the lane and issued in message order. Messages of a packet
+still waiting for its verdict are stored but not looked up, so duplicate copies take no
+filter slots and the throughput bound below holds. A message moves to the line register
+once its lookup is issued, where it can still wait for its filter result, and the line
+register can hand over in the cycle the staging buffer takes the previous line. A hit is
+offered to the staging buffer as a line with its queue, and a miss is discarded. The line
+parity is made when the line is assembled. Until a line leaves the lane, a frame error of
+its packet still sets its error bit.
+
+The FIFO holds 16 beats, not the plan's 8. Under overload the round-robin filter gives
+each lane an equal share, so all four FIFOs fill together; with 8 beats they overflowed
+within a few cycles of each other, the discards took the next frames' headers, and the
+filter stood idle while every lane discarded and waited for a verdict at once. With 16
+beats and lookups only for messages sure to complete, the saturation run holds one message
+every two cycles (``runs/2026-12-24-saturation.rst``).
 
 Line arbiter
 ~~~~~~~~~~~~
@@ -258,8 +267,7 @@ Headers only lower the message rate, so the bound holds for every packet.
 This bound rests on one copy of each packet passing. While a lane fills a gap from the
 other feed, both copies of a pair can pass at once for the length of a packet. The
 buffering ahead of the filter then decides whether beats are lost. This case is open (see
-:doc:`design_review`). The measured message interval also misses its limit (see
-`Verification`_), and a fix is in progress.
+:doc:`design_review`).
 
 The staging buffer and the line buffers absorb bursts. A stash port held not ready fills
 the 64 staging slots and then drops new lines, counted on their queue.
@@ -273,13 +281,14 @@ edge at which the stash port completes that line's handshake. Without contention
 be at most 12. The two ``mac_clk`` edges and the pointer crossing ahead of the read are
 outside the count.
 
-Along the path, a message is looked up once its packet has passed and its ID is in, the
+Along the path, a message is looked up once its packet has passed and it is sure to
+complete (see `Receive lane`_), one edge after the beat that allows it, the
 filter answers as described under `Instrument filter`_, and the staging buffer and the
 injector take 5 or 6 edges from ``line_valid`` to the stash handshake (5 when
 ``line_valid`` rises in an odd cycle). A lookup waits one cycle when the filter accepted
-another in the cycle before. A message whose ID arrived in an earlier beat than its last
-byte has its filter result by the time it completes, and ``line_valid`` rises one edge
-after the read. The measured worst case is in `Verification`_.
+another in the cycle before. A long message whose ID arrived while the lane was waiting
+for the MAC has its filter result by the time it completes. The worst case is a short
+message looked up only at its last beat. The measured worst case is in `Verification`_.
 
 Sizes and margins
 -----------------
@@ -431,7 +440,7 @@ Verification
 The feed arbitration is model-checked before its RTL (see :doc:`protocol_models`). The
 self-checking testbench is written from :doc:`interface` and this document, not from the
 RTL. It runs in Verilator, and each run prints the figures that the sign-off limits
-bound. These are the figures of the sign-off bench check at commit 47b05f5.
+bound. These are the figures of the testbench at commit dcb8217.
 
 .. list-table::
    :header-rows: 1
@@ -448,14 +457,14 @@ bound. These are the figures of the sign-off bench check at commit 47b05f5.
    * - ``+test=latency``
      - ``latency_cycles``, uncontended, worst case
      - at most 12
-     - 10, a short first message
+     - 11, a short first message
    * - ``+test=saturation``
      - ``message_interval_cycles``, filter kept busy
      - at most 2.0
-     - 2.051, over the limit; a fix is in progress
+     - 2.000
 
-The other runs are ``arbitration``, ``filter``, ``rings``, ``errors``, ``config`` and
-``resets``, and every run passes its own checks at that commit. Between them they cover
+The other runs are ``arbitration``, ``filter``, ``rings``, ``errors``, ``config``,
+``resets`` and ``lanes``, and every run passes its own checks at that commit. Between them they cover
 the arbitration cases, the filter ways and table updates, ring full and backpressure,
 malformed packets and parity injection, the register bus, each reset alone and together,
 and the requests-that-meet table of :doc:`interface` except its rows on a far jump's
