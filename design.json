@@ -80,7 +80,8 @@
    "+test=rings",
    "+test=errors",
    "+test=config",
-   "+test=resets"
+   "+test=resets",
+   "+test=lanes"
   ]
  },
  "spec": "doc/specification.rst",

@@ -17,7 +17,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs 
 # run each test
 passed=0
 failed=0
-for test in ${BENCH_TESTS:-workload latency saturation arbitration filter rings errors config resets}; do
+for test in ${BENCH_TESTS:-workload latency saturation arbitration filter rings errors config resets lanes}; do
   start=$(date +%s.%N)
   "$build/obj/loggia_mdi_tb" +test=$test $RUN_EXTRA +period_ns=0.941 > "$build/$test.log" 2>&1 || true
   end=$(date +%s.%N)
