@@ -223,8 +223,7 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - major
      - Found by reasoning against decision D2. The first packet on an invalid entry is
        now provisional and applied at its commit (commit aebccb7).
-     - a directed smoke run of the worked case outside the bench, which fails on the old
-       RTL; ``+test=arbitration`` case being added
+     - ``+test=arbitration`` worked case, passing in the whole sign-off run at f17dc14
      - fixed
    * - F3
      - Expected is 100, both feeds lose 100 to 129, and B also loses 130. B passes 131
@@ -234,8 +233,7 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - major
      - Found by reasoning against decision D4. A provisional commit now reads the entry
        and applies from the current expected sequence (commit aebccb7).
-     - a directed smoke run of the worked case outside the bench, which fails on the old
-       RTL; ``+test=arbitration`` case being added
+     - ``+test=arbitration`` worked case, passing in the whole sign-off run at f17dc14
      - fixed
    * - A1
      - Architecture change after the review. Under overload the four 8-beat FIFOs

@@ -323,9 +323,20 @@ The first placement of the full netlist on it reached 62.6% (run ``place-1``), a
 target before any tree, repair or hold buffer. The outline was then derived from the
 measured area: 639 rows by 4,154 sites (rows of 0.27 um, sites of 0.054 um), a core of
 224.316 x 172.530 um at 1.300:1, long east-west. Placement on it reached 53.1% (run
-``place-2``), which leaves about three points for the tree, repair and hold buffers. The
-die adds 5.4 um on each side of the core. The outline is fixed at RTL freeze, which has
-not been declared yet.
+``place-2``).
+
+The 16-beat FIFO then added about 2,600 flops, and the routed design of the whole run
+``signoff-2`` measured 58.1%: 22,486 um² of cells, taps and macros in a core of
+38,701 um². At RTL freeze the outline was derived again from that area. A core of
+22,486 / 0.56 = 40,154 um² at 1.3:1 is 228.5 x 175.8 um, which on the grid is 651 rows
+by 4,232 sites:
+
+==================  =====================================
+core                228.528 x 175.770 um, 1.300:1
+core area           40,168 um²
+die                 239.328 x 186.570 um (5.4 um each side)
+die area            44,651 um²
+==================  =====================================
 
 Floorplan
 ---------

@@ -22,6 +22,28 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
+# Repair slew again, the scan enable tree included: case analysis holds
+# scan_en in this mode, which hides its tree from repair, and sign-off
+# judges its slew all the same
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Buffer each scan input at its port. Delay cells here to mend the
+# shift-mode hold of these paths cost up to 234 ps of setup in func mode,
+# where the same paths have only the default input budget.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name]} {
+    continue
+  }
+  set index [string map {[ _ ] {}} $name]
+  set net_name [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $net_name] \
+    -buffer_name scan_port_buffer_$index -net_name scan_port_net_$index
+}
+
+set_dont_touch [get_cells scan_port_*]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

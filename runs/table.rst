@@ -130,3 +130,14 @@ without the 9,432 um² of macros.
      - 72,301
      - 11,784
      - :doc:`2026-12-23-signoff-1`
+   * - signoff-2
+     - f17dc14
+     - GDS, whole sign-off run (16-beat FIFO, reset bypass from cells)
+     - +46.3
+     - 0
+     - -70.5 (shift), -4.6 (func FF)
+     - 0
+     - 0
+     - 74,903
+     - 12,921
+     - :doc:`2026-12-24-signoff-2`

@@ -70,9 +70,3 @@ scheme = "reset"
 from = ["core_rst_n", "mac_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through reset_sync in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "mac_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset released while it shifts"
