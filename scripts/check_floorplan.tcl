@@ -104,11 +104,16 @@ set rows {
   north {{*u_arbiter*u_table* R0} {*u_way0_bank0* MY} {*u_way0_bank1* R0} {*u_way1_bank0* MY} {*u_way1_bank1* R0} {*u_stage*u_high* MY}}
   south {{*u_way2_bank0* MY} {*u_way2_bank1* R0} {*u_way3_bank0* MY} {*u_way3_bank1* R0} {*u_stage*u_low* MY}}
 }
+# The floorplan moves each macro inward onto the M4 track grid, by less
+# than one 48 nm pitch, so that every pin lies on a track
+set snap [expr {round(0.048 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 dict for {row expected} $rows {
   set members {}
   foreach inst $macros {
     set box [$inst getBBox]
-    if {($row eq "north" && [$box yMax] == [$core yMax]) || ($row eq "south" && [$box yMin] == [$core yMin])} {
+    set north_gap [expr {[$core yMax] - [$box yMax]}]
+    set south_gap [expr {[$box yMin] - [$core yMin]}]
+    if {($row eq "north" && $north_gap >= 0 && $north_gap < $snap) || ($row eq "south" && $south_gap >= 0 && $south_gap < $snap)} {
       lappend members [list [$box xMin] $inst]
     }
   }
