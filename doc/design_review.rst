@@ -246,3 +246,30 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - ``+test=saturation`` (2.000), ``+test=workload`` (no lost beat), ``+test=latency``
        (11)
      - fixed
+   * - F4
+     - A lane reset that lands in the cycle after a staging grant stops the simulation on
+       the staging buffer's assertion that a granted lane holds its line
+       (``+test=resets +flood_offset=0``).
+     - minor
+     - None yet. Found by the testbench. The assertion, or the grant, has to take the
+       lane reset into account; the RTL is frozen, so this needs a change with its
+       reason.
+     - ``+test=resets`` runs at an odd offset, which avoids it
+     - open
+   * - F5
+     - With the FIFO full, two frames lost while one abort entry is still owed share that
+       entry, so the aborted-frame counter reads lower than the frames lost, where the
+       interface counts each lost frame.
+     - minor
+     - None yet. Found by the testbench with the 8-beat FIFO; with 16 beats its cases no
+       longer merge, but the owed abort is still one bit.
+     - ``+exact_aborts`` turns on the exact check; off by default
+     - open
+   * - F6
+     - A VLAN frame that ends inside beat 5, before its UDP length or session bytes, is
+       judged on bytes beyond ``tkeep`` and is counted as malformed or foreign, not as
+       truncated. The interface does not settle which.
+     - minor
+     - None yet. Found by the testbench. The interface has to state the outcome.
+     - left out of ``+test=lanes``
+     - open
