@@ -60,3 +60,19 @@ Diagnosis and fixes after the run
 
 What was not run: a whole sign-off on the layout with these fixes. Its quick
 ``slack,electrical`` run is in the README.
+
+signoff-3: the outline fixed at RTL freeze
+------------------------------------------
+
+The fixes above and the outline of 651 rows by 4,232 sites went through the
+whole flow and ``make signoff`` again (commit 264b7b5). Electrical is clean
+(no slew miss, every port buffered), ``func`` hold at FF passes, and the
+shift-mode hold of the scan inputs improved from -70.5 to -28.9 ps at SS on
+6 endpoints, the one timing miss left::
+
+  fail hold/shift/SS: -0.028889 ns, scan_in[0] to u_lane3.u_fifo.g_stamp[3].word[48]$_DFF_P_/SI; 6 of 41982 endpoints
+  fail hold/shift/FF: -0.014021 ns, scan_in[13] to u_lane3.u_fifo.g_entry[12].word[35]$_DFF_P_/SI; 9 of 41982 endpoints
+
+Design, bench, coverage, mutants, gate simulation, equivalence, RTL match,
+structure, crossings, placement, macros, grid, routing, power, IR, DRC, LVS,
+corners and parasitics passed.

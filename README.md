@@ -18,18 +18,19 @@ The run records are in `runs/`.
 
 ## Targets and results
 
-The figures come from the whole sign-off run on the routed layout of commit
-f17dc14 (with the testbench of commit 62dd7c1), and from the project's
-`clock-report` script on that layout, unless a row names another run. The
-design is **not signed off**: that run ended SIGNOFF FAIL, and every miss
+The figures come from the whole sign-off runs signoff-2 (layout of commit
+f17dc14) and signoff-3 (commit 264b7b5, the outline fixed at RTL freeze), and
+from the project's `clock-report` script on signoff-2, as each row says
+(`runs/2026-12-24-signoff-2.rst`). The design is **not signed off**: the one
+miss of signoff-3 is the shift-mode hold of the scan inputs, and every miss
 stands in `signoff/pending`.
 
 | target | limit | result | status |
 | --- | --- | --- | --- |
-| sign-off verdict, `func` and `shift` at SS and FF | SIGNOFF PASS | SIGNOFF FAIL: 19 checks passed; slack (hold), electrical, crossings and record failed, the rest only on stale pending rows | open |
-| setup slack, `func` | >= 0 | +46 ps at SS, +207 ps at FF | met |
-| hold slack, `func` | >= 0 | +9.8 ps at SS, -4.6 ps at FF (2 scan-input endpoints) | open |
-| setup / hold slack, `shift` | >= 0 | +5,591 ps / -70 ps at SS (7 scan-input endpoints) | open |
+| sign-off verdict, `func` and `shift` at SS and FF | SIGNOFF PASS | signoff-3: slack fails on shift-mode hold; every other check up to IR passed (the timing, goals and record checks had not reported at the time of this commit) | open |
+| setup slack, `func` | >= 0 | +46 ps at SS, +207 ps at FF (signoff-2); passes (signoff-3) | met |
+| hold slack, `func` | >= 0 | passes at SS, TT and FF (signoff-3) | met |
+| setup / hold slack, `shift` | >= 0 | setup passes; hold -28.9 ps at SS, -14.0 ps at FF on 6 to 9 scan-input endpoints (signoff-3) | open |
 | setup / hold uncertainty | 28 / 8 ps | in both SDCs | met |
 | insertion delay | 350 ps; 420 ps on `cfg_clk` | 300.4 ps `core_clk`, 241.9 ps `mac_clk`, 392.2 ps `cfg_clk` (SS) | met |
 | skew within each domain, outside the schedule | 80 ps | 34.7, 14.1, 2.5 ps (SS) | met |
@@ -41,7 +42,7 @@ stands in `signoff/pending`.
 | outline | 1.3:1 on the row and site grid | fixed at RTL freeze: 228.528 x 175.770 um core (651 rows x 4,232 sites), die 239.328 x 186.570 um = 44,651 um2 | met |
 | signal layers | M1 to M7 | M2 to M7 | met |
 | static IR drop | 2% per rail | 0.55% (3.5 mV) | met |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | met |
+| routing, DRC, LVS, electrical | clean | 0 router violations, 0 DRC violations, LVS clean, no slew or capacitance miss (signoff-3) | met |
 | latency, uncontended | <= 12 core cycles | 11 | met |
 | lost beats, every beat valid on four ports | 0 | 0 | met |
 | message interval, filter saturated | <= 2.0 cycles | 2.000 | met |
