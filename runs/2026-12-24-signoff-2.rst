@@ -76,3 +76,13 @@ shift-mode hold of the scan inputs improved from -70.5 to -28.9 ps at SS on
 Design, bench, coverage, mutants, gate simulation, equivalence, RTL match,
 structure, crossings, placement, macros, grid, routing, power, IR, DRC, LVS,
 corners and parasitics passed.
+
+The run ended SIGNOFF FAIL with 26 checks passed. Timing checks clocks, sdc,
+constrained and exceptions passed, goals passed (latency 11, lost beats 0,
+message interval 2.0), and record stays open until runs/signoff.csv is
+renewed with ``--record``. The project's scripts all passed on this layout:
+insertion 311.7 / 235.8 / 393.2 ps and skew 33.9 / 12.5 / 3.6 ps at SS for
+core, mac and cfg clocks, all 11 offsets within 20 ps, utilization 56.09%,
+hold buffers 4.09% of cell area, SLVT 3.52% of cells, all 16 scan chains
+shifted through at their stitched lengths, and no unknown control output
+after any reset.

@@ -27,21 +27,21 @@ stands in `signoff/pending`.
 
 | target | limit | result | status |
 | --- | --- | --- | --- |
-| sign-off verdict, `func` and `shift` at SS and FF | SIGNOFF PASS | signoff-3: slack fails on shift-mode hold; every other check up to IR passed (the timing, goals and record checks had not reported at the time of this commit) | open |
+| sign-off verdict, `func` and `shift` at SS and FF | SIGNOFF PASS | signoff-3: SIGNOFF FAIL, 26 checks passed; slack fails on shift-mode hold, record is open (electrical failed only on pending rows that nothing failed under, since removed) | open |
 | setup slack, `func` | >= 0 | +46 ps at SS, +207 ps at FF (signoff-2); passes (signoff-3) | met |
 | hold slack, `func` | >= 0 | passes at SS, TT and FF (signoff-3) | met |
 | setup / hold slack, `shift` | >= 0 | setup passes; hold -28.9 ps at SS, -14.0 ps at FF on 6 to 9 scan-input endpoints (signoff-3) | open |
 | setup / hold uncertainty | 28 / 8 ps | in both SDCs | met |
-| insertion delay | 350 ps; 420 ps on `cfg_clk` | 300.4 ps `core_clk`, 241.9 ps `mac_clk`, 392.2 ps `cfg_clk` (SS) | met |
-| skew within each domain, outside the schedule | 80 ps | 34.7, 14.1, 2.5 ps (SS) | met |
-| scheduled offsets within 20 ps of plan, at most 150 ps | -100 / -60 / -100 ps | all 11 within 20 ps at SS | met |
-| `cfg_clk` registers balanced to `core_clk` registers | (plan) | +105.8 ps at SS, +61.9 ps at FF | open |
-| hold buffers | < 10% of cell area | 3.95% (route-4, before the 16-beat FIFO) | met on route-4; not remeasured |
-| SLVT cells | <= 28% of cells | 4.14% (route-4) | met on route-4; not remeasured |
-| utilization | 56% | 58.1% on the old outline (signoff-2); the outline fixed at RTL freeze is derived for 56% | see signoff-3 |
+| insertion delay | 350 ps; 420 ps on `cfg_clk` | 311.7 ps `core_clk`, 235.8 ps `mac_clk`, 393.2 ps `cfg_clk` (SS, signoff-3) | met |
+| skew within each domain, outside the schedule | 80 ps | 33.9, 12.5, 3.6 ps (SS, signoff-3) | met |
+| scheduled offsets within 20 ps of plan, at most 150 ps | -100 / -60 / -100 ps | all 11 within 20 ps at SS (signoff-3) | met |
+| `cfg_clk` registers balanced to `core_clk` registers | (plan) | +90.9 ps at SS, +54.1 ps at FF (signoff-3) | open |
+| hold buffers | < 10% of cell area | 4.09% (signoff-3) | met |
+| SLVT cells | <= 28% of cells | 3.52% (signoff-3) | met |
+| utilization | 56% | 56.09% (signoff-3, area-report) | met |
 | outline | 1.3:1 on the row and site grid | fixed at RTL freeze: 228.528 x 175.770 um core (651 rows x 4,232 sites), die 239.328 x 186.570 um = 44,651 um2 | met |
 | signal layers | M1 to M7 | M2 to M7 | met |
-| static IR drop | 2% per rail | 0.55% (3.5 mV) | met |
+| static IR drop | 2% per rail | 0.55% (3.5 mV, signoff-2); passed in signoff-3 | met |
 | routing, DRC, LVS, electrical | clean | 0 router violations, 0 DRC violations, LVS clean, no slew or capacitance miss (signoff-3) | met |
 | latency, uncontended | <= 12 core cycles | 11 | met |
 | lost beats, every beat valid on four ports | 0 | 0 | met |
