@@ -107,3 +107,8 @@ max = 2.0
 [[goal]]
 figure = "macro_area_um2"
 min = 9430
+
+# Outline fixed at RTL freeze: 651 rows x 4,232 sites, die 239.328 x 186.570 um
+[[goal]]
+figure = "die_area_um2"
+max = 44652
