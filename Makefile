@@ -14,7 +14,7 @@ SKEW_SCHEDULE := constraints/skew_schedule.tsv
 CORNER_FILES := flow/corners.tcl $(SKEW_SCHEDULE)
 LOGS := $(FLOW_BUILD)/logs
 
-.PHONY: all synth floorplan scan pdn place stitch detail-place cts shift-balance route finish gds layout-picture handoff signoff flow ci-flow \
+.PHONY: all synth floorplan scan pdn place stitch detail-place cts shift-balance route eco finish gds layout-picture handoff signoff flow ci-flow \
         check-flow check-flow-fails check-floorplan check-floorplan-fails signoff-early clean-flow FORCE
 
 all: detail-place
@@ -61,7 +61,8 @@ $(eval $(call layout_stage,detail_place,$(FLOW_BUILD)/stitch.odb))
 $(eval $(call layout_stage,cts,$(FLOW_BUILD)/detail_place.odb $(CORNER_FILES)))
 $(eval $(call layout_stage,shift_balance,$(FLOW_BUILD)/cts.odb $(CORNER_FILES) constraints/shift.sdc))
 $(eval $(call layout_stage,route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
-$(eval $(call layout_stage,finish,$(FLOW_BUILD)/route.odb $(CORNER_FILES),final))
+$(eval $(call layout_stage,eco,$(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc))
+$(eval $(call layout_stage,finish,$(FLOW_BUILD)/eco.odb $(CORNER_FILES),final))
 
 # GDS: the final DEF with the kit's cell layouts
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds_merge.py | $(LOGS)
@@ -106,6 +107,7 @@ detail-place: $(FLOW_BUILD)/detail_place.odb
 cts: $(FLOW_BUILD)/cts.odb
 shift-balance: $(FLOW_BUILD)/shift_balance.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 layout-picture: doc/layout.png

@@ -205,9 +205,9 @@ proc trim {far pin target} {
 
 # Balance cfg_clk to core_clk. The divider flop, the gate before it and
 # its buffer move beside the root of the core_clk tree, which the tree
-# builder put at the centre, and the flop is clocked from the earliest
-# point there is. The larger buffer after the flop then drives the way
-# to the cfg_clk tree.
+# builder put at the centre, and the flop is clocked from the root net
+# itself, the earliest point after the clock mux. The larger buffer after
+# the flop then drives the way to the cfg_clk tree.
 set root_mux [$block findInst u_core_clock_mux.u_mux]
 set root_net [[$root_mux findITerm Y] getNet]
 set root_box [$root_mux getBBox]
@@ -242,14 +242,14 @@ foreach inst [lrange $cluster 2 end] {
     $inst swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
   }
 }
-# An early trunk beside the root serves the divider and the SRAM taps,
-# so that the root net itself keeps two loads and a sharp edge
+# An early trunk beside the root serves the SRAM taps, so that the root
+# net itself keeps three loads and a sharp edge
 set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_tap_trunk]
 set trunk_net [odb::dbNet_create $block clock_tap_trunk_net]
 put $trunk [$root_box xMax] [$root_box yMin]
 [$trunk findITerm A] connect $root_net
 [$trunk findITerm Y] connect $trunk_net
-[$divider findITerm CLK] connect $trunk_net
+[$divider findITerm CLK] connect $root_net
 estimate_parasitics -placement
 puts [format "cfg_clk mean arrival %.1f ps, core_clk %.1f ps" [mean_arrival cfg_clk] [mean_arrival core_clk]]
 

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-open_corners route
+open_corners eco
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -15,7 +15,7 @@ set reports $RESULTS_DIR/reports
 # 10 ps early moves its buffers to RVT, and one that lands late to SLVT.
 # The flavours share one footprint, so no wire changes.
 foreach corner {slow fast} {
-  read_spef -corner $corner $RESULTS_DIR/route.spef
+  read_spef -corner $corner $RESULTS_DIR/eco.spef
 }
 set core_mean [mean [dict values [dict get [register_arrivals core_clk] slow]]]
 foreach row [read_schedule] {

@@ -329,6 +329,23 @@ if {$mode eq "func"} {
   foreach row $schedule {
     lassign $row pattern clock plan path
     set found 0
+    # A row named by a clock places the mean of that clock's registers
+    if {[dict exists $insertion_limits $pattern]} {
+      if {![dict exists $means $pattern] || ![dict exists $means $clock]} {
+        lappend faults "$pattern or $clock has no registers"
+        continue
+      }
+      set offset [expr {[dict get $means $pattern] - [dict get $means $clock]}]
+      set line [format "%s registers %+.1f ps from %s, plan %+.0f ps (%s)" $pattern $offset $clock $plan $path]
+      lappend lines $line
+      if {$corner eq $plan_corner && abs($offset - $plan) > $offset_tolerance} {
+        lappend faults "$line: more than $offset_tolerance ps from plan"
+      }
+      if {abs($offset) > $offset_limit || abs($plan) > $offset_limit} {
+        lappend faults "$line: over $offset_limit ps"
+      }
+      continue
+    }
     foreach inst $macros {
       if {![string match $pattern [$inst getName]]} {
         continue
