@@ -141,3 +141,25 @@ without the 9,432 um² of macros.
      - 74,903
      - 12,921
      - :doc:`2026-12-24-signoff-2`
+   * - signoff-3
+     - 264b7b5
+     - GDS, whole sign-off run, outline fixed at RTL freeze
+     - +45.8
+     - 0
+     - -28.9 (shift), +8.0 (func FF)
+     - 0
+     - 0
+     - 75,529
+     - 12,951
+     - :doc:`2026-12-24-signoff-2`
+   * - eco-1
+     - 7a21897 flow on the RTL of f54290b
+     - GDS; ECO stage, scan inputs bounded to one MAC period, divider on the root net
+     - +42.3
+     - 0
+     - +6.8 (flow, func FF); passes in both modes (sign-off slack only)
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - :doc:`2026-12-24-scan-hold-eco`
