@@ -79,19 +79,30 @@ doc/layout.png: $(FLOW_BUILD)/final.gds flow/layout_image.py
 	  || { tail -20 $(LOGS)/layout_image.log; exit 1; }
 
 # Hand-off views, one corner a session
+# Each view's header names the last commit of the layout's sources, so
+# that a view rebuilt from the same sources reads as its committed copy.
 HANDOFF := build/handoff
+VIEWS := views
+VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk
+VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
+VIEW_CHANGES = $(if $(shell git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null), with uncommitted changes)
+HANDOFF_HEADER = Written by make handoff from the layout sources of commit $(VIEW_COMMIT)$(VIEW_CHANGES)
 HANDOFF_VIEWS := $(HANDOFF)/loggia_mdi.gds $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi.v \
   $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggia_mdi_fast.lib \
-  $(HANDOFF)/loggia_mdi_slow.spef $(HANDOFF)/loggia_mdi_fast.spef
-$(HANDOFF)/loggia_mdi_%.lib: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(CORNER_FILES) | $(LOGS)
+  $(HANDOFF)/loggia_mdi_slow.spef $(HANDOFF)/loggia_mdi_fast.spef \
+  $(HANDOFF)/loggia_mdi_skew_slow.tsv $(HANDOFF)/loggia_mdi_skew_fast.tsv
+$(eval $(call stamp,handoff,$(FLOW_BUILD)/final.odb flow/handoff.tcl scripts/view_ports.tcl $(CORNER_FILES) constraints/func.sdc,$(HANDOFF_HEADER)))
+$(HANDOFF)/loggia_mdi_%.lib: $(FLOW_BUILD)/handoff.inputs | $(LOGS)
 	@mkdir -p $(HANDOFF)
 	@echo "== handoff $*"
-	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) $(LAYOUT) -log $(LOGS)/handoff_$*.log flow/handoff.tcl > /dev/null 2>&1 \
+	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_HEADER='$(HANDOFF_HEADER)' \
+	  $(LAYOUT) -log $(LOGS)/handoff_$*.log flow/handoff.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(LOGS)/handoff_$*.log; echo "handoff failed, see $(LOGS)/handoff_$*.log"; exit 1; }
 	@! grep -E $(LAYOUT_ERRORS) $(LOGS)/handoff_$*.log
-$(HANDOFF)/loggia_mdi_slow.spef $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi.v: $(HANDOFF)/loggia_mdi_slow.lib
+$(HANDOFF)/loggia_mdi_slow.spef $(HANDOFF)/loggia_mdi_skew_slow.tsv $(HANDOFF)/loggia_mdi_views.sdc \
+  $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi.v: $(HANDOFF)/loggia_mdi_slow.lib
 	@true
-$(HANDOFF)/loggia_mdi_fast.spef: $(HANDOFF)/loggia_mdi_fast.lib
+$(HANDOFF)/loggia_mdi_fast.spef $(HANDOFF)/loggia_mdi_skew_fast.tsv: $(HANDOFF)/loggia_mdi_fast.lib
 	@true
 $(HANDOFF)/loggia_mdi.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
@@ -115,6 +126,103 @@ layout-picture: doc/layout.png
 handoff: $(HANDOFF_VIEWS) constraints/func.sdc constraints/shift.sdc $(SKEW_SCHEDULE)
 	cp constraints/func.sdc constraints/shift.sdc $(SKEW_SCHEDULE) $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# Commit-ready copies of the LEF and Liberty views, refused while the
+# layout's sources have changes that no commit holds
+views: $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggia_mdi_fast.lib
+	@for view in $^; do head -1 $$view; done | grep -q "uncommitted" \
+	  && { echo "views: the layout sources have uncommitted changes; commit them, then make views"; exit 1; } || true
+	@mkdir -p $(VIEWS)
+	cp $^ $(VIEWS)/
+	@head -1 $(VIEWS)/loggia_mdi.lef
+
+# Hand-off checks
+# The Liberty models against flat timing of the routed block, and the
+# abstract in a top of its own: routed there from its LEF, then timed
+# from each Liberty with stand-in registers for its neighbours. Each
+# -fails target runs a check on a faulty view that a case under
+# tests/cases makes, and requires every fault that the case lists.
+VIEWS_CHECK := build/views_check
+VIEWS_LINES := '^(PASS|FAIL|NOTE|  [^ ]|measuring|reading|comparing|saved|timing|top of|budgets|placing|placed|routing|routed|liberty check|abstract|made|Error)'
+
+.PHONY: views liberty-check liberty-check-fails abstract-check abstract-check-fails
+
+$(VIEWS_CHECK):
+	@mkdir -p $@
+
+# Run a check script in a fresh layout session: $(1) script, $(2) log,
+# $(3) more settings
+define view_check
+$(3) VIEWS_DIR=$(VIEWS_CHECK) VIEWS_HANDOFF=$(HANDOFF) VIEWS_SDC=$(HANDOFF)/loggia_mdi_views.sdc \
+  $(LAYOUT) -log $(VIEWS_CHECK)/$(2).log $(1) > /dev/null 2>&1; \
+  status=$$?; grep -E $(VIEWS_LINES) $(VIEWS_CHECK)/$(2).log
+endef
+
+# Require a run to fail with every fault that its case lists for the
+# check: $(1) case, $(2) log, $(3) check
+define expect_view_faults
+if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
+  sed -n 's/^# expect $(3) //p' $(1) | while read -r expected; do \
+    grep -qE "^FAIL $$expected:" $(VIEWS_CHECK)/$(2).log || { echo "fault not found: $$expected"; exit 1; }; \
+  done || exit 1; \
+  echo "every fault of $(1) was found"
+endef
+
+# Flat timing of the routed block, at each corner
+$(VIEWS_CHECK)/arcs_flat_%.tsv: $(FLOW_BUILD)/final.odb $(HANDOFF)/loggia_mdi_views.sdc \
+  scripts/liberty_check.tcl scripts/view_ports.tcl | $(VIEWS_CHECK)
+	@echo "== flat timing $*"
+	@$(call view_check,scripts/liberty_check.tcl,flat_$*,VIEWS_CORNER=$* VIEWS_SIDE=flat VIEWS_DB=$(FLOW_BUILD)/final.odb); \
+	  exit $$status
+
+# Every port's setup, hold and clock-to-output arcs of each model
+liberty-check: $(VIEWS_CHECK)/arcs_flat_slow.tsv $(VIEWS_CHECK)/arcs_flat_fast.tsv \
+  $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggia_mdi_fast.lib
+	@failed=0; \
+	for corner in slow fast; do \
+	  echo "== liberty-check $$corner"; \
+	  $(call view_check,scripts/liberty_check.tcl,liberty_$$corner,VIEWS_CORNER=$$corner VIEWS_SIDE=model); \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+liberty-check-fails: $(VIEWS_CHECK)/arcs_flat_slow.tsv $(HANDOFF)/loggia_mdi_slow.lib
+	@echo "== liberty-check on tests/cases/liberty_arc_removed.tcl, which must fail"
+	@tclsh tests/cases/liberty_arc_removed.tcl $(HANDOFF)/loggia_mdi_slow.lib $(VIEWS_CHECK)/arc_removed_slow.lib
+	@$(call view_check,scripts/liberty_check.tcl,liberty_fails,VIEWS_CORNER=slow VIEWS_SIDE=model \
+	  VIEWS_LIB=$(VIEWS_CHECK)/arc_removed_slow.lib); \
+	  $(call expect_view_faults,tests/cases/liberty_arc_removed.tcl,liberty_fails,liberty)
+
+# The abstract routed in a top, then each model timed there
+abstract-check: $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi_skew_slow.tsv $(HANDOFF)/loggia_mdi_skew_fast.tsv \
+  $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggia_mdi_fast.lib | $(VIEWS_CHECK)
+	@failed=0; \
+	echo "== abstract-check routing"; \
+	$(call view_check,scripts/abstract_check.tcl,abstract_route,VIEWS_LEF=$(HANDOFF)/loggia_mdi.lef); \
+	[ $$status -eq 0 ] || failed=1; \
+	for corner in slow fast; do \
+	  echo "== abstract-check timing $$corner"; \
+	  $(call view_check,scripts/abstract_timing.tcl,abstract_timing_$$corner,VIEWS_CORNER=$$corner); \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+# A LEF with a pin off its track, a LEF without its obstructions and a
+# Liberty with one arc taken out
+abstract-check-fails: $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi_skew_slow.tsv $(HANDOFF)/loggia_mdi_slow.lib | $(VIEWS_CHECK)
+	@for fault in pin_off_track no_obstruction; do \
+	  echo "== abstract-check on tests/cases/abstract_$$fault.tcl, which must fail"; \
+	  tclsh tests/cases/abstract_$$fault.tcl $(HANDOFF)/loggia_mdi.lef $(VIEWS_CHECK)/$$fault.lef || exit 1; \
+	  $(call view_check,scripts/abstract_check.tcl,abstract_$$fault,VIEWS_LEF=$(VIEWS_CHECK)/$$fault.lef); \
+	  $(call expect_view_faults,tests/cases/abstract_$$fault.tcl,abstract_$$fault,abstract); \
+	done
+	@echo "== abstract-check on tests/cases/liberty_arc_removed.tcl, which must fail"
+	@tclsh tests/cases/liberty_arc_removed.tcl $(HANDOFF)/loggia_mdi_slow.lib $(VIEWS_CHECK)/arc_removed_slow.lib
+	@$(call view_check,scripts/abstract_timing.tcl,abstract_arc_removed,VIEWS_CORNER=slow \
+	  VIEWS_LIB=$(VIEWS_CHECK)/arc_removed_slow.lib); \
+	  $(call expect_view_faults,tests/cases/liberty_arc_removed.tcl,abstract_arc_removed,abstract)
+
+SIGNOFF_SCRIPTS += liberty-check abstract-check
 
 # Sign-off: every stage from a clean checkout to GDS, the sign-off command
 # and the project's own scripts, which are added to SIGNOFF_SCRIPTS

@@ -70,3 +70,13 @@ scheme = "reset"
 from = ["core_rst_n", "mac_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through reset_sync in each domain"
+
+# Hand-off views: the committed LEF and Liberty models equal those that
+# make handoff rebuilds from the same layout
+[[rebuilt]]
+committed = "views/loggia_mdi.lef"
+built = "build/handoff/loggia_mdi.lef"
+
+[[rebuilt]]
+committed = "views/loggia_mdi_*.lib"
+built = "build/handoff/loggia_mdi_*.lib"
