@@ -71,10 +71,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds_merge.py | $(LOGS)
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; echo "gds failed, see $(LOGS)/gds.log"; exit 1; }
 
-# Layout picture for the README, generated and committed
-doc/layout.png: $(FLOW_BUILD)/final.gds flow/layout_image.py
+# Layout picture for the README, generated and committed: the placed
+# cells of the final DEF shaded by unit. KLayout runs with -z, because
+# it crashes on drawing text under -zz.
+doc/layout.png: $(FLOW_BUILD)/final.odb flow/layout_image.py | $(LOGS)
 	@echo "== layout picture"
-	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/layout_image.py -rd gds=$< -rd png=$@ \
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/layout_image.py -rd design_def=$(FLOW_BUILD)/final.def -rd png=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/layout_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_image.log; exit 1; }
 
@@ -302,7 +304,7 @@ KIT_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/
 MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
 MEASURE_LINES := '^(PASS|FAIL|NOTE|  |measuring|parasitics|schedule|applying|moved|clock|area|placed|counting|chain|scan|tracing|wrote build|Error)'
 
-.PHONY: measure measure-fails clock-report clock-report-fails area-report area-report-fails \
+.PHONY: path-groups measure measure-fails clock-report clock-report-fails area-report area-report-fails \
         scan-sim scan-sim-fails xcheck xcheck-fails
 
 $(MEASURE_BUILD):
@@ -399,6 +401,27 @@ xcheck-fails: | $(MEASURE_BUILD)
 	  > $(MEASURE_BUILD)/xcheck_fails.log 2>&1; \
 	  status=$$?; grep -E $(XCHECK_LINES) $(MEASURE_BUILD)/xcheck_fails.log; \
 	  $(call expect_measure_faults,tests/cases/xcheck_faults.sv,xcheck_fails)
+
+# Worst setup path of each architectural group at SS, for the run records;
+# it lists and judges nothing
+path-groups: $(MEASURE_DB) | $(MEASURE_BUILD)
+	@MEASURE_DB=$(MEASURE_DB) $(LAYOUT) -log $(MEASURE_BUILD)/path_groups.log scripts/path_groups.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(MEASURE_BUILD)/path_groups.log; exit 1; }
+	@grep -E '^[a-zA-Z0-9 -]+: ' $(MEASURE_BUILD)/path_groups.log | grep -v -E '^(read|generated|\[)'
+
+# SRAM contents at power-up: the bench on the final netlist from all-ones
+# and random SRAM words, with the clear sweep checked in every macro.
+# It takes about half an hour and 11 GB, so it runs on its own.
+.PHONY: sram-init sram-init-fails
+
+sram-init: $(FLOW_BUILD)/final.odb | $(MEASURE_BUILD)
+	@echo "== sram-init"
+	@SRAM_INIT_NETLIST=$(FLOW_BUILD)/final.v SRAM_INIT_BUILD=$(MEASURE_BUILD)/sram_init tests/sram_init/run.sh
+
+sram-init-fails: $(FLOW_BUILD)/final.odb | $(MEASURE_BUILD)
+	@echo "== sram-init on tests/cases/sram_init_missed_word.sv, which must fail"
+	@SRAM_INIT_NETLIST=$(FLOW_BUILD)/final.v SRAM_INIT_BUILD=$(MEASURE_BUILD)/sram_init \
+	  SRAM_INIT_CASE=tests/cases/sram_init_missed_word.sv tests/sram_init/run.sh
 
 measure: clock-report area-report scan-sim xcheck
 

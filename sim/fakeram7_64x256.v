@@ -11,6 +11,23 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
 
+  // Fill the array at time 0 with +sram_fill=ones or +sram_fill=random, to
+  // stand for the contents at power-up; without the plusarg it is untouched.
+  reg [63:0] fill_mode;
+  integer word;
+  initial begin
+    if ($value$plusargs("sram_fill=%s", fill_mode)) begin
+      if (fill_mode == "ones" || fill_mode == "random") begin
+        for (word = 0; word < 64; word = word + 1) begin
+          mem[word] = (fill_mode == "ones") ? {256{1'b1}} : {$random, $random, $random, $random, $random, $random, $random, $random};
+        end
+        $display("%m: filled with %0s", fill_mode);
+      end else begin
+        $display("%m: unknown sram_fill %0s", fill_mode);
+      end
+    end
+  end
+
   // write, and read the old word
   always @(posedge clk) begin
     if (ce_in) begin

@@ -11,6 +11,23 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // Fill the array at time 0 with +sram_fill=ones or +sram_fill=random, to
+  // stand for the contents at power-up; without the plusarg it is untouched.
+  reg [63:0] fill_mode;
+  integer word;
+  initial begin
+    if ($value$plusargs("sram_fill=%s", fill_mode)) begin
+      if (fill_mode == "ones" || fill_mode == "random") begin
+        for (word = 0; word < 256; word = word + 1) begin
+          mem[word] = (fill_mode == "ones") ? {64{1'b1}} : {$random, $random};
+        end
+        $display("%m: filled with %0s", fill_mode);
+      end else begin
+        $display("%m: unknown sram_fill %0s", fill_mode);
+      end
+    end
+  end
+
   // write, and read the old word
   always @(posedge clk) begin
     if (ce_in) begin
