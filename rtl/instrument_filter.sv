@@ -107,25 +107,16 @@ module instrument_filter
     end
   end
 
-  // pick the next lane after the last one served
-  logic [LANE_BITS-1:0] last_lane;
+  // pick a lane pair first
+  logic last_pair;
+  logic [1:0] last_feed;
   logic [LANE_BITS-1:0] pick_lane;
   logic pick_found;
   logic accept;
   logic hash_valid;
 
-  always_comb begin
-    pick_found = 1'b0;
-    pick_lane = last_lane;
-    for (int offset = 1; offset <= NUM_LANES; offset++) begin
-      logic [LANE_BITS-1:0] lane;
-      lane = last_lane + LANE_BITS'(offset);
-      if (!pick_found && lookup_valid[lane]) begin
-        pick_found = 1'b1;
-        pick_lane = lane;
-      end
-    end
-  end
+  assign pick_found = |lookup_valid;
+  assign pick_lane = pair_first(lookup_valid, last_pair, last_feed);
 
   // accept a lookup every second cycle at most
   assign accept = pick_found && !hash_valid && !sweep_active;
@@ -137,9 +128,11 @@ module instrument_filter
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      last_lane <= '0;
+      last_pair <= 1'b0;
+      last_feed <= '0;
     end else if (accept) begin
-      last_lane <= pick_lane;
+      last_pair <= pick_lane[1];
+      last_feed[pick_lane[1]] <= pick_lane[0];
     end
   end
 

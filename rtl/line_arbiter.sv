@@ -145,6 +145,29 @@ module line_arbiter
   assign slot_free = sweep_done && !read_valid && !store_valid;
   assign table_grant = slot_free && command_pending;
 
+  // open packets of the lanes
+  logic [NUM_LANES-1:0] open_valid;
+  logic [NUM_LANES-1:0] open_provisional;
+  logic [NUM_LANES-1:0] open_clear;
+  logic [NUM_LANES-1:0] revoke_owed;
+  logic owed_any;
+  logic [NUM_LANES-1:0][CHANNEL_BITS-1:0] open_channel;
+  logic [NUM_LANES-1:0][31:0] open_sequence;
+
+  // A lane reset leaves the revokes of the open packets to the arbiter,
+  // which sends them ahead of every lane request.
+  logic [NUM_LANES-1:0][1:0] lane_kind;
+  logic [NUM_LANES-1:0][CHANNEL_BITS-1:0] lane_channel;
+  logic [NUM_LANES-1:0][31:0] lane_sequence;
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_kind[lane] = revoke_owed[lane] ? ARB_REVOKE : arb_kind[lane];
+      lane_channel[lane] = revoke_owed[lane] ? open_channel[lane] : arb_channel[lane];
+      lane_sequence[lane] = revoke_owed[lane] ? open_sequence[lane] : arb_sequence[lane];
+    end
+  end
+
   // pick the next lane after the last one served
   logic [NUM_LANES-1:0] lane_request;
   logic [LANE_BITS-1:0] last_lane;
@@ -152,7 +175,7 @@ module line_arbiter
   logic pick_found;
   logic lane_grant;
 
-  assign lane_request = arb_valid & {NUM_LANES{lane_reset_n}};
+  assign lane_request = revoke_owed | (arb_valid & {NUM_LANES{lane_reset_n && !owed_any}});
 
   always_comb begin
     pick_found = 1'b0;
@@ -171,7 +194,7 @@ module line_arbiter
 
   always_comb begin
     arb_ready = '0;
-    arb_ready[pick_lane] = lane_grant;
+    arb_ready[pick_lane] = lane_grant & ~revoke_owed[pick_lane];
   end
 
   always_ff @(posedge clock) begin
@@ -181,12 +204,6 @@ module line_arbiter
       last_lane <= pick_lane;
     end
   end
-
-  // open packets of the lanes
-  logic [NUM_LANES-1:0] open_valid;
-  logic [NUM_LANES-1:0] open_provisional;
-  logic [NUM_LANES-1:0][CHANNEL_BITS-1:0] open_channel;
-  logic [NUM_LANES-1:0][31:0] open_sequence;
 
   // decode the accepted request
   logic request_check;
@@ -199,13 +216,13 @@ module line_arbiter
   logic request_accept;
   logic [CHANNEL_BITS-1:0] request_channel;
 
-  assign request_check = lane_grant && arb_kind[pick_lane] == ARB_CHECK;
-  assign request_commit = lane_grant && arb_kind[pick_lane] == ARB_COMMIT;
-  assign request_revoke = lane_grant && arb_kind[pick_lane] == ARB_REVOKE;
+  assign request_check = lane_grant && lane_kind[pick_lane] == ARB_CHECK;
+  assign request_commit = lane_grant && lane_kind[pick_lane] == ARB_COMMIT;
+  assign request_revoke = lane_grant && lane_kind[pick_lane] == ARB_REVOKE;
   assign request_table_read = table_grant && !command_write;
   assign request_table_write = table_grant && command_write;
   assign request_accept = lane_grant || table_grant;
-  assign request_channel = table_grant ? table_address : arb_channel[pick_lane];
+  assign request_channel = table_grant ? table_address : lane_channel[pick_lane];
 
   // read the entry, except for a commit or revoke that leaves it alone
   assign request_provisional = open_provisional[pick_lane];
@@ -274,7 +291,7 @@ module line_arbiter
   always_ff @(posedge read_clock) begin
     read_lane <= pick_lane;
     read_channel <= request_channel;
-    read_sequence <= arb_sequence[pick_lane];
+    read_sequence <= lane_sequence[pick_lane];
   end
 
   // forward the entry being written back to a request two cycles behind
@@ -540,22 +557,46 @@ module line_arbiter
     end
   end
 
-  // open a passed packet, close it at its end, forget all at a lane reset
+  // open a passed packet, close it at its end, owe its revoke at a lane reset
+  logic [NUM_LANES-1:0] owed_next;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      owed_any <= 1'b0;
+    end else begin
+      owed_any <= |owed_next;
+    end
+  end
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_open
     logic open_set;
-    logic open_clear;
     logic open_clock;
 
     assign open_set = check_pass && entry_lane == LANE_BITS'(lane);
-    assign open_clear = (entry_commit || entry_revoke) && entry_lane == LANE_BITS'(lane);
+    assign open_clear[lane] = (entry_commit || entry_revoke) && entry_lane == LANE_BITS'(lane);
 
     always_ff @(posedge clock) begin
-      if (!reset_n || !lane_reset_n) begin
+      if (!reset_n) begin
         open_valid[lane] <= 1'b0;
       end else if (open_set) begin
         open_valid[lane] <= 1'b1;
-      end else if (open_clear) begin
+      end else if (open_clear[lane]) begin
         open_valid[lane] <= 1'b0;
+      end
+    end
+
+    // owe no revoke while the lane's own end is in the pipeline
+    logic end_in_flight;
+
+    assign end_in_flight = (read_valid && (read_commit || read_revoke) && read_lane == LANE_BITS'(lane)) || open_clear[lane];
+    assign owed_next[lane] = !(lane_grant && pick_lane == LANE_BITS'(lane))
+                             && (revoke_owed[lane] || (!lane_reset_n && ((open_valid[lane] && !end_in_flight) || open_set)));
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        revoke_owed[lane] <= 1'b0;
+      end else begin
+        revoke_owed[lane] <= owed_next[lane];
       end
     end
 
@@ -673,8 +714,9 @@ module line_arbiter
 
   // lanes keep to their pair and their protocol
   assert property (@(posedge clock) disable iff (!reset_n)
-                   !lane_grant || arb_channel[pick_lane][CHANNEL_BITS-1] == pick_lane[1]);
-  assert property (@(posedge clock) disable iff (!reset_n) !lane_grant || arb_kind[pick_lane] != 2'd3);
+                   !lane_grant || lane_channel[pick_lane][CHANNEL_BITS-1] == pick_lane[1]);
+  assert property (@(posedge clock) disable iff (!reset_n) !lane_grant || lane_kind[pick_lane] != 2'd3);
+  assert property (@(posedge clock) disable iff (!reset_n) !revoke_owed[pick_lane] || !lane_grant || open_valid[pick_lane]);
   assert property (@(posedge clock) disable iff (!reset_n) !read_check || !open_valid[read_lane]);
   assert property (@(posedge clock) disable iff (!reset_n)
                    !(read_commit || read_revoke) || (open_valid[read_lane] && open_channel[read_lane] == read_channel

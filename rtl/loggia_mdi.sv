@@ -96,6 +96,8 @@ module loggia_mdi
   logic divider_reset_n;
   logic cfg_reset_n;
   logic lane_core_reset_n;
+  logic lane_reset_hold_n;
+  logic lane_reset_n;
   logic lane_mac_reset_n;
 
   // scan chains are stitched after placement
@@ -161,6 +163,14 @@ module loggia_mdi
     .test_mode(test_mode),
     .reset_out_n(lane_core_reset_n)
   );
+
+  // Hand the lane reset to the core side through two further core flops.
+  // Its assertion is asynchronous, and the lanes and the arbiter use it as
+  // data, so every one of their flops must see it at the same edge.
+  always_ff @(posedge core_clock) begin
+    lane_reset_hold_n <= lane_core_reset_n;
+    lane_reset_n <= lane_reset_hold_n;
+  end
 
   reset_sync u_lane_mac_reset (
     .clock(mac_clock),
@@ -243,7 +253,8 @@ module loggia_mdi
     .LANE(0)
   ) u_lane0 (
     .core_clock(core_clock),
-    .core_reset_n(lane_core_reset_n),
+    .core_reset_n(lane_reset_n),
+    .block_reset_n(core_reset_n),
     .mac_clock(mac_clock),
     .mac_reset_n(lane_mac_reset_n),
     .scan_en(scan_en),
@@ -289,7 +300,8 @@ module loggia_mdi
     .LANE(1)
   ) u_lane1 (
     .core_clock(core_clock),
-    .core_reset_n(lane_core_reset_n),
+    .core_reset_n(lane_reset_n),
+    .block_reset_n(core_reset_n),
     .mac_clock(mac_clock),
     .mac_reset_n(lane_mac_reset_n),
     .scan_en(scan_en),
@@ -335,7 +347,8 @@ module loggia_mdi
     .LANE(2)
   ) u_lane2 (
     .core_clock(core_clock),
-    .core_reset_n(lane_core_reset_n),
+    .core_reset_n(lane_reset_n),
+    .block_reset_n(core_reset_n),
     .mac_clock(mac_clock),
     .mac_reset_n(lane_mac_reset_n),
     .scan_en(scan_en),
@@ -381,7 +394,8 @@ module loggia_mdi
     .LANE(3)
   ) u_lane3 (
     .core_clock(core_clock),
-    .core_reset_n(lane_core_reset_n),
+    .core_reset_n(lane_reset_n),
+    .block_reset_n(core_reset_n),
     .mac_clock(mac_clock),
     .mac_reset_n(lane_mac_reset_n),
     .scan_en(scan_en),
@@ -427,7 +441,7 @@ module loggia_mdi
   line_arbiter u_arbiter (
     .clock(core_clock),
     .reset_n(core_reset_n),
-    .lane_reset_n(lane_core_reset_n),
+    .lane_reset_n(lane_reset_n),
     .scan_en(scan_en),
     .arb_valid(arb_valid),
     .arb_ready(arb_ready),

@@ -101,6 +101,21 @@ package mdi_pkg;
   localparam logic [1:0] VERDICT_LATE = 2'd2;
   localparam logic [1:0] VERDICT_ERROR = 2'd3;
 
+  // Serve lanes pair first. Take the other pair if it asks, and in that pair
+  // the other lane if it asks, so that a pair that keeps asking gets every
+  // second turn.
+  function automatic logic [1:0] pair_first(
+    input logic [NUM_LANES-1:0] request,
+    input logic last_pair,
+    input logic [1:0] last_feed
+  );
+    logic pair;
+    logic feed;
+    pair = (request[{~last_pair, 1'b0}] || request[{~last_pair, 1'b1}]) ? ~last_pair : last_pair;
+    feed = request[{pair, ~last_feed[pair]}] ? ~last_feed[pair] : last_feed[pair];
+    return {pair, feed};
+  endfunction
+
   // even and odd bit parity of a 64-bit word
   function automatic logic [1:0] parity64(input logic [63:0] word);
     logic even;

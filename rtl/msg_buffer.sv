@@ -7,6 +7,7 @@ module msg_buffer
 ) (
   input  logic clock,
   input  logic reset_n,
+  input  logic lane_reset_n,
   input  logic scan_en,
 
   // segments from the parser
@@ -36,6 +37,9 @@ module msg_buffer
   input  logic [63:0] packet_stamp,
   input  logic [31:0] packet_sequence,
   input  logic [CHANNEL_BITS-1:0] packet_channel,
+  input  logic packet_open,
+  input  logic packet_close,
+  input  logic packet_revoke,
 
   // filter
   output logic lookup_valid,
@@ -76,6 +80,7 @@ module msg_buffer
   logic [1:0] result_in;
   logic [1:0] hit;
   logic [1:0] open;
+  logic [1:0] current;
   logic [1:0] error;
   logic [1:0] gap;
   logic [1:0] first;
@@ -100,6 +105,7 @@ module msg_buffer
   logic out_waiting;
   logic out_tag;
   logic out_open;
+  logic out_current;
   logic out_error;
   logic [QUEUE_BITS-1:0] out_queue;
   logic [MESSAGE_BITS-1:0] out_message;
@@ -111,9 +117,44 @@ module msg_buffer
   logic out_first;
   logic [7:0] out_index;
 
+  // error lines owed after a revoke, one per queue
+  logic [NUM_QUEUES-1:0] packet_queues;
+  logic [NUM_QUEUES-1:0] notice_queues;
+  logic notice_owed;
+
   // messages are allocated and retired in ring order
   assign filling = ~tail;
   assign start_ready = ~busy[tail];
+
+  // A lane reset ends the frame as a frame error would, and marks the
+  // messages of the open packet, which the arbiter revokes. The reset is
+  // asserted asynchronously, so the packet also counts as open for one
+  // cycle after the parser has let it go.
+  logic open_seen;
+  logic cut;
+  logic cut_open;
+  logic abandon_event;
+  logic fail_event;
+  logic end_event;
+  logic [1:0] error_mark;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      open_seen <= 1'b0;
+    end else begin
+      open_seen <= packet_open & ~packet_close;
+    end
+  end
+
+  assign cut = ~lane_reset_n;
+  assign cut_open = cut & (packet_open | open_seen);
+  assign abandon_event = abandon | cut;
+  assign fail_event = verdict_fail | cut;
+  assign end_event = frame_end | cut;
+
+  for (genvar b = 0; b < 2; b++) begin : g_mark
+    assign error_mark[b] = (error_found & open[b]) | (cut_open & current[b]);
+  end
 
   // place the beat bytes into each buffer
   logic [1:0] write_start;
@@ -263,7 +304,7 @@ module msg_buffer
   assign known_hit = result_in[head] ? hit[head] : result_hit;
   assign known_queue = result_in[head] ? queue[head] : result_queue;
   assign drop = busy[head] & (abandoned[head] ? (~sent[head] | known) : (complete[head] & verified[head] & known & ~known_hit));
-  assign transfer = busy[head] & ~abandoned[head] & complete[head] & verified[head] & (sent[head] | known) & ~(known & ~known_hit) & (~out_full | (line_valid & line_ready));
+  assign transfer = busy[head] & ~abandoned[head] & complete[head] & verified[head] & (sent[head] | known) & ~(known & ~known_hit) & (~out_full | (line_valid & line_ready)) & ~notice_owed;
   assign retire = drop | transfer;
 
   // buffer control
@@ -279,6 +320,7 @@ module msg_buffer
       result_in <= '0;
       hit <= '0;
       open <= '0;
+      current <= '0;
       error <= '0;
       gap <= '0;
       first <= '0;
@@ -304,6 +346,7 @@ module msg_buffer
           sent[b] <= 1'b0;
           result_in[b] <= 1'b0;
           open[b] <= 1'b1;
+          current[b] <= start_verified;
           error[b] <= start_error;
           gap[b] <= start_gap;
           first[b] <= start_first;
@@ -323,20 +366,23 @@ module msg_buffer
             end
             complete[b] <= continue_end;
           end
-          if (abandon & ~start_valid & filling_valid & (filling == 1'(b))) begin
+          if (abandon_event & ~start_valid & filling_valid & (filling == 1'(b))) begin
             abandoned[b] <= 1'b1;
           end
-          if (verdict_fail & busy[b] & ~verified[b]) begin
+          if (fail_event & busy[b] & ~verified[b]) begin
             abandoned[b] <= 1'b1;
           end
           if (verdict_pass & busy[b] & ~verified[b] & ~abandoned[b]) begin
             verified[b] <= 1'b1;
+            current[b] <= 1'b1;
             gap[b] <= verdict_gap;
+          end else if (~packet_open) begin
+            current[b] <= 1'b0;
           end
-          if (error_found & open[b]) begin
+          if (error_mark[b]) begin
             error[b] <= 1'b1;
           end
-          if (frame_end) begin
+          if (end_event) begin
             open[b] <= 1'b0;
           end
           if (issue & (candidate_tag == 1'(b))) begin
@@ -361,7 +407,7 @@ module msg_buffer
       if (start_valid) begin
         tail <= ~tail;
         filling_valid <= ~abandon;
-      end else if (continue_end | abandon | verdict_fail) begin
+      end else if (continue_end | abandon_event | fail_event) begin
         filling_valid <= 1'b0;
       end
       if (retire) begin
@@ -405,7 +451,7 @@ module msg_buffer
   logic mark_on_transfer;
 
   assign head_line = assemble(message[head], stamp[head], sequence_number[head], channel[head], length[head], gap[head], error[head], first[head], known ? known_queue : '0, index[head]);
-  assign mark_on_transfer = error_found & open[head] & ~error[head];
+  assign mark_on_transfer = error_mark[head] & ~error[head];
 
   always_comb begin
     for (int w = 0; w < LINE_BITS / 64; w++) begin
@@ -416,8 +462,76 @@ module msg_buffer
     end
   end
 
+  // note the queues that took a line of the open packet without the error bit
+  logic line_leaves;
+  logic clean_leaves;
+  logic [NUM_QUEUES-1:0] leaving_queue;
+  logic [NUM_QUEUES-1:0] queues_now;
+  logic revoke_seen;
+  logic revoke_now;
+
+  assign line_leaves = line_valid & line_ready;
+  assign clean_leaves = line_leaves & ~out_error & out_current & packet_open;
+  assign revoke_now = revoke_seen | cut_open;
+
+  always_comb begin
+    leaving_queue = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      leaving_queue[q] = clean_leaves & (out_queue == QUEUE_BITS'(q));
+    end
+  end
+
+  assign queues_now = packet_queues | leaving_queue;
+
+  // send the error lines from the line register, lowest queue first
+  logic notice_load;
+  logic [QUEUE_BITS-1:0] notice_queue;
+  logic [NUM_QUEUES-1:0] notice_sent;
+  logic [LINE_BITS-1:0] notice_line;
+  logic [1:0] notice_parity;
+
+  assign notice_owed = |notice_queues;
+  assign notice_load = notice_owed & (~out_full | line_leaves);
+
+  always_comb begin
+    notice_queue = '0;
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (notice_queues[q]) begin
+        notice_queue = QUEUE_BITS'(q);
+      end
+    end
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      notice_sent[q] = notice_load & (notice_queue == QUEUE_BITS'(q));
+    end
+  end
+
+  // An error line keeps the message and stamp words of the line before it,
+  // whose parity stays in the parity register, so only its last word is new.
+  assign notice_line = assemble('0, '0, out_sequence, out_channel, '0, 1'b0, 1'b1, 1'b0, notice_queue, '0);
+  assign notice_parity = parity64(notice_line[64 * DESCRIPTOR_WORD +: 64]);
+
+  // Act on a revoke one cycle after the parser sends it, which keeps the
+  // header checks off this path. The packet is still open then, because
+  // the arbiter takes the revoke one cycle after it is sent at the earliest.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      revoke_seen <= 1'b0;
+      packet_queues <= '0;
+      notice_queues <= '0;
+    end else begin
+      revoke_seen <= packet_revoke;
+      if (revoke_now | ~packet_open) begin
+        packet_queues <= '0;
+      end else begin
+        packet_queues <= queues_now;
+      end
+      notice_queues <= (notice_queues & ~notice_sent) | (revoke_now ? queues_now : '0);
+    end
+  end
+
   // line register fields
   logic out_clock;
+  logic descriptor_clock;
 
   clock_gate u_out_gate (
     .clock(clock),
@@ -431,16 +545,33 @@ module msg_buffer
     out_stamp <= stamp[head];
     out_sequence <= sequence_number[head];
     out_channel <= channel[head];
-    out_length <= length[head];
-    out_gap <= gap[head];
-    out_first <= first[head];
-    out_index <= index[head];
+  end
+
+  clock_gate u_descriptor_gate (
+    .clock(clock),
+    .enable(transfer | notice_load),
+    .test_enable(scan_en),
+    .gated_clock(descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
+    if (notice_load) begin
+      out_length <= '0;
+      out_gap <= 1'b0;
+      out_first <= 1'b0;
+      out_index <= '0;
+    end else begin
+      out_length <= length[head];
+      out_gap <= gap[head];
+      out_first <= first[head];
+      out_index <= index[head];
+    end
   end
 
   // line register control
   logic mark_out;
 
-  assign mark_out = error_found & out_full & out_open & ~out_error;
+  assign mark_out = out_full & ~out_error & ((error_found & out_open) | (cut_open & out_current));
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -448,6 +579,7 @@ module msg_buffer
       out_waiting <= 1'b0;
       out_tag <= 1'b0;
       out_open <= 1'b0;
+      out_current <= 1'b0;
       out_error <= 1'b0;
       out_queue <= '0;
       line_valid <= 1'b0;
@@ -456,12 +588,25 @@ module msg_buffer
       out_full <= 1'b1;
       out_waiting <= ~known;
       out_tag <= head;
-      out_open <= open[head] & ~frame_end;
-      out_error <= error[head] | (error_found & open[head]);
+      out_open <= open[head] & ~end_event;
+      out_current <= current[head];
+      out_error <= error[head] | error_mark[head];
       out_queue <= known ? known_queue : '0;
       line_valid <= known;
       line_parity <= head_parity;
+    end else if (notice_load) begin
+      out_full <= 1'b1;
+      out_waiting <= 1'b0;
+      out_open <= 1'b0;
+      out_current <= 1'b0;
+      out_error <= 1'b1;
+      out_queue <= notice_queue;
+      line_valid <= 1'b1;
+      line_parity[2 * DESCRIPTOR_WORD +: 2] <= notice_parity;
     end else begin
+      if (~packet_open) begin
+        out_current <= 1'b0;
+      end
       if (line_valid & line_ready) begin
         out_full <= 1'b0;
         line_valid <= 1'b0;
@@ -475,7 +620,7 @@ module msg_buffer
           out_full <= 1'b0;
         end
       end
-      if (frame_end) begin
+      if (end_event) begin
         out_open <= 1'b0;
       end
       if (mark_out) begin

@@ -64,9 +64,12 @@ module rx_fifo (
   logic discarding;
   logic abort_owed;
   logic at_start;
+  logic [15:0] lost_count;
 
   logic full;
   logic stamp_full;
+  logic lost_now;
+  logic [15:0] abort_count;
   logic abort_due;
   logic write_abort;
   logic take_beat;
@@ -131,22 +134,28 @@ module rx_fifo (
 
   // The abort entry takes the place of the tlast beat that ends a discard,
   // so that back-to-back frames lose nothing beyond the frame in progress.
-  assign abort_due = abort_owed | (in_valid & discarding & in_last);
-  assign write_abort = abort_due & ~full;
+  // Frames that end while it waits for room are lost too, and it carries
+  // the count of all of them.
   assign take_beat = in_valid & ~discarding & ~abort_owed & ~full & ~(at_start & stamp_full);
   assign drop_beat = in_valid & ~discarding & ~take_beat;
+  assign lost_now = in_valid & in_last & (discarding | drop_beat);
+  assign abort_due = abort_owed | lost_now;
+  assign write_abort = abort_due & ~full;
+  assign abort_count = lost_count + 16'(lost_now);
   assign write_entry = write_abort | take_beat;
   assign write_stamp = take_beat & at_start;
 
-  // pick the entry to write
+  // Pick the entry to write. An abort entry is marked by a parity error
+  // without keep bits, which no beat from the MAC can have.
   always_comb begin
     write_word = {in_parity_error, at_start, in_user, in_last, in_keep, in_data};
     if (write_abort) begin
-      write_word[PARITY_ERROR_BIT] = 1'b0;
+      write_word[PARITY_ERROR_BIT] = 1'b1;
       write_word[START_BIT] = 1'b0;
       write_word[ERROR_BIT] = 1'b1;
       write_word[LAST_BIT] = 1'b1;
       write_word[KEEP_LSB +: 8] = 8'h00;
+      write_word[63:0] = 64'(abort_count);
     end
   end
 
@@ -163,6 +172,7 @@ module rx_fifo (
       discarding <= 1'b1;
       abort_owed <= 1'b0;
       at_start <= 1'b1;
+      lost_count <= '0;
     end else begin
       if (write_entry) begin
         write_pointer <= write_pointer_next;
@@ -179,7 +189,14 @@ module rx_fifo (
       end else begin
         discarding <= drop_beat & ~in_last;
       end
-      abort_owed <= (abort_due & full) | (drop_beat & in_last);
+      abort_owed <= abort_due & full;
+
+      // count lost frames until an abort entry takes them
+      if (write_abort) begin
+        lost_count <= '0;
+      end else begin
+        lost_count <= abort_count;
+      end
 
       if (in_valid) begin
         at_start <= in_last;

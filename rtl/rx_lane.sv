@@ -7,6 +7,7 @@ module rx_lane
 ) (
   input  logic core_clock,
   input  logic core_reset_n,
+  input  logic block_reset_n,
   input  logic mac_clock,
   input  logic mac_reset_n,
   input  logic scan_en,
@@ -93,6 +94,9 @@ module rx_lane
   logic error_found;
   logic frame_end;
   logic [63:0] packet_stamp;
+  logic packet_open;
+  logic packet_close;
+  logic packet_revoke;
 
   rx_fifo u_fifo (
     .mac_clock(mac_clock),
@@ -166,6 +170,9 @@ module rx_lane
     .error_found(error_found),
     .frame_end(frame_end),
     .packet_stamp(packet_stamp),
+    .packet_open(packet_open),
+    .packet_close(packet_close),
+    .packet_revoke(packet_revoke),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
@@ -177,7 +184,8 @@ module rx_lane
     .LANE(LANE)
   ) u_buffer (
     .clock(core_clock),
-    .reset_n(core_reset_n),
+    .reset_n(block_reset_n),
+    .lane_reset_n(core_reset_n),
     .scan_en(scan_en),
     .segment_data(beat_data),
     .start_valid(start_valid),
@@ -203,6 +211,9 @@ module rx_lane
     .packet_stamp(packet_stamp),
     .packet_sequence(arb_sequence),
     .packet_channel(arb_channel),
+    .packet_open(packet_open),
+    .packet_close(packet_close),
+    .packet_revoke(packet_revoke),
     .lookup_valid(lookup_valid),
     .lookup_ready(lookup_ready),
     .lookup_id(lookup_id),

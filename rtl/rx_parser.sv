@@ -58,6 +58,9 @@ module rx_parser
   output logic error_found,
   output logic frame_end,
   output logic [63:0] packet_stamp,
+  output logic packet_open,
+  output logic packet_close,
+  output logic packet_revoke,
 
   // register bus
   input  logic reg_write,
@@ -165,8 +168,17 @@ module rx_parser
   assign skip_beat = state == STATE_SKIP;
   assign in_frame = header_beat | payload_beat | skip_beat;
   assign header_index = (state == STATE_IDLE) ? 3'd0 : beat_index;
-  assign abort_entry = beat_last & beat_error & ~beat_start & (beat_keep == 8'h00);
+  assign abort_entry = beat_last & beat_error & beat_parity_error & ~beat_start & (beat_keep == 8'h00);
   assign error_beat = beat_parity_error | (beat_start & beat_stamp_parity_error) | (beat_last & beat_error);
+
+  // bytes that arrived, so that no check reads past tkeep
+  logic [7:0] byte_present;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      byte_present[k] = ~beat_last | (|(beat_keep >> k));
+    end
+  end
 
   // header checks at fixed beat positions
   logic [15:0] ether_type;
@@ -213,15 +225,15 @@ module rx_parser
         if (vlan) begin
           ignore_check = beat_byte[2][7:4] != 4'hE;
         end else begin
-          malformed_check = {beat_byte[6], beat_byte[7]} != udp_expected;
+          malformed_check = byte_present[7] & ({beat_byte[6], beat_byte[7]} != udp_expected);
         end
       end
       3'd5: begin
         if (vlan) begin
-          malformed_check = {beat_byte[2], beat_byte[3]} != udp_expected;
-          foreign_check = ~malformed_check & ({beat_byte[6], beat_byte[7][7]} != session_base);
+          malformed_check = byte_present[3] & ({beat_byte[2], beat_byte[3]} != udp_expected);
+          foreign_check = byte_present[7] & ~malformed_check & ({beat_byte[6], beat_byte[7][7]} != session_base);
         end else begin
-          foreign_check = {beat_byte[2], beat_byte[3][7]} != session_base;
+          foreign_check = byte_present[3] & ({beat_byte[2], beat_byte[3][7]} != session_base);
         end
       end
       default: begin
@@ -229,7 +241,8 @@ module rx_parser
     endcase
   end
 
-  assign header_short = (header_index < 3'd4) | ((header_index == 3'd4) & vlan);
+  // a frame that ends before its UDP header is ignored, not truncated
+  assign header_short = (header_index < 3'd4) | ((header_index == 3'd4) & ~(vlan ? byte_present[6] : byte_present[2]));
   assign check_beat = (state == STATE_HEADER) & (vlan ? (beat_index == 3'd6) : (beat_index == 3'd5));
 
   // detect a frame that ends inside its UDP payload
@@ -356,6 +369,8 @@ module rx_parser
   assign error_found = pop & in_frame & error_now;
   assign verdict_pass = pass_now;
   assign verdict_fail = fail_now;
+  assign packet_revoke = send_end & send_end_error;
+  assign packet_close = arb_valid & arb_ready & (arb_kind != ARB_CHECK);
   assign packet_checked = checked | check_now;
   assign awaiting_verdict = check_now | (verdict_wait & ~verdict_now);
   assign send_end = (frame_end & packet_checked & ~awaiting_verdict & (packet_pass | current_pass)) | (end_pending & pass_now);
@@ -403,8 +418,16 @@ module rx_parser
       packet_gap <= 1'b0;
       end_pending <= 1'b0;
       end_error <= 1'b0;
+      packet_open <= 1'b0;
     end else begin
       state <= state_next;
+
+      // a passed packet stays open until the arbiter takes its end
+      if (pass_now) begin
+        packet_open <= 1'b1;
+      end else if (packet_close) begin
+        packet_open <= 1'b0;
+      end
 
       // header fields
       if (pop & header_beat) begin
@@ -603,7 +626,7 @@ module rx_parser
     count_event[COUNT_ABORTED] = pop & abort_entry & (in_frame | (lone_entry & lane_enable));
     count_event[COUNT_DISABLED] = pop & (disabled_beat | (lone_entry & ~lane_enable));
     flag_event = '0;
-    flag_event[FLAG_PARITY] = pop & in_frame & beat_parity_error;
+    flag_event[FLAG_PARITY] = pop & in_frame & beat_parity_error & ~abort_entry;
     flag_event[FLAG_STAMP] = pop & header_beat & beat_start & beat_stamp_parity_error;
     flag_event[FLAG_ABORT] = count_event[COUNT_ABORTED];
   end
@@ -625,14 +648,40 @@ module rx_parser
     end
   end
 
+  // An abort entry carries the number of frames lost. Add it one cycle
+  // later, so that the wide add starts from registers, and drop it at a
+  // clear as the other counters drop their count.
+  logic [NUM_COUNTERS-1:0] counter_clear;
+  logic [15:0] aborted_step;
+
+  for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_clear
+    assign counter_clear[i] = reg_write & lane_selected & (reg_address[7:0] == UNIT_COUNTER0 + 8'(4 * i));
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n | counter_clear[COUNT_ABORTED] | ~count_event[COUNT_ABORTED]) begin
+      aborted_step <= '0;
+    end else begin
+      aborted_step <= beat_data[15:0];
+    end
+  end
+
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_counter
-    always_ff @(posedge clock) begin
-      if (!reset_n) begin
-        counter[i] <= '0;
-      end else if (reg_write & lane_selected & (reg_address[7:0] == UNIT_COUNTER0 + 8'(4 * i))) begin
-        counter[i] <= '0;
-      end else if (count_event[i]) begin
-        counter[i] <= counter[i] + 16'd1;
+    if (i == COUNT_ABORTED) begin : g_aborted
+      always_ff @(posedge clock) begin
+        if (!reset_n | counter_clear[i]) begin
+          counter[i] <= '0;
+        end else begin
+          counter[i] <= counter[i] + aborted_step;
+        end
+      end
+    end else begin : g_event
+      always_ff @(posedge clock) begin
+        if (!reset_n | counter_clear[i]) begin
+          counter[i] <= '0;
+        end else if (count_event[i]) begin
+          counter[i] <= counter[i] + 16'd1;
+        end
       end
     end
   end

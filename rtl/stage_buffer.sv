@@ -44,7 +44,6 @@ module stage_buffer
   output logic irq
 );
 
-  localparam int LANE_BITS = 2;
   localparam int ORDER_BITS = SLOT_BITS + QUEUE_BITS;
   localparam logic [15:0] ADDRESS_STAGED = STAGE_BASE + 16'(UNIT_COUNTER0);
   localparam logic [15:0] ADDRESS_DROPPED = STAGE_BASE + 16'(UNIT_COUNTER0) + 16'h0004;
@@ -91,26 +90,14 @@ module stage_buffer
     end
   end
 
-  // pick the first lane after the last one served, else the lowest
-  logic [LANE_BITS-1:0] last_lane;
-  logic [LANE_BITS-1:0] pick_lane;
+  // pick a lane pair first
+  logic last_pair;
+  logic [1:0] last_feed;
+  logic [1:0] pick_lane;
   logic pick_found;
 
-  always_comb begin
-    pick_found = 1'b0;
-    pick_lane = '0;
-    for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
-      if (line_valid[lane]) begin
-        pick_found = 1'b1;
-        pick_lane = LANE_BITS'(lane);
-      end
-    end
-    for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
-      if (line_valid[lane] && LANE_BITS'(lane) > last_lane) begin
-        pick_lane = LANE_BITS'(lane);
-      end
-    end
-  end
+  assign pick_found = |line_valid;
+  assign pick_lane = pair_first(line_valid, last_pair, last_feed);
 
   // accept one line at the end of each odd cycle
   logic accept;
@@ -121,7 +108,8 @@ module stage_buffer
   assign store = accept && candidate_found;
   assign drop = accept && !candidate_found;
 
-  // register the grant, write slot and drop for the even cycle
+  // Register the grant, write slot and drop for the even cycle. A lane
+  // reset leaves the lane's line register alone, so every grant completes.
   logic [NUM_LANES-1:0] grant;
   logic write_enable;
   logic [SLOT_BITS-1:0] write_slot;
@@ -131,12 +119,14 @@ module stage_buffer
       grant <= '0;
       write_enable <= 1'b0;
       drop_valid <= 1'b0;
-      last_lane <= '0;
+      last_pair <= 1'b0;
+      last_feed <= '0;
     end else begin
       grant <= '0;
       if (accept) begin
         grant[pick_lane] <= 1'b1;
-        last_lane <= pick_lane;
+        last_pair <= pick_lane[1];
+        last_feed[pick_lane[1]] <= pick_lane[0];
       end
       write_enable <= store;
       drop_valid <= drop;
