@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, and who worked concrete cases through it. Findings R1 to R12 come from that
 review. A second review of the changed arbitration, buffering and reset details added
-S1 to S4. M1, M2 and P1 are the counterexamples of :doc:`protocol_models`, and F1 to F3
-were found later by reasoning on the RTL.
+S1 to S4. M1, M2 and P1 are the counterexamples of :doc:`protocol_models`, F1 to F6
+were found later by reasoning on the RTL or by the testbench, and T1 to T10 come from a
+review of the pair-first serving and gap-fill bound (S2) by a reader who had only the
+requirements and the changed specification.
 
 Each row gives the failing case, its severity, the fix (or the reason for none) and the
 test or run that covers it. Runs named ``+test=...`` are testbench runs, followed by the
@@ -84,9 +86,11 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        addresses of the nine 256x64 macros. Lanes discard frames until it ends, and a
        status bit shows it.
      - ``+test=config`` "reset values" (entries after the sweep); ``+test=resets`` "core
-       reset at each beat of a frame" (frames across the sweep's end); gate-level
-       simulation from all-ones and random contents in sign-off
-     - tested in RTL; gate-level planned
+       reset at each beat of a frame" (frames across the sweep's end); ``make sram-init``,
+       the bench on the final netlist from all-ones and random SRAM contents with every
+       word of the sweep checked
+     - tested in RTL; ``make sram-init`` passed on the netlist of the signoff-3 layout
+       (config and workload from both fills, 0 faults)
    * - R7
      - ``mac_rst_n`` alone in mid-frame drops beats while the core side is still inside
        the frame. Later beats are spliced on, and the timestamps pop one packet late from
@@ -116,16 +120,15 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        a hard blockage, wider ones taps and a soft blockage.
      - ``signoff run --early`` in CI (``make signoff-early``);
        ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
-     - both pass at place-2; not yet run by CI
+     - both run by CI (``make ci``) and passing at the landing of commit e5e1de6
    * - R10
      - The macro rows draw about 2 W/mm². With one feed point per rail every 50 um, a
        measured ASAP7 case at 1.6 W/mm² dropped 2.7%, above the 2% limit.
      - major
      - Each connection is modelled as several points along the M9 straps under a pad,
        and the M8 straps over the macro rows are widened.
-     - ``signoff ir`` in the first full sign-off pass, with the macro powers of the
-       limits
-     - planned
+     - ``ir`` in the whole sign-off runs, with the macro powers of the limits
+     - passes: 0.55% in signoff-2, 0.64% in signoff-3
    * - R11
      - The locked cell count is twice the estimate, so the size check would accept
        150,000 cells.
@@ -157,20 +160,30 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        the filter falls behind by about 100 messages, against about 20 messages of
        buffering ahead of it, and an ``rx_fifo`` overflows.
      - major
-     - Needs beat buffering sized for a derived worst overlap.
-     - ``+test=workload`` with a gap fill on one pair, planned (its traffic has no
-       gap yet)
-     - open
+     - The filter and the staging buffer serve the two pairs in turn, then the two lanes
+       of a pair, so each pair keeps half the filter's rate (265.6 M messages/s against
+       260.4 M/s for one feed of 12-byte messages) and a gap fill on one pair never costs
+       the other a beat. The overlap that a pair's buffering absorbs is derived in
+       :doc:`specification` (9 messages of 12 bytes in consecutive fills, or any overlap
+       with no message under 24 bytes), with the outcome beyond it. Reviewed again as T1
+       to T10.
+     - ``+test=workload`` gap fill of 9 messages on pair 0 with pair 1 at full rate
+       (``lost_beats`` 0), and one of 40 messages (pair 1 loses nothing, the counts,
+       revokes and error lines of pair 0 add up)
+     - fixed
    * - S3
      - B lags A by 50 ns and A's 1,000-byte frame ends with ``tuser``. B's good copy was
        already dropped as shadowed when A fails, so no copy survives.
      - major
      - Each lane's open packet is kept and the dropped copy counted as shadowed. The
        revoke marks the sequence missing and sets the gap flag, so the host sees the
-       loss. No error line is sent to every ring.
+       loss. After the revoke, the lane writes one error line (error flag, channel,
+       sequence, queue) to each ring that took a line of the packet without the error
+       bit, lowest queue first.
      - protocol models; ``+test=errors`` "frame error with the other copy before,
-       during and after"
-     - tested
+       during and after" (16-message packets reaching every ring, error lines in all 8
+       rings, and in all but ring 5 with ring 5 disabled)
+     - fixed
    * - S4
      - An asynchronous reset assertion could change the divider's input inside its
        setup window and glitch ``cfg_clk``.
@@ -212,10 +225,14 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        packet without a revoke, so its stashed lines carry no error bit and its sequence
        counts as passed.
      - major
-     - None yet. Found by reasoning. :doc:`interface` states it as a known weakness.
-     - None. ``+test=resets`` "MAC reset at each core cycle of a frame" runs the case,
-       but its reference model forgets the packet in the same way.
-     - open
+     - Found by reasoning. At a ``mac_rst_n`` the arbiter revokes every lane's open
+       packet itself, ahead of any lane request. The message buffers and line register
+       are cleared only by the core reset, so complete messages of the cut packet leave
+       with the error bit and its earlier lines get error lines (S3).
+     - ``+test=resets`` "MAC reset at each core cycle of a frame" on all four lanes,
+       with a reference model that revokes the cut packet; "lane disable in the middle
+       of a packet" (nothing is revoked)
+     - fixed
    * - F2
      - After the sweep, the first header of a channel carries a corrupted sequence (bit
        20 flipped) and ends with a parity error. The entry takes that sequence at once,
@@ -251,25 +268,116 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        the staging buffer's assertion that a granted lane holds its line
        (``+test=resets +flood_offset=0``).
      - minor
-     - None yet. Found by the testbench. The assertion, or the grant, has to take the
-       lane reset into account; the RTL is frozen, so this needs a change with its
-       reason.
-     - ``+test=resets`` runs at an odd offset, which avoids it
-     - open
+     - Found by the testbench. A lane reset no longer clears the lane's line register,
+       so every grant completes and the assertion stands unchanged. The core side of the
+       lanes and the arbiter take the lane reset through two further core flops, so all
+       their flops see an assertion at the same edge (T1, T2).
+     - ``+test=resets`` "MAC reset while frames are dropped" at offsets 0 to 7, both
+       phases of a staging grant
+     - fixed
    * - F5
      - With the FIFO full, two frames lost while one abort entry is still owed share that
        entry, so the aborted-frame counter reads lower than the frames lost, where the
        interface counts each lost frame.
      - minor
-     - None yet. Found by the testbench with the 8-beat FIFO; with 16 beats its cases no
-       longer merge, but the owed abort is still one bit.
-     - ``+exact_aborts`` turns on the exact check; off by default
-     - open
+     - Found by the testbench. The FIFO's write side counts lost frames in 16 bits, one
+       abort entry carries the count, and the lane's aborted-frame counter adds it.
+     - ``+test=lanes`` exact abort count, always checked, with 18 messages on every lane
+       and 24 on lanes 0 and 3
+     - fixed
    * - F6
      - A VLAN frame that ends inside beat 5, before its UDP length or session bytes, is
        judged on bytes beyond ``tkeep`` and is counted as malformed or foreign, not as
        truncated. The interface does not settle which.
      - minor
-     - None yet. Found by the testbench. The interface has to state the outcome.
-     - left out of ``+test=lanes``
-     - open
+     - Found by the testbench. :doc:`interface` gives the outcome by frame length: a
+       frame that ends before its UDP header is ignored, one that ends later inside its
+       payload is truncated (a frame error), and header checks use only bytes inside
+       ``tkeep``.
+     - ``+test=lanes`` "frames that end in the header", tagged frames of 39 to 47 bytes
+       and both sides of the ignore boundary
+     - fixed
+   * - T1
+     - A ``mac_rst_n`` asserted inside the setup window of a staging grant's edge reaches
+       some of the flops of the grant, the free list and the lane's hand-over at that edge
+       and others at the next: a slot stays taken, a line is written to a free slot, or a
+       line is staged and also kept.
+     - major
+     - The staging buffer no longer sees the lane reset, and the lanes and the arbiter take
+       it through two further core flops, so every flop that uses it sees it at the same
+       edge.
+     - ``+test=resets`` "MAC reset while frames are dropped", offsets 0 to 7
+     - fixed
+   * - T2
+     - A line granted at the end of an odd cycle, with ``mac_rst_n`` asserted in the even
+       cycle after it, is staged without the error bit; the interface said a line still
+       inside the lane carries it, and no error line was promised, so the host could keep
+       it and the fill copy too.
+     - major
+     - :doc:`interface` states that such a line leaves without the error bit, its queue is
+       noted at the edge that takes it, and that queue gets an error line.
+     - ``+test=resets`` "MAC reset while frames are dropped"; ``+test=errors`` error lines
+     - fixed
+   * - T3
+     - rx0 loses two 8-message packets and passes a long one; rx1 fills both back to back,
+       16 lookups in a row, and rx0's backlog exceeds its room. The bound held per fill
+       packet, not per overlap.
+     - major
+     - The bound counts every message of consecutive fills (9 messages of 12 bytes).
+     - ``+test=workload`` gap fill of 9 messages
+     - fixed
+   * - T4
+     - A feed that averages over 24 bytes but has a run of 12-byte packets overruns the
+       bound, so "an average of 24 bytes fits at any overlap" was false.
+     - major
+     - The condition is that no message is shorter than 24 bytes.
+     - document only
+     - fixed
+   * - T5
+     - Beyond the bound the abort entry is written only after the aborted frame's last
+       beat, so the copy behind can reach the arbiter first and be dropped as shadowed; the
+       revoke then leaves no copy of that sequence.
+     - major
+     - None. Both documents state the loss and the counters that show it (aborted frames,
+       shadowed, gap flag). A repeated overlap beyond the bound can lose several packets in
+       a row.
+     - ``+test=workload`` 40-message fill (counts, revokes, window and gap flag checked)
+     - open, stated
+   * - T6
+     - A frame whose first beat finds the FIFO full counts only as aborted, not as a frame
+       error, against both documents.
+     - minor
+     - The documents count the frame error only when the parser took the frame's first
+       beat, as the RTL does.
+     - ``+test=lanes`` exact abort counts
+     - fixed
+   * - T7
+     - The receive-lane text still said each lane gets an equal share of the filter, which
+       pair-first serving changes when three lanes ask.
+     - minor
+     - Reworded; the saturation run measures 2.000 cycles a message with pair-first
+       serving.
+     - ``+test=saturation``
+     - fixed
+   * - T8
+     - The full flag's one-message margin did not cover the three beats that a read pointer
+       up to three ``mac_clk`` cycles old can hide.
+     - minor
+     - The margin is derived from the pointer crossing, which gives the bound of 9
+       messages.
+     - document only
+     - fixed
+   * - T9
+     - A copy behind by just under one packet passes normally while the other copy's packet
+       is still open, an overlap with no gap or fill recorded.
+     - minor
+     - An overlap is defined by both lanes of a pair having a passed packet open.
+     - document only
+     - fixed
+   * - T10
+     - The F4 rule did not say whether it held under ``core_rst_n`` or for a ``mac_rst_n``
+       held for many cycles.
+     - minor
+     - The rule is stated for ``mac_rst_n`` only, held for any length.
+     - ``+test=resets``
+     - fixed

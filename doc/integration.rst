@@ -1,134 +1,586 @@
 Integration
 ===========
 
-Loggia-MDI is delivered as one hard macro, ``loggia_mdi``, for the NIC top level. This
-document tells you what you receive and what the top level must provide. The ports and
-registers are in :doc:`interface`, and the floorplan, clocks and power grid behind them
-in :doc:`specification`.
+Loggia-MDI is delivered as one hard block, ``loggia_mdi``, for the NIC top level. Its
+outline is 239.328 x 186.570 um, and it holds 11 SRAM macros. This guide tells you what
+you receive, how to read each view, and what your top level must provide. The ports and
+registers are specified in :doc:`interface`, and the floorplan, clocks and power grid
+behind them in :doc:`specification`.
+
+The figures in this guide were measured on the closing layout (RTL of e33c9b2, sign-off
+run signoff-4), from which the views were written, except the IR drop and the power,
+which come from the whole sign-off run signoff-3 of an earlier layout. These views are
+not from a signed-off run.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the finished layout into ``build/handoff``.
+``make handoff`` builds the views from the finished layout into ``build/handoff/``.
+``make views`` then copies the LEF and the two Liberty models into ``views/``, where they
+are kept in the repository. Each of these three files begins with a line that names the
+commit of the layout sources that wrote it, and every whole sign-off run checks that the
+committed copies equal the rebuilt ones. The GDS, the netlist and the SPEF are not kept
+in the repository and are rebuilt by make.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 12 26 62
 
    * - view
-     - content
+     - file in ``build/handoff/``
+     - how to read it
    * - GDS
-     - final layout, with the 11 SRAM macros referenced by name
+     - ``loggia_mdi.gds``
+     - Top cell ``loggia_mdi``. The standard cells carry the kit's own layouts. The SRAM
+       macros are empty cells named ``fakeram_256x64`` and ``fakeram7_64x256``, because
+       the kit has no layout for them, and you replace them with the memories' layouts.
+       The pin shapes are also drawn on their layer's drawing datatype, so that a wire
+       from the top meets metal at each pin.
    * - LEF
-     - abstract with pins, obstructions on M1 to M7 and the supply straps
+     - ``loggia_mdi.lef``
+     - Abstract of class BLOCK. Signal pins are on M4 (west and east edges) and M5
+       (south edge). ``VDD`` and ``VSS`` are the M9 straps. Obstructions cover the
+       whole outline on M1 to M9 (see `Keep-outs`_).
    * - Liberty
-     - one timing model per corner, slow (SS, 0.63 V, 100 C) and fast (FF), with the
-       block's insertion delays on the port paths
+     - ``loggia_mdi_slow.lib``, ``loggia_mdi_fast.lib``
+     - Timing models of the functional mode at SS (0.63 V, 100 C) and at FF (0.77 V,
+       0 C), written from the routed block with its extracted wires, one corner at a
+       time. See `Reading the timing models`_.
    * - netlist
-     - final Verilog netlist, scan chains stitched
+     - ``loggia_mdi.v``
+     - Final Verilog netlist with the scan chains stitched, without fill cells and
+       without supply connections.
    * - SPEF
-     - extracted parasitics of the routed block, per corner
+     - ``loggia_mdi_slow.spef``, ``loggia_mdi_fast.spef``
+     - Parasitics extracted from the routed wires with the kit's rules, under the
+       netlist's names. Because ASAP7 has one set of extraction rules, the two files
+       hold the same values and differ only in rounding and order.
    * - SDC
-     - constraints of the functional mode and the shift mode
+     - ``func.sdc``, ``shift.sdc``, ``loggia_mdi_views.sdc``
+     - The block's constraints of the functional and the shift mode, as sign-off reads
+       them, and the functional ones without driving cells, from which the models were
+       written. All three source the SDC procedures of the sign-off command for their
+       port budgets and read only where that command is installed.
    * - skew schedule
-     - the scheduled macro clock offsets, ``constraints/skew_schedule.tsv``, as in
-       :doc:`specification`
+     - ``skew_schedule.tsv``, ``loggia_mdi_skew_slow.tsv``, ``loggia_mdi_skew_fast.tsv``
+     - The plan, and the schedule as built at each corner. A built file gives the mean
+       arrival at the registers of each clock, then each scheduled macro with its
+       arrival, its offset from that mean, the plan and the path served, in ps. Its last
+       row places the ``cfg_clk`` registers against the ``core_clk`` registers.
 
-Each view must come from the signed-off run. The block is accepted when these match that
-run and the NIC top level has accepted the abstract.
+Reading the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Pins
-----
+The setup and hold arcs of the models include the 5% derates of sign-off. The delay arcs
+(clock to output and the forwarded clock) do not. Derate the block's instance as you
+derate your own cells.
+
+The AXI4-Lite arcs refer to ``core_clk``, and the model holds no clock of its own on
+``cfg_clk_out``. It gives that pin a rising-edge arc from ``core_clk`` instead, with a
+table for 1 to 40 fF of load outside the pin. Define a generated clock on the block's
+``cfg_clk_out`` pin, ``core_clk`` divided by two, and a multicycle of 2 for setup and 1
+for hold between that clock and ``core_clk``, because every second ``core_clk`` edge is
+an edge of ``cfg_clk_out``. These are the lines of the project's abstract check, with an
+example instance name and ``core_clk`` defined on the top's port of that name::
+
+   create_generated_clock -name cfg_clk_out -source [get_ports core_clk] -divide_by 2 \
+     [get_pins u_loggia_mdi/cfg_clk_out]
+   set_timing_derate -early 0.95 -cell_delay [get_cells u_loggia_mdi]
+   set_timing_derate -late 1.05 -cell_delay [get_cells u_loggia_mdi]
+   set_multicycle_path 2 -setup -end -from [get_clocks cfg_clk_out] -to [get_clocks core_clk]
+   set_multicycle_path 1 -hold -end -from [get_clocks cfg_clk_out] -to [get_clocks core_clk]
+   set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks cfg_clk_out]
+   set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks cfg_clk_out]
+
+The AXI4-Lite paths share part of the block's clock tree with ``cfg_clk_out``, and your
+timer cannot remove that shared pessimism across the model. The arcs of the AXI4-Lite
+inputs have it taken off. The outputs keep it, because taking it off would put their
+early delay after their late one. Your slack on the AXI4-Lite outputs is therefore up to
+54.2 ps smaller at SS and 32.0 ps smaller at FF than the block's own.
+
+The model writer leaves out every exception with ``-to`` or ``-through``. The reset
+ports and the scan ports therefore have ordinary arcs in the models, in place of the
+block's 940 ps bound on the resets and its bounds on the scan crossings, and these arcs
+can be tighter than what sign-off checked. The resets are asynchronous inputs that the
+block synchronizes, so drive them as such. Ports with no arc are ``test_mode``,
+``scan_en`` and ``scan_clk`` (static or shift only), ``axil_awaddr[1:0]`` and
+``axil_araddr[1:0]`` (not read) and ``axil_bresp`` and ``axil_rresp`` (tied to OKAY).
+
+The clock-tree path tables of the clock pins are not the register arrival that the
+budgets count from. For balancing, use the mean register arrivals of the skew files (see
+`Port budgets and the mean arrival`_).
+
+Placement and pins
+------------------
+
+Place the block unrotated (R0), with the MAC beside the west edge and the route to the
+core complex leaving the east edge. The signal pins are 0.024 um wide and 0.084 um deep
+at the outline. They lie on the platform's routing tracks when the block's origin is a
+multiple of 2.88 um in x and 8.64 um in y. The north edge has no pins.
+
+Positions are measured from the block's south-west corner to the centre of each pin,
+along y on the west and east edges and along x on the south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 8 50 32
 
    * - edge
+     - layer
      - pins
+     - position (um)
    * - west
-     - the four MAC receive ports, one quarter of the edge each, ``rx0`` at the north end
-       to ``rx3`` at the south end; ``mac_clk``, ``mac_rst_n``
+     - M4
+     - ``rx0_*`` (143 pins)
+     - 137.3 to 150.9
+   * - west
+     - M4
+     - ``rx1_*`` (143 pins)
+     - 98.3 to 126.3
+   * - west
+     - M4
+     - ``rx2_*`` (143 pins)
+     - 70.1 to 93.2
+   * - west
+     - M4
+     - ``rx3_*`` (143 pins)
+     - 35.5 to 49.3
+   * - west
+     - M4
+     - ``mac_clk``, ``mac_rst_n``
+     - 39.2, 35.4
    * - east
-     - the stash port, ``stash_data[511:256]`` and ``stash_parity[15:8]`` in the north
-       half, ``stash_data[255:0]`` and ``stash_parity[7:0]`` in the south half
+     - M4
+     - ``stash_data[511:256]``
+     - 128.6 to 153.0
+   * - east
+     - M4
+     - ``stash_parity[15:8]``
+     - 93.3 to 94.0
+   * - east
+     - M4
+     - ``stash_parity[7:0]``
+     - 84.7 to 87.9
+   * - east
+     - M4
+     - ``stash_valid``, ``stash_ready``
+     - 75.4, 75.5
+   * - east
+     - M4
+     - ``stash_addr[33:0]``, ``stash_addr_parity[1:0]``
+     - 54.8 to 59.9
+   * - east
+     - M4
+     - ``stash_data[255:0]``
+     - 5.5 to 30.0
    * - south
-     - AXI4-Lite, ``axil_irq``, ``core_clk``, ``core_rst_n``, ``cfg_clk_out``,
-       ``cfg_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+     - M5
+     - ``axil_*`` and ``axil_irq`` (115 pins)
+     - 2.0 to 119.4
+   * - south
+     - M5
+     - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``test_mode``, ``cfg_rst_n``
+     - 61.4 to 63.4
+   * - south
+     - M5
+     - ``cfg_clk_out``
+     - 79.9
+   * - south
+     - M5
+     - ``scan_out[15:0]``
+     - 100.6 to 120.1
+   * - south
+     - M5
+     - ``scan_en``
+     - 135.4
+   * - south
+     - M5
+     - ``scan_in[3:0]``, ``scan_in[15:10]``
+     - 2.4 to 3.3
+   * - south
+     - M5
+     - ``scan_in[9:4]``
+     - 236.7 to 237.2
 
-Place the MAC next to the west edge, and route the stash port from the east edge toward
-the core complex.
+The block's constraints drive each MAC, stash and AXI4-Lite input with a
+``BUFx2_ASAP7_75t_R`` and every other input with a ``BUFx4_ASAP7_75t_R``, and put 5 fF
+on each output (10 fF on the stash outputs). The models take your own drivers and loads.
 
 Clocks
 ------
 
 Drive ``core_clk`` from the chip PLL and ``mac_clk`` from the MAC. The two are
-asynchronous, and the block synchronizes between them. Both must run whenever
-``core_rst_n`` or ``mac_rst_n`` is asserted, because each of those resets clears logic
-in both domains. ``scan_clk`` is needed only for scan shift.
+asynchronous, and the block synchronizes between them. Both must run while
+``core_rst_n`` or ``mac_rst_n`` is asserted, because each of these resets clears logic in
+both domains. ``scan_clk`` is needed only in shift mode.
 
-The block makes ``cfg_clk`` itself and drives it out on ``cfg_clk_out``. Clock the
-AXI4-Lite master from that pin. The AXI4-Lite budgets in :doc:`interface` count from the
-edge at the ``cfg_clk_out`` pin, so the master's clock wire from that pin, its
-clock-to-output delay and the wires to the block's inputs must fit within the input
-budget, and the wires from the block's outputs and the master's setup time within the
-output budget.
+The insertion delay below is the latest arrival at a register from the block's clock
+pin, as the project's clock report measures it under the block's functional constraints.
+Skew outside the schedule is 29.5, 12.6 and 2.2 ps at SS on ``core_clk``, ``mac_clk`` and
+``cfg_clk``, against a limit of 80 ps.
 
-The MAC and stash budgets count from the mean clock arrival at the block's port
-registers, which the Liberty models carry as insertion delay. Balance the clock of the
-MAC's and the L2's own port registers to that arrival.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 16 16 18
+
+   * - clock
+     - pin
+     - period
+     - insertion at SS
+     - insertion at FF
+     - limit
+   * - ``core_clk``
+     - input, south
+     - 941 ps
+     - 313.1 ps
+     - 195.2 ps
+     - 350 ps
+   * - ``mac_clk``
+     - input, west
+     - 2,560 ps
+     - 251.5 ps
+     - 153.3 ps
+     - 350 ps
+   * - ``cfg_clk``
+     - none, ``core_clk`` divided by two inside
+     - 1,882 ps
+     - 370.8 ps
+     - 228.2 ps
+     - 420 ps, divider included
+   * - ``cfg_clk_out``
+     - output, south
+     - 1,882 ps
+     - 369.7 to 394.0 ps
+     - 229.8 to 243.2 ps
+     - none
+   * - ``scan_clk``
+     - input, south
+     - 10 ns
+     - not measured
+     - not measured
+     - none
+
+The ``cfg_clk_out`` row gives the rising edge at the pin after the ``core_clk`` edge,
+early to late, from the model's arc at 5 fF without derates. With the derates of
+`Reading the timing models`_, the abstract check (see `Checks on the views`_) times that
+edge at 352.5 to 415.6 ps at SS and 219.2 to 256.5 ps at FF.
+
+Port budgets and the mean arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC and stash budgets count from the mean clock arrival at the block's registers.
+Balance the clocks of your MAC and L2 port registers to that arrival. The skew files give
+it as the models see it, counted from the edge at the block's clock pin with an ideal
+slew there, and the delay of your own clock driver comes on top. The flow's clock report,
+which measures the insertion delays above, includes the driving cell that the block's
+constraints put on each clock port. It reads about 11 ps more at SS and 5 ps more at FF
+on the same tree (a mean of 297.1 ps on ``core_clk`` at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - mean register arrival, skew files
+     - SS
+     - FF
+   * - ``core_clk``
+     - 285.7 ps
+     - 179.4 ps
+   * - ``mac_clk``
+     - 233.6 ps
+     - 143.5 ps
+   * - ``cfg_clk``
+     - 358.2 ps
+     - 222.3 ps
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+The block divides ``core_clk`` by two and drives the result out on ``cfg_clk_out``. Clock
+the AXI4-Lite master from that pin. The AXI4-Lite budgets of 850 ps each way count from
+the edge at the pin, and the block's own insertion delay does not reduce them. Your clock
+wire to the master, the master's clock-to-output delay and the wires to the block's
+inputs must fit in 850 ps. The wires from the block's outputs and the master's setup time
+must fit in 850 ps as well, since the block's outputs are valid at its pins at most
+1,032 ps after the edge.
+
+``cfg_clk_out`` keeps running through a configuration reset. It stops low two
+``core_clk`` cycles after the synchronized core reset and restarts after it. In test mode
+it carries ``scan_clk``.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The schedule moves only macro clock pins, and only earlier. Port registers are never
+moved. Each offset is counted from the mean arrival at the ``core_clk`` registers, and
+the figures achieved are those of the skew files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 36 15 15
+
+   * - sinks
+     - plan
+     - path served
+     - achieved at SS
+     - achieved at FF
+   * - ``u_filter.u_way0_bank0``
+     - -100 ps
+     - way read, bank mux and tag compare into the hit register
+     - -93.9 ps
+     - -57.9 ps
+   * - ``u_filter.u_way0_bank1``
+     - -100 ps
+     - as above
+     - -95.1 ps
+     - -58.8 ps
+   * - ``u_filter.u_way1_bank0``
+     - -100 ps
+     - as above
+     - -94.0 ps
+     - -57.9 ps
+   * - ``u_filter.u_way1_bank1``
+     - -100 ps
+     - as above
+     - -92.6 ps
+     - -57.0 ps
+   * - ``u_filter.u_way2_bank0``
+     - -100 ps
+     - as above
+     - -100.9 ps
+     - -63.5 ps
+   * - ``u_filter.u_way2_bank1``
+     - -100 ps
+     - as above
+     - -96.3 ps
+     - -61.5 ps
+   * - ``u_filter.u_way3_bank0``
+     - -100 ps
+     - as above
+     - -92.9 ps
+     - -59.1 ps
+   * - ``u_filter.u_way3_bank1``
+     - -100 ps
+     - as above
+     - -102.4 ps
+     - -64.5 ps
+   * - ``u_arbiter.u_table``
+     - -60 ps
+     - entry read, forwarding mux, parity check and sequence difference into the entry
+       registers
+     - -64.8 ps
+     - -40.6 ps
+   * - ``u_stage.u_high``
+     - -100 ps
+     - 512-bit line read to the stash output registers at the east edge
+     - -90.4 ps
+     - -47.9 ps
+   * - ``u_stage.u_low``
+     - -100 ps
+     - as above
+     - -96.7 ps
+     - -56.6 ps
+   * - ``cfg_clk`` registers
+     - 0 ps
+     - ``core_clk`` to ``cfg_clk`` and back, timed at one core period
+     - +72.4 ps
+     - +42.9 ps
+
+The offsets are planned at SS, where the setup targets stand, and every macro lies
+within 20 ps of its plan there. At FF the whole tree is faster, the offsets shrink with
+it, and only their bound of 150 ps applies. The ``cfg_clk`` registers land 72.4 ps after
+the ``core_clk`` registers at SS (72.3 ps in the clock report), against a plan of 0 within
+20 ps. The functional timing between the two clocks passes in the flow's own timing of
+this layout at both corners, but the balance stays open.
 
 Resets
 ------
 
-The three resets are asynchronous and active low, and each is synchronized inside the
-block. Their minimum lengths are in :doc:`interface`. A typical start is this:
+The three resets are active low and asserted asynchronously, and each is released
+through a synchronizer in its own domain. What each reset alone does to the other
+domains is given in the Resets section of :doc:`interface`, and so are these minimum
+lengths.
 
-1. Assert all three resets with ``core_clk`` and ``mac_clk`` running, and hold them for
-   at least the longest minimum.
-2. Release them, in any order.
-3. Wait until ``STATUS.sweep_done`` reads 1.
-4. Set the session bases, the filter entries and the rings, then set ``CONTROL.enable``.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-A core reset clears the rings and the tables, so repeat steps 3 and 4 after it. A
-configuration reset clears ``CONTROL``, the session bases and the interrupt enables, so
-repeat step 4 for those. Reset the AXI4-Lite master's side together with ``cfg_rst_n``,
-because a transfer in flight is lost.
+   * - reset
+     - minimum length
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles and 4 ``mac_clk`` cycles, whichever is longer
+   * - ``mac_rst_n``
+     - 4 ``mac_clk`` cycles and 16 ``core_clk`` cycles, whichever is longer
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk_out`` cycles
+
+``cfg_clk_out`` does not run during a core reset. When you assert ``cfg_rst_n`` together
+with ``core_rst_n``, hold both for the longer minimum, and the configuration logic
+completes its reset in the first ``cfg_clk_out`` cycles after the clock restarts. The
+interface sets no order for the releases. A start from power-up goes as follows:
+
+1. With ``core_clk`` and ``mac_clk`` running, assert all three resets.
+2. Hold them for at least 16 ``core_clk`` cycles (15.1 ns). This is the longest of the
+   three minimum lengths, since 4 ``mac_clk`` cycles take 10.2 ns and 8 ``cfg_clk_out``
+   cycles 15.1 ns.
+3. Release them.
+4. Wait until ``STATUS.sweep_done`` reads 1. The clear sweep of the tables takes 256
+   ``core_clk`` cycles, and the lanes discard frames until it ends.
+5. Write the session bases, the filter entries and the rings, then set
+   ``CONTROL.enable``.
+
+A core reset alone clears the rings and sweeps the tables, and keeps the configuration
+registers. After it, repeat steps 4 and 5 for the filter entries and the rings. A
+configuration reset alone returns ``CONTROL``, the session bases and the interrupt
+enables to 0, and you write them again. A MAC reset alone needs no writes. Each lane then
+discards beats up to and including the next ``tlast`` and receives normally from the
+following frame.
 
 Scan
 ----
 
-In shift mode drive ``test_mode`` and ``scan_en`` high, and shift on ``scan_clk``
-through the chains from ``scan_in`` to ``scan_out``. Each chain holds the flops of one
-clock domain. The reset synchronizers are bypassed in test mode, so the reset ports
-drive the resets directly. Hold ``test_mode`` and ``scan_en`` low in functional use. The
-SRAMs are not in the chains.
+The design has full scan with 16 chains. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. No chain crosses a clock domain, and none needs a lockup latch. The SRAMs
+are not in the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - domain
+     - chains
+     - flops per chain
+   * - ``mac_clk``
+     - 0, 11, 12, 14, 15
+     - 1,336
+   * - ``core_clk``
+     - 2 to 10, 13
+     - 1,369 or 1,370
+   * - ``cfg_clk``
+     - 1
+     - 216
+
+To shift, drive ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at 100 MHz, the
+rate at which shift mode was timed. The scan ports have 4.0 ns of input and output budget
+against ``scan_clk`` in shift mode. Hold the three resets high while you shift, because
+in test mode the reset synchronizers are bypassed and the reset ports reach the flops
+directly. After a test, assert ``core_rst_n`` before functional use, since the SRAMs hold
+random data after scan and the core reset starts the sweep that clears them.
+
+In functional use hold ``test_mode`` and ``scan_en`` low. No scan input then reaches any
+state, which the equivalence check of the stitched netlist against the RTL shows.
 
 Power
 -----
 
-The supply pins are ``VDD`` and ``VSS``, on the block's top straps on M9. Connect the
-chip grid to them at the spacing and width that the power grid section of
-:doc:`specification` gives, because the block's drop is computed with those connections.
+Connection points
+~~~~~~~~~~~~~~~~~
 
-The block's static IR-drop limit in :doc:`specification` is its own share, counted from
-those connections. The chip's drop from its supply to the connections comes on top of
-it, since the drops of the two levels add. The chip's budget for a cell inside the block
-must therefore allow for both, and the chip grid must keep its own drop at the
-connections within what is left.
+The supply pins are the block's M9 straps, 1.6 um wide and running from y = 5.391 um to
+y = 181.179 um. There are 21 for each rail, at a pitch of 10.8 um, with ``VSS`` centred
+at x = 7.4 + 10.8 k um and ``VDD`` at x = 12.8 + 10.8 k um (k = 0 to 20).
 
-Not yet delivered
------------------
+The block's IR drop was computed with the chip grid joining it at pads about 16 um wide,
+centred at x = 12.5 + 25 i um and y = 12.5 + 25 j um (i = 0 to 8, j = 0 to 6), with
+``VDD`` where i + j is even and ``VSS`` where it is odd. Each rail thus has a connection
+every 50 um, 32 pads for ``VDD`` and 31 for ``VSS``. Each pad joins every strap of its
+rail within 8 um of its centre. Join the chip grid at these points or more densely,
+because the block's result holds only for them.
 
-None of the views has been delivered. The layout is routed and ``make handoff`` builds
-every view from it, but routing and sign-off are still in progress:
+Keep-outs
+~~~~~~~~~
 
-- The routed database of run ``route-3`` was built before the RTL of commit 47b05f5, so
-  its views do not match the current RTL.
-- No sign-off run has passed, and the static IR drop has not been computed.
-- The outline is not fixed until RTL freeze, which has not been declared.
-- The NIC top level has not accepted the abstract.
+The LEF obstructs the whole outline on M1 to M9. Your signal routing must go round the
+block and reach its pins from outside the outline. Only the Pad layer may cross the
+block, and it carries your grid down onto the M9 straps through V9 vias.
 
-Open review case S2 in :doc:`design_review` can still change the lane buffering and so
-the area.
+IR budget
+~~~~~~~~~
+
+The block was held to a static IR drop of 2% per rail at SS (12.6 mV at 0.63 V), counted
+from the connection points above with ideal supplies there. That limit was applied at the
+block level alone, and the chip's drop from its supply to those points adds to the
+block's drop. Share the chip's budget out between the two levels. Allot the block a part
+that covers its measured drop, and keep your grid's drop at the connection points within
+the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - static IR drop at SS, signoff-3
+     - ``VDD``
+     - ``VSS``
+   * - worst drop
+     - 0.64% (4.0 mV)
+     - 0.54% (3.4 mV)
+   * - limit at the block level
+     - 2% (12.6 mV)
+     - 2% (12.6 mV)
+
+The total power in that run was 68.3 mW, with each ``sram_256x64`` taken as 2.0 mW and
+each ``sram_64x256`` as 3.0 mW. These macro powers are estimates, and so is the drop.
+
+Checks on the views
+-------------------
+
+``make liberty-check`` compares every port's setup, hold and clock-to-output arcs, and
+the forwarded clock, in each model with flat timing of the routed block under the same
+constraints, and fails on a difference above 1% or 2 ps. ``make abstract-check`` places
+the block from its LEF in an empty die, puts top pins on the edges given above, routes
+every signal pin on M2 to M7, and feeds the supply pins from a top grid. It then times
+each model with the top's own registers standing in for the MAC, the L2 stash and the
+AXI4-Lite master, balanced to the mean arrivals, and requires setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - check
+     - result
+   * - arcs of the model against flat timing
+     - 2,561 a corner, the same in both
+   * - setup arcs, worst difference
+     - -0.06 ps at SS and -0.08 ps at FF (``core_rst_n``)
+   * - hold arcs, worst difference
+     - -0.01 ps at SS and +0.01 ps at FF
+   * - clock-to-output arcs, worst difference
+     - +0.80 ps at SS (``axil_rvalid``) and +0.44 ps at FF (``axil_bvalid``)
+   * - forwarded clock, difference
+     - 0.00 ps at SS and at FF
+   * - pins on their edge and on the top's tracks
+     - 1,294 pin shapes
+   * - routing in the top
+     - 1,300 nets routed, no DRC violation, no open, no top wire inside the block
+   * - supply straps reached from the top grid
+     - 42 of 42
+   * - worst setup slack at SS (AXI4-Lite, MAC, stash)
+     - +604.5, +1,291.3, +148.0 ps
+   * - worst hold slack at FF (AXI4-Lite, MAC, stash)
+     - +11.5, +26.6, +26.5 ps
+
+Not delivered or not checked
+----------------------------
+
+- No figure in this guide comes from signoff-4. For this guide the closing layout was
+  checked only by the flow's own timing, the clock report and the checks on the views.
+  The IR drop and the power come from signoff-3, which ran on an earlier layout and ended
+  SIGNOFF FAIL, and were not measured on the closing layout.
+- No NIC top level exists in this repository, and the NIC top level has not accepted the
+  abstract. The abstract check stands in for the first steps of that acceptance and does
+  not claim it. Its top grid is a stand-in on the Pad layer over the block's M9 straps,
+  not the NIC's grid, and its top pins and stand-in registers are not the NIC's.
+- The SRAM timing views are typical only. Sign-off uses them at both corners with a 10%
+  derate, which makes every path through an SRAM, and the benefit of each scheduled
+  offset, an estimate. The SRAM powers, and with them the IR drop, are estimates too.
+- The GDS holds no layout for the SRAMs, and the design-rule check took them as black
+  boxes.
+- Timing models exist only for the functional mode at SS and FF. Shift mode has no model.
+  No capture mode is constrained, and capture on ``scan_clk`` is not timed.
+- The models leave out the exceptions with ``-to`` or ``-through``, and keep the shared
+  pessimism on the AXI4-Lite outputs (see `Reading the timing models`_).
+- The ``cfg_clk`` registers land 72.4 ps after the ``core_clk`` registers at SS and
+  42.9 ps at FF, against a plan of 0 within 20 ps.
+- The scheduled offsets meet their plan only at SS.
+- The kit has no antenna rules. The LEF carries no antenna data, and no antenna check
+  was run.

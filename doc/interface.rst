@@ -289,11 +289,37 @@ What happens to a frame is decided in this order.
      - see `Frame errors`_
      - frame errors, and for an abort also aborted frames
 
-A frame that ends before the beat holding the UDP length is ignored, and one that ends
-later but inside its UDP payload is truncated (a frame error). The lane counts as
-received every frame that starts while it is enabled. The instrument ID of a malformed
-message is still looked up, so each malformed packet adds one filter lookup that gives
-no line.
+A check is made only when every byte that it reads has arrived, so a frame that ends
+early is never judged on bytes beyond its last ``tkeep`` byte. A frame that ends before
+its UDP header (a frame of 34 bytes or fewer, or 38 with a VLAN tag) is ignored. A frame
+that reaches into its UDP header, passes every check whose bytes it holds and ends before
+the end of its UDP payload is truncated, which is a frame error. A short frame is
+therefore truncated when it ends inside its UDP header or session header, unless a UDP
+length or session that it already holds fails its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - frame length, no tag
+     - with a VLAN tag
+     - outcome when the Ethernet and IPv4 checks pass
+   * - up to 34 bytes
+     - up to 38 bytes
+     - ignored
+   * - 35 to 39
+     - 39 to 43
+     - truncated
+   * - 40 to 43
+     - 44 to 47
+     - malformed if the UDP length is wrong, else truncated
+   * - 44 up to the end of the UDP payload, less one
+     - 48 up to the end of the UDP payload, less one
+     - malformed or foreign if that check fails, else truncated
+
+The lane counts as received every frame that starts while it is enabled. The instrument
+ID of a malformed message is still looked up, so each malformed packet adds one filter
+lookup that gives no line.
 
 While ``CONTROL.enable`` is 0, or while the clear sweep after a core reset runs
 (``STATUS.sweep_done`` is 0), each lane discards whole frames and counts their beats
@@ -357,20 +383,21 @@ The first row that matches applies.
      - late
 
 The arbiter remembers, for each lane, the packet that it passed until the lane reports
-that packet's end. Two kinds of pass are provisional and leave the entry unchanged at the
-header: the first packet on an entry that is not valid, and a jump of 24 or more (a far
-jump). A clean end (commit) of a provisional pass reads the entry as it stands then and
-applies the packet to it: an entry that is not valid becomes valid with expected =
-sequence + 1, window 0, gap 0 and this feed; a sequence 0 to 23 ahead advances as in the
-table; 24 or more ahead sets expected = sequence + 1, the 23 sequences below it missing
-and the gap flag; a sequence up to 24 behind clears its window bit; one further behind
-changes nothing. Commits therefore apply in the order they arrive, from the current entry.
-A frame error (revoke) of a provisional pass changes nothing. A revoke of any other pass
-marks the packet's sequence missing again if it lies in the window and sets the gap flag,
-so the other feed's copy can still pass. A corrupted sequence number, first packet
-included, therefore never moves the entry. The arbiter counts revokes, and commits that
-apply a jump of 24 or more. A revoke or provisional commit that finds a parity error in
-the entry rewrites it as not valid and counts a parity error.
+that packet's end, or until a lane reset revokes it (see `Resets`_). Two kinds of pass
+are provisional and leave the entry unchanged at the header: the first packet on an
+entry that is not valid, and a jump of 24 or more (a far jump). A clean end (commit) of
+a provisional pass reads the entry as it stands then and applies the packet to it: an
+entry that is not valid becomes valid with expected = sequence + 1, window 0, gap 0 and
+this feed; a sequence 0 to 23 ahead advances as in the table; 24 or more ahead sets
+expected = sequence + 1, the 23 sequences below it missing and the gap flag; a sequence
+up to 24 behind clears its window bit; one further behind changes nothing. Commits
+therefore apply in the order they arrive, from the current entry. A frame error (revoke)
+of a provisional pass changes nothing. A revoke of any other pass marks the packet's
+sequence missing again if it lies in the window and sets the gap flag, so the other
+feed's copy can still pass. A corrupted sequence number, first packet included,
+therefore never moves the entry. The arbiter counts revokes, and commits that apply a
+jump of 24 or more. A revoke or provisional commit that finds a parity error in the
+entry rewrites it as not valid and counts a parity error.
 
 The gap bit of a line's descriptor is set on every line of a packet that passed with a
 gap. A window of 24 is the largest A/B skew, in packets per channel, that the block
@@ -380,7 +407,8 @@ Lines
 -----
 
 Every message that passes arbitration and whose instrument ID hits in the filter becomes
-one 512-bit line. Messages that miss are discarded. Message byte k is
+one 512-bit line. Messages that miss are discarded. A lane also sends error lines after a
+revoke, in the format given under `Frame errors`_. Message byte k is
 ``line[8k+7:8k]`` for k up to 47, and bytes after the message's length are zero.
 The descriptor fills ``line[511:384]``.
 
@@ -503,22 +531,127 @@ Nothing is passed or revoked, so the other copy passes as the first copy. The la
 such a packet only as a frame error.
 
 A frame error on a packet that has passed revokes its sequence (see
-`Feed arbitration`_). Lines of that packet that are still inside the lane when the error
-is found carry the descriptor's error bit. Lines that have already left the lane cannot
-be recalled, so one sequence can reach a ring twice: first the failed copy's early lines,
+`Feed arbitration`_), and so does a lane reset in the middle of a passed packet (see
+`Resets`_). Lines of that packet that are still inside the lane when the error is found
+(in its message buffers, or in its line register waiting for the filter or the staging
+buffer) carry the descriptor's error bit. Lines that have already left the lane cannot be
+recalled, so one sequence can reach a ring twice: first the failed copy's early lines,
 then the other feed's copy, which passes as a fill.
 
-Keep the lines whose descriptor has no error bit, and discard a packet whose lines carry
-the error bit. You recognise the early lines of a failed copy, which carry no error bit,
-because a later line has the same channel and sequence from the other lane. Discard the
-earlier lane's lines of that sequence and keep the later lane's. The channel's gap flag
-and the arbiter's revoke counter also show that the sequence was revoked. A packet's
-lines can go to several rings, one per target queue, so compare across the rings that
-you consume.
+So that you know which lines to discard, the lane then sends one error line to every
+queue (0 to 7) that took a line of the revoked packet without the error bit from that
+lane. An error line is a line with length 0, which no message line has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - bits
+     - field
+     - content of an error line
+   * - 447:0
+     - none
+     - not defined, but covered by the line parity as sent
+   * - 479:448
+     - sequence
+     - sequence of the revoked packet
+   * - 487:480
+     - channel
+     - channel of the revoked packet
+   * - 493:488
+     - length
+     - 0
+   * - 495:494
+     - lane
+     - receive port number of the failed copy
+   * - 496
+     - gap
+     - 0
+   * - 497
+     - error
+     - 1
+   * - 498
+     - first
+     - 0
+   * - 503:499
+     - queue
+     - the queue of this ring
+   * - 511:504
+     - index
+     - 0
+
+A lane sends its error lines in increasing queue order, after every line of the packet
+that left it without the error bit and before any later line of its own. Lines of the
+packet that carry the error bit can come before or after them, and lines of other lanes
+can come between them. An error line is staged, placed and counted like any other line,
+so it is dropped and counted in ``RING_DROPS`` when its ring is disabled, has size 0,
+is full or fails its parity check, or when the staging buffer is full. No error line is
+sent when no line of the packet had left the lane without the error bit.
+
+Discard every line whose descriptor has the error bit. When an error line arrives in a
+ring, also discard the lines of that ring with the same lane, channel and sequence that
+came before it. Keep all other lines, the other feed's copy included. The channel's gap
+flag and the arbiter's revoke counter also show that the sequence was revoked.
 
 Where no other copy comes (it was lost, or it was dropped as shadowed while the failed
 copy was still open), the sequence stays missing in the window and the gap flag is set,
-and this is how you see the loss. No error line is sent to every ring.
+and this is how you see the loss.
+
+Gap fills
+---------
+
+Normally only one copy of each packet passes, so each pair needs at most the rate of one
+feed. In an overlap, both lanes of a pair have a passed packet open at once, so both
+copies pass. A gap fill makes one, because while a copy fills a gap (it passes as a
+fill), the other copy passes the packets after the gap. Two copies that arrive less than a packet
+apart can also make one, with no fill or gap recorded. The block serves the lanes pair
+first, at the filter and at the staging buffer (see `Requests that meet`_), so each pair
+gets at least half of the 531.25 million lookups and lines a second whatever the other
+pair does, and an overlap on one pair never costs the other pair a beat.
+
+When no message of the pair is shorter than 24 bytes, the pair absorbs an overlap of any
+length. A feed whose messages only average 24 bytes or more is not enough, because a run
+of shorter messages counts as below. Otherwise, with every beat valid on all four ports,
+the pair absorbs an overlap in which the lane that runs out of passed messages first
+passes at most 9 messages, of any length. For a gap fill, that is the total of the fill
+packets that the copy behind passes one after another, not each fill packet alone. The
+pair then needs up to about 2 µs before the next overlap has the same room.
+:doc:`specification` derives these figures.
+
+Beyond that bound, a lane of the pair finds its input FIFO full and loses the frame that
+it is receiving, as when a beat finds the FIFO full at any other time (see `Resets`_).
+Either copy can be aborted, or both. This is what you see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - where
+     - what you see
+   * - lane ``UNIT_ERROR``
+     - bit 2 (abort) set, and so the lane's bit of ``IRQ_STATUS``
+   * - lane counters
+     - Aborted frames rise by one for each frame lost. Frame errors rise by one only for
+       a lost frame whose first beat the lane had already taken, and not for a frame lost
+       from its first beat.
+   * - arbiter counters
+     - Revokes rise by one for each aborted packet that had passed, and shadowed by one
+       for each copy dropped while the aborted copy was still open.
+   * - channel entry
+     - the aborted packet's sequence marked missing in the window, and the gap flag
+       (bit 57) set
+   * - rings
+     - the lines of the aborted copy that left its lane before the abort, with the error
+       lines of `Frame errors`_
+
+An aborted packet that had passed is lost whenever its other copy reaches the arbiter
+before the aborted frame's last beat has arrived. The lane records the loss only after
+that beat, so the packet stays open until then, and the other copy is dropped as
+shadowed. An aborted fill packet is lost too, because its other copy had been lost
+already. In both cases the sequence stays missing in the window and the gap flag shows
+the loss. A copy that arrives after the revoke passes as a fill and starts a new overlap,
+so under a load beyond the bound a loss can follow with every packet. The other pair
+loses nothing.
 
 Register bus
 ------------
@@ -833,8 +966,11 @@ Resets
 ------
 
 Each reset port is active low. Its assertion is asynchronous, and its release is
-synchronized inside the block. Either ``core_rst_n`` or ``mac_rst_n`` clears both
-sides of every lane.
+synchronized inside the block. The core side of the lanes and the arbiter take the lane
+reset through two further ``core_clk`` flops, so they act on a ``mac_rst_n`` at the
+third ``core_clk`` edge after it falls, all at the same edge. Either ``core_rst_n`` or ``mac_rst_n`` clears both
+sides of every lane's input FIFO and every lane's parser. The lanes' line buffers are
+cleared only by ``core_rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -850,8 +986,9 @@ sides of every lane.
        and restarts after it, so an AXI4-Lite access pauses and then completes; the
        configuration registers keep their values
    * - ``mac_rst_n``
-     - both sides of every lane, with the lane counters and flags; the arbiter forgets
-       the lanes' open packets
+     - the input FIFO and the parser of every lane, with the lane counters and flags;
+       the arbiter revokes the lanes' open packets, and lines already in a lane's line
+       buffers are still delivered (see below)
      - the other units, the tables, the rings and the configuration are kept
    * - ``cfg_rst_n``
      - the configuration registers, which return to 0, so ``CONTROL.enable`` is 0
@@ -883,17 +1020,36 @@ No port accepts a transfer while the logic behind it is in reset:
 - ``stash_valid`` is low during a core reset.
 - A receive port has no ready, so beats that arrive while its lane is in reset are lost.
   After a lane reset the lane cannot tell whether a beat starts a frame, so it discards
-  beats up to and including the next ``tlast``. It counts that frame as aborted and sets
-  its abort flag (while the lane is disabled, it counts one discarded beat instead), and
-  receives normally from the following frame on.
+  beats up to and including the next ``tlast``, loses that frame and receives normally
+  from the following frame on.
 
-A lane also aborts a frame, in the same way, when a beat finds its input FIFO full.
+A lane also loses a frame when one of its beats finds the input FIFO full, or when its
+first beat finds the timestamp FIFO full. It then discards the rest of that frame. Until
+the lane has room to record the loss, it takes no further beat, so every frame that
+arrives meanwhile is lost as well. The lane counts every lost frame once in aborted
+frames and sets its abort flag, so the counter rises by exactly the number of frames
+lost. While the lane is disabled and not inside a frame that started while it was
+enabled, a loss counts as one beat discarded while disabled instead, whatever the number
+of frames. A lost frame whose first beats the parser had
+already taken also ends as a frame error, and revokes its packet if that had passed.
 
-A lane reset has a known weakness, found by reasoning and not fixed. ``mac_rst_n`` makes
-the arbiter forget the lanes' open packets without revoking them. A packet cut by the
-reset part-way leaves the lines that it has already stashed without an error bit, and its
-sequence counts as passed, so the other feed's copy cannot replace it. Lines stashed
-just before a ``mac_rst_n`` can therefore belong to an incomplete packet.
+A lane reset in the middle of a passed packet revokes that packet. A packet is open from
+its pass until the arbiter takes its commit or revoke, a few cycles after its last beat.
+At a ``mac_rst_n`` the arbiter revokes the open packet of every lane as for a frame error
+(see `Feed arbitration`_), counts each in its revoke counter, and applies all of these
+revokes before it takes any lane request after the reset. The lines of that packet are
+treated as at a frame error found when the reset starts (see `Frame errors`_):
+
+- a message of the packet that is complete in the lane's line buffers is still looked up
+  and delivered, with the error bit;
+- the message that the lane was receiving, and every message whose verdict had not
+  reached the lane, is discarded;
+- lines that had left the lane without the error bit are followed by error lines.
+
+A packet whose commit the arbiter took before the reset stays passed, and its lines still
+in the lane's line buffers are delivered without the error bit. Clearing
+``CONTROL.enable`` or a configuration reset never cuts a frame, because a lane finishes
+the frame that it has started, so neither revokes a packet.
 
 Requests that meet
 ------------------
@@ -918,7 +1074,12 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - The commit rewrites the entry without reading it, so it undoes what the other
        packet did to the entry while the far jump was open.
    * - A ``mac_rst_n`` against a packet open in the arbiter
-     - The open packet is forgotten without a revoke (see `Resets`_).
+     - The open packet is revoked before any lane request after the reset (see
+       `Resets`_). A copy that the other lane offered while the packet was open was
+       dropped as shadowed and is lost, which the gap flag shows.
+   * - A ``mac_rst_n`` against the commit or revoke of a lane's packet
+     - A commit or revoke that the arbiter took before the reset acts as usual. One that
+       it had not taken yet is lost with the parser, and the packet is revoked.
    * - A software write of a channel entry against a compare-update of the same entry
      - They take effect in the order in which they enter the arbiter. In the same cycle,
        software goes first.
@@ -930,9 +1091,20 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - Lines are decided one at a time, so the next check sees the new tail.
    * - A ``RING_HEAD`` write against a ring-full check in the same cycle
      - The check sees the old head, so the line can be dropped as full.
+   * - Lanes with a lookup for the filter in the same cycle
+     - The filter takes one lookup every second cycle at most. It alternates between the
+       pairs, and within a pair between its two lanes, and passes over any that has no
+       lookup. The others keep their lookup and are taken later.
    * - Lanes with a line for the staging buffer in the same cycle
-     - One line is written every second cycle, lanes in round-robin order. The others
-       keep their line and are taken later.
+     - One line is written every second cycle, with the lanes served as at the filter.
+       The others keep their line and are taken later.
+   * - A ``mac_rst_n`` against the staging grant of a line
+     - The grant is always completed. The staging buffer grants a line at the end of an
+       odd cycle and takes it at the end of the next, wherever the reset falls and however
+       long it is held, because a lane reset never clears the lane's line register. A line
+       of the open packet that the lane still holds after the third ``core_clk`` edge
+       after ``mac_rst_n`` falls carries the error bit. A line that leaves at that edge or
+       earlier carries none, and its queue gets an error line (see `Resets`_).
    * - A staging-buffer drop and an injector drop on one queue in the same cycle
      - Both are counted in ``RING_DROPS``.
    * - A counter clear against a count

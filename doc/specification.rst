@@ -85,12 +85,19 @@ keeps running through a configuration reset, because that reset needs its edges.
 
 Each lane has a reset of its own in each of its two domains, from ``core_rst_n`` and
 ``mac_rst_n`` together, so either port clears both sides of the lane's FIFO and the two
-sides are never reset apart.
+sides are never reset apart. That reset also clears the parser. The message buffers and
+the line register are cleared only by the core reset. A lane reset acts on them as a
+frame error at the end of the frame would, so complete messages of a passed packet are
+still delivered with the error bit, and the lines of packets already committed are not
+lost.
 
 The minimum lengths and what each reset does alone are in :doc:`interface`. They follow
 from what each reset must clear. An assertion reaches the logic at once through the
 synchronizer, and a synchronous reset then needs one edge. The divider is held from the
-third core edge. In each lane FIFO, the write side resets at its first ``mac_clk`` edge,
+third core edge. The core side of every lane and the arbiter take the lane reset through
+two further core flops as well, because they use it as data: an assertion inside the
+setup window of an edge would otherwise reach some of their flops at that edge and
+others at the next, and a line could be staged and kept, or its error line lost. In each lane FIFO, the write side resets at its first ``mac_clk`` edge,
 and the reset read pointer reaches it through a two-stage synchronizer, so the MAC side
 needs about three ``mac_clk`` edges and the core side three ``core_clk`` edges before
 release. The configuration state resets from the third ``cfg_clk`` edge, after the two
@@ -155,7 +162,10 @@ and only a start entry pops the timestamp FIFO. A start entry is not presented u
 timestamp has crossed. After a reset, and after a beat is dropped because either FIFO is
 full, the write side discards beats up to the next ``tlast`` and then writes an abort
 entry as soon as there is room. The parser can then never splice two frames or take a
-timestamp from the wrong one.
+timestamp from the wrong one. Frames that end while the abort entry waits for room are
+lost too. The write side counts every lost frame, and the abort entry carries that count
+in its data bits 15:0, so one entry stands for all of them and the lane's aborted-frame
+counter adds the count.
 
 The parser takes one beat per core cycle, against one beat every 2.72 core cycles from
 the MAC, so a lane keeps up with its port whatever the frames hold. It stalls only while
@@ -176,14 +186,23 @@ once its lookup is issued, where it can still wait for its filter result, and th
 register can hand over in the cycle the staging buffer takes the previous line. A hit is
 offered to the staging buffer as a line with its queue, and a miss is discarded. The line
 parity is made when the line is assembled. Until a line leaves the lane, a frame error of
-its packet still sets its error bit.
+its packet still sets its error bit. While a packet is open in the arbiter, the buffer
+notes the queue of each of its lines that leaves without the error bit. At a revoke (a
+frame error, or a lane reset) it sends one error line for each noted queue from the line
+register before any further line. An error line keeps the message and stamp words of the
+line before it, whose parity is still in the parity register, so only the descriptor's
+last word and its parity are made anew.
 
-The FIFO holds 16 beats, not the plan's 8. Under overload the round-robin filter gives
-each lane an equal share, so all four FIFOs fill together; with 8 beats they overflowed
-within a few cycles of each other, the discards took the next frames' headers, and the
-filter stood idle while every lane discarded and waited for a verdict at once. With 16
-beats and lookups only for messages sure to complete, the saturation run holds one message
-every two cycles (``runs/2026-12-24-saturation.rst``).
+The FIFO holds 16 beats, not the plan's 8. Under an overload of all four lanes the filter
+gives each lane an equal share, so all four FIFOs fill together. With 8 beats they
+overflowed within a few cycles of each other, the discards took the next frames' headers,
+and the filter stood idle while every lane discarded and waited for a verdict at once.
+With 16 beats and lookups only for messages sure to complete, the saturation run held one
+message every two cycles (run record "Saturation: filter slots left idle under
+overload"). That figure was measured with the lanes served in plain round-robin order.
+The shares are equal only while all four lanes ask, because the lanes are now served pair
+first (see `Throughput`_). When rx0, rx2 and rx3 ask, for example, rx0 gets half of the
+lookups and rx2 and rx3 a quarter each.
 
 Line arbiter
 ~~~~~~~~~~~~
@@ -213,8 +232,10 @@ a commit for every packet, then ask about 0.37 times a cycle, against 0.5.
 For each lane, the arbiter also holds the channel and sequence of the packet that it
 passed until that packet's commit or revoke. These open packets make the second copy of
 a packet in flight a duplicate, and hold a far jump (24 or more ahead of the expected
-sequence) until the packet ends cleanly. A lane reset clears the lane's open packet
-without a revoke (see :doc:`interface`).
+sequence) until the packet ends cleanly. A lane reset marks every open packet for a
+revoke. The arbiter issues these revokes itself, from the open packet's channel and
+sequence, ahead of every lane request, so they take effect within the reset's minimum
+length (at most four revokes of two cycles each).
 
 The first packet on an invalid entry is provisional too, and a provisional commit applies
 from the entry as read through the pipeline, so the RTL follows decisions D2, D4 and D5 of
@@ -228,10 +249,10 @@ parallel, one address a cycle. The lanes discard frames until it ends, and
 Instrument filter
 ~~~~~~~~~~~~~~~~~
 
-The filter takes a lookup every second cycle at most, lanes in round-robin order. The
-pipeline registers the 9-bit hash, reads the addressed bank of all four ways, and then
-in one core cycle selects the bank, compares the tags and checks parity into the hit
-register. The macros' clock is scheduled early for that cycle (see
+The filter takes a lookup every second cycle at most, with the lanes served pair first
+(see `Throughput`_). The pipeline registers the 9-bit hash, reads the addressed bank of
+all four ways, and then in one core cycle selects the bank, compares the tags and checks
+parity into the hit register. The macros' clock is scheduled early for that cycle (see
 `Clock structure and skew schedule`_). A priority encoder (lowest way first) after the
 hit register gives the hit and the queue, three cycles after the accepting cycle.
 Software uses the free cycle between lookups.
@@ -240,11 +261,25 @@ Staging buffer and injector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The staging buffer writes on even cycles and reads on odd cycles, from a phase bit that
-starts at reset. At the end of each odd cycle it takes one line from the lanes, in
-round-robin order, into the lowest free slot, and writes the line into both macros in the
-following even cycle. The slot and queue go on an in-order list, so lines leave in the
-order in which they were staged. With no free slot, the line is taken and dropped, and
-the drop is counted on its queue.
+starts at reset. At the end of each odd cycle it grants one line from the lanes, served
+pair first (see `Throughput`_), and takes the lowest free slot for it. The lane holds the
+line through the following even cycle, and the buffer writes it into both macros at that
+cycle's end, the edge at which the lane lets it go. The slot and queue go on an in-order
+list, so lines leave in the order in which they were staged. With no free slot, the line
+is taken and dropped, and the drop is counted on its queue.
+
+The lane reset does not reach the staging buffer. Only the core reset clears a lane's
+line register (see `Resets`_), so a lane still holds a granted line at the end of the even
+cycle, whenever ``mac_rst_n`` is asserted and however long it is held, and every grant is
+completed. A lane learns that its line was taken only from the grant. The lane itself
+decides which of its lines carry the error bit, and it acts on a lane reset at the third
+``core_clk`` edge after the assertion. A line of the open packet that the lane still holds
+after that edge carries the error bit. A line that leaves at that edge or before carries
+none, and its queue gets an error line (see `Receive lane`_). For example, a line of the
+open packet is granted at the end of an odd cycle, and ``mac_rst_n`` is asserted in the
+even cycle that follows. The line is staged at the end of that even cycle without the
+error bit, the lane notes its queue at the same edge, and that queue gets an error line
+after it.
 
 The injector decides on the oldest staged line in an even cycle. It checks the queue, the
 ring's enable, size, parity and fullness, and either sends the line or drops it and frees
@@ -264,10 +299,103 @@ second, and the two unique feeds 520.8 million. The filter and the injector each
 message every two core cycles, which is 531.25 million a second, 2% above the feeds.
 Headers only lower the message rate, so the bound holds for every packet.
 
-This bound rests on one copy of each packet passing. While a lane fills a gap from the
-other feed, both copies of a pair can pass at once for the length of a packet. The
-buffering ahead of the filter then decides whether beats are lost. This case is open (see
-:doc:`design_review`).
+The lanes meet at two points, the filter's lookups and the staging buffer's writes, and
+both serve them pair first. Each point alternates between the two pairs, and within a
+pair between its two lanes, and passes over a pair or a lane that has nothing to offer. A
+pair that keeps asking therefore gets at least every second lookup and every second
+staging write, 265.6 million a second, whatever the other pair asks. That is more than
+the 260.4 million of one feed of 12-byte messages, so an overlap of both copies on one
+pair (see `Gap fills`_) never costs the other pair a beat.
+
+Gap fills
+~~~~~~~~~
+
+Normally only one copy of each packet passes. An overlap is a time in which both lanes of
+a pair have a passed packet open in the arbiter (see `Line arbiter`_), so that both have
+messages to look up. A gap fill makes one. For example, rx0 has lost packet 100 and passes
+101 with a gap, while rx1 passes 100 as a fill. Fill packets that the copy behind passes
+one after another belong to one overlap. An overlap can also come with no fill or gap
+recorded, when the two copies reach their parsers less than a packet apart and each lane
+passes some of the packets. While an overlap lasts, the two lanes share the pair's 265.6
+million lookups a second, and each gets at least 132.8 million, one every 8 core cycles
+at worst.
+
+When no message of the pair is shorter than 24 bytes, those 132.8 million lookups take at
+least 3.19 bytes a ns from a lane's backlog, more than the 3.125 bytes a ns that its port
+brings, so the pair absorbs an overlap of any length. An average of 24 bytes is not
+enough, because a run of shorter messages inside the feed fills the lane as in the
+12-byte case below. With 12-byte messages each lane brings 260.4 million a second and
+gets 132.8 million, so its backlog grows. The table gives the overlap that the existing
+buffering absorbs in that case, with the other pair at full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - quantity, 12-byte messages, every beat valid
+     - value
+   * - arrival on each lane (8 bytes every 2.56 ns)
+     - 260.4 million messages a second, 3.125 bytes a ns
+   * - lookups for each lane while both lanes of the pair ask
+     - at least 132.8 million a second, 1.594 bytes a ns
+   * - growth of each lane's backlog
+     - 127.6 million messages a second, 1.531 bytes a ns
+   * - room in each lane (16 FIFO beats and the FIFO output register, with both message
+       buffers taken as busy at the start)
+     - 136 bytes
+   * - reads that the full flag may not see yet
+     - 24 bytes
+   * - room that the lane can count on
+     - 112 bytes, 9.3 messages
+   * - time until that room is full
+     - 73 ns
+   * - lookups for each lane in that time
+     - 9.7
+
+The write side sees the read pointer through a two-stage ``sync_cell`` on ``mac_clk``. The
+pointer on which it decides that the FIFO is full can therefore be three ``mac_clk``
+cycles old (7.68 ns, 8.2 core cycles) when the first stage resolves to the old value. In
+that time the lane is given at most two lookups, each of which frees one message buffer,
+and two 12-byte messages span at most three beats. Up to 24 bytes that the lane has
+already read can thus still count as taken, which leaves 112 bytes of room.
+
+The overlap ends when one lane has had its last passed message looked up. Until then the
+two lanes are given lookups in turn, so for every message of the lane that runs out
+first, each lane's backlog grows by at most 11.5 bytes (1.531 bytes a ns for 7.53 ns).
+Longer messages on either lane do not raise that growth. The pair therefore absorbs an
+overlap in which the lane that runs out first passes at most 9 messages, whatever their
+length. For a gap fill, that counts every fill packet that the copy behind passes back to
+back, not each one alone. The copy behind then reaches packets that have already passed,
+which its parser drops without lookups, so its backlog clears quickly. Nine 12-byte
+messages take 35 ns on the wire, and packet headers only add room.
+
+Afterwards the other lane holds up to 112 bytes more than usual, 9.3 messages of 12
+bytes, and the pair works them off at its spare rate, at worst 5.2 million
+messages a second (265.6 less 260.4), so within about 2 µs. A second overlap on the same
+pair within that time finds less room.
+
+Beyond the bound, the FIFO of a lane of that pair fills. As after any FIFO overflow (see
+`Receive lane`_), the lane discards the rest of the frame in progress, and every frame
+that ends before the abort entry finds room. It counts each lost frame as aborted and
+sets its abort flag. The abort entry ends the frame in progress, which the lane counts as
+a frame error only if its parser had taken that frame's first beat. A passed packet that
+is aborted is revoked, so its sequence is missing again and the channel's gap flag is
+set. :doc:`interface` lists what the host sees. Which lane of the pair fills first is
+free, because the two share the pair's rate equally, and both can fill. The other pair
+loses nothing.
+
+This leaves a weakness under a load beyond the bound. An aborted packet is lost whenever
+its other copy reaches the arbiter before the aborted frame's last beat has arrived. The
+write side writes the abort entry only after that beat, so the aborted packet stays open
+in the arbiter until then, and the other copy is dropped as shadowed. For example, rx0
+has lost P, of 20 messages (about 93 ns on the wire), and passes Q, a frame of 1,010
+bytes (80 messages, 323 ns), while rx1, about 93 ns behind, fills P. rx0's FIFO fills
+while Q arrives, and Q is aborted but stays open for most of its 323 ns, so rx1's Q is
+dropped as shadowed and the revoke leaves no copy. An aborted fill packet is lost too,
+because the copy ahead had already lost it. A copy that reaches the arbiter after the
+revoke passes as a fill and starts a new overlap, so while such a load lasts a loss can
+follow with every packet. Each loss shows in the gap flag, in the missing bit of the
+window and in the arbiter's revoke and shadowed counters.
 
 The staging buffer and the line buffers absorb bursts. A stash port held not ready fills
 the 64 staging slots and then drops new lines, counted on their queue.
