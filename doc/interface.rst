@@ -317,9 +317,11 @@ length or session that it already holds fails its check.
      - 48 up to the end of the UDP payload, less one
      - malformed or foreign if that check fails, else truncated
 
-The lane counts as received every frame that starts while it is enabled. The instrument
-ID of a malformed message is still looked up, so each malformed packet adds one filter
-lookup that gives no line.
+The lane counts as received every frame that starts while it is enabled. A malformed
+message is looked up only if its lookup went out before the length check failed, which
+happens when its ID arrived after the FIFO had run empty. Each malformed packet therefore
+adds at most one filter lookup that gives no line, and none when its beats arrived behind
+traffic.
 
 While ``CONTROL.enable`` is 0, or while the clear sweep after a core reset runs
 (``STATUS.sweep_done`` is 0), each lane discards whole frames and counts their beats

@@ -214,6 +214,7 @@ package mdi_model;
     bit user_error;
     int parity_error_beat;
     bit stamp_parity_error;
+    logic [7:0] middle_keep;
     logic [63:0] stamp;
     byte unsigned bytes[$];
     int check_byte;
@@ -244,6 +245,7 @@ package mdi_model;
       user_error = 1'b0;
       parity_error_beat = -1;
       stamp_parity_error = 1'b0;
+      middle_keep = 8'hFF;
       stamp = frame_stamp;
     endfunction
 
@@ -382,6 +384,11 @@ package mdi_model;
           end
         end
         beat.last = (b == count - 1);
+
+        // tkeep marks the valid bytes of the last beat only
+        if (!beat.last) begin
+          beat.keep = middle_keep;
+        end
         beat.user = beat.last && user_error;
         beat.parity = parity64(beat.data) ^ ((b == parity_error_beat) ? 2'b01 : 2'b00);
         if (b == 0) begin
@@ -454,25 +461,27 @@ package mdi_model;
         end
       end
 
-      // Ethernet, VLAN, IPv4 and UDP checks
+      // a frame that ends before its UDP header is ignored
       kind = FRAME_IGNORED;
-      if (frame_length <= frame.check_byte) begin
-        kind = FRAME_BROKEN_HEADER;
-        frame_error = 1'b1;
-        if (frame_length - 1 < error_byte) begin
-          error_byte = frame_length - 1;
-        end
-        return;
-      end
-      if (!frame.bytes[0][0]) begin
+      if (frame_length < ETHERNET_BYTES + IP_BYTES + 1) begin
         return;
       end
       ip_start = 14;
       if ({frame.bytes[12], frame.bytes[13]} == 16'h8100) begin
+        ip_start = 18;
+        if (frame_length < ip_start + IP_BYTES + 1) begin
+          return;
+        end
+      end
+
+      // Ethernet, VLAN and IPv4 checks
+      if (!frame.bytes[0][0]) begin
+        return;
+      end
+      if (ip_start == 18) begin
         if ({frame.bytes[16], frame.bytes[17]} != 16'h0800) begin
           return;
         end
-        ip_start = 18;
       end else if ({frame.bytes[12], frame.bytes[13]} != 16'h0800) begin
         return;
       end
@@ -492,14 +501,28 @@ package mdi_model;
       if (total_length < IP_BYTES + UDP_BYTES + SESSION_BYTES) begin
         return;
       end
+
+      // UDP length and session, each judged only when its bytes have arrived
       udp_start = ip_start + IP_BYTES;
+      if (frame_length < udp_start + 6) begin
+        broken_header(frame_length);
+        return;
+      end
       udp_length = {frame.bytes[udp_start + 4], frame.bytes[udp_start + 5]};
       if (udp_length != total_length - IP_BYTES) begin
         kind = FRAME_MALFORMED_HEADER;
         return;
       end
+      if (frame_length < udp_start + UDP_BYTES + 2) begin
+        broken_header(frame_length);
+        return;
+      end
       if (frame.session[15:7] != session_base) begin
         kind = FRAME_FOREIGN;
+        return;
+      end
+      if (frame_length <= frame.check_byte) begin
+        broken_header(frame_length);
         return;
       end
       kind = FRAME_PACKET;
@@ -540,6 +563,15 @@ package mdi_model;
         if (frame_length - 1 < error_byte) begin
           error_byte = frame_length - 1;
         end
+      end
+    endfunction
+
+    // truncated before the session header is complete, so the arbiter is never asked
+    function void broken_header(input int frame_length);
+      kind = FRAME_BROKEN_HEADER;
+      frame_error = 1'b1;
+      if (frame_length - 1 < error_byte) begin
+        error_byte = frame_length - 1;
       end
     endfunction
   endclass
@@ -798,12 +830,6 @@ package mdi_model;
       open_provisional[lane] = 1'b0;
     endfunction
 
-    // lane reset: open packets are forgotten
-    function void forget(input int lane);
-      open_valid[lane] = 1'b0;
-      open_provisional[lane] = 1'b0;
-    endfunction
-
     // software write of an entry
     function void write_entry(input logic [7:0] channel, input logic [63:0] word, input bit invert);
       channel_state_t entry;
@@ -969,6 +995,33 @@ package mdi_model;
     return line;
   endfunction
 
+  // error line that follows the early lines of a revoked packet: only the descriptor's last
+  // word is defined
+  function automatic logic [511:0] make_error_line(input logic [7:0] channel, input logic [31:0] sequence_number,
+                                                   input int lane, input int queue);
+    logic [511:0] line;
+    line = '0;
+    line[DESC_SEQUENCE_LSB +: 32] = sequence_number;
+    line[DESC_CHANNEL_LSB +: 8] = channel;
+    line[DESC_LANE_LSB +: 2] = 2'(lane);
+    line[DESC_ERROR_BIT] = 1'b1;
+    line[DESC_QUEUE_LSB +: 5] = 5'(queue);
+    return line;
+  endfunction
+
+  // an error line is the only line of length 0
+  function automatic bit is_error_line(input logic [511:0] line);
+    return line[DESC_LENGTH_LSB +: 6] == 0;
+  endfunction
+
+  // whether a line is the error line for a queue of a packet copy
+  function automatic bit error_line_fits(input logic [511:0] line, input logic [7:0] channel,
+                                         input logic [31:0] sequence_number, input int lane, input int queue);
+    logic [511:0] expected;
+    expected = make_error_line(channel, sequence_number, lane, queue);
+    return line[511:DESC_SEQUENCE_LSB] == expected[511:DESC_SEQUENCE_LSB];
+  endfunction
+
   // expected line with what may vary
   class expected_line;
     logic [511:0] line;
@@ -1056,6 +1109,21 @@ package mdi_model;
     endfunction
   endclass
 
+  // how a passed packet ends: a clean end (commit) or a revoke
+  localparam int END_NONE = 0;
+  localparam int END_COMMIT = 1;
+  localparam int END_REVOKE = 2;
+
+  // The core side of every lane and the arbiter act on a mac_rst_n at the third core_clk edge
+  // after it falls, all at that edge.
+  localparam int LANE_RESET_EDGES = 3;
+
+  // A line completes its stash handshake three edges after the edge at which its lane lets it
+  // go, while stash_ready is high: the staging buffer and the injector take 5 edges from a
+  // line_valid that rises in an odd cycle, whose line is granted at the end of that cycle and
+  // let go at the end of the next.
+  localparam int LEAVE_TO_STASH_EDGES = 3;
+
   // frame as the bench schedules it, with what timing leaves open
   class frame_plan;
     mdi_frame frame;
@@ -1063,8 +1131,13 @@ package mdi_model;
     longint check_time;
     longint end_time;
     bit check_optional;
-    bit end_optional;
+    bit unchecked;
+    bit may_commit;
+    bit may_revoke;
     bit interrupted;
+    bit lines_whole;
+    // edge at which a lane reset acts on the frame, -1 without one
+    longint cut_edge;
     bit discarded;
 
     function new(mdi_frame planned, frame_parse parsed, input longint start_time);
@@ -1073,13 +1146,17 @@ package mdi_model;
       check_time = start_time + planned.check_byte / 8;
       end_time = start_time + planned.beat_count() - 1;
       check_optional = parsed.frame_error && parsed.error_byte <= planned.check_byte;
-      end_optional = 1'b0;
+      unchecked = 1'b0;
+      may_commit = !parsed.frame_error;
+      may_revoke = parsed.frame_error;
       interrupted = 1'b0;
+      lines_whole = 1'b0;
+      cut_edge = -1;
       discarded = 1'b0;
     endfunction
 
     function bit checks();
-      return !discarded && parse.kind == FRAME_PACKET;
+      return !discarded && !unchecked && parse.kind == FRAME_PACKET;
     endfunction
   endclass
 
@@ -1088,6 +1165,7 @@ package mdi_model;
     arbiter_model arbiter;
     int verdicts[];
     bit gaps[];
+    int endings[];
     string signature;
   endclass
 
@@ -1134,11 +1212,11 @@ package mdi_model;
       end
     endfunction
 
-    function string make_signature(arbiter_model state, int verdicts[], bit gaps[]);
+    function string make_signature(arbiter_model state, int verdicts[], bit gaps[], int endings[]);
       string text;
       text = "";
       foreach (verdicts[i]) begin
-        text = {text, $sformatf("%0d/%0d ", verdicts[i], gaps[i])};
+        text = {text, $sformatf("%0d/%0d/%0d ", verdicts[i], gaps[i], endings[i])};
       end
       text = {text, $sformatf("%h", entry_word(state.entries[channel]))};
       for (int l = 0; l < NUM_LANES; l++) begin
@@ -1150,7 +1228,7 @@ package mdi_model;
       return text;
     endfunction
 
-    function void explore(arbiter_model state, bit done[], int verdicts[], bit gaps[]);
+    function void explore(arbiter_model state, bit done[], int verdicts[], bit gaps[], int endings[]);
       bit finished;
       if (leaves > 20000) begin
         return;
@@ -1189,30 +1267,34 @@ package mdi_model;
               next_verdicts[i] = next_state.check(plans[i].frame.lane, plans[i].parse.channel,
                                                   plans[i].parse.sequence_number, gap);
               next_gaps[i] = gap;
-              explore(next_state, next_done, next_verdicts, next_gaps);
+              explore(next_state, next_done, next_verdicts, next_gaps, endings);
             end
             if (!plans[i].checks() || plans[i].check_optional) begin
               next_verdicts = verdicts;
               next_verdicts[i] = -1;
-              explore(state, next_done, next_verdicts, gaps);
+              explore(state, next_done, next_verdicts, gaps, endings);
             end
           end else begin
             if (verdicts[i] == int'(VERDICT_PASS)) begin
-              arbiter_model next_state;
-              next_state = state.clone();
-              if (plans[i].parse.frame_error) begin
-                next_state.revoke(plans[i].frame.lane);
-              end else begin
-                next_state.commit(plans[i].frame.lane);
-              end
-              explore(next_state, next_done, verdicts, gaps);
-              if (plans[i].end_optional) begin
+              int next_endings[];
+              if (plans[i].may_commit) begin
+                arbiter_model next_state;
                 next_state = state.clone();
-                next_state.forget(plans[i].frame.lane);
-                explore(next_state, next_done, verdicts, gaps);
+                next_state.commit(plans[i].frame.lane);
+                next_endings = endings;
+                next_endings[i] = END_COMMIT;
+                explore(next_state, next_done, verdicts, gaps, next_endings);
+              end
+              if (plans[i].may_revoke) begin
+                arbiter_model next_state;
+                next_state = state.clone();
+                next_state.revoke(plans[i].frame.lane);
+                next_endings = endings;
+                next_endings[i] = END_REVOKE;
+                explore(next_state, next_done, verdicts, gaps, next_endings);
               end
             end else begin
-              explore(state, next_done, verdicts, gaps);
+              explore(state, next_done, verdicts, gaps, endings);
             end
           end
         end
@@ -1221,7 +1303,7 @@ package mdi_model;
         string text;
         bit known;
         leaves++;
-        text = make_signature(state, verdicts, gaps);
+        text = make_signature(state, verdicts, gaps, endings);
         known = 1'b0;
         foreach (results[r]) begin
           if (results[r].signature == text) begin
@@ -1234,6 +1316,7 @@ package mdi_model;
           result.arbiter = state;
           result.verdicts = verdicts;
           result.gaps = gaps;
+          result.endings = endings;
           result.signature = text;
           results.push_back(result);
         end
@@ -1245,18 +1328,21 @@ package mdi_model;
       bit done[];
       int verdicts[];
       bit gaps[];
+      int endings[];
       build_order();
       done = new[2 * plans.size()];
       verdicts = new[plans.size()];
       gaps = new[plans.size()];
+      endings = new[plans.size()];
       foreach (verdicts[i]) begin
         verdicts[i] = -2;
         gaps[i] = 1'b0;
+        endings[i] = END_NONE;
       end
       foreach (done[e]) begin
         done[e] = 1'b0;
       end
-      explore(start.clone(), done, verdicts, gaps);
+      explore(start.clone(), done, verdicts, gaps, endings);
     endfunction
   endclass
 

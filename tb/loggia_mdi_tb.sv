@@ -528,6 +528,15 @@ module loggia_mdi_tb;
     env.board.rings.head[queue] = head;
   endtask
 
+  // the host takes every line, so that long runs never fill a ring
+  task automatic consume_rings();
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (env.board.rings.size[q] > 0) begin
+        ring_head(q, env.board.rings.tail[q]);
+      end
+    end
+  endtask
+
   // -------------------------------------------------------------------------
   // resets
 
@@ -940,6 +949,14 @@ module loggia_mdi_tb;
     end
   endtask
 
+  // start a new stream scoreboard, keeping the errors of the last one
+  task automatic new_stream();
+    stream_board fresh;
+    errors += env.stream.errors;
+    fresh = new();
+    env.stream = fresh;
+  endtask
+
   task automatic drain_loop();
     while (draining) begin
       wait_core(32);
@@ -947,14 +964,26 @@ module loggia_mdi_tb;
     end
   endtask
 
-  // back-to-back packets of one session set on a lane, and their copies
+  // Back-to-back packets of one session set on a lane, and their copies. For a gap fill, lane A
+  // loses the packet of index fill_at and sends the next packet of its session at once, while
+  // lane B sends the lost one, which has fill_messages messages.
   task automatic queue_pair_traffic(input int lane_a, input int lane_b, input int skew, input int beats, input int miss,
                                     input bit loose, input logic [6:0] session_low, ref longint frames_sent[NUM_LANES],
-                                    ref longint packets, ref longint messages, input int fewest = 1, input int most = 40);
+                                    ref longint packets, ref longint messages, input int fewest = 1, input int most = 40,
+                                    input int fill_at = -1, input int fill_messages = 10);
     logic [31:0] sequence_numbers [4];
     int total;
+    int count;
+    int fill_session;
+
+    // continue the sequences of a session used before, so that no packet is late
     foreach (sequence_numbers[s]) begin
+      logic [7:0] channel;
+      channel = env.channel_of(lane_a, session_low + 7'(s));
       sequence_numbers[s] = env.rng.next32();
+      if (env.next_sequence.exists(channel)) begin
+        sequence_numbers[s] = env.next_sequence[channel];
+      end
     end
     total = 0;
     if (skew > 0) begin
@@ -962,22 +991,36 @@ module loggia_mdi_tb;
     end else if (skew < 0) begin
       lane_feed::push_idle(lane_a, -skew);
     end
+    count = 0;
+    fill_session = 0;
     while (total < beats) begin
       mdi_frame frame;
       mdi_frame other;
       frame_plan plan;
       int session;
+      int size;
       session = env.rng.range(0, 3);
-      frame = env.new_packet(lane_a, session_low + 7'(session), sequence_numbers[session], env.rng.range(fewest, most), 12,
-                             miss);
+      size = env.rng.range(fewest, most);
+      if (count == fill_at) begin
+        fill_session = session;
+        size = fill_messages;
+      end else if (count == fill_at + 1) begin
+        session = fill_session;
+      end
+      frame = env.new_packet(lane_a, session_low + 7'(session), sequence_numbers[session], size, 12, miss);
       frame.vlan = env.rng.chance(25);
       frame.messages[0] = env.make_message(env.pick_hit(), 12);
       sequence_numbers[session]++;
-      plan = env.launch(frame, 0, 1'b0);
-      env.stream.add_copy(frame, plan.parse, env.board.filter, loose);
-      frames_sent[lane_a]++;
       packets++;
       messages += frame.messages.size();
+      if (count == fill_at) begin
+        $display("gap fill: lane %0d loses channel %h sequence %0d of %0d messages, which lane %0d sends", lane_a,
+                 env.channel_of(lane_a, session_low + 7'(session)), frame.sequence_number, size, lane_b);
+      end else begin
+        plan = env.launch(frame, 0, 1'b0);
+        env.stream.add_copy(frame, plan.parse, env.board.filter, loose, count == fill_at + 1);
+        frames_sent[lane_a]++;
+      end
       if (lane_b >= 0) begin
         other = env.copy_packet(frame, lane_b);
         plan = env.launch(other, 0, 1'b0);
@@ -985,14 +1028,24 @@ module loggia_mdi_tb;
         frames_sent[lane_b]++;
       end
       total += frame.beat_count();
+      count++;
+    end
+    foreach (sequence_numbers[s]) begin
+      env.next_sequence[env.channel_of(lane_a, session_low + 7'(s))] = sequence_numbers[s];
     end
   endtask
 
-  // workload: every beat valid on all four ports, A/B copies with skew
+  // Messages of 12 bytes that the copy behind may pass in a gap fill, the fill packets that it
+  // passes one after another counted together, from the specification's bound
+  localparam int GAP_FILL_BOUND = 9;
+
+  // workload: every beat valid on all four ports, A/B copies with skew, and a gap fill inside the
+  // bound on pair 0
   task automatic run_workload();
     longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
     longint packets;
     longint messages;
+    longint copies;
     longint start_edge;
     logic [31:0] duplicates;
     logic [31:0] shadowed;
@@ -1006,7 +1059,7 @@ module loggia_mdi_tb;
     fork
       drain_loop();
     join_none
-    queue_pair_traffic(0, 1, 5, 3000, 10, 1'b0, 7'h10, frames_sent, packets, messages, 1, 60);
+    queue_pair_traffic(0, 1, 5, 3000, 10, 1'b0, 7'h10, frames_sent, packets, messages, 1, 60, 20, GAP_FILL_BOUND);
     queue_pair_traffic(2, 3, -11, 3000, 10, 1'b0, 7'h30, frames_sent, packets, messages, 1, 60);
     settle(80);
     draining = 1'b0;
@@ -1030,6 +1083,8 @@ module loggia_mdi_tb;
     env.board.counters.arbiter[ARBITER_PASSED].value = int'(packets);
     env.board.counters.arbiter[ARBITER_DUPLICATES].slack = int'(packets);
     env.board.counters.arbiter[ARBITER_SHADOWED].slack = int'(packets);
+    env.board.counters.arbiter[ARBITER_GAPS].value = 1;
+    env.board.counters.arbiter[ARBITER_FILLS].value = 1;
     env.board.counters.filter[FILTER_HITS].value = int'(env.stream.lines_seen);
     env.board.counters.filter[FILTER_LOOKUPS].value = int'(messages);
     env.board.counters.filter[FILTER_MISSES].value = int'(messages - env.stream.lines_seen);
@@ -1037,9 +1092,139 @@ module loggia_mdi_tb;
     check_counters("workload");
     reg_read(ARBITER_BASE + 16'(UNIT_COUNTER0) + 16'(4 * ARBITER_DUPLICATES), duplicates);
     reg_read(ARBITER_BASE + 16'(UNIT_COUNTER0) + 16'(4 * ARBITER_SHADOWED), shadowed);
-    if (duplicates + shadowed != 32'(packets)) begin
-      fail($sformatf("duplicates %0d and shadowed %0d, expected %0d together", duplicates, shadowed, packets));
+    copies = frames_sent[0] + frames_sent[1] + frames_sent[2] + frames_sent[3];
+    if (duplicates + shadowed != 32'(copies - packets)) begin
+      fail($sformatf("duplicates %0d and shadowed %0d, expected %0d together", duplicates, shadowed, copies - packets));
     end
+    env.board.loose_arbiter = 1'b0;
+    beyond_bound();
+  endtask
+
+  // register word of a channel entry
+  task automatic read_entry(input logic [7:0] channel, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(ARBITER_BASE + 16'(TABLE_ADDRESS), {24'b0, channel});
+    table_command(ARBITER_BASE, {30'b0, COMMAND_READ});
+    reg_read(ARBITER_BASE + 16'(TABLE_DATA_LOW), low);
+    reg_read(ARBITER_BASE + 16'(TABLE_DATA_HIGH), high);
+    word = {high, low};
+  endtask
+
+  // A gap fill of four times the bound on pair 0, with pair 1 at full load. Lanes of pair 0
+  // abort frames, and every loss shows in the counters, the flags, the error lines and the
+  // channel entries; pair 1 loses nothing.
+  task automatic beyond_bound();
+    longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
+    longint packets;
+    longint messages;
+    int counts [NUM_LANES][LANE_COUNTERS];
+    int aborted;
+    int visible_revokes;
+    logic [31:0] revokes;
+    packets = 0;
+    messages = 0;
+    new_stream();
+    env.next_sequence.delete();
+    reset_all();
+    configure_block(4096, 48);
+
+    // valid entries from the start, so that no first packet is provisional
+    for (int session = 0; session < 4; session++) begin
+      logic [7:0] channel;
+      logic [63:0] word;
+      channel = env.channel_of(0, 7'h18 + 7'(session));
+      env.next_sequence[channel] = 32'(1000 * (session + 1));
+      word = '0;
+      word[ENTRY_EXPECTED_LSB +: 32] = env.next_sequence[channel];
+      word[ENTRY_VALID_BIT] = 1'b1;
+      channel_write(channel, word);
+    end
+    group_start();
+    draining = 1'b1;
+    fork
+      drain_loop();
+    join_none
+    queue_pair_traffic(0, 1, 5, 700, 0, 1'b1, 7'h18, frames_sent, packets, messages, 1, 60, 4, 4 * GAP_FILL_BOUND);
+    queue_pair_traffic(2, 3, -11, 700, 10, 1'b0, 7'h38, frames_sent, packets, messages, 1, 60);
+    settle(80);
+    draining = 1'b0;
+    wait_core(40);
+    drain_stream();
+    env.stream.tally();
+
+    // pair 1 whole
+    if (env.stream.lost_pair_beats[1] != 0 || env.stream.revoked_copies[2] != 0 || env.stream.revoked_copies[3] != 0) begin
+      fail($sformatf("beyond the bound: pair 1 lost %0d beats, %0d and %0d copies revoked", env.stream.lost_pair_beats[1],
+                     env.stream.revoked_copies[2], env.stream.revoked_copies[3]));
+    end
+
+    // every lost frame counted once as aborted, and a frame error where it was received in part
+    aborted = 0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      logic [31:0] flags;
+      for (int c = 0; c < LANE_COUNTERS; c++) begin
+        lane_counter(l, c, counts[l][c]);
+      end
+      reg_read(LANE_BASE + 16'(l) * LANE_STRIDE + 16'(UNIT_ERROR), flags);
+      if (l >= 2 && (counts[l][LANE_ABORTED] != 0 || counts[l][LANE_FRAME_ERRORS] != 0)) begin
+        fail($sformatf("beyond the bound: lane %0d of pair 1 aborted %0d frames with %0d frame errors", l,
+                       counts[l][LANE_ABORTED], counts[l][LANE_FRAME_ERRORS]));
+      end
+      if (counts[l][LANE_FRAMES] + counts[l][LANE_ABORTED] - counts[l][LANE_FRAME_ERRORS] != int'(frames_sent[l])) begin
+        fail($sformatf("beyond the bound: lane %0d sent %0d frames, received %0d, aborted %0d, %0d frame errors", l,
+                       frames_sent[l], counts[l][LANE_FRAMES], counts[l][LANE_ABORTED], counts[l][LANE_FRAME_ERRORS]));
+      end
+      if (flags != ((counts[l][LANE_ABORTED] > 0) ? 32'h4 : 32'h0)) begin
+        fail($sformatf("beyond the bound: lane %0d flags %h with %0d frames aborted", l, flags, counts[l][LANE_ABORTED]));
+      end
+      aborted += counts[l][LANE_ABORTED];
+    end
+    if (aborted == 0) begin
+      fail("beyond the bound: no frame aborted, so the case stayed inside the bound");
+    end
+
+    // a revoke for every copy that shows one
+    visible_revokes = env.stream.revoked_copies[0] + env.stream.revoked_copies[1];
+    reg_read(ARBITER_BASE + 16'(UNIT_COUNTER0) + 16'(4 * ARBITER_REVOKES), revokes);
+    if (int'(revokes) < visible_revokes) begin
+      fail($sformatf("beyond the bound: %0d revokes, %0d copies with error lines or error bits", revokes, visible_revokes));
+    end
+
+    // the window marks exactly the sequences that no copy delivered, and the gap flag shows them
+    for (int session = 0; session < 4; session++) begin
+      logic [7:0] channel;
+      logic [63:0] word;
+      logic [31:0] expected;
+      logic [23:0] window;
+      bit gap;
+      channel = env.channel_of(0, 7'h18 + 7'(session));
+      expected = env.next_sequence[channel];
+      window = '0;
+      gap = 1'b0;
+      for (int i = 0; i < WINDOW_BITS; i++) begin
+        logic [39:0] key;
+        key = {channel, expected - 32'(1 + i)};
+        if (env.stream.packets.exists(key)) begin
+          if (!env.stream.packets[key].complete()) begin
+            window[i] = 1'b1;
+          end
+          if (env.stream.packets[key].revoked(0) || env.stream.packets[key].revoked(1) ||
+              !env.stream.packets[key].has_copy[0]) begin
+            gap = 1'b1;
+          end
+        end
+      end
+      read_entry(channel, word);
+      if (word[ENTRY_EXPECTED_LSB +: 32] != expected || word[ENTRY_WINDOW_LSB +: 24] != window ||
+          !word[ENTRY_VALID_BIT] || (gap && !word[ENTRY_GAP_BIT]) || (window != 0 && !word[ENTRY_GAP_BIT])) begin
+        fail($sformatf("beyond the bound: channel %h entry %h, expected %0d with window %h, gap flag needed %0d", channel,
+                       word, expected, window, gap));
+      end
+    end
+    $display("workload: beyond the bound, lanes 0 and 1 aborted %0d and %0d frames, %0d copies revoked with %0d error lines, %0d packets lost, %0d revokes",
+             counts[0][LANE_ABORTED], counts[1][LANE_ABORTED], visible_revokes, env.stream.error_lines_seen,
+             env.stream.lost_packets, revokes);
   endtask
 
   // saturation: four unique feeds keep the filter busy
@@ -1799,6 +1984,39 @@ module loggia_mdi_tb;
     return frame;
   endfunction
 
+  // A winning copy with a frame error, and optionally the other copy, in one group. Apart from
+  // the model, the failed copy must leave exactly one error line in each ring of the mask.
+  task automatic send_errored_two(mdi_frame failed, mdi_frame other, input int other_offset, input logic [7:0] rings,
+                                  input string what);
+    frame_plan plan;
+    logic [7:0] seen;
+    group_start();
+    plan = env.launch(failed, 0);
+    if (other != null) begin
+      void'(env.launch(other, other_offset));
+    end
+    settle();
+    seen = '0;
+    foreach (u_sink.received[i]) begin
+      logic [511:0] line;
+      int queue;
+      line = u_sink.received[i].data;
+      queue = int'(line[DESC_QUEUE_LSB +: 5]);
+      if (is_error_line(line) && line[DESC_LANE_LSB +: 2] == 2'(failed.lane) &&
+          line[DESC_CHANNEL_LSB +: 8] == plan.parse.channel && line[DESC_SEQUENCE_LSB +: 32] == failed.sequence_number) begin
+        if (queue >= NUM_QUEUES || seen[queue]) begin
+          fail($sformatf("%s: error line twice or for queue %0d", what, queue));
+        end else begin
+          seen[queue] = 1'b1;
+        end
+      end
+    end
+    if (seen != rings) begin
+      fail($sformatf("%s: error lines in rings %b, expected %b", what, seen, rings));
+    end
+    group_finish();
+  endtask
+
   task automatic run_errors();
     mdi_frame a;
     mdi_frame b;
@@ -1839,21 +2057,29 @@ module loggia_mdi_tb;
     channel_check(env.channel_of(2, 7'h51), "header parity");
     channel_check(env.channel_of(0, 7'h52), "timestamp parity");
 
-    // tuser at tlast on the winner, the other copy before, during and after
+    // tuser at tlast on the winner, the other copy before, during and after; the winner's first
+    // lines go to every queue and leave the lane long before its end, so an error line follows
+    // in every enabled ring
     $display("errors: frame error with the other copy before, during and after");
     b = env.new_packet(1, 7'h53, 32'd40, 4);
     send_one(b);
     a = env.copy_packet(b, 0);
     a.user_error = 1'b1;
     send_one(a);
-    a = env.new_packet(0, 7'h53, 32'd41, 10);
+    a = packet_to_every_queue(0, 7'h53, 32'd41, 2 * NUM_QUEUES);
     a.user_error = 1'b1;
-    send_two(a, 0, env.copy_packet(a, 1), 7);
-    a = env.new_packet(0, 7'h53, 32'd42, 4);
+    send_errored_two(a, env.copy_packet(a, 1), 7, 8'hFF, "other copy during");
+    a = packet_to_every_queue(0, 7'h53, 32'd42, 2 * NUM_QUEUES);
     a.user_error = 1'b1;
-    send_one(a);
+    send_errored_two(a, null, 0, 8'hFF, "other copy after");
     send_one(env.copy_packet(a, 1));
-    send_one(env.new_packet(1, 7'h53, 32'd43, 2));
+    ring_setup(5, env.board.rings.base[5], 1024, 1'b0);
+    a = packet_to_every_queue(1, 7'h53, 32'd43, 2 * NUM_QUEUES);
+    a.user_error = 1'b1;
+    send_errored_two(a, null, 0, 8'hDF, "ring 5 disabled");
+    ring_setup(5, env.board.rings.base[5], 1024);
+    send_one(env.copy_packet(a, 0));
+    send_one(env.new_packet(1, 7'h53, 32'd44, 2));
     channel_check(env.channel_of(0, 7'h53), "frame errors");
 
     // truncated inside a message, then the clean copy
@@ -2349,14 +2575,66 @@ module loggia_mdi_tb;
     channel_check(env.channel_of(0, 7'h70), what);
   endtask
 
-  // mac_rst_n alone, k core cycles into a frame
+  // edge at which the lane reads a beat of a frame, -1 before the port took it
+  function automatic longint read_edge(mdi_frame frame, input int beat);
+    longint written;
+    written = delivered_edge(frame.lane, frame.frame_id * 4096 + beat);
+    return (written < 0) ? -1 : written + crossing_edges;
+  endfunction
+
+  // What a lane reset leaves of a frame. The lane and the arbiter act on it at the third core edge
+  // after mac_rst_n falls. The lane can ask the arbiter once it holds the sequence, because the
+  // message count is not checked, and asks at the latest when it holds the whole session header.
+  // A beat that the lane reads at the acting edge or later never reaches the arbiter, so a packet
+  // whose sequence comes that late is never checked, and one whose last beat comes that late is
+  // revoked. A beat read CUT_MARGIN edges before the acting edge has been acted on: the parser
+  // needs a few edges, and a lane can wait four round-robin slots of two cycles at the arbiter.
+  localparam int CUT_MARGIN = 12;
+
+  function automatic void classify_cut(frame_plan plan, input longint fall_edge);
+    longint act_edge;
+    longint ask_first;
+    longint ask_last;
+    longint end_read;
+    act_edge = fall_edge + LANE_RESET_EDGES;
+    ask_first = read_edge(plan.frame, (plan.frame.check_byte - 2) / 8);
+    ask_last = read_edge(plan.frame, plan.frame.check_byte / 8);
+    end_read = read_edge(plan.frame, plan.frame.beat_count() - 1);
+    plan.lines_whole = 1'b1;
+    plan.cut_edge = act_edge;
+    if (ask_first < 0 || ask_first >= act_edge) begin
+      plan.unchecked = 1'b1;
+    end else if (ask_last >= 0 && ask_last + CUT_MARGIN < act_edge) begin
+      plan.check_optional = plan.parse.frame_error && plan.parse.error_byte <= plan.frame.check_byte;
+    end
+    if (end_read < 0 || end_read >= act_edge) begin
+      plan.may_commit = 1'b0;
+      plan.may_revoke = 1'b1;
+    end else if (end_read + CUT_MARGIN < act_edge) begin
+      plan.may_commit = !plan.parse.frame_error;
+      plan.may_revoke = plan.parse.frame_error;
+    end
+    if (verbose) begin
+      $display("cut: lane %0d sequence %0d sequence read %0d, header read %0d, end read %0d, reset acts at %0d: check %0d/%0d, commit %0d, revoke %0d",
+               plan.frame.lane, plan.frame.sequence_number, ask_first, ask_last, end_read, act_edge, !plan.unchecked,
+               plan.check_optional, plan.may_commit, plan.may_revoke);
+    end
+  endfunction
+
+  // mac_rst_n alone, k core cycles into a frame on every lane, so that the arbiter may hold an
+  // open packet of each lane at the reset
   task automatic mac_reset_case(input int k);
+    frame_plan cut[$];
+    longint fall_edge;
     group_start();
-    void'(env.launch_cut(env.new_packet(0, 7'h70, reset_sequence[0]++, 3), 1));
-    void'(env.launch_cut(env.new_packet(2, 7'h70, reset_sequence[2]++, 3), 2));
+    cut.push_back(env.launch_cut(env.new_packet(0, 7'h70, reset_sequence[0]++, 3), 1));
+    cut.push_back(env.launch_cut(env.new_packet(2, 7'h70, reset_sequence[2]++, 3), 2));
+    cut.push_back(env.launch_cut(env.new_packet(1, 7'h73, env.sequence_of(env.channel_of(1, 7'h73)), 3), 0));
+    cut.push_back(env.launch_cut(env.new_packet(3, 7'h73, env.sequence_of(env.channel_of(3, 7'h73)), 3), 3));
     wait_core(k);
     #(0.1);
     mac_rst_n = 1'b0;
+    fall_edge = core_edges;
     wait_core(16);
     wait_mac(1);
     #(0.1);
@@ -2367,12 +2645,17 @@ module loggia_mdi_tb;
     for (int l = 0; l < NUM_LANES; l++) begin
       env.cursor[l] = 0;
     end
-    void'(env.launch_cut(env.new_packet(0, 7'h70, reset_sequence[0]++, 2), 0));
-    void'(env.launch_cut(env.new_packet(2, 7'h70, reset_sequence[2]++, 2), 0));
+    void'(env.launch_whole(env.new_packet(0, 7'h70, reset_sequence[0]++, 2), 0));
+    void'(env.launch_whole(env.new_packet(2, 7'h70, reset_sequence[2]++, 2), 0));
     env.launch_flush(1, 0);
     env.launch_flush(3, 0);
+    while (!ports_idle()) begin
+      wait_mac(1);
+    end
+    foreach (cut[i]) begin
+      classify_cut(cut[i], fall_edge);
+    end
     group_finish();
-    env.board.arbiter_forget_all();
     for (int l = 0; l < NUM_LANES; l++) begin
       expect_flags(LANE_BASE + 16'(l) * LANE_STRIDE, 32'h4, $sformatf("lane %0d abort flag after a MAC reset", l));
       reg_write(LANE_BASE + 16'(l) * LANE_STRIDE + 16'(UNIT_ERROR), 32'h4);
@@ -2380,8 +2663,29 @@ module loggia_mdi_tb;
     expect_irq(8'h00, 8'hFF, "abort flags cleared");
     channel_check(env.channel_of(0, 7'h70), $sformatf("pair 0 after a MAC reset at %0d", k));
     channel_check(env.channel_of(2, 7'h70), $sformatf("pair 1 after a MAC reset at %0d", k));
+    channel_check(env.channel_of(1, 7'h73), $sformatf("lane 1 after a MAC reset at %0d", k));
+    channel_check(env.channel_of(3, 7'h73), $sformatf("lane 3 after a MAC reset at %0d", k));
     sync_arbiter($sformatf("MAC reset at %0d", k));
     next_three($sformatf("MAC reset at %0d", k));
+  endtask
+
+  // CONTROL.enable cleared k core cycles into a packet on lanes 0 and 2: a lane finishes the
+  // frame that it has started, so no packet is cut or revoked, and later frames are discarded whole
+  task automatic disable_case(input int k);
+    group_start();
+    for (int f = 0; f < 3; f++) begin
+      void'(env.launch_whole(env.new_packet(0, 7'h70, reset_sequence[0]++, 3), 0));
+      void'(env.launch_whole(env.new_packet(2, 7'h70, reset_sequence[2]++, 3), 1));
+    end
+    wait_core(k);
+    reg_write(REG_CONTROL, 32'h0);
+    group_finish();
+    reg_write(REG_CONTROL, 32'h1);
+    channel_check(env.channel_of(0, 7'h70), $sformatf("pair 0 after a lane disable at %0d", k));
+    channel_check(env.channel_of(2, 7'h70), $sformatf("pair 1 after a lane disable at %0d", k));
+    sync_arbiter($sformatf("lane disable at %0d", k));
+    clear_counters();
+    next_three($sformatf("lane disable at %0d", k));
   endtask
 
   // core_rst_n alone, k core cycles into a frame, with traffic across the sweep's end
@@ -2479,8 +2783,8 @@ module loggia_mdi_tb;
     logic [31:0] value;
     group_start();
     for (int f = 0; f < 4; f++) begin
-      void'(env.launch_cut(env.new_packet(0, 7'h70, reset_sequence[0]++, 3), 0));
-      void'(env.launch_cut(env.new_packet(2, 7'h70, reset_sequence[2]++, 3), 0));
+      void'(env.launch_whole(env.new_packet(0, 7'h70, reset_sequence[0]++, 3), 0));
+      void'(env.launch_whole(env.new_packet(2, 7'h70, reset_sequence[2]++, 3), 0));
     end
     wait_core(k);
     @(posedge cfg_clk_out);
@@ -2563,13 +2867,16 @@ module loggia_mdi_tb;
   task automatic pair_reset_case(input int k, input bit with_core);
     logic [31:0] value;
     string what;
+    frame_plan cut[$];
+    longint fall_edge;
     what = with_core ? "configuration and core resets" : "configuration and MAC resets";
     group_start();
-    void'(env.launch_cut(env.new_packet(0, 7'h70, reset_sequence[0]++, 3), 1));
-    void'(env.launch_cut(env.new_packet(2, 7'h70, reset_sequence[2]++, 3), 2));
+    cut.push_back(env.launch_cut(env.new_packet(0, 7'h70, reset_sequence[0]++, 3), 1));
+    cut.push_back(env.launch_cut(env.new_packet(2, 7'h70, reset_sequence[2]++, 3), 2));
     wait_core(k);
     #(0.1);
     cfg_rst_n = 1'b0;
+    fall_edge = core_edges;
     if (with_core) begin
       core_rst_n = 1'b0;
       u_sink.hold_check = 1'b0;
@@ -2598,6 +2905,13 @@ module loggia_mdi_tb;
     end
     if (with_core) begin
       wait_sweep();
+    end else begin
+      while (!ports_idle()) begin
+        wait_mac(1);
+      end
+      foreach (cut[i]) begin
+        classify_cut(cut[i], fall_edge);
+      end
     end
     group_finish();
     if (with_core) begin
@@ -2660,12 +2974,32 @@ module loggia_mdi_tb;
     clear_counters();
   endtask
 
+  // Where the lane reset acts against the staging grants of the lane under test: the acting edge
+  // less the edge at which the lane let go of its nearest line. At -1 the lane acts at the grant
+  // (the end of the odd cycle), at 0 at the edge at which the line leaves (the end of the even
+  // cycle), and at 1 and 2 mac_rst_n fell in the odd and in the even cycle of the grant. The
+  // second index tells whether the reset cut the slow packet.
+  bit grant_phase_seen [2][4] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
+
+  // distance of a line's leaving edge from the middle of those four cases
+  function automatic longint edge_distance(input longint act_edge, input longint leave_edge);
+    longint twice;
+    twice = 2 * (act_edge - leave_edge) - 1;
+    return (twice < 0) ? -twice : twice;
+  endfunction
+
   // mac_rst_n while short frames are being dropped behind a slow packet: the lane then aborts
-  // exactly one frame, whatever abort it owed before
-  task automatic flood_reset_case(input int lane, input int offset);
+  // exactly one frame, whatever abort it owed before. With cut_packet the reset falls while the
+  // slow packet's last beats arrive instead, so that the packet is revoked while lines of it
+  // still wait in the lane.
+  task automatic flood_reset_case(input int lane, input int offset, input bit cut_packet);
     longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
     longint packets;
     longint message_count;
+    longint fall_edge;
+    longint act_edge;
+    longint end_read;
+    longint nearest;
     int flood_ids[int];
     int remaining;
     int counts [LANE_COUNTERS];
@@ -2673,16 +3007,20 @@ module loggia_mdi_tb;
     mdi_frame last;
     frame_plan plan;
     stream_packet last_item;
+    stream_packet packet_item;
+    stash_record_t records[$];
+    string where;
     packets = 0;
     message_count = 0;
+    consume_rings();
     group_start();
     for (int l = 0; l < NUM_LANES; l++) begin
       if (l != lane) begin
-        queue_pair_traffic(l, -1, 0, 200, 0, 1'b1, 7'h40 + 7'(4 * l), frames_sent, packets, message_count, 6, 8);
+        queue_pair_traffic(l, -1, 0, 140, 0, 1'b1, 7'h40 + 7'(4 * l), frames_sent, packets, message_count, 6, 8);
       end
     end
     lane_feed::push_idle(lane, 20);
-    packet = env.new_packet(lane, 7'h7C, reset_sequence[lane]++, 10);
+    packet = env.new_packet(lane, 7'h7C, env.sequence_of(env.channel_of(lane, 7'h7C)), 10);
     plan = env.launch(packet, 0, 1'b0);
     env.stream.add_copy(packet, plan.parse, env.board.filter, 1'b1);
     for (int f = 0; f < 30; f++) begin
@@ -2692,15 +3030,39 @@ module loggia_mdi_tb;
       void'(env.launch(frame, 0, 1'b0));
     end
     lane_feed::push_idle(lane, 100);
-    last = env.new_packet(lane, 7'h7D, reset_sequence[lane]++, 2);
+    last = env.new_packet(lane, 7'h7D, env.sequence_of(env.channel_of(lane, 7'h7D)), 2);
     plan = env.launch(last, 0, 1'b0);
     env.stream.add_copy(last, plan.parse, env.board.filter, 1'b0);
 
-    // reset while the tenth short frame arrives
-    wait_mac(20 + packet.beat_count() + 10);
-    wait_core(offset);
+    // Reset while the tenth short frame arrives, or while the slow packet's last beats arrive,
+    // timed against the lane's lines. While the other three lanes keep the staging buffer busy,
+    // the lane lets go of a line every 8 edges, so the next one leaves 8 edges after the one
+    // last seen at the stash port, and the reset acts offset edges after that.
+    if (cut_packet) begin
+      int seen;
+      longint stashed;
+      wait_mac(20 + packet.beat_count() - 6);
+      seen = u_sink.received.size();
+      stashed = -1;
+      while (stashed < 0) begin
+        @(posedge core_clk);
+        #(0.1);
+        for (int r = seen; r < u_sink.received.size(); r++) begin
+          if (int'(u_sink.received[r].data[DESC_LANE_LSB +: 2]) == lane) begin
+            stashed = u_sink.received[r].edge_index;
+          end
+        end
+        seen = u_sink.received.size();
+      end
+      wait_core(int'(stashed - LEAVE_TO_STASH_EDGES + 8 + offset - LANE_RESET_EDGES - core_edges));
+    end else begin
+      wait_mac(20 + packet.beat_count() + 10);
+      wait_core(offset);
+    end
     #(0.1);
     mac_rst_n = 1'b0;
+    fall_edge = core_edges;
+    act_edge = fall_edge + LANE_RESET_EDGES;
     wait_core(16);
     #(0.1);
     mac_rst_n = 1'b1;
@@ -2711,21 +3073,65 @@ module loggia_mdi_tb;
       end
     end
     settle(80);
+    records = u_sink.received;
     drain_stream();
+    env.stream.tally();
     last_item = env.stream.packets[{env.channel_of(lane, last.session[6:0]), last.sequence_number}];
-    if (last_item.seen != last_item.expected_count) begin
+    if (!last_item.complete()) begin
       fail($sformatf("lane %0d: packet after a MAC reset in a flood has %0d of %0d lines", lane, last_item.seen,
-                     last_item.expected_count));
+                     last_item.expected_count()));
+    end
+
+    // The slow packet is revoked when its last beat comes at the acting edge or later. Its end
+    // can come later than the read of that beat, because the lane is behind. A revoked packet
+    // keeps the error bit off exactly the lines that its lane let go at the acting edge or
+    // before.
+    packet_item = env.stream.packets[{env.channel_of(lane, packet.session[6:0]), packet.sequence_number}];
+    end_read = read_edge(packet, packet.beat_count() - 1);
+    if (!packet_item.revoked(lane) && (cut_packet || end_read < 0 || end_read >= act_edge)) begin
+      fail($sformatf("lane %0d: slow packet not revoked, last beat read at %0d, MAC reset acting at %0d", lane, end_read,
+                     act_edge));
+    end
+    if (!packet_item.revoked(lane) && !packet_item.complete()) begin
+      fail($sformatf("lane %0d: packet before a MAC reset in a flood has %0d of %0d lines and was not revoked", lane,
+                     packet_item.seen, packet_item.expected_count()));
+    end
+    nearest = -1;
+    foreach (records[r]) begin
+      logic [511:0] line;
+      longint leave_edge;
+      line = records[r].data;
+      if (int'(line[DESC_LANE_LSB +: 2]) != lane) begin
+        continue;
+      end
+      leave_edge = records[r].edge_index - LEAVE_TO_STASH_EDGES;
+      if (nearest < 0 || edge_distance(act_edge, leave_edge) < edge_distance(act_edge, nearest)) begin
+        nearest = leave_edge;
+      end
+      if (is_error_line(line) || line[DESC_CHANNEL_LSB +: 8] != env.channel_of(lane, packet.session[6:0]) ||
+          line[DESC_SEQUENCE_LSB +: 32] != packet.sequence_number || !packet_item.revoked(lane)) begin
+        continue;
+      end
+      if (line[DESC_ERROR_BIT] != (leave_edge > act_edge)) begin
+        fail($sformatf("lane %0d: line that left at %0d against a MAC reset that acts at %0d: %s", lane, leave_edge,
+                       act_edge, describe(line)));
+      end
+    end
+    if (nearest >= 0 && act_edge - nearest >= -1 && act_edge - nearest <= 2) begin
+      grant_phase_seen[cut_packet][act_edge - nearest + 1] = 1'b1;
     end
     for (int c = 0; c < LANE_COUNTERS; c++) begin
       lane_counter(lane, c, counts[c]);
     end
-    $display("resets: MAC reset in a flood on lane %0d: %0d short frames after the release, %0d received, %0d aborted",
-             lane, remaining, counts[LANE_IGNORED], counts[LANE_ABORTED]);
+    where = cut_packet ? "in a slow packet" : "in a flood";
+    $display("resets: MAC reset %s on lane %0d at %0d: acts %0d edges after the nearest line left, %0d short frames after the release, %0d received, %0d aborted, packet %0d of %0d lines, revoked %0d",
+             where, lane, offset, (nearest < 0) ? 99 : act_edge - nearest,
+             remaining, counts[LANE_IGNORED], counts[LANE_ABORTED], packet_item.seen, packet_item.expected_count(),
+             packet_item.revoked(lane));
     if (counts[LANE_ABORTED] != 1) begin
       fail($sformatf("lane %0d: %0d frames aborted after a MAC reset in a flood, expected 1", lane, counts[LANE_ABORTED]));
     end
-    if (counts[LANE_IGNORED] > remaining - 1 || counts[LANE_IGNORED] < remaining - 4) begin
+    if (counts[LANE_IGNORED] > remaining - (cut_packet ? 0 : 1) || counts[LANE_IGNORED] < remaining - 4) begin
       fail($sformatf("lane %0d: %0d short frames received after the reset, %0d sent", lane, counts[LANE_IGNORED],
                      remaining));
     end
@@ -2733,11 +3139,7 @@ module loggia_mdi_tb;
       fail($sformatf("lane %0d: %0d frames and %0d frame errors after the reset", lane, counts[LANE_FRAMES],
                      counts[LANE_FRAME_ERRORS]));
     end
-    begin
-      stream_board fresh;
-      fresh = new();
-      env.stream = fresh;
-    end
+    new_stream();
     env.board.lane_reset();
     clear_flags();
     clear_counters();
@@ -2762,6 +3164,10 @@ module loggia_mdi_tb;
     for (int k = 0; k < 3; k++) begin
       cfg_reset_case(5 * k);
     end
+    $display("resets: lane disable in the middle of a packet");
+    for (int k = 0; k < 3; k++) begin
+      disable_case(13 * k + 4);
+    end
     $display("resets: every reset together");
     for (int k = 0; k < 3; k++) begin
       all_reset_case(7 * k + 3);
@@ -2773,14 +3179,22 @@ module loggia_mdi_tb;
     for (int k = 0; k < 3; k++) begin
       mac_minimum_case(k);
     end
+    // The staging buffer grants one of four busy lanes every second cycle, so eight offsets put
+    // the reset into each cycle of a grant of the lane under test, and its acting edge onto the
+    // end of each. Four more cut the slow packet at each of these.
     $display("resets: MAC reset while frames are dropped");
-    begin
-      int offset;
-      // A lane reset in the cycle after a staging grant stops the simulation on the staging
-      // buffer's assertion, which even offsets reach; +flood_offset=0 shows it.
-      offset = 1;
-      void'($value$plusargs("flood_offset=%d", offset));
-      flood_reset_case(2, offset);
+    for (int offset = 0; offset < 8; offset++) begin
+      flood_reset_case(2, offset, 1'b0);
+    end
+    for (int offset = -1; offset <= 2; offset++) begin
+      flood_reset_case(2, offset, 1'b1);
+    end
+    foreach (grant_phase_seen[c, p]) begin
+      if (!grant_phase_seen[c][p]) begin
+        string family;
+        family = (c == 1) ? "slow packet" : "flood";
+        fail($sformatf("no MAC reset in a %s that acts %0d edges after a line of the lane left", family, p - 1));
+      end
     end
     check_counters("resets");
   endtask
@@ -2814,7 +3228,7 @@ module loggia_mdi_tb;
   // frame starts fill the timestamp FIFO or the beats fill the data FIFO, and the next ones are
   // dropped and must end as aborted frames. A clean packet after a pause must then arrive with
   // its own timestamp.
-  task automatic fifo_case(input int lane, input int messages, input int frames, input bit exact);
+  task automatic fifo_case(input int lane, input int messages, input int frames);
     longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
     longint packets;
     longint message_count;
@@ -2836,6 +3250,7 @@ module loggia_mdi_tb;
       source = new(64'(7919 * (lane + 1) + frames));
       env.rng = source;
     end
+    consume_rings();
     for (int c = 0; c < LANE_COUNTERS; c++) begin
       lane_counter(lane, c, start_counts[c]);
     end
@@ -2847,7 +3262,7 @@ module loggia_mdi_tb;
     group_start();
     for (int l = 0; l < NUM_LANES; l++) begin
       if (l != lane) begin
-        queue_pair_traffic(l, -1, 0, 260, 0, 1'b1, 7'(fifo_sessions), frames_sent, packets, message_count, 6, 8);
+        queue_pair_traffic(l, -1, 0, 260, 0, 1'b1, 7'(fifo_sessions % 96), frames_sent, packets, message_count, 6, 8);
         fifo_sessions += 4;
       end
     end
@@ -2864,28 +3279,26 @@ module loggia_mdi_tb;
     env.stream.add_copy(last, plan.parse, env.board.filter, 1'b0);
     settle(80);
     drain_stream();
+    env.stream.tally();
 
     // the packet whole or aborted, the last packet whole
     first_item = env.stream.packets[{env.channel_of(lane, packet.session[6:0]), packet.sequence_number}];
     last_item = env.stream.packets[{env.channel_of(lane, last.session[6:0]), last.sequence_number}];
-    if (last_item.seen != last_item.expected_count) begin
+    if (!last_item.complete()) begin
       fail($sformatf("lane %0d: packet after the short frames has %0d of %0d lines", lane, last_item.seen,
-                     last_item.expected_count));
+                     last_item.expected_count()));
     end
     for (int c = 0; c < LANE_COUNTERS; c++) begin
       lane_counter(lane, c, end_counts[c]);
     end
     received = end_counts[LANE_IGNORED] - start_counts[LANE_IGNORED];
     aborted = end_counts[LANE_ABORTED] - start_counts[LANE_ABORTED];
-    lost = frames - received + ((first_item.seen != first_item.expected_count) ? 1 : 0);
-    $display("lanes: FIFO case on lane %0d: %0d of %0d short frames received, packet %0d of %0d lines, %0d aborted",
-             lane, received, frames, first_item.seen, first_item.expected_count, aborted);
+    lost = frames - received + (first_item.complete() ? 0 : 1);
+    $display("lanes: FIFO case on lane %0d: %0d of %0d short frames received, packet %0d of %0d lines, revoked %0d, %0d aborted",
+             lane, received, frames, first_item.seen, first_item.expected_count(), first_item.revoked(lane), aborted);
 
-    // every lost frame is aborted; the abort entry of one lost while another's is owed can merge
-    if (lost > 0 && aborted == 0) begin
-      fail($sformatf("lane %0d: %0d frames lost and none counted as aborted", lane, lost));
-    end
-    if (aborted > lost || ((exact || $test$plusargs("exact_aborts")) && aborted != lost)) begin
+    // count every lost frame as aborted, also those lost while an abort entry is owed
+    if (aborted != lost) begin
       fail($sformatf("lane %0d: %0d frames lost and %0d counted as aborted", lane, lost, aborted));
     end
     if (end_counts[LANE_FRAMES] - start_counts[LANE_FRAMES] != received + 2) begin
@@ -2900,11 +3313,7 @@ module loggia_mdi_tb;
       fail($sformatf("lane %0d: flags %h after %0d aborted frames", lane, flags, aborted));
     end
     reg_write(LANE_BASE + 16'(lane) * LANE_STRIDE + 16'(UNIT_ERROR), 32'h7);
-    begin
-      stream_board fresh;
-      fresh = new();
-      env.stream = fresh;
-    end
+    new_stream();
   endtask
 
   // a frame that ends early, counted here from the specification's order of checks
@@ -2929,22 +3338,39 @@ module loggia_mdi_tb;
     end
   endtask
 
-  // frames that end in the header beats: a failed check decides before truncation, and a frame
-  // that ends in or after the beat holding the UDP length but inside its payload is truncated
+  // Frames that end in the header. One that ends before its UDP header is ignored, and one that
+  // ends later is truncated unless a UDP length or session that it holds fails its check. The
+  // bytes beyond tkeep on the wire fail both checks, so a frame judged on them shows.
   task automatic header_ends(input int lane);
     mdi_frame frame;
     group_start();
-    launch_short(lane, 1'b0, 40, 1, LANE_MALFORMED, 1'b0);
-    launch_short(lane, 1'b0, 48, 2, LANE_FOREIGN, 1'b0);
-    launch_short(lane, 1'b1, 44, 1, LANE_MALFORMED, 1'b0);
-    launch_short(lane, 1'b1, 48, 2, LANE_FOREIGN, 1'b0);
-    launch_short(lane, 1'b1, 40, 0, LANE_IGNORED, 1'b0);
     launch_short(lane, 1'b0, 32, 0, LANE_IGNORED, 1'b0);
+    launch_short(lane, 1'b0, 34, 0, LANE_IGNORED, 1'b0);
+    launch_short(lane, 1'b1, 38, 0, LANE_IGNORED, 1'b0);
+
+    // without a tag: UDP length in bytes 38 and 39, session in 42 and 43
+    launch_short(lane, 1'b0, 35, 0, -1, 1'b1);
+    launch_short(lane, 1'b0, 39, 1, -1, 1'b1);
     launch_short(lane, 1'b0, 40, 0, -1, 1'b1);
+    launch_short(lane, 1'b0, 40, 1, LANE_MALFORMED, 1'b0);
+    launch_short(lane, 1'b0, 43, 2, -1, 1'b1);
+    launch_short(lane, 1'b0, 44, 0, -1, 1'b1);
     launch_short(lane, 1'b0, 47, 0, -1, 1'b1);
+    launch_short(lane, 1'b0, 48, 2, LANE_FOREIGN, 1'b0);
+
+    // with a tag, ending inside beat 5: UDP length in bytes 42 and 43, session in 46 and 47
+    launch_short(lane, 1'b1, 39, 0, -1, 1'b1);
+    launch_short(lane, 1'b1, 40, 0, -1, 1'b1);
+    launch_short(lane, 1'b1, 41, 0, -1, 1'b1);
+    launch_short(lane, 1'b1, 43, 1, -1, 1'b1);
+    launch_short(lane, 1'b1, 44, 0, -1, 1'b1);
+    launch_short(lane, 1'b1, 44, 1, LANE_MALFORMED, 1'b0);
+    launch_short(lane, 1'b1, 46, 0, -1, 1'b1);
+    launch_short(lane, 1'b1, 47, 2, -1, 1'b1);
     launch_short(lane, 1'b1, 48, 0, -1, 1'b1);
-    launch_short(lane, 1'b1, 56, 0, -1, 1'b1);
+    launch_short(lane, 1'b1, 48, 2, LANE_FOREIGN, 1'b0);
     launch_short(lane, 1'b1, 54, 0, -1, 1'b1);
+    launch_short(lane, 1'b1, 56, 0, -1, 1'b1);
 
     // a packet without messages, which ends in the VLAN check beat
     frame = env.new_packet(lane, 7'h51, 32'(60 + lane), 0);
@@ -2954,6 +3380,55 @@ module loggia_mdi_tb;
     frame.vlan = 1'b1;
     void'(env.launch(frame, 0));
     group_finish();
+  endtask
+
+  // Packets whose last message runs past the UDP payload reach lane 0 while short bursts on the
+  // other lanes keep the filter busy, so that the lane still holds beats when that message ends.
+  // The bursts are short enough for every lane to keep its frames. The message starts at byte 2
+  // of a beat, so that it ends in the next beat where it overruns by 1 or 2 bytes. Each
+  // malformed packet still adds one lookup that gives no line, and its complete messages are
+  // delivered.
+  task automatic overrun_behind_traffic();
+    longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
+    longint packets;
+    longint message_count;
+    logic [31:0] lookups_before;
+    logic [31:0] lookups_after;
+    int overrun[4] = '{1, 2, 1, 3};
+    $display("lanes: messages past the UDP payload behind traffic");
+    packets = 0;
+    message_count = 0;
+    reg_read(FILTER_BASE + 16'(UNIT_COUNTER0), lookups_before);
+    foreach (overrun[k]) begin
+      mdi_frame frame;
+      frame_plan plan;
+      group_start();
+      for (int l = 1; l < NUM_LANES; l++) begin
+        queue_pair_traffic(l, -1, 0, 24, 0, 1'b1, 7'h60 + 7'(4 * l), frames_sent, packets, message_count, 6, 8);
+      end
+      lane_feed::push_idle(0, 4);
+      frame = env.new_packet(0, 7'h5C, 32'(k + 1), 9);
+      frame.messages[8].set_prefix(12 + overrun[k]);
+      frame.padding = 8;
+      plan = env.launch(frame, 0, 1'b0);
+      env.stream.add_copy(frame, plan.parse, env.board.filter, 1'b1);
+      settle(40);
+      drain_stream();
+    end
+    env.stream.tally();
+    if (env.stream.lost_lines != 0) begin
+      fail($sformatf("%0d lines lost behind traffic with messages past the UDP payload", env.stream.lost_lines));
+    end
+    reg_read(FILTER_BASE + 16'(UNIT_COUNTER0), lookups_after);
+    // A malformed message adds a lookup only if it went out before the check failed
+    if (lookups_after[15:0] - lookups_before[15:0] < 16'(message_count + 8 * $size(overrun))
+        || lookups_after[15:0] - lookups_before[15:0] > 16'(message_count + 9 * $size(overrun))) begin
+      fail($sformatf("filter lookups rose by %0d behind traffic, expected %0d to %0d: %0d of the busy lanes and 8 or 9 for each of %0d malformed packets",
+                     lookups_after[15:0] - lookups_before[15:0], message_count + 8 * $size(overrun),
+                     message_count + 9 * $size(overrun), message_count, $size(overrun)));
+    end
+    new_stream();
+    consume_rings();
   endtask
 
   task automatic run_lanes();
@@ -2986,13 +3461,55 @@ module loggia_mdi_tb;
     check_counters("messages past the UDP payload");
     clear_counters();
 
-    // Six short frames: four frame starts fill the timestamp FIFO and one more is lost.
-    // Twelve: several are lost while an abort entry is owed, which can merge their aborts.
+    // the same behind three lanes that keep the filter busy, so that the lane reads the message
+    // that runs past the payload from a FIFO that holds beats
+    overrun_behind_traffic();
+    clear_counters();
+
+    // tkeep marks the valid bytes of the last beat only, so the beats before it count whole
+    // whatever their tkeep holds (one bit at least, so that their parity is checked). The UDP
+    // length and session checks read bytes whose tkeep bits are clear here, and must still be
+    // made.
+    $display("lanes: tkeep on the beats before the last");
+    group_start();
+    for (int l = 0; l < NUM_LANES; l++) begin
+      logic [7:0] keeps[4] = '{8'h01, 8'h80, 8'h3C, 8'hFE};
+      logic [7:0] narrow_keeps[4] = '{8'h01, 8'h70, 8'h06, 8'h40};
+      for (int k = 0; k < 4; k++) begin
+        mdi_frame frame;
+        frame = env.new_packet(l, 7'h53 + 7'(l % 2), 32'(k + 1), 3, 12 + 5 * k);
+        frame.vlan = (k % 2) == 1;
+        frame.middle_keep = keeps[k];
+        void'(env.launch(frame, 0));
+      end
+      for (int k = 0; k < 4; k++) begin
+        mdi_frame frame;
+        frame = env.new_packet(l, 7'h55, 32'(k + 1), 3);
+        frame.vlan = (k % 2) == 1;
+        frame.middle_keep = narrow_keeps[k];
+        if (k < 2) begin
+          frame.udp_length_override = 99;
+        end else begin
+          frame.session = {~env.session_base[l / 2], 7'h55};
+        end
+        void'(env.launch(frame, 0));
+      end
+    end
+    group_finish();
+    check_counters("tkeep on the beats before the last");
+    clear_counters();
+
+    // Six short frames: four frame starts fill the timestamp FIFO and one more is lost. Twelve:
+    // several are lost, and behind a packet of 18 messages the input FIFO is full as well, so
+    // frames are lost while an abort entry waits for room. Behind 24 messages the packet itself
+    // overflows the FIFO and is aborted. Every lost frame counts once.
     $display("lanes: short frames behind a slow packet");
     for (int l = 0; l < NUM_LANES; l++) begin
-      fifo_case(l, 8, 6, 1'b1);
-      fifo_case(l, 10, 12, 1'b0);
+      fifo_case(l, 8, 6);
+      fifo_case(l, 18, 12);
     end
+    fifo_case(0, 24, 12);
+    fifo_case(3, 24, 12);
   endtask
 
   // verdict

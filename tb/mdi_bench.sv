@@ -173,9 +173,9 @@ package mdi_bench;
       counters.clear();
     endfunction
 
-    // lane reset: open packets forgotten, lane counters cleared
+    // lane reset: lane counters cleared; a packet that it cuts is revoked within its group, and
+    // between groups no packet is open
     function void lane_reset();
-      arbiter_forget_all();
       counters.clear_lanes();
     endfunction
 
@@ -302,14 +302,16 @@ package mdi_bench;
       lines_seen++;
     endfunction
 
-    // expected lines of one frame in one candidate
-    function void candidate_lines(frame_plan plan, input int verdict, input bit gap, ref expected_line lines[$]);
+    // expected lines of one frame in one candidate; a packet committed before a lane reset
+    // keeps every line, one revoked by it keeps those that were complete, with the error bit
+    function void candidate_lines(frame_plan plan, input int verdict, input bit gap, input int ending,
+                                  ref expected_line lines[$]);
       lines.delete();
       if (verdict != int'(VERDICT_PASS)) begin
         return;
       end
       line_predictor::frame_lines(plan.frame, plan.parse, filter, gap, 1'b0, lines);
-      if (plan.interrupted) begin
+      if (plan.interrupted && !(plan.lines_whole && ending == END_COMMIT)) begin
         foreach (lines[i]) begin
           lines[i].optional = 1'b1;
           lines[i].error_mode = ERROR_EITHER;
@@ -317,20 +319,132 @@ package mdi_bench;
       end
     endfunction
 
+    // queues that took a line of the frame without the error bit
+    function void clear_queues(stash_record_t observed[$], ref bit queues[NUM_QUEUES]);
+      foreach (queues[q]) begin
+        queues[q] = 1'b0;
+      end
+      foreach (observed[o]) begin
+        int queue;
+        queue = int'(observed[o].data[DESC_QUEUE_LSB +: 5]);
+        if (!is_error_line(observed[o].data) && !observed[o].data[DESC_ERROR_BIT] && queue < NUM_QUEUES) begin
+          queues[queue] = 1'b1;
+        end
+      end
+    endfunction
+
+    // error lines of a frame: one for each queue that took a line without the error bit, after
+    // those lines and in queue order, and only after a revoke
+    function bit error_lines_fit(frame_plan plan, input int verdict, input int ending, stash_record_t observed[$],
+                                 input bit report);
+      bit queues[NUM_QUEUES];
+      bit sent[NUM_QUEUES];
+      bit fits;
+      bit strict;
+      int last_queue;
+      int last_clear;
+      int first_error;
+      fits = 1'b1;
+      strict = !plan.interrupted || plan.lines_whole;
+      clear_queues(observed, queues);
+      foreach (sent[q]) begin
+        sent[q] = 1'b0;
+      end
+      last_queue = -1;
+      last_clear = -1;
+      first_error = observed.size();
+      foreach (observed[o]) begin
+        logic [511:0] line;
+        int queue;
+        line = observed[o].data;
+        queue = int'(line[DESC_QUEUE_LSB +: 5]);
+        if (!is_error_line(line)) begin
+          if (!line[DESC_ERROR_BIT]) begin
+            last_clear = o;
+          end
+          continue;
+        end
+        if (o < first_error) begin
+          first_error = o;
+        end
+        if (verdict != int'(VERDICT_PASS) || ending != END_REVOKE) begin
+          fits = 1'b0;
+          if (report) begin
+            fail($sformatf("error line of a packet not revoked: %s", describe(line)));
+          end
+        end else if (queue >= NUM_QUEUES || !error_line_fits(line, plan.parse.channel, plan.frame.sequence_number,
+                                                            plan.frame.lane, queue)) begin
+          fits = 1'b0;
+          if (report) begin
+            fail($sformatf("error line differs: %s", describe(line)));
+          end
+        end else if (sent[queue] || queue <= last_queue || !(queues[queue] || may_drop(queue))) begin
+          fits = 1'b0;
+          if (report) begin
+            fail($sformatf("error line twice, out of queue order or for a queue without a line: %s", describe(line)));
+          end
+        end else begin
+          sent[queue] = 1'b1;
+          last_queue = queue;
+        end
+      end
+      if (last_clear > first_error) begin
+        fits = 1'b0;
+        if (report) begin
+          fail($sformatf("line without the error bit after the error lines: %s", describe(observed[last_clear].data)));
+        end
+      end
+      if (verdict == int'(VERDICT_PASS) && ending == END_REVOKE && strict) begin
+        foreach (queues[q]) begin
+          if (queues[q] && !sent[q] && !may_drop(q)) begin
+            fits = 1'b0;
+            if (report) begin
+              fail($sformatf("no error line for queue %0d after the revoke of lane %0d channel %h sequence %0d", q,
+                             plan.frame.lane, plan.parse.channel, plan.frame.sequence_number));
+            end
+          end
+        end
+      end
+      return fits;
+    endfunction
+
     // observed lines of a frame against a candidate's
-    function bit frame_fits(frame_plan plan, input int verdict, input bit gap, stash_record_t observed[$],
+    function bit frame_fits(frame_plan plan, input int verdict, input bit gap, input int ending, stash_record_t observed[$],
                             input bit report);
       expected_line lines[$];
       bit used[];
       bit fits;
-      candidate_lines(plan, verdict, gap, lines);
+      candidate_lines(plan, verdict, gap, ending, lines);
       used = new[observed.size()];
-      fits = 1'b1;
+      fits = error_lines_fit(plan, verdict, ending, observed, report);
+      foreach (observed[o]) begin
+        used[o] = is_error_line(observed[o].data);
+      end
+
+      // A lane reset revokes the packet. A line that its lane let go at the acting edge or
+      // before carries no error bit, and one that the lane still held after it carries the bit.
+      // With stash_ready high the runs that cut packets stash every line a fixed number of
+      // edges after it leaves its lane.
+      if (plan.cut_edge >= 0 && verdict == int'(VERDICT_PASS) && ending == END_REVOKE) begin
+        foreach (observed[o]) begin
+          bit held;
+          held = observed[o].edge_index > plan.cut_edge + LEAVE_TO_STASH_EDGES;
+          if (!used[o] && observed[o].data[DESC_ERROR_BIT] != held) begin
+            fits = 1'b0;
+            if (report) begin
+              fail($sformatf("line stashed at %0d, %s the lane reset that acts at %0d: %s", observed[o].edge_index,
+                             held ? "held in the lane after" : "gone from the lane at", plan.cut_edge,
+                             describe(observed[o].data)));
+            end
+          end
+        end
+      end
       foreach (lines[i]) begin
         bit found;
         found = 1'b0;
         foreach (observed[o]) begin
-          if (line_key_of(observed[o].data) == line_key(lines[i].lane, lines[i].channel, lines[i].sequence_number,
+          if (!is_error_line(observed[o].data) &&
+              line_key_of(observed[o].data) == line_key(lines[i].lane, lines[i].channel, lines[i].sequence_number,
                                                            lines[i].index)) begin
             found = 1'b1;
             used[o] = 1'b1;
@@ -367,20 +481,47 @@ package mdi_bench;
     endfunction
 
     // count what a resolved frame did
-    function void account(counter_book book, frame_plan plan, input int verdict, input bit gap,
+    function void account(counter_book book, frame_plan plan, input int verdict, input bit gap, input int ending,
                           stash_record_t observed[$]);
       expected_line lines[$];
+      bit queues[NUM_QUEUES];
+      bit sent[NUM_QUEUES];
       count_frame(book, plan, verdict);
       if (verdict != int'(VERDICT_PASS)) begin
         return;
       end
       count_lookups(book, plan);
-      candidate_lines(plan, verdict, gap, lines);
+
+      // error lines are staged and dropped like any other line
+      clear_queues(observed, queues);
+      foreach (sent[q]) begin
+        sent[q] = 1'b0;
+      end
+      foreach (observed[o]) begin
+        int queue;
+        queue = int'(observed[o].data[DESC_QUEUE_LSB +: 5]);
+        if (is_error_line(observed[o].data) && queue < NUM_QUEUES) begin
+          book.stage[STAGE_STAGED].value++;
+          sent[queue] = 1'b1;
+        end
+      end
+      if (ending == END_REVOKE) begin
+        foreach (queues[q]) begin
+          if (!sent[q] && may_drop(q)) begin
+            book.stage[STAGE_STAGED].slack++;
+            book.stage[STAGE_DROPPED].slack++;
+            book.drops[q].slack++;
+          end
+        end
+      end
+
+      candidate_lines(plan, verdict, gap, ending, lines);
       foreach (lines[i]) begin
         bit found;
         found = 1'b0;
         foreach (observed[o]) begin
-          if (line_key_of(observed[o].data) == line_key(lines[i].lane, lines[i].channel, lines[i].sequence_number,
+          if (!is_error_line(observed[o].data) &&
+              line_key_of(observed[o].data) == line_key(lines[i].lane, lines[i].channel, lines[i].sequence_number,
                                                            lines[i].index)) begin
             found = 1'b1;
           end
@@ -490,8 +631,8 @@ package mdi_bench;
             bit fits;
             fits = 1'b1;
             foreach (mine_plans[p]) begin
-              if (!frame_fits(mine_plans[p], predictor.results[r].verdicts[p], predictor.results[r].gaps[p], mine[p],
-                              1'b0)) begin
+              if (!frame_fits(mine_plans[p], predictor.results[r].verdicts[p], predictor.results[r].gaps[p],
+                              predictor.results[r].endings[p], mine[p], 1'b0)) begin
                 fits = 1'b0;
               end
             end
@@ -499,7 +640,8 @@ package mdi_bench;
               counter_book delta;
               delta = new();
               foreach (mine_plans[p]) begin
-                account(delta, mine_plans[p], predictor.results[r].verdicts[p], predictor.results[r].gaps[p], mine[p]);
+                account(delta, mine_plans[p], predictor.results[r].verdicts[p], predictor.results[r].gaps[p],
+                        predictor.results[r].endings[p], mine[p]);
               end
               deltas.push_back(delta);
               if (write_after[e]) begin
@@ -516,7 +658,8 @@ package mdi_bench;
             $display("  outcome %0d: %s", r, first.results[r].signature);
           end
           foreach (mine_plans[p]) begin
-            void'(frame_fits(mine_plans[p], first.results[0].verdicts[p], first.results[0].gaps[p], mine[p], 1'b1));
+            void'(frame_fits(mine_plans[p], first.results[0].verdicts[p], first.results[0].gaps[p],
+                             first.results[0].endings[p], mine[p], 1'b1));
           end
           continue;
         end
@@ -532,8 +675,38 @@ package mdi_bench;
           fail($sformatf("line from no frame of the group: %s", describe(observed[o].data)));
         end
       end
+      check_error_order(observed);
       plans.delete();
       race_write = 1'b0;
+    endfunction
+
+    // a lane sends the error lines of a packet before any line of a later frame of its own
+    function void check_error_order(stash_record_t observed[$]);
+      int latest[NUM_LANES];
+      foreach (latest[l]) begin
+        latest[l] = -1;
+      end
+      foreach (observed[o]) begin
+        int lane;
+        int index;
+        lane = int'(observed[o].data[DESC_LANE_LSB +: 2]);
+        index = -1;
+        foreach (plans[i]) begin
+          if (plans[i].frame.lane == lane && plans[i].parse.channel == observed[o].data[DESC_CHANNEL_LSB +: 8] &&
+              plans[i].frame.sequence_number == observed[o].data[DESC_SEQUENCE_LSB +: 32]) begin
+            index = i;
+          end
+        end
+        if (index < 0) begin
+          continue;
+        end
+        if (is_error_line(observed[o].data) && index < latest[lane]) begin
+          fail($sformatf("error line after a line of a later frame of its lane: %s", describe(observed[o].data)));
+        end
+        if (index > latest[lane]) begin
+          latest[lane] = index;
+        end
+      end
     endfunction
 
     // counts of the fitting outcomes: the lowest, and the spread as slack
@@ -600,10 +773,6 @@ package mdi_bench;
         arbiter_count[c] = 0;
         arbiter_slack[c] = 0;
       end
-    endfunction
-
-    // between groups no packet is open, so a lane reset changes no entry
-    function void arbiter_forget_all();
     endfunction
 
     function void arbiter_write(input logic [7:0] channel, input logic [63:0] word, input bit invert);
@@ -692,39 +861,86 @@ package mdi_bench;
     frame_parse parses[NUM_LANES];
     expected_line lines[NUM_LANES][$];
     bit has_copy[NUM_LANES];
+    int order[NUM_LANES];
     int winner;
     int seen;
-    int expected_count;
     bit loose;
+    int line_count[NUM_LANES];
+    bit error_bit[NUM_LANES];
+    int error_lines[NUM_LANES];
+    int last_error_queue[NUM_LANES];
+    bit clear_queue[NUM_LANES][NUM_QUEUES];
+    bit error_queue[NUM_LANES][NUM_QUEUES];
 
     function new();
       foreach (has_copy[l]) begin
         has_copy[l] = 1'b0;
+        order[l] = 0;
+        line_count[l] = 0;
+        error_bit[l] = 1'b0;
+        error_lines[l] = 0;
+        last_error_queue[l] = -1;
+        foreach (clear_queue[l][q]) begin
+          clear_queue[l][q] = 1'b0;
+          error_queue[l][q] = 1'b0;
+        end
       end
       winner = -1;
       seen = 0;
-      expected_count = 0;
       loose = 1'b0;
+    endfunction
+
+    // a copy with a line carrying the error bit, or with an error line, was revoked
+    function bit revoked(input int lane);
+      return error_bit[lane] || error_lines[lane] > 0;
+    endfunction
+
+    // a copy that was not revoked delivered every line
+    function bit complete();
+      foreach (has_copy[l]) begin
+        if (has_copy[l] && !revoked(l) && line_count[l] == lines[l].size()) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function int expected_count();
+      foreach (has_copy[l]) begin
+        if (has_copy[l]) begin
+          return lines[l].size();
+        end
+      end
+      return 0;
     endfunction
   endclass
 
-  // scoreboard of the continuous runs: the first copy of a packet wins
+  // scoreboard of the continuous runs: the first copy of a packet wins, unless it is revoked
   class stream_board;
     stream_packet packets[logic [39:0]];
     logic [39:0] order[$];
     int errors;
     longint lines_seen;
+    longint error_lines_seen;
     int winners[NUM_LANES];
+    int revoked_copies[NUM_LANES];
     longint lost_beats;
+    longint lost_pair_beats[2];
     longint lost_lines;
+    int lost_packets;
+    int copies_added;
 
     function new();
       errors = 0;
       lines_seen = 0;
+      error_lines_seen = 0;
       lost_beats = 0;
       lost_lines = 0;
+      lost_packets = 0;
+      copies_added = 0;
       foreach (winners[l]) begin
         winners[l] = 0;
+        revoked_copies[l] = 0;
       end
     endfunction
 
@@ -735,8 +951,8 @@ package mdi_bench;
       end
     endfunction
 
-    // record one copy with its lines
-    function void add_copy(mdi_frame frame, frame_parse parse, filter_model filter, input bit loose);
+    // record one copy with its lines, and the gap bit that they must carry
+    function void add_copy(mdi_frame frame, frame_parse parse, filter_model filter, input bit loose, input bit gap = 1'b0);
       logic [39:0] key;
       stream_packet packet;
       key = {parse.channel, frame.sequence_number};
@@ -749,9 +965,9 @@ package mdi_bench;
       packet.copies[frame.lane] = frame;
       packet.parses[frame.lane] = parse;
       packet.has_copy[frame.lane] = 1'b1;
+      packet.order[frame.lane] = copies_added++;
       packet.loose = loose;
-      line_predictor::frame_lines(frame, parse, filter, 1'b0, 1'b0, packet.lines[frame.lane]);
-      packet.expected_count = packet.lines[frame.lane].size();
+      line_predictor::frame_lines(frame, parse, filter, gap, 1'b0, packet.lines[frame.lane]);
     endfunction
 
     // one line at the stash port
@@ -761,6 +977,7 @@ package mdi_bench;
       stream_packet packet;
       int lane;
       int index;
+      int queue;
       logic [511:0] mask;
       expected_line item;
       line = record.data;
@@ -768,6 +985,13 @@ package mdi_bench;
       key = {line[DESC_CHANNEL_LSB +: 8], line[DESC_SEQUENCE_LSB +: 32]};
       lane = int'(line[DESC_LANE_LSB +: 2]);
       index = int'(line[DESC_INDEX_LSB +: 8]);
+      queue = int'(line[DESC_QUEUE_LSB +: 5]);
+      if (record.parity != line_parity(line)) begin
+        fail($sformatf("stash parity %h, line gives %h", record.parity, line_parity(line)));
+      end
+      if (record.address_parity != parity64({30'b0, record.address})) begin
+        fail($sformatf("address parity %b for %h", record.address_parity, record.address));
+      end
       if (!packets.exists(key)) begin
         fail($sformatf("line of no packet: %s", describe(line)));
         return;
@@ -777,13 +1001,24 @@ package mdi_bench;
         fail($sformatf("line from a lane without that packet: %s", describe(line)));
         return;
       end
-      if (packet.winner < 0) begin
-        packet.winner = lane;
-        winners[lane]++;
-      end else if (packet.winner != lane) begin
-        fail($sformatf("lines of one packet from two lanes (%0d first): %s", packet.winner, describe(line)));
+
+      // an error line follows a line of the copy to its queue, once, in queue order
+      if (is_error_line(line)) begin
+        error_lines_seen++;
+        if (queue >= NUM_QUEUES || !error_line_fits(line, key[39:32], key[31:0], lane, queue)) begin
+          fail($sformatf("error line differs: %s", describe(line)));
+        end else if (!packet.clear_queue[lane][queue]) begin
+          fail($sformatf("error line for a queue that took no line of that copy: %s", describe(line)));
+        end else if (packet.error_queue[lane][queue] || queue <= packet.last_error_queue[lane]) begin
+          fail($sformatf("error line twice or out of queue order: %s", describe(line)));
+        end else begin
+          packet.error_queue[lane][queue] = 1'b1;
+          packet.last_error_queue[lane] = queue;
+        end
+        packet.error_lines[lane]++;
         return;
       end
+
       item = null;
       foreach (packet.lines[lane][i]) begin
         if (packet.lines[lane][i].index == index) begin
@@ -798,43 +1033,90 @@ package mdi_bench;
         fail($sformatf("line stashed twice: %s", describe(line)));
         return;
       end
+      if (packet.error_lines[lane] > 0 && !line[DESC_ERROR_BIT]) begin
+        fail($sformatf("line without the error bit after the error lines of its copy: %s", describe(line)));
+      end
       item.seen = 1'b1;
       packet.seen++;
+      packet.line_count[lane]++;
+      if (line[DESC_ERROR_BIT]) begin
+        packet.error_bit[lane] = 1'b1;
+      end else begin
+        packet.clear_queue[lane][queue] = 1'b1;
+      end
+
+      // the error bit marks a revoked copy, which the tally judges
       mask = '1;
+      mask[DESC_ERROR_BIT] = 1'b0;
       if (packet.loose) begin
-        mask[DESC_ERROR_BIT] = 1'b0;
         mask[DESC_GAP_BIT] = 1'b0;
       end
       if (((line ^ item.line) & mask) != 0) begin
         fail($sformatf("line differs\n   seen     %s\n   expected %s", describe(line), describe(item.line)));
       end
-      if (record.parity != line_parity(line)) begin
-        fail($sformatf("stash parity %h, line gives %h", record.parity, line_parity(line)));
-      end
-      if (record.address_parity != parity64({30'b0, record.address})) begin
-        fail($sformatf("address parity %b for %h", record.address_parity, record.address));
-      end
     endfunction
 
-    // lines missing from the winning copies, as beats
+    // winners, revoked copies and the lines missing from the winning copies, as beats
     function void tally();
       lost_beats = 0;
+      lost_pair_beats = '{0, 0};
       lost_lines = 0;
+      lost_packets = 0;
+      foreach (winners[l]) begin
+        winners[l] = 0;
+        revoked_copies[l] = 0;
+      end
       foreach (order[k]) begin
         stream_packet packet;
         int lane;
+        int clear_copies;
         bit beat_lost[int];
         packet = packets[order[k]];
-        lane = packet.winner;
-        if (lane < 0) begin
-          for (int l = 0; l < NUM_LANES; l++) begin
-            if (lane < 0 && packet.has_copy[l]) begin
-              lane = l;
+        lane = -1;
+        clear_copies = 0;
+        for (int l = 0; l < NUM_LANES; l++) begin
+          if (!packet.has_copy[l]) begin
+            continue;
+          end
+          if (packet.revoked(l)) begin
+            revoked_copies[l]++;
+
+            // a revoked copy that delivered lines without the error bit sends error lines for them
+            for (int q = 0; q < NUM_QUEUES; q++) begin
+              if (packet.clear_queue[l][q] && !packet.error_queue[l][q]) begin
+                fail($sformatf("no error line for queue %0d after the revoked copy of lane %0d, channel %h sequence %0d", q,
+                               l, order[k][39:32], order[k][31:0]));
+              end
             end
+          end else if (packet.line_count[l] > 0) begin
+            clear_copies++;
+            lane = l;
           end
         end
+        if (clear_copies > 1) begin
+          fail($sformatf("lines of channel %h sequence %0d from two lanes, neither revoked", order[k][39:32],
+                         order[k][31:0]));
+        end
+        if (lane >= 0) begin
+          packet.winner = lane;
+          winners[lane]++;
+        end else begin
+          int first;
+          first = -1;
+          for (int l = 0; l < NUM_LANES; l++) begin
+            if (packet.has_copy[l] && (first < 0 || packet.order[l] < packet.order[first])) begin
+              first = l;
+            end
+          end
+          lane = first;
+          if (packet.lines[lane].size() > 0) begin
+            lost_packets++;
+          end
+        end
+
+        // lines of a revoked winner count as lost too
         foreach (packet.lines[lane][i]) begin
-          if (!packet.lines[lane][i].seen) begin
+          if (!packet.lines[lane][i].seen || packet.revoked(lane)) begin
             lost_lines++;
             for (int b = packet.lines[lane][i].first_beat; b <= packet.lines[lane][i].last_beat; b++) begin
               beat_lost[b] = 1'b1;
@@ -842,6 +1124,7 @@ package mdi_bench;
           end
         end
         lost_beats += beat_lost.num();
+        lost_pair_beats[order[k][39]] += beat_lost.num();
       end
     endfunction
   endclass
@@ -872,6 +1155,7 @@ package mdi_bench;
     int next_frame_id;
     logic [63:0] stamp_clock[NUM_LANES];
     int cursor[NUM_LANES];
+    logic [31:0] next_sequence[logic [7:0]];
 
     function new(input int seed);
       rng = new(64'(seed));
@@ -964,6 +1248,14 @@ package mdi_bench;
       return {1'(lane >> 1), session_low};
     endfunction
 
+    // next sequence of a channel, so that packets of runs that share it stay in order
+    function logic [31:0] sequence_of(input logic [7:0] channel);
+      if (!next_sequence.exists(channel)) begin
+        next_sequence[channel] = 32'd1000;
+      end
+      return next_sequence[channel]++;
+    endfunction
+
     // an ID whose filter entry sends it to a queue
     function logic [31:0] id_for_queue(input int queue);
       foreach (hit_ids[i]) begin
@@ -1000,8 +1292,19 @@ package mdi_bench;
       frame_plan plan;
       plan = launch(frame, offset);
       plan.interrupted = 1'b1;
-      plan.end_optional = 1'b1;
+      plan.may_commit = !plan.parse.frame_error;
+      plan.may_revoke = 1'b1;
       plan.check_optional = 1'b1;
+      return plan;
+    endfunction
+
+    // frames that the lane takes whole or loses whole, never cut: after a lane reset, or
+    // while a configuration reset disables the lanes
+    function frame_plan launch_whole(mdi_frame frame, input int offset);
+      frame_plan plan;
+      plan = launch_cut(frame, offset);
+      plan.may_revoke = plan.parse.frame_error;
+      plan.lines_whole = 1'b1;
       return plan;
     endfunction
 
