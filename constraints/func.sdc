@@ -102,20 +102,22 @@ set_max_delay -ignore_clock_latency 940 -from $fifo_words -to [get_clocks core_c
 set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 
 # Scan ports
-set_input_delay {*}[at_mean_arrival core_clk] -max 470 [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
+# Time the scan inputs against mac_clk. They carry no data in this mode:
+# the equivalence check of the stitched netlist against the RTL, with
+# scan_en held at 0, proves that no scan input reaches any state. Against
+# mac_clk the MAC chains meet them as plain paths, and the core_clk and
+# cfg_clk chains as crossings with a one-period bound. Against core_clk,
+# the bound left the MAC chain heads too little room for the delay that
+# their shift-mode hold needs.
+set_input_delay {*}[at_mean_arrival mac_clk] -max 470 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival mac_clk] -min 0 [get_ports scan_in*]
 set_output_delay {*}[at_mean_arrival core_clk] -max 515 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out*]
-# Bound the scan inputs of the MAC-domain chains to one MAC period. The
-# scan ports take core_clk budgets, so the MAC chains meet them as
-# crossings. In this mode they carry no data: the equivalence check of the
-# stitched netlist against the RTL, with scan_en held at 0, proves that
-# no scan input reaches any state. The bound keeps the crossing timed
-# and leaves room for the delay that shift-mode hold needs on the same
-# paths.
-set_max_delay -ignore_clock_latency 2560 -from [get_ports scan_in*] -to [get_clocks mac_clk]
+# Bound the scan inputs of the core_clk and cfg_clk chains to one core
+# period, as every crossing.
+set_max_delay -ignore_clock_latency 940 -from [get_ports scan_in*] -to [get_clocks {core_clk cfg_clk}]
 # Cut hold on the same crossings, whose capture is asynchronous.
-set_false_path -hold -from [get_ports scan_in*] -to [get_clocks mac_clk]
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {core_clk cfg_clk}]
 # Bound the scan outputs of the MAC-domain chains, for the same reason.
 set_max_delay -ignore_clock_latency 940 -from [get_clocks mac_clk] -to [get_ports scan_out*]
 # Cut hold on the same crossings, whose capture is asynchronous.
