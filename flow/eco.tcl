@@ -129,10 +129,88 @@ foreach mode {shift func} {
 close $report
 puts "delay cells added: $added"
 
-# Legalize the new cells only
+# Trim the scheduled SRAM taps on the routed wires. A tap more than
+# 10 ps from its plan at the slow corner takes the sizes and flavours of
+# its two buffers that bring it nearest. Trimming by flavour alone in the
+# final stage keeps the footprints, but cannot move a long tap by 20 ps.
+set_mode func
+set core_pins [all_registers -rise_clock core_clk -edge_triggered -clock_pins]
+set core_arrivals {}
+foreach pin $core_pins {
+  set master [get_property [get_property [$pin instance] liberty_cell] name]
+  if {[string match fakeram* $master] || [string match ICG* $master] || [string match u_cfg_divider.* [get_full_name $pin]]} {
+    continue
+  }
+  set arrival [clock_arrival $pin func_slow]
+  if {$arrival ne ""} {
+    lappend core_arrivals $arrival
+  }
+}
+set core_mean [mean $core_arrivals]
+set near_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set far_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set trimmed {}
+set report [open $reports/eco.rpt a]
+foreach row [read_schedule] {
+  lassign $row pattern clock offset path
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![[$inst getMaster] isBlock] || ![string match $pattern $name]} {
+      continue
+    }
+    set pin [get_pins $name/clk]
+    set target [expr {$core_mean + $offset}]
+    set before [expr {[clock_arrival $pin func_slow] - $target}]
+    if {abs($before) <= 10.0} {
+      continue
+    }
+    set far [[driver_iterm [[$inst findITerm clk] getNet]] getInst]
+    set near [[driver_iterm [[$far findITerm A] getNet]] getInst]
+    unset_dont_touch [get_cells [list [$far getName] [$near getName]]]
+
+    # Try the tap net, and for a late tap also the net one buffer above it
+    set tap_net [[$near findITerm A] getNet]
+    set tap_nets [list $tap_net]
+    set tap_driver [[driver_iterm $tap_net] getInst]
+    if {$before > 0 && [string match BUF* [[$tap_driver getMaster] getName]]} {
+      lappend tap_nets [[$tap_driver findITerm A] getNet]
+    }
+    set best ""
+    foreach net $tap_nets {
+      [$near findITerm A] disconnect
+      [$near findITerm A] connect $net
+      foreach near_size $near_sizes {
+        $near swapMaster [[ord::get_db] findMaster $near_size]
+        foreach far_size $far_sizes {
+          $far swapMaster [[ord::get_db] findMaster $far_size]
+          set error [expr {[clock_arrival $pin func_slow] - $target}]
+          if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+            set best [list $error $near_size $far_size $net]
+          }
+        }
+      }
+    }
+    lassign $best error near_size far_size net
+    [$near findITerm A] disconnect
+    [$near findITerm A] connect $net
+    $near swapMaster [[ord::get_db] findMaster $near_size]
+    $far swapMaster [[ord::get_db] findMaster $far_size]
+    set_dont_touch [get_cells [list [$far getName] [$near getName]]]
+    lappend trimmed $near $far
+    if {$net ne $tap_net} {
+      lappend trimmed $tap_driver
+    }
+    puts $report [format "tap %s: %+.1f ps from plan -> %+.1f ps through %s and %s on %s" $name $before $error \
+      $near_size $far_size [$net getName]]
+  }
+}
+close $report
+puts "tap buffers trimmed: [llength $trimmed]"
+
+# Legalize the new and trimmed cells only
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] && $inst ni $trimmed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -145,12 +223,12 @@ check_placement -verbose
 
 # Route the changed nets again
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]]} {
+  if {![string match eco_* [$inst getName]] && $inst ni $trimmed} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
