@@ -46,9 +46,9 @@ proc pin_slack {pin side scene} {
 }
 
 # Register pins of a mode whose hold slack is under a margin in a scene
-proc hold_misses {scene margin} {
+proc hold_misses {scene margin {from {}}} {
   with_output_to_variable text [list report_checks -path_delay min -scenes $scene -slack_max $margin \
-    -group_path_count 1000 -endpoint_path_count 1 -format end]
+    -group_path_count 1000 -endpoint_path_count 1 -format end {*}$from]
   set pins {}
   foreach line [split $text \n] {
     # Names come printed without the escapes that the database keeps
@@ -65,17 +65,30 @@ global_route -start_incremental
 # Mend the last hold misses of both modes with delay cells next to the
 # register pin. Each cell is chosen from its estimated slow-corner delay
 # and held to the setup slack that the pin keeps in both modes, which
-# falls by about the hold gain times the late over the early derate.
+# falls by the hold gain times the ratio below.
+# Sign-off, with one corner loaded, read the hold of the scan-input
+# heads in shift mode up to 9 ps worse at FF than this session, so
+# those pins keep a wider margin.
 set margin 4.0
-set setup_margin 5.0
-set ladder {BUFx2_ASAP7_75t_SL 14.0 BUFx2_ASAP7_75t_L 18.0 BUFx2_ASAP7_75t_R 24.0 HB1xp67_ASAP7_75t_R 28.0}
+set head_margin 12.0
+set setup_margin 10.0
+# Routed and legalized, the delay cells' late delay came out up to 1.5
+# times the early gain measured here on their unrouted nets
+set routed_ratio 1.6
+set ladder {BUFx2_ASAP7_75t_SL 14.0 BUFx2_ASAP7_75t_L 18.0 BUFx2_ASAP7_75t_R 24.0 HB1xp67_ASAP7_75t_R 40.0}
 set report [open $reports/eco.rpt w]
 puts $report "mode pin: hold slow fast, setup slack kept -> after, cells"
 set added 0
 foreach mode {shift func} {
   set_mode $mode
   lassign [dict get $scenes $mode] slow fast
-  set pins [lsort -unique [concat [hold_misses $slow $margin] [hold_misses $fast $margin]]]
+  set pins [concat [hold_misses $slow $margin] [hold_misses $fast $margin]]
+  set heads {}
+  if {$mode eq "shift"} {
+    set from [list -from [get_ports scan_in*]]
+    set heads [concat [hold_misses $slow $head_margin $from] [hold_misses $fast $head_margin $from]]
+  }
+  set pins [lsort -unique [concat $pins $heads]]
   foreach name $pins {
     set pin [get_pins $name]
     set budget ""
@@ -91,9 +104,10 @@ foreach mode {shift func} {
     set hold_fast [pin_slack $pin min $fast]
     set before [format "%s %s: %s %s, %s" $mode $name $hold_slow $hold_fast $budget]
     set cells {}
-    while {$hold_slow < $margin || $hold_fast < $margin} {
-      set need [expr {max($margin - $hold_slow, 2.0 * ($margin - $hold_fast))}]
-      set spare [expr {$budget eq "" ? 1e9 : ($budget - $setup_margin) * 0.95 / 1.05}]
+    set goal [expr {$name in $heads ? $head_margin : $margin}]
+    while {$hold_slow < $goal || $hold_fast < $goal} {
+      set need [expr {max($goal - $hold_slow, 2.0 * ($goal - $hold_fast))}]
+      set spare [expr {$budget eq "" ? 1e9 : ($budget - $setup_margin) / $routed_ratio}]
       set pick ""
       foreach {cell estimate} $ladder {
         if {$estimate > $spare} {
@@ -118,7 +132,7 @@ foreach mode {shift func} {
       lappend cells $pick
       set gain [expr {[pin_slack $pin min $slow] - $hold_slow}]
       if {$budget ne ""} {
-        set budget [expr {$budget - $gain * 1.05 / 0.95}]
+        set budget [expr {$budget - $gain * $routed_ratio}]
       }
       set hold_slow [pin_slack $pin min $slow]
       set hold_fast [pin_slack $pin min $fast]

@@ -19,8 +19,8 @@ set slvt_share_limit 28.0
 set cell_estimate 50000
 
 # The repair names each hold buffer it inserts hold followed by a number,
-# and no other step uses that prefix
-set hold_patterns {hold*}
+# the ECO stage its delay cells eco_hold, and no other step uses these
+set hold_patterns {hold* eco_hold*}
 
 # Apply a test case's faults to the loaded design
 if {[info exists ::env(MEASURE_CASE)] && $::env(MEASURE_CASE) ne ""} {
