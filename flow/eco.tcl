@@ -59,26 +59,30 @@ proc hold_misses {scene margin {from {}}} {
   return $pins
 }
 
+# Two rounds: the second reads the first round's routed and extracted
+# cells, so it mends what the estimate of the first left short
+set added 0
+foreach round {1 2} {
 # Start the incremental global route ahead of any change
 global_route -start_incremental
+set changed {}
 
 # Mend the last hold misses of both modes with delay cells next to the
 # register pin. Each cell is chosen from its estimated slow-corner delay
 # and held to the setup slack that the pin keeps in both modes, which
 # falls by the hold gain times the ratio below.
 # Sign-off, with one corner loaded, read the hold of the scan-input
-# heads in shift mode up to 9 ps worse at FF than this session, so
+# heads in shift mode up to 11 ps worse at FF than this session, so
 # those pins keep a wider margin.
 set margin 4.0
-set head_margin 12.0
-set setup_margin 10.0
+set head_margin 20.0
+set setup_margin 5.0
 # Routed and legalized, the delay cells' late delay came out up to 1.5
 # times the early gain measured here on their unrouted nets
 set routed_ratio 1.6
 set ladder {BUFx2_ASAP7_75t_SL 14.0 BUFx2_ASAP7_75t_L 18.0 BUFx2_ASAP7_75t_R 24.0 HB1xp67_ASAP7_75t_R 40.0}
-set report [open $reports/eco.rpt w]
-puts $report "mode pin: hold slow fast, setup slack kept -> after, cells"
-set added 0
+set report [open $reports/eco.rpt [expr {$round == 1 ? "w" : "a"}]]
+puts $report "round $round, mode pin: hold slow fast, setup slack kept -> after, cells"
 foreach mode {shift func} {
   set_mode $mode
   lassign [dict get $scenes $mode] slow fast
@@ -128,6 +132,7 @@ foreach mode {shift func} {
       set box [$inst getBBox]
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
+      lappend changed $buffer
       incr added
       lappend cells $pick
       set gain [expr {[pin_slack $pin min $slow] - $hold_slow}]
@@ -147,6 +152,8 @@ puts "delay cells added: $added"
 # 10 ps from its plan at the slow corner takes the sizes and flavours of
 # its two buffers that bring it nearest. Trimming by flavour alone in the
 # final stage keeps the footprints, but cannot move a long tap by 20 ps.
+set trimmed {}
+if {$round == 1} {
 set_mode func
 set core_pins [all_registers -rise_clock core_clk -edge_triggered -clock_pins]
 set core_arrivals {}
@@ -220,11 +227,13 @@ foreach row [read_schedule] {
 }
 close $report
 puts "tap buffers trimmed: [llength $trimmed]"
+}
+set changed [concat $changed $trimmed]
 
 # Legalize the new and trimmed cells only
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] && $inst ni $trimmed} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -236,10 +245,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Route the changed nets again
-foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]] && $inst ni $trimmed} {
-    continue
-  }
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -251,8 +257,14 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -spread_off_track
 check_antennas -report_file $reports/eco_antennas.rpt
 
-save_stage eco
-
-# Extract the changed layout for the final stage
+# Extract the changed layout, for the second round and the final stage
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $RESULTS_DIR/eco.spef
+set_mode shift
+foreach corner {slow fast} {
+  read_spef -corner $corner $RESULTS_DIR/eco.spef
+}
+read_spef -name routed $RESULTS_DIR/eco.spef
+}
+
+save_stage eco
