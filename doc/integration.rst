@@ -7,8 +7,8 @@ you receive, how to read each view, and what your top level must provide. The po
 registers are specified in :doc:`interface`, and the floorplan, clocks and power grid
 behind them in :doc:`specification`.
 
-The figures in this guide were measured on the closing layout (RTL of e33c9b2, sign-off
-run signoff-4), from which the views were written, except the IR drop and the power,
+The figures in this guide were measured on the closing layout (commit 5b60d9d, sign-off
+run signoff-5), from which the views were written, except the IR drop and the power,
 which come from the whole sign-off run signoff-3 of an earlier layout. These views are
 not from a signed-off run.
 
@@ -216,7 +216,7 @@ both domains. ``scan_clk`` is needed only in shift mode.
 
 The insertion delay below is the latest arrival at a register from the block's clock
 pin, as the project's clock report measures it under the block's functional constraints.
-Skew outside the schedule is 29.5, 12.6 and 2.2 ps at SS on ``core_clk``, ``mac_clk`` and
+Skew outside the schedule is 28.5, 10.7 and 2.4 ps at SS on ``core_clk``, ``mac_clk`` and
 ``cfg_clk``, against a limit of 80 ps.
 
 .. list-table::
@@ -232,26 +232,26 @@ Skew outside the schedule is 29.5, 12.6 and 2.2 ps at SS on ``core_clk``, ``mac_
    * - ``core_clk``
      - input, south
      - 941 ps
-     - 313.1 ps
-     - 195.2 ps
+     - 312.2 ps
+     - 201.5 ps
      - 350 ps
    * - ``mac_clk``
      - input, west
      - 2,560 ps
-     - 251.5 ps
-     - 153.3 ps
+     - 235.2 ps
+     - 146.0 ps
      - 350 ps
    * - ``cfg_clk``
      - none, ``core_clk`` divided by two inside
      - 1,882 ps
-     - 370.8 ps
-     - 228.2 ps
+     - 375.0 ps
+     - 230.1 ps
      - 420 ps, divider included
    * - ``cfg_clk_out``
      - output, south
      - 1,882 ps
-     - 369.7 to 394.0 ps
-     - 229.8 to 243.2 ps
+     - 374.6 to 398.4 ps
+     - 231.8 to 244.6 ps
      - none
    * - ``scan_clk``
      - input, south
@@ -263,7 +263,7 @@ Skew outside the schedule is 29.5, 12.6 and 2.2 ps at SS on ``core_clk``, ``mac_
 The ``cfg_clk_out`` row gives the rising edge at the pin after the ``core_clk`` edge,
 early to late, from the model's arc at 5 fF without derates. With the derates of
 `Reading the timing models`_, the abstract check (see `Checks on the views`_) times that
-edge at 352.5 to 415.6 ps at SS and 219.2 to 256.5 ps at FF.
+edge at 357.2 to 420.2 ps at SS and 221.0 to 258.0 ps at FF.
 
 Port budgets and the mean arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,7 +274,7 @@ it as the models see it, counted from the edge at the block's clock pin with an 
 slew there, and the delay of your own clock driver comes on top. The flow's clock report,
 which measures the insertion delays above, includes the driving cell that the block's
 constraints put on each clock port. It reads about 11 ps more at SS and 5 ps more at FF
-on the same tree (a mean of 297.1 ps on ``core_clk`` at SS).
+on the same tree (a mean of 302.2 ps on ``core_clk`` at SS).
 
 .. list-table::
    :header-rows: 1
@@ -284,14 +284,14 @@ on the same tree (a mean of 297.1 ps on ``core_clk`` at SS).
      - SS
      - FF
    * - ``core_clk``
-     - 285.7 ps
-     - 179.4 ps
+     - 290.9 ps
+     - 182.7 ps
    * - ``mac_clk``
-     - 233.6 ps
-     - 143.5 ps
+     - 219.8 ps
+     - 136.4 ps
    * - ``cfg_clk``
-     - 358.2 ps
-     - 222.3 ps
+     - 362.6 ps
+     - 224.4 ps
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -327,71 +327,71 @@ the figures achieved are those of the skew files.
    * - ``u_filter.u_way0_bank0``
      - -100 ps
      - way read, bank mux and tag compare into the hit register
-     - -93.9 ps
-     - -57.9 ps
+     - -98.9 ps
+     - -61.7 ps
    * - ``u_filter.u_way0_bank1``
      - -100 ps
      - as above
-     - -95.1 ps
-     - -58.8 ps
+     - -99.4 ps
+     - -62.4 ps
    * - ``u_filter.u_way1_bank0``
      - -100 ps
      - as above
-     - -94.0 ps
-     - -57.9 ps
+     - -98.6 ps
+     - -61.8 ps
    * - ``u_filter.u_way1_bank1``
      - -100 ps
      - as above
-     - -92.6 ps
-     - -57.0 ps
+     - -98.1 ps
+     - -61.2 ps
    * - ``u_filter.u_way2_bank0``
      - -100 ps
      - as above
-     - -100.9 ps
-     - -63.5 ps
+     - -107.4 ps
+     - -68.2 ps
    * - ``u_filter.u_way2_bank1``
      - -100 ps
      - as above
-     - -96.3 ps
-     - -61.5 ps
+     - -98.7 ps
+     - -64.6 ps
    * - ``u_filter.u_way3_bank0``
      - -100 ps
      - as above
-     - -92.9 ps
-     - -59.1 ps
+     - -104.9 ps
+     - -66.4 ps
    * - ``u_filter.u_way3_bank1``
      - -100 ps
      - as above
-     - -102.4 ps
-     - -64.5 ps
+     - -106.0 ps
+     - -67.0 ps
    * - ``u_arbiter.u_table``
      - -60 ps
      - entry read, forwarding mux, parity check and sequence difference into the entry
        registers
-     - -64.8 ps
-     - -40.6 ps
+     - -61.7 ps
+     - -37.7 ps
    * - ``u_stage.u_high``
      - -100 ps
      - 512-bit line read to the stash output registers at the east edge
-     - -90.4 ps
-     - -47.9 ps
+     - -99.6 ps
+     - -50.3 ps
    * - ``u_stage.u_low``
      - -100 ps
      - as above
-     - -96.7 ps
-     - -56.6 ps
+     - -101.3 ps
+     - -54.6 ps
    * - ``cfg_clk`` registers
      - 0 ps
      - ``core_clk`` to ``cfg_clk`` and back, timed at one core period
-     - +72.4 ps
-     - +42.9 ps
+     - +71.7 ps
+     - +41.7 ps
 
-The offsets are planned at SS, where the setup targets stand, and every macro lies
-within 20 ps of its plan there. At FF the whole tree is faster, the offsets shrink with
-it, and only their bound of 150 ps applies. The ``cfg_clk`` registers land 72.4 ps after
-the ``core_clk`` registers at SS (72.3 ps in the clock report), against a plan of 0 within
-20 ps. The functional timing between the two clocks passes in the flow's own timing of
-this layout at both corners, but the balance stays open.
+The offsets are planned at SS, where the setup targets stand. There every SRAM lies
+within 20 ps of its plan: the ECO stage trims a tap that routing left more than 10 ps
+off. At FF the whole tree is faster, the offsets shrink with
+it, and only their bound of 150 ps applies. The ``cfg_clk`` registers land 71.7 ps after
+the ``core_clk`` registers at SS, against a plan of 0 within 20 ps. The functional timing
+between the two clocks passes at both corners, but this offset stays open.
 
 Resets
 ------
@@ -468,7 +468,11 @@ directly. After a test, assert ``core_rst_n`` before functional use, since the S
 random data after scan and the core reset starts the sweep that clears them.
 
 In functional use hold ``test_mode`` and ``scan_en`` low. No scan input then reaches any
-state, which the equivalence check of the stitched netlist against the RTL shows.
+state, which the equivalence check of the stitched netlist against the RTL shows. The
+scan ports are still timed in functional mode. The scan inputs are timed against
+``mac_clk`` with 470 ps of input delay, so they reach the ``mac_clk`` chains as ordinary
+paths and the ``core_clk`` and ``cfg_clk`` chains as crossings bounded to 940 ps. The
+scan outputs are timed against ``core_clk`` with 515 ps of output delay.
 
 Power
 -----
@@ -541,11 +545,11 @@ AXI4-Lite master, balanced to the mean arrivals, and requires setup at SS and ho
    * - arcs of the model against flat timing
      - 2,561 a corner, the same in both
    * - setup arcs, worst difference
-     - -0.06 ps at SS and -0.08 ps at FF (``core_rst_n``)
+     - +0.49 ps at SS and +0.63 ps at FF (``axil_awvalid``)
    * - hold arcs, worst difference
-     - -0.01 ps at SS and +0.01 ps at FF
+     - -0.01 ps at SS and at FF
    * - clock-to-output arcs, worst difference
-     - +0.80 ps at SS (``axil_rvalid``) and +0.44 ps at FF (``axil_bvalid``)
+     - +0.78 ps at SS (``axil_rvalid``) and +0.44 ps at FF (``axil_arready``)
    * - forwarded clock, difference
      - 0.00 ps at SS and at FF
    * - pins on their edge and on the top's tracks
@@ -555,17 +559,18 @@ AXI4-Lite master, balanced to the mean arrivals, and requires setup at SS and ho
    * - supply straps reached from the top grid
      - 42 of 42
    * - worst setup slack at SS (AXI4-Lite, MAC, stash)
-     - +604.5, +1,291.3, +148.0 ps
+     - +577.8, +1,307.5, +102.2 ps
    * - worst hold slack at FF (AXI4-Lite, MAC, stash)
-     - +11.5, +26.6, +26.5 ps
+     - +10.9, +20.4, +26.2 ps
 
 Not delivered or not checked
 ----------------------------
 
-- No figure in this guide comes from signoff-4. For this guide the closing layout was
-  checked only by the flow's own timing, the clock report and the checks on the views.
-  The IR drop and the power come from signoff-3, which ran on an earlier layout and ended
-  SIGNOFF FAIL, and were not measured on the closing layout.
+- Most figures come from the flow's own timing, the clock report and the checks on the
+  views of the closing layout. The whole sign-off run signoff-5 of that layout ended
+  SIGNOFF FAIL on one shift-mode hold item (-1.2 ps at FF on two scan-input heads). The
+  IR drop and the power quoted here come from signoff-3; signoff-5 measured 0.64% and
+  68.1 mW.
 - No NIC top level exists in this repository, and the NIC top level has not accepted the
   abstract. The abstract check stands in for the first steps of that acceptance and does
   not claim it. Its top grid is a stand-in on the Pad layer over the block's M9 straps,
@@ -579,8 +584,8 @@ Not delivered or not checked
   No capture mode is constrained, and capture on ``scan_clk`` is not timed.
 - The models leave out the exceptions with ``-to`` or ``-through``, and keep the shared
   pessimism on the AXI4-Lite outputs (see `Reading the timing models`_).
-- The ``cfg_clk`` registers land 72.4 ps after the ``core_clk`` registers at SS and
-  42.9 ps at FF, against a plan of 0 within 20 ps.
-- The scheduled offsets meet their plan only at SS.
+- The ``cfg_clk`` registers land 71.7 ps after the ``core_clk`` registers at SS and
+  41.7 ps at FF, against a plan of 0 within 20 ps. The other scheduled offsets meet their
+  plan at SS, and at FF only their bound of 150 ps is held.
 - The kit has no antenna rules. The LEF carries no antenna data, and no antenna check
   was run.

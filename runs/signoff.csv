@@ -1,13 +1,18 @@
 name,figure,value
-loggia_mdi,cell_area_um2,11750.4
-loggia_mdi,core_area_um2,38701.2
-loggia_mdi,die_area_um2,43103.8
-loggia_mdi,excepted_endpoints,4208
-loggia_mdi,exceptions,18
-loggia_mdi,hold_slack_ns,-0.188613
+loggia_mdi,bench_cycles,18838
+loggia_mdi,bench_latency_cycles,11
+loggia_mdi,bench_lost_beats,0
+loggia_mdi,bench_message_interval_cycles,2
+loggia_mdi,cell_area_um2,13302.4
+loggia_mdi,core_area_um2,40168.4
+loggia_mdi,die_area_um2,44651.4
+loggia_mdi,excepted_endpoints,1314
+loggia_mdi,exceptions,17
+loggia_mdi,hold_slack_ns,-0.001175
 loggia_mdi,max_delays_ns,0.94
 loggia_mdi,period_ns,0.941
-loggia_mdi,setup_slack_ns,0.033294
-loggia_mdi,synth_cells,59475
-loggia_mdi,timed_endpoints,74686
-loggia_mdi,wire_length_um,569332
+loggia_mdi,power_mw,68.0937
+loggia_mdi,setup_slack_ns,0.033031
+loggia_mdi,synth_cells,64509
+loggia_mdi,timed_endpoints,86119
+loggia_mdi,wire_length_um,608583

@@ -163,3 +163,36 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-24-scan-hold-eco`
+   * - flowr
+     - e33c9b2 RTL before T1, flow of 38d62f4
+     - GDS, trial of the functional fixes
+     - +41.0
+     - 0
+     - +8.1 (flow, func FF)
+     - 0
+     - 0
+     - 76,914
+     - 13,119
+     - :doc:`2026-12-24-functional-fixes`
+   * - signoff-4
+     - 4df7499
+     - GDS, whole sign-off run after the functional fixes
+     - +46.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 77,817
+     - 13,218
+     - :doc:`2026-12-24-signoff-4`
+   * - signoff-5
+     - 609c81d
+     - GDS, whole sign-off run, closing run
+     - +33.0
+     - 0
+     - -1.2 (shift FF), +4.9 (func FF)
+     - 0
+     - 0
+     - 78,421
+     - 13,302
+     - :doc:`2026-12-24-signoff-5`

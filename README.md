@@ -8,7 +8,7 @@ through a 512-bit stash port into one of the receive rings in the pinned core's
 L2. It is one flat block, `loggia_mdi`, in ASAP7 at 1.0625 GHz with a scheduled
 clock skew on its 11 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Placed layout](doc/layout.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the
 interface seen at the ports and registers (`doc/interface.rst`), the review
@@ -18,43 +18,51 @@ The run records are in `runs/`.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs signoff-2 (layout of commit
-f17dc14) and signoff-3 (commit 264b7b5, the outline fixed at RTL freeze), and
-from the project's `clock-report` script on signoff-2, as each row says
-(`runs/2026-12-24-signoff-2.rst`). The design is **not signed off**: the one
-miss of signoff-3 is the shift-mode hold of the scan inputs, and every miss
-stands in `signoff/pending`.
+Every figure comes from the closing whole sign-off run **signoff-5** (`make
+signoff SIGNOFF_FLAGS=--record` at commit 609c81d, record
+`runs/2026-12-24-signoff-5.rst`) and from the project's scripts in that run.
+The design is **not signed off**: signoff-5 ended SIGNOFF FAIL with 28 checks
+passed, on one timing miss of 1.2 ps, and the project's clock report fails on
+the `cfg_clk` balance. Both stand in `signoff/pending`. Commit 4a1696d adds a
+second round to the post-route ECO aimed at the first miss; its layout has
+not been through a sign-off run.
 
-| target | limit | result | status |
+| target | limit | result (signoff-5) | status |
 | --- | --- | --- | --- |
-| sign-off verdict, `func` and `shift` at SS and FF | SIGNOFF PASS | signoff-3: SIGNOFF FAIL, 26 checks passed; slack fails on shift-mode hold, record is open (electrical failed only on pending rows that nothing failed under, since removed) | open |
-| setup slack, `func` | >= 0 | +46 ps at SS, +207 ps at FF (signoff-2); passes (signoff-3) | met |
-| hold slack, `func` | >= 0 | passes at SS, TT and FF (signoff-3) | met |
-| setup / hold slack, `shift` | >= 0 | setup passes; hold -28.9 ps at SS, -14.0 ps at FF on 6 to 9 scan-input endpoints (signoff-3) | open |
-| setup / hold uncertainty | 28 / 8 ps | in both SDCs | met |
-| insertion delay | 350 ps; 420 ps on `cfg_clk` | 311.7 ps `core_clk`, 235.8 ps `mac_clk`, 393.2 ps `cfg_clk` (SS, signoff-3) | met |
-| skew within each domain, outside the schedule | 80 ps | 33.9, 12.5, 3.6 ps (SS, signoff-3) | met |
-| scheduled offsets within 20 ps of plan, at most 150 ps | -100 / -60 / -100 ps | all 11 within 20 ps at SS (signoff-3) | met |
-| `cfg_clk` registers balanced to `core_clk` registers | (plan) | +90.9 ps at SS, +54.1 ps at FF (signoff-3) | open |
-| hold buffers | < 10% of cell area | 4.09% (signoff-3) | met |
-| SLVT cells | <= 28% of cells | 3.52% (signoff-3) | met |
-| utilization | 56% | 56.09% (signoff-3, area-report) | met |
-| outline | 1.3:1 on the row and site grid | fixed at RTL freeze: 228.528 x 175.770 um core (651 rows x 4,232 sites), die 239.328 x 186.570 um = 44,651 um2 | met |
+| sign-off verdict, `func` and `shift` at SS and FF | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; failed: slack (one item) | open |
+| setup slack, `func` | >= 0 | +33.0 ps SS, +154.4 ps TT, +220.8 ps FF | met |
+| hold slack, `func` | >= 0 | +21.5 ps SS, +15.9 ps TT, +4.9 ps FF | met |
+| setup slack, `shift` | >= 0 | +5,553.8 ps SS, +5,763.1 ps FF | met |
+| hold slack, `shift` | >= 0 | +16.2 ps SS, +9.4 ps TT, **-1.2 ps FF** (2 scan-input heads) | open |
+| setup / hold uncertainty | 28 / 8 ps | in both SDCs (sdc check passed) | met |
+| insertion delay, SS | 350 ps; 420 ps on `cfg_clk` | 312.2 ps `core_clk`, 235.2 ps `mac_clk`, 375.0 ps `cfg_clk` (201.5 / 146.0 / 230.1 ps at FF) | met |
+| skew within each domain, outside the schedule | 80 ps | 28.5, 10.7, 2.4 ps at SS | met |
+| scheduled offsets | within 20 ps of plan, at most 150 ps | 11 SRAM taps within 7.5 ps of plan at SS | met |
+| `cfg_clk` registers against `core_clk` (schedule row, plan 0) | within 20 ps | +71.6 ps at SS, +41.6 ps at FF | open |
+| hold buffers | < 10% of cell area | 3.83% (6,690 cells) | met |
+| SLVT cells | <= 28% of cells | 2.19% | met |
+| utilization | 56% | 56.97% | met |
+| outline | fixed at RTL freeze | 239.328 x 186.570 um die, 44,651 um2 (goal at most 44,652) | met |
 | signal layers | M1 to M7 | M2 to M7 | met |
-| static IR drop | 2% per rail | 0.55% (3.5 mV, signoff-2); passed in signoff-3 | met |
-| routing, DRC, LVS, electrical | clean | 0 router violations, 0 DRC violations, LVS clean, no slew or capacitance miss (signoff-3) | met |
+| static IR drop | 2% per rail | 0.64% (4.0 mV) | met |
+| routing, DRC, LVS, electrical | clean | passed (0 router violations) | met |
 | latency, uncontended | <= 12 core cycles | 11 | met |
-| lost beats, every beat valid on four ports | 0 | 0 | met |
+| lost beats, every beat valid on four ports, gap fill inside the bound | 0 | 0 | met |
 | message interval, filter saturated | <= 2.0 cycles | 2.000 | met |
-| coverage | 90% of lines and branches | passed | met |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | met |
-| gate simulation, equivalence, RTL match | pass | pass | met |
-| cells | about 50,000 (estimate); at most 150,000 synthesized | 61,598 synthesized, 74,903 placed | over the estimate at the smallest `NUM_QUEUES` (8) |
+| coverage, mutants, gate simulation, equivalence, RTL match | pass | passed | met |
+| hand-off views | match the run, abstract accepted | Liberty check and abstract check pass (worst arc difference 0.79 ps); the NIC top level has not accepted the abstract, no top exists here | partly |
+| cells | about 50,000 (estimate); corrected to about 60,000 at sizing | 64,509 synthesized, 78,421 placed | over the estimate |
 
-**RTL freeze** is declared at commit f17dc14, the last RTL change (the reset
-bypass built from cells, after the 16-beat FIFO of dcb8217). From here on an RTL
-change needs a reason from a report, a review or a failing test, written in its
-commit message and in `runs/`. The outline is fixed with it (above).
+**Release 1.0** is commit 4a1696d's successor that holds this table (see the
+closing notes in `runs/2026-12-24-signoff-5.rst`). It is released from the
+best routed database and is **not signed off**: the open items are the
+shift-mode hold of two scan-input heads at FF (-1.2 ps) and the `cfg_clk`
+balance (+71.6 ps). No run with `--release` was made, and the release was not
+rebuilt from a clean clone.
+
+**RTL freeze** was declared at commit f17dc14. The functional fixes after it
+(commit e33c9b2) each name their reason: review rows F1, F4, F5, F6, S2, S3 and
+T1 (`runs/2026-12-24-functional-fixes.rst`). The outline is fixed with it.
 
 ## Using the repository
 
@@ -63,7 +71,10 @@ commit message and in `runs/`. The outline is fixed with it (above).
 | `make ci` | the test command, as CI runs it: the sign-off function checks (design, bench, coverage, mutants), the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off |
 | `make detail-place`, `make route`, `make finish` | the flow up to a stage; a stage is redone only when its inputs' content changes |
 | `make signoff` | the whole flow to GDS and the hand-off views, the sign-off run and the project's own measurement scripts |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the skew schedule in `build/handoff/` |
+| `make handoff`, `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the skew schedule in `build/handoff/`; `views/` keeps the LEF and Liberty |
+| `make liberty-check`, `make abstract-check` | the models against flat timing, and the abstract routed and timed in a stand-in top |
+| `make sram-init` | the bench on the final netlist from all-ones and random SRAM contents (about half an hour) |
+| `make path-groups` | the worst setup path of each architectural group, for the run records |
 | `make measure` | clock insertion, skew and schedule, utilization, hold-buffer and SLVT shares, scan shift, four-state reset check |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `tb/run.sh` | every testbench run in Verilator, with a `N passed, M failed` summary |
