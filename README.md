@@ -53,8 +53,7 @@ not been through a sign-off run.
 | hand-off views | match the run, abstract accepted | Liberty check and abstract check pass (worst arc difference 0.79 ps); the NIC top level has not accepted the abstract, no top exists here | partly |
 | cells | about 50,000 (estimate); corrected to about 60,000 at sizing | 64,509 synthesized, 78,421 placed | over the estimate |
 
-**Release 1.0** is commit 4a1696d's successor that holds this table (see the
-closing notes in `runs/2026-12-24-signoff-5.rst`). It is released from the
+**Release 1.0** is commit 1710306 (tag `v1.0`). It is released from the
 best routed database and is **not signed off**: the open items are the
 shift-mode hold of two scan-input heads at FF (-1.2 ps) and the `cfg_clk`
 balance (+71.6 ps). No run with `--release` was made, and the release was not
