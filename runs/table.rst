@@ -196,3 +196,14 @@ without the 9,432 um² of macros.
      - 78,421
      - 13,302
      - :doc:`2026-12-24-signoff-5`
+   * - signoff-6
+     - bda317f
+     - GDS, whole sign-off run from a fresh clone, baseline of release 1.1
+     - +24.8
+     - 0
+     - +4.9 (func and shift FF)
+     - 0
+     - 0
+     - 78,430
+     - 13,303
+     - :doc:`2026-12-24-signoff-6`
