@@ -7,7 +7,8 @@ review. A second review of the changed arbitration, buffering and reset details 
 S1 to S4. M1, M2 and P1 are the counterexamples of :doc:`protocol_models`, F1 to F6
 were found later by reasoning on the RTL or by the testbench, and T1 to T10 come from a
 review of the pair-first serving and gap-fill bound (S2) by a reader who had only the
-requirements and the changed specification.
+requirements and the changed specification. V1 to V3 are RTL mutants that no testbench
+run caught in a whole run of the sign-off mutants check.
 
 Each row gives the failing case, its severity, the fix (or the reason for none) and the
 test or run that covers it. Runs named ``+test=...`` are testbench runs, followed by the
@@ -381,3 +382,43 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - The rule is stated for ``mac_rst_n`` only, held for any length.
      - ``+test=resets``
      - fixed
+   * - V1
+     - ``line_arbiter``: the enable of ``last_lane`` stuck at 1, so the round-robin
+       pointer moves to the lane it would pick in cycles that serve no lane (slot busy,
+       software access pending). After lane 2 is served and all four lanes ask together,
+       lane 1 is served before lane 0. The interface left the winner of an A/B race free,
+       so no run failed.
+     - minor
+     - :doc:`interface` now gives the service order and the bound that follows from it:
+       while a lane asks, every other lane is served at most once. The testbench checks
+       the order exactly.
+     - ``+test=arbitration`` "service order" (all four lanes ask together after each
+       lane in turn was served last; the mutant passes the wrong copy when lane 0 or
+       lane 2 was served last)
+     - caught
+   * - V2
+     - ``rx_parser`` of lane 0: ``overrun`` stuck at 0 in ``current_complete``. A message
+       that runs past the UDP payload and ends in the beat after its start is marked
+       complete in the beat where it fails. It is still discarded, but it is looked up in
+       that cycle, so the filter's lookup counter rises by one. The bench's messages
+       past the payload all had their ID complete in their first beat, and behind traffic
+       it allowed 8 or 9 lookups a packet.
+     - minor
+     - :doc:`interface` states that a message starting at byte 3 to 6 of a beat that
+       runs past the payload is never looked up. The lookup count behind traffic is
+       checked exactly.
+     - ``+test=lanes`` "messages past the UDP payload with the ID in the failing beat"
+       (two lookups a packet, three on the mutant's lane), "messages past the UDP
+       payload behind traffic"
+     - caught
+   * - V3
+     - ``reset_sync`` of the lane MAC reset: ``test_mode`` seen as 0 at the test
+       inverter only. The bypass cell then gives ``reset_in_n | stage2`` in test mode
+       instead of ``reset_in_n``, and ``stage2`` in functional mode as before.
+     - none
+     - None possible. The outputs differ only with ``test_mode`` at 1, ``reset_in_n`` at
+       0 and ``stage2`` at 1. ``stage2`` is cleared asynchronously by the same
+       ``reset_in_n`` and set only by a clock edge while it is high, so that state is
+       never reached and every flop behind the synchronizer samples the same value.
+     - none, since no sequence at the ports reaches that state
+     - not observable

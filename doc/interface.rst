@@ -321,7 +321,9 @@ The lane counts as received every frame that starts while it is enabled. A malfo
 message is looked up only if its lookup went out before the length check failed, which
 happens when its ID arrived after the FIFO had run empty. Each malformed packet therefore
 adds at most one filter lookup that gives no line, and none when its beats arrived behind
-traffic.
+traffic. A message that runs past the UDP payload fails its check in the beat after the
+one that completes its length prefix. If it starts at byte 3 to 6 of a beat, its ID is
+complete only in that later beat, so it is never looked up.
 
 While ``CONTROL.enable`` is 0, or while the clear sweep after a core reset runs
 (``STATUS.sweep_done`` is 0), each lane discards whole frames and counts their beats
@@ -404,6 +406,23 @@ entry rewrites it as not valid and counts a parity error.
 The gap bit of a line's descriptor is set on every line of a packet that passed with a
 gap. A window of 24 is the largest A/B skew, in packets per channel, that the block
 covers. A copy that arrives later than that is counted as late.
+
+The arbiter takes at most one request every second core cycle, and none in a cycle in
+which it writes an entry back. A software table access waits for such a cycle and goes
+ahead of the lanes. The lanes are served in round-robin order. The arbiter serves the
+first lane that asks, counting from the lane after the one that it served last (lane 0
+follows lane 3), and only serving a lane moves the order on. Cycles in which the arbiter
+takes no lane request, because it is busy or a software access goes first, leave the
+order as it was.
+
+While a lane asks, each lane that is served moves the order on toward it, so the arbiter
+serves every other lane at most once before the asking lane. A request therefore waits
+for at most one request of the partner lane and one of each lane of the other pair,
+three in all. The revokes that follow a lane reset go ahead of all lane requests (see
+`Resets`_), and the bound applies once they are done. Lanes that ask in the same cycle
+are served in this order. For example, when lane 2 was served last and all four lanes
+ask together, they are served in the order 3, 0, 1, 2, so the copy of a pair 0 packet on
+lane 0 passes and the copy on lane 1 is dropped.
 
 Lines
 -----
@@ -1065,9 +1084,9 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - requests
      - outcome
    * - A and B copies of one packet ask the arbiter in the same cycle
-     - The arbiter takes one request every second cycle at most, lanes in round-robin
-       order, so which copy wins is free. Exactly one passes, and the other is dropped as
-       shadowed while the first is open, or as a duplicate after it.
+     - The copy on the lane that comes first in the round-robin order passes (see
+       `Feed arbitration`_). The other is dropped as shadowed while the first is open,
+       or as a duplicate after it.
    * - Back-to-back packets on one channel
      - The next request that the arbiter can accept is two cycles behind the first.
        Requests take effect in the order in which the arbiter accepts them, and the

@@ -213,8 +213,10 @@ ranges, and compares the request with the open packet of the other lane of the p
 into the entry registers. In the third it decides and makes the new entry (the
 compare-update), and in the fourth writes it back. The table has a single port, so a
 request is accepted at most every second cycle and never in a write-back cycle, software
-first and then lanes in round-robin order. The verdict reaches the lane three cycles
-after the accepting cycle. Software table access uses the same pipeline.
+first and then lanes in round-robin order. The round-robin pointer moves to a lane only
+when that lane's request is accepted, which gives the service bound of :doc:`interface`.
+The verdict reaches the lane three cycles after the accepting cycle. Software table
+access uses the same pipeline.
 
 The next request that the arbiter can accept is therefore two cycles behind the previous
 one, and this is what the requirement's back-to-back packet means here. That request

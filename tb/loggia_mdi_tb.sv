@@ -1407,6 +1407,26 @@ module loggia_mdi_tb;
     end
   endtask
 
+  // lines of one sequence on a channel, all from the lane that won it
+  task automatic expect_winner(input logic [7:0] channel, input logic [31:0] sequence_number, input int lane,
+                               input int expected, input string what);
+    int count[NUM_LANES];
+    count = '{0, 0, 0, 0};
+    foreach (u_sink.received[i]) begin
+      if (u_sink.received[i].data[DESC_CHANNEL_LSB +: 8] == channel &&
+          u_sink.received[i].data[DESC_SEQUENCE_LSB +: 32] == sequence_number) begin
+        count[u_sink.received[i].data[DESC_LANE_LSB +: 2]]++;
+      end
+    end
+    foreach (count[l]) begin
+      if (count[l] != ((l == lane) ? expected : 0)) begin
+        fail($sformatf("%s: channel %h sequence %0d has %0d, %0d, %0d and %0d lines from lanes 0 to 3, expected %0d from lane %0d only",
+                       what, channel, sequence_number, count[0], count[1], count[2], count[3], expected, lane));
+        break;
+      end
+    end
+  endtask
+
   // a frame alone, with the number of its lines checked apart from the model
   task automatic send_counted(mdi_frame frame, input int expected, input string what);
     frame_plan plan;
@@ -1485,6 +1505,40 @@ module loggia_mdi_tb;
       group_finish();
     end
     channel_check(env.channel_of(0, 7'h05), "same cycle");
+
+    // A lone packet makes its lane the last one served. All four lanes then ask in the same
+    // cycle, and while the arbiter is busy with the first of them the other three still ask.
+    // Those busy cycles must leave the order alone, so that each lane waits for at most one
+    // request of every other lane, and the copy on the first lane of each pair after the last
+    // one served passes.
+    $display("arbitration: service order");
+    for (int last = 0; last < NUM_LANES; last++) begin
+      mdi_frame c;
+      int winner[2];
+      send_one(env.new_packet(last, 7'h18, 32'(600 + last), 1));
+      a = env.new_packet(0, 7'h19, 32'(700 + last), 2);
+      c = env.new_packet(2, 7'h19, 32'(700 + last), 2);
+      winner = '{-1, -1};
+      for (int offset = 1; offset <= NUM_LANES; offset++) begin
+        int lane;
+        lane = (last + offset) % NUM_LANES;
+        if (winner[lane / 2] < 0) begin
+          winner[lane / 2] = lane;
+        end
+      end
+      $display("arbitration: lanes asking after lane %0d is served, expecting lanes %0d and %0d to pass", last,
+               winner[0], winner[1]);
+      group_start();
+      void'(env.launch(a, 0));
+      void'(env.launch(env.copy_packet(a, 1), 0));
+      void'(env.launch(c, 0));
+      void'(env.launch(env.copy_packet(c, 3), 0));
+      settle();
+      expect_winner(env.channel_of(0, 7'h19), 32'(700 + last), winner[0], 2, "service order, pair 0");
+      expect_winner(env.channel_of(2, 7'h19), 32'(700 + last), winner[1], 2, "service order, pair 1");
+      group_finish();
+    end
+    channel_check(env.channel_of(0, 7'h19), "service order");
 
     // back-to-back packets of one channel
     $display("arbitration: back to back");
@@ -3385,9 +3439,8 @@ module loggia_mdi_tb;
   // Packets whose last message runs past the UDP payload reach lane 0 while short bursts on the
   // other lanes keep the filter busy, so that the lane still holds beats when that message ends.
   // The bursts are short enough for every lane to keep its frames. The message starts at byte 2
-  // of a beat, so that it ends in the next beat where it overruns by 1 or 2 bytes. Each
-  // malformed packet still adds one lookup that gives no line, and its complete messages are
-  // delivered.
+  // of a beat and overruns by 1 to 3 bytes. Its ID arrives while the FIFO holds beats, so it is
+  // never looked up, and the complete messages of its packet are delivered.
   task automatic overrun_behind_traffic();
     longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
     longint packets;
@@ -3420,12 +3473,13 @@ module loggia_mdi_tb;
       fail($sformatf("%0d lines lost behind traffic with messages past the UDP payload", env.stream.lost_lines));
     end
     reg_read(FILTER_BASE + 16'(UNIT_COUNTER0), lookups_after);
-    // A malformed message adds a lookup only if it went out before the check failed
-    if (lookups_after[15:0] - lookups_before[15:0] < 16'(message_count + 8 * $size(overrun))
-        || lookups_after[15:0] - lookups_before[15:0] > 16'(message_count + 9 * $size(overrun))) begin
-      fail($sformatf("filter lookups rose by %0d behind traffic, expected %0d to %0d: %0d of the busy lanes and 8 or 9 for each of %0d malformed packets",
-                     lookups_after[15:0] - lookups_before[15:0], message_count + 8 * $size(overrun),
-                     message_count + 9 * $size(overrun), message_count, $size(overrun)));
+    $display("lanes: filter lookups rose by %0d, %0d of them for the busy lanes", lookups_after[15:0] - lookups_before[15:0],
+             message_count);
+    // count the complete messages only
+    if (lookups_after[15:0] - lookups_before[15:0] != 16'(message_count + 8 * $size(overrun))) begin
+      fail($sformatf("filter lookups rose by %0d behind traffic, expected %0d: %0d of the busy lanes and 8 for each of %0d malformed packets",
+                     lookups_after[15:0] - lookups_before[15:0], message_count + 8 * $size(overrun), message_count,
+                     $size(overrun)));
     end
     new_stream();
     consume_rings();
@@ -3459,6 +3513,28 @@ module loggia_mdi_tb;
     reg_expect(FILTER_BASE + 16'(UNIT_COUNTER0), 32'(NUM_LANES * 6 * 3), 32'hFFFF_FFFF,
                "filter lookups of packets with a message past the UDP payload");
     check_counters("messages past the UDP payload");
+    clear_counters();
+
+    // The last message starts at byte 3 of a beat and its prefix runs one byte past the UDP
+    // payload. Its ID is complete only in the next beat, where the length check fails, so it is
+    // never looked up, even from a FIFO that ran empty. Only the two messages before it count
+    // as lookups.
+    $display("lanes: messages past the UDP payload with the ID in the failing beat");
+    for (int l = 0; l < NUM_LANES; l++) begin
+      group_start();
+      for (int k = 1; k <= 4; k++) begin
+        mdi_frame frame;
+        frame = env.new_packet(l, 7'h56, 32'(10 * l + k), 3);
+        frame.messages[1] = env.make_message(env.pick_hit(), 13);
+        frame.messages[2].set_prefix(13);
+        frame.padding = 8;
+        void'(env.launch(frame, 0));
+      end
+      group_finish();
+    end
+    reg_expect(FILTER_BASE + 16'(UNIT_COUNTER0), 32'(NUM_LANES * 4 * 2), 32'hFFFF_FFFF,
+               "filter lookups of packets whose ID ends in the beat past the UDP payload");
+    check_counters("messages past the UDP payload with the ID in the failing beat");
     clear_counters();
 
     // the same behind three lanes that keep the filter busy, so that the lane reads the message
