@@ -47,11 +47,15 @@ Clocks and modes
 The MAC clock follows from the port rate, since a 64-bit beat every MAC cycle is
 25 Gb/s.
 
-``cfg_clk`` is made by a toggle flop on the core tree (``clock_divider``), so its rising
-edges fall on every second rising edge of ``core_clk``. The generated clock is defined
-on the buffer after the flop. A clock mux then selects ``scan_clk`` in test mode, and its
-output drives both the ``cfg_clk`` tree and the port ``cfg_clk_out``, which carries a
-generated clock of its own. The AXI4-Lite master is clocked from that pin, so its
+``cfg_clk`` is made by a toggle flop (``clock_divider``), so its rising edges fall on
+every second rising edge of ``core_clk``. The flop takes ``core_clk`` through a clock mux
+of its own, which selects ``scan_clk`` in test mode like the root mux of the ``core_clk``
+tree. That mux, the divider and the ``cfg_clk`` mux stand beside the ``core_clk`` port, so
+the divided clock starts from the port buffer and not from the root of the ``core_clk``
+tree at the centre of the die. The generated clock is defined on the buffer after the
+flop. The ``cfg_clk`` mux then selects ``scan_clk`` in test mode, and its output drives
+both the ``cfg_clk`` tree and the port ``cfg_clk_out``, which carries a generated clock of
+its own. The AXI4-Lite master is clocked from that pin, so its
 budgets count from there and the block's insertion delay on ``cfg_clk`` does not eat into
 them. Because the two clocks are synchronous, paths between ``core_clk`` and ``cfg_clk``
 are timed both ways at one core period and need no synchronizers. The ``cfg_clk``

@@ -92,6 +92,7 @@ module loggia_mdi
   logic cfg_divided;
   logic cfg_clock;
   logic core_reset_n;
+  logic divider_clock;
   logic divider_hold_n;
   logic divider_reset_n;
   logic cfg_reset_n;
@@ -133,8 +134,17 @@ module loggia_mdi
     divider_reset_n <= divider_hold_n;
   end
 
+  // The divider takes core_clk from a mux of its own, which stands beside
+  // the core_clk port, so that cfg_clk does not wait for the core_clk root.
+  clock_mux u_divider_clock_mux (
+    .clock_a(core_clk),
+    .clock_b(scan_clk),
+    .select(test_mode),
+    .clock_out(divider_clock)
+  );
+
   clock_divider u_cfg_divider (
-    .clock_in(core_clock),
+    .clock_in(divider_clock),
     .reset_n(divider_reset_n),
     .clock_out(cfg_divided)
   );
