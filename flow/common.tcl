@@ -53,7 +53,7 @@ proc microns {dbu} {
 # Clock domain of a register: follow its clock back through buffers,
 # inverters and clock gates to the clock mux at the root of its tree
 proc clock_domain {inst} {
-  set roots {*u_core_clock_mux* core_clk *u_mac_clock_mux* mac_clk *u_cfg_clock_mux* cfg_clk}
+  set roots {*u_core_clock_mux* core_clk *u_divider_clock_mux* core_clk *u_mac_clock_mux* mac_clk *u_cfg_clock_mux* cfg_clk}
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver ""

@@ -42,6 +42,48 @@ foreach inst [$block getInsts] {
 }
 puts "sinks taken off the tree: [dict size $hung]"
 
+# Keep the divider's own clock mux off the tree too; it joins the output
+# of the core_clk port buffer once the tree is built
+set divider_mux [$block findInst u_divider_clock_mux.u_mux]
+set divider_mux_input [$divider_mux findITerm A1]
+$divider_mux_input disconnect
+
+# Put the divider beside the core_clk port: its mux, the divider flop, the
+# gates at its D pin and before its buffer, the buffer and the cfg_clk mux,
+# so that cfg_clk starts from the port buffer and not from the core_clk
+# root at the centre. The cfg_clk tree is then built from there.
+set divider_name [lsearch -inline [dict keys $hung] u_cfg_divider.*]
+set divider [$block findInst $divider_name]
+set divider_buffer [$block findInst u_cfg_divider.u_buffer]
+$divider_buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set cluster [list $divider_mux [$block findInst u_divider_clock_mux.u_select_inverter] $divider $divider_buffer]
+foreach net [list [[$divider findITerm QN] getNet] [[$divider findITerm D] getNet] [[$divider_buffer findITerm A] getNet]] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ni $cluster && ![[$inst getMaster] isSequential] && ![string match SI [[$iterm getMTerm] getName]]} {
+      lappend cluster $inst
+    }
+  }
+}
+lappend cluster [$block findInst u_cfg_clock_mux.u_mux]
+foreach inst [lrange $cluster 4 end-1] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^INVx\d+_ASAP7_75t_} $master]} {
+    $inst swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
+  }
+}
+set port_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set port_box [$port_pin getBBox]
+set core_box [$block getCoreArea]
+set row [dbu 0.27]
+set offset 1
+foreach inst $cluster {
+  $inst setLocation [expr {[$port_box xMax] + [dbu 5.0]}] [expr {[$core_box yMin] + $offset * $row}]
+  $inst setPlacementStatus PLACED
+  incr offset
+}
+puts "divider cluster beside the core_clk port: [lmap inst $cluster {$inst getName}]"
+
 # Build the trees of core_clk, mac_clk and cfg_clk below their clock muxes
 # with LVT buffers. The skew bound keeps the tree builder from spending
 # skew on data paths, which would blur the schedule. Copies of the clock
@@ -203,53 +245,24 @@ proc trim {far pin target} {
   puts [format "trimmed %s through %s: %.1f ps against %.1f" [get_full_name $pin] $size $value $target]
 }
 
-# Balance cfg_clk to core_clk. The divider flop, the gate before it and
-# its buffer move beside the root of the core_clk tree, which the tree
-# builder put at the centre, and the flop is clocked from the root net
-# itself, the earliest point after the clock mux. The larger buffer after
-# the flop then drives the way to the cfg_clk tree.
+# Clock the divider's mux from the core_clk port buffer, ahead of the
+# long way to the root at the centre
 set root_mux [$block findInst u_core_clock_mux.u_mux]
 set root_net [[$root_mux findITerm Y] getNet]
 set root_box [$root_mux getBBox]
-set divider_name [lsearch -inline [dict keys $hung] u_cfg_divider.*]
-set divider [$block findInst $divider_name]
-set divider_buffer [$block findInst u_cfg_divider.u_buffer]
-$divider_buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set port_net [[$root_mux findITerm A1] getNet]
+$divider_mux_input connect $port_net
+puts "divider clock mux on [$port_net getName]"
 
-# The gates between the flop and its buffer, and the one before its D
-# pin, go with it; scan loads stay where they are
-set cluster [list $divider $divider_buffer]
-foreach net [list [[$divider findITerm QN] getNet] [[$divider findITerm D] getNet] [[$divider_buffer findITerm A] getNet]] {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst ni $cluster && ![[$inst getMaster] isSequential] && ![string match SI [[$iterm getMTerm] getName]]} {
-      lappend cluster $inst
-    }
-  }
-}
-set row [dbu 0.27]
-set offset 1
-foreach inst $cluster {
-  put $inst [$root_box xMin] [expr {[$root_box yMin] + $offset * $row}]
-  incr offset
-}
-puts "divider cluster beside the root: [lmap inst $cluster {$inst getName}]"
-
-# Make its gates LVT and strong enough for the way to the buffer
-foreach inst [lrange $cluster 2 end] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^INVx\d+_ASAP7_75t_} $master]} {
-    $inst swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
-  }
-}
 # An early trunk beside the root serves the SRAM taps, so that the root
-# net itself keeps three loads and a sharp edge
+# net itself keeps few loads and a sharp edge
 set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clock_tap_trunk]
 set trunk_net [odb::dbNet_create $block clock_tap_trunk_net]
 put $trunk [$root_box xMax] [$root_box yMin]
 [$trunk findITerm A] connect $root_net
 [$trunk findITerm Y] connect $trunk_net
-[$divider findITerm CLK] connect $root_net
+lassign [dict get $hung $divider_name] divider_clock_pin divider_clock_net
+$divider_clock_pin connect $divider_clock_net
 estimate_parasitics -placement
 puts [format "cfg_clk mean arrival %.1f ps, core_clk %.1f ps" [mean_arrival cfg_clk] [mean_arrival core_clk]]
 
