@@ -71,6 +71,16 @@ proc snake {flops band} {
   return $order
 }
 
+# A flop whose clock comes from a clock gate
+proc gated {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Cut each domain into strips from west to east, one chain a strip
 set band [dbu 5.0]
 set chains {}
@@ -82,6 +92,19 @@ dict for {domain flops} $domains {
     set first [expr {$i * $count / $share}]
     set last [expr {($i + 1) * $count / $share - 1}]
     set order [snake [lrange $flops $first $last] $band]
+
+    # Start every chain on a flop of an ungated clock branch. Gated branches
+    # land late, and the hold of the scan input into such a flop in shift
+    # mode needs more delay than the functional bound on the same path
+    # leaves room for.
+    if {[gated [lindex $order 0]]} {
+      for {set j 1} {$j < [llength $order]} {incr j} {
+        if {![gated [lindex $order $j]]} {
+          set order [concat [list [lindex $order $j]] [lreplace $order $j $j]]
+          break
+        }
+      }
+    }
 
     # End no chain on a synchronizer's first stage
     if {[string match *stage1* [[lindex $order end] getName]]} {
