@@ -61,7 +61,17 @@ $(eval $(call layout_stage,detail_place,$(FLOW_BUILD)/stitch.odb))
 $(eval $(call layout_stage,cts,$(FLOW_BUILD)/detail_place.odb $(CORNER_FILES)))
 $(eval $(call layout_stage,shift_balance,$(FLOW_BUILD)/cts.odb $(CORNER_FILES) constraints/shift.sdc))
 $(eval $(call layout_stage,route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
-$(eval $(call layout_stage,eco,$(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc))
+
+# Post-route ECO: two rounds and a report, each a session of its own
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc,$(LAYOUT)))
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs | $(LOGS)
+	@echo "== eco"
+	@for round in 1 2 report; do \
+	  ECO_ROUND=$$round $(LAYOUT) -log $(LOGS)/eco_$$round.log flow/eco.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/eco_$$round.log; echo "eco round $$round failed, see $(LOGS)/eco_$$round.log"; exit 1; }; \
+	  ! grep -E $(LAYOUT_ERRORS) $(LOGS)/eco_$$round.log || exit 1; \
+	done
+
 $(eval $(call layout_stage,finish,$(FLOW_BUILD)/eco.odb $(CORNER_FILES),final))
 
 # GDS: the final DEF with the kit's cell layouts

@@ -41,6 +41,17 @@ proc find_instance {master pattern} {
   return [lindex $found 0]
 }
 
+# Give the via layers the resistance of the platform's RC settings. The
+# technology LEF has none, so extraction would count every via as a short.
+proc set_via_resistance {} {
+  set file [open $::SET_RC_TCL]
+  set text [read $file]
+  close $file
+  foreach {match layer kohms} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+  }
+}
+
 # Micron and database unit conversion
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]

@@ -25,7 +25,7 @@ set CLOCK_ROOT_BUFFER BUFx24_ASAP7_75t_L
 
 # Open a checkpoint with both corners loaded. The SRAMs have one typical
 # view, which serves both corners under the SDC's wider derate.
-proc open_corners {name {sdc ""}} {
+proc open_corners {name {sdc ""} {spef ""}} {
   set_thread_count $::NUM_CORES
   define_corners slow fast
   foreach file [concat $::LIB_FILES $::ADDITIONAL_LIBS] {
@@ -35,6 +35,13 @@ proc open_corners {name {sdc ""}} {
     read_liberty -corner fast $file
   }
   read_db $::RESULTS_DIR/$name.odb
+  # Parasitics go ahead of the constraints, whose port budgets count from
+  # the mean clock arrival on the extracted wires
+  if {$spef ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  }
   if {$sdc eq ""} {
     set sdc $::SDC_FILE
   }

@@ -4,19 +4,29 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-open_corners route
+
+# Each round is a session of its own, and a last session only reports.
+# Timing read after edits in the same session came out up to 4 ps better
+# at the scan-input heads than a fresh session on the saved result.
+set round $::env(ECO_ROUND)
+set start [dict get {1 route 2 eco_1 report eco} $round]
+set result [dict get {1 eco_1 2 eco} [expr {$round eq "report" ? 2 : $round}]]
+open_corners $start
 
 set block [ord::get_db_block]
 set reports $RESULTS_DIR/reports
 
 # Time both modes in one session: shift on the corners' own scenes, func
-# on two more scenes with the same libraries and the routed parasitics
+# on two more scenes with the same libraries and the routed parasitics.
+# Each mode reads its parasitics ahead of its constraints, since the port
+# budgets count from the registers' mean clock arrival on the extracted
+# wires, as sign-off takes it.
 set_mode shift
+foreach corner {slow fast} {
+  read_spef -corner $corner $RESULTS_DIR/$start.spef
+}
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $RESULTS_DIR/route.spef
-}
 set libraries {slow {} fast {}}
 foreach library [get_libs *] {
   set name [get_name $library]
@@ -26,7 +36,7 @@ foreach library [get_libs *] {
     }
   }
 }
-read_spef -name routed $RESULTS_DIR/route.spef
+read_spef -name routed $RESULTS_DIR/$start.spef
 set_mode func
 define_scene func_slow -mode func -liberty [dict get $libraries slow] -spef routed
 define_scene func_fast -mode func -liberty [dict get $libraries fast] -spef routed
@@ -45,10 +55,24 @@ proc pin_slack {pin side scene} {
   return ""
 }
 
+# Worst setup slack at a pin over both modes at the slow corner, or ""
+proc setup_slack {pin mode} {
+  set worst ""
+  dict for {other pair} $::scenes {
+    set_mode $other
+    set slack [pin_slack $pin max [lindex $pair 0]]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  set_mode $mode
+  return $worst
+}
+
 # Register pins of a mode whose hold slack is under a margin in a scene
-proc hold_misses {scene margin {from {}}} {
+proc hold_misses {scene margin} {
   with_output_to_variable text [list report_checks -path_delay min -scenes $scene -slack_max $margin \
-    -group_path_count 1000 -endpoint_path_count 1 -format end {*}$from]
+    -group_path_count 1000 -endpoint_path_count 1 -format end]
   set pins {}
   foreach line [split $text \n] {
     # Names come printed without the escapes that the database keeps
@@ -59,90 +83,107 @@ proc hold_misses {scene margin {from {}}} {
   return $pins
 }
 
-# Two rounds: the second reads the first round's routed and extracted
-# cells, so it mends what the estimate of the first left short
-set added 0
-foreach round {1 2} {
+# Ten worst hold endpoints of each mode at the fast corner, to compare
+# with sign-off
+if {$round eq "report"} {
+  set report [open $reports/eco.rpt a]
+  foreach {mode scene} {shift fast func func_fast} {
+    set_mode $mode
+    with_output_to_variable text [list report_checks -path_delay min -scenes $scene -group_path_count 10 \
+      -endpoint_path_count 1 -format end -digits 2]
+    set worst {}
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} {
+        lappend worst [list $slack $pin]
+      }
+    }
+    foreach entry [lrange [lsort -real -index 0 $worst] 0 9] {
+      puts $report [format "worst hold %s %s: %s ps" $mode [lindex $entry 1] [lindex $entry 0]]
+    }
+  }
+  close $report
+  exit
+}
+
+# The second round reads the first round's routed and extracted cells, so
+# it mends what the estimate of the first left short
+set added [expr {$round == 1 ? 0 : 1000}]
 # Start the incremental global route ahead of any change
 global_route -start_incremental
 set changed {}
 
 # Mend the last hold misses of both modes with delay cells next to the
-# register pin. Each cell is chosen from its estimated slow-corner delay
-# and held to the setup slack that the pin keeps in both modes, which
-# falls by the hold gain times the ratio below.
-# Sign-off, with one corner loaded, read the hold of the scan-input
-# heads in shift mode up to 11 ps worse at FF than this session, so
-# those pins keep a wider margin.
-set margin 4.0
-set head_margin 20.0
-set setup_margin 5.0
-# Routed and legalized, the delay cells' late delay came out up to 1.5
-# times the early gain measured here on their unrouted nets
-set routed_ratio 1.6
-set ladder {BUFx2_ASAP7_75t_SL 14.0 BUFx2_ASAP7_75t_L 18.0 BUFx2_ASAP7_75t_R 24.0 HB1xp67_ASAP7_75t_R 40.0}
+# register pin. Each cell is chosen from its estimated slow-corner delay,
+# and the pin's setup slack in both modes is measured with it in place.
+# A cell that takes that slack under the setup margin gives way to a
+# smaller one, or is taken out again.
+# The ten worst hold endpoints at FF agree with sign-off's within 2 ps in
+# either mode, which sets the second round's hold margin. The first round
+# measures its cells unrouted, and the pins it mended came out of routing
+# 4 to 6 ps worse at FF than it measured, so it aims 5 ps higher. The
+# setup margin covers the wire that routing adds to the new cells' nets:
+# setup came out up to 1.7 ps lower than measured for one or two cells,
+# 4.8 ps for a chain of four and 10.1 ps for five, so each cell on a pin
+# keeps 2 ps of setup slack in reserve.
+set margin [expr {$round == 1 ? 8.0 : 3.0}]
+set setup_reserve 2.0
+set ladder {BUFx4f_ASAP7_75t_SL 10.0 BUFx3_ASAP7_75t_SL 12.0 BUFx2_ASAP7_75t_SL 14.0 BUFx2_ASAP7_75t_L 18.0
+  BUFx2_ASAP7_75t_R 24.0 HB1xp67_ASAP7_75t_R 40.0}
 set report [open $reports/eco.rpt [expr {$round == 1 ? "w" : "a"}]]
-puts $report "round $round, mode pin: hold slow fast, setup slack kept -> after, cells"
+puts $report "round $round, mode pin: hold slow fast, setup slack -> after, cells"
 foreach mode {shift func} {
   set_mode $mode
   lassign [dict get $scenes $mode] slow fast
-  set pins [concat [hold_misses $slow $margin] [hold_misses $fast $margin]]
-  set heads {}
-  if {$mode eq "shift"} {
-    set from [list -from [get_ports scan_in*]]
-    set heads [concat [hold_misses $slow $head_margin $from] [hold_misses $fast $head_margin $from]]
-  }
-  set pins [lsort -unique [concat $pins $heads]]
+  set pins [lsort -unique [concat [hold_misses $slow $margin] [hold_misses $fast $margin]]]
   foreach name $pins {
     set pin [get_pins $name]
-    set budget ""
-    dict for {other pair} $scenes {
-      set_mode $other
-      set slack [pin_slack $pin max [lindex $pair 0]]
-      if {$slack ne "" && ($budget eq "" || $slack < $budget)} {
-        set budget $slack
-      }
-    }
-    set_mode $mode
+    set setup [setup_slack $pin $mode]
     set hold_slow [pin_slack $pin min $slow]
     set hold_fast [pin_slack $pin min $fast]
-    set before [format "%s %s: %s %s, %s" $mode $name $hold_slow $hold_fast $budget]
+    set before [format "%s %s: %s %s, %s" $mode $name $hold_slow $hold_fast $setup]
     set cells {}
-    set goal [expr {$name in $heads ? $head_margin : $margin}]
-    while {$hold_slow < $goal || $hold_fast < $goal} {
-      set need [expr {max($goal - $hold_slow, 2.0 * ($goal - $hold_fast))}]
-      set spare [expr {$budget eq "" ? 1e9 : ($budget - $setup_margin) / $routed_ratio}]
-      set pick ""
+    while {($hold_slow < $margin || $hold_fast < $margin) && [llength $cells] < 6} {
+      set need [expr {max($margin - $hold_slow, 2.0 * ($margin - $hold_fast))}]
+      set sizes {}
       foreach {cell estimate} $ladder {
-        if {$estimate > $spare} {
-          break
-        }
-        set pick $cell
+        set sizes [linsert $sizes 0 $cell]
         if {$estimate >= $need} {
           break
         }
       }
-      if {$pick eq ""} {
-        break
-      }
       set inst [$block findInst [file dirname $name]]
       set iterm [$inst findITerm [file tail $name]]
-      insert_buffer -buffer_cell $pick -load_pins $pin -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      set input_net [$iterm getNet]
+      insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin -buffer_name eco_hold_$added -net_name eco_hold_net_$added
       set buffer [[driver_iterm [$iterm getNet]] getInst]
       set box [$inst getBBox]
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
+      set setup_margin [expr {$setup_reserve * ([llength $cells] + 1)}]
+      set after ""
+      foreach size $sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        set after [setup_slack $pin $mode]
+        if {$after eq "" || $after >= $setup_margin} {
+          break
+        }
+      }
+      if {$after ne "" && $after < $setup_margin} {
+        set output_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $input_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        break
+      }
       lappend changed $buffer
       incr added
-      lappend cells $pick
-      set gain [expr {[pin_slack $pin min $slow] - $hold_slow}]
-      if {$budget ne ""} {
-        set budget [expr {$budget - $gain * $routed_ratio}]
-      }
+      lappend cells [[$buffer getMaster] getName]
+      set setup $after
       set hold_slow [pin_slack $pin min $slow]
       set hold_fast [pin_slack $pin min $fast]
     }
-    puts $report "$before -> $hold_slow $hold_fast, [expr {$budget eq "" ? "-" : [format %.1f $budget]}], $cells"
+    puts $report "$before -> $hold_slow $hold_fast, $setup, $cells"
   }
 }
 close $report
@@ -257,14 +298,8 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -spread_off_track
 check_antennas -report_file $reports/eco_antennas.rpt
 
-# Extract the changed layout, for the second round and the final stage
+# Extract the changed layout, for the next round and the final stage
+set_via_resistance
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $RESULTS_DIR/eco.spef
-set_mode shift
-foreach corner {slow fast} {
-  read_spef -corner $corner $RESULTS_DIR/eco.spef
-}
-read_spef -name routed $RESULTS_DIR/eco.spef
-}
-
-save_stage eco
+write_spef $RESULTS_DIR/$result.spef
+save_stage $result

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-open_corners eco
+open_corners eco "" $RESULTS_DIR/eco.spef
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -14,9 +14,6 @@ set reports $RESULTS_DIR/reports
 # tap wires slower than extraction finds them, so a tap that lands over
 # 10 ps early moves its buffers to RVT, and one that lands late to SLVT.
 # The flavours share one footprint, so no wire changes.
-foreach corner {slow fast} {
-  read_spef -corner $corner $RESULTS_DIR/eco.spef
-}
 set core_mean [mean [dict values [dict get [register_arrivals core_clk] slow]]]
 foreach row [read_schedule] {
   lassign $row pattern clock offset path
@@ -56,6 +53,7 @@ save_stage final
 write_verilog -remove_cells $FILL_CELLS $RESULTS_DIR/final.v
 
 # Timing on extracted wires at both corners
+set_via_resistance
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $RESULTS_DIR/final.spef
 foreach corner {slow fast} {

@@ -38,6 +38,7 @@ set_propagated_clock [all_clocks]
 source $SET_RC_TCL
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+set_via_resistance
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $handoff/loggia_mdi_$corner.spef
 read_spef $handoff/loggia_mdi_$corner.spef

@@ -58,6 +58,7 @@ check_antennas -report_file $reports/route_antennas.rpt
 save_stage route
 
 # Timing on extracted wires
+set_via_resistance
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $RESULTS_DIR/route.spef
 foreach corner {slow fast} {
