@@ -41,6 +41,17 @@ proc find_instance {master pattern} {
   return [lindex $found 0]
 }
 
+# Give the via layers the resistance of the platform's RC settings. The
+# technology LEF has none, so extraction would count every via as a short.
+proc set_via_resistance {} {
+  set file [open $::SET_RC_TCL]
+  set text [read $file]
+  close $file
+  foreach {match layer kohms} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+  }
+}
+
 # Micron and database unit conversion
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -53,7 +64,7 @@ proc microns {dbu} {
 # Clock domain of a register: follow its clock back through buffers,
 # inverters and clock gates to the clock mux at the root of its tree
 proc clock_domain {inst} {
-  set roots {*u_core_clock_mux* core_clk *u_mac_clock_mux* mac_clk *u_cfg_clock_mux* cfg_clk}
+  set roots {*u_core_clock_mux* core_clk *u_divider_clock_mux* core_clk *u_mac_clock_mux* mac_clk *u_cfg_clock_mux* cfg_clk}
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver ""
