@@ -7,8 +7,9 @@ review. A second review of the changed arbitration, buffering and reset details 
 S1 to S4. M1, M2 and P1 are the counterexamples of :doc:`protocol_models`, F1 to F6
 were found later by reasoning on the RTL or by the testbench, and T1 to T10 come from a
 review of the pair-first serving and gap-fill bound (S2) by a reader who had only the
-requirements and the changed specification. V1 to V3 are RTL mutants that no testbench
-run caught in a whole run of the sign-off mutants check.
+requirements and the changed specification. V1 to V4 are RTL mutants that no testbench
+run caught in a whole run of the sign-off mutants check. C1 and E1 come from the clock
+report and the timing of whole sign-off runs.
 
 Each row gives the failing case, its severity, the fix (or the reason for none) and the
 test or run that covers it. Runs named ``+test=...`` are testbench runs, followed by the
@@ -422,3 +423,37 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        never reached and every flop behind the synchronizer samples the same value.
      - none, since no sequence at the ports reaches that state
      - not observable
+   * - V4
+     - ``msg_buffer`` of lane 0: ``open_seen`` stuck at 0. At a lane reset the messages of a
+       packet that the parser let go in the cycle before are then not marked with the
+       error bit.
+     - minor
+     - None found. ``open_seen`` covered a reset that reached the parser one cycle before
+       the buffer. Since T1 the lane reset reaches both at the same edge, so the packet is
+       still open in the cut cycle whenever it matters. This is reasoning, not a proof,
+       and the register was not removed.
+     - every bench run passes on the mutant, also with the cases of V1 to V3
+     - open, judged not observable
+   * - C1
+     - The ``cfg_clk`` registers landed 71.6 ps after the ``core_clk`` registers at SS
+       (signoff-5, signoff-6), against the schedule's plan of 0 within 20 ps. The divider
+       took its clock from the ``core_clk`` root at the centre, and the divided clock went
+       back south to the ``cfg_clk`` mux.
+     - major
+     - The divider takes ``core_clk`` through a clock mux of its own, which selects
+       ``scan_clk`` in test mode like the root mux. It stands with the divider and the
+       ``cfg_clk`` mux beside the ``core_clk`` port (RTL change after freeze).
+     - ``make clock-report`` (schedule row ``cfg_clk``), equivalence, ``make scan-sim``,
+       ``make xcheck``, ``+test=resets``, whole run signoff-7
+     - fixed
+   * - E1
+     - The post-route ECO read the scan-input heads up to 11 ps better than sign-off at
+       FF, and covered it with a 20 ps margin. It read the constraints before the
+       parasitics, so the ports' mean-arrival reference was taken on estimated wires, its
+       extraction gave vias no resistance, and it read timing after its own edits.
+     - minor
+     - Parasitics ahead of constraints, via resistance in every extraction, one session a
+       round. The ten worst FF hold endpoints of each mode agree with sign-off within
+       2 ps, and the margins follow from that.
+     - ECO report against sign-off's reports in signoff-7
+     - fixed

@@ -7,10 +7,9 @@ you receive, how to read each view, and what your top level must provide. The po
 registers are specified in :doc:`interface`, and the floorplan, clocks and power grid
 behind them in :doc:`specification`.
 
-The figures in this guide were measured on the closing layout (commit 5b60d9d, sign-off
-run signoff-5), from which the views were written, except the IR drop and the power,
-which come from the whole sign-off run signoff-3 of an earlier layout. These views are
-not from a signed-off run.
+The figures in this guide were measured on the layout of release 1.1 (layout sources of
+commit b320553, whole sign-off run signoff-7), from which the views were written. That
+run ended SIGNOFF PASS, and every project script passed in it.
 
 Hand-off views
 --------------
@@ -216,7 +215,7 @@ both domains. ``scan_clk`` is needed only in shift mode.
 
 The insertion delay below is the latest arrival at a register from the block's clock
 pin, as the project's clock report measures it under the block's functional constraints.
-Skew outside the schedule is 28.5, 10.7 and 2.4 ps at SS on ``core_clk``, ``mac_clk`` and
+Skew outside the schedule is 22.5, 12.4 and 3.3 ps at SS on ``core_clk``, ``mac_clk`` and
 ``cfg_clk``, against a limit of 80 ps.
 
 .. list-table::
@@ -232,26 +231,26 @@ Skew outside the schedule is 28.5, 10.7 and 2.4 ps at SS on ``core_clk``, ``mac_
    * - ``core_clk``
      - input, south
      - 941 ps
-     - 312.2 ps
-     - 201.5 ps
+     - 302.1 ps
+     - 191.5 ps
      - 350 ps
    * - ``mac_clk``
      - input, west
      - 2,560 ps
-     - 235.2 ps
-     - 146.0 ps
+     - 235.3 ps
+     - 149.5 ps
      - 350 ps
    * - ``cfg_clk``
      - none, ``core_clk`` divided by two inside
      - 1,882 ps
-     - 375.0 ps
-     - 230.1 ps
+     - 311.6 ps
+     - 181.8 ps
      - 420 ps, divider included
    * - ``cfg_clk_out``
      - output, south
      - 1,882 ps
-     - 374.6 to 398.4 ps
-     - 231.8 to 244.6 ps
+     - 315.5 to 334.6 ps
+     - 185.4 to 195.5 ps
      - none
    * - ``scan_clk``
      - input, south
@@ -263,7 +262,7 @@ Skew outside the schedule is 28.5, 10.7 and 2.4 ps at SS on ``core_clk``, ``mac_
 The ``cfg_clk_out`` row gives the rising edge at the pin after the ``core_clk`` edge,
 early to late, from the model's arc at 5 fF without derates. With the derates of
 `Reading the timing models`_, the abstract check (see `Checks on the views`_) times that
-edge at 357.2 to 420.2 ps at SS and 221.0 to 258.0 ps at FF.
+edge at 301.0 to 353.2 ps at SS and 176.9 to 206.4 ps at FF.
 
 Port budgets and the mean arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,7 +273,7 @@ it as the models see it, counted from the edge at the block's clock pin with an 
 slew there, and the delay of your own clock driver comes on top. The flow's clock report,
 which measures the insertion delays above, includes the driving cell that the block's
 constraints put on each clock port. It reads about 11 ps more at SS and 5 ps more at FF
-on the same tree (a mean of 302.2 ps on ``core_clk`` at SS).
+on the same tree (a mean of 292.8 ps on ``core_clk`` at SS).
 
 .. list-table::
    :header-rows: 1
@@ -284,14 +283,14 @@ on the same tree (a mean of 302.2 ps on ``core_clk`` at SS).
      - SS
      - FF
    * - ``core_clk``
-     - 290.9 ps
-     - 182.7 ps
+     - 282.0 ps
+     - 176.9 ps
    * - ``mac_clk``
-     - 219.8 ps
-     - 136.4 ps
+     - 219.6 ps
+     - 135.8 ps
    * - ``cfg_clk``
-     - 362.6 ps
-     - 224.4 ps
+     - 299.4 ps
+     - 175.7 ps
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -327,71 +326,73 @@ the figures achieved are those of the skew files.
    * - ``u_filter.u_way0_bank0``
      - -100 ps
      - way read, bank mux and tag compare into the hit register
-     - -98.9 ps
-     - -61.7 ps
+     - -93.7 ps
+     - -57.9 ps
    * - ``u_filter.u_way0_bank1``
      - -100 ps
      - as above
-     - -99.4 ps
-     - -62.4 ps
+     - -94.9 ps
+     - -59.0 ps
    * - ``u_filter.u_way1_bank0``
      - -100 ps
      - as above
-     - -98.6 ps
-     - -61.8 ps
+     - -92.2 ps
+     - -56.7 ps
    * - ``u_filter.u_way1_bank1``
      - -100 ps
      - as above
-     - -98.1 ps
-     - -61.2 ps
+     - -91.4 ps
+     - -55.9 ps
    * - ``u_filter.u_way2_bank0``
      - -100 ps
      - as above
-     - -107.4 ps
-     - -68.2 ps
+     - -96.9 ps
+     - -62.7 ps
    * - ``u_filter.u_way2_bank1``
      - -100 ps
      - as above
      - -98.7 ps
-     - -64.6 ps
+     - -64.2 ps
    * - ``u_filter.u_way3_bank0``
      - -100 ps
      - as above
-     - -104.9 ps
-     - -66.4 ps
+     - -99.8 ps
+     - -62.7 ps
    * - ``u_filter.u_way3_bank1``
      - -100 ps
      - as above
-     - -106.0 ps
-     - -67.0 ps
+     - -101.6 ps
+     - -63.7 ps
    * - ``u_arbiter.u_table``
      - -60 ps
      - entry read, forwarding mux, parity check and sequence difference into the entry
        registers
-     - -61.7 ps
-     - -37.7 ps
+     - -59.3 ps
+     - -36.3 ps
    * - ``u_stage.u_high``
      - -100 ps
      - 512-bit line read to the stash output registers at the east edge
-     - -99.6 ps
-     - -50.3 ps
+     - -94.3 ps
+     - -45.0 ps
    * - ``u_stage.u_low``
      - -100 ps
      - as above
-     - -101.3 ps
-     - -54.6 ps
+     - -99.1 ps
+     - -54.0 ps
    * - ``cfg_clk`` registers
      - 0 ps
      - ``core_clk`` to ``cfg_clk`` and back, timed at one core period
-     - +71.7 ps
-     - +41.7 ps
+     - +17.4 ps
+     - -1.2 ps
 
 The offsets are planned at SS, where the setup targets stand. There every SRAM lies
 within 20 ps of its plan: the ECO stage trims a tap that routing left more than 10 ps
 off. At FF the whole tree is faster, the offsets shrink with
-it, and only their bound of 150 ps applies. The ``cfg_clk`` registers land 71.7 ps after
-the ``core_clk`` registers at SS, against a plan of 0 within 20 ps. The functional timing
-between the two clocks passes at both corners, but this offset stays open.
+it, and only their bound of 150 ps applies. The ``cfg_clk`` registers land 17.4 ps after
+the ``core_clk`` registers at SS and 1.2 ps before them at FF, within 20 ps of the plan of
+0. The divider takes ``core_clk`` through a clock mux of its own beside the ``core_clk``
+port, so the divided clock starts at the port buffer, as ``core_clk`` does, and not at
+the root of the ``core_clk`` tree in the centre.
 
 Resets
 ------
@@ -512,7 +513,7 @@ the rest.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - static IR drop at SS, signoff-3
+   * - static IR drop at SS, signoff-7
      - ``VDD``
      - ``VSS``
    * - worst drop
@@ -522,7 +523,7 @@ the rest.
      - 2% (12.6 mV)
      - 2% (12.6 mV)
 
-The total power in that run was 68.3 mW, with each ``sram_256x64`` taken as 2.0 mW and
+The total power in that run was 68.1 mW, with each ``sram_256x64`` taken as 2.0 mW and
 each ``sram_64x256`` as 3.0 mW. These macro powers are estimates, and so is the drop.
 
 Checks on the views
@@ -545,11 +546,11 @@ AXI4-Lite master, balanced to the mean arrivals, and requires setup at SS and ho
    * - arcs of the model against flat timing
      - 2,561 a corner, the same in both
    * - setup arcs, worst difference
-     - +0.49 ps at SS and +0.63 ps at FF (``axil_awvalid``)
+     - -0.06 ps at SS and -0.12 ps at FF (``mac_rst_n``)
    * - hold arcs, worst difference
      - -0.01 ps at SS and at FF
    * - clock-to-output arcs, worst difference
-     - +0.78 ps at SS (``axil_rvalid``) and +0.44 ps at FF (``axil_arready``)
+     - +0.58 ps at SS (``axil_rdata[3]``) and +0.40 ps at FF (``axil_rdata[11]``)
    * - forwarded clock, difference
      - 0.00 ps at SS and at FF
    * - pins on their edge and on the top's tracks
@@ -559,18 +560,15 @@ AXI4-Lite master, balanced to the mean arrivals, and requires setup at SS and ho
    * - supply straps reached from the top grid
      - 42 of 42
    * - worst setup slack at SS (AXI4-Lite, MAC, stash)
-     - +577.8, +1,307.5, +102.2 ps
+     - +533.0, +1,297.6, +104.4 ps
    * - worst hold slack at FF (AXI4-Lite, MAC, stash)
-     - +10.9, +20.4, +26.2 ps
+     - +18.9, +18.9, +28.9 ps
 
 Not delivered or not checked
 ----------------------------
 
-- Most figures come from the flow's own timing, the clock report and the checks on the
-  views of the closing layout. The whole sign-off run signoff-5 of that layout ended
-  SIGNOFF FAIL on one shift-mode hold item (-1.2 ps at FF on two scan-input heads). The
-  IR drop and the power quoted here come from signoff-3; signoff-5 measured 0.64% and
-  68.1 mW.
+- Most figures come from the clock report and the checks on the views in the whole
+  sign-off run signoff-7 of this layout, which ended SIGNOFF PASS.
 - No NIC top level exists in this repository, and the NIC top level has not accepted the
   abstract. The abstract check stands in for the first steps of that acceptance and does
   not claim it. Its top grid is a stand-in on the Pad layer over the block's M9 straps,
@@ -584,8 +582,10 @@ Not delivered or not checked
   No capture mode is constrained, and capture on ``scan_clk`` is not timed.
 - The models leave out the exceptions with ``-to`` or ``-through``, and keep the shared
   pessimism on the AXI4-Lite outputs (see `Reading the timing models`_).
-- The ``cfg_clk`` registers land 71.7 ps after the ``core_clk`` registers at SS and
-  41.7 ps at FF, against a plan of 0 within 20 ps. The other scheduled offsets meet their
-  plan at SS, and at FF only their bound of 150 ps is held.
+- The scheduled offsets meet their plan at SS. At FF only their bound of 150 ps is held,
+  except the ``cfg_clk`` row, which is met at both corners.
+- The design-rule deck ran on 92 of the die's 456 windows, and markers in 16 rules that
+  stock blocks also break were not judged. The kit has no LVS deck: the GDS's metal and
+  vias were traced to the cells' pins, and no device was extracted.
 - The kit has no antenna rules. The LEF carries no antenna data, and no antenna check
   was run.

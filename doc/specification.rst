@@ -541,9 +541,9 @@ Every offset is at most 150 ps and must be met on the routed database within 20 
 The schedule is kept in ``constraints/skew_schedule.tsv``. Scan chains avoid
 hold-critical hops between flops of different offsets. The last stage of the flow trims
 each macro tap on the routed wires, moving its buffers to RVT when it is early and to
-SLVT when it is late. On the routed database of run ``route-3`` all eleven macro offsets
-then lie within 8.1 ps of plan at SS. The ``cfg_clk`` registers there land 58.7 ps after
-the ``core_clk`` registers, so their balance is not met yet.
+SLVT when it is late. In the whole run signoff-7 all eleven macro offsets lie within 8.5 ps of
+plan at SS, and the ``cfg_clk`` registers land 17.3 ps after the ``core_clk`` registers
+(-1.3 ps at FF), within the 20 ps of their plan of 0.
 
 Power grid
 ----------
@@ -574,8 +574,10 @@ first global placement. Until then the RTL ties ``scan_out`` low. No chain cross
 clock domain, so the ``mac_clk``, ``core_clk`` and ``cfg_clk`` flops have chains of their
 own and need no lockup latches. The chains are shared out among the domains by flop
 count, at least one each, and each chain covers a strip of its domain's flops from west
-to east, starting and ending at the south edge, where the scan ports are. No chain ends
-on a synchronizer's first stage. In test mode the reset synchronizers are bypassed, so
+to east, starting and ending at the south edge, where the scan ports are. Every chain
+starts on a flop of an ungated clock branch, because a gated branch lands late and the
+shift-mode hold of the scan input into it needs more delay than the functional bound on
+the same path leaves room for. No chain ends on a synchronizer's first stage. In test mode the reset synchronizers are bypassed, so
 the reset ports control every reset during test, and every clock gate is transparent
 while ``scan_en`` is high.
 

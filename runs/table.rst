@@ -207,3 +207,14 @@ without the 9,432 um² of macros.
      - 78,430
      - 13,303
      - :doc:`2026-12-24-signoff-6`
+   * - signoff-7
+     - 8dc6d33
+     - GDS, whole sign-off run from a fresh clone, divider beside the port, ECO timed as sign-off
+     - +38.3
+     - 0
+     - +8.0 (func and shift FF)
+     - 0
+     - 0
+     - 77,429
+     - 13,181
+     - :doc:`2026-12-24-signoff-7`
