@@ -343,7 +343,9 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - None. Both documents state the loss and the counters that show it (aborted frames,
        shadowed, gap flag). A repeated overlap beyond the bound can lose several packets in
        a row.
-     - ``+test=workload`` 40-message fill (counts, revokes, window and gap flag checked)
+     - ``+test=workload`` 40-message fill (counts, revokes, window and gap flag checked).
+       An early revoke through the pointer crossing was studied and reviewed (findings U1
+       to U10); it does not meet the aim and was not built, see the record of the study.
      - open, stated
    * - T6
      - A frame whose first beat finds the FIFO full counts only as aborted, not as a frame
