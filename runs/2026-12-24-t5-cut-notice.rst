@@ -57,6 +57,13 @@ release. The saturation interval rose to 2.010, over the specification's
 2.0: the studied RTL sends no lines for cut frames, which the released figure
 counted.
 
+A bench change written from the changed specification, by an author other
+than the RTL's, checked the example with Q delivered once from rx1 and the
+counters exact. It failed on the release 1.1 RTL (Q lost, 121 beats) and passed
+on the studied RTL at the default seed, but only with rx1 about 133 ns behind
+rather than 93 ns, and one message in a cut frame was looked up without a line
+at ``+seed=12``, against the changed specification. Neither change is kept.
+
 Review
 ------
 
