@@ -17,6 +17,14 @@ included), area-report, scan-sim (16 chains at their stitched lengths) and
 xcheck. It is the first whole run in which both the sign-off command and the
 project's scripts pass.
 
+signoff-8 repeated the run in a fresh clone of commit 18b6b75, which differs
+from 8dc6d33 only in the text of the ``cfg_clk`` row of the skew schedule and
+in the views written from it. It rebuilt the same layout (the ECO reports,
+clock reports and all 17 recorded figures are identical), ended with the same
+verdict, every project script passed, ``make signoff`` exited 0, and it wrote
+``runs/signoff.csv``. Release 1.1 is that commit. The figures below hold for
+both runs.
+
 Figures
 -------
 

@@ -218,3 +218,14 @@ without the 9,432 um² of macros.
      - 77,429
      - 13,181
      - :doc:`2026-12-24-signoff-7`
+   * - signoff-8
+     - 18b6b75
+     - GDS, whole sign-off run from a fresh clone, release 1.1
+     - +38.3
+     - 0
+     - +8.0 (func and shift FF)
+     - 0
+     - 0
+     - 77,429
+     - 13,181
+     - :doc:`2026-12-24-signoff-7`

@@ -18,50 +18,67 @@ The run records are in `runs/`.
 
 ## Targets and results
 
-Every figure comes from the whole sign-off run **signoff-6** (`make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit bda317f, record
-`runs/2026-12-24-signoff-6.rst`) and from the project's scripts in that run.
-The sign-off command gave **SIGNOFF PASS** with 28 checks passed. The
-project's clock report failed one check, the `cfg_clk` balance row of the
-skew schedule, which stands in `signoff/pending`, so the design is not yet
-signed off as a whole.
+Every figure comes from the whole sign-off run **signoff-8** (`make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 18b6b75, record
+`runs/2026-12-24-signoff-7.rst`) and from the project's scripts in that run.
+The sign-off command gave **SIGNOFF PASS** with 28 checks passed, and every
+project script passed.
 
-| target | limit | result (signoff-6) | status |
+| target | limit | result (signoff-8) | status |
 | --- | --- | --- | --- |
 | sign-off verdict, `func` and `shift` at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
-| setup slack, `func` | >= 0 | +24.8 ps SS, +148.2 ps TT, +216.0 ps FF; every corner's worst path is a scan input into an SI pin | met |
-| setup slack, `func`, functional paths only | >= 0 | +40.8 ps SS (`send_base[1]` to `line_address[33]`), +179.1 ps TT, +239.3 ps FF | met |
-| hold slack, `func` | >= 0 | +21.5 ps SS, +15.9 ps TT, +4.9 ps FF | met |
-| setup slack, `shift` | >= 0 | +5,553.8 ps SS, +5,763.2 ps FF | met |
-| hold slack, `shift` | >= 0 | +17.1 ps SS, +9.4 ps TT, +4.9 ps FF | met |
+| setup slack, `func` | >= 0 | +38.3 ps SS, +159.6 ps TT, +227.7 ps FF; every corner's worst path is a scan input into an SI pin | met |
+| setup slack, `func`, functional paths only | >= 0 | +49.2 ps SS (`staged_queue[3]` to `queue_drop`), +184.7 ps TT, +246.4 ps FF | met |
+| hold slack, `func` | >= 0 | +27.0 ps SS, +17.0 ps TT, +8.0 ps FF | met |
+| setup slack, `shift` | >= 0 | +5,505.6 ps SS, +5,731.2 ps FF | met |
+| hold slack, `shift` | >= 0 | +10.1 ps SS, +7.8 ps TT, +8.0 ps FF | met |
 | setup / hold uncertainty | 28 / 8 ps | in both SDCs (sdc check passed) | met |
-| insertion delay, SS | 350 ps; 420 ps on `cfg_clk` | 312.2 ps `core_clk`, 235.2 ps `mac_clk`, 375.0 ps `cfg_clk` (201.5 / 146.0 / 230.1 ps at FF) | met |
-| skew within each domain, outside the schedule | 80 ps | 28.5, 10.7, 2.4 ps at SS | met |
-| scheduled offsets | within 20 ps of plan, at most 150 ps | 11 SRAM taps within 7.5 ps of plan at SS | met |
-| `cfg_clk` registers against `core_clk` (schedule row, plan 0) | within 20 ps | +71.6 ps at SS, +41.6 ps at FF | open |
-| hold buffers | < 10% of cell area | 3.83% (6,699 cells) | met |
-| SLVT cells | <= 28% of cells | 2.20% | met |
-| utilization | 56% | 56.97% | met |
+| insertion delay, SS | 350 ps; 420 ps on `cfg_clk` | 302.1 ps `core_clk`, 235.3 ps `mac_clk`, 311.6 ps `cfg_clk` (191.5 / 149.5 / 181.8 ps at FF) | met |
+| skew within each domain, outside the schedule | 80 ps | 22.5, 12.4, 3.3 ps at SS | met |
+| scheduled offsets | within 20 ps of plan, at most 150 ps | 11 SRAM taps within 8.5 ps of plan at SS | met |
+| `cfg_clk` registers against `core_clk` (schedule row, plan 0) | within 20 ps | +17.3 ps at SS, -1.3 ps at FF | met |
+| hold buffers | < 10% of cell area | 3.51% (6,222 cells) | met |
+| SLVT cells | <= 28% of cells | 2.44% | met |
+| utilization | 56% | 56.67% | met |
 | outline | fixed at RTL freeze | 239.328 x 186.570 um die, 44,651 um2 (goal at most 44,652) | met |
 | signal layers | M1 to M7 | M2 to M7 | met |
 | static IR drop | 2% per rail | 0.64% (4.0 mV), an estimate on the SRAMs' stated power | met |
 | power | none | 68.1 mW at SS on the workload run, an estimate (typical-only SRAM models) | - |
 | routing, electrical | clean | passed, 0 router violations | met |
-| DRC | no class of error beyond a stock block's | passed on the 92 of 456 windows that the deck ran; 101,315 markers in 14 rules that stock blocks also break were not judged | met, sampled |
+| DRC | no class of error beyond a stock block's | passed on the 92 of 456 windows that the deck ran; 99,824 markers in 16 rules that stock blocks also break were not judged | met, sampled |
 | LVS | every pin and port on its net | passed as a trace of the GDS's metal and vias to the cells' pins; the kit has no LVS deck and no device was extracted | met, no device check |
 | latency, uncontended | <= 12 core cycles | 11 | met |
 | lost beats, every beat valid on four ports, gap fill inside the bound | 0 | 0 | met |
 | message interval, filter saturated | <= 2.0 cycles | 2.000 | met |
-| coverage, mutants, gate simulation, equivalence, RTL match | pass | passed | met |
-| hand-off views | match the run, abstract accepted | Liberty check and abstract check pass (worst arc difference 0.79 ps); the NIC top level has not accepted the abstract, no top exists here | partly |
-| cells | about 50,000 (estimate); corrected to about 60,000 at sizing | 64,509 synthesized, 78,430 placed | over the estimate |
+| coverage, mutants, gate simulation, equivalence, RTL match | pass | passed; mutants 28 of 30, survivors 3 and 13 (review rows V3, V4) | met |
+| hand-off views | match the run, abstract accepted | rebuilt check, Liberty check (worst arc difference 0.58 ps) and abstract check pass; the NIC top level has not accepted the abstract, no top exists here | partly |
+| cells | about 50,000 (estimate); corrected to about 60,000 at sizing | 64,533 synthesized, 77,429 placed | over the estimate |
 
 Paths that touch an SRAM are timed on the SRAMs' typical-only views with a
 10% derate, so their slack is an estimate, as are the power and IR figures.
+Beyond the A/B overlap bound a packet can still be lost while its other copy
+is intact (review row T5); the specification states the loss.
 
-**Release 1.0** is commit 1710306 (tag `v1.0`), released from the best
-routed database at the time and not signed off. The layout of signoff-6 is
-its successor with the two-round ECO stage.
+## Releases
+
+| release | commit | state |
+| --- | --- | --- |
+| 1.1 | 18b6b75 (tag `v1.1`) | signed off by signoff-8; `--release` run: RELRESULT |
+| 1.0 | 1710306 (tag `v1.0`) | from the best routed database of the time, not signed off (shift hold -1.2 ps, `cfg_clk` +71.6 ps) |
+
+Commits after 18b6b75 add only run records and documents.
+
+Changes from 1.0 to 1.1:
+
+- The `cfg_clk` divider takes `core_clk` through a clock mux of its own beside
+  the `core_clk` port (RTL after freeze, review row C1), which puts the
+  `cfg_clk` registers within 20 ps of the `core_clk` registers.
+- Scan chains start on flops of ungated clock branches.
+- The post-route ECO times as sign-off does (review row E1), in two rounds of
+  their own and a report; its ten worst hold endpoints agree with sign-off's
+  within 1.0 ps.
+- Bench cases kill mutants 21 and 97; the interface states the arbiter's
+  service order and bound.
 
 **RTL freeze** was declared at commit f17dc14. The functional fixes after it
 (commit e33c9b2) each name their reason: review rows F1, F4, F5, F6, S2, S3 and
