@@ -92,3 +92,18 @@ The ECO's report session and sign-off, ten worst FF hold endpoints, in ps
 Every endpoint of the ECO's two lists of ten lies within 1.0 ps of sign-off's
 value for it (-1.0 to +0.9 ps), and the ``func`` list shows the same. The
 earlier ECO read the scan-input heads up to 11 ps apart.
+
+Release run
+-----------
+
+``signoff run signoff/loggia_mdi.toml --release`` then ran in the clone of
+signoff-8 at 18b6b75, with nothing in ``signoff/pending``, and took 44
+minutes. Its last lines::
+
+  PASS  record       19 of 19 items passed, 0 s
+  figures: bench_lost_beats=0 bench_cycles=18838 bench_latency_cycles=11 bench_message_interval_cycles=2 synth_cells=64533 die_area_um2=44651 core_area_um2=40168 cell_area_um2=13181 wire_length_um=5.999e+05 power_mw=68.055 period_ns=0.941 setup_slack_ns=0.038289 hold_slack_ns=0.00783 timed_endpoints=86119 exceptions=17 excepted_endpoints=1314 max_delays_ns=0.94
+  SIGNOFF PASS loggia_mdi: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The record check compared all 19 figures with ``runs/signoff.csv`` of
+signoff-8. The lock check found no locked copy beside the clone and was not
+applicable; the limits file in ``signoff/`` is the locked one.

@@ -63,7 +63,7 @@ is intact (review row T5); the specification states the loss.
 
 | release | commit | state |
 | --- | --- | --- |
-| 1.1 | 18b6b75 (tag `v1.1`) | signed off by signoff-8; `--release` run: RELRESULT |
+| 1.1 | 18b6b75 (tag `v1.1`) | signed off by signoff-8; `--release` run: SIGNOFF PASS, 29 checks passed |
 | 1.0 | 1710306 (tag `v1.0`) | from the best routed database of the time, not signed off (shift hold -1.2 ps, `cfg_clk` +71.6 ps) |
 
 Commits after 18b6b75 add only run records and documents.
