@@ -97,7 +97,7 @@ Release run
 -----------
 
 ``signoff run signoff/loggia_mdi.toml --release`` then ran in the clone of
-signoff-8 at 18b6b75, with nothing in ``signoff/pending``, and took 44
+signoff-8 at 18b6b75, with nothing in ``signoff/pending``, and took 39
 minutes. Its last lines::
 
   PASS  record       19 of 19 items passed, 0 s
