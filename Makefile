@@ -2,15 +2,39 @@
 
 include tools/tools.mk
 
+# Speed grades
+# Release 1.1 is the 1.0625 GHz grade, with core_clk at 941 ps. GRADE=1250
+# builds the 1.25 GHz grade, with core_clk at 800 ps, beside it in folders
+# and views of its own, and so does TARGET-1250 for any target.
+GRADES := 1250
+GRADE ?=
+ifeq ($(GRADE),)
+CORE_CLK_PERIOD := 941
+else ifeq ($(GRADE),1250)
+CORE_CLK_PERIOD := 800
+else
+$(error GRADE=$(GRADE) is no grade; give GRADE=1250, or none for 1.0625 GHz)
+endif
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+export CORE_CLK_PERIOD
+
+%-1250:
+	@$(MAKE) --no-print-directory GRADE=1250 $*
+
 DESIGN := loggia_mdi
-FLOW_BUILD := build/flow
+CONFIG := $(DESIGN)$(GRADE_SUFFIX)
+FLOW_BUILD := build/flow$(GRADE_SUFFIX)
 FLOW_HOME ?= /opt/orfs/flow
 KLAYOUT ?= klayout
 RTL_FILES ?= rtl/mdi_pkg.sv $(filter-out rtl/mdi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export FLOW_BUILD FLOW_HOME FLOW_THREADS RTL_FILES
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
-SKEW_SCHEDULE := constraints/skew_schedule.tsv
+# A grade's own flow settings and steps are in files named after it
+GRADE_FLOW := $(if $(GRADE),$(sort $(wildcard flow/*_$(GRADE).tcl)))
+FLOW_GRADE := $(GRADE)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_FLOW)
+SKEW_SCHEDULE := constraints/skew_schedule$(GRADE_SUFFIX).tsv
+export FLOW_GRADE SKEW_SCHEDULE
 CORNER_FILES := flow/corners.tcl $(SKEW_SCHEDULE)
 LOGS := $(FLOW_BUILD)/logs
 
@@ -35,7 +59,7 @@ endef
 # Run one layout stage: flow/NAME.tcl reads the previous checkpoint and
 # writes NAME.odb and NAME.def, or CHECKPOINT.odb and .def if given
 define layout_stage
-$(eval $(call stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) constraints/func.sdc $(2),$(LAYOUT)))
+$(eval $(call stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) constraints/func.sdc $(2),$(LAYOUT) period $(CORE_CLK_PERIOD)))
 $(FLOW_BUILD)/$(or $(3),$(1)).odb: $(FLOW_BUILD)/$(1).inputs | $(LOGS)
 	@echo "== $(1)"
 	@$(LAYOUT) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
@@ -44,7 +68,7 @@ $(FLOW_BUILD)/$(or $(3),$(1)).odb: $(FLOW_BUILD)/$(1).inputs | $(LOGS)
 endef
 
 # Synthesis
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTH) $(RTL_FILES)))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTH) $(RTL_FILES) period $(CORE_CLK_PERIOD)))
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs | $(LOGS)
 	@echo "== synth"
 	@$(SYNTH) $(DESIGN) $@ constraints/func.sdc $(FLOW_BUILD)/reports > $(LOGS)/synth.log 2>&1 \
@@ -63,7 +87,7 @@ $(eval $(call layout_stage,shift_balance,$(FLOW_BUILD)/cts.odb $(CORNER_FILES) c
 $(eval $(call layout_stage,route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
 
 # Post-route ECO: two rounds and a report, each a session of its own
-$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc,$(LAYOUT)))
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc,$(LAYOUT) period $(CORE_CLK_PERIOD)))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs | $(LOGS)
 	@echo "== eco"
 	@for round in 1 2 report; do \
@@ -93,30 +117,35 @@ doc/layout.png: $(FLOW_BUILD)/final.odb flow/layout_image.py | $(LOGS)
 # Hand-off views, one corner a session
 # Each view's header names the last commit of the layout's sources, so
 # that a view rebuilt from the same sources reads as its committed copy.
-HANDOFF := build/handoff
+# The views of a grade carry its name, and their header names the last
+# commit of the layout sources of that grade: the files of other grades
+# are left out.
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 VIEWS := views
-VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk
+VIEW := $(CONFIG)
+VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk \
+  $(foreach grade,$(filter-out $(GRADE),$(GRADES)),':!*_$(grade).*')
 VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
 VIEW_CHANGES = $(if $(shell git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null), with uncommitted changes)
 HANDOFF_HEADER = Written by make handoff from the layout sources of commit $(VIEW_COMMIT)$(VIEW_CHANGES)
-HANDOFF_VIEWS := $(HANDOFF)/loggia_mdi.gds $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi.v \
-  $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggia_mdi_fast.lib \
-  $(HANDOFF)/loggia_mdi_slow.spef $(HANDOFF)/loggia_mdi_fast.spef \
-  $(HANDOFF)/loggia_mdi_skew_slow.tsv $(HANDOFF)/loggia_mdi_skew_fast.tsv
-$(eval $(call stamp,handoff,$(FLOW_BUILD)/final.odb flow/handoff.tcl scripts/view_ports.tcl $(CORNER_FILES) constraints/func.sdc,$(HANDOFF_HEADER)))
-$(HANDOFF)/loggia_mdi_%.lib: $(FLOW_BUILD)/handoff.inputs | $(LOGS)
+HANDOFF_VIEWS := $(HANDOFF)/$(VIEW).gds $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v \
+  $(HANDOFF)/$(VIEW)_slow.lib $(HANDOFF)/$(VIEW)_fast.lib \
+  $(HANDOFF)/$(VIEW)_slow.spef $(HANDOFF)/$(VIEW)_fast.spef \
+  $(HANDOFF)/$(VIEW)_skew_slow.tsv $(HANDOFF)/$(VIEW)_skew_fast.tsv
+$(eval $(call stamp,handoff,$(FLOW_BUILD)/final.odb flow/handoff.tcl scripts/view_ports.tcl $(CORNER_FILES) constraints/func.sdc,$(HANDOFF_HEADER) period $(CORE_CLK_PERIOD)))
+$(HANDOFF)/$(VIEW)_%.lib: $(FLOW_BUILD)/handoff.inputs | $(LOGS)
 	@mkdir -p $(HANDOFF)
 	@echo "== handoff $*"
-	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_HEADER='$(HANDOFF_HEADER)' \
+	@HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(VIEW) HANDOFF_HEADER='$(HANDOFF_HEADER)' \
 	  $(LAYOUT) -log $(LOGS)/handoff_$*.log flow/handoff.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(LOGS)/handoff_$*.log; echo "handoff failed, see $(LOGS)/handoff_$*.log"; exit 1; }
 	@! grep -E $(LAYOUT_ERRORS) $(LOGS)/handoff_$*.log
-$(HANDOFF)/loggia_mdi_slow.spef $(HANDOFF)/loggia_mdi_skew_slow.tsv $(HANDOFF)/loggia_mdi_views.sdc \
-  $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi.v: $(HANDOFF)/loggia_mdi_slow.lib
+$(HANDOFF)/$(VIEW)_slow.spef $(HANDOFF)/$(VIEW)_skew_slow.tsv $(HANDOFF)/$(VIEW)_views.sdc \
+  $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v $(HANDOFF)/func.sdc: $(HANDOFF)/$(VIEW)_slow.lib
 	@true
-$(HANDOFF)/loggia_mdi_fast.spef $(HANDOFF)/loggia_mdi_skew_fast.tsv: $(HANDOFF)/loggia_mdi_fast.lib
+$(HANDOFF)/$(VIEW)_fast.spef $(HANDOFF)/$(VIEW)_skew_fast.tsv: $(HANDOFF)/$(VIEW)_fast.lib
 	@true
-$(HANDOFF)/loggia_mdi.gds: $(FLOW_BUILD)/final.gds
+$(HANDOFF)/$(VIEW).gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -135,18 +164,19 @@ finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 layout-picture: doc/layout.png
 
-handoff: $(HANDOFF_VIEWS) constraints/func.sdc constraints/shift.sdc $(SKEW_SCHEDULE)
-	cp constraints/func.sdc constraints/shift.sdc $(SKEW_SCHEDULE) $(HANDOFF)/
+# The functional constraints go with the budgets of the grade as numbers
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/func.sdc constraints/shift.sdc $(SKEW_SCHEDULE)
+	cp constraints/shift.sdc $(SKEW_SCHEDULE) $(HANDOFF)/
 	@ls $(HANDOFF)
 
 # Commit-ready copies of the LEF and Liberty views, refused while the
 # layout's sources have changes that no commit holds
-views: $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggia_mdi_fast.lib
+views: $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW)_slow.lib $(HANDOFF)/$(VIEW)_fast.lib
 	@for view in $^; do head -1 $$view; done | grep -q "uncommitted" \
 	  && { echo "views: the layout sources have uncommitted changes; commit them, then make views"; exit 1; } || true
 	@mkdir -p $(VIEWS)
 	cp $^ $(VIEWS)/
-	@head -1 $(VIEWS)/loggia_mdi.lef
+	@head -1 $(VIEWS)/$(VIEW).lef
 
 # Hand-off checks
 # The Liberty models against flat timing of the routed block, and the
@@ -154,7 +184,7 @@ views: $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggi
 # from each Liberty with stand-in registers for its neighbours. Each
 # -fails target runs a check on a faulty view that a case under
 # tests/cases makes, and requires every fault that the case lists.
-VIEWS_CHECK := build/views_check
+VIEWS_CHECK := build/views_check$(GRADE_SUFFIX)
 VIEWS_LINES := '^(PASS|FAIL|NOTE|  [^ ]|measuring|reading|comparing|saved|timing|top of|budgets|placing|placed|routing|routed|liberty check|abstract|made|Error)'
 
 .PHONY: views liberty-check liberty-check-fails abstract-check abstract-check-fails
@@ -165,7 +195,7 @@ $(VIEWS_CHECK):
 # Run a check script in a fresh layout session: $(1) script, $(2) log,
 # $(3) more settings
 define view_check
-$(3) VIEWS_DIR=$(VIEWS_CHECK) VIEWS_HANDOFF=$(HANDOFF) VIEWS_SDC=$(HANDOFF)/loggia_mdi_views.sdc \
+$(3) VIEWS_DIR=$(VIEWS_CHECK) VIEWS_HANDOFF=$(HANDOFF) VIEWS_NAME=$(VIEW) VIEWS_SDC=$(HANDOFF)/$(VIEW)_views.sdc \
   $(LAYOUT) -log $(VIEWS_CHECK)/$(2).log $(1) > /dev/null 2>&1; \
   status=$$?; grep -E $(VIEWS_LINES) $(VIEWS_CHECK)/$(2).log
 endef
@@ -181,7 +211,7 @@ if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
 endef
 
 # Flat timing of the routed block, at each corner
-$(VIEWS_CHECK)/arcs_flat_%.tsv: $(FLOW_BUILD)/final.odb $(HANDOFF)/loggia_mdi_views.sdc \
+$(VIEWS_CHECK)/arcs_flat_%.tsv: $(FLOW_BUILD)/final.odb $(HANDOFF)/$(VIEW)_views.sdc \
   scripts/liberty_check.tcl scripts/view_ports.tcl | $(VIEWS_CHECK)
 	@echo "== flat timing $*"
 	@$(call view_check,scripts/liberty_check.tcl,flat_$*,VIEWS_CORNER=$* VIEWS_SIDE=flat VIEWS_DB=$(FLOW_BUILD)/final.odb); \
@@ -189,7 +219,7 @@ $(VIEWS_CHECK)/arcs_flat_%.tsv: $(FLOW_BUILD)/final.odb $(HANDOFF)/loggia_mdi_vi
 
 # Every port's setup, hold and clock-to-output arcs of each model
 liberty-check: $(VIEWS_CHECK)/arcs_flat_slow.tsv $(VIEWS_CHECK)/arcs_flat_fast.tsv \
-  $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggia_mdi_fast.lib
+  $(HANDOFF)/$(VIEW)_slow.lib $(HANDOFF)/$(VIEW)_fast.lib
 	@failed=0; \
 	for corner in slow fast; do \
 	  echo "== liberty-check $$corner"; \
@@ -198,19 +228,19 @@ liberty-check: $(VIEWS_CHECK)/arcs_flat_slow.tsv $(VIEWS_CHECK)/arcs_flat_fast.t
 	done; \
 	exit $$failed
 
-liberty-check-fails: $(VIEWS_CHECK)/arcs_flat_slow.tsv $(HANDOFF)/loggia_mdi_slow.lib
+liberty-check-fails: $(VIEWS_CHECK)/arcs_flat_slow.tsv $(HANDOFF)/$(VIEW)_slow.lib
 	@echo "== liberty-check on tests/cases/liberty_arc_removed.tcl, which must fail"
-	@tclsh tests/cases/liberty_arc_removed.tcl $(HANDOFF)/loggia_mdi_slow.lib $(VIEWS_CHECK)/arc_removed_slow.lib
+	@tclsh tests/cases/liberty_arc_removed.tcl $(HANDOFF)/$(VIEW)_slow.lib $(VIEWS_CHECK)/arc_removed_slow.lib
 	@$(call view_check,scripts/liberty_check.tcl,liberty_fails,VIEWS_CORNER=slow VIEWS_SIDE=model \
 	  VIEWS_LIB=$(VIEWS_CHECK)/arc_removed_slow.lib); \
 	  $(call expect_view_faults,tests/cases/liberty_arc_removed.tcl,liberty_fails,liberty)
 
 # The abstract routed in a top, then each model timed there
-abstract-check: $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi_skew_slow.tsv $(HANDOFF)/loggia_mdi_skew_fast.tsv \
-  $(HANDOFF)/loggia_mdi_slow.lib $(HANDOFF)/loggia_mdi_fast.lib | $(VIEWS_CHECK)
+abstract-check: $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW)_skew_slow.tsv $(HANDOFF)/$(VIEW)_skew_fast.tsv \
+  $(HANDOFF)/$(VIEW)_slow.lib $(HANDOFF)/$(VIEW)_fast.lib | $(VIEWS_CHECK)
 	@failed=0; \
 	echo "== abstract-check routing"; \
-	$(call view_check,scripts/abstract_check.tcl,abstract_route,VIEWS_LEF=$(HANDOFF)/loggia_mdi.lef); \
+	$(call view_check,scripts/abstract_check.tcl,abstract_route,VIEWS_LEF=$(HANDOFF)/$(VIEW).lef); \
 	[ $$status -eq 0 ] || failed=1; \
 	for corner in slow fast; do \
 	  echo "== abstract-check timing $$corner"; \
@@ -221,15 +251,15 @@ abstract-check: $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi_skew_slow.tsv $(
 
 # A LEF with a pin off its track, a LEF without its obstructions and a
 # Liberty with one arc taken out
-abstract-check-fails: $(HANDOFF)/loggia_mdi.lef $(HANDOFF)/loggia_mdi_skew_slow.tsv $(HANDOFF)/loggia_mdi_slow.lib | $(VIEWS_CHECK)
+abstract-check-fails: $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW)_skew_slow.tsv $(HANDOFF)/$(VIEW)_slow.lib | $(VIEWS_CHECK)
 	@for fault in pin_off_track no_obstruction; do \
 	  echo "== abstract-check on tests/cases/abstract_$$fault.tcl, which must fail"; \
-	  tclsh tests/cases/abstract_$$fault.tcl $(HANDOFF)/loggia_mdi.lef $(VIEWS_CHECK)/$$fault.lef || exit 1; \
+	  tclsh tests/cases/abstract_$$fault.tcl $(HANDOFF)/$(VIEW).lef $(VIEWS_CHECK)/$$fault.lef || exit 1; \
 	  $(call view_check,scripts/abstract_check.tcl,abstract_$$fault,VIEWS_LEF=$(VIEWS_CHECK)/$$fault.lef); \
 	  $(call expect_view_faults,tests/cases/abstract_$$fault.tcl,abstract_$$fault,abstract); \
 	done
 	@echo "== abstract-check on tests/cases/liberty_arc_removed.tcl, which must fail"
-	@tclsh tests/cases/liberty_arc_removed.tcl $(HANDOFF)/loggia_mdi_slow.lib $(VIEWS_CHECK)/arc_removed_slow.lib
+	@tclsh tests/cases/liberty_arc_removed.tcl $(HANDOFF)/$(VIEW)_slow.lib $(VIEWS_CHECK)/arc_removed_slow.lib
 	@$(call view_check,scripts/abstract_timing.tcl,abstract_arc_removed,VIEWS_CORNER=slow \
 	  VIEWS_LIB=$(VIEWS_CHECK)/arc_removed_slow.lib); \
 	  $(call expect_view_faults,tests/cases/liberty_arc_removed.tcl,abstract_arc_removed,abstract)
@@ -240,7 +270,7 @@ SIGNOFF_SCRIPTS += liberty-check abstract-check
 # and the project's own scripts, which are added to SIGNOFF_SCRIPTS
 SIGNOFF_SCRIPTS ?=
 signoff: $(FLOW_BUILD)/final.gds handoff
-	@status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "== $$script"; $(MAKE) --no-print-directory $$script || status=1; \
 	done; \
@@ -290,7 +320,7 @@ check-floorplan-fails: $(FLOW_BUILD)/stitch.odb | $(LOGS)
 
 # Early sign-off of the constraints and taps on the stitched design
 signoff-early: $(FLOW_BUILD)/stitch.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/stitch.def
+	signoff run signoff/$(CONFIG).toml --early $(FLOW_BUILD)/stitch.def
 
 # CI: the flow through global placement and its checks
 ci-flow: check-flow check-flow-fails check-floorplan check-floorplan-fails
@@ -306,7 +336,7 @@ clean-flow:
 
 include tools/sim.mk
 
-MEASURE_BUILD := build/measure
+MEASURE_BUILD := build/measure$(GRADE_SUFFIX)
 MEASURE_DB ?= $(FLOW_BUILD)/final.odb
 SCAN_DB ?= $(FLOW_BUILD)/stitch.odb
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
@@ -442,7 +472,7 @@ measure-fails: clock-report-fails area-report-fails scan-sim-fails xcheck-fails
 # passes, and equiv-fails must see the difference in a netlist with one
 # gate changed by tests/cases/equiv_gate_swap.tcl.
 include tools/equiv.mk
-EQUIV_BUILD := build/equiv
+EQUIV_BUILD := build/equiv$(GRADE_SUFFIX)
 
 .PHONY: equiv equiv-fails
 
@@ -473,15 +503,19 @@ SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck
 # with its checks, the equivalence of its netlist with the RTL, and the
 # early sign-off of the placed design. Each step runs even when one before
 # it failed; the last line counts them.
-CI_STEPS := ci-function ci-flow equiv signoff-early
+CI_STEPS := ci-function ci-grade ci-flow equiv signoff-early
 
-.PHONY: ci ci-function model
+.PHONY: ci ci-function ci-grade model
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# The 1.25 GHz grade's configuration, design description and testbench
+ci-grade:
+	signoff run signoff/$(DESIGN)_1250.toml --only lock,design,bench --out build/signoff/ci_grade_1250
 
 # Protocol models, outside CI
 model:

@@ -18,8 +18,11 @@ foreach vt {R L SL} {
   lappend FILL_CELLS FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# Skew schedule and clock cells
+# Skew schedule of the grade, and clock cells
 set SKEW_SCHEDULE constraints/skew_schedule.tsv
+if {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""} {
+  set SKEW_SCHEDULE $::env(SKEW_SCHEDULE)
+}
 set CLOCK_BUFFERS {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set CLOCK_ROOT_BUFFER BUFx24_ASAP7_75t_L
 

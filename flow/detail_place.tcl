@@ -20,6 +20,11 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# Run the grade's own timing steps on the legal placement
+if {[info exists DETAIL_PLACE_TIMING_TCL]} {
+  source $DETAIL_PLACE_TIMING_TCL
+}
+
 # Timing at the slow corner in functional mode
 estimate_parasitics -placement
 set reports $RESULTS_DIR/reports

@@ -8,6 +8,7 @@ source scripts/view_ports.tcl
 set corner $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
 set header $::env(HANDOFF_HEADER)
+set view $::env(HANDOFF_NAME)
 
 # Libraries of this corner alone. With both loaded, the fast view would
 # take the slow clock-to-output and hide hold misses at the top.
@@ -18,16 +19,15 @@ foreach file [concat $libraries $ADDITIONAL_LIBS] {
 read_db $RESULTS_DIR/final.odb
 
 # Constraints without the driving cells, which the timing model would
-# otherwise count into every arc from an input
-set source [open $SDC_FILE]
-set views_sdc $handoff/loggia_mdi_views.sdc
+# otherwise count into every arc from an input, and with the budgets of
+# the period as numbers
+set views_sdc $handoff/${view}_views.sdc
 set copy [open $views_sdc w]
-while {[gets $source line] >= 0} {
-  if {![string match set_driving_cell* $line]} {
-    puts $copy $line
+foreach command [sdc_resolved $SDC_FILE] {
+  if {![string match set_driving_cell* $command]} {
+    puts -nonewline $copy $command
   }
 }
-close $source
 close $copy
 set ::clock_tree_built 1
 read_sdc $views_sdc
@@ -40,12 +40,12 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_via_resistance
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-write_spef $handoff/loggia_mdi_$corner.spef
-read_spef $handoff/loggia_mdi_$corner.spef
+write_spef $handoff/${view}_$corner.spef
+read_spef $handoff/${view}_$corner.spef
 
 # Skew schedule as built: the mean arrival at the registers of each clock,
 # then each scheduled macro with its offset from that mean
-set schedule [open $handoff/loggia_mdi_skew_$corner.tsv w]
+set schedule [open $handoff/${view}_skew_$corner.tsv w]
 puts $schedule "# Skew schedule at the $corner corner as built, in ps"
 puts $schedule "sinks\tclock\tarrival_ps\toffset_ps\tplan_ps\tpath"
 set means {}
@@ -77,8 +77,8 @@ close $schedule
 # Timing model of this corner. The writer counts the derates into the
 # setup and hold arcs but not into the delay arcs, which the top derates
 # as it does its own cells.
-set model $handoff/loggia_mdi_$corner.lib
-write_timing_model -library_name loggia_mdi_$corner $model
+set model $handoff/${view}_$corner.lib
+write_timing_model -library_name ${view}_$corner $model
 set file [open $model]
 set text [read $file]
 close $file
@@ -203,7 +203,7 @@ close $file
 # Abstract and netlist, once. The abstract blocks every layer that the
 # block uses over its whole area, so that the top keeps out of it.
 if {$corner eq "slow"} {
-  set lef $handoff/loggia_mdi.lef
+  set lef $handoff/$view.lef
   write_abstract_lef -bloat_occupied_layers $lef
   set file [open $lef]
   set text [read $file]
@@ -211,5 +211,12 @@ if {$corner eq "slow"} {
   set file [open $lef w]
   puts -nonewline $file [headed $text $header "#" ""]
   close $file
-  write_verilog -remove_cells $FILL_CELLS $handoff/loggia_mdi.v
+  write_verilog -remove_cells $FILL_CELLS $handoff/$view.v
+
+  # Functional constraints of the grade, with the budgets as numbers
+  set copy [open $handoff/func.sdc w]
+  foreach command [sdc_resolved $SDC_FILE] {
+    puts -nonewline $copy $command
+  }
+  close $copy
 }

@@ -6,6 +6,11 @@ open_stage pdn
 
 set_dont_use $DONT_USE_CELLS
 
+# Run the grade's own steps ahead of global placement
+if {[info exists PLACE_SETUP_TCL]} {
+  source $PLACE_SETUP_TCL
+}
+
 set options [list -density $PLACE_DENSITY]
 if {$GPL_TIMING_DRIVEN} {
   lappend options -timing_driven

@@ -48,3 +48,8 @@ set GPL_ROUTABILITY_DRIVEN 1
 
 # Detailed placement
 set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
+
+# Settings of a speed grade that has its own
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/settings_$::env(FLOW_GRADE).tcl
+}

@@ -11,7 +11,8 @@ proc setting {name default} {
   }
   return $default
 }
-set lef [setting VIEWS_LEF build/handoff/loggia_mdi.lef]
+set view [setting VIEWS_NAME loggia_mdi]
+set lef [setting VIEWS_LEF build/handoff/$view.lef]
 set folder [setting VIEWS_DIR build/views_check]
 set route_seconds [setting VIEWS_ROUTE_SECONDS 1200]
 puts "placing $lef in an empty top"

@@ -11,12 +11,13 @@ proc setting {name default} {
   }
   return $default
 }
+set view [setting VIEWS_NAME loggia_mdi]
 set corner [setting VIEWS_CORNER slow]
 set folder [setting VIEWS_DIR build/views_check]
 set handoff [setting VIEWS_HANDOFF build/handoff]
-set model [setting VIEWS_LIB $handoff/loggia_mdi_$corner.lib]
-set views_sdc [setting VIEWS_SDC $handoff/loggia_mdi_views.sdc]
-set skew [setting VIEWS_SKEW $handoff/loggia_mdi_skew_$corner.tsv]
+set model [setting VIEWS_LIB $handoff/${view}_$corner.lib]
+set views_sdc [setting VIEWS_SDC $handoff/${view}_views.sdc]
+set skew [setting VIEWS_SKEW $handoff/${view}_skew_$corner.tsv]
 # Setup must be met at the slow corner and hold at the fast one
 set required [dict get {slow setup fast hold} $corner]
 puts "timing $model at the top, $corner corner"

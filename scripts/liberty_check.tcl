@@ -12,11 +12,12 @@ proc setting {name default} {
   }
   return $default
 }
+set view [setting VIEWS_NAME loggia_mdi]
 set corner [setting VIEWS_CORNER slow]
 set side [setting VIEWS_SIDE flat]
 set folder [setting VIEWS_DIR build/views_check]
 set handoff [setting VIEWS_HANDOFF build/handoff]
-set views_sdc [setting VIEWS_SDC $handoff/loggia_mdi_views.sdc]
+set views_sdc [setting VIEWS_SDC $handoff/${view}_views.sdc]
 set flat_arcs $folder/arcs_flat_$corner.tsv
 puts "measuring the $side timing at the $corner corner"
 
@@ -153,7 +154,7 @@ if {$side eq "flat"} {
 }
 
 # Model side: the block's Liberty in a top of its own
-set model [setting VIEWS_LIB $handoff/loggia_mdi_$corner.lib]
+set model [setting VIEWS_LIB $handoff/${view}_$corner.lib]
 puts "reading $model"
 read_liberty $model
 set top $folder/liberty_top_$corner.v

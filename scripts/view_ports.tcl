@@ -208,3 +208,32 @@ proc path_pessimism {args} {
   }
   return [expr {abs($value)}]
 }
+
+# Commands of an SDC file with the period's budgets as numbers. The
+# variables that the file sets to a number are put in where they are
+# used, and the commands that set them are left out.
+proc sdc_resolved {path} {
+  set values [interp create]
+  $values eval {proc unknown {args} {return ""}}
+  set builtin [$values eval {info vars}]
+  set resolved {}
+  foreach command [sdc_commands $path] {
+    $values eval $command
+    set name [lindex [regexp -inline {^\S+} $command] 0]
+    if {$name in {if set} && [regexp {^(if|set)\s.*(core_period|expr)} $command]} {
+      continue
+    }
+    foreach variable [lsort -decreasing [$values eval {info vars}]] {
+      if {$variable in $builtin || [$values eval [list array exists $variable]]} {
+        continue
+      }
+      set value [$values eval [list set $variable]]
+      if {[string is integer -strict $value]} {
+        regsub -all "\\\$$variable\\M" $command $value command
+      }
+    }
+    lappend resolved $command
+  }
+  interp delete $values
+  return $resolved
+}

@@ -78,5 +78,9 @@ committed = "views/loggia_mdi.lef"
 built = "build/handoff/loggia_mdi.lef"
 
 [[rebuilt]]
-committed = "views/loggia_mdi_*.lib"
-built = "build/handoff/loggia_mdi_*.lib"
+committed = "views/loggia_mdi_slow.lib"
+built = "build/handoff/loggia_mdi_slow.lib"
+
+[[rebuilt]]
+committed = "views/loggia_mdi_fast.lib"
+built = "build/handoff/loggia_mdi_fast.lib"

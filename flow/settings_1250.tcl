@@ -1,0 +1,1 @@
+# Settings of the 1.25 GHz grade
