@@ -38,7 +38,7 @@ export FLOW_GRADE SKEW_SCHEDULE
 CORNER_FILES := flow/corners.tcl $(SKEW_SCHEDULE)
 LOGS := $(FLOW_BUILD)/logs
 
-.PHONY: all synth floorplan scan pdn place stitch detail-place cts shift-balance route eco finish gds layout-picture handoff signoff flow ci-flow \
+.PHONY: all synth floorplan scan pdn place stitch detail-place cts shift-balance global-route route eco finish gds layout-picture handoff signoff flow ci-flow \
         check-flow check-flow-fails check-floorplan check-floorplan-fails signoff-early clean-flow FORCE
 
 all: detail-place
@@ -85,6 +85,8 @@ $(eval $(call layout_stage,detail_place,$(FLOW_BUILD)/stitch.odb))
 $(eval $(call layout_stage,cts,$(FLOW_BUILD)/detail_place.odb $(CORNER_FILES)))
 $(eval $(call layout_stage,shift_balance,$(FLOW_BUILD)/cts.odb $(CORNER_FILES) constraints/shift.sdc))
 $(eval $(call layout_stage,route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
+# Global route alone, beside the routing stage, to judge a layout
+$(eval $(call layout_stage,global_route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
 
 # Post-route ECO: two rounds and a report, each a session of its own
 $(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc,$(LAYOUT) period $(CORE_CLK_PERIOD)))
@@ -159,6 +161,7 @@ detail-place: $(FLOW_BUILD)/detail_place.odb
 cts: $(FLOW_BUILD)/cts.odb
 shift-balance: $(FLOW_BUILD)/shift_balance.odb
 route: $(FLOW_BUILD)/route.odb
+global-route: $(FLOW_BUILD)/global_route.odb
 eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -344,7 +347,7 @@ KIT_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/
 MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
 MEASURE_LINES := '^(PASS|FAIL|NOTE|  |measuring|parasitics|schedule|applying|moved|clock|area|placed|counting|chain|scan|tracing|wrote build|Error)'
 
-.PHONY: path-groups measure measure-fails clock-report clock-report-fails area-report area-report-fails \
+.PHONY: path-groups placed-timing global-route-timing measure measure-fails clock-report clock-report-fails area-report area-report-fails \
         scan-sim scan-sim-fails xcheck xcheck-fails
 
 $(MEASURE_BUILD):
@@ -448,6 +451,23 @@ path-groups: $(MEASURE_DB) | $(MEASURE_BUILD)
 	@MEASURE_DB=$(MEASURE_DB) $(LAYOUT) -log $(MEASURE_BUILD)/path_groups.log scripts/path_groups.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(MEASURE_BUILD)/path_groups.log; exit 1; }
 	@grep -E '^[a-zA-Z0-9 -]+: ' $(MEASURE_BUILD)/path_groups.log | grep -v -E '^(read|generated|\[)'
+
+# Worst slack, total negative slack and failing endpoints of each path
+# group on the placed design at SS, with the scheduled macro offsets, for
+# the run records; it judges nothing
+PLACED_DB ?= $(FLOW_BUILD)/detail_place.odb
+placed-timing: $(PLACED_DB) | $(MEASURE_BUILD)
+	@MEASURE_DB=$(PLACED_DB) MEASURE_REPORT=$(MEASURE_BUILD)/placed_timing.rpt \
+	  $(LAYOUT) -log $(MEASURE_BUILD)/placed_timing.log scripts/placed_timing.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(MEASURE_BUILD)/placed_timing.log; exit 1; }
+	@grep -E '^(schedule|measuring)' $(MEASURE_BUILD)/placed_timing.log; cat $(MEASURE_BUILD)/placed_timing.rpt
+
+# The same groups with the clock tree, on global routes
+global-route-timing: $(FLOW_BUILD)/global_route.odb | $(MEASURE_BUILD)
+	@MEASURE_DB=$(FLOW_BUILD)/global_route.odb MEASURE_WIRES=global MEASURE_REPORT=$(MEASURE_BUILD)/global_route_timing.rpt \
+	  $(LAYOUT) -log $(MEASURE_BUILD)/global_route_timing.log scripts/placed_timing.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(MEASURE_BUILD)/global_route_timing.log; exit 1; }
+	@grep -E '^measuring' $(MEASURE_BUILD)/global_route_timing.log; cat $(MEASURE_BUILD)/global_route_timing.rpt
 
 # SRAM contents at power-up: the bench on the final netlist from all-ones
 # and random SRAM words, with the clear sweep checked in every macro.

@@ -76,6 +76,25 @@ proc read_schedule {} {
   return $rows
 }
 
+# Give each scheduled macro its offset as the latency of its clock pin,
+# for timing with ideal clocks ahead of the tree
+proc set_schedule_latency {} {
+  set block [ord::get_db_block]
+  foreach row [read_schedule] {
+    lassign $row pattern clock offset
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        set_clock_latency $offset [get_pins [$inst getName]/clk]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      puts [format "schedule: %d macros %s at %+d ps" $count $pattern $offset]
+    }
+  }
+}
+
 # Clock arrival at a pin at one corner, midway between early and late
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
