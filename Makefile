@@ -120,12 +120,12 @@ doc/layout.png: $(FLOW_BUILD)/final.odb flow/layout_image.py | $(LOGS)
 # Each view's header names the last commit of the layout's sources, so
 # that a view rebuilt from the same sources reads as its committed copy.
 # The views of a grade carry its name, and their header names the last
-# commit of the layout sources of that grade: the files of other grades
-# are left out.
+# commit of the layout sources of that grade. The files of other grades
+# and the global route trial, which feeds no view, are left out.
 HANDOFF := build/handoff$(GRADE_SUFFIX)
 VIEWS := views
 VIEW := $(CONFIG)
-VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk \
+VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk ':!flow/global_route.tcl' \
   $(foreach grade,$(filter-out $(GRADE),$(GRADES)),':!*_$(grade).*')
 VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
 VIEW_CHANGES = $(if $(shell git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null), with uncommitted changes)

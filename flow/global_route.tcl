@@ -17,9 +17,23 @@ estimate_parasitics -global_routing
 puts "global route: slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
 clock_report $reports/global_route_clocks.rpt
 slack_report $reports/global_route_slack.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -digits 1 \
   > $reports/global_route_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $reports/global_route_paths.rpt
+report_design_area
+
+# Repair on the global routes as the routing stage does, and time again
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 3
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "global route after repair: slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
+slack_report $reports/global_route_repaired_slack.rpt
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+  > $reports/global_route_repaired_paths.rpt
 report_design_area
 
 save_stage global_route
