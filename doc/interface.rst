@@ -186,6 +186,30 @@ The MAC and stash budgets count from the mean clock arrival at the block's port
 registers. The AXI4-Lite budgets count from the edge at the ``cfg_clk_out`` pin, so an
 output of the block is valid at its pin at most 1,032 ps after that edge.
 
+The budgets in the table are those of release 1.1, with ``core_clk`` at 941 ps. The
+1.25 GHz grade keeps each budget's share of its own clock's period, as below. Its
+AXI4-Lite outputs are valid at the pin at most 880 ps after the ``cfg_clk_out`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - release 1.1, 941 ps
+     - 1.25 GHz grade, 800 ps
+   * - ``rxN_*`` inputs (40% of ``mac_clk``)
+     - 1,020 ps
+     - 1,020 ps
+   * - ``stash_*`` outputs (55% of ``core_clk``)
+     - 515 ps
+     - 440 ps
+   * - ``stash_ready`` (50% of ``core_clk``)
+     - 470 ps
+     - 400 ps
+   * - ``axil_*`` each way (45% of ``cfg_clk_out``)
+     - 850 ps
+     - 720 ps
+
 Receive ports
 -------------
 
@@ -627,17 +651,41 @@ copies pass. A gap fill makes one, because while a copy fills a gap (it passes a
 fill), the other copy passes the packets after the gap. Two copies that arrive less than a packet
 apart can also make one, with no fill or gap recorded. The block serves the lanes pair
 first, at the filter and at the staging buffer (see `Requests that meet`_), so each pair
-gets at least half of the 531.25 million lookups and lines a second whatever the other
-pair does, and an overlap on one pair never costs the other pair a beat.
+gets at least half of the block's lookups and lines whatever the other pair does, and an
+overlap on one pair never costs the other pair a beat.
 
-When no message of the pair is shorter than 24 bytes, the pair absorbs an overlap of any
-length. A feed whose messages only average 24 bytes or more is not enough, because a run
-of shorter messages counts as below. Otherwise, with every beat valid on all four ports,
-the pair absorbs an overlap in which the lane that runs out of passed messages first
-passes at most 9 messages, of any length. For a gap fill, that is the total of the fill
-packets that the copy behind passes one after another, not each fill packet alone. The
-pair then needs up to about 2 µs before the next overlap has the same room.
-:doc:`specification` derives these figures.
+When no message of the pair is shorter than the length in the table below, the pair
+absorbs an overlap of any length. A feed whose messages only average that length or more
+is not enough, because a run of shorter messages counts as below. Otherwise, with every
+beat valid on all four ports, the pair absorbs an overlap in which the lane that runs out
+of passed messages first passes at most the bound in the table, of messages of any
+length. For a gap fill, that is the total of the fill packets that the copy behind passes
+one after another, not each fill packet alone. The pair then needs up to the recovery
+time in the table before the next overlap has the same room. These figures depend on the
+``core_clk`` period, and :doc:`specification` derives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - release 1.1, 941 ps
+     - 1.25 GHz grade, 800 ps
+   * - lookups and lines of the block
+     - 531.25 million a second
+     - 625 million a second
+   * - lookups and lines for each pair, at least
+     - 265.6 million a second
+     - 312.5 million a second
+   * - shortest message with which a pair absorbs any overlap
+     - 24 bytes
+     - 20 bytes
+   * - overlap bound
+     - 9 messages
+     - 14 messages
+   * - recovery after an overlap at the bound
+     - about 2 µs
+     - about 0.2 µs
 
 Beyond that bound, a lane of the pair finds its input FIFO full and loses the frame that
 it is receiving, as when a beat finds the FIFO full at any other time (see `Resets`_).
@@ -1018,16 +1066,24 @@ cleared only by ``core_rst_n``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 48 18 18
 
    * - reset
      - minimum length
+     - at 941 ps
+     - at 800 ps
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles and 4 ``mac_clk`` cycles, whichever is longer
+     - 15.1 ns, 16 ``core_clk`` cycles
+     - 12.8 ns, 16 ``core_clk`` cycles
    * - ``mac_rst_n``
      - 4 ``mac_clk`` cycles and 16 ``core_clk`` cycles, whichever is longer
+     - 15.1 ns, 16 ``core_clk`` cycles
+     - 12.8 ns, 16 ``core_clk`` cycles
    * - ``cfg_rst_n``
      - 8 ``cfg_clk_out`` cycles
+     - 15.1 ns
+     - 12.8 ns
 
 ``cfg_clk_out`` does not run during a core reset. When you assert ``cfg_rst_n`` and
 ``core_rst_n`` together, hold both for the longer minimum. The configuration logic then

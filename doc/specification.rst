@@ -424,6 +424,101 @@ another in the cycle before. A long message whose ID arrived while the lane was 
 for the MAC has its filter result by the time it completes. The worst case is a short
 message looked up only at its last beat. The measured worst case is in `Verification`_.
 
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade runs the same RTL with ``core_clk`` at 800 ps and ``cfg_clk`` and
+``cfg_clk_out`` at 1,600 ps. ``mac_clk`` stays at 2,560 ps. Figures that count only core
+cycles do not change (the 12-cycle latency bound, the arbiter's and the filter's pipelines,
+the reset lengths in cycles). Figures that set core cycles against the MAC's rate change as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.1, 941 ps
+     - grade, 800 ps
+   * - MAC beat, in core cycles
+     - 2.72
+     - 3.20
+   * - arbiter requests from four lanes of shortest frames, against 0.5
+     - 0.37 a cycle
+     - 0.31 a cycle
+   * - filter and injector, one message every two core cycles
+     - 531.25 million a second
+     - 625 million a second
+   * - margin over the two unique feeds (520.8 million a second)
+     - 2%
+     - 20%
+   * - lookups for a pair that keeps asking
+     - at least 265.6 million a second
+     - at least 312.5 million a second
+   * - lookups for each lane in an overlap, one every 8 core cycles
+     - at least 132.8 million a second, every 7.53 ns
+     - at least 156.3 million a second, every 6.40 ns
+   * - growth of each lane's backlog, 12-byte messages
+     - 1.531 bytes a ns
+     - 1.250 bytes a ns
+   * - full flag's lag of three ``mac_clk`` cycles, in core cycles
+     - 8.2, two lookups at most
+     - 9.6, two lookups at most
+   * - room that the lane can count on
+     - 112 bytes
+     - 112 bytes
+   * - time until that room is full
+     - 73 ns
+     - 90 ns
+   * - lookups for each lane in that time
+     - 9.7
+     - 14.0
+   * - backlog growth for each message of the lane that runs out first
+     - 11.5 bytes
+     - 8.0 bytes
+   * - overlap bound
+     - 9 messages
+     - 14 messages
+   * - shortest message with which a pair absorbs any overlap
+     - 24 bytes
+     - 20 bytes
+   * - spare rate of a pair over one feed of 12-byte messages
+     - 5.2 million a second
+     - 52.1 million a second
+   * - recovery after an overlap at the bound
+     - about 2 µs
+     - about 0.2 µs
+   * - latency bound, 12 core cycles
+     - 11.3 ns
+     - 9.6 ns
+   * - ``core_rst_n`` and ``mac_rst_n`` minimum, 16 ``core_clk`` cycles, at least 4
+       ``mac_clk`` cycles
+     - 15.1 ns, 5.9 ``mac_clk`` cycles
+     - 12.8 ns, 5.0 ``mac_clk`` cycles
+   * - ``cfg_rst_n`` minimum, 8 ``cfg_clk_out`` cycles
+     - 15.1 ns
+     - 12.8 ns
+
+The grade's figures follow the derivations of `Throughput`_ and `Gap fills`_ with a core
+cycle of 0.8 ns. The filter takes a message every 1.6 ns, 625 million a second. In an
+overlap each lane of the pair gets a lookup every 6.40 ns, 1.875 bytes a ns of 12-byte
+messages against the 3.125 bytes a ns that its port brings, so its backlog grows by 1.250
+bytes a ns. The full flag's lag of 7.68 ns is 9.6 core cycles, in which the lane still gets
+at most two lookups, so the room stays 112 bytes. For every message of the lane that runs
+out first, each backlog grows by at most 1.250 x 6.40 = 8.0 bytes, and 112 / 8.0 = 14.0, so
+the pair absorbs an overlap of 14 messages. Note that this leaves no byte to spare, where
+the 9 messages of release 1.1 leave 8 bytes. Fourteen 12-byte messages take 54 ns on the
+wire. A 20-byte message every 6.40 ns takes exactly the 3.125 bytes a ns that a port brings,
+which sets the shortest message with which the pair absorbs an overlap of any length. After
+an overlap at the bound the other lane holds up to 9.3 extra messages of 12 bytes, which the
+pair's spare rate of 312.5 less 260.4 million a second works off within about 0.2 µs.
+
+Each reset must clear the same flops and handshakes in the same number of edges, so its
+minimum length in cycles is unchanged. For ``core_rst_n`` and ``mac_rst_n``, 16 ``core_clk``
+cycles are still longer than the 4 ``mac_clk`` cycles (10.24 ns) that the lane FIFOs need,
+so 16 core cycles remain the minimum. ``cfg_rst_n`` needs 8 ``cfg_clk_out`` cycles at either
+period.
+
 Sizes and margins
 -----------------
 
@@ -587,28 +682,47 @@ Verification
 The feed arbitration is model-checked before its RTL (see :doc:`protocol_models`). The
 self-checking testbench is written from :doc:`interface` and this document, not from the
 RTL. It runs in Verilator, and each run prints the figures that the sign-off limits
-bound. These are the figures of the testbench at commit dcb8217.
+bound. The results at 941 ps are those of the testbench at commit dcb8217, and the testbench
+that serves both grades prints the same figures and counts at that period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 34 14 32
+   :widths: 18 30 12 22 18
 
    * - run
      - figure
      - limit
-     - result
+     - result at 941 ps
+     - result at 800 ps
    * - ``+test=workload``
      - ``lost_beats``, every beat valid on all four ports
+     - 0
      - 0
      - 0
    * - ``+test=latency``
      - ``latency_cycles``, uncontended, worst case
      - at most 12
      - 11, a short first message
+     - 11
    * - ``+test=saturation``
      - ``message_interval_cycles``, filter kept busy
      - at most 2.0
      - 2.000
+     - 2.000
+
+The testbench takes the period from ``+period_ns`` and derives from it the stimulus that
+depends on it. Each run prints what it reached:
+
+- the gap fill inside the bound (9 messages at 941 ps, 14 at 800 ps) and the fill of four
+  times the bound beyond it, from the derivation in `The 1.25 GHz grade`_;
+- the frame lengths with which four ports, or the three busy lanes of the FIFO and reset
+  cases, offer at least 5% more than the filter takes (5 to 6 messages a frame for
+  saturation at 941 ps and 8 to 9 at 800 ps, about 569 and 676 million messages a second);
+- the slow packet behind which short frames pile up, sized so that the lane's backlog
+  lasts as long as at 941 ps;
+- the MAC and core reset sweeps, which span the same time of a frame at either period;
+- the MAC resets in a flood of short frames, of which one is aimed at each alignment with
+  the staging grants that the fixed offsets missed.
 
 The other runs are ``arbitration``, ``filter``, ``rings``, ``errors``, ``config``,
 ``resets`` and ``lanes``, and every run passes its own checks at that commit. Between them they cover

@@ -11,6 +11,7 @@ module loggia_mdi_tb;
   string test_name = "workload";
   int seed = 1;
   real core_period = 0.941;
+  int period_ps = 941;
   real mac_period = 2.56;
   real mac_phase = 0.3137;
   int errors = 0;
@@ -85,6 +86,7 @@ module loggia_mdi_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.941;
     end
+    period_ps = int'(core_period * 1000.0);
     mac_phase = 0.3137 + 0.000123 + 0.0371 * (seed % 17);
     forever begin
       #(core_period / 2.0);
@@ -392,17 +394,23 @@ module loggia_mdi_tb;
     return reads_asked;
   endfunction
 
+  // The callers below wait on each change of a count. A wait on a condition with a local ticket
+  // is evaluated by the simulator at every step, which made the runs five times slower.
   task automatic axil_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                             input int order = 0, input int hold = 0);
     int ticket;
     ticket = ask_write(address, data, strobe, order, hold);
-    wait (writes_done >= ticket);
+    while (writes_done < ticket) begin
+      @(writes_done);
+    end
   endtask
 
   task automatic axil_read(input logic [15:0] address, output logic [31:0] data, input int hold = 0);
     int ticket;
     ticket = ask_read(address, hold);
-    wait (reads_done >= ticket);
+    while (reads_done < ticket) begin
+      @(reads_done);
+    end
     data = read_results.pop_front();
   endtask
 
@@ -800,7 +808,9 @@ module loggia_mdi_tb;
     operations.push_back(op);
     operations_asked++;
     ticket = operations_asked;
-    wait (operations_done >= ticket);
+    while (operations_done < ticket) begin
+      @(operations_done);
+    end
   endtask
 
   initial begin
@@ -934,6 +944,41 @@ module loggia_mdi_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // stimulus from the clock period
+
+  // messages a ns that the filter takes, one every two core cycles
+  function automatic real filter_rate();
+    return 1.0 / (2.0 * core_period);
+  endfunction
+
+  // Messages a ns that one port offers with back-to-back frames of fewest to most 12-byte
+  // messages, one frame in four with a VLAN tag, as queue_pair_traffic sends them
+  function automatic real port_rate(input int fewest, input int most);
+    real messages;
+    real beats;
+    messages = 0.0;
+    beats = 0.0;
+    for (int count = fewest; count <= most; count++) begin
+      int bytes;
+      bytes = ETHERNET_BYTES + IP_BYTES + UDP_BYTES + SESSION_BYTES + 12 * count;
+      messages += count;
+      beats += 0.75 * ((bytes + 7) / 8) + 0.25 * ((bytes + VLAN_BYTES + 7) / 8);
+    end
+    return messages / (beats * mac_period);
+  endfunction
+
+  // Frames of fewest to most messages, lengthened until each port offers at least 5% more than
+  // its quarter of the filter's rate, so that the filter and not the ports sets the pace
+  function automatic int busy_lengthening(input int fewest, input int most);
+    int extra;
+    extra = 0;
+    while (port_rate(fewest + extra, most + extra) < 1.05 * filter_rate() / 4.0) begin
+      extra++;
+    end
+    return extra;
+  endfunction
+
+  // -------------------------------------------------------------------------
   // continuous traffic
 
   bit draining = 1'b0;
@@ -1036,8 +1081,13 @@ module loggia_mdi_tb;
   endtask
 
   // Messages of 12 bytes that the copy behind may pass in a gap fill, the fill packets that it
-  // passes one after another counted together, from the specification's bound
-  localparam int GAP_FILL_BOUND = 9;
+  // passes one after another counted together, derived as the specification derives its bound.
+  // In an overlap each lane of the pair gets a lookup every 8 core cycles while its port brings
+  // 3.125 bytes a ns, so its backlog grows by 25 times the period less 12 bytes for every
+  // message, against 112 bytes of room. Integer picoseconds keep 800 ps at exactly 14.
+  function automatic int gap_fill_bound();
+    return 112000 / (25 * period_ps - 12000);
+  endfunction
 
   // workload: every beat valid on all four ports, A/B copies with skew, and a gap fill inside the
   // bound on pair 0
@@ -1051,6 +1101,8 @@ module loggia_mdi_tb;
     logic [31:0] shadowed;
     packets = 0;
     messages = 0;
+    $display("workload: in an overlap each lane of a pair gets a lookup every %0.2f ns, so the bound is %0d messages",
+             8.0 * core_period, gap_fill_bound());
     reset_all();
     configure_block(4096, 48);
     group_start();
@@ -1059,7 +1111,7 @@ module loggia_mdi_tb;
     fork
       drain_loop();
     join_none
-    queue_pair_traffic(0, 1, 5, 3000, 10, 1'b0, 7'h10, frames_sent, packets, messages, 1, 60, 20, GAP_FILL_BOUND);
+    queue_pair_traffic(0, 1, 5, 3000, 10, 1'b0, 7'h10, frames_sent, packets, messages, 1, 60, 20, gap_fill_bound());
     queue_pair_traffic(2, 3, -11, 3000, 10, 1'b0, 7'h30, frames_sent, packets, messages, 1, 60);
     settle(80);
     draining = 1'b0;
@@ -1145,7 +1197,7 @@ module loggia_mdi_tb;
     fork
       drain_loop();
     join_none
-    queue_pair_traffic(0, 1, 5, 700, 0, 1'b1, 7'h18, frames_sent, packets, messages, 1, 60, 4, 4 * GAP_FILL_BOUND);
+    queue_pair_traffic(0, 1, 5, 700, 0, 1'b1, 7'h18, frames_sent, packets, messages, 1, 60, 4, 4 * gap_fill_bound());
     queue_pair_traffic(2, 3, -11, 700, 10, 1'b0, 7'h38, frames_sent, packets, messages, 1, 60);
     settle(80);
     draining = 1'b0;
@@ -1243,8 +1295,9 @@ module loggia_mdi_tb;
     stash_record_t records[$];
     int fewest;
     int most;
-    fewest = 5;
-    most = 6;
+    longint beats;
+    fewest = 5 + busy_lengthening(5, 6);
+    most = fewest + 1;
     void'($value$plusargs("fewest=%d", fewest));
     void'($value$plusargs("most=%d", most));
     packets = 0;
@@ -1255,6 +1308,14 @@ module loggia_mdi_tb;
     for (int l = 0; l < NUM_LANES; l++) begin
       queue_pair_traffic(l, -1, 0, 1800, 0, 1'b1, 7'h08 + 7'(8 * l), frames_sent, packets, messages, fewest, most);
     end
+
+    // offered rate, from the beats queued on the four ports
+    beats = 0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      beats += lane_feed::beats[l].size();
+    end
+    $display("saturation: frames of %0d to %0d messages offer %0.1f million messages a second, the filter takes %0.1f million",
+             fewest, most, 1000.0 * NUM_LANES * messages / (beats * mac_period), 1000.0 * filter_rate());
     window_start = core_edges + 700;
     wait_core(700);
     reg_read(FILTER_BASE + 16'(UNIT_COUNTER0), lookups_start);
@@ -2675,6 +2736,15 @@ module loggia_mdi_tb;
     end
   endfunction
 
+  // Core cycles that span as much time at the bench's period as a number of them did at 941 ps,
+  // rounded up or to the nearest
+  function automatic int cycles_of_release(input int cycles, input bit nearest = 1'b0);
+    return (cycles * 941 + (nearest ? period_ps / 2 : period_ps - 1)) / period_ps;
+  endfunction
+
+  // how far the MAC resets reached before a sequence and after a frame's end, in core edges
+  longint sweep_reach [2] = '{-1000, -1000};
+
   // mac_rst_n alone, k core cycles into a frame on every lane, so that the arbiter may hold an
   // open packet of each lane at the reset
   task automatic mac_reset_case(input int k);
@@ -2707,7 +2777,17 @@ module loggia_mdi_tb;
       wait_mac(1);
     end
     foreach (cut[i]) begin
+      longint sequence_read;
+      longint end_read;
       classify_cut(cut[i], fall_edge);
+      sequence_read = read_edge(cut[i].frame, (cut[i].frame.check_byte - 2) / 8);
+      end_read = read_edge(cut[i].frame, cut[i].frame.beat_count() - 1);
+      if (sequence_read >= 0 && sequence_read - (fall_edge + LANE_RESET_EDGES) > sweep_reach[0]) begin
+        sweep_reach[0] = sequence_read - (fall_edge + LANE_RESET_EDGES);
+      end
+      if (end_read >= 0 && fall_edge + LANE_RESET_EDGES - end_read > sweep_reach[1]) begin
+        sweep_reach[1] = fall_edge + LANE_RESET_EDGES - end_read;
+      end
     end
     group_finish();
     for (int l = 0; l < NUM_LANES; l++) begin
@@ -3046,7 +3126,7 @@ module loggia_mdi_tb;
   // exactly one frame, whatever abort it owed before. With cut_packet the reset falls while the
   // slow packet's last beats arrive instead, so that the packet is revoked while lines of it
   // still wait in the lane.
-  task automatic flood_reset_case(input int lane, input int offset, input bit cut_packet);
+  task automatic flood_reset_case(input int lane, input int offset, input bit cut_packet, input bit aimed = 1'b0);
     longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
     longint packets;
     longint message_count;
@@ -3064,13 +3144,16 @@ module loggia_mdi_tb;
     stream_packet packet_item;
     stash_record_t records[$];
     string where;
+    int extra;
+    extra = busy_lengthening(6, 8);
     packets = 0;
     message_count = 0;
     consume_rings();
     group_start();
     for (int l = 0; l < NUM_LANES; l++) begin
       if (l != lane) begin
-        queue_pair_traffic(l, -1, 0, 140, 0, 1'b1, 7'h40 + 7'(4 * l), frames_sent, packets, message_count, 6, 8);
+        queue_pair_traffic(l, -1, 0, 140, 0, 1'b1, 7'h40 + 7'(4 * l),
+                           frames_sent, packets, message_count, 6 + extra, 8 + extra);
       end
     end
     lane_feed::push_idle(lane, 20);
@@ -3091,14 +3174,17 @@ module loggia_mdi_tb;
     // Reset while the tenth short frame arrives, or while the slow packet's last beats arrive,
     // timed against the lane's lines. While the other three lanes keep the staging buffer busy,
     // the lane lets go of a line every 8 edges, so the next one leaves 8 edges after the one
-    // last seen at the stash port, and the reset acts offset edges after that.
-    if (cut_packet) begin
+    // last seen at the stash port, and the reset acts offset edges after that. An aimed reset
+    // in a flood is timed the same way from the sixth short frame on.
+    if (cut_packet || aimed) begin
       int seen;
       longint stashed;
-      wait_mac(20 + packet.beat_count() - 6);
+      longint give_up;
+      wait_mac(20 + packet.beat_count() + (cut_packet ? -6 : 6));
       seen = u_sink.received.size();
       stashed = -1;
-      while (stashed < 0) begin
+      give_up = core_edges + 64;
+      while (stashed < 0 && core_edges < give_up) begin
         @(posedge core_clk);
         #(0.1);
         for (int r = seen; r < u_sink.received.size(); r++) begin
@@ -3177,7 +3263,7 @@ module loggia_mdi_tb;
     for (int c = 0; c < LANE_COUNTERS; c++) begin
       lane_counter(lane, c, counts[c]);
     end
-    where = cut_packet ? "in a slow packet" : "in a flood";
+    where = cut_packet ? "in a slow packet" : aimed ? "aimed in a flood" : "in a flood";
     $display("resets: MAC reset %s on lane %0d at %0d: acts %0d edges after the nearest line left, %0d short frames after the release, %0d received, %0d aborted, packet %0d of %0d lines, revoked %0d",
              where, lane, offset, (nearest < 0) ? 99 : act_edge - nearest,
              remaining, counts[LANE_IGNORED], counts[LANE_ABORTED], packet_item.seen, packet_item.expected_count(),
@@ -3205,14 +3291,18 @@ module loggia_mdi_tb;
     reconfigure_small();
     next_three("after the first reset");
 
+    // The sweeps span the same stretch of a frame at every period, 34 core cycles at 941 ps. The
+    // MAC resets go on until one acts after a lane has read the last beat of its frame.
     $display("resets: MAC reset at each core cycle of a frame");
-    for (int k = 0; k < 34; k++) begin
+    for (int k = 0; k < 2 * cycles_of_release(34) && (k < cycles_of_release(34) || sweep_reach[1] < 1); k++) begin
       mac_reset_case(k);
     end
+    $display("resets: MAC resets from %0d edges before a lane read a sequence to %0d after a lane read a frame's last beat",
+             sweep_reach[0], sweep_reach[1]);
     check_counters("MAC resets");
     $display("resets: core reset at each beat of a frame");
     for (int k = 0; k < 12; k++) begin
-      core_reset_case(3 * k + k % 3);
+      core_reset_case(cycles_of_release(3 * k + k % 3, 1'b1));
     end
     $display("resets: configuration reset");
     for (int k = 0; k < 3; k++) begin
@@ -3243,6 +3333,17 @@ module loggia_mdi_tb;
     for (int offset = -1; offset <= 2; offset++) begin
       flood_reset_case(2, offset, 1'b1);
     end
+
+    // Where the lane's lines fall against the eight offsets depends on the period. Aim a reset
+    // at each alignment that they missed.
+    for (int p = 0; p < 4; p++) begin
+      if (!grant_phase_seen[0][p]) begin
+        flood_reset_case(2, p - 1, 1'b0, 1'b1);
+      end
+    end
+    $display("resets: alignments reached in a flood %0d%0d%0d%0d and in a slow packet %0d%0d%0d%0d, for -1, 0, 1 and 2 edges",
+             grant_phase_seen[0][0], grant_phase_seen[0][1], grant_phase_seen[0][2], grant_phase_seen[0][3],
+             grant_phase_seen[1][0], grant_phase_seen[1][1], grant_phase_seen[1][2], grant_phase_seen[1][3]);
     foreach (grant_phase_seen[c, p]) begin
       if (!grant_phase_seen[c][p]) begin
         string family;
@@ -3277,6 +3378,14 @@ module loggia_mdi_tb;
   int fifo_sessions = 0;
   logic [31:0] fifo_sequence [NUM_LANES] = '{32'd100, 32'd200, 32'd300, 32'd400};
 
+  // The lane under test gets a lookup every 8 core cycles and falls behind by what that takes
+  // beyond the 3.84 ns in which a 12-byte message arrives. Short frames pile up while it works
+  // that off, so the slow packet is sized to leave as long a backlog as the given count does at
+  // 941 ps.
+  function automatic int slow_packet_messages(input int messages);
+    return (messages * (8 * 941 - 3840) + (8 * period_ps - 3840) / 2) / (8 * period_ps - 3840);
+  endfunction
+
   // The other three lanes keep the filter busy, so that the lane under test falls behind while
   // a packet's messages wait for lookups. One-beat frames then queue behind that packet until
   // frame starts fill the timestamp FIFO or the beats fill the data FIFO, and the next ones are
@@ -3297,6 +3406,9 @@ module loggia_mdi_tb;
     frame_plan plan;
     stream_packet first_item;
     stream_packet last_item;
+    int extra;
+    extra = busy_lengthening(6, 8);
+    messages = slow_packet_messages(messages);
     packets = 0;
     message_count = 0;
     begin
@@ -3316,7 +3428,8 @@ module loggia_mdi_tb;
     group_start();
     for (int l = 0; l < NUM_LANES; l++) begin
       if (l != lane) begin
-        queue_pair_traffic(l, -1, 0, 260, 0, 1'b1, 7'(fifo_sessions % 96), frames_sent, packets, message_count, 6, 8);
+        queue_pair_traffic(l, -1, 0, 260, 0, 1'b1, 7'(fifo_sessions % 96),
+                           frames_sent, packets, message_count, 6 + extra, 8 + extra);
         fifo_sessions += 4;
       end
     end
@@ -3448,6 +3561,8 @@ module loggia_mdi_tb;
     logic [31:0] lookups_before;
     logic [31:0] lookups_after;
     int overrun[4] = '{1, 2, 1, 3};
+    int extra;
+    extra = busy_lengthening(6, 8);
     $display("lanes: messages past the UDP payload behind traffic");
     packets = 0;
     message_count = 0;
@@ -3457,7 +3572,8 @@ module loggia_mdi_tb;
       frame_plan plan;
       group_start();
       for (int l = 1; l < NUM_LANES; l++) begin
-        queue_pair_traffic(l, -1, 0, 24, 0, 1'b1, 7'h60 + 7'(4 * l), frames_sent, packets, message_count, 6, 8);
+        queue_pair_traffic(l, -1, 0, 24, 0, 1'b1, 7'h60 + 7'(4 * l),
+                           frames_sent, packets, message_count, 6 + extra, 8 + extra);
       end
       lane_feed::push_idle(0, 4);
       frame = env.new_packet(0, 7'h5C, 32'(k + 1), 9);

@@ -14,12 +14,15 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs 
   model/mdi_model.sv tb/mdi_bench.sv tb/axil_master.sv tb/mac_driver.sv tb/stash_sink.sv tb/loggia_mdi_tb.sv \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
-# run each test
+# run each test at the core_clk period, 0.941 ns for release 1.1 and 0.8 ns for the 1.25 GHz grade
+period=${PERIOD_NS:-0.941}
+echo "core_clk period $period ns"
 passed=0
 failed=0
+total_start=$(date +%s.%N)
 for test in ${BENCH_TESTS:-workload latency saturation arbitration filter rings errors config resets lanes}; do
   start=$(date +%s.%N)
-  "$build/obj/loggia_mdi_tb" +test=$test $RUN_EXTRA +period_ns=0.941 > "$build/$test.log" 2>&1 || true
+  "$build/obj/loggia_mdi_tb" +test=$test $RUN_EXTRA +period_ns=$period > "$build/$test.log" 2>&1 || true
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   verdict=$(grep -v -E '^(FIGURE |- (Verilator|S i m|.*: Verilog ))' "$build/$test.log" | grep -v '^ *$' | tail -1)
@@ -32,5 +35,6 @@ for test in ${BENCH_TESTS:-workload latency saturation arbitration filter rings 
     echo "FAIL $test (${seconds} s), see $build/$test.log"
   fi
 done
-echo "$passed passed, $failed failed"
+total_end=$(date +%s.%N)
+echo "$passed passed, $failed failed, $(echo "$total_end - $total_start" | bc) s of runs"
 [ "$failed" -eq 0 ]
