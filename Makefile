@@ -521,9 +521,10 @@ SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck
 # Continuous integration
 # The function checks on the sources, the flow through global placement
 # with its checks, the equivalence of its netlist with the RTL, and the
-# early sign-off of the placed design. Each step runs even when one before
+# early sign-off of the placed design. The function checks of the two
+# grades run side by side. Each step runs even when one before
 # it failed; the last line counts them.
-CI_STEPS := ci-function ci-grade ci-flow equiv signoff-early
+CI_STEPS := ci-function+ci-grade ci-flow equiv signoff-early
 
 .PHONY: ci ci-function ci-grade model
 
