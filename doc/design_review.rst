@@ -9,7 +9,9 @@ were found later by reasoning on the RTL or by the testbench, and T1 to T10 come
 review of the pair-first serving and gap-fill bound (S2) by a reader who had only the
 requirements and the changed specification. V1 to V4 are RTL mutants that no testbench
 run caught in a whole run of the sign-off mutants check. C1 and E1 come from the clock
-report and the timing of whole sign-off runs.
+report and the timing of whole sign-off runs. G1 to G7 come from the review of the
+1.25 GHz grade, whose readers had the requirements, the plan, the grade's limits and the
+records of release 1.1, and from one run of the released testbench at 800 ps.
 
 Each row gives the failing case, its severity, the fix (or the reason for none) and the
 test or run that covers it. Runs named ``+test=...`` are testbench runs, followed by the
@@ -459,3 +461,54 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        2 ps, and the margins follow from that.
      - ECO report against sign-off's reports in signoff-7
      - fixed
+   * - G3
+     - Under an 800 ps bound, a reset port with a 400 ps input delay leaves 800 - 28 - 322
+       (mean ``core_clk`` arrival at SS) - 400 = 50 ps on the block, less than a port
+       buffer and one more buffer before the wire to the synchronizers.
+     - major
+     - Ports with no stated budget keep the on-block room of release 1.1. ``func.sdc``
+       derives their floors from the period, 330 ps in and 375 ps out at 800 ps (470
+       and 515 ps at 941 ps).
+     - The reset paths under ``set_max_delay`` in the grade's sign-off timing at SS: not
+       run yet. On the grade's global routes after repair (run grade-gr-2) the worst
+       reset path has +46.9 ps.
+     - constraints in, sign-off open
+   * - G4
+     - The scan inputs in ``func`` are timed on ``mac_clk``. With 470 ps of input delay,
+       the 800 ps bound leaves about 50 ps for the port buffer, the wire and the SI setup,
+       while the shift-mode hold of the same heads needs about 80 ps of path at SS.
+     - major
+     - The floor of G3 gives the heads the room of release 1.1.
+     - The scan-input paths in ``func`` at SS and the shift hold of the same heads at FF
+       in the grade's sign-off run: not run yet. On the grade's global routes after
+       repair the worst scan-input path in ``func`` has +67.0 ps.
+     - constraints in, sign-off open
+   * - G5
+     - Deriving every budget from one core-period variable would scale the MAC budget
+       to 867 ps, under the 1020 ps of the MAC's share of ``mac_clk``, and would scale the
+       uncertainties and the scan budgets.
+     - minor
+     - Only the ``core_clk`` and ``cfg_clk`` budgets, the floors of G3 and the bounds
+       follow ``CORE_CLK_PERIOD``. The ``mac_clk`` period, the MAC budget, the
+       uncertainties and the shift-mode budgets are fixed.
+     - The sdc check of both grades: the grade's early run at d89c48d passed sdc
+       (``max_delays_ns=0.8``), and the resolved SDC at 941 ps equals that of release
+       1.1 line for line. Release 1.1 passed sdc in whole run signoff-9.
+     - tested
+   * - G6
+     - 2.0 mW scaled by 1250 / 1062.5 is 2.353 mW, which a first draft of the grade's
+       limits rounded down to 2.35 mW.
+     - minor
+     - 2.36 mW and 3.53 mW, rounded up, in the grade's limits.
+     - The grade's IR run: not run yet (the grade has no routed layout).
+     - fixed in the limits, run open
+   * - G7
+     - The outline is fixed and release 1.1 routed at 56.67%, so about 130 um² of cell
+       growth remains before utilization leaves the area report's band, while sizing and
+       buffering were the first levers.
+     - minor
+     - Threshold swaps, tap offsets and placement come before upsizing, and every grade
+       run reports its cell area and utilization.
+     - The area of each grade run in the run table: 54.91% placed and 56.94% after the
+       global-route repair (grade-gr-2), 0.06 points under the band.
+     - open, the binding figure for closure

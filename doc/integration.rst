@@ -58,7 +58,8 @@ in the repository and are rebuilt by make.
      - ``func.sdc``, ``shift.sdc``, ``loggia_mdi_views.sdc``
      - The block's constraints of the functional and the shift mode, as sign-off reads
        them, and the functional ones without driving cells, from which the models were
-       written. All three source the SDC procedures of the sign-off command for their
+       written. The functional files give the budgets and bounds of the grade's period
+       as numbers. All three source the SDC procedures of the sign-off command for their
        port budgets and read only where that command is installed.
    * - skew schedule
      - ``skew_schedule.tsv``, ``loggia_mdi_skew_slow.tsv``, ``loggia_mdi_skew_fast.tsv``
@@ -563,6 +564,42 @@ AXI4-Lite master, balanced to the mean arrivals, and requires setup at SS and ho
      - +533.0, +1,297.6, +104.4 ps
    * - worst hold slack at FF (AXI4-Lite, MAC, stash)
      - +18.9, +18.9, +28.9 ps
+
+The 1.25 GHz grade
+------------------
+
+A second speed grade runs the same block with ``core_clk`` at 800 ps. It keeps the
+outline, the pins, the macro placement, the power grid and the scan chains of release
+1.1, so its LEF can differ from this one only in its obstructions, and a top level can
+take either grade without a change of its own floorplan. Its views carry the grade in
+their names (``loggia_mdi_1250.lef``, ``loggia_mdi_1250_slow.lib`` and so on, in
+``build/handoff_1250/``), and ``make handoff-1250`` builds them. The grade is not
+finished yet, so no view of it is delivered.
+
+The budgets of the grade keep their share of their own clock's period. The ports with
+no stated budget keep the on-block room of release 1.1 under the one-period bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - release 1.1 (941 ps)
+     - grade 1250 (800 ps)
+   * - MAC inputs (``mac_clk``, 2560 ps)
+     - 1020 ps
+     - 1020 ps
+   * - stash outputs, ``stash_ready``
+     - 515 ps, 470 ps
+     - 440 ps, 400 ps
+   * - AXI4-Lite, each way from ``cfg_clk_out``
+     - 850 ps
+     - 720 ps
+   * - resets and scan inputs, scan outputs
+     - 470 ps, 515 ps
+     - 330 ps, 375 ps
+   * - every ``set_max_delay`` bound
+     - 940 ps
+     - 800 ps
 
 Not delivered or not checked
 ----------------------------

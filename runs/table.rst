@@ -229,3 +229,69 @@ without the 9,432 um² of macros.
      - 77,429
      - 13,181
      - :doc:`2026-12-24-signoff-7`
+   * - rebuild-1.1
+     - ffefea8, fa70e4d
+     - GDS and views of release 1.1 from a fresh clone, ``core_clk`` period as a variable; every DEF and view equal to release 1.1's
+     - +38.3 (as signoff-8)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 77,429
+     - 13,181
+     - :doc:`2026-12-24-signoff-9`
+   * - signoff-9
+     - ef686ce
+     - GDS, whole sign-off run from a fresh clone, release 1.1 beside the grade
+     - +38.3
+     - 0
+     - +8.0 (func and shift FF)
+     - 0
+     - 0
+     - 77,429
+     - 13,181
+     - :doc:`2026-12-24-signoff-9`
+   * - grade-place-1
+     - ffefea8
+     - grade 1250 (800 ps), detailed placement with the flow of 1.1
+     - -95.6
+     - -883.9
+     - n/a
+     - n/a
+     - n/a
+     - 75,976
+     - 12,675 (with taps)
+     - :doc:`2026-12-24-grade-1250-placement`
+   * - grade-place-2
+     - fa70e4d
+     - grade 1250, detailed placement with setup repair
+     - +39.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 75,731
+     - 12,630 (with taps)
+     - :doc:`2026-12-24-grade-1250-placement`
+   * - grade-gr-1
+     - 65665e5
+     - grade 1250, clock tree and global route, table tap -60 ps; before / after the global-route repair
+     - -36.9 / +14.2
+     - -195.2 / 0
+     - -0.6 / +9.5 (FF)
+     - 1 track
+     - n/a
+     - 82,738
+     - 13,419 (with taps)
+     - :doc:`2026-12-24-grade-1250-placement`
+   * - grade-gr-2
+     - d89c48d
+     - grade 1250, clock tree and global route, table tap -30 ps; before / after the global-route repair
+     - -33.0 / +14.1
+     - -101.2 / 0
+     - -2.4 / +8.7 (FF)
+     - 1 track
+     - n/a
+     - 83,615
+     - 13,441 (with taps)
+     - :doc:`2026-12-24-grade-1250-placement`

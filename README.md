@@ -80,6 +80,27 @@ Changes from 1.0 to 1.1:
 - Bench cases kill mutants 21 and 97; the interface states the arbiter's
   service order and bound.
 
+## Speed grade at 1.25 GHz
+
+The same RTL is being implemented again at 1.25 GHz (`core_clk` 800 ps,
+`cfg_clk` 1600 ps, `mac_clk` unchanged), on the outline, pins, macro
+placement, power grid and chains of release 1.1, with limits of its own in
+`signoff/loggia_mdi_1250.limits.toml`. `make TARGET-1250` builds any target
+for it in folders and views of its own; `func.sdc` derives the `core_clk`
+and `cfg_clk` budgets and every bound from `CORE_CLK_PERIOD`. The grade is
+not signed off: it has reached global route.
+
+| figure (grade 1250, SS, flow timing) | result | run |
+| --- | --- | --- |
+| placed WNS, TNS (ideal clocks, scheduled macro offsets) | +35.1 ps, 0 | grade-gr-2 at d89c48d |
+| global route WNS before and after its repair | -33.0 ps, +14.1 ps | grade-gr-2 |
+| fast-corner hold after the global-route repair | +8.7 ps | grade-gr-2 |
+| utilization, placed and after the global-route repair | 54.91%, 56.94% (band up to 57%) | grade-gr-2 |
+| early sign-off on the placed database | SIGNOFF PARTIAL, 5 checks passed | d89c48d |
+
+The record is `runs/2026-12-24-grade-1250-placement.rst`, with a closure
+plan by path group. Utilization is the tightest figure.
+
 **RTL freeze** was declared at commit f17dc14. The functional fixes after it
 (commit e33c9b2) each name their reason: review rows F1, F4, F5, F6, S2, S3 and
 T1 (`runs/2026-12-24-functional-fixes.rst`). The outline is fixed with it.
@@ -88,8 +109,11 @@ T1 (`runs/2026-12-24-functional-fixes.rst`). The outline is fixed with it.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, as CI runs it: the sign-off function checks (design, bench, coverage, mutants), the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off |
+| `make ci` | the test command, as CI runs it: the sign-off function checks (design, bench, coverage, mutants), the 1.25 GHz grade's lock, design and bench checks, the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off |
 | `make detail-place`, `make route`, `make finish` | the flow up to a stage; a stage is redone only when its inputs' content changes |
+| `make TARGET-1250` | any target for the 1.25 GHz grade (`make GRADE=1250 TARGET`), in `build/flow_1250` and folders of its own |
+| `make global-route` | the clock-tree database routed globally, before and after repair, to judge a layout before detailed routing |
+| `make placed-timing`, `make global-route-timing` | worst slack, TNS and failing endpoints of each path group, with cell area and utilization |
 | `make signoff` | the whole flow to GDS and the hand-off views, the sign-off run and the project's own measurement scripts |
 | `make handoff`, `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the skew schedule in `build/handoff/`; `views/` keeps the LEF and Liberty |
 | `make liberty-check`, `make abstract-check` | the models against flat timing, and the abstract routed and timed in a stand-in top |
