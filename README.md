@@ -66,7 +66,9 @@ is intact (review row T5); the specification states the loss.
 | 1.1 | 18b6b75 (tag `v1.1`) | signed off by signoff-8; `--release` run: SIGNOFF PASS, 29 checks passed |
 | 1.0 | 1710306 (tag `v1.0`) | from the best routed database of the time, not signed off (shift hold -1.2 ps, `cfg_clk` +71.6 ps) |
 
-Commits after 18b6b75 add only run records and documents.
+Commits after 18b6b75 add the 1.25 GHz grade beside release 1.1. The constraints
+take the `core_clk` period as a variable and the testbench serves both periods; release
+1.1 still rebuilds from them to the same layout and views (signoff-9, SIGNOFF PASS).
 
 Changes from 1.0 to 1.1:
 
