@@ -715,14 +715,24 @@ depends on it. Each run prints what it reached:
 
 - the gap fill inside the bound (9 messages at 941 ps, 14 at 800 ps) and the fill of four
   times the bound beyond it, from the derivation in `The 1.25 GHz grade`_;
-- the frame lengths with which four ports, or the three busy lanes of the FIFO and reset
-  cases, offer at least 5% more than the filter takes (5 to 6 messages a frame for
-  saturation at 941 ps and 8 to 9 at 800 ps, about 569 and 676 million messages a second);
-- the slow packet behind which short frames pile up, sized so that the lane's backlog
-  lasts as long as at 941 ps;
+- the load on the other pair during the fill beyond the bound, which must keep asking for
+  its half of the filter as the bound assumes (one feed of 12-byte messages offers 85% of
+  that half at 941 ps but only 72% at 800 ps, so at 800 ps each lane of the pair carries a
+  feed of its own, of 20-byte messages, 92% together);
+- the frame lengths with which each port offers at least 5% more than a quarter of what
+  the filter takes, on all four ports in the saturation run and on the three busy lanes of
+  the FIFO and reset cases (5 to 6 messages a frame for saturation at 941 ps and 8 to 9 at
+  800 ps, so that four ports offer about 569 and 676 million messages a second);
+- the slow packet behind which short frames pile up in the FIFO cases and in the MAC
+  resets in a flood, sized so that the lane's backlog lasts as long as at 941 ps;
 - the MAC and core reset sweeps, which span the same time of a frame at either period;
 - the MAC resets in a flood of short frames, of which one is aimed at each alignment with
   the staging grants that the fixed offsets missed.
+
+The fill beyond the bound fails unless both lanes of the pair abort a frame, a revoked
+copy sends error lines and a packet is lost. The MAC reset sweep fails unless one of its
+resets acts after a lane has read a frame's last beat, and a timed MAC reset fails when no
+line of its lane reaches the stash port within 64 edges.
 
 The other runs are ``arbitration``, ``filter``, ``rings``, ``errors``, ``config``,
 ``resets`` and ``lanes``, and every run passes its own checks at that commit. Between them they cover

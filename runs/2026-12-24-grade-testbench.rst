@@ -137,15 +137,122 @@ in the register and operation queues, which the simulator evaluated at every ste
 waits now wait on each change of the count, and the ten runs take 6 to 7 s with the same
 logs at both periods.
 
+Review of the change
+--------------------
+
+A review of the changed testbench found one major and four minor points. Each is fixed
+below, and at 941 ps the logs of all ten runs are still the same as those of the release
+1.1 testbench, FIGURE lines and counts included, except one new line in ``workload``::
+
+  workload: beyond the bound, pair 1 carries one feed of 12-byte messages, 85% of its share of the filter
+
+Fill beyond the bound at 800 ps. The fill reached too little at 800 ps, so the checks on
+revokes, error lines and the window saw no loss there::
+
+  workload: beyond the bound, lanes 0 and 1 aborted 1 and 1 frames, 0 copies revoked with 0 error lines, 0 packets lost, 1 revokes
+
+The bound assumes that the other pair keeps asking for its half of the filter. Pair 1
+carried one feed of 12-byte messages, which offers 85% of that half at 941 ps (headers
+included) but only 72% at 800 ps, so pair 0 got the spare lookups and each overlap ended
+early. Where one feed offers under 80%, each lane of pair 1 now carries a feed of its own
+during the fill, of the shortest message that one lookup every 8 core cycles still takes
+(25 times the period in bytes, 20 bytes at 800 ps), so the pair offers 92% of its half and
+neither of its lanes falls behind. At 941 ps the stimulus is unchanged. The case now also
+fails unless both lanes of pair 0 abort a frame, a revoked copy sends error lines and a
+packet is lost. The traffic task no longer expects the gap bit on a lane's first packet
+when no fill is asked for. That expectation was masked or never met in the earlier uses,
+so no count changes, but the own feeds of pair 1 showed it.
+
+================  ===========================================  ===========================================
+seed              800 ps before                                800 ps after
+================  ===========================================  ===========================================
+1                 1 and 1 aborted, 0 revoked copies, 0 error   7 and 5 aborted, 10 revoked copies, 69
+                  lines, 0 lost                                error lines, 5 lost
+2                 0 and 1, 1, 8, 1                             5 and 3, 7, 36, 3
+3                 2 and 2, 2, 16, 1                            1 and 1, 1, 8, 1
+4                 1 and 2, 1, 8, 1                             3 and 4, 7, 49, 4
+5                 1 and 3, 2, 16, 1                            6 and 5, 9, 66, 5
+6                 1 and 1, 2, 9, 1                             6 and 4, 9, 69, 4
+7                 1 and 1, 2, 9, 1                             5 and 5, 7, 37, 3
+8                 0 and 1, 0, 0, 0                             2 and 2, 3, 18, 1
+================  ===========================================  ===========================================
+
+At 941 ps seeds 1 to 8 give 1 to 7 frames aborted on each lane, 2 to 13 revoked copies,
+14 to 90 error lines and 2 to 8 lost packets, as before. The workload, resets and lanes
+runs passed with seeds 1 to 8 at both periods.
+With pair 1 forced back to one feed at 800 ps in a copy of the testbench, the new checks
+fail the run (seed 1)::
+
+  BENCH ERROR 16646000000 workload: beyond the bound: 0 copies revoked with 0 error lines, so no revoke reached the stash port
+  BENCH ERROR 16646000000 workload: beyond the bound: no packet lost, so every aborted packet had another copy
+
+Timed MAC resets. A reset timed against the lane's lines gave up after 64 edges without a
+line and went on untimed. It now fails with a message.
+
+MAC reset sweep. The sweep runs on until a reset acts after a lane has read a frame's last
+beat. It now fails if the sweep ends without one. It reaches 1 edge at 941 ps and 800 ps
+with the default seed, and 1 to 3 edges over seeds 1 to 8.
+
+MAC resets in a flood. The slow packet ahead of the flood kept 10 messages at 800 ps. With
+the lane served sooner, its timestamp FIFO had stopped dropping short frames 2 to 7 ns
+before each of the eight resets, and it was full at none of them, so none met the dropping
+that the case is about. The slow packet now scales as in the FIFO cases (14 messages at
+800 ps, 10 at 941 ps). At 800 ps the timestamp FIFO was then full at seven of the eight
+resets, with the last drop 0 to 2 ns before, as at 941 ps, and the eight offsets reach all
+four alignments, so no aimed reset is needed. These observations came from a probe of the
+lane FIFO, added for one run and removed, because the testbench sees only the ports.
+
+==========================  ==============================  ==============================
+MAC resets in a flood       800 ps before                   800 ps after
+==========================  ==============================  ==============================
+slow packet                 10 messages                     14 messages
+slow packet revoked         0 of 8                          2 of 8 (2 of 8 at 941 ps)
+timestamp FIFO full         0 of 8                          7 of 8 (7 of 8 at 941 ps)
+alignments from offsets     -1, 0, 1                        -1, 0, 1, 2
+==========================  ==============================  ==============================
+
+Specification. Verification said that four ports, or the three busy lanes, offer 5% more
+than the filter takes. Each port offers 5% more than a quarter of it, and the sentence now
+says so.
+
+The ten runs with ``tb/run.sh`` and ``PERIOD_NS=0.8 BENCH_VARIANT=p800 tb/run.sh``::
+
+  10 passed, 0 failed, 5.237970670 s of runs
+  10 passed, 0 failed, 5.996486600 s of runs
+
+=============  ==============================  ==============================
+run            800 ps before                   800 ps after
+=============  ==============================  ==============================
+workload       PASS, lost_beats 0, 20992       PASS, lost_beats 0, 20992
+resets         PASS, 97389                     PASS, 96267
+other eight    PASS, as before                 PASS, as before
+=============  ==============================  ==============================
+
+The sign-off command on release 1.1's configuration (design, bench, coverage, mutants) and
+on the grade's (design, bench)::
+
+  PASS  bench        15 of 15 items passed, 404 s
+  PASS  coverage     3 of 3 items passed, 441 s
+  PASS  mutants      2 of 2 items passed, 529 s
+        note: survivor 3 (all): rtl/msg_buffer.sv:141: u_lane0.u_buffer.open_seen stuck at 0
+        note: survivor 13 (all): rtl/reset_sync.sv:28: u_cfg_clock_mux.select stuck at 0 at pin A of u_lane_mac_reset.u_test_inverter
+  figures: bench_lost_beats=0 bench_cycles=18838 bench_latency_cycles=11 bench_message_interval_cycles=2
+
+  PASS  bench        15 of 15 items passed, 415 s
+  figures: bench_lost_beats=0 bench_cycles=20992 bench_latency_cycles=11 bench_message_interval_cycles=2
+
+Mutants are caught as before, 28 of 30 over all modules and 20 of 20 in control logic,
+with survivors 3 and 13. Coverage is 1369 of 1371 lines and 570 of 571 branches.
+
 Open points
 -----------
 
-- The fill beyond the bound reaches less at 800 ps: one frame aborted on each lane and one
-  revoke, but no revoked copy with error lines and no lost packet, so those parts of the
-  case's checks are exercised only at 941 ps. In the workload the other pair carries one
-  feed, which takes 98% of its share of the filter at 941 ps but 83% at 800 ps, and the
-  spare lookups end each overlap early. Fills of 70, 84 and 112 messages aborted 5 and 4,
-  0 and 1, and 0 and 1 frames, so a longer fill does not reach more reliably.
+- The fill beyond the bound at 800 ps loads pair 1 differently from 941 ps, with a feed of
+  its own on each lane instead of A/B copies, and the choice rests on a threshold of 80%
+  between the 85% and 72% that one feed offers at the two periods. Seed 3 at 800 ps, like
+  seed 5 at 941 ps, reaches only one aborted frame on each lane.
+- The MAC resets in a flood are not checked to meet a lane that is dropping frames,
+  because the ports do not show it. The FIFO probe above was a one-off look.
 - The grade's overlap bound of 14 messages has no byte of margin in the derivation (112
   bytes of room against 14 x 8.0). The workload's fill of 14 messages lost no beat.
 - The 24-message FIFO case is close to its threshold at both periods. At 800 ps, 29 and 30

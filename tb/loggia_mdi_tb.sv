@@ -951,16 +951,16 @@ module loggia_mdi_tb;
     return 1.0 / (2.0 * core_period);
   endfunction
 
-  // Messages a ns that one port offers with back-to-back frames of fewest to most 12-byte
-  // messages, one frame in four with a VLAN tag, as queue_pair_traffic sends them
-  function automatic real port_rate(input int fewest, input int most);
+  // Messages a ns that one port offers with back-to-back frames of fewest to most messages,
+  // one frame in four with a VLAN tag, as queue_pair_traffic sends them
+  function automatic real port_rate(input int fewest, input int most, input int message_bytes = 12);
     real messages;
     real beats;
     messages = 0.0;
     beats = 0.0;
     for (int count = fewest; count <= most; count++) begin
       int bytes;
-      bytes = ETHERNET_BYTES + IP_BYTES + UDP_BYTES + SESSION_BYTES + 12 * count;
+      bytes = ETHERNET_BYTES + IP_BYTES + UDP_BYTES + SESSION_BYTES + message_bytes * count;
       messages += count;
       beats += 0.75 * ((bytes + 7) / 8) + 0.25 * ((bytes + VLAN_BYTES + 7) / 8);
     end
@@ -1015,7 +1015,7 @@ module loggia_mdi_tb;
   task automatic queue_pair_traffic(input int lane_a, input int lane_b, input int skew, input int beats, input int miss,
                                     input bit loose, input logic [6:0] session_low, ref longint frames_sent[NUM_LANES],
                                     ref longint packets, ref longint messages, input int fewest = 1, input int most = 40,
-                                    input int fill_at = -1, input int fill_messages = 10);
+                                    input int fill_at = -1, input int fill_messages = 10, input int message_bytes = 12);
     logic [31:0] sequence_numbers [4];
     int total;
     int count;
@@ -1052,9 +1052,9 @@ module loggia_mdi_tb;
       end else if (count == fill_at + 1) begin
         session = fill_session;
       end
-      frame = env.new_packet(lane_a, session_low + 7'(session), sequence_numbers[session], size, 12, miss);
+      frame = env.new_packet(lane_a, session_low + 7'(session), sequence_numbers[session], size, message_bytes, miss);
       frame.vlan = env.rng.chance(25);
-      frame.messages[0] = env.make_message(env.pick_hit(), 12);
+      frame.messages[0] = env.make_message(env.pick_hit(), message_bytes);
       sequence_numbers[session]++;
       packets++;
       messages += frame.messages.size();
@@ -1063,7 +1063,7 @@ module loggia_mdi_tb;
                  env.channel_of(lane_a, session_low + 7'(session)), frame.sequence_number, size, lane_b);
       end else begin
         plan = env.launch(frame, 0, 1'b0);
-        env.stream.add_copy(frame, plan.parse, env.board.filter, loose, count == fill_at + 1);
+        env.stream.add_copy(frame, plan.parse, env.board.filter, loose, fill_at >= 0 && count == fill_at + 1);
         frames_sent[lane_a]++;
       end
       if (lane_b >= 0) begin
@@ -1163,6 +1163,12 @@ module loggia_mdi_tb;
     word = {high, low};
   endtask
 
+  // Shortest message of which a lane's port brings no more than one lookup every 8 core
+  // cycles takes, 25 times the period in bytes: 24 bytes at 941 ps and 20 at 800 ps
+  function automatic int lane_floor_bytes();
+    return (25 * period_ps + 999) / 1000;
+  endfunction
+
   // A gap fill of four times the bound on pair 0, with pair 1 at full load. Lanes of pair 0
   // abort frames, and every loss shows in the counters, the flags, the error lines and the
   // channel entries; pair 1 loses nothing.
@@ -1174,8 +1180,27 @@ module loggia_mdi_tb;
     int aborted;
     int visible_revokes;
     logic [31:0] revokes;
+    real one_feed_load;
+    real own_feeds_load;
+    bit own_feeds;
     packets = 0;
     messages = 0;
+
+    // Load pair 1 so that it keeps asking for its half of the filter, as the bound assumes.
+    // One feed of 12-byte messages offers 85% of that share at 941 ps but 72% at 800 ps, where
+    // pair 0 then gets the spare lookups and its overlap ends early. Below 80% each lane of
+    // pair 1 carries a feed of its own instead, of messages long enough that the lane never
+    // falls behind.
+    one_feed_load = port_rate(1, 60) / (filter_rate() / 2.0);
+    own_feeds_load = 2.0 * port_rate(1, 60, lane_floor_bytes()) / (filter_rate() / 2.0);
+    own_feeds = one_feed_load < 0.8;
+    if (own_feeds) begin
+      $display("workload: beyond the bound, pair 1 carries a feed of %0d-byte messages on each lane, %0.0f%% of its share of the filter (one feed of 12-byte messages: %0.0f%%)",
+               lane_floor_bytes(), 100.0 * own_feeds_load, 100.0 * one_feed_load);
+    end else begin
+      $display("workload: beyond the bound, pair 1 carries one feed of 12-byte messages, %0.0f%% of its share of the filter",
+               100.0 * one_feed_load);
+    end
     new_stream();
     env.next_sequence.delete();
     reset_all();
@@ -1198,7 +1223,14 @@ module loggia_mdi_tb;
       drain_loop();
     join_none
     queue_pair_traffic(0, 1, 5, 700, 0, 1'b1, 7'h18, frames_sent, packets, messages, 1, 60, 4, 4 * gap_fill_bound());
-    queue_pair_traffic(2, 3, -11, 700, 10, 1'b0, 7'h38, frames_sent, packets, messages, 1, 60);
+    if (own_feeds) begin
+      queue_pair_traffic(2, -1, 0, 700, 10, 1'b0, 7'h38, frames_sent, packets, messages, 1, 60, -1, 10,
+                         lane_floor_bytes());
+      queue_pair_traffic(3, -1, -11, 700, 10, 1'b0, 7'h3C, frames_sent, packets, messages, 1, 60, -1, 10,
+                         lane_floor_bytes());
+    end else begin
+      queue_pair_traffic(2, 3, -11, 700, 10, 1'b0, 7'h38, frames_sent, packets, messages, 1, 60);
+    end
     settle(80);
     draining = 1'b0;
     wait_core(40);
@@ -1234,6 +1266,9 @@ module loggia_mdi_tb;
     end
     if (aborted == 0) begin
       fail("beyond the bound: no frame aborted, so the case stayed inside the bound");
+    end else if (counts[0][LANE_ABORTED] == 0 || counts[1][LANE_ABORTED] == 0) begin
+      fail($sformatf("beyond the bound: lanes 0 and 1 aborted %0d and %0d frames, so one lane stayed inside the bound",
+                     counts[0][LANE_ABORTED], counts[1][LANE_ABORTED]));
     end
 
     // a revoke for every copy that shows one
@@ -1241,6 +1276,15 @@ module loggia_mdi_tb;
     reg_read(ARBITER_BASE + 16'(UNIT_COUNTER0) + 16'(4 * ARBITER_REVOKES), revokes);
     if (int'(revokes) < visible_revokes) begin
       fail($sformatf("beyond the bound: %0d revokes, %0d copies with error lines or error bits", revokes, visible_revokes));
+    end
+
+    // a loss that reaches the host
+    if (visible_revokes == 0 || env.stream.error_lines_seen == 0) begin
+      fail($sformatf("beyond the bound: %0d copies revoked with %0d error lines, so no revoke reached the stash port",
+                     visible_revokes, env.stream.error_lines_seen));
+    end
+    if (env.stream.lost_packets == 0) begin
+      fail("beyond the bound: no packet lost, so every aborted packet had another copy");
     end
 
     // the window marks exactly the sequences that no copy delivered, and the gap flag shows them
@@ -3157,7 +3201,7 @@ module loggia_mdi_tb;
       end
     end
     lane_feed::push_idle(lane, 20);
-    packet = env.new_packet(lane, 7'h7C, env.sequence_of(env.channel_of(lane, 7'h7C)), 10);
+    packet = env.new_packet(lane, 7'h7C, env.sequence_of(env.channel_of(lane, 7'h7C)), slow_packet_messages(10));
     plan = env.launch(packet, 0, 1'b0);
     env.stream.add_copy(packet, plan.parse, env.board.filter, 1'b1);
     for (int f = 0; f < 30; f++) begin
@@ -3194,7 +3238,12 @@ module loggia_mdi_tb;
         end
         seen = u_sink.received.size();
       end
-      wait_core(int'(stashed - LEAVE_TO_STASH_EDGES + 8 + offset - LANE_RESET_EDGES - core_edges));
+      if (stashed < 0) begin
+        fail($sformatf("lane %0d: no line of the lane at the stash port within 64 edges, so the MAC reset %s at %0d is not timed",
+                       lane, cut_packet ? "in a slow packet" : "aimed in a flood", offset));
+      end else begin
+        wait_core(int'(stashed - LEAVE_TO_STASH_EDGES + 8 + offset - LANE_RESET_EDGES - core_edges));
+      end
     end else begin
       wait_mac(20 + packet.beat_count() + 10);
       wait_core(offset);
@@ -3299,6 +3348,10 @@ module loggia_mdi_tb;
     end
     $display("resets: MAC resets from %0d edges before a lane read a sequence to %0d after a lane read a frame's last beat",
              sweep_reach[0], sweep_reach[1]);
+    if (sweep_reach[1] < 1) begin
+      fail($sformatf("no MAC reset in the sweep acts after a lane read a frame's last beat, the latest %0d edges after",
+                     sweep_reach[1]));
+    end
     check_counters("MAC resets");
     $display("resets: core reset at each beat of a frame");
     for (int k = 0; k < 12; k++) begin
