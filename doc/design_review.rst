@@ -11,7 +11,9 @@ requirements and the changed specification. V1 to V4 are RTL mutants that no tes
 run caught in a whole run of the sign-off mutants check. C1 and E1 come from the clock
 report and the timing of whole sign-off runs. G1 to G7 come from the review of the
 1.25 GHz grade, whose readers had the requirements, the plan, the grade's limits and the
-records of release 1.1, and from one run of the released testbench at 800 ps.
+records of release 1.1, and from one run of the released testbench at 800 ps. B1 to B5
+come from a review of the testbench changed for both periods, by a reader who had only
+the specification, the interface and the testbench before and after the change.
 
 Each row gives the failing case, its severity, the fix (or the reason for none) and the
 test or run that covers it. Runs named ``+test=...`` are testbench runs, followed by the
@@ -461,6 +463,33 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        2 ps, and the margins follow from that.
      - ECO report against sign-off's reports in signoff-7
      - fixed
+   * - G1
+     - The testbench of release 1.1 at ``+period_ns=0.8``: ``+test=workload`` fails
+       ("beyond the bound: no frame aborted"), since each lane gets more lookups at
+       800 ps, and ``+test=resets`` finds no MAC reset in a flood that acts -1 or 0 edges
+       after a line of the lane left, since the alignments move with the period.
+     - major
+     - Every case derives its stimulus from the period and prints what it reached: the
+       gap-fill bound (9 messages at 941 ps, 14 at 800 ps) and the fill of four times
+       it, frame lengths that keep the filter busy, slow packets and reset sweeps that
+       span the same time, an aimed reset for each alignment that the fixed offsets
+       miss. No check was removed and no bound loosened, and at 941 ps every printed
+       figure and count is as released.
+     - All ten runs at both periods, before and after, in the testbench record; the
+       review B1 to B5; ``signoff run`` of both configurations for design and bench, and
+       of release 1.1 for coverage and mutants (28 of 30, survivors 3 and 13)
+     - tested
+   * - G2
+     - ``+test=saturation`` sends 5 to 6 twelve-byte messages a frame, so four ports
+       offer 568 million messages a second, under the 625 million that the filter takes
+       at 800 ps, and the interval read 2.195 cycles against the bound of 2.0.
+     - major
+     - The frame length is the shortest from 5 to 6 up at which each port offers 5% over
+       a quarter of the filter's rate: 5 to 6 messages at 941 ps, 8 to 9 at 800 ps
+       (676 million a second). The specification gives 625 million for the grade.
+     - ``+test=saturation`` at 800 ps: ``message_interval_cycles`` 2.000, with the offered
+       rate printed
+     - tested
    * - G3
      - Under an 800 ps bound, a reset port with a 400 ps input delay leaves 800 - 28 - 322
        (mean ``core_clk`` arrival at SS) - 400 = 50 ps on the block, less than a port
@@ -512,3 +541,52 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - The area of each grade run in the run table: 54.91% placed and 56.94% after the
        global-route repair (grade-gr-2), 0.06 points under the band.
      - open, the binding figure for closure
+   * - B1
+     - At 800 ps the fill beyond the bound in ``+test=workload`` aborted 1 and 1 frames,
+       revoked no copy with error lines and lost no packet (seed 8: 0 and 1 frames), so
+       the checks on losses saw nothing. Pair 1 used far less than its half of the
+       filter, and pair 0 took the spare lookups.
+     - major
+     - When one feed on pair 1 offers under 80% of its share (72% at 800 ps, 85% at
+       941 ps), each lane of pair 1 carries a feed of its own of 20-byte messages. The
+       case fails unless both lanes of pair 0 abort a frame, a revoked copy shows error
+       lines and a packet is lost.
+     - ``+test=workload`` at 800 ps, seeds 1 to 8: 1 to 7 frames aborted on each lane,
+       1 to 5 packets lost; with pair 1 forced back to one feed, seeds 1 and 8 fail the
+       new checks. At 800 ps pair 1 carries two feeds, not A/B copies.
+     - tested
+   * - B2
+     - At 800 ps, seeds 6, 11 and 17 of ``+test=resets`` miss an alignment of the MAC
+       resets in a flood, because the lane does not let go of a line every 8 edges from
+       the sixth short frame on.
+     - minor
+     - None in this change. The run fails loudly, and the testbench of release 1.1
+       failed seeds 3 to 17 at 941 ps. With B4 the eight fixed offsets reach all four
+       alignments at 800 ps with the default seed.
+     - ``+test=resets`` with seeds 1 to 8 at both periods passes
+     - open for other seeds
+   * - B3
+     - A timed MAC reset that saw no line of the lane within 64 edges carried on untimed
+       and silent, where the watchdog used to fail the run.
+     - minor
+     - The case fails with a message.
+     - not reached by any run, so the failing branch is untested
+     - fixed
+   * - B4
+     - At 800 ps the MAC resets in a flood fell after the lane's loss was recorded, so
+       most no longer met an owed abort, because their slow packet kept 10 messages.
+     - minor
+     - The slow packet is scaled with the period as in the FIFO cases (14 messages at
+       800 ps, 10 at 941 ps).
+     - A probe of a copy of the testbench: the lane's timestamp FIFO is full at seven of
+       the eight resets at 800 ps, as at 941 ps. The testbench itself cannot see it at
+       the ports.
+     - fixed, not checked by the testbench
+   * - B5
+     - The MAC reset sweep, which runs on until a reset acts after a lane read a frame's
+       last beat, did not check that it got there.
+     - minor
+     - The sweep fails if it never does.
+     - ``+test=resets``: 1 edge with the default seed at both periods, 1 to 3 over seeds
+       1 to 8
+     - fixed
