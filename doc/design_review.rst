@@ -522,7 +522,7 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        uncertainties and the shift-mode budgets are fixed.
      - The sdc check of both grades: the grade's early run at d89c48d passed sdc
        (``max_delays_ns=0.8``), and the resolved SDC at 941 ps equals that of release
-       1.1 line for line. Release 1.1 passed sdc in whole run signoff-9.
+       1.1 line for line. Release 1.1 passed sdc in whole runs signoff-9 and signoff-10.
      - tested
    * - G6
      - 2.0 mW scaled by 1250 / 1062.5 is 2.353 mW, which a first draft of the grade's

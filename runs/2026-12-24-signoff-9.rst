@@ -39,3 +39,27 @@ signoff-8's: func setup +38.3 / +159.6 / +227.7 ps and hold +27.0 / +17.0 / +8.0
 SS / TT / FF, shift hold +10.1 / +7.8 / +8.0 ps, 64,533 synthesized and 77,429 placed
 cells, power 68.1 mW and IR drop 0.64% (both estimates). signoff-9 ran the testbench of
 release 1.1, before the testbench served both periods.
+
+signoff-10 repeated the run in a fresh clone of d57257c, whose testbench serves both
+periods (with the answers to its review) and whose ``tb/`` is final for the grade. It
+took 52 minutes and ``make signoff`` exited 0::
+
+  PASS  rebuilt      3 of 3 items passed, 4 s
+  PASS  sdc          24 of 24 items passed, 2423 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS loggia_mdi: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every figure of its report equals signoff-9's, the bench figures included (latency 11,
+lost beats 0, interval 2.000, 18,838 cycles), and every project script passed with the
+same results: liberty-check +0.58 ps worst, abstract-check +104.4 ps setup and +18.9 ps
+hold, all clock-report checks, area-report 56.67%, scan-sim with all 16 chains and
+xcheck. Release 1.1 therefore builds and signs off as released from the sources that
+also carry the 1.25 GHz grade.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` in fresh clones: at 47e853e the steps ran in turn and
+took 20 min 18 s (release 1.1's function checks 526 s, the grade's 411 s). With the two
+function checks side by side (8809dc9), the run of d57257c took 14 min 10 s while
+signoff-10 ran on the same machine, and all five steps passed.

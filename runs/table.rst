@@ -295,3 +295,14 @@ without the 9,432 um² of macros.
      - 83,615
      - 13,441 (with taps)
      - :doc:`2026-12-24-grade-1250-placement`
+   * - signoff-10
+     - d57257c
+     - GDS, whole sign-off run from a fresh clone, release 1.1 with the testbench of both periods
+     - +38.3
+     - 0
+     - +8.0 (func and shift FF)
+     - 0
+     - 0
+     - 77,429
+     - 13,181
+     - :doc:`2026-12-24-signoff-9`

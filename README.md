@@ -22,7 +22,10 @@ Every figure comes from the whole sign-off run **signoff-8** (`make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of commit 18b6b75, record
 `runs/2026-12-24-signoff-7.rst`) and from the project's scripts in that run.
 The sign-off command gave **SIGNOFF PASS** with 28 checks passed, and every
-project script passed.
+project script passed. The runs signoff-9 (ef686ce) and signoff-10 (d57257c),
+`make signoff` in fresh clones of the sources that also carry the 1.25 GHz
+grade, gave SIGNOFF PASS with 29 checks passed, the record check included, and
+the same figures (`runs/2026-12-24-signoff-9.rst`).
 
 | target | limit | result (signoff-8) | status |
 | --- | --- | --- | --- |
@@ -68,7 +71,8 @@ is intact (review row T5); the specification states the loss.
 
 Commits after 18b6b75 add the 1.25 GHz grade beside release 1.1. The constraints
 take the `core_clk` period as a variable and the testbench serves both periods; release
-1.1 still rebuilds from them to the same layout and views (signoff-9, SIGNOFF PASS).
+1.1 still rebuilds from them to the same layout and views (signoff-9 and signoff-10,
+SIGNOFF PASS).
 
 Changes from 1.0 to 1.1:
 
