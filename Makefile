@@ -32,7 +32,7 @@ export FLOW_BUILD FLOW_HOME FLOW_THREADS RTL_FILES
 # A grade's own flow settings and steps are in files named after it
 GRADE_FLOW := $(if $(GRADE),$(sort $(wildcard flow/*_$(GRADE).tcl)))
 FLOW_GRADE := $(GRADE)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_FLOW)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout_options.tcl $(GRADE_FLOW)
 SKEW_SCHEDULE := constraints/skew_schedule$(GRADE_SUFFIX).tsv
 export FLOW_GRADE SKEW_SCHEDULE
 CORNER_FILES := flow/corners.tcl $(SKEW_SCHEDULE)
@@ -125,7 +125,7 @@ doc/layout.png: $(FLOW_BUILD)/final.odb flow/layout_image.py | $(LOGS)
 HANDOFF := build/handoff$(GRADE_SUFFIX)
 VIEWS := views
 VIEW := $(CONFIG)
-VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk ':!flow/global_route.tcl' \
+VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk tools/layout_options.tcl ':!flow/global_route.tcl' \
   $(foreach grade,$(filter-out $(GRADE),$(GRADES)),':!*_$(grade).*')
 VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
 VIEW_CHANGES = $(if $(shell git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null), with uncommitted changes)

@@ -21,7 +21,7 @@ puts "global route: slow setup [corner_slack slow max], fast hold [corner_slack 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 {*}$ROUTE_HOLD_OPTIONS
 # Repair slew again, the scan enable tree included: case analysis holds
 # scan_en in this mode, which hides its tree from repair, and sign-off
 # judges its slew all the same
@@ -63,6 +63,12 @@ extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $RESULTS_DIR/route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $RESULTS_DIR/route.spef
+}
+
+# Run the grade's own clock steps on the extracted wires
+if {[info exists ROUTE_CLOCK_TCL]} {
+  source $ROUTE_CLOCK_TCL
+  save_stage route
 }
 clock_report $reports/route_clocks.rpt
 slack_report $reports/route_slack.rpt

@@ -25,6 +25,9 @@ set ADDITIONAL_LIBS [list $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib $PLATFORM_DI
 set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Options of the layout tool's own, by name
+source tools/layout_options.tcl
+
 # Floorplan
 set PLACE_SITE asap7sc7p5t
 set CORE_ROWS 651
@@ -48,6 +51,9 @@ set GPL_ROUTABILITY_DRIVEN 1
 
 # Detailed placement
 set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
+
+# Routing: more options of the hold repair on the global routes
+set ROUTE_HOLD_OPTIONS {}
 
 # Settings of a speed grade that has its own
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
