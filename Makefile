@@ -108,9 +108,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds_merge.py | $(LOGS)
 	  || { tail -20 $(LOGS)/gds.log; echo "gds failed, see $(LOGS)/gds.log"; exit 1; }
 
 # Layout picture for the README, generated and committed: the placed
-# cells of the final DEF shaded by unit. KLayout runs with -z, because
-# it crashes on drawing text under -zz.
-doc/layout.png: $(FLOW_BUILD)/final.odb flow/layout_image.py | $(LOGS)
+# cells of the final DEF shaded by unit, one picture a grade. KLayout
+# runs with -z, because it crashes on drawing text under -zz.
+LAYOUT_PICTURE := doc/layout$(GRADE_SUFFIX).png
+$(LAYOUT_PICTURE): $(FLOW_BUILD)/final.odb flow/layout_image.py | $(LOGS)
 	@echo "== layout picture"
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/layout_image.py -rd design_def=$(FLOW_BUILD)/final.def -rd png=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/layout_image.log 2>&1 \
@@ -165,7 +166,7 @@ global-route: $(FLOW_BUILD)/global_route.odb
 eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
-layout-picture: doc/layout.png
+layout-picture: $(LAYOUT_PICTURE)
 
 # The functional constraints go with the budgets of the grade as numbers
 handoff: $(HANDOFF_VIEWS) $(HANDOFF)/func.sdc constraints/shift.sdc $(SKEW_SCHEDULE)
