@@ -43,9 +43,11 @@ gatesyn ref --top $top "${lib_options[@]}" --blackbox fakeram_256x64 --blackbox 
   --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES \
   > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; fail "no reference written, see $work/ref.log"; }
 
-# Copy the netlist without the scan outputs
+# Copy the netlist without the scan outputs. After port buffering they
+# are driven by buffers, whose outputs are left open.
 echo "copying $netlist without scan_out"
 sed -e '/^ *scan_out,$/d' -e '/^ *output \[15:0\] scan_out;$/d' -e '/^ *assign scan_out\[[0-9]*\] = [^;]*;$/d' \
+  -e 's/\.\([A-Z][A-Z0-9]*\)(scan_out\[[0-9]*\])/.\1()/' \
   "$netlist" > "$work/in/net.v" || fail "cannot copy $netlist"
 if grep -q 'scan_out' "$work/in/net.v"; then
   fail "scan_out is still in $work/in/net.v"
