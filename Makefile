@@ -38,7 +38,7 @@ export FLOW_GRADE SKEW_SCHEDULE
 CORNER_FILES := flow/corners.tcl $(SKEW_SCHEDULE)
 LOGS := $(FLOW_BUILD)/logs
 
-.PHONY: all synth floorplan scan pdn place stitch detail-place cts shift-balance global-route route eco finish gds layout-picture handoff signoff flow ci-flow \
+.PHONY: all synth floorplan scan pdn place stitch detail-place cts shift-balance global-route route eco finish gds layout-picture handoff signoff signoff-one signoff-run flow ci-flow \
         check-flow check-flow-fails check-floorplan check-floorplan-fails signoff-early clean-flow FORCE
 
 all: detail-place
@@ -270,15 +270,47 @@ abstract-check-fails: $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW)_skew_slow.tsv $(
 
 SIGNOFF_SCRIPTS += liberty-check abstract-check
 
-# Sign-off: every stage from a clean checkout to GDS, the sign-off command
-# and the project's own scripts, which are added to SIGNOFF_SCRIPTS
+# Sign-off of one configuration: every stage from a clean checkout to GDS,
+# the sign-off command and the project's own scripts, which are added to
+# SIGNOFF_SCRIPTS. signoff-one-1250 signs off the 1.25 GHz grade.
 SIGNOFF_SCRIPTS ?=
-signoff: $(FLOW_BUILD)/final.gds handoff
-	@status=0; signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  echo "== $$script"; $(MAKE) --no-print-directory $$script || status=1; \
+signoff-one: $(FLOW_BUILD)/final.gds handoff
+	@echo "== sign-off of $(CONFIG)"
+	@failed=""; \
+	for step in signoff-run $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "$(CONFIG) failed:$$failed"; exit 1; fi; \
+	echo "$(CONFIG) passed the sign-off command and every script"
+
+# The sign-off command alone. The loop above runs it through make, so that
+# make -n lists the command instead of running it.
+signoff-run: $(FLOW_BUILD)/final.gds handoff
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
+
+# Sign-off of both configurations. Their layouts are built side by side,
+# with at most two layout runs at once, and the grade's log is printed
+# when it ends. The whole sign-off runs then follow one at a time,
+# because each takes up to 30 GB, and the second runs even when the
+# first fails. A layout that failed is tried again by its sign-off,
+# which then fails.
+signoff:
+	@$(if $(GRADE),echo "make signoff covers every grade; make signoff-one-$(GRADE) signs off one"; exit 1)
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= handoff $(addprefix handoff-,$(GRADES)) \
+	  || echo "a layout failed"
+	@passed=0; failed=0; verdicts=""; \
+	for grade in "" $(GRADES); do \
+	  config=$(DESIGN)$${grade:+_$$grade}; \
+	  if $(MAKE) --no-print-directory GRADE=$$grade signoff-one; then \
+	    passed=$$((passed + 1)); verdicts="$$verdicts $$config:passed"; \
+	  else \
+	    failed=$$((failed + 1)); verdicts="$$verdicts $$config:FAILED"; \
+	  fi; \
+	done; \
+	echo "== sign-off of every configuration"; \
+	for verdict in $$verdicts; do echo "$${verdict%%:*} $${verdict#*:}"; done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 flow: detail-place
 
 # Checks on the placed design
@@ -322,9 +354,14 @@ check-floorplan-fails: $(FLOW_BUILD)/stitch.odb | $(LOGS)
 	@$(call run_check,scripts/check_floorplan.tcl,check_floorplan_fails,tests/cases/floorplan_faults.tcl); \
 	  $(call expect_faults,tests/cases/floorplan_faults.tcl,check_floorplan_fails)
 
-# Early sign-off of the constraints and taps on the stitched design
-signoff-early: $(FLOW_BUILD)/stitch.odb
-	signoff run signoff/$(CONFIG).toml --early $(FLOW_BUILD)/stitch.def
+# Last stage of the CI flow. The 1.25 GHz grade also runs detailed
+# placement, because its setup repair rebuilds logic cones that the
+# equivalence check must see.
+CI_STAGE := $(if $(GRADE),detail_place,stitch)
+
+# Early sign-off of the constraints and taps on the placed design
+signoff-early: $(FLOW_BUILD)/$(CI_STAGE).odb
+	signoff run signoff/$(CONFIG).toml --early $(FLOW_BUILD)/$(CI_STAGE).def
 
 # CI: the flow through global placement and its checks
 ci-flow: check-flow check-flow-fails check-floorplan check-floorplan-fails
@@ -489,43 +526,46 @@ measure: clock-report area-report scan-sim xcheck
 measure-fails: clock-report-fails area-report-fails scan-sim-fails xcheck-fails
 
 # Equivalence check
-# The stitched netlist against the RTL in functional mode. Only a proof
-# passes, and equiv-fails must see the difference in a netlist with one
-# gate changed by tests/cases/equiv_gate_swap.tcl.
+# The netlist of the CI flow's last stage against the RTL in functional
+# mode. Only a proof passes, and equiv-fails must see the difference in a
+# netlist with one gate changed by tests/cases/equiv_gate_swap.tcl.
 include tools/equiv.mk
 EQUIV_BUILD := build/equiv$(GRADE_SUFFIX)
 
 .PHONY: equiv equiv-fails
 
-# Write the netlist of the stitched design: $(1) folder, $(2) case
+# Write the netlist of the CI flow's last stage: $(1) folder, $(2) case
 define write_netlist
 mkdir -p $(1); \
-  NETLIST_DB=$(FLOW_BUILD)/stitch.odb NETLIST_FILE=$(1)/stitch.v NETLIST_CASE=$(2) \
+  NETLIST_DB=$(FLOW_BUILD)/$(CI_STAGE).odb NETLIST_FILE=$(1)/$(CI_STAGE).v NETLIST_CASE=$(2) \
   $(LAYOUT) -log $(1)/write_netlist.log scripts/write_netlist.tcl > /dev/null 2>&1 \
   && ! grep -E $(LAYOUT_ERRORS) $(1)/write_netlist.log \
   || { tail -20 $(1)/write_netlist.log; echo "FAIL equiv: no netlist written, see $(1)/write_netlist.log"; exit 1; }
 endef
 
-equiv: $(FLOW_BUILD)/stitch.odb
-	@echo "== equiv: stitched netlist against the RTL, where no answer is a failure"
-	@$(call write_netlist,$(EQUIV_BUILD)/stitched,)
-	@$(EQUIV_CHECK) $(EQUIV_BUILD)/stitched/stitch.v $(EQUIV_BUILD)/stitched
+equiv: $(FLOW_BUILD)/$(CI_STAGE).odb
+	@echo "== equiv: netlist of $(FLOW_BUILD)/$(CI_STAGE).odb against the RTL, where no answer is a failure"
+	@$(call write_netlist,$(EQUIV_BUILD)/$(CI_STAGE),)
+	@$(EQUIV_CHECK) $(EQUIV_BUILD)/$(CI_STAGE)/$(CI_STAGE).v $(EQUIV_BUILD)/$(CI_STAGE)
 
-equiv-fails: $(FLOW_BUILD)/stitch.odb
+equiv-fails: $(FLOW_BUILD)/$(CI_STAGE).odb
 	@echo "== equiv on tests/cases/equiv_gate_swap.tcl, which must differ"
 	@$(call write_netlist,$(EQUIV_BUILD)/gate_swap,tests/cases/equiv_gate_swap.tcl)
 	@grep '^changed' $(EQUIV_BUILD)/gate_swap/write_netlist.log
-	@$(EQUIV_CHECK) $(EQUIV_BUILD)/gate_swap/stitch.v $(EQUIV_BUILD)/gate_swap different
+	@$(EQUIV_CHECK) $(EQUIV_BUILD)/gate_swap/$(CI_STAGE).v $(EQUIV_BUILD)/gate_swap different
 
 SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck
 
 # Continuous integration
-# The function checks on the sources, the flow through global placement
-# with its checks, the equivalence of its netlist with the RTL, and the
-# early sign-off of the placed design. The function checks of the two
-# grades run side by side. Each step runs even when one before
-# it failed; the last line counts them.
-CI_STEPS := ci-function+ci-grade ci-flow equiv signoff-early
+# The function checks on the sources, then for release 1.1 and the 1.25
+# GHz grade the flow through global placement with its checks, the
+# equivalence of its last netlist with the RTL, and the early sign-off of
+# its placed design. The two grades run side by side, with at most two
+# layout runs at once. Two steps of one grade never share a group,
+# because both would write the same stage stamps at once. Each step runs
+# even when one before it failed; the last line counts them.
+CI_STEPS := ci-function+ci-grade ci-flow+ci-flow-1250 equiv+detail-place-1250 equiv-1250 \
+  signoff-early+signoff-early-1250
 
 .PHONY: ci ci-function ci-grade model
 

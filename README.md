@@ -115,12 +115,13 @@ T1 (`runs/2026-12-24-functional-fixes.rst`). The outline is fixed with it.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, as CI runs it: the sign-off function checks (design, bench, coverage, mutants), the 1.25 GHz grade's lock, design and bench checks, the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off |
+| `make ci` | the test command, as CI runs it: the sign-off function checks (design, bench, coverage, mutants) and the 1.25 GHz grade's lock, design and bench checks, then for both grades side by side the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off of the placed design; the 1.25 GHz grade's netlist and design are taken after detailed placement, whose setup repair rebuilds logic |
 | `make detail-place`, `make route`, `make finish` | the flow up to a stage; a stage is redone only when its inputs' content changes |
-| `make TARGET-1250` | any target for the 1.25 GHz grade (`make GRADE=1250 TARGET`), in `build/flow_1250` and folders of its own |
+| `make TARGET-1250` | any target but `signoff` for the 1.25 GHz grade (`make GRADE=1250 TARGET`), in `build/flow_1250` and folders of its own |
 | `make global-route` | the clock-tree database routed globally, before and after repair, to judge a layout before detailed routing |
 | `make placed-timing`, `make global-route-timing` | worst slack, TNS and failing endpoints of each path group, with cell area and utilization |
-| `make signoff` | the whole flow to GDS and the hand-off views, the sign-off run and the project's own measurement scripts |
+| `make signoff` | both configurations: the two layouts to GDS and the hand-off views side by side, then for each in turn the sign-off run and the project's own measurement scripts, with a verdict for each and a count at the end |
+| `make signoff-one`, `make signoff-one-1250` | the same for release 1.1 or the 1.25 GHz grade alone |
 | `make handoff`, `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the skew schedule in `build/handoff/`; `views/` keeps the LEF and Liberty |
 | `make liberty-check`, `make abstract-check` | the models against flat timing, and the abstract routed and timed in a stand-in top |
 | `make sram-init` | the bench on the final netlist from all-ones and random SRAM contents (about half an hour) |
