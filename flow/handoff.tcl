@@ -83,12 +83,11 @@ set file [open $model]
 set text [read $file]
 close $file
 
-# Measure the pessimism that the worst setup and hold path of each
+# Measure the pessimism that the worst setup and hold arc of each
 # AXI4-Lite input shares with cfg_clk_out inside the block
 set pessimism {}
 foreach port [get_ports axil_* -filter "direction == input"] {
-  dict set pessimism [get_full_name $port] \
-    [list [path_pessimism -from $port -path_delay max] [path_pessimism -from $port -path_delay min]]
+  dict set pessimism [get_full_name $port] [list [arc_pessimism $port max] [arc_pessimism $port min]]
 }
 
 # Add an amount to every value of the named tables of a timing group

@@ -199,6 +199,37 @@ proc sdc_select {path names} {
   return $selected
 }
 
+# Clock reconvergence pessimism that the worst arc of an input loses when
+# the removal is taken path by path: its worst slack with the removal,
+# less its worst slack without it. The worst path with the removal can end
+# on another leaf of the tree than the worst path without it, which is
+# the one that the model writer's arc follows.
+proc arc_pessimism {port side} {
+  with_output_to_variable report [list report_checks -from $port -path_delay $side \
+    -group_path_count 100000 -endpoint_path_count 1 -format full_clock_expanded]
+  set with ""
+  set without ""
+  foreach path [lrange [split [string map {Startpoint: \x01} $report] \x01] 1 end] {
+    if {![regexp {\n\s*(-?[0-9.]+)\s+slack } $path -> slack]} {
+      continue
+    }
+    set removed 0.0
+    if {[regexp {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $path -> value]} {
+      set removed [expr {abs($value)}]
+    }
+    if {$with eq "" || $slack < $with} {
+      set with $slack
+    }
+    if {$without eq "" || $slack - $removed < $without} {
+      set without [expr {$slack - $removed}]
+    }
+  }
+  if {$with eq ""} {
+    return 0.0
+  }
+  return [expr {$with - $without}]
+}
+
 # Clock reconvergence pessimism removed from the worst path that the
 # arguments of report_checks select
 proc path_pessimism {args} {
