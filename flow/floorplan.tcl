@@ -222,4 +222,9 @@ dict for {region names} $edges {
 }
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance 2.0
 
+# Run the grade's own floorplan steps
+if {[info exists FLOORPLAN_TCL]} {
+  source $FLOORPLAN_TCL
+}
+
 save_stage floorplan

@@ -1,5 +1,10 @@
 # Settings of the 1.25 GHz grade
 
+# Floorplan
+# Keep the pins of release 1.1, as its abstract has them
+set FLOORPLAN_TCL flow/floorplan_1250.tcl
+set RELEASE_ABSTRACT views/loggia_mdi.lef
+
 # Detailed placement
 # Repair setup on the legal placement, since the grade's paths miss the
 # 800 ps period at synthesis by up to 100 ps
