@@ -324,6 +324,11 @@ read_sdc $SDC_FILE
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Run the grade's own clock steps ahead of repair
+if {[info exists CTS_TCL]} {
+  source $CTS_TCL
+}
+
 # Repair setup, then hold at both corners
 set_placement_padding -global -left $CELL_PAD_IN_SITES_DETAIL_PLACEMENT -right $CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 detailed_placement
