@@ -13,7 +13,9 @@ report and the timing of whole sign-off runs. G1 to G7 come from the review of t
 1.25 GHz grade, whose readers had the requirements, the plan, the grade's limits and the
 records of release 1.1, and from one run of the released testbench at 800 ps. B1 to B5
 come from a review of the testbench changed for both periods, by a reader who had only
-the specification, the interface and the testbench before and after the change.
+the specification, the interface and the testbench before and after the change. L1 to
+L6 come from the grade's routed layouts and whole sign-off runs
+(``runs/2026-12-25-grade-1250-closure.rst``).
 
 Each row gives the failing case, its severity, the fix (or the reason for none) and the
 test or run that covers it. Runs named ``+test=...`` are testbench runs, followed by the
@@ -476,8 +478,9 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        miss. No check was removed and no bound loosened, and at 941 ps every printed
        figure and count is as released.
      - All ten runs at both periods, before and after, in the testbench record; the
-       review B1 to B5; ``signoff run`` of both configurations for design and bench, and
-       of release 1.1 for coverage and mutants (28 of 30, survivors 3 and 13)
+       review B1 to B5; the bench, coverage and mutants checks of both configurations in
+       whole runs, signoff-10 for release 1.1 and grade-so-2 for the grade (mutants 28 of
+       30 at both periods, with the same survivors 3 and 13)
      - tested
    * - G2
      - ``+test=saturation`` sends 5 to 6 twelve-byte messages a frame, so four ports
@@ -488,7 +491,7 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        a quarter of the filter's rate: 5 to 6 messages at 941 ps, 8 to 9 at 800 ps
        (676 million a second). The specification gives 625 million for the grade.
      - ``+test=saturation`` at 800 ps: ``message_interval_cycles`` 2.000, with the offered
-       rate printed
+       rate printed, also in the bench check of grade-so-2
      - tested
    * - G3
      - Under an 800 ps bound, a reset port with a 400 ps input delay leaves 800 - 28 - 322
@@ -498,20 +501,20 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - Ports with no stated budget keep the on-block room of release 1.1. ``func.sdc``
        derives their floors from the period, 330 ps in and 375 ps out at 800 ps (470
        and 515 ps at 941 ps).
-     - The reset paths under ``set_max_delay`` in the grade's sign-off timing at SS: not
-       run yet. On the grade's global routes after repair (run grade-gr-2) the worst
-       reset path has +46.9 ps.
-     - constraints in, sign-off open
+     - The reset paths under ``set_max_delay`` in the sign-off timing of grade-so-2: the
+       worst recovery path at SS (``core_rst_n``) has +63.7 ps, and the constrained
+       check passed.
+     - tested
    * - G4
      - The scan inputs in ``func`` are timed on ``mac_clk``. With 470 ps of input delay,
        the 800 ps bound leaves about 50 ps for the port buffer, the wire and the SI setup,
        while the shift-mode hold of the same heads needs about 80 ps of path at SS.
      - major
      - The floor of G3 gives the heads the room of release 1.1.
-     - The scan-input paths in ``func`` at SS and the shift hold of the same heads at FF
-       in the grade's sign-off run: not run yet. On the grade's global routes after
-       repair the worst scan-input path in ``func`` has +67.0 ps.
-     - constraints in, sign-off open
+     - The scan-input paths in ``func`` at SS and the shift hold of the same heads in the
+       sign-off timing of grade-so-2. With the pins of release 1.1 the head of chain 1
+       first missed shift hold at SS (row L3); after that fix both pass.
+     - tested
    * - G5
      - Deriving every budget from one core-period variable would scale the MAC budget
        to 867 ps, under the 1020 ps of the MAC's share of ``mac_clk``, and would scale the
@@ -520,17 +523,19 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - Only the ``core_clk`` and ``cfg_clk`` budgets, the floors of G3 and the bounds
        follow ``CORE_CLK_PERIOD``. The ``mac_clk`` period, the MAC budget, the
        uncertainties and the shift-mode budgets are fixed.
-     - The sdc check of both grades: the grade's early run at d89c48d passed sdc
-       (``max_delays_ns=0.8``), and the resolved SDC at 941 ps equals that of release
-       1.1 line for line. Release 1.1 passed sdc in whole runs signoff-9 and signoff-10.
+     - The sdc check of both grades: the grade passed sdc in whole runs grade-so-1 and
+       grade-so-2 (``max_delays_ns=0.8``), and the resolved SDC at 941 ps equals that of
+       release 1.1 line for line. Release 1.1 passed sdc in whole runs signoff-9 and
+       signoff-10.
      - tested
    * - G6
      - 2.0 mW scaled by 1250 / 1062.5 is 2.353 mW, which a first draft of the grade's
        limits rounded down to 2.35 mW.
      - minor
      - 2.36 mW and 3.53 mW, rounded up, in the grade's limits.
-     - The grade's IR run: not run yet (the grade has no routed layout).
-     - fixed in the limits, run open
+     - The ir check of grade-so-2 at 2.36 and 3.53 mW (an estimate on the SRAMs' stated
+       power)
+     - tested
    * - G7
      - The outline is fixed and release 1.1 routed at 56.67%, so about 130 um² of cell
        growth remains before utilization leaves the area report's band, while sizing and
@@ -538,9 +543,10 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - minor
      - Threshold swaps, tap offsets and placement come before upsizing, and every grade
        run reports its cell area and utilization.
-     - The area of each grade run in the run table: 54.91% placed and 56.94% after the
-       global-route repair (grade-gr-2), 0.06 points under the band.
-     - open, the binding figure for closure
+     - The area of each grade run in the run table: 56.96% routed and finished in
+       grade-route-1, 0.04 points under the band, and 56.67% in grade-so-2 once hold
+       repair on the global routes stopped padding endpoints that met its margin (row L4).
+     - tested
    * - B1
      - At 800 ps the fill beyond the bound in ``+test=workload`` aborted 1 and 1 frames,
        revoked no copy with error lines and lost no packet (seed 8: 0 and 1 frames), so
@@ -553,7 +559,8 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        lines and a packet is lost.
      - ``+test=workload`` at 800 ps, seeds 1 to 8: 1 to 7 frames aborted on each lane,
        1 to 5 packets lost; with pair 1 forced back to one feed, seeds 1 and 8 fail the
-       new checks. At 800 ps pair 1 carries two feeds, not A/B copies.
+       new checks. At 800 ps pair 1 carries two feeds, not A/B copies. The bench check of
+       grade-so-2 ran it with the default seed.
      - tested
    * - B2
      - At 800 ps, seeds 6, 11 and 17 of ``+test=resets`` miss an alignment of the MAC
@@ -563,15 +570,16 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - None in this change. The run fails loudly, and the testbench of release 1.1
        failed seeds 3 to 17 at 941 ps. With B4 the eight fixed offsets reach all four
        alignments at 800 ps with the default seed.
-     - ``+test=resets`` with seeds 1 to 8 at both periods passes
+     - ``+test=resets`` with seeds 1 to 8 at both periods passes; the bench checks of
+       signoff-10 and grade-so-2 ran the default seed
      - open for other seeds
    * - B3
      - A timed MAC reset that saw no line of the lane within 64 edges carried on untimed
        and silent, where the watchdog used to fail the run.
      - minor
      - The case fails with a message.
-     - not reached by any run, so the failing branch is untested
-     - fixed
+     - not reached by any run, grade-so-2 included, so the failing branch is untested
+     - fixed, branch untested
    * - B4
      - At 800 ps the MAC resets in a flood fell after the lane's loss was recorded, so
        most no longer met an owed abort, because their slow packet kept 10 messages.
@@ -588,5 +596,69 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - minor
      - The sweep fails if it never does.
      - ``+test=resets``: 1 edge with the default seed at both periods, 1 to 3 over seeds
-       1 to 8
+       1 to 8; the bench checks of signoff-10 and grade-so-2
      - fixed
+   * - L1
+     - The Liberty check of the grade's first whole run (grade-so-1) failed: the model's
+       setup arc of ``axil_awvalid`` was 5.32 ps over flat timing at SS, its hold arc of
+       ``axil_rready`` 6.95 ps. The hand-off took off the AXI4-Lite input arcs the clock
+       pessimism of the worst path with the removal, while the model writer's arc follows
+       the worst path without it, which ended on another leaf of the ``cfg_clk`` tree.
+     - minor
+     - The hand-off takes the worst slack with the removal less the worst without it.
+       The model of the utilization trial built by the old hand-off still fails (+4.53 ps),
+       the new one passes; release 1.1's models are unchanged.
+     - ``make liberty-check-1250`` in grade-so-2; ``make liberty-check`` in the closing
+       run
+     - fixed
+   * - L2
+     - The grade's LEF differed from release 1.1's in its pins. The pin placer keeps each
+       pin in its edge region but follows the netlist, which synthesis at 800 ps changes,
+       so a top level could not take either grade with one floorplan.
+     - major
+     - The grade's floorplan places each of the 1,294 signal pins where release 1.1's
+       abstract has it. The two LEFs are now equal apart from the header line.
+     - ``diff`` of the two LEFs in the record; the rebuilt check of both configurations
+     - fixed
+   * - L3
+     - With release 1.1's pins, the scan-input head of chain 1 (``u_cfg.write_data[8]``)
+       had 3.6 ps between its shift hold at SS and its functional bound on the same path,
+       and missed hold by 0.2 ps. ``scan_clk`` is no clock in ``func``, so the repair at
+       the clock tree had sized its way to the clock muxes for area, and it reached the
+       registers 117 ps later in shift mode.
+     - major
+     - The grade's tree stage drives ``scan_clk`` to the muxes with two BUFx12f cells kept
+       out of repair. Release 1.1 keeps its own (it reaches its registers at 425.6 ps in
+       shift mode, the grade now at 357.1 ps).
+     - ``signoff run --only slack,electrical`` before and after; slack check of
+       grade-so-2
+     - fixed
+   * - L4
+     - The grade routed at 56.96% utilization, 0.04 points under the band, because the
+       hold repair on the global routes padded endpoints that met its margin: 1,613 hold
+       buffers for 43 endpoints that missed 3 ps by at most 2.4 ps.
+     - minor
+     - That repair mends only the endpoints under its margin in the grade; the ECO
+       mends what routing leaves. Release 1.1 keeps its flow.
+     - area report of grade-so-2
+     - fixed
+   * - L5
+     - The ``cfg_clk`` registers lead the ``core_clk`` registers by 10 to 13 ps more at FF
+       than at SS, because the ``core_clk`` trunk from the port to the root is a long wire
+       whose delay stays at FF, while the divided clock passes cells alone. After the tree
+       the row read -8.6 ps at SS and -19.1 ps at FF.
+     - minor
+     - The routing stage picks the thresholds of the divider flop, its buffer and the
+       ``cfg_clk`` mux that centre the two corners on the extracted wires. This cannot
+       close the gap between them, which a wire in the divided clock's path could; that
+       was not tried.
+     - clock report of grade-so-2: +5.4 ps at SS, -7.5 ps at FF
+     - fixed as far as centring goes
+   * - L6
+     - The design-rule deck found markers of GATE.ACTIVE.S.4 in grade-so-1, one more rule
+       than release 1.1's 16 in signoff-10: one marker where an ``AND2x2`` abuts an
+       ``AO211x2`` of the kit.
+     - minor
+     - Judged on the final layout in the record.
+     - drc check of grade-so-2
+     - see the record

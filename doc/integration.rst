@@ -568,16 +568,44 @@ AXI4-Lite master, balanced to the mean arrivals, and requires setup at SS and ho
 The 1.25 GHz grade
 ------------------
 
-A second speed grade runs the same block with ``core_clk`` at 800 ps. It keeps the
-outline, the pins, the macro placement, the power grid and the scan chains of release
-1.1, so its LEF can differ from this one only in its obstructions, and a top level can
-take either grade without a change of its own floorplan. Its views carry the grade in
-their names (``loggia_mdi_1250.lef``, ``loggia_mdi_1250_slow.lib`` and so on, in
-``build/handoff_1250/``), and ``make handoff-1250`` builds them. The grade is not
-finished yet, so no view of it is delivered.
+A second speed grade, ``loggia_mdi_1250``, runs the same RTL with ``core_clk`` at 800 ps
+and ``cfg_clk`` at 1,600 ps. ``mac_clk`` and ``scan_clk`` are unchanged. The grade keeps
+the outline, the pins, the macro placement, the power grid and its connection points of
+release 1.1, so a top level can take either grade with one floorplan: the grade's LEF
+equals that of release 1.1 apart from its header line. Every section above applies to
+the grade, with the figures of this section in place of those of release 1.1.
 
-The budgets of the grade keep their share of their own clock's period. The ports with
-no stated budget keep the on-block room of release 1.1 under the one-period bound.
+To take the grade, read its views in place of release 1.1's. ``make handoff-1250`` builds
+them into ``build/handoff_1250/``, and ``views/`` keeps its LEF and Liberty models. Their
+header names the commit of the grade's layout sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - release 1.1
+     - grade 1250
+   * - LEF
+     - ``loggia_mdi.lef``
+     - ``loggia_mdi_1250.lef``, the same pins, straps and obstructions
+   * - Liberty
+     - ``loggia_mdi_slow.lib``, ``loggia_mdi_fast.lib``
+     - ``loggia_mdi_1250_slow.lib``, ``loggia_mdi_1250_fast.lib``
+   * - GDS, netlist, SPEF
+     - ``loggia_mdi.gds``, ``loggia_mdi.v``, ``loggia_mdi_slow.spef`` and so on
+     - ``loggia_mdi_1250.gds``, ``loggia_mdi_1250.v``, ``loggia_mdi_1250_slow.spef`` and
+       so on
+   * - SDC
+     - ``func.sdc`` with the budgets at 941 ps
+     - ``func.sdc`` with the budgets at 800 ps; ``shift.sdc`` is the same
+   * - skew schedule
+     - ``skew_schedule.tsv``
+     - ``skew_schedule_1250.tsv`` and the grade's built files
+
+What differs is timing. The budgets of the grade keep their share of their own clock's
+period, and the ports with no stated budget keep the on-block room of release 1.1 under
+the one-period bound.
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +628,60 @@ no stated budget keep the on-block room of release 1.1 under the one-period boun
    * - every ``set_max_delay`` bound
      - 940 ps
      - 800 ps
+
+The clocks of the grade, from the clock report and the skew files of its layout (layout
+sources of commit bff9f16, whole sign-off run grade-so-2, which ended SIGNOFF PASS with
+every project script passing):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - release 1.1, SS
+     - release 1.1, FF
+     - grade 1250, SS
+     - grade 1250, FF
+   * - ``core_clk`` insertion, skew
+     - 302.1, 22.5 ps
+     - 191.5, 21.8 ps
+     - 312.5, 24.4 ps
+     - 197.4, 18.7 ps
+   * - ``mac_clk`` insertion, skew
+     - 235.3, 12.4 ps
+     - 149.5, 15.3 ps
+     - 241.9, 15.0 ps
+     - 151.1, 14.5 ps
+   * - ``cfg_clk`` insertion, skew
+     - 311.6, 3.3 ps
+     - 181.8, 2.6 ps
+     - 307.3, 2.1 ps
+     - 181.2, 2.4 ps
+   * - mean register arrival in the skew files, ``core_clk``, ``mac_clk``, ``cfg_clk``
+     - 282.0, 219.6, 299.4 ps
+     - 176.9, 135.8, 175.7 ps
+     - 288.9, 225.6, 294.4 ps
+     - 182.3, 140.7, 174.9 ps
+   * - ``cfg_clk`` registers against ``core_clk`` (plan 0)
+     - +17.4 ps
+     - -1.2 ps
+     - +5.5 ps
+     - -7.4 ps
+
+The grade's schedule differs from release 1.1's in one row. The channel table's tap is
+planned at -30 ps in place of -60 ps, because the lane requests into the table's address
+and enable pins are the grade's tighter paths at that macro. Achieved at SS, the eight
+filter taps lie at -94.6 to -99.0 ps, the table at -38.4 ps and the two staging taps at
+-97.8 and -94.6 ps, each within 20 ps of its plan. At FF the offsets shrink as in release
+1.1 (filter taps -59.0 to -63.6 ps, table -27.2 ps, staging taps -50.9 and -57.9 ps).
+
+The scan ports and the chains' domains and lengths are those of release 1.1, but chains
+are stitched after placement, so each grade's flops lie in their own order. In the grade,
+chain 13 is a ``mac_clk`` chain and chain 14 a ``core_clk`` chain, the other way round
+from release 1.1. Generate patterns from the netlist of the grade that you take.
+
+The grade's SRAM powers in the IR budget are 2.36 and 3.53 mW, scaled from those of
+release 1.1 with the clock.
 
 Not delivered or not checked
 ----------------------------

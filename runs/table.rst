@@ -306,3 +306,47 @@ without the 9,432 um² of macros.
      - 77,429
      - 13,181
      - :doc:`2026-12-24-signoff-9`
+   * - grade-route-1
+     - bd986da
+     - grade 1250, detailed route, ECO and finishing of grade-gr-2's placement (flow timing)
+     - +20.9
+     - 0
+     - +8.2 (FF)
+     - n/a
+     - 0
+     - 78,566
+     - 13,297
+     - :doc:`2026-12-25-grade-1250-closure`
+   * - grade-so-1
+     - bd986da
+     - grade 1250, whole sign-off run of grade-route-1: SIGNOFF FAIL on rebuilt and record (no views, no recorded figures yet), Liberty check failed
+     - +26.0
+     - 0
+     - +7.1 (shift FF)
+     - n/a
+     - 0
+     - 78,566
+     - 13,297
+     - :doc:`2026-12-25-grade-1250-closure`
+   * - grade-hold-gr
+     - 4f2132f
+     - grade 1250, finished, hold repair on global routes without padding, ``cfg_clk`` balance (flow timing)
+     - +20.5
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 77,057
+     - 13,170
+     - :doc:`2026-12-25-grade-1250-closure`
+   * - grade-pins-1
+     - 59d841d
+     - grade 1250, finished with release 1.1's pins; sign-off slack check failed on shift hold at SS
+     - +3.4 (sign-off)
+     - 0
+     - -0.2 (shift SS, sign-off)
+     - n/a
+     - 0
+     - 77,237
+     - 13,233
+     - :doc:`2026-12-25-grade-1250-closure`
