@@ -655,10 +655,13 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - clock report of grade-so-2: +5.4 ps at SS, -7.5 ps at FF
      - fixed as far as centring goes
    * - L6
-     - The design-rule deck found markers of GATE.ACTIVE.S.4 in grade-so-1, one more rule
-       than release 1.1's 16 in signoff-10: one marker where an ``AND2x2`` abuts an
-       ``AO211x2`` of the kit.
+     - The design-rule deck found one marker of GATE.ACTIVE.S.4 in grade-so-1 and in
+       grade-so-2, a rule outside release 1.1's 16 in signoff-10, where an ``AND2x2``
+       abuts an ``AO211x2`` of the kit.
      - minor
-     - Judged on the final layout in the record.
-     - drc check of grade-so-2
-     - see the record
+     - The rule is broken by the one ``AO211x2`` of the layout, which the grade's
+       placement repair put in; release 1.1 has none. Barring ``AO211x2`` from the
+       grade's repairs removed it on a copy: 14 rules, all among release 1.1's. Not
+       taken yet, since that layout has not been through a whole sign-off.
+     - drc check of grade-so-2 (1 marker); drc check alone on the copy (none)
+     - open, fix tried

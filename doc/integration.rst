@@ -683,6 +683,27 @@ from release 1.1. Generate patterns from the netlist of the grade that you take.
 The grade's SRAM powers in the IR budget are 2.36 and 3.53 mW, scaled from those of
 release 1.1 with the clock.
 
+The checks on the grade's views in grade-so-2 passed as those of release 1.1 did. The
+Liberty models agree with flat timing within 0.62 ps on every arc. In the stand-in top,
+the abstract routed with no violation, and the models timed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - SS
+     - FF
+   * - ``cfg_clk_out`` edge after ``core_clk``, derates included
+     - 295.5 to 347.6 ps
+     - 176.2 to 205.8 ps
+   * - worst setup slack (AXI4-Lite, MAC, stash)
+     - +256.1, +1,286.9, +13.0 ps
+     - not judged
+   * - worst hold slack (AXI4-Lite, MAC, stash)
+     - not judged
+     - +18.6, +24.2, +32.0 ps
+
 Not delivered or not checked
 ----------------------------
 
@@ -706,5 +727,8 @@ Not delivered or not checked
 - The design-rule deck ran on 92 of the die's 456 windows, and markers in 16 rules that
   stock blocks also break were not judged. The kit has no LVS deck: the GDS's metal and
   vias were traced to the cells' pins, and no device was extracted.
+- The grade's figures come from its whole run grade-so-2, which ended SIGNOFF PASS. Its
+  design-rule markers fall in 15 rules that stock blocks also break, and one of them,
+  GATE.ACTIVE.S.4 (one marker), does not appear in release 1.1's layout.
 - The kit has no antenna rules. The LEF carries no antenna data, and no antenna check
   was run.

@@ -108,11 +108,13 @@ path could. That was not tried.
 layout                    before balance   after balance
 ========================  ===============  ==============
 grade-route-1 placement   -0.4 / -13.0     +9.2 / -9.9
-final (bff9f16)           see below        +5.4 / -7.5
+final (bff9f16)           +8.6 / -6.9      +5.3 / -7.5
 ========================  ===============  ==============
 
 Figures are SS / FF in ps at the routing stage; the ECO and the tap trim of the final
-stage move them by under 0.5 ps.
+stage move them by under 0.5 ps. In the final layout the faster ``scan_clk`` way left
+the ``cfg_clk`` registers nearer ``core_clk`` before the balance, which then moved them
+by 3.3 ps at SS.
 
 Pins
 ----
@@ -165,3 +167,76 @@ markers fell in 17 rules, signoff-10's in 16. The extra rule was GATE.ACTIVE.S.4
 marker at (63.919, 135.027), where an ``AND2x2`` (mirrored) abuts an ``AO211x2`` of the
 kit. An earlier layout of release 1.1 showed that rule too (one marker), but the released
 one does not. The final layout is judged below.
+
+Final layout and whole run
+--------------------------
+
+grade-so-2 ran ``make signoff-one-1250 SIGNOFF_FLAGS=--record`` at 9efe46d, whose layout
+sources are those of bff9f16, with the views of that layout committed. It took 44
+minutes::
+
+  PASS  rebuilt      3 of 3 items passed, 3 s
+  PASS  slack        39 of 39 items passed, 792 s
+  PASS  drc          3 of 3 items passed, 1255 s
+  PASS  ir           2 of 2 items passed, 1498 s
+  figures: bench_lost_beats=0 bench_cycles=20992 bench_latency_cycles=11 bench_message_interval_cycles=2 synth_cells=64574 die_area_um2=44651 core_area_um2=40168 cell_area_um2=13182 wire_length_um=6.1392e+05 power_mw=79.844 period_ns=0.8 setup_slack_ns=0.021023 hold_slack_ns=0.006237 timed_endpoints=86119 exceptions=17 excepted_endpoints=1314 max_delays_ns=0.8
+  SIGNOFF PASS loggia_mdi_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  loggia_mdi_1250 passed the sign-off command and every script
+
+The record check was not applicable because the run wrote ``runs/signoff.csv``.
+
+=========================================  ================  ================  ================
+figure (sign-off)                          SS                TT                FF
+=========================================  ================  ================  ================
+setup, ``func``                            +21.0 ps          +137.6 ps         +188.4 ps
+hold, ``func``                             +19.7 ps          +13.8 ps          +6.2 ps
+setup, ``shift``                           +5,524.0 ps       +5,661.3 ps       +5,735.3 ps
+hold, ``shift``                            +9.3 ps           +9.4 ps           +6.2 ps
+recovery, ``func``                         +63.7 ps          +168.2 ps         +222.0 ps
+=========================================  ================  ================  ================
+
+The worst setup path at SS runs from ``u_injector.decided_slot[1]`` to
+``u_stage.staged_slot[0]``, the injector's queue check. By the flow's path groups at SS
+on this layout, the channel entry read has +32.3 ps, the compare-update loop +62.7 ps
+(over the 20 ps below which its capture flops were to be balanced, so they were not),
+the filter way read +103.6 ps, the line gather +505.5 ps and ``stash_ready`` +50.3 ps.
+
+The project's scripts in the same run: the Liberty check passed at both corners (worst
+arc difference +0.62 ps), the abstract check passed (top setup +13.0 ps at
+``stash_ready`` at SS, hold +18.6 ps at FF), the clock report passed all checks at SS and
+FF (``core_clk`` 312.5 ps insertion and 24.4 ps skew at SS, every SRAM tap within 8.4 ps
+of plan, ``cfg_clk`` +5.4 ps at SS and -7.5 ps at FF), the area report gave 56.67%
+utilization, hold cells 2.87% and SLVT 6.41%, scan shift passed through all 16 chains
+and the four-state check passed. IR drop was 0.75% on VDD and 0.63% on VSS, power
+79.8 mW (both estimates). Coverage and mutants at 800 ps equal those at 941 ps: lines
+99.85%, branches 99.82%, mutants 28 of 30 with the survivors 3 and 13, control 20 of 20.
+No survivor is new.
+
+Its design-rule markers fell in 15 rules (101,800 markers), GATE.ACTIVE.S.4 among them
+with one marker, at an ``AND2x2`` abutting an ``AO211x2``. This ``AO211x2`` is the only
+one in the layout: the placement repair put it in while rebuilding a cone, and release
+1.1 has none. A trial on a copy with ``AO211x2`` barred from the grade's repairs (not
+taken) had no ``AO211x2``, flow setup +24.5 ps, FF hold +7.6 ps and 13,206.8 um² of cell
+area. The drc check alone on that copy (``signoff run --only drc``, 7 minutes) found
+102,383 markers in 14 rules, all among release 1.1's 16, and none of GATE.ACTIVE.S.4.
+The copy has not been through a whole sign-off, which did not fit in this step's time
+beside the closing run, so the fix is not taken and the extra rule stays open.
+
+CI
+--
+
+A fresh clone of 9efe46d with an empty ``HOME`` ran ``bash .ci/run`` in 13 min 42 s,
+beside grade-so-2 on the same machine, and ended ``9 passed, 0 failed``. Its steps, in
+seconds from the start of each group: the function checks of both configurations side
+by side (518), the flows through stitching with their floorplan and flow checks side by
+side (39 and 41), the equivalence proof of release 1.1's stitched netlist beside the
+grade's detailed placement (19 and 19), the proof of the grade's netlist after its
+placement repair (19), and the early sign-off of both placed databases (219 and 222).
+
+Not run
+-------
+
+No whole sign-off ran on the copy without ``AO211x2``. The ``sram-init`` run of the
+final netlist from all-ones and random SRAM contents was not made for the grade. The
+``cfg_clk`` gap between the corners was not narrowed with a wire. Coverage and mutants at
+800 ps ran only with the default seed, as the sign-off command runs them.

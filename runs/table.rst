@@ -350,3 +350,14 @@ without the 9,432 um² of macros.
      - 77,237
      - 13,233
      - :doc:`2026-12-25-grade-1250-closure`
+   * - grade-so-2
+     - 9efe46d
+     - grade 1250, GDS and whole sign-off run (``--record``): SIGNOFF PASS, 29 passed, every project script passed
+     - +21.0
+     - 0
+     - +6.2 (func and shift FF)
+     - 2 tracks
+     - 0
+     - 77,205
+     - 13,182
+     - :doc:`2026-12-25-grade-1250-closure`
