@@ -14,7 +14,7 @@ report and the timing of whole sign-off runs. G1 to G7 come from the review of t
 records of release 1.1, and from one run of the released testbench at 800 ps. B1 to B5
 come from a review of the testbench changed for both periods, by a reader who had only
 the specification, the interface and the testbench before and after the change. L1 to
-L6 come from the grade's routed layouts and whole sign-off runs
+L7 come from the grade's routed layouts and whole sign-off runs
 (``runs/2026-12-25-grade-1250-closure.rst``).
 
 Each row gives the failing case, its severity, the fix (or the reason for none) and the
@@ -665,3 +665,16 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        taken yet, since that layout has not been through a whole sign-off.
      - drc check of grade-so-2 (1 marker); drc check alone on the copy (none)
      - open, fix tried
+   * - L7
+     - Review row E1 for the grade: the ECO's timing of the final layout does not agree
+       with sign-off's within 1 ps at FF. Sign-off's five worst hold endpoints
+       (``u_lane2.u_buffer.g_place[0].stamp_value[47]`` and its neighbours, +6.2 to
+       +6.6 ps) read +8.5 ps in the ECO's session, 2.3 ps better, so none of them is in
+       the ECO report's ten worst. On the worst path sign-off's capture clock arrives
+       3.9 ps later and its launch 1.0 ps later, most of it on leaf nets of the tree.
+     - minor
+     - None yet; the cause in the extraction of the clock's leaf nets is not traced.
+       The ECO's 3 ps margin of its second round covered the difference, and hold
+       passed at +6.2 ps.
+     - ECO report and the hold reports of grade-so-2, compared in the record
+     - open

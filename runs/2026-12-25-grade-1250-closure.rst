@@ -222,6 +222,20 @@ area. The drc check alone on that copy (``signoff run --only drc``, 7 minutes) f
 The copy has not been through a whole sign-off, which did not fit in this step's time
 beside the closing run, so the fix is not taken and the extra rule stays open.
 
+ECO timing against sign-off
+---------------------------
+
+The ECO's report of the final layout lists its ten worst hold endpoints at FF from
++7.96 ps (``u_lane2.u_buffer.g_place[0].message_bytes[273]`` SI). Sign-off's five worst,
+in both modes, are ``u_lane2.u_buffer.g_place[0].stamp_value[47]``, ``[45]``, ``[5]``,
+``[31]`` and ``[3]`` SI at +6.2 to +6.6 ps. A session set up as the ECO's report round
+reads ``stamp_value[47]`` SI at +8.51 ps, on ``eco.odb`` and on ``final.odb`` alike, so
+the two timers differ by 2.3 ps there, over the 1 ps that review row E1 holds release
+1.1 to. On that path sign-off's capture clock reaches the flop 3.9 ps later (208.0
+against 204.1 ps) and its launch 1.0 ps later, mostly on the tree's leaf nets
+(``clkbuf_leaf_1__021778_`` 46.5 against 44.1 ps), and it removes 0.6 ps more
+pessimism. The cause in the extraction of those nets was not traced (review row L7).
+
 CI
 --
 

@@ -149,6 +149,8 @@ Open items:
   through a whole sign-off yet (row L6).
 - The `cfg_clk` row keeps a gap of about 13 ps between the corners; only its
   centre is set (row L5).
+- The ECO's hold timing of the grade agrees with sign-off's within 2.3 ps,
+  not within the 1 ps of release 1.1; hold passed at +6.2 ps (row L7).
 - Testbench weaknesses B2 and B3, and the mutant survivors 3 and 13 (rows V3,
   V4), stand as for release 1.1. The testbench is locked.
 - The NIC top level has not accepted the abstract of either grade; no top
