@@ -254,3 +254,37 @@ No whole sign-off ran on the copy without ``AO211x2``. The ``sram-init`` run of 
 final netlist from all-ones and random SRAM contents was not made for the grade. The
 ``cfg_clk`` gap between the corners was not narrowed with a wire. Coverage and mutants at
 800 ps ran only with the default seed, as the sign-off command runs them.
+
+Closing run
+-----------
+
+signoff-11 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 64bf5a0 beside
+the project's own folder, so that the lock check compared the locked files, with
+``tb/pending`` empty. It built both layouts side by side, then ran the sign-off command
+and the project's scripts on each configuration in turn, and took 87 minutes. Both
+layouts, every DEF from synthesis to the final one and the committed views came out
+byte for byte as in the local builds of grade-so-2 and signoff-10. Its last lines for
+each configuration::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  rebuilt      3 of 3 items passed, 2 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... cell_area_um2=13181 ... power_mw=68.055 period_ns=0.941 setup_slack_ns=0.038289 hold_slack_ns=0.00783 ...
+  SIGNOFF PASS loggia_mdi: 30 passed; not applicable: frozen, antenna, levels, faults
+  loggia_mdi passed the sign-off command and every script
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  rebuilt      3 of 3 items passed, 2 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... cell_area_um2=13182 ... power_mw=79.844 period_ns=0.8 setup_slack_ns=0.021023 hold_slack_ns=0.006237 ...
+  SIGNOFF PASS loggia_mdi_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+  loggia_mdi_1250 passed the sign-off command and every script
+
+  loggia_mdi passed
+  loggia_mdi_1250 passed
+  2 passed, 0 failed
+
+Both runs were release runs. Release 1.1's figures equal signoff-8's, and its scripts
+gave the results of signoff-10 (Liberty check worst +0.58 ps, abstract check top setup
++104.4 ps and hold +18.9 ps, clock report, 56.67%, all 16 chains, four-state check).
+The grade's figures and scripts equal grade-so-2's. Release 1.2 is commit 64bf5a0.

@@ -361,3 +361,14 @@ without the 9,432 um² of macros.
      - 77,205
      - 13,182
      - :doc:`2026-12-25-grade-1250-closure`
+   * - signoff-11
+     - 64bf5a0
+     - both configurations, GDS and whole ``--release`` sign-off runs from a fresh clone (``make signoff``): SIGNOFF PASS for each, 30 passed, every project script passed; release 1.2
+     - +38.3 / +21.0
+     - 0
+     - +7.8 / +6.2
+     - 0 / 2 tracks
+     - 0
+     - 77,429 / 77,205
+     - 13,181 / 13,182
+     - :doc:`2026-12-25-grade-1250-closure`

@@ -26,7 +26,10 @@ signoff-one-1250 SIGNOFF_FLAGS=--record` at commit 9efe46d, layout sources of
 bff9f16, record `runs/2026-12-25-grade-1250-closure.rst`) and from the
 project's scripts in that run. The sign-off command gave **SIGNOFF PASS
 loggia_mdi_1250: 29 passed**, and every project script passed. The closing run
-signoff-11 repeated it from a fresh clone (see Releases).
+**signoff-11** (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+64bf5a0, with `tb/pending` empty) rebuilt the same layout and views and gave
+**SIGNOFF PASS loggia_mdi_1250: 30 passed**, the lock and record checks
+included, with every project script passing and the same figures.
 
 | target | limit | result (grade-so-2) | status |
 | --- | --- | --- | --- |
@@ -55,7 +58,7 @@ signoff-11 repeated it from a fresh clone (see Releases).
 | message interval, filter saturated | <= 2.0 cycles | 2.000 | met |
 | coverage, mutants at 800 ps | 90%, 85% and 70% | lines 99.85%, branches 99.82%; mutants 28 of 30, control 20 of 20, survivors 3 and 13 as at 941 ps | met |
 | equivalence | proved | final netlist against the synthesized one and the RTL (sign-off equiv and rtl checks); the netlist after the placement repair against the RTL in CI | met |
-| hand-off views | match the run | rebuilt check, Liberty check (worst arc difference 0.62 ps) and abstract check pass | met |
+| hand-off views | match the run, abstract accepted | rebuilt check, Liberty check (worst arc difference 0.62 ps) and abstract check pass; the NIC top level has not accepted the abstract, no top exists here | partly |
 | cells | about 50,000 (estimate) | 64,574 synthesized, 77,205 placed | over the estimate |
 
 Paths that touch an SRAM are timed on the SRAMs' typical-only views with a
@@ -70,7 +73,10 @@ The sign-off command gave **SIGNOFF PASS** with 28 checks passed, and every
 project script passed. The runs signoff-9 (ef686ce) and signoff-10 (d57257c),
 `make signoff` in fresh clones of the sources that also carry the 1.25 GHz
 grade, gave SIGNOFF PASS with 29 checks passed, the record check included, and
-the same figures (`runs/2026-12-24-signoff-9.rst`).
+the same figures (`runs/2026-12-24-signoff-9.rst`). The closing run signoff-11
+(64bf5a0, `--release`) gave SIGNOFF PASS loggia_mdi with 30 checks passed, the
+lock and record checks included, every project script passing and the same
+figures (`runs/2026-12-25-grade-1250-closure.rst`).
 
 | target | limit | result (signoff-8) | status |
 | --- | --- | --- | --- |
@@ -111,7 +117,7 @@ is intact (review row T5); the specification states the loss.
 
 | release | commit | state |
 | --- | --- | --- |
-| 1.2 | 64bf5a0 | the 1.25 GHz grade, signed off by grade-so-2; closing run signoff-11: see below |
+| 1.2 | 64bf5a0 | the 1.25 GHz grade, signed off by grade-so-2 and by the `--release` run signoff-11 (SIGNOFF PASS, 30 checks passed); release 1.1 signed off again in the same run |
 | 1.1 | 18b6b75 | signed off by signoff-8; `--release` run: SIGNOFF PASS, 29 checks passed |
 | 1.0 | 1710306 | from the best routed database of the time, not signed off (shift hold -1.2 ps, `cfg_clk` +71.6 ps) |
 
