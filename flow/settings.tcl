@@ -52,8 +52,10 @@ set GPL_ROUTABILITY_DRIVEN 1
 # Detailed placement
 set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
 
-# Routing: more options of the hold repair on the global routes
-set ROUTE_HOLD_OPTIONS {}
+# Routing: the hold repair on the global routes mends the ends under its
+# margin and pads no other, since padding took cells that the utilization
+# band cannot carry
+set ROUTE_HOLD_OPTIONS $HOLD_REPAIR_MISSED_ONLY
 
 # Settings of a speed grade that has its own
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {

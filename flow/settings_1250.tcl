@@ -6,6 +6,10 @@ set FLOORPLAN_TCL flow/floorplan_1250.tcl
 set RELEASE_ABSTRACT views/loggia_mdi.lef
 
 # Detailed placement
+# Keep AO211x2 out of the repairs, since beside an AND2x2 it breaks
+# GATE.ACTIVE.S.4
+lappend DONT_USE_CELLS AO211x2_ASAP7_75t_*
+
 # Repair setup on the legal placement, since the grade's paths miss the
 # 800 ps period at synthesis by up to 100 ps
 set DETAIL_PLACE_TIMING_TCL flow/detail_place_1250.tcl
@@ -18,8 +22,3 @@ set CTS_TCL flow/cts_1250.tcl
 # Centre the cfg_clk registers on the core_clk registers across both
 # corners, on the extracted wires
 set ROUTE_CLOCK_TCL flow/route_clock_1250.tcl
-# Hold repair on the global routes mends the ends under its margin and
-# pads no other. Padding took 1,613 cells for 43 ends that missed by at
-# most 2.4 ps, which the utilization band cannot carry; the ECO mends
-# what routing leaves on the extracted wires.
-set ROUTE_HOLD_OPTIONS $HOLD_REPAIR_MISSED_ONLY
