@@ -93,3 +93,25 @@ proc clock_domain {inst} {
   }
   return ""
 }
+
+# A spare flop that no fix has used yet: named spare_*, and its output
+# drives nothing. The scan chains and their checks leave only these out.
+proc unused_spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set output [$inst findITerm QN]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getBTerms]] == 0}]
+}

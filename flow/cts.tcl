@@ -92,6 +92,14 @@ set tree_skew 60
 set tree_slew 70
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER \
   -max_skew $tree_skew -max_slew $tree_slew -no_gate_clones
+
+# Keep the spare flops out of repair now that the tree has them. The tree
+# builder stops on a register that is already kept.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 
 # Buffer output nets of a tree, down from its root net; gated branches

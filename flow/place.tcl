@@ -6,6 +6,10 @@ open_stage pdn
 
 set_dont_use $DONT_USE_CELLS
 
+# Place and fix the spare cell clusters, so that the design is placed
+# around them
+source flow/spares.tcl
+
 # Run the grade's own steps ahead of global placement
 if {[info exists PLACE_SETUP_TCL]} {
   source $PLACE_SETUP_TCL

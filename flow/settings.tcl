@@ -44,6 +44,10 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
 
+# Spare cells: clusters, and rounds that spread them over the free area
+set SPARE_CLUSTERS 72
+set SPARE_SPREAD_ROUNDS 20
+
 # Global placement
 set PLACE_DENSITY 0.62
 set GPL_TIMING_DRIVEN 1

@@ -10,7 +10,7 @@ set chain_count 16
 # Group the scan flops by clock domain, so that no chain crosses one
 set domains {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [unused_spare_flop $inst]} {
     continue
   }
   set domain [clock_domain $inst]

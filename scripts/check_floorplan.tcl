@@ -301,7 +301,7 @@ proc scan_sinks {net} {
 set faults {}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![unused_spare_flop $inst]} {
     incr scan_flops
   }
 }

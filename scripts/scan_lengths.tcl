@@ -60,7 +60,7 @@ proc scan_loads {net} {
 # Follow each chain from scan_in to scan_out
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![unused_spare_flop $inst]} {
     incr scan_flops
   }
 }
