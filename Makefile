@@ -335,8 +335,8 @@ if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
   echo "every fault of $(1) was found"
 endef
 
-# Unconstrained endpoints, constraints that match nothing, illegal macros
-# and unconnected supplies
+# Unconstrained endpoints, unclocked registers, constraints that match
+# nothing, illegal macros and unconnected supplies
 check-flow: $(FLOW_BUILD)/stitch.odb | $(LOGS)
 	@echo "== check-flow"
 	@$(call run_check,scripts/check_flow.tcl,check_flow,); exit $$status
@@ -345,16 +345,25 @@ check-flow-fails: $(FLOW_BUILD)/stitch.odb | $(LOGS)
 	@echo "== check-flow on tests/cases/flow_faults.tcl, which must fail"
 	@$(call run_check,scripts/check_flow.tcl,check_flow_fails,tests/cases/flow_faults.tcl); \
 	  $(call expect_faults,tests/cases/flow_faults.tcl,check_flow_fails)
+	@echo "== check-flow on tests/cases/flow_unclocked.tcl, which must fail"
+	@$(call run_check,scripts/check_flow.tcl,check_flow_unclocked,tests/cases/flow_unclocked.tcl); \
+	  $(call expect_faults,tests/cases/flow_unclocked.tcl,check_flow_unclocked)
 
-# Utilization, keep-outs, pin sides, macros, outline, chains and layers
+# Utilization, keep-outs, pin sides, macros, outline, chains, layers and
+# spare clusters
 check-floorplan: $(FLOW_BUILD)/stitch.odb | $(LOGS)
 	@echo "== check-floorplan"
 	@$(call run_check,scripts/check_floorplan.tcl,check_floorplan,); exit $$status
 
+# The floorplan's faults, moved spare cells, a swapped spare, a spare flop in
+# use and an untied spare input, each a case of its own
+FLOORPLAN_CASES := faults spare_moved spare_swapped spare_used spare_untied
 check-floorplan-fails: $(FLOW_BUILD)/stitch.odb | $(LOGS)
-	@echo "== check-floorplan on tests/cases/floorplan_faults.tcl, which must fail"
-	@$(call run_check,scripts/check_floorplan.tcl,check_floorplan_fails,tests/cases/floorplan_faults.tcl); \
-	  $(call expect_faults,tests/cases/floorplan_faults.tcl,check_floorplan_fails)
+	@for case in $(FLOORPLAN_CASES); do \
+	  echo "== check-floorplan on tests/cases/floorplan_$$case.tcl, which must fail"; \
+	  $(call run_check,scripts/check_floorplan.tcl,check_floorplan_$$case,tests/cases/floorplan_$$case.tcl); \
+	  $(call expect_faults,tests/cases/floorplan_$$case.tcl,check_floorplan_$$case); \
+	done
 
 # Last stage of the CI flow. The 1.25 GHz grade also runs detailed
 # placement, because its setup repair rebuilds logic cones that the

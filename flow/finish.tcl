@@ -40,6 +40,30 @@ foreach row [read_schedule] {
   }
 }
 
+# Lift the blockages of the sites at the ends of the spare clusters
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set spare_ends {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_*_tie_low $name] || [string match spare_*_flop $name]} {
+    set box [$inst getBBox]
+    set x [expr {[string match *_tie_low $name] ? [$box xMin] - $site_width : [$box xMax]}]
+    dict set spare_ends [list $x [$box yMin]] 1
+  }
+}
+set lifted 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box dx] == $site_width && [dict exists $spare_ends [list [$box xMin] [$box yMin]]]} {
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+}
+puts "blockages lifted at the ends of the spare clusters: $lifted of [dict size $spare_ends]"
+if {$lifted != [dict size $spare_ends]} {
+  error "the spare clusters have [dict size $spare_ends] end sites, but $lifted blockages were found there"
+}
+
 # Fill every row gap, the taps stay
 filler_placement $FILL_CELLS
 global_connect

@@ -238,6 +238,13 @@ foreach centre $centres {
       }
     }
   }
+  # Block the empty site at each end, so that no design cell abuts the
+  # cluster; the finishing stage lifts these blockages before fill
+  set row_top [expr {$row_y + $row_height}]
+  odb::dbBlockage_create $block $location $row_y [expr {$location + $site_width}] $row_top
+  odb::dbBlockage_create $block [expr {$location + $cluster_width - $site_width}] $row_y \
+    [expr {$location + $cluster_width}] $row_top
+
   [[$block findInst ${prefix}_tie_low] findITerm L] connect [dict get $ties low]
   [[$block findInst ${prefix}_tie_high] findITerm H] connect [dict get $ties high]
   dict for {tie net} $ties {

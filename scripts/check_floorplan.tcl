@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source scripts/spare_clusters.tcl
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -14,7 +15,9 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 }
 
 set failures 0
+set checks 0
 proc verdict {name faults detail} {
+  incr ::checks
   if {[llength $faults]} {
     puts "FAIL $name: $detail"
     foreach fault [lrange $faults 0 9] {
@@ -267,10 +270,12 @@ puts "checking scan chains"
 proc scan_sinks {net} {
   set sinks {}
   set ports {}
+  set visited {}
   set nets [list $net]
   for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set next {}
     foreach item $nets {
+      lappend visited $item
       foreach bterm [$item getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
           lappend ports [$bterm getName]
@@ -295,7 +300,7 @@ proc scan_sinks {net} {
     }
     set nets $next
   }
-  return [list $sinks $ports]
+  return [list $sinks $ports $visited]
 }
 
 set faults {}
@@ -307,6 +312,8 @@ foreach inst [$block getInsts] {
 }
 set chained 0
 set summary {}
+set chain_members {}
+set chain_nets {}
 for {set i 0} {$i < 16} {incr i} {
   set port [$block findBTerm "scan_in\[$i\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -319,7 +326,10 @@ for {set i 0} {$i < 16} {incr i} {
   set last ""
   set end ""
   while {1} {
-    lassign [scan_sinks $net] sinks ports
+    lassign [scan_sinks $net] sinks ports visited
+    foreach item $visited {
+      dict set chain_nets [$item getName] 1
+    }
     if {[llength $ports]} {
       set end [lindex $ports 0]
       break
@@ -328,6 +338,7 @@ for {set i 0} {$i < 16} {incr i} {
       break
     }
     set last [lindex $sinks 0]
+    dict set chain_members [$last getName] 1
     incr length
     set domain [clock_domain $last]
     if {$domain ni $domains} {
@@ -355,6 +366,272 @@ if {$chained != $scan_flops} {
 }
 verdict scan_chains $faults "$chained of $scan_flops scan flops in 16 chains ($summary)"
 
+# Spare clusters: the count, names and masters of flow/spares.tcl
+puts "checking spare clusters"
+set spare_cells [spare_cell_list]
+lassign [spare_clusters $block $spare_cells] clusters strays
+verdict spare_mix [spare_mix_faults $clusters $strays $spare_cells $SPARE_CLUSTERS] \
+  "[dict size $clusters] clusters, $SPARE_CLUSTERS expected, each of the [expr {[llength $spare_cells] / 3}] roles and masters of flow/spares.tcl"
+
+# Cluster layout: FIRM, abutting west to east in one row
+puts "checking spare cluster layout"
+verdict spare_layout [spare_layout_faults $block $clusters $spare_cells] \
+  "cells of each cluster FIRM and abutting west to east in one row, in the order of flow/spares.tcl"
+
+# Keep every spare cell and tie net dont_touch. The flop is kept only
+# from the tree stage on, since the tree builder must connect it first.
+puts "checking spare dont_touch"
+set faults {}
+dict for {number cells} $clusters {
+  set prefix [format spare_%02d $number]
+  dict for {role inst} $cells {
+    if {![$inst isDoNotTouch] && ![string match SDF* [[$inst getMaster] getName]]} {
+      lappend faults "[$inst getName] is not dont_touch"
+    }
+  }
+  foreach tie {low high} {
+    set net [$block findNet ${prefix}_$tie]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      lappend faults "net ${prefix}_$tie is not dont_touch"
+    }
+  }
+}
+verdict spare_dont_touch $faults "every spare cell but the flop, and both tie nets of each cluster"
+
+# Follow a clock pin back through buffers and inverters alone, so that a
+# pin on a gated branch never reaches the root
+proc on_core_clock_root {iterm root} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[$net getName] eq [$root getName]} {
+      return 1
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CLKBUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Ties: each input on its own cluster's tie net as flow/spares.tcl lists
+# it, each tie net driven by its cluster's tie cell alone, and the flop's
+# clock on the core_clk root net or on the tree below it
+puts "checking spare ties"
+set root_net [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet]
+set faults {}
+set tied 0
+set listed_inputs 0
+dict for {number cells} $clusters {
+  set prefix [format spare_%02d $number]
+  foreach {tie role pin} {low tie_low L high tie_high H} {
+    set net [$block findNet ${prefix}_$tie]
+    if {$net eq "NULL"} {
+      lappend faults "net ${prefix}_$tie is missing"
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $name/[[$iterm getMTerm] getName]
+      } elseif {![string match ${prefix}_* $name]} {
+        lappend faults "net ${prefix}_$tie reaches $name outside its cluster"
+      }
+    }
+    if {$drivers ne [list ${prefix}_$role/$pin]} {
+      lappend faults "net ${prefix}_$tie is driven by '[join $drivers]', not ${prefix}_$role/$pin"
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend faults "net ${prefix}_$tie reaches a port"
+    }
+  }
+  foreach {role master pins} $spare_cells {
+    if {![dict exists $cells $role]} {
+      continue
+    }
+    set inst [dict get $cells $role]
+    set listed {}
+    foreach {pin tie} $pins {
+      lappend listed $pin
+      incr listed_inputs
+      set iterm [$inst findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {$tie eq "clock"} {
+        if {$net eq "NULL" || ![on_core_clock_root $iterm $root_net]} {
+          lappend faults "[$inst getName]/$pin is on $net_name, neither the core_clk root [$root_net getName] nor its tree"
+          continue
+        }
+      } elseif {$net_name ne "${prefix}_$tie"} {
+        lappend faults "[$inst getName]/$pin is on $net_name, not ${prefix}_$tie"
+        continue
+      }
+      incr tied
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $listed} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is an input that flow/spares.tcl does not tie"
+      }
+    }
+  }
+}
+verdict spare_ties $faults "$tied of $listed_inputs inputs on their own cluster's tie net or the core_clk root, tie nets driven by their own tie cell"
+
+# Outputs: every output of the gates and the flop open
+puts "checking spare outputs"
+set faults {}
+set outputs 0
+dict for {number cells} $clusters {
+  dict for {role inst} $cells {
+    if {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads [llength [$net getBTerms]]
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives net [$net getName], loads $loads"
+      }
+    }
+  }
+}
+verdict spare_outputs $faults "$outputs outputs of spare gates and flops, each to be open"
+
+# End sites: the site west of each cluster and the one east of it lie in
+# the cluster's row segment, and no cell but filler overlaps them. Until detailed placement the design's cells are
+# off the site grid, so only fixed cells are judged then.
+puts "checking spare end sites"
+set off_grid 0
+set movable 0
+set bands {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  if {!$fixed} {
+    incr movable
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+      incr off_grid
+    }
+  }
+  set first [expr {([$box yMin] - [$core yMin]) / $row_height}]
+  set last [expr {([$box yMax] - 1 - [$core yMin]) / $row_height}]
+  for {set band $first} {$band <= $last} {incr band} {
+    dict lappend bands $band [list $inst $fixed [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set legal [expr {$off_grid == 0}]
+set rows {}
+foreach row [$block getRows] {
+  dict lappend rows [[$row getBBox] yMin] [$row getBBox]
+}
+set faults {}
+dict for {number box} [spare_boxes $clusters] {
+  set prefix [format spare_%02d $number]
+  lassign $box x0 y0 x1 y1
+  foreach {side left right} [list west [expr {$x0 - $site_width}] $x0 east $x1 [expr {$x1 + $site_width}]] {
+    set in_row 0
+    if {[dict exists $rows $y0]} {
+      foreach area [dict get $rows $y0] {
+        if {$left >= [$area xMin] && $right <= [$area xMax]} {
+          set in_row 1
+        }
+      }
+    }
+    if {!$in_row} {
+      lappend faults "$prefix has no site $side of it in its row segment"
+    }
+    set band [expr {($y0 - [$core yMin]) / $row_height}]
+    if {![dict exists $bands $band]} {
+      continue
+    }
+    foreach item [dict get $bands $band] {
+      lassign $item inst fixed cx0 cy0 cx1 cy1
+      if {($legal || $fixed) && $cx0 < $right && $cx1 > $left && $cy0 < $y1 && $cy1 > $y0} {
+        lappend faults "$prefix: [$inst getName] ([[$inst getMaster] getName]) takes the site $side of it"
+      }
+    }
+  }
+}
+if {$legal} {
+  set detail "every cell legal, no cell but filler in them"
+} else {
+  set detail "only fixed cells judged, since $off_grid of $movable design cells are not yet on the site grid"
+}
+verdict spare_ends $faults "one empty site west and east of each of [dict size $clusters] clusters, $detail"
+
+# Reach: every standard cell within 20 um of a cluster, from the cell's
+# centre to the nearest point of the box around the cluster's cells
+puts "checking spare reach"
+set reach_limit 20.0
+lassign [spare_reach $block [spare_boxes $clusters]] farthest farthest_cell reached unplaced
+set farthest [microns $farthest]
+set faults {}
+if {![dict size $clusters]} {
+  lappend faults "no cluster to measure from"
+}
+if {$unplaced} {
+  lappend faults "$unplaced cells are not placed"
+}
+if {$farthest > $reach_limit} {
+  lappend faults [format "%s lies %.1f um from the nearest cluster" $farthest_cell $farthest]
+}
+verdict spare_reach $faults [format "%d standard cells (taps, fill and macros aside), largest distance from a cell's centre to the nearest point of a cluster's box %.1f um (%s), limit %.0f um" \
+  $reached $farthest $farthest_cell $reach_limit]
+
+# Spare flops and the chains: no unused spare in a chain, and a spare
+# flop whose output drives a net is a register like any other, so it
+# must be chained
+puts "checking spares and scan"
+set faults {}
+set used 0
+dict for {number cells} $clusters {
+  dict for {role inst} $cells {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && ![unused_spare_flop $inst]} {
+      incr used
+      if {![dict exists $chain_members $name]} {
+        lappend faults "$name drives a net but is in no chain"
+      }
+      continue
+    }
+    if {[dict exists $chain_members $name]} {
+      lappend faults "$name is unused but in a chain"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $chain_nets [$net getName]]} {
+        lappend faults "$name/[[$iterm getMTerm] getName] is on the chain net [$net getName]"
+      }
+    }
+  }
+}
+verdict spare_scan $faults "no unused spare in a chain, and every spare flop in use chained (in use: $used)"
+
 # Routing layers of the settings: signals on M1 to M7
 puts "checking routing layers"
 set faults {}
@@ -370,7 +647,7 @@ if {$MAX_ROUTING_LAYER ne "M7"} {
 verdict routing_layers $faults "$MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER, clocks from $MIN_CLK_ROUTING_LAYER"
 
 if {$failures} {
-  puts "floorplan check: $failures of 9 checks failed"
+  puts "floorplan check: $failures of $checks checks failed"
   exit 1
 }
-puts "floorplan check: all 9 checks passed"
+puts "floorplan check: all $checks checks passed"

@@ -17,7 +17,9 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 }
 
 set failures 0
+set checks 0
 proc verdict {name faults detail} {
+  incr ::checks
   if {[llength $faults]} {
     puts "FAIL $name: $detail"
     foreach fault [lrange $faults 0 19] {
@@ -29,8 +31,12 @@ proc verdict {name faults detail} {
   }
 }
 
-# Unconstrained endpoints and unclocked registers
+# Unconstrained endpoints, clock conflicts and unclocked registers. Each
+# warning of the timer is matched by its own wording: a register without
+# a clock is reported as "unclocked register/latch pin", under no heading
+# that names a missing clock.
 puts "checking constraints"
+file mkdir $RESULTS_DIR/reports
 set report $RESULTS_DIR/reports/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
 set clock_sources {}
@@ -39,24 +45,41 @@ foreach clock [all_clocks] {
     dict set clock_sources [get_full_name $source] 1
   }
 }
-set faults {}
+set kinds {
+  {unclocked register/latch pin} clocked
+  {unconstrained endpoint} constrained
+  {multiple clocks} constrained
+  {combinational loop} constrained
+  {generated clock} constrained
+}
+set faults [dict create constrained {} clocked {}]
 set section ""
 set in [open $report]
 while {[gets $in line] >= 0} {
   if {[regexp {^Warning: (.*)} $line -> heading]} {
     set section ""
-    if {[regexp {unconstrained endpoint|no clock|multiple clocks|loop|generated clock} $heading]} {
-      set section $heading
+    foreach {wording kind} $kinds {
+      if {[string first $wording $heading] >= 0} {
+        set section $kind
+        break
+      }
     }
+    if {$section eq ""} {
+      dict lappend faults constrained "warning of no known kind: $heading"
+    }
+    set heading [string trimright $heading .]
   } elseif {$section ne "" && [regexp {^\s+(\S+)} $line -> name]} {
     # A forwarded clock's output port is its own clock's source
     if {![dict exists $clock_sources $name]} {
-      lappend faults "$section: $name"
+      dict lappend faults $section "$heading: $name"
     }
+  } elseif {[string trim $line] ne ""} {
+    dict lappend faults constrained "line not understood: $line"
   }
 }
 close $in
-verdict constrained $faults "check_setup, see $report"
+verdict constrained [dict get $faults constrained] "check_setup, see $report"
+verdict clocked [dict get $faults clocked] "register and latch clock pins reached by a clock, check_setup -no_clock"
 
 # Macros: placed, fixed, inside the core, apart, N or FN
 puts "checking macros"
@@ -118,7 +141,7 @@ foreach net {VDD VSS} {
 verdict supplies $faults "$pins supply pins"
 
 if {$failures} {
-  puts "flow check: $failures of 3 checks failed"
+  puts "flow check: $failures of $checks checks failed"
   exit 1
 }
-puts "flow check: all 3 checks passed"
+puts "flow check: all $checks checks passed"

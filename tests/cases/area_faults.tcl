@@ -2,6 +2,7 @@
 # expect utilization
 # expect hold_buffers
 # expect slvt
+# expect spare_cells
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -15,11 +16,11 @@ for {set i 0} {$i * $area < 2500.0} {incr i} {
   $inst setPlacementStatus PLACED
 }
 
-# Swap every third LVT or RVT cell for its SLVT twin
+# Swap every third LVT or RVT cell for its SLVT twin, past the kept ones
 set index 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem] || [$inst isDoNotTouch]} {
     continue
   }
   if {[incr index] % 3} {
@@ -30,3 +31,14 @@ foreach inst [$block getInsts] {
     $inst swapMaster $twin
   }
 }
+
+# Swap a spare buffer to SLVT and move a spare NOR2 one site east, as a
+# fix that needs new base masks would
+set buffer [$block findInst spare_20_buf_2]
+$buffer setDoNotTouch 0
+$buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set nor [$block findInst spare_40_nor_0]
+set box [$nor getBBox]
+$nor setPlacementStatus PLACED
+$nor setLocation [expr {[$box xMin] + [dbu 0.054]}] [$box yMin]
+$nor setPlacementStatus FIRM
