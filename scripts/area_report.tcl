@@ -149,11 +149,13 @@ if {[llength $faults] > 10} {
   puts "  and [expr {[llength $faults] - 10}] more"
 }
 
-# Measure the reach of the clusters
+# Measure the reach of the clusters: every standard cell within 20 um
+set reach_limit 20.0
 set boxes [spare_boxes $clusters]
 lassign [spare_reach $block $boxes] farthest farthest_cell reached
-puts [format "  reach: largest distance from a standard cell's centre to the nearest point of a cluster's box %.1f um (%s, of %d cells)" \
-  [microns $farthest] $farthest_cell $reached]
+verdict spare_reach [expr {[microns $farthest] > $reach_limit}] \
+  [format "largest distance from a standard cell's centre to the nearest point of a cluster's box %.1f um (%s, of %d cells), limit %.0f um" \
+    [microns $farthest] $farthest_cell $reached $reach_limit]
 
 # Name the units by instance name, the first pattern that fits
 set units {

@@ -517,9 +517,23 @@ dict for {number cells} $clusters {
 verdict spare_outputs $faults "$outputs outputs of spare gates and flops, each to be open"
 
 # End sites: the site west of each cluster and the one east of it lie in
-# the cluster's row segment, and no cell but filler overlaps them. Until detailed placement the design's cells are
-# off the site grid, so only fixed cells are judged then.
+# the cluster's row segment, a blockage of that one site holds each until
+# the finishing stage lifts it and fills the site, and no cell but filler
+# overlaps them. Until detailed placement the design's cells are off the
+# site grid, so only fixed cells are judged then.
 puts "checking spare end sites"
+set end_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  dict set end_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+}
+set end_fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set box [$inst getBBox]
+    dict lappend end_fill [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
 set off_grid 0
 set movable 0
 set bands {}
@@ -563,6 +577,18 @@ dict for {number box} [spare_boxes $clusters] {
     if {!$in_row} {
       lappend faults "$prefix has no site $side of it in its row segment"
     }
+    set held [dict exists $end_blockages [list $left $y0 $right $y1]]
+    if {!$held && [dict exists $end_fill $y0]} {
+      foreach span [dict get $end_fill $y0] {
+        lassign $span fx0 fx1
+        if {$fx0 <= $left && $fx1 >= $right} {
+          set held 1
+        }
+      }
+    }
+    if {!$held} {
+      lappend faults "$prefix: the site $side of it is neither blocked nor filled"
+    }
     set band [expr {($y0 - [$core yMin]) / $row_height}]
     if {![dict exists $bands $band]} {
       continue
@@ -583,10 +609,26 @@ if {$legal} {
 verdict spare_ends $faults "one empty site west and east of each of [dict size $clusters] clusters, $detail"
 
 # Reach: every standard cell within 20 um of a cluster, from the cell's
-# centre to the nearest point of the box around the cluster's cells
+# centre to the nearest point of the box around the cluster's cells.
+# Global placement leaves some cells over macros and their keep-outs,
+# which legalization moves out, so before it only cells in the free area
+# are judged.
 puts "checking spare reach"
 set reach_limit 20.0
-lassign [spare_reach $block [spare_boxes $clusters]] farthest farthest_cell reached unplaced
+set keepouts {}
+if {!$legal} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+lassign [spare_reach $block [spare_boxes $clusters] $keepouts] farthest farthest_cell reached unplaced skipped
 set farthest [microns $farthest]
 set faults {}
 if {![dict size $clusters]} {
@@ -598,8 +640,12 @@ if {$unplaced} {
 if {$farthest > $reach_limit} {
   lappend faults [format "%s lies %.1f um from the nearest cluster" $farthest_cell $farthest]
 }
-verdict spare_reach $faults [format "%d standard cells (taps, fill and macros aside), largest distance from a cell's centre to the nearest point of a cluster's box %.1f um (%s), limit %.0f um" \
+set detail [format "%d standard cells (taps, fill and macros aside), largest distance from a cell's centre to the nearest point of a cluster's box %.1f um (%s), limit %.0f um" \
   $reached $farthest $farthest_cell $reach_limit]
+if {!$legal} {
+  append detail ", $skipped cells over macros and keep-outs before legalization left out"
+}
+verdict spare_reach $faults $detail
 
 # Spare flops and the chains: no unused spare in a chain, and a spare
 # flop whose output drives a net is a register like any other, so it

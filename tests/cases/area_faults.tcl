@@ -3,6 +3,7 @@
 # expect hold_buffers
 # expect slvt
 # expect spare_cells
+# expect spare_reach
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -42,3 +43,17 @@ set box [$nor getBBox]
 $nor setPlacementStatus PLACED
 $nor setLocation [expr {[$box xMin] + [dbu 0.054]}] [$box yMin]
 $nor setPlacementStatus FIRM
+
+# Take out the ten westmost clusters, which leaves the receive lanes'
+# west band without one
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_0[0-9]_} [$inst getName]]} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
