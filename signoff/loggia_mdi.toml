@@ -2,9 +2,14 @@ include = "signoff/loggia_mdi.limits.toml"
 design = "design.json"
 patience = 3
 
+# Layout stage of the DEF: -D stage=detail_place runs the checks that
+# need no routing on the placed design, spare cells included
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final.def"
+def = "build/flow/$stage.def"
 gds = "build/flow/final.gds"
 
 [[mode]]

@@ -2,9 +2,14 @@ include = "signoff/loggia_mdi_1250.limits.toml"
 design = "design_1250.json"
 patience = 3
 
+# Layout stage of the DEF: -D stage=detail_place runs the checks that
+# need no routing on the placed design, spare cells included
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow_1250/synth.v"
-def = "build/flow_1250/final.def"
+def = "build/flow_1250/$stage.def"
 gds = "build/flow_1250/final.gds"
 
 # The functional constraints take the period of core_clk from
