@@ -16,7 +16,7 @@ MARGIN_LEFT = 46
 MARGIN_RIGHT = 46
 MARGIN_TOP = 14
 MARGIN_BOTTOM = 30
-LEGEND_HEIGHT = 62
+LEGEND_HEIGHT = 82
 SUPERSAMPLE = 4
 
 # Units, their legend and colour
@@ -29,6 +29,7 @@ UNITS = [
     ("stash", "stash output", "#AA3377"),
     ("configuration", "configuration", "#EE7733"),
     ("neutral", "clock tree and repair buffers", "#9A9A9A"),
+    ("spare", "spare cell clusters", "#E6007E"),
 ]
 # Odd lanes in a lighter blue, so that the four lanes can be told apart
 LIGHT_LANES = "#8FB3DA"
@@ -153,9 +154,14 @@ for section, count in (("COMPONENTS", len(components)), ("PINS", len(pins)), ("N
 unit_of = {}
 lane_of = {}
 macros = []
+spares = collections.defaultdict(list)
 for name, (master, x, y, orient) in components.items():
     if master.startswith("fakeram"):
         macros.append(name)
+        continue
+    cluster = re.match(r"spare_(\d+)_", name)
+    if cluster:
+        spares[cluster.group(1)].append(name)
         continue
     if PHYSICAL.match(name) or PHYSICAL.match(master):
         continue
@@ -320,6 +326,18 @@ for name in sorted(macros):
     painter.setPen(pya.QPen(pya.QColor("#101010")))
     painter.drawText(box, int(pya.Qt.AlignCenter), label)
 
+# Draw each spare cluster as a box of its row, tall enough to be seen
+painter.setPen(pya.QPen(pya.QBrush(colour_of("spare").darker(150)), 1.0))
+painter.setBrush(pya.QBrush(colour_of("spare")))
+for cluster in sorted(spares):
+    boxes = [footprint(name) for name in spares[cluster]]
+    x = min(box[0] for box in boxes)
+    y = min(box[1] for box in boxes)
+    width = max(box[0] + box[2] for box in boxes) - x
+    left, top = to_picture(x * database_units, y * database_units)
+    painter.drawRect(pya.QRectF(left, top - 2.5, max(width * scale, 4.0), 5.0))
+print(f"{len(spares)} spare clusters drawn")
+
 # Mark each signal pin on its edge, coloured by interface
 groups = collections.defaultdict(list)
 for name, special, place in pins:
@@ -386,7 +404,7 @@ for index, (unit, label, colour) in enumerate(UNITS):
     painter.setPen(pya.QPen(pya.QColor("#202020")))
     painter.drawText(pya.QRectF(x + 20, y - 3, column_width - 20, 18), int(pya.Qt.AlignLeft | pya.Qt.AlignVCenter), label)
 painter.setPen(pya.QPen(pya.QColor("#505050")))
-painter.drawText(pya.QRectF(MARGIN_LEFT, legend_top + 38, IMAGE_WIDTH - 2 * MARGIN_LEFT, 16),
+painter.drawText(pya.QRectF(MARGIN_LEFT, legend_top + 58, IMAGE_WIDTH - 2 * MARGIN_LEFT, 16),
                  int(pya.Qt.AlignLeft | pya.Qt.AlignVCenter),
                  f"Placed cells of the final layout ({die_width:.1f} x {die_height:.1f} um), without routing. "
                  "Each SRAM's pin edge is drawn thick.")
