@@ -704,6 +704,27 @@ the abstract routed with no violation, and the models timed as follows.
      - not judged
      - +18.6, +24.2, +32.0 ps
 
+Spare cells
+-----------
+
+From release 1.3 both grades carry 72 clusters of spare cells, at the same positions in
+both, for a later fix made in the metal and via layers alone. Their mix, ties and
+placement are given in :doc:`specification`. For the top level they change little:
+
+- The LEF is unchanged apart from its header, because the spares lie inside the
+  outline under the same obstructions.
+- The netlist, the GDS and the SPEF hold the spare instances, named ``spare_*``. Every
+  input is tied to the cluster's own tie cell and every output is open, so they add no
+  path and no timing arc to the models. Each spare flop is a sink of the ``core_clk``
+  tree, 72 sinks among about 13,700.
+- The spares take 109.2 um² of cell area, 0.27 points of utilization. Their leakage is
+  part of the block's power, and they do not switch.
+- A functional equivalence check of the netlist against the RTL sees the spares as
+  logic that the RTL lacks. Their outputs drive nothing, so they change no output.
+- A metal-only fix keeps the base layers, pins and outline of release 1.3. The LEF and
+  the pins stay as they are, and the models and the SPEF are written again from the
+  fixed layout.
+
 Not delivered or not checked
 ----------------------------
 

@@ -676,6 +676,88 @@ the same path leaves room for. No chain ends on a synchronizer's first stage. In
 the reset ports control every reset during test, and every clock gate is transparent
 while ``scan_en`` is high.
 
+Spare cells
+-----------
+
+Spare cells let a later functional fix of a few tens of gates and a few flops be made in
+the metal and via layers alone, with the base layers, pins and outline of the released
+layout kept as they are. Both grades carry the same clusters at the same positions.
+
+Each cluster is one row of RVT cells of the kit that the flow may use, in the same order
+from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - instances
+     - cell
+     - inputs tied to
+   * - ``tie_low``, ``tie_high``
+     - TIELOx1, TIEHIx1
+     - (the cluster's own tie nets)
+   * - ``inv_1``, ``inv_2``
+     - INVx1, INVx2
+     - low
+   * - ``buf_2``, ``buf_4``
+     - BUFx2, BUFx4
+     - low
+   * - ``nand_0``, ``nand_1``
+     - NAND2x1
+     - high
+   * - ``nor_0``, ``nor_1``
+     - NOR2x1
+     - low
+   * - ``ao22``
+     - AO22x1
+     - low
+   * - ``oa22``
+     - OA22x2
+     - high
+   * - ``xor``
+     - XOR2x2
+     - low
+   * - ``flop``
+     - SDFHx1, the design's scan flop
+     - ``D``, ``SE`` and ``SI`` low, ``CLK`` on ``core_clk``
+
+Instances are named ``spare_NN_ROLE``, with ``NN`` the cluster's number. The cells take
+104 sites, 1.516 um², and the cluster has one empty site at each end. AO22 and OA22 also
+serve as 2:1 multiplexers. Every output is open. The spare flop's clock pin is connected,
+when the clusters are inserted, to the ``core_clk`` net below the root clock mux, ahead of
+the tree, so that the tree takes it as a sink and it is never an unclocked register. The
+design's resets are synchronous and in logic, so a fix that needs a reset flop spends a
+spare gate on the reset term. A fix in another domain moves the clock pin in metal.
+
+The spare flop is in no scan chain. The chains, the floorplan check and the scan shift
+simulation leave out exactly the spare flops whose output drives nothing, so a fix that
+uses a spare flop as a state bit must stitch it into its domain's chain in metal (scan
+enable, scan input and scan output into one hop), meet that hop's shift hold with spare
+buffers and run the scan shift simulation through every chain again.
+
+The count is set by the room of the tighter grade under the top of the utilization band
+of 55% to 57%, measured after area recovery, with about 20 um² kept in hand. In run
+``area-2`` (no spares) the 1.25 GHz grade reached 56.68% and release 1.1 56.26%. The top
+of the band is 0.57 x 40,168.4 = 22,896.0 um², which leaves the grade 129.7 um².
+Keeping 20 um², (129.7 - 20) / 1.516 gives 72 clusters, 109.2 um².
+
+The clusters are spread over the free area of the core, outside the macros, their
+keep-outs and the blocked gaps between macros, 28,328 um² in all. Lloyd's method moves
+72 points until each serves an equal share of that area, 393 um² each, and each cluster
+is placed in the legal row span nearest its point. The logic fills the free area at
+the density that placement sets, so this spreads the clusters by the data flow in
+proportion to the logic of each unit. An equal hexagon of 393 um² has a radius of
+12.3 um, and the edges of the free area add to that. The reach is the distance from a
+standard cell's centre to the nearest point of a cluster's cells, and it must be at most
+20 um for every cell.
+
+The clusters are placed and fixed before global placement, so the design is placed
+around them. A placement blockage of one site holds each end site until the finishing
+stage lifts it and fills the site, so no design cell abuts a spare and the abutments
+inside a cluster are the same everywhere. Repair, resizing, threshold swaps and hold
+buffering keep off every spare cell and tie net, and the spare flop is kept once the
+tree is built (the tree builder stops on a register that is kept already).
+
 Verification
 ------------
 
