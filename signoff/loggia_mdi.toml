@@ -89,3 +89,8 @@ built = "build/handoff/loggia_mdi_slow.lib"
 [[rebuilt]]
 committed = "views/loggia_mdi_fast.lib"
 built = "build/handoff/loggia_mdi_fast.lib"
+
+# Planted faults
+[[fault]]
+patch = "tests/cases/lane_holds_lines_after_mac_reset.patch"
+fails = "bench:run/test=resets"

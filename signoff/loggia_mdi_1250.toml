@@ -92,3 +92,8 @@ built = "build/handoff_1250/loggia_mdi_1250_slow.lib"
 [[rebuilt]]
 committed = "views/loggia_mdi_1250_fast.lib"
 built = "build/handoff_1250/loggia_mdi_1250_fast.lib"
+
+# Planted faults
+[[fault]]
+patch = "tests/cases/lane_holds_lines_after_mac_reset.patch"
+fails = "bench:run/test=resets"
