@@ -26,6 +26,7 @@ CONFIG := $(DESIGN)$(GRADE_SUFFIX)
 FLOW_BUILD := build/flow$(GRADE_SUFFIX)
 FLOW_HOME ?= /opt/orfs/flow
 KLAYOUT ?= klayout
+OPENROAD ?= openroad
 RTL_FILES ?= rtl/mdi_pkg.sv $(filter-out rtl/mdi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export FLOW_BUILD FLOW_HOME FLOW_THREADS RTL_FILES
 
@@ -90,12 +91,22 @@ $(eval $(call layout_stage,route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)
 # Global route alone, beside the routing stage, to judge a layout
 $(eval $(call layout_stage,global_route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
 
-# Post-route ECO: two rounds and a report, each a session of its own
-$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc,$(LAYOUT) period $(CORE_CLK_PERIOD)))
+# Post-route ECO: two rounds and a report, each a session of its own. In
+# the 1.25 GHz grade each round times the layout that it starts from on
+# OpenROAD's extraction of its DEF, as sign-off does (review row L7).
+EXTRACT = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+ECO_EXTRACT := $(if $(GRADE),yes)
+$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc,$(LAYOUT) $(if $(ECO_EXTRACT),$(EXTRACT)) period $(CORE_CLK_PERIOD)))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs | $(LOGS)
 	@echo "== eco"
-	@for round in 1 2 report; do \
-	  ECO_ROUND=$$round $(LAYOUT) -log $(LOGS)/eco_$$round.log flow/eco.tcl > /dev/null 2>&1 \
+	@for step in 1:route 2:eco_1 report:eco; do \
+	  round=$${step%%:*}; start=$${step#*:}; \
+	  if [ -n "$(ECO_EXTRACT)" ]; then \
+	    EXTRACT_STAGE=$$start $(EXTRACT) -log $(LOGS)/extract_$$start.log flow/extract.tcl > /dev/null 2>&1 \
+	      || { tail -20 $(LOGS)/extract_$$start.log; echo "extraction of $$start failed, see $(LOGS)/extract_$$start.log"; exit 1; }; \
+	    ! grep -E $(LAYOUT_ERRORS) $(LOGS)/extract_$$start.log || exit 1; \
+	  fi; \
+	  ECO_ROUND=$$round ECO_EXTRACTION=$(if $(ECO_EXTRACT),signoff,layout) $(LAYOUT) -log $(LOGS)/eco_$$round.log flow/eco.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/eco_$$round.log; echo "eco round $$round failed, see $(LOGS)/eco_$$round.log"; exit 1; }; \
 	  ! grep -E $(LAYOUT_ERRORS) $(LOGS)/eco_$$round.log || exit 1; \
 	done

@@ -21,9 +21,18 @@ set reports $RESULTS_DIR/reports
 # Each mode reads its parasitics ahead of its constraints, since the port
 # budgets count from the registers' mean clock arrival on the extracted
 # wires, as sign-off takes it.
+# A grade whose hold must agree with sign-off's within 1 ps reads the
+# sign-off extraction of the start's DEF. The layout tool's own spreads a
+# long wire's capacitance evenly, where sign-off's puts more of it at the
+# far end, so it read hold behind long clock wires up to 2.7 ps better at
+# FF.
+set spef $RESULTS_DIR/$start.spef
+if {[info exists ::env(ECO_EXTRACTION)] && $::env(ECO_EXTRACTION) eq "signoff"} {
+  set spef $RESULTS_DIR/${start}_rcx.spef
+}
 set_mode shift
 foreach corner {slow fast} {
-  read_spef -corner $corner $RESULTS_DIR/$start.spef
+  read_spef -corner $corner $spef
 }
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
@@ -36,7 +45,7 @@ foreach library [get_libs *] {
     }
   }
 }
-read_spef -name routed $RESULTS_DIR/$start.spef
+read_spef -name routed $spef
 set_mode func
 define_scene func_slow -mode func -liberty [dict get $libraries slow] -spef routed
 define_scene func_fast -mode func -liberty [dict get $libraries fast] -spef routed
