@@ -3,33 +3,33 @@ loggia_mdi,bench_cycles,18838
 loggia_mdi,bench_latency_cycles,11
 loggia_mdi,bench_lost_beats,0
 loggia_mdi,bench_message_interval_cycles,2
-loggia_mdi,cell_area_um2,13180.9
+loggia_mdi,cell_area_um2,13230.4
 loggia_mdi,core_area_um2,40168.4
 loggia_mdi,die_area_um2,44651.4
 loggia_mdi,excepted_endpoints,1314
 loggia_mdi,exceptions,17
-loggia_mdi,hold_slack_ns,0.00783
+loggia_mdi,hold_slack_ns,0.006357
 loggia_mdi,max_delays_ns,0.94
 loggia_mdi,period_ns,0.941
-loggia_mdi,power_mw,68.0552
-loggia_mdi,setup_slack_ns,0.038289
+loggia_mdi,power_mw,68.1119
+loggia_mdi,setup_slack_ns,0.009574
 loggia_mdi,synth_cells,64533
 loggia_mdi,timed_endpoints,86119
-loggia_mdi,wire_length_um,599898
+loggia_mdi,wire_length_um,601253
 loggia_mdi_1250,bench_cycles,20992
 loggia_mdi_1250,bench_latency_cycles,11
 loggia_mdi_1250,bench_lost_beats,0
 loggia_mdi_1250,bench_message_interval_cycles,2
-loggia_mdi_1250,cell_area_um2,13182.2
+loggia_mdi_1250,cell_area_um2,13275.2
 loggia_mdi_1250,core_area_um2,40168.4
 loggia_mdi_1250,die_area_um2,44651.4
 loggia_mdi_1250,excepted_endpoints,1314
 loggia_mdi_1250,exceptions,17
-loggia_mdi_1250,hold_slack_ns,0.006237
+loggia_mdi_1250,hold_slack_ns,0.003388
 loggia_mdi_1250,max_delays_ns,0.8
 loggia_mdi_1250,period_ns,0.8
-loggia_mdi_1250,power_mw,79.8439
-loggia_mdi_1250,setup_slack_ns,0.021023
+loggia_mdi_1250,power_mw,79.9984
+loggia_mdi_1250,setup_slack_ns,0.019588
 loggia_mdi_1250,synth_cells,64574
 loggia_mdi_1250,timed_endpoints,86119
-loggia_mdi_1250,wire_length_um,613923
+loggia_mdi_1250,wire_length_um,611702
