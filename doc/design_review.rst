@@ -15,7 +15,9 @@ records of release 1.1, and from one run of the released testbench at 800 ps. B1
 come from a review of the testbench changed for both periods, by a reader who had only
 the specification, the interface and the testbench before and after the change. L1 to
 L7 come from the grade's routed layouts and whole sign-off runs
-(``runs/2026-12-25-grade-1250-closure.rst``).
+(``runs/2026-12-25-grade-1250-closure.rst``). K1 to K6 come from the review of
+the spare cells of release 1.3, whose readers had the requirements and the plan
+(``runs/2026-12-25-spare-cells.rst``).
 
 Each row gives the failing case, its severity, the fix (or the reason for none) and the
 test or run that covers it. Runs named ``+test=...`` are testbench runs, followed by the
@@ -577,9 +579,15 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - A timed MAC reset that saw no line of the lane within 64 edges carried on untimed
        and silent, where the watchdog used to fail the run.
      - minor
-     - The case fails with a message.
-     - not reached by any run, grade-so-2 included, so the failing branch is untested
-     - fixed, branch untested
+     - The case fails with a message. Both sign-off configurations plant a fault
+       (``tests/cases/lane_holds_lines_after_mac_reset.patch``) that makes every lane
+       hold its lines after a MAC reset alone until its port has been idle for 16
+       ``mac_clk`` cycles, and the faults check requires ``+test=resets`` to fail on it.
+     - faults check alone in both configurations: the bench's first error is this
+       branch (``resets: lane 2: no line of the lane at the stash port within 64
+       edges, so the MAC reset in a slow packet at -1 is not timed``) at 941 and 800 ps;
+       faults check of signoff-12
+     - tested
    * - B4
      - At 800 ps the MAC resets in a flood fell after the lane's loss was recorded, so
        most no longer met an owed abort, because their slow packet kept 10 messages.
@@ -638,9 +646,11 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        hold repair on the global routes padded endpoints that met its margin: 1,613 hold
        buffers for 43 endpoints that missed 3 ps by at most 2.4 ps.
      - minor
-     - That repair mends only the endpoints under its margin in the grade; the ECO
-       mends what routing leaves. Release 1.1 keeps its flow.
-     - area report of grade-so-2
+     - That repair mends only the endpoints under its margin; the ECO mends what
+       routing leaves. From release 1.3 release 1.1 takes it too, and both grades take
+       it after the tree as well.
+     - area report of grade-so-2; runs ``area-1`` and ``area-2``: release 1.1 from
+       56.97% to 56.26%, the grade from 56.73% to 56.68%
      - fixed
    * - L5
      - The ``cfg_clk`` registers lead the ``core_clk`` registers by 10 to 13 ps more at FF
@@ -660,11 +670,11 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        abuts an ``AO211x2`` of the kit.
      - minor
      - The rule is broken by the one ``AO211x2`` of the layout, which the grade's
-       placement repair put in; release 1.1 has none. Barring ``AO211x2`` from the
-       grade's repairs removed it on a copy: 14 rules, all among release 1.1's. Not
-       taken yet, since that layout has not been through a whole sign-off.
-     - drc check of grade-so-2 (1 marker); drc check alone on the copy (none)
-     - open, fix tried
+       placement repair put in; release 1.1 has none. The grade's repairs no longer use
+       ``AO211x2``, which cost 24.6 um² (run ``area-1``).
+     - drc check of grade-so-2 (1 marker); drc check of the closing run of release
+       1.3 (see K3)
+     - fixed
    * - L7
      - Review row E1 for the grade: the ECO's timing of the final layout does not agree
        with sign-off's within 1 ps at FF. Sign-off's five worst hold endpoints
@@ -673,8 +683,74 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        the ECO report's ten worst. On the worst path sign-off's capture clock arrives
        3.9 ps later and its launch 1.0 ps later, most of it on leaf nets of the tree.
      - minor
-     - None yet; the cause in the extraction of the clock's leaf nets is not traced.
-       The ECO's 3 ps margin of its second round covered the difference, and hold
-       passed at +6.2 ps.
-     - ECO report and the hold reports of grade-so-2, compared in the record
-     - open
+     - The cause is the extraction. With the same rules file the layout tool cuts a
+       long wire into even pieces, where sign-off's extractor keeps a 933 ohm segment
+       of the worst path's clock wire whole with 7.74 fF at its far end, 20.2 ps of
+       Elmore delay to the leaf buffer against 17.5 ps. Timing, libraries, derates and
+       CRPR agree (0.06 ps on the same SPEF). Each ECO round of the grade now reads
+       the sign-off extraction of the DEF it starts from. Release 1.1 keeps the layout
+       tool's extraction, which agrees within 1.5 ps there.
+     - On a rebuilt grade without spares the ECO's ten worst FF hold endpoints of each
+       mode agreed with sign-off within 0.06 ps (func) and 0.49 ps (shift); with the
+       spares, the figures of signoff-12 in the record
+     - fixed
+   * - K1
+     - The 1.25 GHz grade routed at 56.67% of a 40,168 um² core, 133 um² under the
+       band's top of 57%. A cluster of the planned mix is about 104 sites (1.52 um²),
+       so 100 clusters add 152 um² and give 57.05%.
+     - critical
+     - The count comes from the tighter grade's measured room after area recovery,
+       with about 20 um² in hand: 129.7 um² in run ``area-2``, so 72 clusters of
+       1.516 um², 109.2 um². Both grades use the same positions.
+     - area report of both grades with and without spares, and the reach
+     - fixed
+   * - K2
+     - With ``except = ["spare_*"]`` in ``[frozen]``, a fix that swaps a used spare from
+       R to SL or moves it passes, though it needs new base masks.
+     - major
+     - ``base_layers`` is kept with no exception; a used spare changes only its
+       connections. The floorplan check and the area report also fail on a spare that
+       was moved or swapped.
+     - the next job's ``frozen`` check; cases ``floorplan_spare_moved``,
+       ``floorplan_spare_swapped`` and ``area_faults``
+     - fixed for this job; the frozen check belongs to the next
+   * - K3
+     - A fixed order inside a cluster controls only its inner joints. Its two ends abut
+       whatever the placer puts there, and the deck samples about 20% of the windows.
+     - major
+     - One empty site at each end of every cluster. An empty site alone did not stay
+       empty: in run ``spares-1`` legalization and hold repair put design cells into
+       24 to 29 of the 144 end sites. A placement blockage of one site now holds each
+       until the finishing stage lifts it and fills it.
+     - floorplan check (``spare_ends``); drc check of signoff-12: no rule class beyond
+       release 1.1's
+     - fixed
+   * - K4
+     - A scan check that counts the chained flops against the scan flops less
+       ``spare_*`` by name passes a fix that uses a spare flop as an unscanned state bit.
+     - major
+     - Only spare flops whose output drives nothing are counted apart, by the chains,
+       the floorplan check and the scan shift simulation.
+     - case ``floorplan_spare_used``: ``spare_scan`` and ``scan_chains`` fail
+     - fixed
+   * - K5
+     - The spare flop's clock cannot go to a ``core_clk`` leaf buffer when the
+       clusters are fixed before placement, since leaf buffers exist only after the
+       tree. Left open, it is an unclocked register.
+     - minor
+     - The clock pin goes to the ``core_clk`` net below the root clock mux at
+       insertion, so the tree takes it as a sink. The flop is kept from repair only
+       after the tree, because the tree builder stops on a kept register.
+     - ``signoff run --early`` on the placed design of both grades; clock report of
+       signoff-12
+     - fixed
+   * - K6
+     - The flow's constraint check looks for warnings headed "unconstrained endpoint",
+       "no clock" and the like, but the timer's warning for a register without a clock
+       reads "There are N unclocked register/latch pins".
+     - major
+     - The check matches each warning by its own wording, fails ``clocked`` on an
+       unclocked register pin, and fails on a warning or line it does not know.
+     - case ``flow_unclocked`` (a spare flop's clock pin left open): ``clocked`` fails,
+       where the old check passed
+     - fixed
