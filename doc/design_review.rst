@@ -691,9 +691,12 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        the sign-off extraction of the DEF it starts from. Release 1.1 keeps the layout
        tool's extraction, which agrees within 1.5 ps there.
      - On a rebuilt grade without spares the ECO's ten worst FF hold endpoints of each
-       mode agreed with sign-off within 0.06 ps (func) and 0.49 ps (shift); with the
-       spares, the figures of signoff-12 in the record
-     - fixed
+       mode agreed with sign-off within 0.06 ps (func) and 0.49 ps (shift). In
+       signoff-12 they agree within 0.06 ps in func and 0.34 ps on sign-off's ten worst
+       in shift. On FIFO paths through ``OA331x1`` the layout tool's timer still reads
+       up to 5.9 ps more pessimistic than sign-off on the same SPEF (``beat_stamp[17]``:
+       +3.48 against +9.40 ps).
+     - fixed for the extraction; the timer difference on ``OA331x1`` is open
    * - K1
      - The 1.25 GHz grade routed at 56.67% of a 40,168 um² core, 133 um² under the
        band's top of 57%. A cluster of the planned mix is about 104 sites (1.52 um²),

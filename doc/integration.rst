@@ -9,7 +9,11 @@ behind them in :doc:`specification`.
 
 The figures in this guide were measured on the layout of release 1.1 (layout sources of
 commit b320553, whole sign-off run signoff-7), from which the views were written. That
-run ended SIGNOFF PASS, and every project script passed in it.
+run ended SIGNOFF PASS, and every project script passed in it. Release 1.3 adds spare
+cells to both grades (see `Spare cells`_). Its views come from the layout sources of
+commit e3e0da7, signed off by the run signoff-12, and the figures of the sections before
+`Spare cells`_ were not measured again on its layouts unless a section says so. The
+README gives release 1.3's figures.
 
 Hand-off views
 --------------
@@ -748,8 +752,11 @@ Not delivered or not checked
 - The design-rule deck ran on 92 of the die's 456 windows, and markers in 16 rules that
   stock blocks also break were not judged. The kit has no LVS deck: the GDS's metal and
   vias were traced to the cells' pins, and no device was extracted.
-- The grade's figures come from its whole run grade-so-2, which ended SIGNOFF PASS. Its
-  design-rule markers fall in 15 rules that stock blocks also break, and one of them,
-  GATE.ACTIVE.S.4 (one marker), does not appear in release 1.1's layout.
+- The grade's figures in the section on it come from its whole run grade-so-2 of
+  release 1.2, which ended SIGNOFF PASS. In release 1.3 (signoff-12) the grade's
+  design-rule markers fall in the 16 rules of release 1.1's released layout, and
+  GATE.ACTIVE.S.4 no longer appears.
+- The spare cells were checked by the project's floorplan check and area report and by
+  the whole sign-off run, not by a metal-only fix; the first such fix is the next job.
 - The kit has no antenna rules. The LEF carries no antenna data, and no antenna check
   was run.

@@ -749,7 +749,15 @@ the density that placement sets, so this spreads the clusters by the data flow i
 proportion to the logic of each unit. An equal hexagon of 393 um² has a radius of
 12.3 um, and the edges of the free area add to that. The reach is the distance from a
 standard cell's centre to the nearest point of a cluster's cells, and it must be at most
-20 um for every cell.
+20 um for every cell. On the routed layouts of release 1.3 it is 16.4 um at 1.0625 GHz and
+16.6 um in the 1.25 GHz grade (area report of signoff-12).
+
+The area report counts the clusters by the unit whose cells fill most of the 20 um around
+each. In the 1.0625 GHz layout the receive lanes have 51 clusters for 72.6% of the
+standard-cell area, staging and stash 11 for 11.9%, injector and rings 4 for 6.2%, the
+filter 4 for 1.8%, the arbiter 1 for 3.8% and configuration 1 for 1.4%. The arbiter's
+logic lies between the lanes under the channel table, so most clusters near it are
+counted to the lanes.
 
 The clusters are placed and fixed before global placement, so the design is placed
 around them. A placement blockage of one site holds each end site until the finishing

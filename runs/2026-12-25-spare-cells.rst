@@ -69,19 +69,22 @@ the grade, while release 1.1's ECO database came out unchanged.
 figure                             release 1.1            grade
                                    (``spares-2``)         (``spares-3``)
 =================================  =====================  =====================
-utilization with spares            56.79%                 (closing run)
-utilization without spares         56.52%                 (closing run)
+utilization with spares            56.79%                 56.90%
+utilization without spares         56.52%                 56.63%
 spare cells                        1,008, 109.2 um²       1,008, 109.2 um²
-reach, final layout                16.4 um                (closing run)
+reach, final layout                16.4 um                16.6 um
 setup at SS, flow timing           +6.6 ps                +12.5 ps
 hold at FF, flow timing            +8.0 ps                +7.5 ps
-``cfg_clk`` against ``core_clk``   +15.2 SS, -2.2 FF ps   (closing run)
+``cfg_clk`` against ``core_clk``   +15.2 SS, -2.2 FF ps   -5.2 SS, -13.5 FF ps
 =================================  =====================  =====================
 
-The clusters sit by the logic of each unit about as its share of cell area, which the
-area report counts (``spares-2``, release 1.1): receive lanes 49 clusters for 72.3% of
-the standard-cell area, staging and stash 11 for 11.9%, injector and rings 5 for 6.2%,
-filter 4 for 1.9%, arbiter 2 for 3.8%, configuration 1 for 1.4%.
+The area report counts the clusters by the unit whose cells fill most of the 20 um
+around each (release 1.1's layout of ``spares-2``): receive lanes 51 clusters for 72.6%
+of the standard-cell area, staging and stash 11 for 11.9%, injector and rings 4 for
+6.2%, filter 4 for 1.8%, arbiter 1 for 3.8% and configuration 1 for 1.4%. In the grade
+the arbiter has none, and its cells lie within 20 um of clusters counted to the lanes.
+The clusters are spread by free area, so this follows the logic only as far as the
+placement density does.
 
 Early trial
 -----------
@@ -150,3 +153,64 @@ against 12.3 ps with one SPEF. Its own extraction agrees within 1.5 ps there.
 On ``spares-2`` the grade's ECO, still on its own extraction, read FF hold +8.0 ps, and
 sign-off (``--only slack``) read +2.56 ps, which showed the gap with spares too before
 the change was taken.
+
+With the spares and the change, on ``spares-3`` (sign-off of record-1250 and of
+signoff-12, ECO report of the same layout), the ECO's ten worst FF hold endpoints in
+``func`` agree with sign-off's within 0.06 ps (``message_bytes[303]`` SI: +7.95 against
++7.92 ps). In ``shift`` sign-off's ten worst, the FIFO beat registers of lane 1, read
+0.29 to 0.34 ps better in the ECO (``beat_data[1]``: +3.71 against +3.39 ps). The ECO's
+own worst, ``u_lane3.u_fifo.beat_stamp[17]`` at +3.48 ps, reads +9.40 ps in sign-off.
+That path runs through ``OA331x1``, whose arc the layout tool's timer reads 6.4 ps
+slower than sign-off's on the same SPEF. It is a timer difference that leaves the ECO
+pessimistic, and it is listed open. After three attempts (the ECO's own session on
+sign-off's SPEF, the extraction step for both grades, the step for the grade alone) the
+best figure is the one above.
+
+Closing run
+-----------
+
+signoff-12 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 3fa90ee,
+placed beside the project so that the lock was compared, with ``tb/pending`` empty. It
+took 2 h 5 min and exited 0::
+
+  SIGNOFF PASS loggia_mdi: 31 passed; not applicable: frozen, antenna, levels
+  loggia_mdi passed the sign-off command and every script
+  SIGNOFF PASS loggia_mdi_1250: 31 passed; not applicable: frozen, antenna, levels
+  loggia_mdi_1250 passed the sign-off command and every script
+
+Both final DEFs equal the local builds (md5). The faults check caught the planted fault
+in both configurations (824 s and 826 s), and the record check passed on the renewed
+``runs/signoff.csv``. The design-rule deck ran on 92 of 456 windows. Release 1.1's
+markers fell in 15 rules, the grade's in 16, all among the 16 of release 1.1's released
+layout (signoff-11), so GATE.ACTIVE.S.4 is gone (review rows L6 and K3).
+
+=================================  =====================  =====================
+figure (signoff-12)                1.0625 GHz             1.25 GHz
+=================================  =====================  =====================
+setup, ``func`` SS / TT / FF       +9.6 / +139.8 /        +19.6 / +147.0 /
+                                   +213.3 ps              +194.1 ps
+hold, ``func`` SS / TT / FF        +21.4 / +15.2 / +6.7   +24.2 / +17.1 / +7.9
+                                   ps                     ps
+hold, ``shift`` SS / TT / FF       +15.7 / +8.8 / +6.4    +16.2 / +12.1 / +3.4
+                                   ps                     ps
+IR drop                            0.64%                  0.75%
+power                              68.1 mW                80.0 mW
+DRC markers, rules                 101,608, 15            101,156, 16
+Liberty check, worst difference    0.66 ps                0.62 ps
+=================================  =====================  =====================
+
+Release 1.1's worst ``func`` setup path is a scan input into an SI pin, as in
+signoff-8. Its setup margin fell from +38.3 ps in release 1.2 to +9.6 ps, as the spares
+and the lighter hold repair moved the placement. The grade's shift hold at FF is +3.4
+ps, on FIFO beat registers of lane 1.
+
+Not run or not checked
+----------------------
+
+- ``make sram-init`` was not run on release 1.3's layouts.
+- The B3 fault ran with the default seed only.
+- The whole-cluster move of a spare is caught by none of the project's checks; the next
+  job's ``frozen`` check covers it.
+- The early trial of release 1.1 ran on ``spares-1``'s placed design, before the end-site
+  blockages; the grade's on ``spares-2``'s.
+- The NIC top level has not accepted the abstract of either grade.

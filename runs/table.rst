@@ -372,3 +372,69 @@ without the 9,432 um² of macros.
      - 77,429 / 77,205
      - 13,181 / 13,182
      - :doc:`2026-12-25-grade-1250-closure`
+   * - area-1
+     - b689bac + settings
+     - release 1.1 and grade to GDS without spares: hold repair on the global routes pads no endpoint meeting its margin in release 1.1, grade bars ``AO211x2``
+     - +39.3 / n/a
+     - 0
+     - +8.1 / n/a
+     - n/a
+     - 0
+     - 75,786 / 77,551
+     - 13,196 / 13,355
+     - :doc:`2026-12-25-spare-cells`
+   * - area-2
+     - 74f094c
+     - as area-1, and the hold repair after the tree pads no endpoint meeting its margin; flow timing
+     - +39.6 / +22.6
+     - 0
+     - +8.0 / +7.9
+     - n/a
+     - 0
+     - 75,574 / 77,345
+     - 13,165 / 13,334
+     - :doc:`2026-12-25-spare-cells`
+   * - spares-1
+     - f0a8fb9
+     - both grades to GDS with 72 spare clusters, six threads (area: the area report's cells and taps); design cells in 24 to 29 end sites; early trial of the checks without routing on release 1.1's placed design
+     - +28.9 / +19.0
+     - 0
+     - +6.4 / +8.0
+     - n/a
+     - 0
+     - 77,241 / 77,637
+     - 13,301 / 13,352
+     - :doc:`2026-12-25-spare-cells`
+   * - spares-2
+     - 327ac6f
+     - both grades with end-site blockages, eight threads; release 1.1's layout of release 1.3; sign-off slack alone: release 1.1 +9.6 / +6.4 ps, grade +19.6 / +2.6 ps
+     - +6.6 / +12.5
+     - 0
+     - +8.0 / +8.0
+     - n/a
+     - 0
+     - 78,343 / 77,608
+     - 13,379 / 13,416
+     - :doc:`2026-12-25-spare-cells`
+   * - spares-3
+     - e3e0da7
+     - grade's ECO on the sign-off extraction; release 1.1's ECO database unchanged; record-11 and record-1250 renewed runs/signoff.csv (placement, routing, power, slack)
+     - +9.6 / +19.6 (sign-off)
+     - 0
+     - +6.4 / +3.4 (sign-off)
+     - n/a
+     - 0
+     - 78,343 / 77,674
+     - 13,230 / 13,275 (sign-off)
+     - :doc:`2026-12-25-spare-cells`
+   * - signoff-12
+     - 3fa90ee
+     - both configurations with spare cells, GDS and whole ``--release`` sign-off runs from a fresh clone (``make signoff``): SIGNOFF PASS for each, 31 passed, every project script passed; release 1.3
+     - +9.6 / +19.6
+     - 0
+     - +6.4 / +3.4
+     - 0 / 0 router violations
+     - 0
+     - 78,343 / 77,674
+     - 13,230 / 13,275
+     - :doc:`2026-12-25-spare-cells`
