@@ -204,10 +204,17 @@ signoff-8. Its setup margin fell from +38.3 ps in release 1.2 to +9.6 ps, as the
 and the lighter hold repair moved the placement. The grade's shift hold at FF is +3.4
 ps, on FIFO beat registers of lane 1.
 
+``make sram-init`` ran on both layouts afterwards (local builds, byte-identical to
+signoff-12's)::
+
+  PASS sram_init: workload from random (180 s), 9 sweeps checked, 25686 SRAM reads
+  exit 0 after 1408 s
+
+The grade's passed the same four runs in 1,436 s.
+
 Not run or not checked
 ----------------------
 
-- ``make sram-init`` was not run on release 1.3's layouts.
 - The B3 fault ran with the default seed only.
 - The whole-cluster move of a spare is caught by none of the project's checks; the next
   job's ``frozen`` check covers it.

@@ -130,7 +130,11 @@ Open items:
 - The B3 fault was run with the default seed only. Testbench weakness B2 and
   the mutant survivors 3 and 13 (rows V3, V4) stand. The testbench is locked.
 - The NIC top level has not accepted the abstract of either grade; no top
-  exists here. `make sram-init` was not run on release 1.3's layouts.
+  exists here.
+
+`make sram-init` passed on both layouts of release 1.3 (the same as
+signoff-12's, local build): config and workload from all-ones and random SRAM
+words, 9 sweeps checked in each, in 1,408 s and 1,436 s.
 
 Changes from 1.0 to 1.1:
 
