@@ -578,6 +578,9 @@ equiv-fails: $(FLOW_BUILD)/$(CI_STAGE).odb
 
 SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck
 
+# Metal-only fixes
+include eco/eco.mk
+
 # Continuous integration
 # The function checks on the sources, then for release 1.1 and the 1.25
 # GHz grade the flow through global placement with its checks, the
