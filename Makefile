@@ -68,6 +68,10 @@ $(FLOW_BUILD)/$(or $(3),$(1)).odb: $(FLOW_BUILD)/$(1).inputs | $(LOGS)
 	@! grep -E $(LAYOUT_ERRORS) $(LOGS)/$(1).log
 endef
 
+# The flow's own stages, which a metal-only fix's views and checks
+# (FIX_LAYOUT) leave to eco/eco.mk
+ifeq ($(FIX_LAYOUT),)
+
 # Synthesis
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTH) $(RTL_FILES) period $(CORE_CLK_PERIOD)))
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs | $(LOGS)
@@ -120,6 +124,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds_merge.py | $(LOGS)
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; echo "gds failed, see $(LOGS)/gds.log"; exit 1; }
 
+endif
+
 # Layout picture for the README, generated and committed: the placed
 # cells of the final DEF shaded by unit, one picture a grade. KLayout
 # runs with -z, because it crashes on drawing text under -zz.
@@ -140,6 +146,7 @@ HANDOFF := build/handoff$(GRADE_SUFFIX)
 VIEWS := views
 VIEW := $(CONFIG)
 VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk tools/layout_options.tcl ':!flow/global_route.tcl' \
+  $(if $(FIX_LAYOUT),eco,':!flow/spare_*') ':!flow/layout_image.py' \
   $(foreach grade,$(filter-out $(GRADE),$(GRADES)),':!*_$(grade).*')
 VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
 VIEW_CHANGES = $(if $(shell git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null), with uncommitted changes)
@@ -301,24 +308,31 @@ signoff-one: $(FLOW_BUILD)/final.gds handoff
 signoff-run: $(FLOW_BUILD)/final.gds handoff
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 
-# Sign-off of both configurations. Their layouts are built side by side,
-# with at most two layout runs at once, and the grade's log is printed
-# when it ends. The whole sign-off runs then follow one at a time,
-# because each takes up to 30 GB, and the second runs even when the
-# first fails. A layout that failed is tried again by its sign-off,
-# which then fails.
+# Sign-off of every configuration: release 1.3's layouts of both grades
+# and the fix of each. The layouts are built side by side, with at most
+# two layout runs at once, and a log is printed when its run ends. The
+# whole sign-off runs then follow one at a time, because each takes up to
+# 30 GB, and each runs even when one before it failed. A layout that
+# failed is tried again by its sign-off, which then fails. SIGNOFF_SET
+# chooses the bases, the fixes or both.
+SIGNOFF_SET ?= bases fixes
 signoff:
 	@$(if $(GRADE),echo "make signoff covers every grade; make signoff-one-$(GRADE) signs off one"; exit 1)
 	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= handoff $(addprefix handoff-,$(GRADES)) \
 	  || echo "a layout failed"
+	@$(if $(filter fixes,$(SIGNOFF_SET)),$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= \
+	  eco-handoff $(addprefix eco-handoff-,$(GRADES)) || echo "a fix failed")
 	@passed=0; failed=0; verdicts=""; \
-	for grade in "" $(GRADES); do \
-	  config=$(DESIGN)$${grade:+_$$grade}; \
-	  if $(MAKE) --no-print-directory GRADE=$$grade signoff-one; then \
-	    passed=$$((passed + 1)); verdicts="$$verdicts $$config:passed"; \
-	  else \
-	    failed=$$((failed + 1)); verdicts="$$verdicts $$config:FAILED"; \
-	  fi; \
+	for set in $(SIGNOFF_SET); do \
+	  for grade in "" $(GRADES); do \
+	    config=$(DESIGN)$${grade:+_$$grade}; step=signoff-one; \
+	    if [ $$set = fixes ]; then config=$${config}_$(ECO); step=eco-signoff-one; fi; \
+	    if $(MAKE) --no-print-directory GRADE=$$grade $$step; then \
+	      passed=$$((passed + 1)); verdicts="$$verdicts $$config:passed"; \
+	    else \
+	      failed=$$((failed + 1)); verdicts="$$verdicts $$config:FAILED"; \
+	    fi; \
+	  done; \
 	done; \
 	echo "== sign-off of every configuration"; \
 	for verdict in $$verdicts; do echo "$${verdict%%:*} $${verdict#*:}"; done; \
@@ -576,7 +590,7 @@ equiv-fails: $(FLOW_BUILD)/$(CI_STAGE).odb
 	@grep '^changed' $(EQUIV_BUILD)/gate_swap/write_netlist.log
 	@$(EQUIV_CHECK) $(EQUIV_BUILD)/gate_swap/$(CI_STAGE).v $(EQUIV_BUILD)/gate_swap different
 
-SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck
+SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck $(if $(FIX_LAYOUT),fix-equiv)
 
 # Metal-only fixes
 include eco/eco.mk

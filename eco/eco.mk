@@ -36,3 +36,128 @@ $(ECO_SRC)/applied: $(ECO_SRC).inputs
 	@touch $@
 
 eco-sources: $(ECO_SRC)/applied
+
+# Layout of the fix: the edit on spares, the changed nets routed with every
+# other net held, their wiring spliced back, and the final views. Each step
+# is redone when its inputs change content.
+BASE_BUILD := build/flow$(GRADE_SUFFIX)
+ECO_FLOW := $(ECO_BUILD)/flow$(GRADE_SUFFIX)
+ECO_LOGS := $(ECO_FLOW)/logs
+FIX_SETTINGS := flow/settings.tcl flow/common.tcl tools/layout_options.tcl $(GRADE_FLOW)
+FIX_ENV = FLOW_BUILD=$(ECO_FLOW) FIX_BASE=$(BASE_BUILD) FIX_BUILD=$(ECO_FLOW)
+
+.PHONY: eco-base eco-fix eco-route eco-layout
+
+ifeq ($(FIX_LAYOUT),)
+$(ECO_LOGS):
+	@mkdir -p $@
+endif
+
+# $(call eco_stamp,NAME,INPUTS,COMMAND)
+define eco_stamp
+$(ECO_FLOW)/$(1).inputs: $(2) FORCE | $(ECO_LOGS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(ECO) $(1) changed"; fi
+endef
+
+# Run a layout step of the fix: $(1) script, $(2) log
+define fix_step
+@echo "== $(ECO) $(2)"
+@$(FIX_ENV) $(LAYOUT) -log $(ECO_LOGS)/$(2).log $(1) > /dev/null 2>&1 \
+  || { tail -20 $(ECO_LOGS)/$(2).log; echo "$(ECO) $(2) failed, see $(ECO_LOGS)/$(2).log"; exit 1; }
+@! grep -E $(LAYOUT_ERRORS) $(ECO_LOGS)/$(2).log
+endef
+
+# Synthesis of the patched RTL, the fix's reference netlist
+$(eval $(call eco_stamp,synth,$(ECO_SRC)/applied $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTH) period $(CORE_CLK_PERIOD)))
+$(ECO_FLOW)/synth.v: $(ECO_FLOW)/synth.inputs
+	@echo "== $(ECO) synth"
+	@RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH) $(DESIGN) $@ constraints/func.sdc $(ECO_FLOW)/reports > $(ECO_LOGS)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/synth.log; echo "$(ECO) synth failed, see $(ECO_LOGS)/synth.log"; exit 1; }
+	@grep -E 'cells|area|slack' $(ECO_FLOW)/reports/synth_results.rpt
+
+# The base: release 1.3's final layout of the grade, rebuilt by the flow,
+# whose DEF must equal the one that release 1.3 was signed off on
+$(ECO_FLOW)/base.checked: $(BASE_BUILD)/final.odb $(ECO_DIR)/base.sha256 | $(ECO_LOGS)
+	@echo "== $(ECO) base $(BASE_BUILD)/final.def against release 1.3's"
+	@grep -F " $(BASE_BUILD)/final.def" $(ECO_DIR)/base.sha256 | sha256sum -c \
+	  || { echo "$(BASE_BUILD)/final.def is not release 1.3's final DEF"; exit 1; }
+	@touch $@
+
+# The edit on spares, on the base's database
+$(eval $(call eco_stamp,fix,$(ECO_DIR)/fix.tcl flow/spare_fix.tcl flow/corners.tcl $(FIX_SETTINGS) $(BASE_BUILD)/final.odb,$(LAYOUT) period $(CORE_CLK_PERIOD)))
+$(ECO_FLOW)/fix.odb: $(ECO_FLOW)/fix.inputs $(ECO_FLOW)/base.checked
+	$(call fix_step,$(ECO_DIR)/fix.tcl,fix)
+	@grep -E '^(  |decode|read bus|irq_register|moved|scan|changed|spares)' $(ECO_LOGS)/fix.log
+
+# The changed nets routed, every other net held
+$(eval $(call eco_stamp,route,flow/spare_route.tcl $(FIX_SETTINGS) $(ECO_FLOW)/fix.odb,$(LAYOUT)))
+$(ECO_FLOW)/routed_changed.def: $(ECO_FLOW)/route.inputs
+	$(call fix_step,flow/spare_route.tcl,route)
+	@grep -E '^(held|nets to route)|Number of violations|Total wire length =' $(ECO_LOGS)/route.log | tail -4
+
+$(ECO_FLOW)/spliced.def: $(ECO_FLOW)/routed_changed.def flow/spare_splice.py
+	@echo "== $(ECO) splice"
+	@python3 flow/spare_splice.py $(ECO_FLOW)/fix.def $< $(ECO_FLOW)/changed_nets.txt $@
+
+# Final database, DEF, netlist and parasitics
+$(eval $(call eco_stamp,finish,flow/spare_finish.tcl flow/corners.tcl $(FIX_SETTINGS) $(CORNER_FILES) constraints/func.sdc $(ECO_FLOW)/spliced.def,$(LAYOUT) period $(CORE_CLK_PERIOD)))
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/finish.inputs flow/spare_layers.py
+	$(call fix_step,flow/spare_finish.tcl,finish)
+	@cat $(ECO_FLOW)/reports/final_slack.rpt
+	@python3 flow/spare_layers.py $(BASE_BUILD)/final.def $(ECO_FLOW)/final.def $(ECO_FLOW)/changed_nets.txt \
+	  > $(ECO_FLOW)/reports/layers.rpt
+	@cat $(ECO_FLOW)/reports/layers.rpt
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb
+	@true
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb flow/gds_merge.py | $(ECO_LOGS)
+	@echo "== $(ECO) gds"
+	@$(KLAYOUT) -zz -r flow/gds_merge.py -rd design_def=$(ECO_FLOW)/final.def -rd gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/gds.log; echo "$(ECO) gds failed, see $(ECO_LOGS)/gds.log"; exit 1; }
+
+eco-base: $(ECO_FLOW)/base.checked
+eco-synth: $(ECO_FLOW)/synth.v
+eco-fix: $(ECO_FLOW)/fix.odb
+eco-route: $(ECO_FLOW)/spliced.def
+eco-layout: $(ECO_FLOW)/final.gds $(ECO_FLOW)/synth.v
+
+# Hand-off, project scripts and sign-off of the fixed layout: the targets
+# above this file's include, run on the fix's folders. The scan shift
+# simulation traces its chains from the fixed database.
+ECO_MAKE = $(MAKE) --no-print-directory FIX_LAYOUT=1 FLOW_BUILD=$(ECO_FLOW) CONFIG=$(ECO_CONFIG) VIEW=$(ECO_CONFIG) \
+  HANDOFF=$(ECO_BUILD)/handoff$(GRADE_SUFFIX) VIEWS_CHECK=$(ECO_BUILD)/views_check$(GRADE_SUFFIX) \
+  MEASURE_BUILD=$(ECO_BUILD)/measure$(GRADE_SUFFIX) SCAN_DB=$(ECO_FLOW)/final.odb RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-handoff eco-views eco-signoff-one eco-signoff-run eco-measure eco-picture eco-equiv
+
+eco-handoff: eco-layout
+	@$(ECO_MAKE) handoff
+
+eco-views: eco-layout
+	@$(ECO_MAKE) views
+
+eco-measure: eco-layout
+	@$(ECO_MAKE) measure
+
+eco-picture: eco-layout
+	@$(ECO_MAKE) layout-picture
+
+eco-equiv: eco-layout
+	@$(ECO_MAKE) fix-equiv
+
+eco-signoff-run: eco-layout
+	@$(ECO_MAKE) signoff-run
+
+eco-signoff-one: eco-layout
+	@$(ECO_MAKE) signoff-one
+
+# Equivalence of the fixed netlist with the patched RTL, guided by the
+# base's synthesis stages, from which most of the netlist comes; in the
+# fix's own folders (FIX_LAYOUT), where RTL_FILES is the patched copy
+.PHONY: fix-equiv
+fix-equiv: $(FLOW_BUILD)/final.v
+	@echo "== equiv: $(FLOW_BUILD)/final.v against the patched RTL, where no answer is a failure"
+	@EQUIV_STAGES=$(BASE_BUILD)/synth_stages tools/equiv.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/../equiv$(GRADE_SUFFIX)
