@@ -102,6 +102,11 @@ for {set i 0} {$i < $chain_count} {incr i} {
   }
   dict set chains $i [list $flops $inversions]
   puts "chain $i: [llength $flops] flops, $inversions inverters between them"
+  foreach flop $flops {
+    if {[string match spare_* [$flop getName]]} {
+      puts "chain $i holds the spare flop [$flop getName], which a fix stitched in: [llength $flops] flops"
+    }
+  }
 }
 
 # Expected lengths for the bench: index, flops, inverters

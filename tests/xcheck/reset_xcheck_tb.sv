@@ -217,7 +217,7 @@ module reset_xcheck_tb;
   task automatic traffic(input logic [31:0] value);
     write_register(16'h001C, value);
     read_register(16'h001C, value);
-    read_register(16'h0000, 32'h4D444901);
+    read_register(16'h0000, mdi_pkg::BLOCK_ID);
   endtask
 
   // Hold a reset low for a number of core cycles, starting off the clock edges
