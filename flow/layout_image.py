@@ -30,6 +30,7 @@ UNITS = [
     ("configuration", "configuration", "#EE7733"),
     ("neutral", "clock tree and repair buffers", "#9A9A9A"),
     ("spare", "spare cell clusters", "#E6007E"),
+    ("spare_used", "spare cells that a fix uses", "#101010"),
 ]
 # Odd lanes in a lighter blue, so that the four lanes can be told apart
 LIGHT_LANES = "#8FB3DA"
@@ -337,6 +338,17 @@ for cluster in sorted(spares):
     left, top = to_picture(x * database_units, y * database_units)
     painter.drawRect(pya.QRectF(left, top - 2.5, max(width * scale, 4.0), 5.0))
 print(f"{len(spares)} spare clusters drawn")
+
+# Draw each spare cell that a fix connected, its output on a net, on top
+used = sorted({instance for net in nets for instance, pin in net
+               if instance.startswith("spare_") and pin in ("Y", "QN")})
+painter.setPen(pya.QPen(pya.QBrush(colour_of("spare_used")), 1.0))
+painter.setBrush(pya.QBrush(colour_of("spare_used")))
+for name in used:
+    x, y, width, height = footprint(name)
+    left, top = to_picture(x * database_units, y * database_units)
+    painter.drawRect(pya.QRectF(left, top - 3.0, max(width * scale, 3.0), 6.0))
+print(f"{len(used)} spare cells in use drawn")
 
 # Mark each signal pin on its edge, coloured by interface
 groups = collections.defaultdict(list)
