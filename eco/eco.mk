@@ -161,3 +161,50 @@ eco-signoff-one: eco-layout
 fix-equiv: $(FLOW_BUILD)/final.v
 	@echo "== equiv: $(FLOW_BUILD)/final.v against the patched RTL, where no answer is a failure"
 	@EQUIV_STAGES=$(BASE_BUILD)/synth_stages tools/equiv.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/../equiv$(GRADE_SUFFIX)
+
+# Worst setup at SS and hold at FF of the fix's new paths and of the
+# registers it joins, in both modes, on the fixed layout's own extraction
+# unless sign-off's SPEFs are given; it judges nothing
+FIX_SPEF_SLOW ?= $(FLOW_BUILD)/final.spef
+FIX_SPEF_FAST ?= $(FLOW_BUILD)/final.spef
+.PHONY: fix-timing eco-timing
+fix-timing: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(MEASURE_BUILD)
+	@for mode in func shift; do \
+	  MEASURE_DB=$(FLOW_BUILD)/final.odb MEASURE_SPEF_SLOW=$(FIX_SPEF_SLOW) MEASURE_SPEF_FAST=$(FIX_SPEF_FAST) \
+	    MEASURE_MODE=$$mode MEASURE_SPARES=$(FLOW_BUILD)/used_spares.txt \
+	    $(LAYOUT) -log $(MEASURE_BUILD)/fix_timing_$$mode.log scripts/fix_timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(MEASURE_BUILD)/fix_timing_$$mode.log; exit 1; }; \
+	  grep -E '^measuring| (setup SS|hold FF) ' $(MEASURE_BUILD)/fix_timing_$$mode.log; \
+	done
+
+eco-timing: eco-layout
+	@$(ECO_MAKE) fix-timing
+
+# The fix's own checks, each seen to fail on a faulty case: a register
+# that no longer follows the read data bus, a bus with a third load, a
+# register under another name, and a changed net that the router returns
+# unrouted
+FIX_CASES := fix_hold_inverted fix_bus_extra_load fix_register_renamed
+.PHONY: eco-fix-fails
+eco-fix-fails: $(ECO_FLOW)/fix.odb
+	@for case in $(FIX_CASES); do \
+	  echo "== $(ECO) fix on tests/cases/$$case.tcl, which must fail"; \
+	  mkdir -p $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case; \
+	  FIX_CASE=tests/cases/$$case.tcl FLOW_BUILD=$(ECO_FLOW) FIX_BASE=$(BASE_BUILD) FIX_BUILD=$(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case \
+	    $(LAYOUT) -log $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case/fix.log $(ECO_DIR)/fix.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(FAIL|applying|changed|connected|renamed)' $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case/fix.log; \
+	  if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
+	  expected=$$(sed -n 's/^# expect //p' tests/cases/$$case.tcl); \
+	  grep -qF "FAIL $$expected" $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case/fix.log || { echo "fault not found: $$expected"; exit 1; }; \
+	  echo "the fault of tests/cases/$$case.tcl was found"; \
+	done
+	@echo "== $(ECO) splice on tests/cases/splice_net_unrouted.sh, which must fail"
+	@sh tests/cases/splice_net_unrouted.sh $(ECO_FLOW)/routed_changed.def $(ECO_BUILD)/cases$(GRADE_SUFFIX)/unrouted.def
+	@python3 flow/spare_splice.py $(ECO_FLOW)/fix.def $(ECO_BUILD)/cases$(GRADE_SUFFIX)/unrouted.def $(ECO_FLOW)/changed_nets.txt \
+	  $(ECO_BUILD)/cases$(GRADE_SUFFIX)/unrouted_spliced.def > $(ECO_BUILD)/cases$(GRADE_SUFFIX)/splice.log 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/cases$(GRADE_SUFFIX)/splice.log; \
+	  if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
+	  expected=$$(sed -n 's/^# expect //p' tests/cases/splice_net_unrouted.sh); \
+	  grep -qF "FAIL $$expected" $(ECO_BUILD)/cases$(GRADE_SUFFIX)/splice.log || { echo "fault not found: $$expected"; exit 1; }; \
+	  echo "the fault of tests/cases/splice_net_unrouted.sh was found"

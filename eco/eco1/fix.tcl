@@ -165,11 +165,14 @@ proc read_bus_net {bit} {
 
   # Each load must lead into the hold or the merge, nearer their registers
   foreach iterm [input_loads $net] {
-    set output [[output_iterm [$iterm getInst]] getNet]
+    set output [output_iterm [$iterm getInst]]
     set ok 0
-    foreach cone [list $hold_cone $merge_cone] {
-      if {[dict exists $cone [$output getName]] && [dict get $cone [$output getName]] < [dict get $cone [$net getName]]} {
-        set ok 1
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      set output [$output getNet]
+      foreach cone [list $hold_cone $merge_cone] {
+        if {[dict exists $cone [$output getName]] && [dict get $cone [$output getName]] < [dict get $cone [$net getName]]} {
+          set ok 1
+        }
       }
     }
     if {!$ok} {
@@ -194,6 +197,12 @@ proc read_bus_net {bit} {
   }
   puts "read bus bit $bit: [$net getName], [llength [input_loads $net]] loads, hold and merge checked, both follow it"
   return $net
+}
+
+# Apply a test case's faults to the base before the fix reads it
+if {[info exists ::env(FIX_CASE)] && $::env(FIX_CASE) ne ""} {
+  puts "applying $::env(FIX_CASE)"
+  source $::env(FIX_CASE)
 }
 
 # Other signals that the change reads
