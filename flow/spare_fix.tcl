@@ -481,3 +481,37 @@ proc follows {net iterm} {
   array set ::fix_tables $tables
   return $result
 }
+
+# The copy of a signal nearest a register's pin: a net in the pin's fan-in
+# cone that carries the source net through buffers and inverters alone,
+# inverted or not, so that a new term taps the branch that the register
+# already uses and leaves the others as they are
+proc signal_copy {source iterm inverted} {
+  set block [ord::get_db_block]
+  set best ""
+  dict for {name depth} [fanin_cone $iterm 8] {
+    set net [$block findNet $name]
+    set inversions 0
+    for {set step 0} {$step < 16 && [$net getName] ne [$source getName]} {incr step} {
+      set driver [driver_iterm $net]
+      if {$driver eq ""} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {![regexp {^(BUF|HB|INV)} $master]} {
+        break
+      }
+      incr inversions [string match INV* $master]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[$net getName] eq [$source getName] && $inversions % 2 == $inverted} {
+      if {$best eq "" || $depth < [lindex $best 0]} {
+        set best [list $depth $name]
+      }
+    }
+  }
+  if {$best eq ""} {
+    fix_fail "no copy of [$source getName] reaches [[$iterm getInst] getName]"
+  }
+  return [$block findNet [lindex $best 1]]
+}

@@ -210,12 +210,20 @@ set write_strobe [register_signal "u_cfg.reg_write"]
 set write_bit [register_signal "u_cfg.reg_write_data\[0\]"]
 set drop [register_signal "u_stage.drop_valid"]
 set enable_6 [register_signal "u_cfg.irq_enable\[6\]"]
-set cfg_state_reset [register_signal "u_cfg.u_reset_delay.stage2"]
+
+# The resets, each from the branch that a neighbouring register of its
+# domain already uses: the core reset at drop_valid, the delayed
+# configuration reset at irq_register. The root branches also gate the
+# AXI4-Lite outputs and the reset tree, whose timing stays as it was.
 set bypass [$block findInst u_core_reset.u_bypass]
 if {$bypass eq "NULL" || ![string match AO22* [[$bypass getMaster] getName]]} {
   fix_fail "no AO22 u_core_reset.u_bypass drives the core reset"
 }
-set core_reset [signal [[$bypass findITerm Y] getNet] ""]
+set core_reset [signal [signal_copy [[$bypass findITerm Y] getNet] \
+  [[register "u_stage.drop_valid"] findITerm D] 0] ""]
+set cfg_state_reset [signal [signal_copy [[[register "u_cfg.u_reset_delay.stage2"] findITerm QN] getNet] \
+  [[register "u_cfg.irq_register"] findITerm D] 1] ""]
+puts "core reset from [[dict get $core_reset pos] getName], delayed configuration reset from [[dict get $cfg_state_reset pos] getName]"
 
 # The interrupt register: its D net. Synthesis ANDed the delayed
 # configuration reset into each term at the pin, so the new term joins
