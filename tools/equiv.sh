@@ -53,6 +53,20 @@ if grep -q 'scan_out' "$work/in/net.v"; then
   fail "scan_out is still in $work/in/net.v"
 fi
 
+# Give each spare register that a fix used the name that synthesis gave
+# the RTL register it implements, so that the two are paired: EQUIV_RENAME
+# lists INSTANCE REGISTER, one pair a line
+if [ -n "${EQUIV_RENAME:-}" ]; then
+  [ -f "$EQUIV_RENAME" ] || fail "no register list $EQUIV_RENAME"
+  while read -r instance register; do
+    synthesized=$(grep -o "\\\\$register\\\$[A-Za-z0-9_]*" "${stages%_stages}.v" | head -1)
+    [ -n "$synthesized" ] || fail "synthesis has no register $register"
+    grep -q " $instance (" "$work/in/net.v" || fail "the netlist has no instance $instance"
+    sed -i "s/ $instance (/ $(printf '%s' "$synthesized" | sed 's/[\\$]/\\&/g')  (/" "$work/in/net.v"
+    echo "paired $instance with $synthesized"
+  done < "$EQUIV_RENAME"
+fi
+
 # Fill in the job
 liberty=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@STAGES@|$stages|" \
