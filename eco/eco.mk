@@ -131,7 +131,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FIX_LAYOUT=1 FLOW_BUILD=$(ECO_FLOW) CONF
   HANDOFF=$(ECO_BUILD)/handoff$(GRADE_SUFFIX) VIEWS_CHECK=$(ECO_BUILD)/views_check$(GRADE_SUFFIX) \
   MEASURE_BUILD=$(ECO_BUILD)/measure$(GRADE_SUFFIX) SCAN_DB=$(ECO_FLOW)/final.odb RTL_FILES="$(ECO_RTL_FILES)"
 
-.PHONY: eco-handoff eco-views eco-signoff-one eco-signoff-run eco-measure eco-picture eco-equiv
+.PHONY: eco-handoff eco-views eco-signoff-one eco-signoff-run eco-measure eco-picture eco-equiv eco-equiv-fails
 
 eco-handoff: eco-layout
 	@$(ECO_MAKE) handoff
@@ -155,12 +155,27 @@ eco-signoff-one: eco-layout
 	@$(ECO_MAKE) signoff-one
 
 # Equivalence of the fixed netlist with the patched RTL, guided by the
-# base's synthesis stages, from which most of the netlist comes; in the
-# fix's own folders (FIX_LAYOUT), where RTL_FILES is the patched copy
-.PHONY: fix-equiv
+# patched synthesis's stages, with the used spare flop paired with the
+# register that it implements; in the fix's own folders (FIX_LAYOUT),
+# where RTL_FILES is the patched copy. fix-equiv-fails must find a
+# difference in a copy with one spare gate of the fix swapped for another.
+.PHONY: fix-equiv fix-equiv-fails
 fix-equiv: $(FLOW_BUILD)/final.v
 	@echo "== equiv: $(FLOW_BUILD)/final.v against the patched RTL, where no answer is a failure"
-	@EQUIV_STAGES=$(BASE_BUILD)/synth_stages tools/equiv.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/../equiv$(GRADE_SUFFIX)
+	@EQUIV_STAGES=$(FLOW_BUILD)/synth_stages EQUIV_RENAME=$(FLOW_BUILD)/registers.txt \
+	  tools/equiv.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/../equiv$(GRADE_SUFFIX)
+
+fix-equiv-fails: $(FLOW_BUILD)/final.v
+	@echo "== equiv on $(FLOW_BUILD)/final.v with the fix's read_0 AO22 made an OA22, which must differ"
+	@mkdir -p $(FLOW_BUILD)/../equiv_fails$(GRADE_SUFFIX)
+	@python3 tests/cases/equiv_spare_swap.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/../equiv_fails$(GRADE_SUFFIX)/swapped.v
+	@cmp -s $(FLOW_BUILD)/final.v $(FLOW_BUILD)/../equiv_fails$(GRADE_SUFFIX)/swapped.v \
+	  && { echo "no gate was swapped"; exit 1; } || true
+	@EQUIV_STAGES=$(FLOW_BUILD)/synth_stages EQUIV_RENAME=$(FLOW_BUILD)/registers.txt \
+	  tools/equiv.sh $(FLOW_BUILD)/../equiv_fails$(GRADE_SUFFIX)/swapped.v $(FLOW_BUILD)/../equiv_fails$(GRADE_SUFFIX) different
+
+eco-equiv-fails: eco-layout
+	@$(ECO_MAKE) fix-equiv-fails
 
 # Worst setup at SS and hold at FF of the fix's new paths and of the
 # registers it joins, in both modes, on the fixed layout's own extraction

@@ -398,6 +398,9 @@ if {$clock_nets} {
 set file [open $out/changed_nets.txt w]
 puts $file [join $::fix_changed_nets \n]
 close $file
+set file [open $out/registers.txt w]
+puts $file "[$flop getName] u_stage.line_dropped"
+close $file
 set file [open $out/used_spares.txt w]
 foreach name $::fix_used_spares {
   set inst [$block findInst $name]
