@@ -146,7 +146,7 @@ HANDOFF := build/handoff$(GRADE_SUFFIX)
 VIEWS := views
 VIEW := $(CONFIG)
 VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk tools/layout_options.tcl ':!flow/global_route.tcl' \
-  $(if $(FIX_LAYOUT),eco,':!flow/spare_*') ':!flow/layout_image.py' \
+  $(if $(FIX_LAYOUT),eco ':!eco/*/tb.patch' ':!eco/*/model.patch',':!flow/spare_*') ':!flow/layout_image.py' \
   $(foreach grade,$(filter-out $(GRADE),$(GRADES)),':!*_$(grade).*')
 VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
 VIEW_CHANGES = $(if $(shell git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null), with uncommitted changes)
@@ -603,10 +603,10 @@ include eco/eco.mk
 # layout runs at once. Two steps of one grade never share a group,
 # because both would write the same stage stamps at once. Each step runs
 # even when one before it failed; the last line counts them.
-CI_STEPS := ci-function+ci-grade ci-flow+ci-flow-1250 equiv+detail-place-1250 equiv-1250 \
+CI_STEPS := ci-function+ci-grade+ci-eco ci-flow+ci-flow-1250 equiv+detail-place-1250 equiv-1250 \
   signoff-early+signoff-early-1250
 
-.PHONY: ci ci-function ci-grade model
+.PHONY: ci ci-function ci-grade ci-eco model
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
@@ -617,6 +617,11 @@ ci-function:
 # The 1.25 GHz grade's configuration, design description and testbench
 ci-grade:
 	signoff run signoff/$(DESIGN)_1250.toml --only lock,design,bench --out build/signoff/ci_grade_1250
+
+# The fix's configurations of both grades on the patched copies
+ci-eco: eco-sources
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench --out build/signoff/ci_$(ECO)
+	signoff run signoff/$(DESIGN)_1250_$(ECO).toml --only lock,design,bench --out build/signoff/ci_1250_$(ECO)
 
 # Protocol models, outside CI
 model:

@@ -95,3 +95,15 @@ built = "build/eco1/handoff_1250/loggia_mdi_1250_eco1_slow.lib"
 [[rebuilt]]
 committed = "views/loggia_mdi_1250_eco1_fast.lib"
 built = "build/eco1/handoff_1250/loggia_mdi_1250_eco1_fast.lib"
+
+# Planted faults, in the patched copies: the release 1.3 fault of the lane
+# reset, planted in rtl/ and copied by make eco-sources, and one in the
+# fix's own flag
+[[fault]]
+patch = "tests/cases/lane_holds_lines_after_mac_reset.patch"
+build = "make eco-sources"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/eco1_clear_beats_drop.patch"
+fails = "bench:run/test=drop_flag"
