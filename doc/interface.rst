@@ -758,8 +758,8 @@ Addresses are byte addresses. RW registers reset to 0 unless the table says othe
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D444901
-     - block identifier
+     - 0x4D444902
+     - block identifier, whose bits 7:0 are the metal revision (0x01 up to release 1.3)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -774,7 +774,8 @@ Addresses are byte addresses. RW registers reset to 0 unless the table says othe
      - ``IRQ_STATUS``
      - RO
      - 0
-     - bits 3:0 lanes 0 to 3, bit 4 arbiter, 5 filter, 6 staging buffer, 7 injector
+     - bits 3:0 lanes 0 to 3, bit 4 arbiter, 5 filter, 6 staging buffer (always 0 up to
+       release 1.3), 7 injector
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
@@ -810,6 +811,12 @@ Addresses are byte addresses. RW registers reset to 0 unless the table says othe
      -
      -
      - unit registers below
+   * - 0x0310
+     - staging ``UNIT_ERROR``
+     - W1C
+     - 0
+     - bit 0 ``line_dropped``, set when a line is dropped because every slot is taken.
+       The other bits read 0, as the whole register did up to release 1.3
    * - 0x0400 + 0x100 x lane
      - lane 0 to 3
      -
@@ -885,7 +892,7 @@ to 0.
      - bit 0 entry parity
      - lookups, hits, misses, parity errors
    * - staging buffer
-     - none (reads 0)
+     - bit 0 ``line_dropped``, by the same drops as lines dropped while full
      - lines staged, lines dropped while full, slots in use (read only, not cleared)
    * - injector
      - bit 0 ring parity
@@ -1030,6 +1037,15 @@ A unit's interrupt is the OR of its ``UNIT_ERROR`` flags, and ``IRQ_STATUS`` sho
 of them. ``axil_irq`` is a registered level output, high while any bit of ``IRQ_STATUS``
 is set together with the same bit of ``IRQ_ENABLE``. Clear it by writing 1 to the flags
 in the unit's ``UNIT_ERROR``.
+
+The staging buffer sets ``line_dropped`` at the edge at which it would have written the
+dropped line into a slot, and ``axil_irq`` rises at the next rising edge of
+``cfg_clk_out``. For a frame of one message without a VLAN tag and no other traffic, that
+is 9 or 10 ``core_clk`` cycles after the lane reads the frame's last beat, at the first
+``cfg_clk_out`` edge at least 9 cycles after it. The read is the third ``core_clk`` edge
+after the ``mac_clk`` edge that follows the one at which the port takes the beat. A
+simulation without delays shows the rise 2 cycles earlier, because there the ``cfg_clk``
+register takes the flag at the edge that sets it.
 
 Resets
 ------
