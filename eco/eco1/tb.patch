@@ -255,7 +255,7 @@ place of the staging buffer's UNIT_ERROR among the unmapped addresses of
 +    stage_drops++;
 +    read = read_edge(frame, last_beat);
 +    reg_read(STAGE_FLAGS, value);
-+    $display("drop_flag: %s: drop taken at %0d, clear at %0d, flag %0d, axil_irq fell %0d and rose %0d times", what,
++    $display("drop_flag: %s: drop taken at %0d, clear at %0d, flag %0d, %0d falls and %0d rises of axil_irq", what,
 +             drop_edge, clear_edge, value[0], irq_falls - falls, irq_rises - rises);
 +    if (read != predicted || write_taken_edge != write_edge) begin
 +      fail($sformatf("%s: the read came at %0d and the write at %0d, placed for %0d and %0d", what, read,
@@ -475,8 +475,8 @@ place of the staging buffer's UNIT_ERROR among the unmapped addresses of
 +      for (int lane = 0; lane < NUM_LANES && !case_failed(); lane += 3) begin
 +        string what;
 +        what = (offset == 0) ? $sformatf("clear and drop at one edge, lane %0d", lane) :
-+               $sformatf("clear %0d cfg_clk cycles %s the drop, lane %0d", (offset < 0) ? -offset : offset,
-+                         (offset < 0) ? "before" : "after", lane);
++               $sformatf("clear %0d cfg_clk cycle%s %s the drop, lane %0d", (offset < 0) ? -offset : offset,
++                         (offset * offset > 1) ? "s" : "", (offset < 0) ? "before" : "after", lane);
 +        clear_against_drop(lane, offset, clear_edges, what);
 +      end
 +    end
