@@ -31,8 +31,7 @@ a slot. That edge is always a ``cfg_clk`` edge, because the buffer's phase and t
 both start from the core reset. ``irq_register`` takes the flag at the next ``cfg_clk``
 edge, 2 cycles later, and drives ``axil_irq``. In simulation without delays the divided
 clock's edge comes after the ``core_clk`` registers have loaded, so ``irq_register`` takes
-the flag at the edge that sets it, 2 cycles early. The same holds for the RTL and for a
-netlist, in both simulators.
+the flag at the edge that sets it, 2 cycles early. Both simulators show this on the RTL.
 
 The event at the ports is the lane's read of the frame's last beat, the third ``core_clk``
 edge after the ``mac_clk`` edge that follows the one at which the port takes the beat (the
@@ -156,9 +155,8 @@ and at 800 ps the same at edge 6335. Both eco1 configurations list it as a fault
 Not run
 -------
 
-- The bench on a netlist (``gatesim``): the fixed netlists do not exist yet. The ordering
-  that makes simulation 2 cycles early is the same there, since the divider is a
-  flip-flop in both.
+- The bench on a netlist (``gatesim``): the fixed netlists do not exist yet. The divider is
+  a flip-flop there too, so the same early rise is expected, but it was not seen.
 - The 9 or 10 cycles of silicon are derived, not simulated. A run with delays would be
   needed to see them.
 - The ``lock`` check, which needs the shared folder.
