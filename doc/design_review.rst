@@ -17,7 +17,9 @@ the specification, the interface and the testbench before and after the change. 
 L7 come from the grade's routed layouts and whole sign-off runs
 (``runs/2026-12-25-grade-1250-closure.rst``). K1 to K6 come from the review of
 the spare cells of release 1.3, whose readers had the requirements and the plan
-(``runs/2026-12-25-spare-cells.rst``).
+(``runs/2026-12-25-spare-cells.rst``). The rows of the metal-only fix of release 1.4
+stand in a table of their own at the end, under the ids M1 to M4 that the plan's review
+gave them; they are not the protocol models' M1 and M2.
 
 Each row gives the failing case, its severity, the fix (or the reason for none) and the
 test or run that covers it. Runs named ``+test=...`` are testbench runs, followed by the
@@ -757,3 +759,71 @@ commit 47b05f5, and "planned" where the test does not exist yet.
      - case ``flow_unclocked`` (a spare flop's clock pin left open): ``clocked`` fails,
        where the old check passed
      - fixed
+
+Metal-only fix of release 1.4
+-----------------------------
+
+These rows come from the plan's review of the metal-only fix (staging drop interrupt and
+revision), whose readers had the requirements, the plan and release 1.3's records. The
+run record is ``runs/2026-12-25-eco1-fix.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 27 23 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - M1
+     - The plan budgeted 10 to 20 spare gates, but nothing decodes 0x0310, synthesis
+       removed the ``IRQ_STATUS`` bit 6 read term and the bit 6 AND into
+       ``irq_register``, and the identifier's bits are folded constants. Built from the
+       14 bus address flops, the decodes alone take at least 20 two-input gates.
+     - major
+     - The fix finds each decode by its truth table over the bus word registers and
+       reuses those that synthesis made: 0x0000 and 0x000C whole, 0x0310 from three
+       partial decodes joined by two or three gates. The change takes 15 gates and a
+       flop in four clusters at 1.0625 GHz, 14 and a flop in three in the 1.25 GHz grade.
+     - the fix's log and ``used_spares.txt`` of both grades; ``equiv`` and ``rtl`` of
+       both fixed grades
+     - fixed
+   * - M2
+     - Nets found only by the registers they connect put the read term at
+       ``axil_rdata``'s D pin, where a drop changes a held read, and at
+       ``reg_write_data``, where a partial-strobe write to 0x0310 writes 0; a term ORed
+       after ``irq_register``'s reset sets it at the first ``cfg_rst_n`` edge.
+     - major
+     - The read terms join the net that feeds both the read-data hold and the
+       partial-strobe merge, checked to feed only those and to be taken in its own
+       polarity. Synthesis put the delayed reset into each term at ``irq_register``'s
+       D pin, so the interrupt term joins there with that reset in it.
+     - ``equiv`` and ``rtl`` of both fixed grades; ``+test=drop_flag`` at both periods
+       with a read of 0x0310 held over a drop, partial-strobe writes to 0x0310 and
+       ``cfg_rst_n`` with the flag and ``IRQ_ENABLE`` bit 6 set; cases
+       ``fix_hold_inverted``, ``fix_bus_extra_load``
+     - fixed
+   * - M3
+     - The router moves neighbouring wires and clock trunks even around fixed or kept
+       wires, the ``frozen`` check's ``clock_tree`` compares no wires, and the margins
+       are small.
+     - major
+     - Only the changed nets are routed. In a session started from the DEF every other
+       net is special wiring of its own shapes, and the routed nets are spliced back into
+       the fixed DEF. No clock net is among the changed nets, which the fix checks.
+     - the ``frozen`` check of both fixed grades (``nets_rerouted`` equal to the changed
+       nets); the clock report against release 1.3's; case ``splice_net_unrouted``
+     - fixed
+   * - M4
+     - The scan shift simulation took its chain lengths from the base's stitched
+       database, so the fixed netlist would fail on the chain with the used spare flop,
+       and simulating the base netlist tests no new hop.
+     - minor
+     - In a fixed layout's checks the chains are traced from the fixed database, and the
+       fixed netlist is simulated. The trace names the chain that holds the used spare
+       flop and its length.
+     - the scan shift simulation of both fixed grades (``make eco-signoff-one``)
+     - fixed
+

@@ -729,6 +729,38 @@ placement are given in :doc:`specification`. For the top level they change littl
   the pins stay as they are, and the models and the SPEF are written again from the
   fixed layout.
 
+Metal-only fix of release 1.4
+-----------------------------
+
+Release 1.4 is a metal-only fix of release 1.3 in both grades. It adds the staging
+buffer's ``line_dropped`` flag, its interrupt on ``IRQ_STATUS`` bit 6, and the metal
+revision 0x02 in the identifier (:doc:`interface`). For the chip:
+
+- The base layers of release 1.3 stay: the same cells in the same places, fill
+  included, and the same pins, outline and clock tree. Only the metal and via shapes of
+  42 nets (1.0625 GHz) and 39 nets (1.25 GHz) change: wires on M2 to M7, vias V1 to V6,
+  and M1 only under the vias that land on cell pins. A chip that has
+  base masks of release 1.3 takes release 1.4 with new metal and via masks alone.
+- The LEF has the same pins, shapes and obstructions as release 1.1's. Only the order
+  of the pins in the file differs: the supply pins come first, since the fixed layout
+  is read back from its DEF.
+- The netlist, the GDS, the SPEF and the Liberty models of both corners are written
+  again from the fixed layouts, with the file names ``loggia_mdi_eco1`` and
+  ``loggia_mdi_1250_eco1``. Only the clock-to-output arcs of ``axil_rdata`` change, by
+  at most 1.7 ps at SS and 0.7 ps at FF at 1.0625 GHz and 5.3 and 2.4 ps in the 1.25 GHz
+  grade, from the read terms and the new wires beside them. The skew schedule and the
+  SDC are those of release 1.3.
+- Software tells the releases apart by ``ID`` (0x4D444901 or 0x4D444902). A driver
+  that polled "lines dropped while full" can enable ``IRQ_ENABLE`` bit 6 instead and
+  clear the flag by writing 1 to bit 0 of 0x0310. On release 1.3 those writes are
+  ignored and the register reads 0.
+- Used spare cells keep their ``spare_*`` names. The fixed netlist holds a register
+  under the name ``spare_27_flop`` (1.0625 GHz) or ``spare_25_flop`` (1.25 GHz) where the
+  RTL has ``u_stage.line_dropped``. A formal check of the netlist against the RTL must
+  pair the two by function, or be told the pair.
+- The flag's flop is in a ``core_clk`` scan chain, which grows by one flop and changes
+  its inversion count. A test program of release 1.3 must take the new chain length.
+
 Not delivered or not checked
 ----------------------------
 

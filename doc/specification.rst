@@ -766,6 +766,114 @@ inside a cluster are the same everywhere. Repair, resizing, threshold swaps and 
 buffering keep off every spare cell and tie net, and the spare flop is kept once the
 tree is built (the tree builder stops on a register that is kept already).
 
+Metal-only fix of release 1.4
+-----------------------------
+
+Release 1.4 gives the staging buffer an error flag. ``line_dropped`` in its
+``UNIT_ERROR`` (0x0310) is set by the registered drop of a line that found every slot
+taken, the event that counts in "lines dropped while full", and it raises
+``IRQ_STATUS`` bit 6 and, with ``IRQ_ENABLE`` bit 6, ``axil_irq``. The identifier's low
+byte, the metal revision, goes from 0x01 to 0x02. :doc:`interface` gives the registers
+and the delay to ``axil_irq``.
+
+The change is made in the metal and via layers of release 1.3's layouts, on its spare
+cells, in both grades. The base layers, the pins, the outline and the clock tree stay as
+they are. The RTL, the testbench and the reference model of release 1.3 stay in ``rtl/``,
+``tb/`` and ``model/``. The change is a set of patches in ``eco/eco1/``, which make
+applies to copies in ``build/eco1/src``, and synthesis of the patched copy is the
+reference netlist against which the fixed netlist is checked.
+
+The fix script reads the grade's release 1.3 final database, which make rebuilds and
+checks against the DEF that release 1.3 was signed off on. It finds every net where the
+change lands by tracing from named registers, checks what it finds, and stops
+otherwise. The terms are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - term
+     - function
+     - joins
+   * - flag register
+     - core reset and (``drop_valid`` or (flag and not (``reg_write`` and
+       ``reg_write_data[0]`` and address 0x0310)))
+     - the D pin of a spare flop, clocked from the ``core_clk`` tree
+   * - read data bit 0
+     - (bus and not address 0x0000) or (flag and address 0x0310)
+     - the read data bus, ahead of the hold of ``axil_rdata`` and of the partial-strobe
+       merge into ``reg_write_data``
+   * - read data bit 1
+     - bus or address 0x0000
+     - as bit 0
+   * - read data bit 6
+     - bus or (flag and address 0x000C)
+     - as bit 0
+   * - interrupt
+     - D or (delayed configuration reset and flag and ``IRQ_ENABLE`` bit 6)
+     - the D pin of ``irq_register``
+
+The read terms join the bus that feeds both the hold and the merge. A term at the
+register's D pin would change ``axil_rdata`` while a read is held (``rvalid`` high,
+``rready`` low), and would write 0 where a partial-strobe write to 0x0310 must write the
+flag back. The fix checks that the net it finds feeds only those two registers, that
+both take it in its own polarity, and that the staging counter and the scratch register
+reach it. Synthesis put the delayed configuration reset into every term at
+``irq_register``'s D pin, so the interrupt term joins there with that reset in it, and
+a ``cfg_rst_n`` clears it as it clears the others.
+
+The address decodes are found by their truth tables over the 14 bus word registers.
+Synthesis made the decodes of 0x0000 and 0x000C in both grades, and partial decodes of
+0x0310 (bits 7:2 equal to 0x04, bits 9:8 set and bits 15:10 clear), which two or three
+spare gates join. Each spare gate is taken from the cluster nearest its inputs and the
+register it serves, which puts the whole fix into three or four clusters between the
+configuration registers and the staging buffer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - spares used
+     - 1.0625 GHz
+     - 1.25 GHz
+   * - clusters
+     - 25, 27, 29, 31
+     - 25, 27, 29
+   * - flop
+     - 1 (``spare_27_flop``)
+     - 1 (``spare_25_flop``)
+   * - AO22, OA22
+     - 3, 2
+     - 3, 2
+   * - NAND2, NOR2
+     - 2, 5
+     - 2, 5
+   * - inverters
+     - 3
+     - 2
+   * - gates in all
+     - 15
+     - 14
+
+Each reset is tapped from the branch that a neighbouring register of its domain already
+uses, the core reset at ``drop_valid`` and the delayed configuration reset at
+``irq_register``. The root of the delayed reset also gates the AXI4-Lite handshake
+outputs, whose timing a tap there would change.
+
+Only the changed nets are routed: the new nets, the nets that lost or gained a pin, and
+the tie nets of the used spares, 42 at 1.0625 GHz and 39 in the 1.25 GHz grade, none of
+them a clock net. Every other
+net is held as special wiring of its own shapes in a session that starts from the DEF,
+so that the router can only route around it, and the routed nets are spliced back into
+the fixed DEF. The new paths meet setup at SS and hold at FF with the spares' own drive
+and placement, with more than 100 ps of setup at SS and 30 ps of hold at FF, and every
+release 1.3 target is met again.
+
+The flop is stitched into the nearest ``core_clk`` chain, between two registers about
+2 um from it, so that chain grows by one flop and its inversion count changes (SDFHx1
+has only QN). Its scan enable comes from the next register's scan enable net. The hops
+meet shift hold at FF without spare buffers.
+
 Verification
 ------------
 
