@@ -618,10 +618,17 @@ ci-function:
 ci-grade:
 	signoff run signoff/$(DESIGN)_1250.toml --only lock,design,bench --out build/signoff/ci_grade_1250
 
-# The fix's configurations of both grades on the patched copies
+# The fix's configurations of both grades on the patched copies, side by
+# side, each log printed when both have ended
 ci-eco: eco-sources
-	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench --out build/signoff/ci_$(ECO)
-	signoff run signoff/$(DESIGN)_1250_$(ECO).toml --only lock,design,bench --out build/signoff/ci_1250_$(ECO)
+	@mkdir -p build/signoff
+	@signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench --out build/signoff/ci_$(ECO) \
+	  > build/signoff/ci_$(ECO).log 2>&1 & first=$$!; \
+	signoff run signoff/$(DESIGN)_1250_$(ECO).toml --only lock,design,bench --out build/signoff/ci_1250_$(ECO) \
+	  > build/signoff/ci_1250_$(ECO).log 2>&1 & second=$$!; \
+	wait $$first; status=$$?; wait $$second; status=$$((status + $$?)); \
+	cat build/signoff/ci_$(ECO).log build/signoff/ci_1250_$(ECO).log; \
+	[ $$status -eq 0 ]
 
 # Protocol models, outside CI
 model:
