@@ -94,7 +94,7 @@ $(ECO_FLOW)/fix.odb: $(ECO_FLOW)/fix.inputs $(ECO_FLOW)/base.checked
 $(eval $(call eco_stamp,route,flow/spare_route.tcl $(FIX_SETTINGS) $(ECO_FLOW)/fix.odb,$(LAYOUT)))
 $(ECO_FLOW)/routed_changed.def: $(ECO_FLOW)/route.inputs
 	$(call fix_step,flow/spare_route.tcl,route)
-	@grep -E '^(held|nets to route)|Number of violations|Total wire length =' $(ECO_LOGS)/route.log | tail -4
+	@grep -E '^(held|nets to route|router violations)|Total wire length =' $(ECO_LOGS)/route.log
 
 $(ECO_FLOW)/spliced.def: $(ECO_FLOW)/routed_changed.def flow/spare_splice.py
 	@echo "== $(ECO) splice"

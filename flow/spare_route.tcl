@@ -23,9 +23,14 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
-# Hold every other net as special wiring
+# Hold every other net as special wiring. The shapes of clock nets on M4
+# and above are widened by one spacing on each side, so that a new wire
+# keeps twice the spacing from a clock wire, as the tree's own rule does,
+# and adds no more coupling to the clock than its neighbours do.
 set held 0
 set shapes 0
+set widened 0
+set clock_layers {M4 M5 M6 M7 M8 M9}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -45,7 +50,14 @@ foreach net [$block getNets] {
         set box [$via getBBox]
         odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+        set margin 0
+        if {[$net getSigType] eq "CLOCK" && [lsearch -exact $clock_layers [$layer getName]] >= 0} {
+          set margin [$layer getSpacing]
+          incr widened
+        }
+        odb::dbSBox_create $special $layer [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}] NONE
       }
       incr shapes
     }
@@ -54,7 +66,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "held nets: $held, with $shapes shapes of special wiring"
+puts "held nets: $held, with $shapes shapes of special wiring, $widened clock shapes widened"
 
 # Route the changed nets alone
 set unrouted 0
@@ -71,4 +83,29 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER 0.25
 global_route -verbose
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# The widened clock shapes overlap their neighbours, which the router
+# reports but cannot touch. Only a violation of a changed net counts.
+set file [open $out/route_drc.rpt]
+set report [read $file]
+close $file
+set held_only 0
+set own 0
+foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $report] {
+  set hit 0
+  foreach source $sources {
+    if {[string match net:* $source] && [dict exists $changed [string range $source 4 end]]} {
+      set hit 1
+    }
+  }
+  if {$hit} {
+    incr own
+  } else {
+    incr held_only
+  }
+}
+puts "router violations: $own of changed nets, $held_only between held shapes alone"
+if {$own} {
+  error "$own router violations on changed nets, see $out/route_drc.rpt"
+}
 write_def $out/routed_changed.def
