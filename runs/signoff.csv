@@ -33,3 +33,37 @@ loggia_mdi_1250,setup_slack_ns,0.019588
 loggia_mdi_1250,synth_cells,64574
 loggia_mdi_1250,timed_endpoints,86119
 loggia_mdi_1250,wire_length_um,611702
+loggia_mdi_1250_eco1,bench_cycles,20992
+loggia_mdi_1250_eco1,bench_latency_cycles,11
+loggia_mdi_1250_eco1,bench_lost_beats,0
+loggia_mdi_1250_eco1,bench_message_interval_cycles,2
+loggia_mdi_1250_eco1,cell_area_um2,13275.2
+loggia_mdi_1250_eco1,core_area_um2,40168.4
+loggia_mdi_1250_eco1,die_area_um2,44651.4
+loggia_mdi_1250_eco1,excepted_endpoints,1314
+loggia_mdi_1250_eco1,exceptions,17
+loggia_mdi_1250_eco1,hold_slack_ns,0.003378
+loggia_mdi_1250_eco1,max_delays_ns,0.8
+loggia_mdi_1250_eco1,period_ns,0.8
+loggia_mdi_1250_eco1,power_mw,79.9997
+loggia_mdi_1250_eco1,setup_slack_ns,0.019589
+loggia_mdi_1250_eco1,synth_cells,64511
+loggia_mdi_1250_eco1,timed_endpoints,86123
+loggia_mdi_1250_eco1,wire_length_um,612113
+loggia_mdi_eco1,bench_cycles,18838
+loggia_mdi_eco1,bench_latency_cycles,11
+loggia_mdi_eco1,bench_lost_beats,0
+loggia_mdi_eco1,bench_message_interval_cycles,2
+loggia_mdi_eco1,cell_area_um2,13230.4
+loggia_mdi_eco1,core_area_um2,40168.4
+loggia_mdi_eco1,die_area_um2,44651.4
+loggia_mdi_eco1,excepted_endpoints,1314
+loggia_mdi_eco1,exceptions,17
+loggia_mdi_eco1,hold_slack_ns,0.006699
+loggia_mdi_eco1,max_delays_ns,0.94
+loggia_mdi_eco1,period_ns,0.941
+loggia_mdi_eco1,power_mw,68.1128
+loggia_mdi_eco1,setup_slack_ns,0.009574
+loggia_mdi_eco1,synth_cells,64579
+loggia_mdi_eco1,timed_endpoints,86123
+loggia_mdi_eco1,wire_length_um,601589
