@@ -320,7 +320,8 @@ signoff:
 	@$(if $(GRADE),echo "make signoff covers every grade; make signoff-one-$(GRADE) signs off one"; exit 1)
 	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= handoff $(addprefix handoff-,$(GRADES)) \
 	  || echo "a layout failed"
-	@$(if $(filter fixes,$(SIGNOFF_SET)),$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= \
+	@$(if $(filter fixes,$(SIGNOFF_SET)),$(MAKE) --no-print-directory GRADE= eco-sources && \
+	  $(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= \
 	  eco-handoff $(addprefix eco-handoff-,$(GRADES)) || echo "a fix failed")
 	@passed=0; failed=0; verdicts=""; \
 	for set in $(SIGNOFF_SET); do \

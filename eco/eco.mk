@@ -37,6 +37,10 @@ $(ECO_SRC)/applied: $(ECO_SRC).inputs
 
 eco-sources: $(ECO_SRC)/applied
 
+# The patched copies exist once the patches are applied
+$(ECO_RTL_FILES): $(ECO_SRC)/applied
+	@true
+
 # Layout of the fix: the edit on spares, the changed nets routed with every
 # other net held, their wiring spliced back, and the final views. Each step
 # is redone when its inputs change content.
