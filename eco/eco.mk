@@ -98,11 +98,11 @@ $(ECO_FLOW)/fix.odb: $(ECO_FLOW)/fix.inputs $(ECO_FLOW)/base.checked
 $(eval $(call eco_stamp,route,flow/spare_route.tcl $(FIX_SETTINGS) $(ECO_FLOW)/fix.odb,$(LAYOUT)))
 $(ECO_FLOW)/routed_changed.def: $(ECO_FLOW)/route.inputs
 	$(call fix_step,flow/spare_route.tcl,route)
-	@grep -E '^(held|nets to route|router violations)|Total wire length =' $(ECO_LOGS)/route.log
+	@grep -E '^(held|nets to route)|Total wire length =' $(ECO_LOGS)/route.log
 
 $(ECO_FLOW)/spliced.def: $(ECO_FLOW)/routed_changed.def flow/spare_splice.py
 	@echo "== $(ECO) splice"
-	@python3 flow/spare_splice.py $(ECO_FLOW)/fix.def $< $(ECO_FLOW)/changed_nets.txt $@
+	@python3 flow/spare_splice.py $(ECO_FLOW)/fix.def $< $(ECO_FLOW)/changed_nets.txt $@ $(ECO_FLOW)/route_drc.rpt
 
 # Final database, DEF, netlist and parasitics
 $(eval $(call eco_stamp,finish,flow/spare_finish.tcl flow/corners.tcl $(FIX_SETTINGS) $(CORNER_FILES) constraints/func.sdc $(ECO_FLOW)/spliced.def,$(LAYOUT) period $(CORE_CLK_PERIOD)))
@@ -202,8 +202,8 @@ eco-timing: eco-layout
 
 # The fix's own checks, each seen to fail on a faulty case: a register
 # that no longer follows the read data bus, a bus with a third load, a
-# register under another name, and a changed net that the router returns
-# unrouted
+# register under another name, a changed net that the router returns
+# unrouted, and a router violation of a changed net
 FIX_CASES := fix_hold_inverted fix_bus_extra_load fix_register_renamed
 .PHONY: eco-fix-fails
 eco-fix-fails: $(ECO_FLOW)/fix.odb
@@ -221,9 +221,20 @@ eco-fix-fails: $(ECO_FLOW)/fix.odb
 	@echo "== $(ECO) splice on tests/cases/splice_net_unrouted.sh, which must fail"
 	@sh tests/cases/splice_net_unrouted.sh $(ECO_FLOW)/routed_changed.def $(ECO_BUILD)/cases$(GRADE_SUFFIX)/unrouted.def
 	@python3 flow/spare_splice.py $(ECO_FLOW)/fix.def $(ECO_BUILD)/cases$(GRADE_SUFFIX)/unrouted.def $(ECO_FLOW)/changed_nets.txt \
-	  $(ECO_BUILD)/cases$(GRADE_SUFFIX)/unrouted_spliced.def > $(ECO_BUILD)/cases$(GRADE_SUFFIX)/splice.log 2>&1; \
+	  $(ECO_BUILD)/cases$(GRADE_SUFFIX)/unrouted_spliced.def $(ECO_FLOW)/route_drc.rpt > $(ECO_BUILD)/cases$(GRADE_SUFFIX)/splice.log 2>&1; \
 	  status=$$?; cat $(ECO_BUILD)/cases$(GRADE_SUFFIX)/splice.log; \
 	  if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
 	  expected=$$(sed -n 's/^# expect //p' tests/cases/splice_net_unrouted.sh); \
 	  grep -qF "FAIL $$expected" $(ECO_BUILD)/cases$(GRADE_SUFFIX)/splice.log || { echo "fault not found: $$expected"; exit 1; }; \
 	  echo "the fault of tests/cases/splice_net_unrouted.sh was found"
+	@echo "== $(ECO) splice on tests/cases/splice_violation.sh, which must fail"
+	@sh tests/cases/splice_violation.sh $(ECO_FLOW)/route_drc.rpt $(ECO_BUILD)/cases$(GRADE_SUFFIX)/route_drc.rpt
+	@python3 flow/spare_splice.py $(ECO_FLOW)/fix.def $(ECO_FLOW)/routed_changed.def $(ECO_FLOW)/changed_nets.txt \
+	  $(ECO_BUILD)/cases$(GRADE_SUFFIX)/violation_spliced.def $(ECO_BUILD)/cases$(GRADE_SUFFIX)/route_drc.rpt \
+	  > $(ECO_BUILD)/cases$(GRADE_SUFFIX)/violation.log 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/cases$(GRADE_SUFFIX)/violation.log; \
+	  if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
+	  expected=$$(sed -n 's/^# expect //p' tests/cases/splice_violation.sh); \
+	  grep -qF "FAIL $$expected" $(ECO_BUILD)/cases$(GRADE_SUFFIX)/violation.log || { echo "fault not found: $$expected"; exit 1; }; \
+	  echo "the fault of tests/cases/splice_violation.sh was found"
+

@@ -27,10 +27,27 @@ def vias(text):
     return {m.group(1): m.group(0) for m in re.finditer(r"^    - (\S+) .*?;\n", match.group(1), re.M | re.S)}
 
 
-def main(fix_def, routed_def, changed_list, out_def):
+def check_violations(report, changed):
+    """Fail on a router violation of a changed net, and count the others."""
+    own = 0
+    held = 0
+    text = open(report).read()
+    for sources in re.findall(r"srcs: ([^\n]*)", text):
+        nets = {source[4:].replace("\\", "") for source in sources.split() if source.startswith("net:")}
+        if nets & changed:
+            own += 1
+        else:
+            held += 1
+    print(f"router violations: {own} of changed nets, {held} between held shapes alone")
+    if own:
+        sys.exit(f"FAIL splice: {own} router violations of changed nets in {report}")
+
+
+def main(fix_def, routed_def, changed_list, out_def, report):
     fix_text = open(fix_def).read()
     routed_text = open(routed_def).read()
     changed = [line.strip() for line in open(changed_list) if line.strip()]
+    check_violations(report, {name.replace("\\", "") for name in changed})
     print(f"splicing {len(changed)} changed nets from {routed_def}")
 
     fix_entries, order, start, end = sections(fix_text)
@@ -64,6 +81,6 @@ def main(fix_def, routed_def, changed_list, out_def):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 5:
-        sys.exit("usage: spare_splice.py FIX_DEF ROUTED_DEF CHANGED_NETS OUT_DEF")
+    if len(sys.argv) != 6:
+        sys.exit("usage: spare_splice.py FIX_DEF ROUTED_DEF CHANGED_NETS OUT_DEF ROUTER_REPORT")
     main(*sys.argv[1:])
