@@ -747,7 +747,7 @@ revision 0x02 in the identifier (:doc:`interface`). For the chip:
 - The netlist, the GDS, the SPEF and the Liberty models of both corners are written
   again from the fixed layouts, with the file names ``loggia_mdi_eco1`` and
   ``loggia_mdi_1250_eco1``. Only the clock-to-output arcs of ``axil_rdata`` change, by
-  at most 1.7 ps at SS and 0.7 ps at FF at 1.0625 GHz and 5.3 and 2.4 ps in the 1.25 GHz
+  at most 1.8 ps at SS and 0.7 ps at FF at 1.0625 GHz and 3.9 and 1.5 ps in the 1.25 GHz
   grade, from the read terms and the new wires beside them. The skew schedule and the
   SDC are those of release 1.3.
 - Software tells the releases apart by ``ID`` (0x4D444901 or 0x4D444902). A driver

@@ -438,3 +438,47 @@ without the 9,432 um² of macros.
      - 78,343 / 77,674
      - 13,230 / 13,275
      - :doc:`2026-12-25-spare-cells`
+   * - eco1-quick
+     - 5dec81a
+     - first metal-only fix eco1 of both grades on release 1.3's databases, 41 changed nets each routed with every other net held; sign-off frozen, slack and electrical
+     - +9.6 / +19.6
+     - 0
+     - +6.3 / +3.4
+     - 0 / 0 router violations
+     - n/a
+     - 78,343 / 77,674
+     - 13,230 / 13,275
+     - :doc:`2026-12-25-eco1-fix`
+   * - eco1-record
+     - e4210e1
+     - the fix with each reset tapped at its branch (42 and 39 changed nets); sign-off frozen, bench, size, placement, routing, power, slack, then constrained and exceptions, with ``--record``
+     - +9.6 / +19.6
+     - 0
+     - +6.7 / +3.4
+     - 0 / 0 router violations
+     - n/a
+     - 78,343 / 77,674
+     - 13,230 / 13,275
+     - :doc:`2026-12-25-eco1-fix`
+   * - eco1-quick2
+     - cebe1b8
+     - the fix routed clear of the clock wires; sign-off frozen and slack, clock reports within 0.1 ps of release 1.3's
+     - +9.6 / +19.6
+     - 0
+     - +6.7 / +3.4
+     - 0 / 0 on changed nets
+     - n/a
+     - 78,343 / 77,674
+     - 13,230 / 13,275
+     - :doc:`2026-12-25-eco1-fix`
+   * - signoff-13
+     - fa459df
+     - both fixed grades from a fresh clone (``make signoff SIGNOFF_SET=fixes SIGNOFF_FLAGS=--release``), bases rebuilt and checked against release 1.3's DEFs: SIGNOFF PASS for each, 32 passed, every project script passed; release 1.4
+     - +9.6 / +19.6
+     - 0
+     - +6.7 / +3.4
+     - 0 / 0 router violations
+     - 0
+     - 78,343 / 77,674
+     - 13,230 / 13,275
+     - :doc:`2026-12-25-eco1-fix`

@@ -10,9 +10,11 @@ its 11 SRAM macros, in two speed grades built from one RTL on one outline with
 the same pins: `loggia_mdi` at 1.0625 GHz (`core_clk` 941 ps) and the grade
 `loggia_mdi_1250` at 1.25 GHz (800 ps). From release 1.3 both carry 72
 clusters of spare cells at the same positions, so that a later functional fix
-can be made in the metal and via layers alone.
+can be made in the metal and via layers alone. Release 1.4 is the first such
+fix: the staging buffer's drop flag, its interrupt and the metal revision
+0x02, on 15 and 14 spare gates and a spare flop in each grade.
 
-![Placed layout of release 1.3 at 1.0625 GHz, spare clusters in magenta](doc/layout.png)
+![Placed layout of release 1.4 at 1.0625 GHz, spare clusters in magenta, the spares that the fix uses in black](doc/layout.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the
 interface seen at the ports and registers (`doc/interface.rst`), the review
@@ -20,6 +22,49 @@ table (`doc/design_review.rst`), the protocol models
 (`doc/protocol_models.rst`) and the integration notes (`doc/integration.rst`),
 which tell how to take either grade. The run records are in `runs/`. The
 grade's layout is pictured in `doc/layout_1250.png`.
+
+## Targets and results: release 1.4
+
+Release 1.4 is the metal-only fix `eco1` of release 1.3 in both grades, signed
+off in the configurations `loggia_mdi_eco1` and `loggia_mdi_1250_eco1`, which
+include each grade's locked limits unchanged (record
+`runs/2026-12-25-eco1-fix.rst`, testbench record
+`runs/2026-12-25-eco1-bench.rst`). Every figure comes from the closing run
+**signoff-13** (`make signoff SIGNOFF_SET=fixes SIGNOFF_FLAGS=--release` in a
+fresh clone of commit fa459df, with `tb/pending` empty, 2 h 2 min) and the
+project's scripts in it: **SIGNOFF PASS loggia_mdi_eco1: 32 passed** and
+**SIGNOFF PASS loggia_mdi_1250_eco1: 32 passed**, with `frozen`, lock,
+rebuilt, record and faults included, and every project script passed in both.
+The run rebuilt both grades' release 1.3 databases, whose DEFs equal
+signoff-12's, and both fixed DEFs came out equal to the local builds. The
+bases were not signed off again in this session; signoff-12 signed them off
+at 3fa90ee (see the open items).
+
+| target | limit | 1.0625 GHz, `loggia_mdi_eco1` | 1.25 GHz, `loggia_mdi_1250_eco1` | status |
+| --- | --- | --- | --- | --- |
+| sign-off verdict, `func` and `shift` at SS and FF | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed | SIGNOFF PASS, 32 checks passed | met |
+| metal-only (`frozen`: ports, clock tree, base layers, pins, pin order, outline) | 0 changes, no exception | 0 changes in each of the six; cells added, removed, resized, moved 0 | the same | met |
+| nets rerouted | the changed nets, no clock net | 42 of 42 changed nets (16 new), none a clock net | 39 of 39 (15 new), none a clock net | met |
+| spares used | about 35 gates and a flop in 6 to 8 clusters (plan) | 15 gates and a flop in clusters 25, 27, 29, 31: 3 AO22, 2 OA22, 2 NAND2, 5 NOR2, 3 inverters | 14 gates and a flop in clusters 25, 27, 29: 3 AO22, 2 OA22, 2 NAND2, 5 NOR2, 2 inverters | met, decodes reused |
+| layers changed | metal and vias only | wires on M2 to M7, vias V1 to V6, M1 only under vias | the same | met |
+| setup slack, `func` | >= 0 | +9.6 ps SS, +139.8 TT, +213.3 FF, as release 1.3 | +19.6 ps SS, +147.4 TT, +194.7 FF | met |
+| hold slack, `func` | >= 0 | +21.4 ps SS, +15.2 TT, +6.7 FF | +24.2 ps SS, +17.5 TT, +7.9 FF | met |
+| hold slack, `shift` | >= 0 | +16.2 ps SS, +9.3 TT, +6.7 FF (release 1.3: +6.4 FF) | +16.2 ps SS, +11.8 TT, +3.4 FF | met |
+| new paths, setup SS / hold FF | met with the spares alone | into the flag +190.8 / +56.6 ps, out of it +368.0 / +76.1 ps, scan hop hold +32.7 ps | +113.5 / +72.2, +235.1 / +62.7, +30.5 ps | met |
+| clock report against release 1.3 | within 1 ps | insertion 311.6, 237.8, 315.4 ps; skew 29.6, 14.8, 2.7 ps; taps and `cfg_clk` row within 0.1 ps | insertion 328.2, 250.9, 301.0 ps; skew 38.6, 10.7, 2.1 ps; taps and `cfg_clk` row within 0.1 ps | met |
+| equivalence | `equiv`, `rtl` and a proof against the patched RTL | sign-off `equiv` and `rtl` passed; the fixed netlist proved equal in 15 s with the spare flop paired by name | the same | met |
+| new testbench run `+test=drop_flag` | the 11 cases pass, each seen to fail on release 1.3 | passes; every case's failure on release 1.3 quoted in the testbench record | passes at 800 ps | met |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 1377 of 1379 lines, 575 of 576 branches; 29 of 30, 20 of 20 (survivor 13); 14 of 15 hand mutants of the new logic caught | the same RTL | met |
+| planted faults | the bench fails | the lane reset fault and a clear that beats a drop, both caught | the same | met |
+| scan shift through every chain of the fixed netlist | all chains | 16 chains pass; chain 2 holds `spare_27_flop`, 1,371 flops | 16 pass; chain 2 holds `spare_25_flop`, 1,371 flops | met |
+| hand-off views | LEF keeps release 1.1's pins | same 1,296 pins, shapes and obstructions, supply pins first; Liberty moves only on `axil_rdata`, by at most 1.8 ps at SS | the same pins; at most 3.9 ps at SS on `axil_rdata` | met |
+| DRC | no class of error beyond release 1.1's | passed; 101,708 markers in the 15 stock rules (release 1.3: 101,608) | passed; 101,220 (release 1.3: 101,156) | met, sampled |
+| Liberty check, abstract check | pass | worst 0.66 ps; abstract routed and timed | worst 0.63 ps; the same | met |
+| static IR drop, power | 2% per rail; none | 0.64%; 68.1 mW at SS, estimates | 0.75%; 80.0 mW | met |
+
+The figures of release 1.3 that the fix cannot change (utilization, cell
+counts, spare reach, IR drop, the outline) are those of the table below; the
+sign-off run of the fix measured them again and found them equal.
 
 ## Targets and results: release 1.3
 
@@ -74,6 +119,7 @@ is intact (review row T5); the specification states the loss.
 
 | release | commit | state |
 | --- | --- | --- |
+| 1.4 | fa459df | the metal-only fix `eco1` of both grades, signed off by the `--release` run signoff-13 (SIGNOFF PASS, 32 checks passed each); later commits change make rules, the splice check and view headers only, and give the same fixed DEFs |
 | 1.3 | 3fa90ee | spare cells in both grades; both signed off by the `--release` run signoff-12 |
 | 1.2 | 64bf5a0 | the 1.25 GHz grade, signed off by grade-so-2 and by the `--release` run signoff-11 (SIGNOFF PASS, 30 checks passed); release 1.1 signed off again in the same run |
 | 1.1 | 18b6b75 | signed off by signoff-8; `--release` run: SIGNOFF PASS, 29 checks passed |
@@ -87,8 +133,29 @@ link its `build/` to an empty folder, and run its sign-off there:
     make signoff-one-1250        # release 1.2's grade; make signoff-one for its 1.0625 GHz layout
 
 Release 1.1 is `git worktree add ../loggia-mdi-1.1 18b6b75`, then `make
-signoff`, which at that commit signs off the 1.0625 GHz layout alone. The
-views in `views/` at each commit are that release's.
+signoff`, which at that commit signs off the 1.0625 GHz layout alone. Release
+1.3 is `git worktree add ../loggia-mdi-1.3 3fa90ee`, then `make signoff`,
+which at that commit signs off both grades. The views in `views/` at each
+commit are that release's; from release 1.4 the fixed grades' views are the
+`*_eco1` files beside the bases'.
+
+Release 1.4 adds, on release 1.3's layouts of both grades and in their metal
+and via layers alone:
+
+- The RTL, testbench and model changes as patches in `eco/eco1/` (the
+  testbench's, there is no model change), applied by make to copies in
+  `build/eco1/src`; `rtl/`, `tb/` and `model/` are release 1.3's, and the
+  lock check still passes.
+- The fix script `eco/eco1/fix.tcl`, which traces every join point from named
+  registers and checks it, reuses the address decodes that synthesis made,
+  maps the change onto spares near the logic, stitches the used flop into the
+  nearest `core_clk` chain, and writes the changed nets. `flow/spare_route.tcl`
+  routes those nets alone, with every other net held as special wiring and the
+  clock wires widened by one spacing, and `flow/spare_splice.py` puts their
+  wiring into the fixed DEF (review rows M1 to M4).
+- Two planted faults in each fix configuration, the fix's own checks each seen
+  to fail on a case (`make eco-fix-fails`, `make eco-equiv-fails`), and the
+  scan trace that names the chain with the used flop.
 
 Release 1.3 adds, for both grades:
 
@@ -110,7 +177,26 @@ Release 1.3 adds, for both grades:
   configurations plant a fault that the testbench's MAC-reset branch must
   catch (row B3).
 
-Open items:
+Open items of release 1.4:
+
+- The base configurations were not signed off again at the release commit;
+  signoff-12 signed them off at 3fa90ee, and make rebuilds both bases with DEFs
+  equal to signoff-12's (`eco/eco1/base.sha256`). Only project scripts changed
+  for them since (the scan trace's line on a used spare flop, and the
+  four-state bench's identifier from the package).
+- The delay from a drop to `axil_irq` in silicon (9 or 10 `core_clk` cycles
+  from the read of the frame's last beat) is derived from the structure; a
+  simulation without delays shows 7 or 8, which the bench checks. This holds for
+  every transfer from `core_clk` to `cfg_clk`. The hand mutant `irq =
+  line_dropped | drop_valid` survives for that reason.
+- eqcheck proves the fixed netlists only with the used spare flop paired by
+  name in its copy of the netlist (`tools/README.rst`).
+- Not every check of the fix has a failing case: the clock-domain, scan-hop,
+  clock-net, interrupt-cone and decode checks, the reset branch search and the
+  routing session's count of regular nets were not seen to fail.
+- `make sram-init` was not run on the fixed layouts.
+
+Open items of release 1.3, which stand:
 
 - The `cfg_clk` row of the grade keeps a gap of about 8 ps between the
   corners (-5.2 ps at SS, -13.5 ps at FF); only its centre is set (row L5).
@@ -125,8 +211,8 @@ Open items:
   one cluster of its own at 1.0625 GHz and none in the grade, where its cells
   lie within 20 um of clusters counted to the lanes.
 - The project's checks find a moved, swapped, removed or reconnected spare,
-  but not a whole cluster moved intact to another legal spot; the next job's
-  `frozen` check covers that.
+  but not a whole cluster moved intact to another legal spot; the `frozen`
+  check of the fix configurations covers that for release 1.4.
 - The B3 fault was run with the default seed only. Testbench weakness B2 and
   the mutant survivors 3 and 13 (rows V3, V4) stand. The testbench is locked.
 - The NIC top level has not accepted the abstract of either grade; no top
@@ -161,12 +247,13 @@ T1 (`runs/2026-12-24-functional-fixes.rst`). The outline is fixed with it.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, as CI runs it: the sign-off function checks (design, bench, coverage, mutants) and the 1.25 GHz grade's lock, design and bench checks, then for both grades side by side the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off of the placed design; the 1.25 GHz grade's netlist and design are taken after detailed placement, whose setup repair rebuilds logic |
+| `make ci` | the test command, as CI runs it: the sign-off function checks (design, bench, coverage, mutants), the 1.25 GHz grade's lock, design and bench checks and both fix configurations' lock, design and bench checks on the patched copies, then for both grades side by side the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off of the placed design; the 1.25 GHz grade's netlist and design are taken after detailed placement, whose setup repair rebuilds logic |
 | `make detail-place`, `make route`, `make finish` | the flow up to a stage; a stage is redone only when its inputs' content changes |
 | `make TARGET-1250` | any target but `signoff` for the 1.25 GHz grade (`make GRADE=1250 TARGET`), in `build/flow_1250` and folders of its own |
 | `make global-route` | the clock-tree database routed globally, before and after repair, to judge a layout before detailed routing |
 | `make placed-timing`, `make global-route-timing` | worst slack, TNS and failing endpoints of each path group, with cell area and utilization |
-| `make signoff` | both configurations: the two layouts to GDS and the hand-off views side by side, then for each in turn the sign-off run and the project's own measurement scripts, with a verdict for each and a count at the end |
+| `make signoff` | every configuration: the bases' layouts and the fixes' to GDS and the hand-off views, two at a time, then for each in turn the sign-off run and the project's own measurement scripts, with a verdict for each and a count at the end; `SIGNOFF_SET=fixes` or `bases` takes one kind |
+| `make eco-layout`, `make eco-signoff-one` (and `-1250`) | the fix `eco1` on the grade's release 1.3 database (rebuilt and checked against its hash), to GDS; its views, measurements, equivalence proof and sign-off (`eco-handoff`, `eco-views`, `eco-measure`, `eco-timing`, `eco-equiv`) |
 | `make signoff-one`, `make signoff-one-1250` | the same for the 1.0625 GHz or the 1.25 GHz grade alone |
 | `make handoff`, `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the skew schedule in `build/handoff/`; `views/` keeps the LEF and Liberty |
 | `make liberty-check`, `make abstract-check` | the models against flat timing, and the abstract routed and timed in a stand-in top |
@@ -176,9 +263,11 @@ T1 (`runs/2026-12-24-functional-fixes.rst`). The outline is fixed with it.
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `tb/run.sh` | every testbench run in Verilator, with a `N passed, M failed` summary |
 
-`make ci` took 15 min 4 s in a fresh clone of 61c4477 with an empty `HOME`
-(`bash .ci/run`, 9 steps passed), while a sign-off run of placement, routing,
-power and slack ran on the same machine.
+`make ci` took 13 min 7 s in a fresh clone of 2625856 with an empty `HOME`
+(`bash .ci/run`, 10 steps passed), while the layouts of the release run
+signoff-13 were built on the same machine. The fix configurations' benches
+run beside the function checks; the whole sign-off of a fix is left to `make
+signoff`.
 
 `build/` is a work folder that starts empty; make it a link to a disk with
 room (the routed database and a sign-off run take several GB).
