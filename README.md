@@ -263,9 +263,8 @@ T1 (`runs/2026-12-24-functional-fixes.rst`). The outline is fixed with it.
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `tb/run.sh` | every testbench run in Verilator, with a `N passed, M failed` summary |
 
-`make ci` took 13 min 7 s in a fresh clone of 2625856 with an empty `HOME`
-(`bash .ci/run`, 10 steps passed), while the layouts of the release run
-signoff-13 were built on the same machine. The fix configurations' benches
+`make ci` took 11 min 38 s in a fresh clone of ba7af32 with an empty `HOME`
+(`bash .ci/run`, 10 steps passed), with nothing else running. The fix configurations' benches
 run beside the function checks; the whole sign-off of a fix is left to `make
 signoff`.
 
