@@ -2,24 +2,31 @@
 
 include tools/tools.mk
 
-# Speed grades
+# Speed grades and the derivative
 # Release 1.1 is the 1.0625 GHz grade, with core_clk at 941 ps. GRADE=1250
 # builds the 1.25 GHz grade, with core_clk at 800 ps, beside it in folders
-# and views of its own, and so does TARGET-1250 for any target.
+# and views of its own, and so does TARGET-1250 for any target. GRADE=q16
+# and TARGET-q16 build the derivative with 16 queues at 941 ps.
 GRADES := 1250
+DERIVATIVES := q16
 GRADE ?=
 ifeq ($(GRADE),)
 CORE_CLK_PERIOD := 941
 else ifeq ($(GRADE),1250)
 CORE_CLK_PERIOD := 800
+else ifeq ($(GRADE),q16)
+CORE_CLK_PERIOD := 941
 else
-$(error GRADE=$(GRADE) is no grade; give GRADE=1250, or none for 1.0625 GHz)
+$(error GRADE=$(GRADE) is no grade; give GRADE=1250 or GRADE=q16, or none for 1.0625 GHz)
 endif
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 export CORE_CLK_PERIOD
 
 %-1250:
 	@$(MAKE) --no-print-directory GRADE=1250 $*
+
+%-q16:
+	@$(MAKE) --no-print-directory GRADE=q16 $*
 
 DESIGN := loggia_mdi
 CONFIG := $(DESIGN)$(GRADE_SUFFIX)
@@ -28,6 +35,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
 RTL_FILES ?= rtl/mdi_pkg.sv $(filter-out rtl/mdi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+include q16/q16.mk
 export FLOW_BUILD FLOW_HOME FLOW_THREADS RTL_FILES
 
 # A grade's own flow settings and steps are in files named after it
@@ -99,7 +107,7 @@ $(eval $(call layout_stage,global_route,$(FLOW_BUILD)/shift_balance.odb $(CORNER
 # the 1.25 GHz grade each round times the layout that it starts from on
 # OpenROAD's extraction of its DEF, as sign-off does (review row L7).
 EXTRACT = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
-ECO_EXTRACT := $(if $(GRADE),yes)
+ECO_EXTRACT := $(if $(filter 1250,$(GRADE)),yes)
 $(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc,$(LAYOUT) $(if $(ECO_EXTRACT),$(EXTRACT)) period $(CORE_CLK_PERIOD)))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs | $(LOGS)
 	@echo "== eco"
@@ -141,13 +149,15 @@ $(LAYOUT_PICTURE): $(FLOW_BUILD)/final.odb flow/layout_image.py | $(LOGS)
 # that a view rebuilt from the same sources reads as its committed copy.
 # The views of a grade carry its name, and their header names the last
 # commit of the layout sources of that grade. The files of other grades
-# and the global route trial, which feeds no view, are left out.
+# and the global route trial, which feeds no view, are left out. The
+# derivative's sources include the patches of its RTL.
 HANDOFF := build/handoff$(GRADE_SUFFIX)
 VIEWS := views
 VIEW := $(CONFIG)
 VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk tools/layout_options.tcl ':!flow/global_route.tcl' \
   $(if $(FIX_LAYOUT),eco ':!eco/*/tb.patch' ':!eco/*/model.patch' ':!eco/eco.mk',':!flow/spare_*') ':!flow/layout_image.py' \
-  $(foreach grade,$(filter-out $(GRADE),$(GRADES)),':!*_$(grade).*')
+  $(if $(filter $(Q16),$(GRADE)),eco/eco1/rtl.patch $(Q16)/rtl.patch) \
+  $(foreach grade,$(filter-out $(GRADE),$(GRADES) $(DERIVATIVES)),':!*_$(grade).*')
 VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
 VIEW_CHANGES = $(if $(shell git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null), with uncommitted changes)
 HANDOFF_HEADER = Written by make handoff from the layout sources of commit $(VIEW_COMMIT)$(VIEW_CHANGES)
@@ -394,7 +404,7 @@ check-floorplan-fails: $(FLOW_BUILD)/stitch.odb | $(LOGS)
 # Last stage of the CI flow. The 1.25 GHz grade also runs detailed
 # placement, because its setup repair rebuilds logic cones that the
 # equivalence check must see.
-CI_STAGE := $(if $(GRADE),detail_place,stitch)
+CI_STAGE := $(if $(filter 1250,$(GRADE)),detail_place,stitch)
 
 # Early sign-off of the constraints and taps on the placed design
 signoff-early: $(FLOW_BUILD)/$(CI_STAGE).odb

@@ -874,6 +874,56 @@ The flop is stitched into the nearest ``core_clk`` chain, between two registers 
 has only QN). Its scan enable comes from the next register's scan enable net. The hops
 meet shift hold at FF without spare buffers.
 
+The 16-queue derivative
+-----------------------
+
+``loggia_mdi_q16`` is a derivative for a host that pins 16 cores. It sets
+``NUM_QUEUES`` to 16, the count that the plan first gave, and carries the function of
+release 1.4 in its RTL: the staging buffer's ``line_dropped`` flag, ``IRQ_STATUS``
+bit 6 and its interrupt. It is built as a new layout in all layers, at 1.0625 GHz only,
+on an outline of its own. The clocks, modes, ports, port budgets, macros, latency and
+rate bounds and every target of ``loggia_mdi`` hold for it unchanged.
+
+What differs for software is the queue count and the identifier:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.4
+     - ``loggia_mdi_q16``
+   * - ``NUM_QUEUES``
+     - 8
+     - 16
+   * - ring registers
+     - 0x1100 to 0x11FF, 8 x 0x20
+     - 0x1100 to 0x12FF, 16 x 0x20
+   * - filter entry or line with queue 8 to 15
+     - invalid queue, dropped and counted by the injector
+     - a live ring
+   * - queue 16 to 31
+     - invalid queue
+     - invalid queue
+   * - 0x1200 to 0x13FF
+     - unmapped up to 0x13FF
+     - 0x1300 and up unmapped
+   * - ``ID`` (0x0000)
+     - 0x4D444902
+     - 0x4D445101
+
+Each queue q from 0 to 15 has the ring registers of :doc:`interface` at
+0x1100 + 0x20 x q, so queue 15's block starts at 0x12E0. An unmapped address reads 0 and
+ignores a write, so 0x1300 reads 0. The identifier's bits 31:8 (0x4D4451) tell the
+derivative apart from ``loggia_mdi`` (0x4D4449), and bits 7:0 are its metal revision,
+0x01. The ring rules, the drop counting in ``RING_DROPS`` and the injector's count of
+lines with an invalid queue are as in ``loggia_mdi``, with the bound at 16 in place of 8.
+
+The RTL, testbench and model of release 1.3 stay in ``rtl/``, ``tb/`` and ``model/``.
+The derivative's changes are patches in ``q16/``, which make applies to copies in
+``build/q16/src`` after the patches of the fix ``eco1``. Its RTL patch changes only the
+package's ``NUM_QUEUES`` and ``BLOCK_ID``.
+
 Verification
 ------------
 
