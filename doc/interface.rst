@@ -520,8 +520,9 @@ lines. The head you write must be below the size.
 
 A line is dropped, and its queue's ``RING_DROPS`` incremented, when its ring is not
 enabled, its size is 0, its ring is full, or its ring state fails its parity check (which
-also sets the injector's error flag). A line whose queue is 8 or above is dropped and
-counted by the injector as dropped with an invalid queue. Each write of a ring's base,
+also sets the injector's error flag). A line whose queue is 8 or above (16 or above in
+the 16-queue derivative) is dropped and counted by the injector as dropped with an
+invalid queue. Each write of a ring's base,
 size or control stores a new ring parity. A write to ``RING_SIZE`` sets the tail to 0,
 so disable a ring, set its base and size, write its head to 0 and then enable it.
 
@@ -759,7 +760,8 @@ Addresses are byte addresses. RW registers reset to 0 unless the table says othe
      - ``ID``
      - RO
      - 0x4D444902
-     - block identifier, whose bits 7:0 are the metal revision (0x01 up to release 1.3)
+     - block identifier, whose bits 7:0 are the metal revision (0x01 up to release 1.3);
+       0x4D445101 in the 16-queue derivative
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -828,7 +830,7 @@ Addresses are byte addresses. RW registers reset to 0 unless the table says othe
      -
      - unit registers below
    * - 0x1100 + 0x20 x q
-     - queue 0 to 7
+     - queue 0 to 7, or 0 to 15 in the 16-queue derivative
      -
      -
      - ring registers below
@@ -899,7 +901,9 @@ to 0.
      - lines stashed, lines dropped with an invalid queue
 
 Each queue q from 0 to 7 has these registers at 0x1100 + 0x20 x q. The addresses of
-queues 8 and above read 0 and ignore writes.
+queues 8 and above read 0 and ignore writes. In the 16-queue derivative, queues 0 to 15
+have them, from 0x1100 to 0x12FF (queue 15 at 0x12E0), and 0x1300 and above read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
