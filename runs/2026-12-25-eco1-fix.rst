@@ -453,13 +453,107 @@ way against release 1.3's RTL for comparison, is equal in 12 s.
 Checks of the fix seen to fail
 ------------------------------
 
-``make eco-fix-fails``::
+The first five cases below came with release 1.4. The other seven were added after the
+release, with no change to the fix's scripts or layouts, so that every check of the fix
+has been seen to fail once.
 
-  FAIL fix: read bus bit 0: u_cfg.axil_rdata\[0\]$_DFFE_PP_/D does not follow _066095_
-  FAIL fix: read bus bit 6: _066422_ also feeds spare_70_inv_1
-  FAIL fix: expected one register u_cfg.u_reset_delay.stage2
-  FAIL splice: eco_read_0 was not routed
-  FAIL splice: 1 router violations of changed nets in build/eco1/cases/route_drc.rpt
+Every check of the fix now has a faulty case of its own, and ``make eco-fix-fails`` and
+``make eco-fix-fails-1250`` require each case to fail with its own message. A fix case is
+sourced by ``eco/eco1/fix.tcl`` before the checks, on the base's database, and the first
+FAIL line of its log must match the case's expect line, which is an extended regular
+expression because the names of spares and nets differ between the grades. The route
+case is sourced the same way, but there the fix must pass and write its database to the
+case's folder, and the routing session that follows on that folder must stop with the
+error of its count. The splice cases are as before.
+
+The faults are put into the database in memory and are never saved, so the fixed
+layouts are not touched. No file under ``flow/``, ``rtl/``, ``constraints/`` or
+``eco/eco1/`` changed, and the views keep their header line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - Check
+     - Case
+     - Fault
+     - FAIL line, 1.0625 GHz (1.25 GHz where it differs)
+   * - read data bus polarity
+     - ``fix_hold_inverted.tcl``
+     - The AO32 of the read-data hold of ``axil_rdata[0]`` becomes an AOI32.
+     - ``FAIL fix: read bus bit 0: u_cfg.axil_rdata\[0\]$_DFFE_PP_/D does not follow _066095_``
+       (``_066052_``)
+   * - read data bus loads
+     - ``fix_bus_extra_load.tcl``
+     - A spare inverter of cluster 70 takes bus bit 6 as its input.
+     - ``FAIL fix: read bus bit 6: _066422_ also feeds spare_70_inv_1`` (``_066394_``)
+   * - register names
+     - ``fix_register_renamed.tcl``
+     - ``u_cfg.u_reset_delay.stage2`` is renamed.
+     - ``FAIL fix: expected one register u_cfg.u_reset_delay.stage2``
+   * - clock domain
+     - ``fix_flop_clock.tcl``
+     - The 72 spare flops are clocked from the output of ``u_cfg_clock_mux.u_mux``.
+     - ``FAIL fix: spare_27_flop is not clocked by core_clk`` (``spare_25_flop``)
+   * - scan hop
+     - ``fix_scan_unstitched.tcl``
+     - The scan inputs of all 20,595 registers outside the spares are disconnected.
+     - ``FAIL fix: no core_clk scan hop within 40 um of spare_27_flop`` (``spare_25_flop``)
+   * - decodes
+     - ``fix_decode_spare_nor.tcl``
+     - The 144 spares of the two NAND2 roles have a ``NOR2x1_ASAP7_75t_R`` master.
+     - ``FAIL fix: decode error_select on eco_error_select_2b is not address 0x0310``
+       (``eco_error_select_2``)
+   * - interrupt cone
+     - ``fix_enable_cut.tcl``
+     - The inverter that brings ``irq_enable[0]`` into the fan-in of ``irq_register``
+       takes ``irq_enable[1]`` instead.
+     - ``FAIL fix: irq_register's D does not take the delayed reset and the enables``
+   * - reset branch search
+     - ``fix_reset_cut.tcl``
+     - The first cell after ``stage2`` on the way to ``irq_register`` takes the output of
+       ``stage1`` instead.
+     - ``FAIL fix: no copy of _020304_ reaches u_cfg.irq_register$_DFF_P_``
+   * - clock nets among the changed nets
+     - ``fix_irq_clock_net.tcl``
+     - The D net of ``irq_register``, which the fix changes, is typed CLOCK.
+     - ``FAIL fix: 1 clock nets among the changed nets``
+   * - routing session's count of regular nets
+     - ``route_net_special.tcl``
+     - The net of read data bus bit 1, which the fix changes, is marked special. The fix
+       passes and writes its database.
+     - ``Error: spare_route.tcl, 81 expected 42 regular nets, found 41`` (39 and 38)
+   * - splice, unrouted net
+     - ``splice_net_unrouted.sh``
+     - The router's DEF loses the wiring of ``eco_read_0``.
+     - ``FAIL splice: eco_read_0 was not routed``
+   * - splice, router violation
+     - ``splice_violation.sh``
+     - The router's report gains a short of ``eco_read_0`` to VSS.
+     - ``FAIL splice: 1 router violations of changed nets in build/eco1/cases/route_drc.rpt``
+       (``cases_1250``)
+
+Each case was run in both grades. ``make eco-fix-fails`` took 25 s and
+``make eco-fix-fails-1250`` 22 s, and both ended without error. The rules were also seen
+to fail on a fix case that changes nothing ("the faulty case passed"), on a case whose
+expect line names another message ("fault not found"), and on a route case that changes
+nothing, where the routing session routed all 42 nets.
+
+The routing session's count stops the session with a Tcl error, whose line carries no
+FAIL prefix, so the route rule matches the error's text. Giving it a FAIL line would
+change ``flow/spare_route.tcl`` and with it the views' header.
+
+A first version of the interrupt and reset cases opened the input of the cell that they
+cut. The reset branch search then stopped with a Tcl error (``invalid command name
+"NULL"``) at the open input instead of its FAIL line, because ``signal_copy`` follows the
+input net of every buffer and inverter without testing it. The session still failed, but
+without the message of its check. The cases now move the input to another net.
+``flow/spare_fix.tcl`` was left as it is, since it is a layout source of the views.
+
+The cases ran on a copy of the project's built layouts, whose content stamps were
+checked equal to their inputs first, so no stage was rebuilt, and ``make eco-layout`` and
+``make eco-layout-1250`` then had nothing to do: the final DEFs' SHA-256 stayed
+``a9f528c5...`` (1.0625 GHz) and ``56214e15...`` (1.25 GHz).
 
 The second case first stopped with a Tcl error, because the load check read the output
 net of a load whose output is open. The check now counts such a load as one that does not
@@ -486,11 +580,10 @@ Not run or not met
   register's new value at the edge that loads it, and the bench checks that figure.
   This holds for every ``core_clk`` to ``cfg_clk`` transfer in the design.
 - The hand mutant ``irq = line_dropped | drop_valid`` survives for the same reason.
-- Not every check of the fix has a case of its own: the cases cover the polarity and load
-  checks of the read data bus, a missing register, an unrouted changed net and a router
-  violation of a changed net. The clock-domain, scan-hop, clock-net, interrupt-cone and
-  decode checks, the reset branch search and the routing session's count of regular nets
-  were not seen to fail.
+- The routing session's count of regular nets stops with a Tcl error without a FAIL
+  prefix, and the reset branch search stops with a Tcl error, not its own FAIL line, on a
+  buffer or inverter with an open input. Both sessions fail, but a case of an open input
+  in the reset branch or the interrupt cone is not covered with its own message.
 - The proof of the fixed netlist needs the spare flop paired with the RTL register by
   name in the copy that the equivalence script makes; without it the tool found no
   partner three times and gave no answer.
