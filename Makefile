@@ -47,7 +47,7 @@ export FLOW_GRADE SKEW_SCHEDULE
 CORNER_FILES := flow/corners.tcl $(SKEW_SCHEDULE)
 LOGS := $(FLOW_BUILD)/logs
 
-.PHONY: all synth floorplan scan pdn place stitch detail-place cts shift-balance global-route route eco finish gds layout-picture handoff signoff signoff-one signoff-run flow ci-flow \
+.PHONY: all synth floorplan scan pdn place stitch detail-place cts shift-balance global-route route eco finish gds layout-picture placed-picture handoff signoff signoff-one signoff-run flow ci-flow \
         check-flow check-flow-fails check-floorplan check-floorplan-fails signoff-early clean-flow FORCE
 
 all: detail-place
@@ -143,6 +143,17 @@ $(LAYOUT_PICTURE): $(FLOW_BUILD)/final.odb flow/layout_image.py | $(LOGS)
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/layout_image.py -rd design_def=$(FLOW_BUILD)/final.def -rd png=$@ \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/layout_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_image.log; exit 1; }
+
+# Picture of a layout that is not yet routed, from its repaired global
+# route, generated and committed like the one above
+PLACED_PICTURE := doc/layout$(GRADE_SUFFIX)_placed.png
+$(PLACED_PICTURE): $(FLOW_BUILD)/global_route.odb flow/layout_image.py | $(LOGS)
+	@echo "== placed picture"
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/layout_image.py -rd design_def=$(FLOW_BUILD)/global_route.def -rd png=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/placed_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/placed_image.log; exit 1; }
+
+placed-picture: $(PLACED_PICTURE)
 
 # Hand-off views, one corner a session
 # Each view's header names the last commit of the layout's sources, so
@@ -607,17 +618,17 @@ SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck $(if $(FIX_LAYOUT),f
 include eco/eco.mk
 
 # Continuous integration
-# The function checks on the sources, then for release 1.1 and the 1.25
-# GHz grade the flow through global placement with its checks, the
-# equivalence of its last netlist with the RTL, and the early sign-off of
-# its placed design. The two grades run side by side, with at most two
-# layout runs at once. Two steps of one grade never share a group,
-# because both would write the same stage stamps at once. Each step runs
-# even when one before it failed; the last line counts them.
-CI_STEPS := ci-function+ci-grade+ci-eco ci-flow+ci-flow-1250 equiv+detail-place-1250 equiv-1250 \
-  signoff-early+signoff-early-1250
+# The function checks on the sources, then for release 1.1, the 1.25 GHz
+# grade and the 16-queue derivative the flow through global placement
+# with its checks, the equivalence of its last netlist with the RTL, and
+# the early sign-off of its placed design. The three run side by side.
+# Two steps of one configuration never share a group, because both would
+# write the same stage stamps at once. Each step runs even when one
+# before it failed; the last line counts them.
+CI_STEPS := ci-function+ci-grade+ci-eco+ci-q16 ci-flow+ci-flow-1250+ci-flow-q16 equiv+detail-place-1250+equiv-q16 \
+  equiv-1250 signoff-early+signoff-early-1250+signoff-early-q16
 
-.PHONY: ci ci-function ci-grade ci-eco model
+.PHONY: ci ci-function ci-grade ci-eco ci-q16 model
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
@@ -640,6 +651,11 @@ ci-eco: eco-sources
 	wait $$first; status=$$?; wait $$second; status=$$((status + $$?)); \
 	cat build/signoff/ci_$(ECO).log build/signoff/ci_1250_$(ECO).log; \
 	[ $$status -eq 0 ]
+
+# The derivative's configuration, design description and testbench on
+# its patched copies
+ci-q16: q16-sources
+	signoff run signoff/$(DESIGN)_$(Q16).toml --only lock,design,bench --out build/signoff/ci_$(Q16)
 
 # Protocol models, outside CI
 model:
