@@ -150,6 +150,7 @@ PLACED_PICTURE := doc/layout$(GRADE_SUFFIX)_placed.png
 $(PLACED_PICTURE): $(FLOW_BUILD)/global_route.odb flow/layout_image.py | $(LOGS)
 	@echo "== placed picture"
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -r flow/layout_image.py -rd design_def=$(FLOW_BUILD)/global_route.def -rd png=$@ \
+	  -rd stage="the repaired global route" \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/placed_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/placed_image.log; exit 1; }
 

@@ -2,6 +2,7 @@
 #
 # Writes doc/layout.png, a generated file, from the final DEF. Run as:
 # klayout -z -r flow/layout_image.py -rd design_def=FINAL.def -rd png=doc/layout.png -rd platform=ASAP7_PLATFORM
+# and add -rd stage="the repaired global route" for the DEF of another stage.
 
 import collections
 import os
@@ -418,7 +419,8 @@ for index, (unit, label, colour) in enumerate(UNITS):
 painter.setPen(pya.QPen(pya.QColor("#505050")))
 painter.drawText(pya.QRectF(MARGIN_LEFT, legend_top + 58, IMAGE_WIDTH - 2 * MARGIN_LEFT, 16),
                  int(pya.Qt.AlignLeft | pya.Qt.AlignVCenter),
-                 f"Placed cells of the final layout ({die_width:.1f} x {die_height:.1f} um), without routing. "
+                 f"Placed cells of {globals().get('stage', 'the final layout')} ({die_width:.1f} x {die_height:.1f} um), "
+                 "without routing. "
                  "Each SRAM's pin edge is drawn thick.")
 painter.end()
 
