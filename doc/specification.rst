@@ -528,7 +528,7 @@ repair and hold buffers included, fill and decap excluded) plus the macro area, 
 core area, and the target is 56%.
 
 ``NUM_QUEUES`` sets most of the ring state. The plan gave 16, and 8 to 24 are accepted.
-It was set after the first synthesis of the whole RTL (run ``sizing``, commit 2b20330),
+It was set after the first synthesis of the whole RTL (run ``sizing``, commit bdf38a8),
 to the setting whose count comes nearest the 50,000-cell estimate.
 
 .. list-table::

@@ -21,7 +21,7 @@ without the 9,432 um² of macros.
      - area
      - record
    * - sizing
-     - 2b20330
+     - bdf38a8 (first given as 2b20330)
      - synthesis, ``NUM_QUEUES`` 8, 12, 16, 24
      - n/a
      - n/a
