@@ -827,3 +827,85 @@ run record is ``runs/2026-12-25-eco1-fix.rst``.
      - the scan shift simulation of both fixed grades (``make eco-signoff-one``)
      - fixed
 
+
+The 16-queue derivative
+-----------------------
+
+These rows come from the plan's review of the 16-queue derivative ``loggia_mdi_q16``,
+whose reader had the requirements, the plan, the derivative's proposed limits and the
+project's sources and records. The layout record is
+``runs/2026-12-25-q16-first-layout.rst`` and the testbench record
+``runs/2026-12-25-q16-bench.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 27 23 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+     - status
+   * - Q1
+     - The testbench and the model size every queue case by the package's ``NUM_QUEUES``.
+       Built on release 1.4's RTL they shrink to 8 queues and pass, and a line for queue 12
+       is dropped and counted as invalid by the RTL and the model alike, so only the
+       identifier could fail there.
+     - major
+     - The derivative's testbench patch types in 16 queues and 0x4D445101, and every run
+       fails on a package with other values. ``+test=queues16`` names the new queues by
+       literal addresses and checks lines, ring registers and counters apart from the
+       model. The error-line check of ``+test=errors`` covers 16 rings.
+     - ``+test=queues16``, cases "identifier", "registers of queues 8 to 15, queue 15 at
+       0x12E0", "0x1300 and above unmapped", "lines for queues 8 to 15", "queue 15 live,
+       queues 16 to 31 invalid", "queue 12 on a full ring"; ``+test=errors`` "frame error
+       with the other copy before, during and after"; ``+test=drop_flag`` "identifier";
+       each seen to fail on release 1.4's RTL
+     - tested
+   * - Q2
+     - A registered ring lookup is not a free cycle. With a ring of size 4, head 0, tail 2
+       and lines for it decided at edges t and t+2, a lookup registered at t+1 captures
+       tail 2 while 3 is written, so the second line overwrites the first on a full ring
+       and no drop is counted.
+     - major
+     - The lookup stays unregistered, since the queue check meets timing without it (row
+       Q4), so no bypass is needed. The case of back-to-back lines to one queue across a
+       full ring guards a later lookup register. The case of a ``RING_HEAD`` write in the
+       decision cycle comes with such a register.
+     - ``+test=queues16`` "back-to-back lines across a full ring" (fails on a scratch
+       copy whose lookup takes the tail one cycle late); path groups of runs
+       ``q16-place-1`` and ``q16-gr-1``
+     - tested; ``RING_HEAD`` case planned with a registered lookup
+   * - Q3
+     - Fixing the outline from a placement with spares while counting the clusters from
+       the room under 57% on that outline gives about 266 clusters and ends near
+       56.95% before the growth to the end.
+     - major
+     - The count is set first from release 1.3's density (77 clusters over 30,376 um² of
+       free area), the first placement includes them, and the outline is sized for 56%
+       at the end from release 1.3's growth from placement to the end.
+     - ``make area-report-q16``: 77 clusters, reach 15.9 um, 54.35% placed (54.08%
+       without spares), 55.81% (55.53%) on the trial's final layout (run
+       ``q16-trial-1``)
+     - fixed
+   * - Q4
+     - The queue check's +49 ps was release 1.1's routed slack, not its placed one, so
+       the plan's placed figure would have asked for the registered lookup of row Q2
+       where routing recovers slack.
+     - minor
+     - The expected figures became about -35 ps placed and +20 ps routed, and the need
+       for an RTL change is judged after the global-route repair. Measured: +22.3 ps
+       placed and +53.4 ps after the repair, since synthesis built a shallower cone at
+       16 queues (17 cells against 29).
+     - path groups of runs ``q16-place-1`` and ``q16-gr-1``
+     - fixed
+   * - Q5
+     - The sizing record names commit 2b20330, whose RTL still had stubs, leaves out the
+       lanes' queue masks, and 233.7 x 179.8 um is not 56% of the estimated area.
+     - minor
+     - The record names bdf38a8, shown by synthesizing both commits again, and the
+       masks. The derivative's own synthesis gives 69,428 cells against about 69,000,
+       and the outline comes from its placement.
+     - the sizing record's correction; the derivative's first synthesis (f5a53f0)
+     - fixed

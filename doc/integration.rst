@@ -761,6 +761,53 @@ revision 0x02 in the identifier (:doc:`interface`). For the chip:
 - The flag's flop is in a ``core_clk`` scan chain, which grows by one flop and changes
   its inversion count. A test program of release 1.3 must take the new chain length.
 
+The 16-queue derivative
+-----------------------
+
+``loggia_mdi_q16`` is a derivative with 16 receive rings for a host that pins 16 cores,
+built as a new layout in all layers at 1.0625 GHz (:doc:`specification`, section on the
+derivative). Its first layout has been placed and routed globally; its closure, sign-off
+and views are the next step, so no view of it is delivered yet. What differs for the
+chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - ``loggia_mdi``, release 1.4
+     - ``loggia_mdi_q16``
+   * - outline
+     - 239.328 x 186.570 um, 44,651 um²
+     - 244.836 x 190.890 um, 46,737 um²
+   * - core
+     - 651 rows of 4,232 sites
+     - 667 rows of 4,334 sites
+   * - ports, budgets, clocks, modes
+     - as specified
+     - the same
+   * - pins
+     - release 1.1's positions
+     - release 1.1's edges, layers and order, each moved along its edge in proportion
+       to the core and put on the next free track
+   * - macros
+     - 11, in two rows
+     - the same macros, rows and orientations, found from the new outline
+   * - power connection points
+     - on a 25 um checkerboard
+     - the same pitch over the larger die, 376 points as before
+   * - scan
+     - 16 chains, one domain each
+     - 16 chains, one domain each, of other lengths (21,468 flops, up to 1,458 a chain)
+   * - ``ID``
+     - 0x4D444902
+     - 0x4D445101
+
+A top level that planned for ``loggia_mdi`` must leave room for the larger outline. A
+pin moves by up to 3.7 um along the east and west edges and 5.6 um along the south edge
+(measured on the placed design). Software sees queues 8 to 15 as live rings at 0x1200 to
+0x12FF, and tells the derivative apart by ``ID`` bits 31:8.
+
 Not delivered or not checked
 ----------------------------
 

@@ -919,10 +919,49 @@ derivative apart from ``loggia_mdi`` (0x4D4449), and bits 7:0 are its metal revi
 0x01. The ring rules, the drop counting in ``RING_DROPS`` and the injector's count of
 lines with an invalid queue are as in ``loggia_mdi``, with the bound at 16 in place of 8.
 
+Its first synthesis gives 69,428 cells and 21,476 registers, against 64,544 and 20,603
+for release 1.3 and the plan's estimate of about 69,000 cells. The 873 registers more are
+eight rings of 101 bits, the lanes' queue masks for queues 8 to 15 and the drop flag.
+
+The spare clusters are counted before the outline, at release 1.3's density of 72
+clusters over 28,328 um² of free area (outside the macros, keep-outs and blockages). The
+derivative's estimated outline has 30,392 um², which gives 77 clusters, and every cell
+lies within 20 um of one (15.9 um on the placed design).
+
+The outline is sized so that the finished layout lands at 56%. Release 1.3's 1.0625 GHz
+layout, which is release 1.1's flow with its spares, grows from 12,600.8 um² of standard
+cells after placement to 13,378.7 um² at the end (x 1.0617), with the tree, repairs and
+hold buffers. The derivative placed on its estimated outline (668 rows of 4,339 sites)
+has 13,347.8 um², so expect 14,171.8 um² at the end. With the 9,432.4 um² of macros at
+56% that is a core of 42,150 um², which at 1.3:1 is 234.1 x 180.1 um. On the row and
+site grid:
+
+==================  =====================================
+core                234.036 x 180.090 um, 1.300:1
+rows and sites      667 rows of 4,334 sites
+core area           42,147.5 um²
+die                 244.836 x 190.890 um (5.4 um each side)
+die area            46,737 um²
+==================  =====================================
+
+The floorplan is that of release 1.3, found by the same script from this outline: the
+lanes in the west band, the macro rows flush north and south in the same order and
+orientations, the staging SRAMs 20 um from the east edge with the stash band east of
+them, and 16 scan chains, each within one domain. Every pin keeps its edge, layer and
+order from release 1.1. Along its edge a pin moves in proportion to the longer core,
+onto the next free track, so the pins of each lane stay in that lane's quarter of the
+west edge and the two halves of ``stash_data`` in their halves of the east edge.
+
 The RTL, testbench and model of release 1.3 stay in ``rtl/``, ``tb/`` and ``model/``.
 The derivative's changes are patches in ``q16/``, which make applies to copies in
 ``build/q16/src`` after the patches of the fix ``eco1``. Its RTL patch changes only the
-package's ``NUM_QUEUES`` and ``BLOCK_ID``.
+package's ``NUM_QUEUES`` and ``BLOCK_ID``. Its testbench patch types in 16 queues and the
+identifier, and every run checks them against the package, because a case sized by the
+package would shrink to 8 queues on release 1.4's RTL and pass there. The run
+``+test=queues16`` names the new queues: the registers of queue 15 at 0x12E0, lines for
+queues 8 to 15, queue 12 on a full ring, 0x1300 unmapped, queues 16 to 31 invalid, and
+back-to-back lines across a full ring. The reference model is unchanged, since it takes
+the bound of the valid queues from the package.
 
 Verification
 ------------

@@ -448,7 +448,7 @@ without the 9,432 um² of macros.
      - n/a
      - 78,343 / 77,674
      - 13,230 / 13,275
-     - :doc:`2026-12-25-eco1-fix`
+     - :doc:`2026-12-25-q16-first-layout`
    * - eco1-record
      - e4210e1
      - the fix with each reset tapped at its branch (42 and 39 changed nets); sign-off frozen, bench, size, placement, routing, power, slack, then constrained and exceptions, with ``--record``
@@ -459,7 +459,7 @@ without the 9,432 um² of macros.
      - n/a
      - 78,343 / 77,674
      - 13,230 / 13,275
-     - :doc:`2026-12-25-eco1-fix`
+     - :doc:`2026-12-25-q16-first-layout`
    * - eco1-quick2
      - cebe1b8
      - the fix routed clear of the clock wires; sign-off frozen and slack, clock reports within 0.1 ps of release 1.3's
@@ -470,7 +470,7 @@ without the 9,432 um² of macros.
      - n/a
      - 78,343 / 77,674
      - 13,230 / 13,275
-     - :doc:`2026-12-25-eco1-fix`
+     - :doc:`2026-12-25-q16-first-layout`
    * - signoff-13
      - fa459df
      - both fixed grades from a fresh clone (``make signoff SIGNOFF_SET=fixes SIGNOFF_FLAGS=--release``), bases rebuilt and checked against release 1.3's DEFs: SIGNOFF PASS for each, 32 passed, every project script passed; release 1.4
@@ -481,4 +481,92 @@ without the 9,432 um² of macros.
      - 0
      - 78,343 / 77,674
      - 13,230 / 13,275
-     - :doc:`2026-12-25-eco1-fix`
+     - :doc:`2026-12-25-q16-first-layout`
+   * - q16-place-1
+     - f5a53f0, settings of dbd36fb on 668 x 4,339
+     - derivative, detailed placement on the outline estimated from the plan, 77 spare clusters
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 76,696
+     - 13,471.1
+     - :doc:`2026-12-25-q16-first-layout`
+   * - q16-gr-1
+     - dbd36fb
+     - derivative on its outline of 667 x 4,334: detailed placement, clock tree, global route with repair
+     - -23.9 placed, +34.2 after the global-route repair
+     - -41.1 placed, 0 after
+     - +8.6
+     - 2 tracks on 2 gcell edges, with free tracks
+     - n/a
+     - 76,614 placed, 84,410 at global route
+     - 13,476.7 / 14,220.1
+     - :doc:`2026-12-25-q16-first-layout`
+   * - q16-trial-1
+     - dbd36fb
+     - derivative routed, two ECO rounds and finish, a trial of the outline, no sign-off (55.81%)
+     - +8.3 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - 0 router violations
+     - 82,678
+     - 14,090.7
+     - :doc:`2026-12-25-q16-first-layout`
+   * - q16-early-1
+     - dbd36fb
+     - derivative, ``signoff run --early`` on the stitched DEF: SIGNOFF PARTIAL, lock, placement, exceptions, constrained, sdc passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 75,094
+     - 13,352.8
+     - :doc:`2026-12-25-q16-first-layout`
+   * - q16-ir-1
+     - dbd36fb
+     - derivative, sign-off ``power`` and ``ir`` on the trial's DEF (first grid): 0.695% VDD, 0.657% VSS, 69.2 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 82,678
+     - 14,090.7
+     - :doc:`2026-12-25-q16-first-layout`
+   * - q16-bench-1
+     - 77ce056
+     - derivative, sign-off lock, design and bench: 12 runs pass, 17 of 17 items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-25-q16-bench`
+   * - q16-cov-1, q16-faults-1
+     - f5a53f0 with the testbench patch of 77ce056
+     - derivative, sign-off coverage, mutants and faults: 1377/1379 lines, 575/576 branches, 29/30 and 20/20 mutants, both faults caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-25-q16-bench`
+   * - rebuild-1
+     - 7258aaf
+     - fresh clone: ``make eco-layout eco-layout-1250`` rebuilt both release 1.3 bases (DEFs equal to ``eco/eco1/base.sha256``) and both fixes (DEFs equal to signoff-13's), 619 s
+     - as signoff-13
+     - 0
+     - as signoff-13
+     - n/a
+     - n/a
+     - 78,343 / 77,674
+     - 13,230 / 13,275
+     - :doc:`2026-12-25-q16-first-layout`

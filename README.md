@@ -12,7 +12,9 @@ the same pins: `loggia_mdi` at 1.0625 GHz (`core_clk` 941 ps) and the grade
 clusters of spare cells at the same positions, so that a later functional fix
 can be made in the metal and via layers alone. Release 1.4 is the first such
 fix: the staging buffer's drop flag, its interrupt and the metal revision
-0x02, on 15 and 14 spare gates and a spare flop in each grade.
+0x02, on 15 and 14 spare gates and a spare flop in each grade. A derivative
+with 16 queues, `loggia_mdi_q16`, has its first layout (next section); it is
+not signed off.
 
 ![Placed layout of release 1.4 at 1.0625 GHz, spare clusters in magenta, the spares that the fix uses in black](doc/layout.png)
 
@@ -21,7 +23,63 @@ interface seen at the ports and registers (`doc/interface.rst`), the review
 table (`doc/design_review.rst`), the protocol models
 (`doc/protocol_models.rst`) and the integration notes (`doc/integration.rst`),
 which tell how to take either grade. The run records are in `runs/`. The
-grade's layout is pictured in `doc/layout_1250.png`.
+grade's layout is pictured in `doc/layout_1250.png`, and the derivative's
+repaired global route in `doc/layout_q16_placed.png`.
+
+## Derivative loggia_mdi_q16: first layout (release 1.5, step 1)
+
+`loggia_mdi_q16` is a derivative for a host that pins 16 cores: `NUM_QUEUES`
+= 16 (queue registers 0x1100 to 0x12FF), `ID` 0x4D445101, and release 1.4's
+staging drop flag and interrupt in its RTL. It is a new layout in all layers at
+1.0625 GHz on an outline of its own, with the clocks, modes, ports, budgets,
+macros and targets of `loggia_mdi` and the locked limits
+`signoff/loggia_mdi_q16.limits.toml`. Its RTL, testbench and model are
+`rtl/`, `tb/` and `model/` with the patches of `eco/eco1/` and then `q16/`,
+applied by `make q16-sources` to copies in `build/q16/src`; `make TARGET-q16`
+builds any target for it in `build/flow_q16`. It has been placed and routed
+globally; closure, sign-off and its views are the next step, and it is **not
+signed off**. Records: `runs/2026-12-25-q16-first-layout.rst` (layout) and
+`runs/2026-12-25-q16-bench.rst` (testbench).
+
+![Placed cells of the derivative's repaired global route](doc/layout_q16_placed.png)
+
+| target | limit or plan | derivative, first layout | run | status |
+| --- | --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | not run; early sign-off on the stitched DEF: SIGNOFF PARTIAL, lock, placement, exceptions, constrained and sdc passed | q16-early-1 (dbd36fb) | open (step 2) |
+| testbench at 941 ps, new run `+test=queues16` | every run passes; each new or changed case fails on release 1.4 | 12 runs pass (bench 17 of 17 items; lost beats 0, latency 11, interval 2.0); each new or changed case's first failure on release 1.4 quoted in the testbench record | q16-bench-1 | met |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 1377 of 1379 lines, 575 of 576 branches; 29 of 30, 20 of 20 (survivor 13, as in 1.1) | q16-cov-1 | met |
+| planted faults | the bench fails | the lane reset fault and a clear that beats a drop, both caught | q16-faults-1 | met |
+| synthesized cells | about 69,000 (plan) | 69,428 cells, 21,476 registers | f5a53f0 | met |
+| placed cells | `cells` 108,000 | 76,614 placed; 82,678 on the trial's final layout (plan: about 84,000) | q16-gr-1, q16-trial-1 (dbd36fb) | met |
+| outline | about 56% at the end, 1.3:1 | 667 rows of 4,334 sites: core 234.036 x 180.090 um, die 244.836 x 190.890 um (46,737 um²) | dbd36fb | fixed here; die-area goal not yet locked |
+| utilization, spares counted | 56% (55% to 57%) | 54.35% placed (54.08% without spares), 56.12% after the global-route repair, 55.81% (55.53%) on the trial's final layout | q16-gr-1, q16-trial-1 | on track |
+| spare clusters, reach | about 76 from release 1.3's density, 20 um | 77 clusters (1,078 cells, 116.8 um²), 15.9 um | q16-gr-1 | met |
+| setup, whole design | within about 5% of the period placed | -23.9 ps placed (TNS -41.1 ps, 2 endpoints), +34.2 ps after the global-route repair | q16-gr-1 | on track |
+| injector queue check | about -35 ps placed, +20 ps routed (plan) | +22.3 ps placed, +53.4 ps after the global-route repair; no registered lookup needed | q16-gr-1 | met |
+| hold at FF after the global-route repair | >= 0 | +8.6 ps | q16-gr-1 | on track |
+| static IR drop on the first grid | 2% per rail | 0.695% VDD (4.38 mV), 0.657% VSS; 69.2 mW at SS, estimates | q16-ir-1 (trial's DEF) | met |
+| scan | 16 chains, one domain each | 16 chains of 216 to 1,458 flops, each within one domain; shift through all 16 passed | dbd36fb | met |
+| equivalence of the placed netlist | proof | equal to the patched RTL in 13 s; a swapped gate found different | dbd36fb | met |
+| four-state reset check | no unknown after reset | passed on the derivative's RTL, `ID` 0x4D445101 after each reset | dbd36fb | met |
+| floorplan, pins | release 1.3's arrangement; pins keep sides and order | floorplan and flow checks passed; 1,294 signal pins on release 1.1's edges in its order, moved at most 5.6 um | dbd36fb | met |
+
+The trial run q16-trial-1 took the placed database through routing and the
+ECO rounds to check the outline before it is fixed: 0 router violations and
+55.81%. It is no sign-off.
+
+Open items of the derivative:
+
+- No whole sign-off run, no hand-off views; the die-area goal joins the
+  locked limits before step 2.
+- The injector and ring state place where release 1.3's do, south-west of the
+  centre, not in the east half that the plan names; no region was set, since
+  the queue check meets with room.
+- Sign-off's power and IR checks need routed nets, so the first grid was
+  judged on the trial's routed DEF.
+- The `RING_HEAD`-write case of review row Q2 comes only with a registered
+  ring lookup. The back-to-back case fails on a scratch copy whose lookup takes
+  the tail a cycle late, as do three other runs, so it is one guard of several.
+- Gate-level simulation and the whole sign-off of the derivative were not run.
 
 ## Targets and results: release 1.4
 
@@ -191,9 +249,11 @@ Open items of release 1.4:
   line_dropped | drop_valid` survives for that reason.
 - eqcheck proves the fixed netlists only with the used spare flop paired by
   name in its copy of the netlist (`tools/README.rst`).
-- Not every check of the fix has a failing case: the clock-domain, scan-hop,
-  clock-net, interrupt-cone and decode checks, the reset branch search and the
-  routing session's count of regular nets were not seen to fail.
+- Every check of the fix has now been seen to fail on a case of its own (after
+  the release, with the same fixed DEFs; `make eco-fix-fails`, 12 cases in each
+  grade). The routing session's count stops with a Tcl error without a FAIL
+  prefix, and the reset branch search stops with a Tcl error, not its own
+  message, on an open input.
 - `make sram-init` was not run on the fixed layouts.
 
 Open items of release 1.3, which stand:
@@ -247,9 +307,11 @@ T1 (`runs/2026-12-24-functional-fixes.rst`). The outline is fixed with it.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, as CI runs it: the sign-off function checks (design, bench, coverage, mutants), the 1.25 GHz grade's lock, design and bench checks and both fix configurations' lock, design and bench checks on the patched copies, then for both grades side by side the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off of the placed design; the 1.25 GHz grade's netlist and design are taken after detailed placement, whose setup repair rebuilds logic |
+| `make ci` | the test command, as CI runs it: the sign-off function checks (design, bench, coverage, mutants), the 1.25 GHz grade's lock, design and bench checks, both fix configurations' and the derivative's lock, design and bench checks on the patched copies, then for both grades and the derivative side by side the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off of the placed design; the 1.25 GHz grade's netlist and design are taken after detailed placement, whose setup repair rebuilds logic |
 | `make detail-place`, `make route`, `make finish` | the flow up to a stage; a stage is redone only when its inputs' content changes |
 | `make TARGET-1250` | any target but `signoff` for the 1.25 GHz grade (`make GRADE=1250 TARGET`), in `build/flow_1250` and folders of its own |
+| `make TARGET-q16`, `make q16-sources` | any target for the 16-queue derivative (`make GRADE=q16 TARGET`) in `build/flow_q16`, on the patched copies in `build/q16/src` |
+| `make placed-picture` (and `-q16`) | the picture of a layout's repaired global route, as `doc/layout_q16_placed.png` |
 | `make global-route` | the clock-tree database routed globally, before and after repair, to judge a layout before detailed routing |
 | `make placed-timing`, `make global-route-timing` | worst slack, TNS and failing endpoints of each path group, with cell area and utilization |
 | `make signoff` | every configuration: the bases' layouts and the fixes' to GDS and the hand-off views, two at a time, then for each in turn the sign-off run and the project's own measurement scripts, with a verdict for each and a count at the end; `SIGNOFF_SET=fixes` or `bases` takes one kind |
