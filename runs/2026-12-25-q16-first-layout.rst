@@ -210,6 +210,15 @@ make still rebuilds them: in a fresh clone of 7258aaf, ``make eco-sources`` and 
 passed the check against ``eco/eco1/base.sha256``, and both fixes, whose DEFs equal
 signoff-13's (``a9f528c5...`` and ``56214e15...``), in 619 s.
 
+CI
+--
+
+``make ci`` in a fresh clone of a463034 with an empty ``HOME`` (``bash .ci/run``) passed
+14 steps in 12 min 55 s, the derivative's lock, design and bench (518 s), its flow
+through placement with the flow and floorplan checks (48 s), the proof of its stitched
+netlist (13 s) and its early sign-off (180 s) among them. Its synthesis netlist and
+stitched DEF equal the local build's.
+
 Not run
 -------
 

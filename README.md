@@ -325,10 +325,13 @@ T1 (`runs/2026-12-24-functional-fixes.rst`). The outline is fixed with it.
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `tb/run.sh` | every testbench run in Verilator, with a `N passed, M failed` summary |
 
-`make ci` took 11 min 38 s in a fresh clone of ba7af32 with an empty `HOME`
-(`bash .ci/run`, 10 steps passed), with nothing else running. The fix configurations' benches
-run beside the function checks; the whole sign-off of a fix is left to `make
-signoff`.
+`make ci` took 12 min 55 s in a fresh clone of a463034 with an empty `HOME`
+(`bash .ci/run`, 14 steps passed), with nothing else running; before the
+derivative it took 11 min 38 s (ba7af32, 10 steps). The fix configurations'
+and the derivative's benches run beside the function checks; the whole
+sign-off of a fix is left to `make signoff`, and the derivative has none yet.
+The fresh clone's derivative came out with the same synthesis netlist and
+stitched DEF as the local build.
 
 `build/` is a work folder that starts empty; make it a link to a disk with
 room (the routed database and a sign-off run take several GB).
