@@ -111,3 +111,9 @@ max = 2.0
 [[goal]]
 figure = "macro_area_um2"
 min = 9430
+
+# Outline fixed at the first layout: 667 rows x 4,334 sites, core 234.036 x
+# 180.090 um, die 244.836 x 190.890 um
+[[goal]]
+figure = "die_area_um2"
+max = 46737
