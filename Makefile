@@ -331,23 +331,28 @@ signoff-run: $(FLOW_BUILD)/final.gds handoff
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 
 # Sign-off of every configuration: release 1.3's layouts of both grades
-# and the fix of each. The layouts are built side by side, with at most
-# two layout runs at once, and a log is printed when its run ends. The
-# whole sign-off runs then follow one at a time, because each takes up to
-# 30 GB, and each runs even when one before it failed. A layout that
-# failed is tried again by its sign-off, which then fails. SIGNOFF_SET
-# chooses the bases, the fixes or both.
-SIGNOFF_SET ?= bases fixes
+# (set bases), the fix of each (fixes) and the derivative (q16). The
+# layouts are built side by side, with at most two layout runs at once,
+# and a log is printed when its run ends. The whole sign-off runs then
+# follow one at a time, because each takes up to 30 GB, and each runs even
+# when one before it failed. A layout that failed is tried again by its
+# sign-off, which then fails. SIGNOFF_SET chooses the sets.
+SIGNOFF_SET ?= bases fixes q16
+SIGNOFF_LAYOUTS := $(if $(filter bases fixes,$(SIGNOFF_SET)),handoff $(addprefix handoff-,$(GRADES))) \
+  $(if $(filter q16,$(SIGNOFF_SET)),handoff-$(Q16))
 signoff:
-	@$(if $(GRADE),echo "make signoff covers every grade; make signoff-one-$(GRADE) signs off one"; exit 1)
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= handoff $(addprefix handoff-,$(GRADES)) \
+	@$(if $(GRADE),echo "make signoff covers every configuration; make signoff-one-$(GRADE) signs off one"; exit 1)
+	@$(if $(filter-out bases fixes q16,$(SIGNOFF_SET)),echo "SIGNOFF_SET takes any of: bases fixes q16"; exit 1)
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= $(SIGNOFF_LAYOUTS) \
 	  || echo "a layout failed"
 	@$(if $(filter fixes,$(SIGNOFF_SET)),$(MAKE) --no-print-directory GRADE= eco-sources && \
 	  $(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= \
 	  eco-handoff $(addprefix eco-handoff-,$(GRADES)) || echo "a fix failed")
 	@passed=0; failed=0; verdicts=""; \
 	for set in $(SIGNOFF_SET); do \
-	  for grade in "" $(GRADES); do \
+	  grades='"" $(GRADES)'; [ $$set = q16 ] && grades=$(Q16); \
+	  for grade in $$grades; do \
+	    grade=$${grade#\"\"}; \
 	    config=$(DESIGN)$${grade:+_$$grade}; step=signoff-one; \
 	    if [ $$set = fixes ]; then config=$${config}_$(ECO); step=eco-signoff-one; fi; \
 	    if $(MAKE) --no-print-directory GRADE=$$grade $$step; then \
@@ -444,7 +449,7 @@ KIT_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/
 MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
 MEASURE_LINES := '^(PASS|FAIL|NOTE|  |measuring|parasitics|schedule|applying|moved|clock|area|placed|counting|chain|scan|tracing|wrote build|Error)'
 
-.PHONY: path-groups placed-timing global-route-timing measure measure-fails clock-report clock-report-fails area-report area-report-fails \
+.PHONY: path-groups placed-timing global-route-timing final-timing measure measure-fails clock-report clock-report-fails area-report area-report-fails \
         scan-sim scan-sim-fails xcheck xcheck-fails
 
 $(MEASURE_BUILD):
@@ -566,19 +571,33 @@ global-route-timing: $(FLOW_BUILD)/global_route.odb | $(MEASURE_BUILD)
 	  || { tail -20 $(MEASURE_BUILD)/global_route_timing.log; exit 1; }
 	@grep -E '^measuring' $(MEASURE_BUILD)/global_route_timing.log; cat $(MEASURE_BUILD)/global_route_timing.rpt
 
+# The same groups on the final layout, on the layout's own parasitics or
+# on those of sign-off's slow corner (FINAL_SPEF=.../parasitics/SS.spef)
+FINAL_SPEF ?= $(FLOW_BUILD)/final.spef
+final-timing: $(FLOW_BUILD)/final.odb | $(MEASURE_BUILD)
+	@MEASURE_DB=$(FLOW_BUILD)/final.odb MEASURE_SPEF=$(FINAL_SPEF) MEASURE_REPORT=$(MEASURE_BUILD)/final_timing.rpt \
+	  $(LAYOUT) -log $(MEASURE_BUILD)/final_timing.log scripts/placed_timing.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(MEASURE_BUILD)/final_timing.log; exit 1; }
+	@grep -E '^measuring' $(MEASURE_BUILD)/final_timing.log; cat $(MEASURE_BUILD)/final_timing.rpt
+
 # SRAM contents at power-up: the bench on the final netlist from all-ones
 # and random SRAM words, with the clear sweep checked in every macro.
-# It takes about half an hour and 11 GB, so it runs on its own.
+# It takes about half an hour and 11 GB, so it runs on its own. A fix or
+# the derivative takes the package, model and bench from its patched
+# copies, the folder that holds its RTL.
 .PHONY: sram-init sram-init-fails
 
-sram-init: $(FLOW_BUILD)/final.odb | $(MEASURE_BUILD)
-	@echo "== sram-init"
-	@SRAM_INIT_NETLIST=$(FLOW_BUILD)/final.v SRAM_INIT_BUILD=$(MEASURE_BUILD)/sram_init tests/sram_init/run.sh
+SRAM_INIT_SOURCES = $(or $(patsubst %/rtl/mdi_pkg.sv,%,$(filter %/rtl/mdi_pkg.sv,$(firstword $(RTL_FILES)))),.)
+SRAM_INIT_ENV = SRAM_INIT_NETLIST=$(FLOW_BUILD)/final.v SRAM_INIT_BUILD=$(MEASURE_BUILD)/sram_init \
+  SRAM_INIT_SOURCES=$(SRAM_INIT_SOURCES) SRAM_INIT_PERIOD=$(shell echo "scale=3; $(CORE_CLK_PERIOD) / 1000" | bc)
 
-sram-init-fails: $(FLOW_BUILD)/final.odb | $(MEASURE_BUILD)
+sram-init: $(FLOW_BUILD)/final.odb $(RTL_FILES) | $(MEASURE_BUILD)
+	@echo "== sram-init"
+	@$(SRAM_INIT_ENV) tests/sram_init/run.sh
+
+sram-init-fails: $(FLOW_BUILD)/final.odb $(RTL_FILES) | $(MEASURE_BUILD)
 	@echo "== sram-init on tests/cases/sram_init_missed_word.sv, which must fail"
-	@SRAM_INIT_NETLIST=$(FLOW_BUILD)/final.v SRAM_INIT_BUILD=$(MEASURE_BUILD)/sram_init \
-	  SRAM_INIT_CASE=tests/cases/sram_init_missed_word.sv tests/sram_init/run.sh
+	@$(SRAM_INIT_ENV) SRAM_INIT_CASE=tests/cases/sram_init_missed_word.sv tests/sram_init/run.sh
 
 measure: clock-report area-report scan-sim xcheck
 

@@ -135,7 +135,7 @@ ECO_MAKE = $(MAKE) --no-print-directory FIX_LAYOUT=1 FLOW_BUILD=$(ECO_FLOW) CONF
   HANDOFF=$(ECO_BUILD)/handoff$(GRADE_SUFFIX) VIEWS_CHECK=$(ECO_BUILD)/views_check$(GRADE_SUFFIX) \
   MEASURE_BUILD=$(ECO_BUILD)/measure$(GRADE_SUFFIX) SCAN_DB=$(ECO_FLOW)/final.odb RTL_FILES="$(ECO_RTL_FILES)"
 
-.PHONY: eco-handoff eco-views eco-signoff-one eco-signoff-run eco-measure eco-picture eco-equiv eco-equiv-fails
+.PHONY: eco-handoff eco-views eco-signoff-one eco-signoff-run eco-measure eco-picture eco-sram-init eco-equiv eco-equiv-fails
 
 eco-handoff: eco-layout
 	@$(ECO_MAKE) handoff
@@ -148,6 +148,9 @@ eco-measure: eco-layout
 
 eco-picture: eco-layout
 	@$(ECO_MAKE) layout-picture
+
+eco-sram-init: eco-layout
+	@$(ECO_MAKE) sram-init
 
 eco-equiv: eco-layout
 	@$(ECO_MAKE) fix-equiv

@@ -1,4 +1,4 @@
-# Timing by path group, placed or on global routes
+# Timing by path group, placed, on global routes or routed
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -8,20 +8,26 @@ set report_file [expr {[info exists ::env(MEASURE_REPORT)] ? $::env(MEASURE_REPO
 
 # Slow corner, functional mode. A placed design is timed on estimated
 # wires with ideal clocks, each scheduled macro at its offset; a design
-# with its clock tree on global routes with the clocks propagated.
+# with its clock tree on global routes with the clocks propagated, and a
+# routed design on the parasitics that MEASURE_SPEF names.
 set routed [expr {[info exists ::env(MEASURE_WIRES)] && $::env(MEASURE_WIRES) eq "global"}]
+set spef [expr {[info exists ::env(MEASURE_SPEF)] ? $::env(MEASURE_SPEF) : ""}]
 foreach file [concat $LIB_FILES $ADDITIONAL_LIBS] {
   read_liberty $file
 }
 read_db $database
-if {$routed} {
+if {$routed || $spef ne ""} {
   set ::clock_tree_built 1
 }
 read_sdc $SDC_FILE
 source $SET_RC_TCL
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 set block [ord::get_db_block]
-if {$routed} {
+if {$spef ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  puts "measuring $database at $::env(CORE_CLK_PERIOD) ps, propagated clocks, parasitics from $spef"
+} elseif {$routed} {
   set_propagated_clock [all_clocks]
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
   set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER 0.25

@@ -6,6 +6,8 @@ cd "$(dirname "$0")/../.."
 netlist=${SRAM_INIT_NETLIST:-build/flow/final.v}
 build=${SRAM_INIT_BUILD:-build/sram_init}
 case_file=${SRAM_INIT_CASE:-}
+sources=${SRAM_INIT_SOURCES:-.}
+period_ns=${SRAM_INIT_PERIOD:-0.941}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 jobs=3
 seed=1
@@ -23,7 +25,7 @@ mkdir -p "$build"
 
 # Simulate LVT and SLVT cells under their RVT names, since the kit models only RVT
 [ -f "$netlist" ] || { echo "FAIL sram_init: no netlist $netlist"; exit 1; }
-echo "reading $netlist"
+echo "reading $netlist, with the package, model and bench of $sources, at $period_ns ns"
 sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' "$netlist" > "$build/netlist.v"
 cells=$(ls "$flow_home"/platforms/asap7/verilog/stdcell/*.v | grep -v '/dff\.v$')
 
@@ -33,8 +35,8 @@ start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   --top-module loggia_mdi_tb -j $jobs --Mdir "$build/obj" -o bench \
-  rtl/mdi_pkg.sv model/mdi_model.sv tb/mdi_bench.sv tb/axil_master.sv tb/mac_driver.sv \
-  tb/stash_sink.sv tb/loggia_mdi_tb.sv "$build/netlist.v" $cells \
+  $sources/rtl/mdi_pkg.sv $sources/model/mdi_model.sv $sources/tb/mdi_bench.sv $sources/tb/axil_master.sv \
+  $sources/tb/mac_driver.sv $sources/tb/stash_sink.sv $sources/tb/loggia_mdi_tb.sv "$build/netlist.v" $cells \
   sim/fakeram_256x64.v sim/fakeram7_64x256.v tests/sram_init/sram_init_check.sv $case_file \
   > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; echo "FAIL sram_init: the bench did not build"; exit 1; }
 echo "built in $(( $(date +%s) - start )) s"
@@ -47,7 +49,7 @@ for fill in $fills; do
     echo "running $test from $fill"
     start=$(date +%s)
     timeout $run_seconds "$build/obj/bench" +verilator+seed+$seed +verilator+rand+reset+2 \
-      +test=$test +sram_fill=$fill +period_ns=0.941 > "$log" 2>&1
+      +test=$test +sram_fill=$fill +period_ns=$period_ns > "$log" 2>&1
     status=$?
     seconds=$(( $(date +%s) - start ))
 
