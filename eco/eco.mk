@@ -207,15 +207,16 @@ eco-timing: eco-layout
 # that no longer follows the read data bus, a bus with a third load, a
 # register under another name, spare flops on another clock, unstitched
 # scan chains, spare NAND2 cells that are NOR2 cells, an interrupt term
-# without enable bit 0, a reset branch from the wrong stage, a changed net
-# typed as a clock, a changed net that the routing session would hold, a
-# changed net that the router returns unrouted, and a router violation of
-# a changed net. The expect line of a case is an extended regular
-# expression, which the first FAIL line of a fix case's log must match.
-# On a route case the fix itself passes, and the expression must match
-# the routing session's error.
+# without enable bit 0, a reset branch from the wrong stage, a reset
+# branch through a buffer with an open input, a changed net typed as a
+# clock, a changed net that the routing session would hold, a changed net
+# that the router returns unrouted, and a router violation of a changed
+# net. The expect line of a case is an extended regular expression, which
+# the first FAIL line of a fix case's log must match. On a route case the
+# fix itself passes, and the expression must match the first FAIL line of
+# the routing session's log.
 FIX_CASES := fix_hold_inverted fix_bus_extra_load fix_register_renamed fix_flop_clock fix_scan_unstitched \
-  fix_decode_spare_nor fix_enable_cut fix_reset_cut fix_irq_clock_net
+  fix_decode_spare_nor fix_enable_cut fix_reset_cut fix_reset_open fix_irq_clock_net
 ROUTE_CASES := route_net_special
 .PHONY: eco-fix-fails
 eco-fix-fails: $(ECO_FLOW)/fix.odb
@@ -240,10 +241,11 @@ eco-fix-fails: $(ECO_FLOW)/fix.odb
 	  grep -E '^(applying|changed|connected)' $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case/fix.log; \
 	  FLOW_BUILD=$(ECO_FLOW) FIX_BASE=$(BASE_BUILD) FIX_BUILD=$(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case \
 	    $(LAYOUT) -log $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case/route.log flow/spare_route.tcl > /dev/null 2>&1; \
-	  status=$$?; grep -E '^(nets to route|Error)' $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case/route.log; \
+	  status=$$?; grep -E '^(nets to route|FAIL|Error)' $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case/route.log; \
 	  if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
 	  expected=$$(sed -n 's/^# expect //p' tests/cases/$$case.tcl); \
-	  grep -qE "$$expected" $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case/route.log || { echo "fault not found: $$expected"; exit 1; }; \
+	  grep -m1 '^FAIL ' $(ECO_BUILD)/cases$(GRADE_SUFFIX)/$$case/route.log | grep -qE "^FAIL $$expected" \
+	    || { echo "fault not found: $$expected"; exit 1; }; \
 	  echo "the fault of tests/cases/$$case.tcl was found"; \
 	done
 	@echo "== $(ECO) splice on tests/cases/splice_net_unrouted.sh, which must fail"

@@ -502,7 +502,12 @@ proc signal_copy {source iterm inverted} {
         break
       }
       incr inversions [string match INV* $master]
-      set net [[[$driver getInst] findITerm A] getNet]
+      # Stop on an open input, which carries no signal to compare
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        fix_fail "could not trace [$source getName] to [[$iterm getInst] getName] because [[$driver getInst] getName]/A is open"
+      }
+      set net [$input getNet]
     }
     if {[$net getName] eq [$source getName] && $inversions % 2 == $inverted} {
       if {$best eq "" || $depth < [lindex $best 0]} {

@@ -77,6 +77,17 @@ foreach net [$block getNets] {
 }
 puts "nets to route: $unrouted of [dict size $changed] changed"
 if {$unrouted != [dict size $changed]} {
+  # Name the changed nets that the session would not route
+  set irregular {}
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend irregular "$name (not in fix.def)"
+    } elseif {[$net isSpecial]} {
+      lappend irregular "$name (special)"
+    }
+  }
+  puts "FAIL route: expected [dict size $changed] regular nets, found $unrouted, because changed nets are not regular: [join $irregular {, }]"
   error "expected [dict size $changed] regular nets, found $unrouted"
 }
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER

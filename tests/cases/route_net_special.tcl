@@ -1,5 +1,5 @@
 # Route case: a changed net is special in the fix's database
-# expect expected [0-9]+ regular nets, found [0-9]+
+# expect route: expected [0-9]+ regular nets, found [0-9]+, because changed nets are not regular: [^ ]+ \(special\)$
 # The read data bus bit 1 net, whose loads the fix moves, is marked
 # special. The fix's checks pass, but the routing session would hold the
 # net as it holds the power nets and never route it.
