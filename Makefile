@@ -104,10 +104,12 @@ $(eval $(call layout_stage,route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)
 $(eval $(call layout_stage,global_route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
 
 # Post-route ECO: two rounds and a report, each a session of its own. In
-# the 1.25 GHz grade each round times the layout that it starts from on
-# OpenROAD's extraction of its DEF, as sign-off does (review row L7).
+# the 1.25 GHz grade, and in the derivative as q16/q16.mk sets, each round
+# times the layout that it starts from on OpenROAD's extraction of its
+# DEF, as sign-off does (review row L7). Release 1.1's grade keeps the
+# layout's own extraction, so that its layout stays as signed off.
 EXTRACT = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
-ECO_EXTRACT := $(if $(filter 1250,$(GRADE)),yes)
+ECO_EXTRACT := $(if $(filter 1250,$(GRADE)),yes,$(if $(filter $(Q16),$(GRADE)),$(Q16_ECO_EXTRACT)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) constraints/func.sdc $(FLOW_BUILD)/route.odb $(CORNER_FILES) constraints/shift.sdc,$(LAYOUT) $(if $(ECO_EXTRACT),$(EXTRACT)) period $(CORE_CLK_PERIOD)))
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs | $(LOGS)
 	@echo "== eco"
@@ -162,13 +164,14 @@ placed-picture: $(PLACED_PICTURE)
 # The views of a grade carry its name, and their header names the last
 # commit of the layout sources of that grade. The files of other grades
 # and the global route trial, which feeds no view, are left out. The
-# derivative's sources include the patches of its RTL.
+# derivative's sources include the patches of its RTL and q16/q16.mk, which
+# chooses the extraction that its ECO rounds time on.
 HANDOFF := build/handoff$(GRADE_SUFFIX)
 VIEWS := views
 VIEW := $(CONFIG)
 VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk tools/layout_options.tcl ':!flow/global_route.tcl' \
   $(if $(FIX_LAYOUT),eco ':!eco/*/tb.patch' ':!eco/*/model.patch' ':!eco/eco.mk',':!flow/spare_*') ':!flow/layout_image.py' \
-  $(if $(filter $(Q16),$(GRADE)),eco/eco1/rtl.patch $(Q16)/rtl.patch) \
+  $(if $(filter $(Q16),$(GRADE)),eco/eco1/rtl.patch $(Q16)/rtl.patch $(Q16)/q16.mk) \
   $(foreach grade,$(filter-out $(GRADE),$(GRADES) $(DERIVATIVES)),':!*_$(grade).*')
 VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
 VIEW_CHANGES = $(if $(shell git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null), with uncommitted changes)
@@ -579,6 +582,26 @@ final-timing: $(FLOW_BUILD)/final.odb | $(MEASURE_BUILD)
 	  $(LAYOUT) -log $(MEASURE_BUILD)/final_timing.log scripts/placed_timing.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(MEASURE_BUILD)/final_timing.log; exit 1; }
 	@grep -E '^measuring' $(MEASURE_BUILD)/final_timing.log; cat $(MEASURE_BUILD)/final_timing.rpt
+
+# The ECO's ten worst FF hold endpoints of each mode against sign-off's
+# figures at the same pins, from the sign-off run in SIGNOFF_OUT. Each must
+# agree within 1 ps, and none of sign-off's ten worst may lie more than
+# 1 ps under the ECO's tenth. eco-hold-fails shifts one ECO figure by 3 ps.
+SIGNOFF_OUT ?= build/signoff/$(CONFIG)
+.PHONY: eco-hold eco-hold-fails
+eco-hold: $(FLOW_BUILD)/eco.odb
+	@echo "== eco-hold, against $(SIGNOFF_OUT)"
+	@python3 scripts/eco_hold_compare.py $(FLOW_BUILD)/reports/eco.rpt $(SIGNOFF_OUT)
+
+eco-hold-fails: $(FLOW_BUILD)/eco.odb | $(MEASURE_BUILD)
+	@echo "== eco-hold on tests/cases/eco_hold_shifted.sh, which must fail"
+	@sh tests/cases/eco_hold_shifted.sh $(FLOW_BUILD)/reports/eco.rpt $(MEASURE_BUILD)/eco_shifted.rpt
+	@python3 scripts/eco_hold_compare.py $(MEASURE_BUILD)/eco_shifted.rpt $(SIGNOFF_OUT) > $(MEASURE_BUILD)/eco_hold_fails.log; \
+	  status=$$?; grep -E '^(FAIL|PASS)' $(MEASURE_BUILD)/eco_hold_fails.log; \
+	  if [ $$status -eq 0 ]; then echo "the faulty case passed"; exit 1; fi; \
+	  expected=$$(sed -n 's/^# expect //p' tests/cases/eco_hold_shifted.sh); \
+	  grep -qE "^FAIL $$expected" $(MEASURE_BUILD)/eco_hold_fails.log || { echo "fault not found: $$expected"; exit 1; }; \
+	  echo "the fault of tests/cases/eco_hold_shifted.sh was found"
 
 # SRAM contents at power-up: the bench on the final netlist from all-ones
 # and random SRAM words, with the clear sweep checked in every macro.

@@ -16,6 +16,11 @@ ifeq ($(GRADE),$(Q16))
 RTL_FILES := $(Q16_RTL_FILES)
 endif
 
+# Time the ECO rounds on sign-off's extraction of each round's start, so
+# that their hold figures agree with sign-off's; this file is among the
+# derivative's layout sources
+Q16_ECO_EXTRACT := yes
+
 .PHONY: q16-sources
 
 # Redo the copies when a source or a patch changes content
