@@ -76,7 +76,19 @@ from = ["core_rst_n", "mac_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, asserted at once and released through reset_sync in each domain"
 
-# Hand-off views: none yet, the derivative's views come with its closure
+# Hand-off views: the committed LEF and Liberty models equal those that
+# make handoff rebuilds from the same layout
+[[rebuilt]]
+committed = "views/loggia_mdi_q16.lef"
+built = "build/handoff_q16/loggia_mdi_q16.lef"
+
+[[rebuilt]]
+committed = "views/loggia_mdi_q16_slow.lib"
+built = "build/handoff_q16/loggia_mdi_q16_slow.lib"
+
+[[rebuilt]]
+committed = "views/loggia_mdi_q16_fast.lib"
+built = "build/handoff_q16/loggia_mdi_q16_fast.lib"
 
 # Planted faults, in the patched copies: the release 1.3 fault of the lane
 # reset, planted in rtl/ and copied by make q16-sources, and one in the
