@@ -594,7 +594,22 @@ The staging macros stand about 20 um from the east edge with their pins facing e
 That east band holds the stash output registers, with ``stash_data`` bits 511:256 at the
 north half of the east edge and bits 255:0 at the south half. The band between the rows
 holds, from west to east, the arbiter, the line buffers, the filter hash and priority
-logic, the staging control and the ring state.
+logic and the staging control.
+
+The ring state and the injector's own registers (queue check, line address and counters)
+are placed in the south-west quarter, north of the AXI4-Lite pins and beside the
+configuration registers, not in the east band next to the stash output. The ring state has
+two interfaces. Every ring register is written and read back through the configuration
+bus, which the ring table registers before use, so that bus reaches all of them. Toward
+the stash, the table gives only the one ring that the line names, and that lookup ends in
+the injector's registers beside the table. The placer therefore keeps the state with the
+configuration registers, and pulls the staging control's queue number register
+(``staged_queue``) next to the queue check. The hop that crosses the core is the
+registered line address, from the injector to the stash output registers in the east
+band, with +164.7 ps on the derivative's final layout. The queue check keeps +52.7 ps on
+release 1.3's final layout and +79.3 ps on the derivative's. These figures come from
+``make final-timing`` on sign-off's slow-corner parasitics, and no final path asks for a
+region, so none is set.
 
 Each macro has a keep-out of a few um. The stock tap insertion skips rows shorter than
 14 um beside a macro, while a tap is needed within 30 um along both wells of every cell.

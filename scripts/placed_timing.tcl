@@ -46,7 +46,7 @@ set groups [list \
   "channel entry read" [list -from [get_cells u_arbiter.u_table.u_macro] -to [get_cells u_arbiter.*]] \
   "compare-update loop" [list -from [get_cells u_arbiter.entry*] -to [get_cells u_arbiter.*]] \
   "ring state" [list -from [get_cells u_injector.u_rings.*] -to [get_cells u_injector.*]] \
-  "ring lookup to the output" [list -from [get_cells u_injector.u_rings.*] -to [get_cells u_injector.u_output.*]] \
+  "line address to the output" [list -from [get_cells u_injector.line_address*] -to [get_cells u_injector.u_output.*]] \
   "register writes to the rings" [list -from [get_cells u_cfg.*] -to [get_cells u_injector.u_rings.*]] \
   "stash_ready into the output" [list -from [get_ports stash_ready]] \
   "filter way read" [list -from [get_cells u_filter.u_way*_bank*.u_macro]] \
