@@ -861,7 +861,8 @@ project's sources and records. The layout record is
        0x12E0", "0x1300 and above unmapped", "lines for queues 8 to 15", "queue 15 live,
        queues 16 to 31 invalid", "queue 12 on a full ring"; ``+test=errors`` "frame error
        with the other copy before, during and after"; ``+test=drop_flag`` "identifier";
-       each seen to fail on release 1.4's RTL
+       each seen to fail on release 1.4's RTL; bench 17 of 17 in the whole run
+       ``q16-so-1``
      - tested
    * - Q2
      - A registered ring lookup is not a free cycle. With a ring of size 4, head 0, tail 2
@@ -875,8 +876,10 @@ project's sources and records. The layout record is
        decision cycle comes with such a register.
      - ``+test=queues16`` "back-to-back lines across a full ring" (fails on a scratch
        copy whose lookup takes the tail one cycle late); path groups of runs
-       ``q16-place-1`` and ``q16-gr-1``
-     - tested; ``RING_HEAD`` case planned with a registered lookup
+       ``q16-place-1`` and ``q16-gr-1``; on the final layout the queue check keeps
+       +79.3 ps (``make final-timing-q16`` on the parasitics of ``q16-so-1``), so the
+       lookup stays unregistered and the ``RING_HEAD`` case is not needed
+     - closed
    * - Q3
      - Fixing the outline from a placement with spares while counting the clusters from
        the room under 57% on that outline gives about 266 clusters and ends near
@@ -887,7 +890,7 @@ project's sources and records. The layout record is
        at the end from release 1.3's growth from placement to the end.
      - ``make area-report-q16``: 77 clusters, reach 15.9 um, 54.35% placed (54.08%
        without spares), 55.81% (55.53%) on the trial's final layout (run
-       ``q16-trial-1``)
+       ``q16-trial-1``), 55.82% (55.54%) on the signed-off layout (run ``q16-so-1``)
      - fixed
    * - Q4
      - The queue check's +49 ps was release 1.1's routed slack, not its placed one, so
@@ -898,7 +901,9 @@ project's sources and records. The layout record is
        for an RTL change is judged after the global-route repair. Measured: +22.3 ps
        placed and +53.4 ps after the repair, since synthesis built a shallower cone at
        16 queues (17 cells against 29).
-     - path groups of runs ``q16-place-1`` and ``q16-gr-1``
+     - path groups of runs ``q16-place-1`` and ``q16-gr-1``; final +79.3 ps against
+       release 1.3's final +52.7 ps (``make final-timing`` on sign-off's parasitics,
+       runs ``q16-so-1`` and ``signoff-12``)
      - fixed
    * - Q5
      - The sizing record names commit 2b20330, whose RTL still had stubs, leaves out the

@@ -13,7 +13,7 @@ run ended SIGNOFF PASS, and every project script passed in it. Release 1.3 adds 
 cells to both grades (see `Spare cells`_). Its views come from the layout sources of
 commit e3e0da7, signed off by the run signoff-12, and the figures of the sections before
 `Spare cells`_ were not measured again on its layouts unless a section says so. The
-README gives release 1.3's figures.
+README gives the figures of every configuration of release 1.5.
 
 Hand-off views
 --------------
@@ -766,9 +766,12 @@ The 16-queue derivative
 
 ``loggia_mdi_q16`` is a derivative with 16 receive rings for a host that pins 16 cores,
 built as a new layout in all layers at 1.0625 GHz (:doc:`specification`, section on the
-derivative). Its first layout has been placed and routed globally; its closure, sign-off
-and views are the next step, so no view of it is delivered yet. What differs for the
-chip:
+derivative). Its views are those of ``loggia_mdi`` under the name ``loggia_mdi_q16``:
+``make handoff-q16`` writes them into ``build/handoff_q16/``, and ``views/`` keeps
+``loggia_mdi_q16.lef``, ``loggia_mdi_q16_slow.lib`` and ``loggia_mdi_q16_fast.lib``,
+whose header names commit fbffb8523da5 of its layout sources. Ports, budgets, clocks,
+modes, pin layers and the reading of each view are as for ``loggia_mdi``. What differs
+from release 1.4 for the chip:
 
 .. list-table::
    :header-rows: 1
@@ -783,30 +786,44 @@ chip:
    * - core
      - 651 rows of 4,232 sites
      - 667 rows of 4,334 sites
-   * - ports, budgets, clocks, modes
-     - as specified
-     - the same
    * - pins
      - release 1.1's positions
      - release 1.1's edges, layers and order, each moved along its edge in proportion
-       to the core and put on the next free track
+       to the core and put on the next free track: at most 3.6 um on the west edge,
+       3.65 um on the east edge and 5.6 um on the south edge
    * - macros
      - 11, in two rows
      - the same macros, rows and orientations, found from the new outline
+   * - ``ID`` (0x0000)
+     - 0x4D444902
+     - 0x4D445101 (bits 31:8 0x4D4451, metal revision 0x01)
+   * - queues
+     - ``NUM_QUEUES`` = 8, ring registers 0x1100 to 0x11FF
+     - ``NUM_QUEUES`` = 16, ring registers 0x1100 to 0x12FF (queue q at
+       0x1100 + 0x20 x q), 0x1300 and up unmapped; a line for queue 8 to 15 goes to
+       its ring, 16 to 31 is an invalid queue
+   * - power at SS, workload
+     - 68.1 mW (release 1.3)
+     - 69.2 mW (57.0 mW of it the SRAM estimates)
+   * - static IR drop
+     - 0.64% (release 1.3)
+     - 0.70% on VDD (4.38 mV), 0.66% on VSS
    * - power connection points
      - on a 25 um checkerboard
      - the same pitch over the larger die, 376 points as before
    * - scan
      - 16 chains, one domain each
      - 16 chains, one domain each, of other lengths (21,468 flops, up to 1,458 a chain)
-   * - ``ID``
-     - 0x4D444902
-     - 0x4D445101
+   * - clocks at SS, insertion on ``core_clk``, ``mac_clk``, ``cfg_clk``
+     - 311.5, 237.8, 315.4 ps (release 1.3)
+     - 320.0, 267.4, 304.1 ps; ``cfg_clk`` registers -0.6 ps (SS) and -12.1 ps (FF)
+       from ``core_clk``
 
-A top level that planned for ``loggia_mdi`` must leave room for the larger outline. A
-pin moves by up to 3.7 um along the east and west edges and 5.6 um along the south edge
-(measured on the placed design). Software sees queues 8 to 15 as live rings at 0x1200 to
-0x12FF, and tells the derivative apart by ``ID`` bits 31:8.
+A top level that planned for ``loggia_mdi`` must leave room for the larger outline and
+take the pins from the derivative's LEF. Software sees queues 8 to 15 as live rings and
+tells the derivative apart by ``ID`` bits 31:8. The derivative was signed off by run
+q16-so-1, and its views passed the Liberty check (worst difference 0.70 ps) and the
+abstract check in the same run.
 
 Not delivered or not checked
 ----------------------------
@@ -835,7 +852,8 @@ Not delivered or not checked
   release 1.2, which ended SIGNOFF PASS. In release 1.3 (signoff-12) the grade's
   design-rule markers fall in the 16 rules of release 1.1's released layout, and
   GATE.ACTIVE.S.4 no longer appears.
-- The spare cells were checked by the project's floorplan check and area report and by
-  the whole sign-off run, not by a metal-only fix; the first such fix is the next job.
+- The spare cells of release 1.3 serve the metal-only fix eco1 of release 1.4. The
+  derivative's 77 clusters are checked by the floorplan check, the area report and its
+  whole sign-off run, and no fix has used them yet.
 - The kit has no antenna rules. The LEF carries no antenna data, and no antenna check
   was run.

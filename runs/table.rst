@@ -448,7 +448,7 @@ without the 9,432 um² of macros.
      - n/a
      - 78,343 / 77,674
      - 13,230 / 13,275
-     - :doc:`2026-12-25-q16-first-layout`
+     - :doc:`2026-12-25-eco1-fix`
    * - eco1-record
      - e4210e1
      - the fix with each reset tapped at its branch (42 and 39 changed nets); sign-off frozen, bench, size, placement, routing, power, slack, then constrained and exceptions, with ``--record``
@@ -459,7 +459,7 @@ without the 9,432 um² of macros.
      - n/a
      - 78,343 / 77,674
      - 13,230 / 13,275
-     - :doc:`2026-12-25-q16-first-layout`
+     - :doc:`2026-12-25-eco1-fix`
    * - eco1-quick2
      - cebe1b8
      - the fix routed clear of the clock wires; sign-off frozen and slack, clock reports within 0.1 ps of release 1.3's
@@ -470,7 +470,7 @@ without the 9,432 um² of macros.
      - n/a
      - 78,343 / 77,674
      - 13,230 / 13,275
-     - :doc:`2026-12-25-q16-first-layout`
+     - :doc:`2026-12-25-eco1-fix`
    * - signoff-13
      - fa459df
      - both fixed grades from a fresh clone (``make signoff SIGNOFF_SET=fixes SIGNOFF_FLAGS=--release``), bases rebuilt and checked against release 1.3's DEFs: SIGNOFF PASS for each, 32 passed, every project script passed; release 1.4
@@ -481,7 +481,7 @@ without the 9,432 um² of macros.
      - 0
      - 78,343 / 77,674
      - 13,230 / 13,275
-     - :doc:`2026-12-25-q16-first-layout`
+     - :doc:`2026-12-25-eco1-fix`
    * - q16-place-1
      - f5a53f0, settings of dbd36fb on 668 x 4,339
      - derivative, detailed placement on the outline estimated from the plan, 77 spare clusters
@@ -570,3 +570,58 @@ without the 9,432 um² of macros.
      - 78,343 / 77,674
      - 13,230 / 13,275
      - :doc:`2026-12-25-q16-first-layout`
+   * - q16-t1
+     - dbd36fb (layout of q16-trial-1)
+     - derivative, first final layout, ECO on the layout's own extraction; sign-off ``--only timing,layout`` 14 passed, decks (q16-decks-1) passed; ECO's ten worst FF hold 2.24 ps from sign-off's
+     - +5.6
+     - 0
+     - +5.9
+     - n/a
+     - 0
+     - 82,678
+     - 14,090.7
+     - :doc:`2026-12-25-q16-closure`
+   * - q16-t2
+     - fbffb85
+     - derivative, ECO rounds on sign-off's extraction; sign-off ``--only slack,electrical`` passed; ECO's ten worst FF hold within 0.04 ps in ``func``, 1.41 ps in ``shift``
+     - +5.6
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 82,716
+     - 14,094.9
+     - :doc:`2026-12-25-q16-closure`
+   * - q16-so-1
+     - fbffb85 layout, 78abc44 views
+     - derivative, ``make signoff SIGNOFF_SET=q16 SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 30 passed, every project script passed, 65 min; figures recorded in 0ea4cdf
+     - +5.6
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 82,716
+     - 14,094.9
+     - :doc:`2026-12-25-q16-closure`
+   * - sram-init-15
+     - 0af27d6 (fixes), fbffb85 (derivative)
+     - ``make eco-sram-init``, ``eco-sram-init-1250`` and ``sram-init-q16`` on the final netlists: 4 of 4 runs each, 24 to 26 min each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-25-q16-closure`
+   * - fixcheck-1
+     - 0af27d6
+     - ``make eco-fix-fails`` and ``-1250``: 13 of 13 cases each; both fixes rebuilt with unchanged DEFs, their views written again with the new header
+     - as signoff-13
+     - 0
+     - as signoff-13
+     - n/a
+     - n/a
+     - 78,343 / 77,674
+     - 13,230 / 13,275
+     - :doc:`2026-12-25-q16-closure`
