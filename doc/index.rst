@@ -14,3 +14,4 @@ receive ring in the L2 of the pinned core. It is a flat ASAP7 block at 1.0625 GH
    protocol_models
    design_review
    integration
+   releases

@@ -180,6 +180,42 @@ netlist                        time          result
 ``loggia_mdi_q16``             25 min 32 s   4 of 4 runs passed, 9 sweeps each
 =============================  ============  ======================================
 
+Release run
+-----------
+
+rel15-q16-1 ran ``make signoff SIGNOFF_SET=q16 SIGNOFF_FLAGS=--release`` in a fresh
+clone of 0ea4cdf placed beside the project, so that the lock was compared, with
+``tb/pending`` empty. It rebuilt the layout from synthesis to the same final DEF
+(``754ca19e...``), and every check passed but ``faults``, which stopped when the disk
+filled while the sign-off command copied the project for a planted fault (``OSError:
+[Errno 28] No space left on device``)::
+
+  ERROR faults       0 of 1 items passed, 33 s
+  SIGNOFF FAIL loggia_mdi_q16 (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The scratch folders of earlier runs were deleted (64 GB free), and rel15-q16-2 ran the
+same command in the same clone. It took 62 min 31 s and exited 0::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 2 s
+  PASS  slack        39 of 39 items passed, 1009 s
+  PASS  drc          3 of 3 items passed, 1255 s
+  PASS  gatesim      24 of 24 items passed, 1281 s
+  PASS  ir           2 of 2 items passed, 2063 s
+  PASS  clocks       16 of 16 items passed, 2545 s
+  PASS  faults       2 of 2 items passed, 1128 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS loggia_mdi_q16: 31 passed; not applicable: frozen, antenna, levels
+  loggia_mdi_q16 passed the sign-off command and every script
+
+Its figures equal those of q16-so-1. The bases and fixes were not signed off at this
+commit in this step: ``make signoff SIGNOFF_SET="bases fixes" SIGNOFF_FLAGS=--release``
+takes about four hours and needs some 40 GB of free disk.
+
+``make ci`` in a fresh clone of 0ea4cdf with an empty ``HOME`` (``bash .ci/run``, run
+ci-15), beside rel15-q16-1, passed 14 steps with none failed in 15 min 4 s, and its
+derivative's stitched DEF equals the local one.
+
 Fix checks that stopped on Tcl errors
 -------------------------------------
 
@@ -205,5 +241,6 @@ Not run or not met
 - The ECO's ``shift`` hold figures at three scan-chain heads differ from sign-off's by up
   to 1.41 ps (see above); ``make eco-hold-q16`` fails on them.
 - ``make sram-init-fails`` was not run on the new netlists.
+- The bases and fixes were not signed off at 0ea4cdf.
 - The design-rule deck ran on 100 of the die's 500 windows.
 - Power, IR drop and every path through an SRAM are estimates, as in every release.

@@ -625,3 +625,36 @@ without the 9,432 um² of macros.
      - 78,343 / 77,674
      - 13,230 / 13,275
      - :doc:`2026-12-25-q16-closure`
+   * - rel15-q16-1
+     - 0ea4cdf
+     - fresh clone, ``make signoff SIGNOFF_SET=q16 SIGNOFF_FLAGS=--release``: SIGNOFF FAIL, 30 passed, ``faults`` stopped on a full disk
+     - +5.6
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 82,716
+     - 14,094.9
+     - :doc:`2026-12-25-q16-closure`
+   * - rel15-q16-2
+     - 0ea4cdf
+     - the same clone and command after the disk was cleared: SIGNOFF PASS, 31 passed, every project script passed, 62 min 31 s; release 1.5 for the derivative
+     - +5.6
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - 82,716
+     - 14,094.9
+     - :doc:`2026-12-25-q16-closure`
+   * - ci-15
+     - 0ea4cdf
+     - fresh clone, empty ``HOME``, ``bash .ci/run``: 14 steps passed, 0 failed, 15 min 4 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-25-q16-closure`
