@@ -171,7 +171,7 @@ VIEWS := views
 VIEW := $(CONFIG)
 VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk tools/layout_options.tcl ':!flow/global_route.tcl' \
   $(if $(FIX_LAYOUT),eco ':!eco/*/tb.patch' ':!eco/*/model.patch' ':!eco/eco.mk',':!flow/spare_*') ':!flow/layout_image.py' \
-  $(if $(filter $(Q16),$(GRADE)),eco/eco1/rtl.patch $(Q16)/rtl.patch $(Q16)/q16.mk) \
+  $(if $(filter $(Q16),$(GRADE)),$(Q16)/rtl.patch $(Q16)/q16.mk) \
   $(foreach grade,$(filter-out $(GRADE),$(GRADES) $(DERIVATIVES)),':!*_$(grade).*')
 VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
 VIEW_CHANGES = $(if $(shell git status --porcelain -- $(VIEW_SOURCES) 2> /dev/null), with uncommitted changes)

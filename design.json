@@ -81,7 +81,8 @@
    "+test=errors",
    "+test=config",
    "+test=resets",
-   "+test=lanes"
+   "+test=lanes",
+   "+test=drop_flag"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1,14 +1,12 @@
 # Derivative with 16 queues
 
 # The derivative's RTL, testbench and model are patched copies in
-# build/q16/src: release 1.3's sources with the patches of fix eco1, then
-# the derivative's own. GRADE=q16, or TARGET-q16, builds it in folders and
-# views of its own.
+# build/q16/src. GRADE=q16, or TARGET-q16, builds it in folders and views
+# of its own.
 Q16 := q16
 Q16_BUILD := build/$(Q16)
 Q16_SRC := $(Q16_BUILD)/src
-Q16_PATCHES := $(wildcard eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/model.patch) \
-  $(wildcard $(Q16)/rtl.patch $(Q16)/tb.patch $(Q16)/model.patch)
+Q16_PATCHES := $(wildcard $(Q16)/rtl.patch $(Q16)/tb.patch $(Q16)/model.patch)
 Q16_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 Q16_RTL_FILES := $(addprefix $(Q16_SRC)/,rtl/mdi_pkg.sv $(filter-out rtl/mdi_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 

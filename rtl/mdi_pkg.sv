@@ -58,7 +58,7 @@ package mdi_pkg;
   localparam logic [15:0] REG_SESSION_BASE0 = 16'h0014;
   localparam logic [15:0] REG_SESSION_BASE1 = 16'h0018;
   localparam logic [15:0] REG_SCRATCH = 16'h001C;
-  localparam logic [31:0] BLOCK_ID = 32'h4D44_4901;
+  localparam logic [31:0] BLOCK_ID = 32'h4D44_4902;
 
   localparam logic [15:0] ARBITER_BASE = 16'h0100;
   localparam logic [15:0] FILTER_BASE = 16'h0200;
