@@ -76,10 +76,6 @@ $(FLOW_BUILD)/$(or $(3),$(1)).odb: $(FLOW_BUILD)/$(1).inputs | $(LOGS)
 	@! grep -E $(LAYOUT_ERRORS) $(LOGS)/$(1).log
 endef
 
-# The flow's own stages, which a metal-only fix's views and checks
-# (FIX_LAYOUT) leave to eco/eco.mk
-ifeq ($(FIX_LAYOUT),)
-
 # Synthesis
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc,$(SYNTH) $(RTL_FILES) period $(CORE_CLK_PERIOD)))
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs | $(LOGS)
@@ -134,8 +130,6 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds_merge.py | $(LOGS)
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds.log; echo "gds failed, see $(LOGS)/gds.log"; exit 1; }
 
-endif
-
 # Layout picture for the README, generated and committed: the placed
 # cells of the final DEF shaded by unit, one picture a grade. KLayout
 # runs with -z, because it crashes on drawing text under -zz.
@@ -170,7 +164,7 @@ HANDOFF := build/handoff$(GRADE_SUFFIX)
 VIEWS := views
 VIEW := $(CONFIG)
 VIEW_SOURCES := rtl constraints flow scripts/view_ports.tcl tools/synth.tcl tools/tools.mk tools/layout_options.tcl ':!flow/global_route.tcl' \
-  $(if $(FIX_LAYOUT),eco ':!eco/*/tb.patch' ':!eco/*/model.patch' ':!eco/eco.mk',':!flow/spare_*') ':!flow/layout_image.py' \
+  ':!flow/spare_*' ':!flow/layout_image.py' \
   $(if $(filter $(Q16),$(GRADE)),$(Q16)/rtl.patch $(Q16)/q16.mk) \
   $(foreach grade,$(filter-out $(GRADE),$(GRADES) $(DERIVATIVES)),':!*_$(grade).*')
 VIEW_COMMIT = $(or $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_SOURCES) 2> /dev/null),unknown)
@@ -333,31 +327,27 @@ signoff-one: $(FLOW_BUILD)/final.gds handoff
 signoff-run: $(FLOW_BUILD)/final.gds handoff
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 
-# Sign-off of every configuration: release 1.3's layouts of both grades
-# (set bases), the fix of each (fixes) and the derivative (q16). The
+# Sign-off of every configuration: both grades (set bases) and the
+# derivative (q16). The
 # layouts are built side by side, with at most two layout runs at once,
 # and a log is printed when its run ends. The whole sign-off runs then
 # follow one at a time, because each takes up to 30 GB, and each runs even
 # when one before it failed. A layout that failed is tried again by its
 # sign-off, which then fails. SIGNOFF_SET chooses the sets.
-SIGNOFF_SET ?= bases fixes q16
-SIGNOFF_LAYOUTS := $(if $(filter bases fixes,$(SIGNOFF_SET)),handoff $(addprefix handoff-,$(GRADES))) \
+SIGNOFF_SET ?= bases q16
+SIGNOFF_LAYOUTS := $(if $(filter bases,$(SIGNOFF_SET)),handoff $(addprefix handoff-,$(GRADES))) \
   $(if $(filter q16,$(SIGNOFF_SET)),handoff-$(Q16))
 signoff:
 	@$(if $(GRADE),echo "make signoff covers every configuration; make signoff-one-$(GRADE) signs off one"; exit 1)
-	@$(if $(filter-out bases fixes q16,$(SIGNOFF_SET)),echo "SIGNOFF_SET takes any of: bases fixes q16"; exit 1)
+	@$(if $(filter-out bases q16,$(SIGNOFF_SET)),echo "SIGNOFF_SET takes any of: bases q16"; exit 1)
 	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= $(SIGNOFF_LAYOUTS) \
 	  || echo "a layout failed"
-	@$(if $(filter fixes,$(SIGNOFF_SET)),$(MAKE) --no-print-directory GRADE= eco-sources && \
-	  $(MAKE) --no-print-directory -k -j 2 --output-sync=recurse GRADE= \
-	  eco-handoff $(addprefix eco-handoff-,$(GRADES)) || echo "a fix failed")
 	@passed=0; failed=0; verdicts=""; \
 	for set in $(SIGNOFF_SET); do \
 	  grades='"" $(GRADES)'; [ $$set = q16 ] && grades=$(Q16); \
 	  for grade in $$grades; do \
 	    grade=$${grade#\"\"}; \
 	    config=$(DESIGN)$${grade:+_$$grade}; step=signoff-one; \
-	    if [ $$set = fixes ]; then config=$${config}_$(ECO); step=eco-signoff-one; fi; \
 	    if $(MAKE) --no-print-directory GRADE=$$grade $$step; then \
 	      passed=$$((passed + 1)); verdicts="$$verdicts $$config:passed"; \
 	    else \
@@ -655,10 +645,7 @@ equiv-fails: $(FLOW_BUILD)/$(CI_STAGE).odb
 	@grep '^changed' $(EQUIV_BUILD)/gate_swap/write_netlist.log
 	@$(EQUIV_CHECK) $(EQUIV_BUILD)/gate_swap/$(CI_STAGE).v $(EQUIV_BUILD)/gate_swap different
 
-SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck $(if $(FIX_LAYOUT),fix-equiv)
-
-# Metal-only fixes
-include eco/eco.mk
+SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck
 
 # Continuous integration
 # The function checks on the sources, then for release 1.1, the 1.25 GHz
@@ -668,10 +655,10 @@ include eco/eco.mk
 # Two steps of one configuration never share a group, because both would
 # write the same stage stamps at once. Each step runs even when one
 # before it failed; the last line counts them.
-CI_STEPS := ci-function+ci-grade+ci-eco+ci-q16 ci-flow+ci-flow-1250+ci-flow-q16 equiv+detail-place-1250+equiv-q16 \
+CI_STEPS := ci-function+ci-grade+ci-q16 ci-flow+ci-flow-1250+ci-flow-q16 equiv+detail-place-1250+equiv-q16 \
   equiv-1250 signoff-early+signoff-early-1250+signoff-early-q16
 
-.PHONY: ci ci-function ci-grade ci-eco ci-q16 model
+.PHONY: ci ci-function ci-grade ci-q16 model
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
@@ -682,18 +669,6 @@ ci-function:
 # The 1.25 GHz grade's configuration, design description and testbench
 ci-grade:
 	signoff run signoff/$(DESIGN)_1250.toml --only lock,design,bench --out build/signoff/ci_grade_1250
-
-# The fix's configurations of both grades on the patched copies, side by
-# side, each log printed when both have ended
-ci-eco: eco-sources
-	@mkdir -p build/signoff
-	@signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench --out build/signoff/ci_$(ECO) \
-	  > build/signoff/ci_$(ECO).log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN)_1250_$(ECO).toml --only lock,design,bench --out build/signoff/ci_1250_$(ECO) \
-	  > build/signoff/ci_1250_$(ECO).log 2>&1 & second=$$!; \
-	wait $$first; status=$$?; wait $$second; status=$$((status + $$?)); \
-	cat build/signoff/ci_$(ECO).log build/signoff/ci_1250_$(ECO).log; \
-	[ $$status -eq 0 ]
 
 # The derivative's configuration, design description and testbench on
 # its patched copies
