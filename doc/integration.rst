@@ -470,8 +470,9 @@ To shift, drive ``test_mode`` and ``scan_en`` high and clock ``scan_clk`` at 100
 rate at which shift mode was timed. The scan ports have 4.0 ns of input and output budget
 against ``scan_clk`` in shift mode. Hold the three resets high while you shift, because
 in test mode the reset synchronizers are bypassed and the reset ports reach the flops
-directly. After a test, assert ``core_rst_n`` before functional use, since the SRAMs hold
-random data after scan and the core reset starts the sweep that clears them.
+directly. After a test, assert all three resets before functional use, since the SRAMs
+hold random data and the configuration logic holds the last pattern. The core reset
+starts the sweep that clears the SRAMs.
 
 In functional use hold ``test_mode`` and ``scan_en`` low. No scan input then reaches any
 state, which the equivalence check of the stitched netlist against the RTL shows. The

@@ -226,7 +226,7 @@ Packet format
 -------------
 
 A frame is accepted when it is a UDP multicast packet in this format. Multi-byte header
-fields are big-endian. Offsets are for a frame without a VLAN tag; a tag adds 4 to every
+fields, and each message's length and instrument ID, are big-endian. Offsets are for a frame without a VLAN tag; a tag adds 4 to every
 offset from the IPv4 header on.
 
 .. list-table::
@@ -313,6 +313,21 @@ What happens to a frame is decided in this order.
      - see `Frame errors`_
      - frame errors, and for an abort also aborted frames
 
+After a malformed message the lane stops following the payload. A ``tlast`` before the
+payload's end is then no frame error, and the packet commits, while ``tuser`` and parity
+errors still count as frame errors and revoke it. A frame that ends in the beat of a
+failing length prefix counts only as a frame error.
+
+An error (``tuser``, or a ``tdata`` or ``tstamp`` parity error) found in or before the beat
+whose check fails counts the frame only as a frame error. One found later counts beside
+that outcome. A copy that the arbiter drops still counts ``tuser`` and parity errors as
+frame errors. Whether it counts a truncation or a malformed message that the lane meets
+before the verdict arrives is free.
+
+A frame is judged with ``SESSION_BASE`` as it stands when the beat that holds its session
+is read. For a write that the slave takes less than 4 core cycles before that read, either
+base is free.
+
 A check is made only when every byte that it reads has arrived, so a frame that ends
 early is never judged on bytes beyond its last ``tkeep`` byte. A frame that ends before
 its UDP header (a frame of 34 bytes or fewer, or 38 with a VLAN tag) is ignored. A frame
@@ -345,9 +360,12 @@ The lane counts as received every frame that starts while it is enabled. A malfo
 message is looked up only if its lookup went out before the length check failed, which
 happens when its ID arrived after the FIFO had run empty. Each malformed packet therefore
 adds at most one filter lookup that gives no line, and none when its beats arrived behind
-traffic. A message that runs past the UDP payload fails its check in the beat after the
-one that completes its length prefix. If it starts at byte 3 to 6 of a beat, its ID is
-complete only in that later beat, so it is never looked up.
+traffic. A message that starts with fewer than 12 bytes of UDP payload left fails in the
+beat that holds its start, from its position and the UDP length, even when the frame ends
+in that beat before its length prefix, so a frame cut there counts as malformed as well as
+truncated. Any other message that runs past the UDP payload fails its check in the beat
+after the one that completes its length prefix. If it starts at byte 3 to 6 of a beat,
+its ID is complete only in that later beat, so it is never looked up.
 
 While ``CONTROL.enable`` is 0, or while the clear sweep after a core reset runs
 (``STATUS.sweep_done`` is 0), each lane discards whole frames and counts their beats
@@ -514,6 +532,8 @@ Rings
 
 Each queue has a ring of ``RING_SIZE`` lines at line address ``RING_BASE``. A line for
 queue q goes to ``RING_BASE + RING_TAIL``, after which the tail advances modulo the size.
+``RING_TAIL`` advances when the injector sends a line toward the stash port, so while
+``stash_ready`` is low it can count up to two lines that have not been transferred yet.
 The host consumes lines from ``RING_HEAD`` on and writes the new head when it has read
 them. A ring is full when ``(tail + 1) mod size = head``, so it holds at most size - 1
 lines. The head you write must be below the size.
@@ -1080,7 +1100,9 @@ cleared only by ``core_rst_n``.
        buffers are still delivered (see below)
      - the other units, the tables, the rings and the configuration are kept
    * - ``cfg_rst_n``
-     - the configuration registers, which return to 0, so ``CONTROL.enable`` is 0
+     - the configuration registers, which return to 0, so ``CONTROL.enable`` is 0. An
+       AXI4-Lite access that the slave has taken is lost and never answered, so reset the
+       master with ``cfg_rst_n``. One that it has not taken is taken after the release.
      - lanes finish their current frame and then discard frames; tables, rings and
        counters are kept, and lines already accepted still reach the stash port
 
@@ -1118,7 +1140,9 @@ No port accepts a transfer while the logic behind it is in reset:
 - A receive port has no ready, so beats that arrive while its lane is in reset are lost.
   After a lane reset the lane cannot tell whether a beat starts a frame, so it discards
   beats up to and including the next ``tlast``, loses that frame and receives normally
-  from the following frame on.
+  from the following frame on. A ``tlast`` that the port takes within three ``mac_clk``
+  edges after ``mac_rst_n`` rises can still fall in the reset, and the lane then loses the
+  next frame instead.
 
 A lane also loses a frame when one of its beats finds the input FIFO full, or when its
 first beat finds the timestamp FIFO full. It then discards the rest of that frame. Until

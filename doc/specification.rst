@@ -201,10 +201,9 @@ The FIFO holds 16 beats, not the plan's 8. Under an overload of all four lanes t
 gives each lane an equal share, so all four FIFOs fill together. With 8 beats they
 overflowed within a few cycles of each other, the discards took the next frames' headers,
 and the filter stood idle while every lane discarded and waited for a verdict at once.
-With 16 beats and lookups only for messages sure to complete, the saturation run held one
-message every two cycles (run record "Saturation: filter slots left idle under
-overload"). That figure was measured with the lanes served in plain round-robin order.
-The shares are equal only while all four lanes ask, because the lanes are now served pair
+Beyond the rated load of two unique feeds no throughput is promised. The saturation run,
+with packets of 5 or 6 messages, holds one message every two cycles, and with long
+packets every frame can be lost. The shares are equal only while all four lanes ask, because the lanes are now served pair
 first (see `Throughput`_). When rx0, rx2 and rx3 ask, for example, rx0 gets half of the
 lookups and rx2 and rx3 a quarter each.
 
