@@ -90,7 +90,11 @@ built = "build/handoff/loggia_mdi_slow.lib"
 committed = "views/loggia_mdi_fast.lib"
 built = "build/handoff/loggia_mdi_fast.lib"
 
-# Planted faults
+# Planted faults: the lane reset and the staging drop flag
 [[fault]]
 patch = "tests/cases/lane_holds_lines_after_mac_reset.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/stage_clear_beats_drop.patch"
+fails = "bench:run/test=drop_flag"
