@@ -414,16 +414,41 @@ The arbiter remembers, for each lane, the packet that it passed until the lane r
 that packet's end, or until a lane reset revokes it (see `Resets`_). Two kinds of pass
 are provisional and leave the entry unchanged at the header: the first packet on an
 entry that is not valid, and a jump of 24 or more (a far jump). A clean end (commit) of
-a provisional pass reads the entry as it stands then and applies the packet to it: an
-entry that is not valid becomes valid with expected = sequence + 1, window 0, gap 0 and
-this feed; a sequence 0 to 23 ahead advances as in the table; 24 or more ahead sets
-expected = sequence + 1, the 23 sequences below it missing and the gap flag; a sequence
-up to 24 behind clears its window bit; one further behind changes nothing. Commits
-therefore apply in the order they arrive, from the current entry. A frame error (revoke)
-of a provisional pass changes nothing. A revoke of any other pass marks the packet's
-sequence missing again if it lies in the window and sets the gap flag, so the other
-feed's copy can still pass. A corrupted sequence number, first packet included,
-therefore never moves the entry. The arbiter counts revokes, and commits that apply a
+a provisional pass reads the entry as it stands then and applies the packet to it, as
+follows. Commits therefore apply in the order they arrive, from the current entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - provisional commit
+     - entry afterwards
+   * - entry not valid, and the other lane of the pair holds an open provisional pass on
+       the channel k = 1 to 23 behind
+     - valid, expected = sequence + 1, this feed, window bits 1 to k set (the other
+       lane's sequence and every one between), gap flag set if k >= 2
+   * - entry not valid, and that pass lies 24 or more behind
+     - valid, expected = sequence + 1, this feed, the 23 sequences below it missing, gap
+       flag set
+   * - entry not valid otherwise
+     - valid, expected = sequence + 1, this feed, window 0, gap 0
+   * - 0 to 23 ahead
+     - advanced as in the table above
+   * - 24 or more ahead
+     - expected = sequence + 1, the 23 sequences below it missing, gap flag set
+   * - up to 24 behind
+     - its window bit cleared
+   * - further behind
+     - unchanged
+
+A frame error (revoke) of a pass marks the packet's sequence missing again if it lies
+in the window of a valid entry, and sets the gap flag, so the other feed's copy can
+still pass. A revoke of a pass that is not provisional sets the gap flag also when the
+sequence lies outside the window. A revoke of a provisional pass changes nothing else.
+A corrupted sequence number, first packet included, therefore never moves the expected
+sequence. While such a packet is open as the first on its channel, the other lane's
+commit that makes the entry valid treats it as a real packet, so it can mark sequences
+missing and set the gap flag. The arbiter counts revokes, and commits that apply a
 jump of 24 or more. A revoke or provisional commit that finds a parity error in the
 entry rewrites it as not valid and counts a parity error.
 
@@ -1167,6 +1192,12 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - The next request that the arbiter can accept is two cycles behind the first.
        Requests take effect in the order in which the arbiter accepts them, and the
        second sees the entry as the first left it.
+   * - The commit that makes an entry valid against a provisional pass of the other feed
+       on the same channel that is still open
+     - The commit marks the open packet's sequence and every sequence between missing,
+       as far as the window reaches (see `Feed arbitration`_). A clean end of the open
+       packet then clears its own bit, and the sequences between pass as fills. A revoke
+       while its sequence is in the window leaves the bit set and sets the gap flag.
    * - A far jump's commit against a packet of the other feed on the same channel
      - The commit rewrites the entry without reading it, so it undoes what the other
        packet did to the entry while the far jump was open.

@@ -247,6 +247,12 @@ The first packet on an invalid entry is provisional too, and a provisional commi
 from the entry as read through the pipeline, so the RTL follows decisions D2, D4 and D5 of
 :doc:`protocol_models` (commit aebccb7).
 
+A commit that makes an entry valid also marks the other lane's open provisional packet
+behind it, and every sequence between, missing (decision D14). The distance between the
+two sequences is computed in the read stage from the open packet registers, beside the
+entry read, and registered with the entry. The compare-update then only selects the new
+window and gap flag from those registers.
+
 After every core reset, the SRAMs hold random data (also after power-up and scan), so a
 sweep writes an all-zero entry into all 256 addresses of the nine ``sram_256x64`` in
 parallel, one address a cycle. The lanes discard frames until it ends, and

@@ -39,9 +39,11 @@ $(BUILD)/%.log: $(BUILD)/%
 MUTANT_feed_messages_shadow := -e 's/return context\[owner\].open & context\[owner\].sequence = sequence;/return context[owner].open \& !context[owner].provisional \& context[owner].sequence = sequence;/' \
   -e 's/if context\[1 - requester\].open & context\[1 - requester\].index = index then/if context[1 - requester].open \& !context[1 - requester].provisional \& context[1 - requester].index = index then/'
 MUTANT_feed_messages_commit := -e 's/^    queue\[f\].count > 0$$/    queue[f].count > 0 \& queue[f].slot[0].kind = LOOKUP/'
+MUTANT_feed_messages_first := -e 's/entry.missing\[i\] := i >= 1 & i <= behind;/entry.missing[i] := false;/' \
+  -e 's/entry.gap := behind >= 2;/entry.gap := false;/'
 MUTANT_arbiter_pipeline_forwarding := -e 's/if writeback.request.valid & writeback.request.channel = register.request.channel then/if false then/'
 MUTANT_arbiter_pipeline_bypass := -e 's/if writeback.request.valid & writeback.request.channel = read.request.channel then/if false then/'
-MUTANTS := feed_messages_shadow feed_messages_commit arbiter_pipeline_forwarding arbiter_pipeline_bypass
+MUTANTS := feed_messages_shadow feed_messages_commit feed_messages_first arbiter_pipeline_forwarding arbiter_pipeline_bypass
 
 mutants: tools | $(BUILD)
 	@mkdir -p $(BUILD)/mutants
@@ -51,6 +53,7 @@ mutants: tools | $(BUILD)
 	  case $$name in \
 	    feed_messages_shadow) sed $(MUTANT_feed_messages_shadow) $$source ;; \
 	    feed_messages_commit) sed $(MUTANT_feed_messages_commit) $$source ;; \
+	    feed_messages_first) sed $(MUTANT_feed_messages_first) $$source ;; \
 	    arbiter_pipeline_forwarding) sed $(MUTANT_arbiter_pipeline_forwarding) $$source ;; \
 	    arbiter_pipeline_bypass) sed $(MUTANT_arbiter_pipeline_bypass) $$source ;; \
 	  esac > $(BUILD)/mutants/$$name.m; \

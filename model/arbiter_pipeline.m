@@ -233,11 +233,26 @@ begin
       if !entry.valid then
         entry.valid := true;
         entry.expected := Increment(work.sequence);
-        for i: Slot do
-          entry.missing[i] := false;
-        end;
         entry.feed := work.lane;
-        entry.gap := false;
+
+        -- mark the other lane's open pass behind this one and every sequence between
+        for other: Feed do
+          if other != work.lane then
+            partner := other;
+          end;
+        end;
+        behind := 0;
+        if context[partner].open & context[partner].provisional
+           & context[partner].channel = work.channel then
+          behind := Ahead(work.sequence, context[partner].sequence);
+          if behind >= HALF then
+            behind := 0;
+          end;
+        end;
+        for i: Slot do
+          entry.missing[i] := i >= 1 & i <= behind;
+        end;
+        entry.gap := behind >= 2;
       else
         ahead := Ahead(work.sequence, entry.expected);
         if ahead < HALF then
@@ -256,12 +271,14 @@ begin
   case REVOKE:
     assert context[work.lane].open & context[work.lane].channel = work.channel
       & context[work.lane].sequence = work.sequence "revoke without an open winning frame";
-    if !context[work.lane].provisional & entry.valid then
+    if entry.valid then
       behind := Ahead(entry.expected, work.sequence);
       if behind >= 1 & behind <= WINDOW then
         entry.missing[behind - 1] := true;
+        entry.gap := true;
+      elsif !context[work.lane].provisional then
+        entry.gap := true;
       end;
-      entry.gap := true;
     end;
     Close(context, work.lane);
 

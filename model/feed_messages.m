@@ -176,16 +176,27 @@ procedure Commit(requester: Feed; sequence: Wire);
 var
   ahead: Wire;
   behind: Wire;
+  partner: Feed;
 begin
   if context[requester].provisional then
     if !entry.valid then
       entry.valid := true;
       entry.expected := Increment(sequence);
-      for i: Slot do
-        entry.missing[i] := false;
-      end;
       entry.feed := requester;
-      entry.gap := false;
+
+      -- mark the other lane's open pass behind this one and every sequence between
+      partner := 1 - requester;
+      behind := 0;
+      if context[partner].open & context[partner].provisional then
+        behind := Ahead(sequence, context[partner].sequence);
+        if behind >= HALF then
+          behind := 0;
+        end;
+      end;
+      for i: Slot do
+        entry.missing[i] := i >= 1 & i <= behind;
+      end;
+      entry.gap := behind >= 2;
     else
       ahead := Ahead(sequence, entry.expected);
       if ahead < HALF then
@@ -206,12 +217,14 @@ procedure Revoke(requester: Feed; sequence: Wire);
 var
   behind: Wire;
 begin
-  if !context[requester].provisional & entry.valid then
+  if entry.valid then
     behind := Ahead(entry.expected, sequence);
     if behind >= 1 & behind <= WINDOW then
       entry.missing[behind - 1] := true;
+      entry.gap := true;
+    elsif !context[requester].provisional then
+      entry.gap := true;
     end;
-    entry.gap := true;
   end;
   Close(requester);
 end;
@@ -243,12 +256,24 @@ begin
 end;
 
 procedure Apply(index: Index; owner: Feed);
+var
+  partner: Feed;
 begin
   if !started then
     started := true;
     first := index;
     highest := index;
     gapRaised := false;
+    partner := 1 - owner;
+    if context[partner].open & context[partner].index < index then
+      first := context[partner].index;
+      for x: Index do
+        if x >= first & x < index then
+          missing[x] := SKIPPED;
+        end;
+      end;
+      gapRaised := index > first + 1;
+    end;
   elsif index > highest then
     for x: Index do
       if x > highest & x < index then
@@ -426,6 +451,8 @@ ruleset f: Feed do
       assert !delivered[index] "second clean copy of a sequence";
       provisional := context[f].provisional;
       cover "far jump committed" provisional & started & index > highest + 1;
+      cover "first commit marks the other lane's open pass"
+        provisional & !started & context[1 - f].open & context[1 - f].index < index;
       Commit(f, message.sequence);
       delivered[index] := true;
       if provisional then
@@ -439,7 +466,7 @@ ruleset f: Feed do
       cover "far jump revoked" provisional & started;
       Revoke(f, message.sequence);
       active[index] := false;
-      if !provisional then
+      if !provisional | (started & index >= first & index <= highest & index + WINDOW > highest) then
         missing[index] := REVOKED;
         gapRaised := true;
       end;
@@ -477,7 +504,8 @@ invariant "winning feed"
 invariant "every undelivered sequence raised the gap"
   Quiet() & started ->
   forall x: Index do
-    (x >= first & x <= highest & !delivered[x]) -> (missing[x] != PRESENT & entry.gap)
+    (x <= highest & !delivered[x] & exists y: Index do y < x & delivered[y] end)
+    -> (missing[x] != PRESENT & entry.gap & (highest - x < WINDOW -> entry.missing[highest - x]))
   end;
 
 -- deadlock

@@ -783,10 +783,26 @@ package mdi_model;
           counters[ARBITER_PARITY]++;
           parity_flag = 1'b1;
         end else if (!entry.valid) begin
+          int partner;
+          logic [31:0] distance;
           entry = '0;
           entry.expected = sequence_number + 1;
           entry.feed = 1'(lane);
           entry.valid = 1'b1;
+
+          // mark the partner's open provisional pass behind this one and every sequence between
+          partner = lane ^ 1;
+          distance = sequence_number - open_sequence[partner];
+          if (open_valid[partner] && open_provisional[partner] && open_channel[partner] == open_channel[lane]
+              && !distance[31] && distance != 0) begin
+            if (distance < WINDOW_BITS) begin
+              entry.window = ((24'd1 << distance) - 24'd1) << 1;
+              entry.gap = distance >= 2;
+            end else begin
+              entry.window = FAR_JUMP_WINDOW;
+              entry.gap = 1'b1;
+            end
+          end
         end else if (difference >= 0 && difference < WINDOW_BITS) begin
           entry = advanced(entry, lane, sequence_number, difference);
         end else if (difference >= WINDOW_BITS) begin
@@ -804,10 +820,20 @@ package mdi_model;
       open_provisional[lane] = 1'b0;
     endfunction
 
-    // frame error on a passed packet: a provisional one changes nothing
+    // frame error on a passed packet: a provisional one changes only a valid entry whose window holds it
     function void revoke(input int lane);
       if (open_valid[lane]) begin
-        if (!open_provisional[lane]) begin
+        if (open_provisional[lane]) begin
+          channel_state_t entry;
+          logic [31:0] behind;
+          entry = entries[open_channel[lane]];
+          behind = entry.expected - 1 - open_sequence[lane];
+          if (!entry.parity_bad && entry.valid && behind < WINDOW_BITS) begin
+            entry.window[behind[4:0]] = 1'b1;
+            entry.gap = 1'b1;
+            entries[open_channel[lane]] = entry;
+          end
+        end else begin
           channel_state_t entry;
           logic [31:0] behind;
           entry = entries[open_channel[lane]];

@@ -224,10 +224,10 @@ module line_arbiter
   assign request_accept = lane_grant || table_grant;
   assign request_channel = table_grant ? table_address : lane_channel[pick_lane];
 
-  // read the entry, except for a commit or revoke that leaves it alone
+  // read the entry, except for a commit that leaves it alone
   assign request_provisional = open_provisional[pick_lane];
-  assign request_reads = request_check || (request_commit && request_provisional)
-                         || (request_revoke && !request_provisional) || request_table_read;
+  assign request_reads = request_check || (request_commit && request_provisional) || request_revoke
+                         || request_table_read;
 
   // table macro, written by the sweep and the write-back, read at acceptance
   logic table_enable;
@@ -330,6 +330,17 @@ module line_arbiter
   assign shadowed = open_valid[partner_lane] && open_channel[partner_lane] == read_channel
                     && open_sequence[partner_lane] == read_sequence;
 
+  // measure how far the partner's open provisional pass lies behind, for a commit that makes the entry valid
+  logic [31:0] partner_distance;
+  logic partner_behind;
+  logic partner_near;
+
+  assign partner_distance = read_sequence - open_sequence[partner_lane];
+  assign partner_behind = open_valid[partner_lane] && open_provisional[partner_lane]
+                          && open_channel[partner_lane] == read_channel
+                          && !partner_distance[31] && partner_distance != '0;
+  assign partner_near = partner_distance[31:5] == '0 && partner_distance[4:0] <= 5'd23;
+
   // entry stage: registered entry and comparison
   logic entry_check;
   logic entry_commit;
@@ -350,6 +361,9 @@ module line_arbiter
   logic entry_back;
   logic entry_late;
   logic [4:0] entry_shift;
+  logic entry_partner_near;
+  logic entry_partner_far;
+  logic [4:0] entry_partner_distance;
   logic entry_clock;
 
   always_ff @(posedge clock) begin
@@ -390,6 +404,9 @@ module line_arbiter
     entry_back <= difference_back;
     entry_late <= difference_late;
     entry_shift <= difference[4:0];
+    entry_partner_near <= partner_behind && partner_near;
+    entry_partner_far <= partner_behind && !partner_near;
+    entry_partner_distance <= partner_distance[4:0];
   end
 
   // select window bit -d-1, which is ~d for a negative d
@@ -401,6 +418,19 @@ module line_arbiter
       entry_select[position] = entry_back && ~entry_shift == 5'(position);
     end
   end
+
+  // mark the partner's sequence and every one between, as a far jump when it lies 24 or more behind
+  logic [WINDOW_BITS-1:0] partner_window;
+  logic partner_gap;
+
+  always_comb begin
+    partner_window = '0;
+    for (int position = 1; position < WINDOW_BITS; position++) begin
+      partner_window[position] = entry_partner_far || (entry_partner_near && entry_partner_distance >= 5'(position));
+    end
+  end
+
+  assign partner_gap = entry_partner_far || (entry_partner_near && entry_partner_distance[4:1] != '0);
 
   // decide the request
   channel_entry_t entry_fields;
@@ -453,9 +483,10 @@ module line_arbiter
   assign commit_jump = commit_clean && entry_fields.valid && entry_far;
   assign commit_back = commit_clean && entry_fields.valid && entry_back;
 
-  // mark a revoked pass missing, leave the entry alone for a provisional one
+  // mark a revoked pass missing, a provisional one only inside the window of a valid entry
   assign revoke_error = entry_revoke && !entry_provisional && entry_parity_bad;
-  assign revoke_mark = entry_revoke && !entry_provisional && !entry_parity_bad;
+  assign revoke_mark = entry_revoke && !entry_parity_bad
+                       && (!entry_provisional || (entry_fields.valid && entry_back));
 
   // share the advance and the bit clear between lookups and commits
   assign update_advance = (check_clean || commit_clean) && entry_fields.valid && entry_advance;
@@ -480,7 +511,9 @@ module line_arbiter
       store_next = table_data[ENTRY_PROTECTED_BITS-1:0];
     end else if (commit_first) begin
       store_next.expected = entry_next_expected;
+      store_next.window = partner_window;
       store_next.feed = entry_lane[0];
+      store_next.gap = partner_gap;
       store_next.valid = 1'b1;
     end else if (update_advance) begin
       store_next.expected = entry_next_expected;
