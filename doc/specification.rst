@@ -87,6 +87,16 @@ low. Both are needed, because after a core reset the first ``cfg_clk`` edges rel
 synchronized reset before the delayed copy has cleared the output registers. ``cfg_clk``
 keeps running through a configuration reset, because that reset needs its edges.
 
+The core units take the register write strobe only while the same condition enables the
+handshake outputs, seen through two core flops. When both resets are asserted together,
+``cfg_clk`` stops before the configuration logic has cleared its bus registers, and the
+core units leave reset before ``cfg_clk`` restarts, so without this gate they would apply
+the write that the bus still holds. The two flops are there because the configuration
+reset asserts asynchronously, and they clear the gate within the core reset's minimum
+length. A core reset alone leaves the gate open. ``CONTROL.enable`` and the session bases
+need no gate, because after a combined reset the lanes take no frame until the clear
+sweep has ended, long after the configuration reset has cleared them.
+
 Each lane has a reset of its own in each of its two domains, from ``core_rst_n`` and
 ``mac_rst_n`` together, so either port clears both sides of the lane's FIFO and the two
 sides are never reset apart. That reset also clears the parser. The message buffers and

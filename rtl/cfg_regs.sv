@@ -25,6 +25,7 @@ module cfg_regs
   output logic [31:0] axil_rdata,
   output logic [1:0] axil_rresp,
   output logic axil_irq,
+  output logic outputs_enabled,
 
   // register bus toward the core units
   output logic reg_write,
@@ -60,7 +61,6 @@ module cfg_regs
   // Hold the handshake outputs low from the reset assertion on, and until
   // the delayed reset has cleared their registers: after a core reset the
   // first cfg_clk edges release reset_n before those registers are reset.
-  logic outputs_enabled;
   logic awready_register;
   logic wready_register;
   logic arready_register;

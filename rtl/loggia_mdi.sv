@@ -190,6 +190,10 @@ module loggia_mdi
   );
 
   // register bus
+  logic cfg_reg_write;
+  logic cfg_outputs_enabled;
+  logic bus_hold_enabled;
+  logic bus_enabled;
   logic reg_write;
   logic [15:0] reg_address;
   logic [31:0] reg_write_data;
@@ -206,6 +210,18 @@ module loggia_mdi
   logic injector_irq;
   logic block_enable;
   logic [1:0][8:0] session_base;
+
+  // Take the register bus into the core only while the configuration logic
+  // is out of reset, through two core flops because its reset asserts
+  // asynchronously. A combined core and configuration reset stops cfg_clk
+  // before that logic can clear the bus, and the core units leave reset
+  // before cfg_clk restarts.
+  always_ff @(posedge core_clock) begin
+    bus_hold_enabled <= cfg_outputs_enabled;
+    bus_enabled <= bus_hold_enabled;
+  end
+
+  assign reg_write = cfg_reg_write && bus_enabled;
 
   assign reg_read_data = lane_read_data[0] | lane_read_data[1] | lane_read_data[2] | lane_read_data[3] | arbiter_read_data | filter_read_data | stage_read_data | injector_read_data;
 
@@ -578,7 +594,8 @@ module loggia_mdi
     .axil_rdata(axil_rdata),
     .axil_rresp(axil_rresp),
     .axil_irq(axil_irq),
-    .reg_write(reg_write),
+    .outputs_enabled(cfg_outputs_enabled),
+    .reg_write(cfg_reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
     .reg_read_data(reg_read_data),
