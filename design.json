@@ -79,6 +79,8 @@
    "+test=filter",
    "+test=rings",
    "+test=errors",
+   "+test=provisional_start",
+   "+test=error_lines",
    "+test=config",
    "+test=resets",
    "+test=lanes",

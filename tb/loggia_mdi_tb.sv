@@ -936,6 +936,8 @@ module loggia_mdi_tb;
       "filter": run_filter();
       "rings": run_rings();
       "errors": run_errors();
+      "provisional_start": run_provisional_start();
+      "error_lines": run_error_lines();
       "config": run_config();
       "resets": run_resets();
       "lanes": run_lanes();
@@ -2345,6 +2347,379 @@ module loggia_mdi_tb;
       group_finish();
     end
     check_counters("malformed");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // provisional passes on an entry that is not valid
+
+  // message lines of a channel, sequence and lane among the lines taken so far
+  function automatic int lines_of(input logic [7:0] channel, input logic [31:0] sequence_number, input int lane);
+    int count;
+    count = 0;
+    foreach (u_sink.received[i]) begin
+      logic [511:0] line;
+      line = u_sink.received[i].data;
+      if (!is_error_line(line) && line[DESC_CHANNEL_LSB +: 8] == channel &&
+          line[DESC_SEQUENCE_LSB +: 32] == sequence_number && line[DESC_LANE_LSB +: 2] == 2'(lane)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // read a counter apart from the model and compare it with the outcome that the rules give
+  task automatic expect_count(input logic [15:0] address, input int expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value != 32'(expected)) begin
+      fail($sformatf("%s reads %0d, expected %0d", what, value, expected));
+    end
+  endtask
+
+  function automatic logic [15:0] lane_counter_address(input int lane, input int counter);
+    return LANE_BASE + 16'(lane) * LANE_STRIDE + 16'(UNIT_COUNTER0) + 16'(4 * counter);
+  endfunction
+
+  function automatic logic [15:0] arbiter_counter_address(input int counter);
+    return ARBITER_BASE + 16'(UNIT_COUNTER0) + 16'(4 * counter);
+  endfunction
+
+  // Lane 1 sends s with 80 messages and s + 1 right behind it. Lane 0 has lost both and sends
+  // s + 2, whose header reaches the arbiter while s is open. s + 1 has no other copy, so it must
+  // pass as a fill, and after every commit each of the three sequences without a line must be
+  // missing in the window with the gap flag set.
+  task automatic provisional_case(input logic [6:0] session_low, input logic [31:0] first_sequence, input int offset,
+                                  input bit write_zero);
+    logic [7:0] channel;
+    logic [63:0] word;
+    logic [31:0] expected;
+    int counts[3];
+    int sizes[3];
+    int lanes[3];
+    string what;
+    string seen;
+    channel = env.channel_of(0, session_low);
+    what = $sformatf("provisional start, s = %0d, rx0 %0d cycles behind", first_sequence, offset);
+    sizes = '{80, 2, 1};
+    lanes = '{1, 1, 0};
+    if (write_zero) begin
+      channel_write(channel, 64'h0);
+      what = {what, ", entry written as 0"};
+    end
+    clear_counters();
+
+    group_start();
+    void'(env.launch(env.new_packet(1, session_low, first_sequence, sizes[0]), 0));
+    void'(env.launch(env.new_packet(1, session_low, first_sequence + 32'd1, sizes[1]), 0));
+    void'(env.launch(env.new_packet(0, session_low, first_sequence + 32'd2, sizes[2]), offset));
+    settle();
+    foreach (counts[k]) begin
+      counts[k] = lines_of(channel, first_sequence + 32'(k), lanes[k]);
+    end
+    group_finish();
+    read_entry(channel, word);
+
+    // every sequence either reaches the rings whole or stays marked missing
+    expected = first_sequence + 32'd3;
+    seen = "";
+    foreach (counts[k]) begin
+      logic [31:0] sequence_number;
+      logic [31:0] bit_index;
+      bit marked;
+      sequence_number = first_sequence + 32'(k);
+      bit_index = word[31:0] - 32'd1 - sequence_number;
+      marked = word[ENTRY_VALID_BIT] && word[ENTRY_GAP_BIT] && bit_index < 32'd24 &&
+               word[ENTRY_WINDOW_LSB + int'(bit_index[4:0])];
+      seen = {seen, $sformatf(", s + %0d %0d of %0d lines", k, counts[k], sizes[k])};
+      if (counts[k] == 0) begin
+        seen = {seen, marked ? " (marked missing)" : " (lost without a mark)"};
+      end
+      if (counts[k] != 0 && counts[k] != sizes[k]) begin
+        fail($sformatf("%s: sequence s + %0d has %0d of its %0d lines", what, k, counts[k], sizes[k]));
+      end
+      if (counts[k] == 0 && !marked) begin
+        fail($sformatf("%s: sequence s + %0d has no line and is not marked, entry %h (expected %0d, window %h, gap %0d)",
+                       what, k, word, word[31:0], word[ENTRY_WINDOW_LSB +: 24], word[ENTRY_GAP_BIT]));
+      end
+    end
+    $display("provisional_start: %s%s; entry expected %0d, window %h, gap %0d, valid %0d", what, seen, word[31:0],
+             word[ENTRY_WINDOW_LSB +: 24], word[ENTRY_GAP_BIT], word[ENTRY_VALID_BIT]);
+    if (!word[ENTRY_VALID_BIT] || word[31:0] != expected) begin
+      fail($sformatf("%s: entry %h, expected a valid entry expecting %0d", what, word, expected));
+    end
+    if (counts[1] != sizes[1]) begin
+      fail($sformatf("%s: s + 1 has no other copy and did not pass", what));
+    end
+
+    // counters of three passes, s + 1 among them as a fill
+    expect_count(arbiter_counter_address(ARBITER_PASSED), 3, {what, ": arbiter passed"});
+    expect_count(arbiter_counter_address(ARBITER_FILLS), 1, {what, ": arbiter fills"});
+    expect_count(arbiter_counter_address(ARBITER_DUPLICATES), 0, {what, ": arbiter duplicates"});
+    expect_count(arbiter_counter_address(ARBITER_SHADOWED), 0, {what, ": arbiter shadowed"});
+    expect_count(arbiter_counter_address(ARBITER_LATE), 0, {what, ": arbiter late"});
+    expect_count(lane_counter_address(1, LANE_PASSED), 2, {what, ": lane 1 passed"});
+    expect_count(lane_counter_address(1, LANE_DROPPED), 0, {what, ": lane 1 arbiter drops"});
+    expect_count(lane_counter_address(0, LANE_PASSED), 1, {what, ": lane 0 passed"});
+    check_counters(what);
+    channel_check(channel, what);
+  endtask
+
+  task automatic run_provisional_start();
+    int offsets[5] = '{20, 25, 30, 35, 39};
+    reset_all();
+    configure_block(1024, 32);
+    foreach (offsets[k]) begin
+      provisional_case(7'h20 + 7'(k), env.rng.next32(), offsets[k], 1'b0);
+    end
+
+    // sequence wrap between s and s + 1, and an entry written as 0
+    provisional_case(7'h28, 32'hFFFF_FFFF, 28, 1'b0);
+    provisional_case(7'h29, 32'hFFFF_FFFE, 22, 1'b0);
+    provisional_case(7'h2A, env.rng.next32(), 33, 1'b1);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // error lines and the host's discard rules
+
+  // Apply the discard rules of the interface to the lines that reached the rings: in each ring,
+  // drop every line with the error bit, and at an error line also the earlier lines of that ring
+  // with its lane, channel and sequence. The host must then hold each message of the packet
+  // exactly once, and no line of the failed copy. Only as many messages as the other copy lost
+  // to a full ring may be missing.
+  task automatic host_keeps(input stash_record_t lines[$], input logic [7:0] channel, input logic [31:0] sequence_number,
+                            input int failed_lane, input int messages, input int ring_losses, input string what);
+    logic [511:0] kept[NUM_QUEUES][$];
+    int copies[];
+    int failed_kept;
+    int error_lines;
+    int once;
+    int twice;
+    int missing;
+    string twice_list;
+    copies = new[messages];
+    failed_kept = 0;
+    error_lines = 0;
+    foreach (lines[o]) begin
+      logic [511:0] line;
+      int queue;
+      line = lines[o].data;
+      queue = int'(line[DESC_QUEUE_LSB +: 5]);
+      if (queue >= NUM_QUEUES) begin
+        continue;
+      end
+      if (is_error_line(line)) begin
+        logic [511:0] left[$];
+        if (line[DESC_CHANNEL_LSB +: 8] == channel && line[DESC_SEQUENCE_LSB +: 32] == sequence_number) begin
+          error_lines++;
+        end
+        for (int i = 0; i < kept[queue].size(); i++) begin
+          logic [511:0] earlier;
+          earlier = kept[queue][i];
+          if (earlier[DESC_LANE_LSB +: 2] != line[DESC_LANE_LSB +: 2] ||
+              earlier[DESC_CHANNEL_LSB +: 8] != line[DESC_CHANNEL_LSB +: 8] ||
+              earlier[DESC_SEQUENCE_LSB +: 32] != line[DESC_SEQUENCE_LSB +: 32]) begin
+            left.push_back(earlier);
+          end
+        end
+        kept[queue] = left;
+      end else if (!line[DESC_ERROR_BIT]) begin
+        kept[queue].push_back(line);
+      end
+    end
+
+    // count what is kept of the packet
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      for (int i = 0; i < kept[q].size(); i++) begin
+        logic [511:0] line;
+        int index;
+        line = kept[q][i];
+        index = int'(line[DESC_INDEX_LSB +: 8]);
+        if (line[DESC_CHANNEL_LSB +: 8] != channel || line[DESC_SEQUENCE_LSB +: 32] != sequence_number) begin
+          continue;
+        end
+        if (int'(line[DESC_LANE_LSB +: 2]) == failed_lane) begin
+          failed_kept++;
+        end
+        if (index < messages) begin
+          copies[index]++;
+        end
+      end
+    end
+    once = 0;
+    twice = 0;
+    missing = 0;
+    twice_list = "";
+    foreach (copies[m]) begin
+      if (copies[m] == 1) begin
+        once++;
+      end else if (copies[m] == 0) begin
+        missing++;
+      end else begin
+        twice++;
+        twice_list = {twice_list, $sformatf(" %0d", m)};
+      end
+    end
+    $display("error_lines: %s: the host keeps %0d of %0d messages once, %0d more than once, %0d not at all, %0d lines of the failed copy on lane %0d; %0d error lines reached the rings",
+             what, once, messages, twice, missing, failed_kept, failed_lane, error_lines);
+    if (twice > 0) begin
+      fail($sformatf("%s: the host keeps messages%s more than once", what, twice_list));
+    end
+    if (missing > ring_losses) begin
+      fail($sformatf("%s: the host keeps %0d messages of the packet not at all, and the other copy lost %0d lines to a full ring",
+                     what, missing, ring_losses));
+    end
+    if (failed_kept > 0) begin
+      fail($sformatf("%s: the host keeps %0d lines of the copy with the frame error", what, failed_kept));
+    end
+  endtask
+
+  // counters of a revoked copy and a clean copy that fills
+  task automatic expect_revoke_and_fill(input int failed_lane, input int other_lane, input string what);
+    expect_count(arbiter_counter_address(ARBITER_REVOKES), 1, {what, ": arbiter revokes"});
+    expect_count(arbiter_counter_address(ARBITER_FILLS), 1, {what, ": arbiter fills"});
+    expect_count(arbiter_counter_address(ARBITER_DUPLICATES), 0, {what, ": arbiter duplicates"});
+    expect_count(lane_counter_address(failed_lane, LANE_FRAME_ERRORS), 1,
+                 $sformatf("%s: lane %0d frame errors", what, failed_lane));
+    expect_count(lane_counter_address(other_lane, LANE_PASSED), 1, $sformatf("%s: lane %0d passed", what, other_lane));
+  endtask
+
+  // Copy A has a frame error and meets a full staging buffer: stash_ready falls 10 core cycles
+  // after A's first line is taken, and pair 1 fills every slot before A's last beat. Copy B is
+  // queued with the group at a fixed offset, because the model orders the frames of a channel
+  // by their offsets.
+  localparam int COPY_B_OFFSET = 400;
+
+  task automatic error_full_staging();
+    mdi_frame a;
+    logic [6:0] session_low;
+    logic [7:0] channel;
+    logic [31:0] sequence_number;
+    logic [31:0] value;
+    longint handshakes;
+    longint start_edge;
+    stash_record_t lines[$];
+    string what;
+    what = "full staging buffer";
+    $display("error_lines: %s", what);
+    session_low = 7'h24;
+    channel = env.channel_of(0, session_low);
+    sequence_number = env.rng.next32();
+    send_one(env.new_packet(0, session_low, sequence_number - 32'd1, 1));
+    clear_counters();
+    a = env.new_packet(0, session_low, sequence_number, 0);
+    for (int m = 0; m < 30; m++) begin
+      logic [31:0] id;
+      void'(id_reaching(m % NUM_QUEUES, id));
+      a.messages.push_back(env.make_message(id, 24));
+    end
+    a.user_error = 1'b1;
+
+    env.board.allow_stage_drops = 1'b1;
+    group_start();
+    handshakes = u_sink.handshakes;
+    void'(env.launch(a, 0));
+    void'(env.launch(env.copy_packet(a, 1), COPY_B_OFFSET));
+    start_edge = mac_edges;
+    while (u_sink.handshakes == handshakes) begin
+      wait_core(1);
+    end
+    wait_core(10);
+    u_sink.ready_mode = 2;
+    for (int k = 0; k < 3; k++) begin
+      void'(env.launch(env.new_packet(2, 7'h25, 32'(10 + k), 16), 0));
+      void'(env.launch(env.new_packet(3, 7'h26, 32'(20 + k), 16), 0));
+    end
+    while (!u_port0.idle()) begin
+      wait_core(1);
+    end
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, value);
+    $display("error_lines: %s: %0d of %0d staging slots in use as A's last beat arrives", what, value, STAGE_SLOTS);
+    while (!u_port2.idle() || !u_port3.idle()) begin
+      wait_core(4);
+    end
+    wait_core(80);
+    u_sink.ready_mode = 0;
+    $display("error_lines: %s: stash_ready high again %0d mac_clk cycles after the start, copy B starts at %0d", what,
+             mac_edges - start_edge, COPY_B_OFFSET);
+    if (mac_edges - start_edge > COPY_B_OFFSET - 40) begin
+      fail($sformatf("%s: stash_ready rose %0d mac_clk cycles after the start, too late for copy B at %0d", what,
+                     mac_edges - start_edge, COPY_B_OFFSET));
+    end
+    settle();
+    lines = u_sink.received;
+    group_finish();
+    env.board.allow_stage_drops = 1'b0;
+
+    host_keeps(lines, channel, sequence_number, 0, 30, 0, what);
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd4, value);
+    $display("error_lines: %s: %0d lines dropped while full", what, value);
+    expect_revoke_and_fill(0, 1, what);
+    check_counters(what);
+    channel_check(channel, what);
+    clear_counters();
+  endtask
+
+  // Copy A has a frame error and fills a ring of 10 lines, which drops its last two lines and
+  // its error line. The host then consumes the ring, and copy B fills.
+  task automatic error_full_ring();
+    mdi_frame a;
+    logic [6:0] session_low;
+    logic [7:0] channel;
+    logic [31:0] sequence_number;
+    logic [31:0] tail;
+    logic [31:0] drops;
+    logic [31:0] value;
+    logic [15:0] at;
+    stash_record_t lines[$];
+    int queue;
+    string what;
+    what = "full ring";
+    $display("error_lines: %s", what);
+    queue = 2;
+    at = QUEUE_BASE + 16'(queue) * QUEUE_STRIDE;
+    session_low = 7'h27;
+    channel = env.channel_of(0, session_low);
+    sequence_number = env.rng.next32();
+    ring_setup(queue, 34'h2_0000_3000, 11);
+    send_one(env.packet_with_id(0, session_low, sequence_number - 32'd1, 1, env.id_for_queue(queue + 1)));
+    clear_counters();
+    a = env.packet_with_id(0, session_low, sequence_number, 12, env.id_for_queue(queue), 24);
+    a.user_error = 1'b1;
+
+    group_start();
+    void'(env.launch(a, 0));
+    settle();
+    lines = u_sink.received;
+    group_finish();
+    reg_read(at + 16'(RING_TAIL), tail);
+    reg_read(at + 16'(RING_DROPS), drops);
+    $display("error_lines: %s: tail %0d after copy A, RING_DROPS %0d", what, tail, drops);
+    ring_head(queue, int'(tail[15:0]));
+
+    // copy B finds room for 10 of its 12 lines
+    group_start();
+    void'(env.launch(env.copy_packet(a, 1), 0));
+    settle();
+    foreach (u_sink.received[i]) begin
+      lines.push_back(u_sink.received[i]);
+    end
+    group_finish();
+    reg_read(at + 16'(RING_DROPS), value);
+    $display("error_lines: %s: copy B lost %0d lines to the full ring", what, value - drops);
+
+    host_keeps(lines, channel, sequence_number, 0, 12, int'(value - drops), what);
+    expect_revoke_and_fill(0, 1, what);
+    check_counters(what);
+    channel_check(channel, what);
+    ring_setup(queue, 34'h0_4000_0000 + 34'(queue) * 34'h10_0000 + 34'(queue * 3), 1024);
+    clear_counters();
+  endtask
+
+  task automatic run_error_lines();
+    reset_all();
+    configure_block(1024, 32);
+    error_full_staging();
+    error_full_ring();
   endtask
 
   // -------------------------------------------------------------------------
