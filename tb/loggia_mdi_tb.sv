@@ -2583,6 +2583,55 @@ module loggia_mdi_tb;
     expect_count(lane_counter_address(other_lane, LANE_PASSED), 1, $sformatf("%s: lane %0d passed", what, other_lane));
   endtask
 
+  // a packet of 30 messages of 24 bytes for the queues in turn
+  function automatic mdi_frame long_packet(input int lane, input logic [6:0] session_low,
+                                           input logic [31:0] sequence_number);
+    mdi_frame frame;
+    frame = env.new_packet(lane, session_low, sequence_number, 0);
+    for (int m = 0; m < 30; m++) begin
+      logic [31:0] id;
+      void'(id_reaching(m % NUM_QUEUES, id));
+      frame.messages.push_back(env.make_message(id, 24));
+    end
+    return frame;
+  endfunction
+
+  // The same fault with room in the staging buffer and the rings, so that every error line
+  // arrives, among the lines of pair 1, and the host checker must accept the outcome.
+  task automatic error_with_room();
+    mdi_frame a;
+    logic [6:0] session_low;
+    logic [7:0] channel;
+    logic [31:0] sequence_number;
+    stash_record_t lines[$];
+    string what;
+    what = "room everywhere";
+    $display("error_lines: %s", what);
+    session_low = 7'h23;
+    channel = env.channel_of(0, session_low);
+    sequence_number = env.rng.next32();
+    send_one(env.new_packet(0, session_low, sequence_number - 32'd1, 1));
+    clear_counters();
+    a = long_packet(0, session_low, sequence_number);
+    a.user_error = 1'b1;
+
+    group_start();
+    void'(env.launch(a, 0));
+    void'(env.launch(env.copy_packet(a, 1), 120));
+    for (int k = 0; k < 3; k++) begin
+      void'(env.launch(env.new_packet(2, 7'h2B, 32'(1 + k), 8), 60));
+      void'(env.launch(env.new_packet(3, 7'h2C, 32'(1 + k), 8), 60));
+    end
+    settle();
+    lines = u_sink.received;
+    group_finish();
+
+    host_keeps(lines, channel, sequence_number, 0, 30, 0, what);
+    expect_revoke_and_fill(0, 1, what);
+    check_counters(what);
+    channel_check(channel, what);
+  endtask
+
   // Copy A has a frame error and meets a full staging buffer: stash_ready falls 10 core cycles
   // after A's first line is taken, and pair 1 fills every slot before A's last beat. Copy B is
   // queued with the group at a fixed offset, because the model orders the frames of a channel
@@ -2606,12 +2655,7 @@ module loggia_mdi_tb;
     sequence_number = env.rng.next32();
     send_one(env.new_packet(0, session_low, sequence_number - 32'd1, 1));
     clear_counters();
-    a = env.new_packet(0, session_low, sequence_number, 0);
-    for (int m = 0; m < 30; m++) begin
-      logic [31:0] id;
-      void'(id_reaching(m % NUM_QUEUES, id));
-      a.messages.push_back(env.make_message(id, 24));
-    end
+    a = long_packet(0, session_low, sequence_number);
     a.user_error = 1'b1;
 
     env.board.allow_stage_drops = 1'b1;
@@ -2718,6 +2762,7 @@ module loggia_mdi_tb;
   task automatic run_error_lines();
     reset_all();
     configure_block(1024, 32);
+    error_with_room();
     error_full_staging();
     error_full_ring();
   endtask
