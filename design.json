@@ -82,7 +82,9 @@
    "+test=config",
    "+test=resets",
    "+test=lanes",
-   "+test=drop_flag"
+   "+test=drop_flag",
+   "+test=fill_mixed",
+   "+test=reset_write"
   ]
  },
  "spec": "doc/specification.rst",

@@ -923,6 +923,8 @@ module loggia_mdi_tb;
       "saturation": return 30000.0;
       "resets": return 120000.0;
       "lanes": return 60000.0;
+      "fill_mixed": return 200000.0;
+      "reset_write": return 150000.0;
       default: return 80000.0;
     endcase
   endfunction
@@ -940,6 +942,8 @@ module loggia_mdi_tb;
       "resets": run_resets();
       "lanes": run_lanes();
       "drop_flag": run_drop_flag();
+      "fill_mixed": run_fill_mixed();
+      "reset_write": run_reset_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -4321,6 +4325,336 @@ module loggia_mdi_tb;
       $display("drop_flag: after the core reset axil_irq rose %0d to %0d edges after the read of the last beat",
                shortest, longest);
     end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // gap fill of mixed lengths at full rate
+
+  // At 941 ps the fill packet P holds the nine lengths of the case that lost frames. At 800 ps
+  // the bound is 14 messages, so P keeps those short and long lengths with more of the short
+  // ones, which keeps it at 37 beats like every other frame of the feed and the overlap lined
+  // up as at 941 ps. A bound of any other period repeats the nine lengths.
+  function automatic void fill_lengths(ref int lengths[$]);
+    int mixed [9] = '{17, 25, 38, 16, 21, 35, 20, 43, 30};
+    int wider [14] = '{17, 12, 25, 14, 38, 16, 12, 21, 13, 20, 12, 15, 17, 12};
+    lengths.delete();
+    for (int m = 0; m < gap_fill_bound(); m++) begin
+      lengths.push_back((gap_fill_bound() == 14) ? wider[m] : mixed[m % 9]);
+    end
+  endfunction
+
+  logic [31:0] fill_sequence [2] = '{32'd5000, 32'd9000};
+
+  // One overlap: each pair sends 10 packets of 20 messages of 12 bytes on a channel of its own,
+  // copy B spacing beats behind copy A. On the filling pair the leading lane has lost the fourth
+  // packet and sends a unicast frame of the same length in its place, so every beat stays valid.
+  task automatic fill_overlap(input int filling_pair, input int losing_lane, input int spacing, ref int lossy);
+    longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
+    int aborted [NUM_LANES];
+    int aborted_before [NUM_LANES];
+    int lengths[$];
+    logic [31:0] revokes_before;
+    logic [31:0] revokes;
+    bit lost;
+    string what;
+    what = $sformatf("pair %0d filling, lane %0d lost P, B %0d beats behind", filling_pair, losing_lane, spacing);
+    fill_lengths(lengths);
+    new_stream();
+
+    // entries valid with a clean window, and the counters before
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [63:0] word;
+      word = '0;
+      word[ENTRY_EXPECTED_LSB +: 32] = fill_sequence[pair];
+      word[ENTRY_VALID_BIT] = 1'b1;
+      channel_write(env.channel_of(2 * pair, 7'h20), word);
+    end
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_counter(l, LANE_ABORTED, aborted_before[l]);
+    end
+    reg_read(ARBITER_BASE + 16'(UNIT_COUNTER0) + 16'(4 * ARBITER_REVOKES), revokes_before);
+
+    // both feeds
+    for (int pair = 0; pair < 2; pair++) begin
+      int lead;
+      int trail;
+      lead = (pair == filling_pair) ? losing_lane : 2 * pair;
+      trail = lead ^ 1;
+      lane_feed::push_idle(trail, spacing);
+      for (int p = 0; p < 10; p++) begin
+        mdi_frame frame;
+        mdi_frame other;
+        frame_plan plan;
+        if (pair == filling_pair && p == 3) begin
+          mdi_frame stand_in;
+          frame = env.new_packet(lead, 7'h20, fill_sequence[pair] + 32'(p), 0);
+          foreach (lengths[m]) begin
+            frame.messages.push_back(env.make_message(env.pick_hit(), lengths[m]));
+          end
+          stand_in = env.copy_packet(frame, lead);
+          stand_in.destination = 48'h0200_0000_0001;
+          void'(env.launch(stand_in, 0, 1'b0));
+        end else begin
+          frame = env.new_packet(lead, 7'h20, fill_sequence[pair] + 32'(p), 20, 12);
+          plan = env.launch(frame, 0, 1'b0);
+          env.stream.add_copy(frame, plan.parse, env.board.filter, 1'b0, pair == filling_pair && p == 4);
+        end
+        frames_sent[lead]++;
+        other = env.copy_packet(frame, trail);
+        plan = env.launch(other, 0, 1'b0);
+        env.stream.add_copy(other, plan.parse, env.board.filter, 1'b0);
+        frames_sent[trail]++;
+      end
+      fill_sequence[pair] += 32'd10;
+    end
+    settle(80);
+    drain_stream();
+    env.stream.tally();
+
+    // no frame aborted, no revoke, no sequence missing, every line once
+    lost = 1'b0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_counter(l, LANE_ABORTED, aborted[l]);
+      aborted[l] -= aborted_before[l];
+      if (aborted[l] != 0) begin
+        lost = 1'b1;
+      end
+    end
+    reg_read(ARBITER_BASE + 16'(UNIT_COUNTER0) + 16'(4 * ARBITER_REVOKES), revokes);
+    revokes -= revokes_before;
+    if (lost || revokes != 0) begin
+      fail($sformatf("%s: lanes aborted %p frames, %0d revokes", what, aborted, revokes));
+      lost = 1'b1;
+    end
+    if (env.stream.lost_lines != 0 || env.stream.lost_packets != 0 || env.stream.errors != 0) begin
+      fail($sformatf("%s: %0d lines of %0d packets lost, %0d scoreboard errors", what, env.stream.lost_lines,
+                     env.stream.lost_packets, env.stream.errors));
+      lost = 1'b1;
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [63:0] word;
+      read_entry(env.channel_of(2 * pair, 7'h20), word);
+      if (word[ENTRY_EXPECTED_LSB +: 32] != fill_sequence[pair] || word[ENTRY_WINDOW_LSB +: 24] != 24'h0 ||
+          !word[ENTRY_VALID_BIT]) begin
+        fail($sformatf("%s: pair %0d entry %h, expected %0d with no sequence missing", what, pair, word,
+                       fill_sequence[pair]));
+        lost = 1'b1;
+      end
+    end
+    if (lost) begin
+      lossy++;
+    end
+    consume_rings();
+  endtask
+
+  // fill_mixed: a gap fill at the bound, of mixed lengths, at each spacing of the copies from 70 to 78
+  // beats, with either pair filling and either of its lanes leading and losing P
+  task automatic run_fill_mixed();
+    int lengths[$];
+    int lossy;
+    int total;
+    fill_lengths(lengths);
+    $display("fill_mixed: P holds %0d messages of %p bytes", lengths.size(), lengths);
+    reset_all();
+    configure_block(4096, 48);
+    lossy = 0;
+    total = 0;
+    for (int spacing = 70; spacing <= 78; spacing++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int lane = 2 * pair; lane < 2 * pair + 2; lane++) begin
+          fill_overlap(pair, lane, spacing, lossy);
+          total++;
+        end
+      end
+    end
+    $display("fill_mixed: %0d of %0d overlaps lost frames", lossy, total);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // register write caught by the resets
+
+  // Drive a write on AW and W together straight on the master's outputs, so that no task of the
+  // master waits for its response, and return once the slave has taken both.
+  task automatic taken_write(input logic [15:0] address, input logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    @(posedge cfg_clk_out);
+    #(u_axil.drive_delay);
+    u_axil.awvalid = 1'b1;
+    u_axil.awaddr = address;
+    u_axil.wvalid = 1'b1;
+    u_axil.wdata = data;
+    u_axil.wstrb = 4'hF;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    while (!address_taken || !data_taken) begin
+      @(posedge cfg_clk_out);
+      address_taken |= u_axil.awvalid && axil_awready;
+      data_taken |= u_axil.wvalid && axil_wready;
+      #(u_axil.drive_delay);
+      if (address_taken) begin
+        u_axil.awvalid = 1'b0;
+        u_axil.awaddr = 16'hDEAD;
+      end
+      if (data_taken) begin
+        u_axil.wvalid = 1'b0;
+        u_axil.wdata = ~data;
+        u_axil.wstrb = '0;
+      end
+    end
+  endtask
+
+  // set up again after every reset together
+  task automatic reset_write_setup();
+    reg_write(REG_SESSION_BASE0, {23'b0, env.session_base[0]});
+    reg_write(REG_SESSION_BASE1, {23'b0, env.session_base[1]});
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
+    reconfigure_small();
+    reg_write(REG_CONTROL, 32'h1);
+    env.board.enabled = 1'b1;
+  endtask
+
+  // core_rst_n and cfg_rst_n fall together k core cycles after the slave takes a write, before
+  // its response, and the master is reset with them
+  task automatic combined_write_case(input logic [15:0] address, input logic [31:0] data, input int k,
+                                     input string what);
+    logic [63:0] word;
+    logic [31:0] value;
+    taken_write(address, data);
+    u_axil.protocol_check = 1'b0;
+    if (k > 0) begin
+      wait_core(k);
+    end
+    #(0.1);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    u_sink.hold_check = 1'b0;
+    u_axil.bready = 1'b0;
+    wait_core(20);
+    #(0.1);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    u_sink.hold_check = 1'b1;
+    group_start();
+    for (int l = 0; l < NUM_LANES; l++) begin
+      env.cursor[l] = 0;
+      env.launch_flush(l, 0);
+    end
+    env.board.enabled = 1'b0;
+    u_axil.protocol_check = 1'b1;
+    wait_sweep();
+    group_finish();
+    env.board.core_reset();
+    env.board.lane_reset();
+
+    // reset values, and the sweep's entry
+    reg_read(QUEUE_BASE + 16'(QUEUE_STRIDE) + 16'(RING_BASE_LOW), value);
+    if (value != 32'h0) begin
+      fail($sformatf("%s, resets %0d core cycles after the slave took it: RING_BASE_LOW of queue 1 reads %h, expected 0",
+                     what, k, value));
+    end
+    read_entry(8'h00, word);
+    if (word != 64'h0) begin
+      fail($sformatf("%s, resets %0d core cycles after the slave took it: channel 0 entry reads %h, expected 0", what, k,
+                     word));
+    end
+    reg_expect(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, $sformatf("SCRATCH after the resets at %0d", k));
+
+    // a first packet on channel 0 passes with no alarm
+    reset_write_setup();
+    group_start();
+    void'(env.launch(env.new_packet(0, 7'h00, reset_sequence[0]++, 3), 0));
+    group_finish();
+    reg_read(ARBITER_BASE + 16'(UNIT_ERROR), value);
+    if (value != 32'h0) begin
+      fail($sformatf("%s, resets %0d core cycles after the slave took it: arbiter flags %h after a first packet on channel 0",
+                     what, k, value));
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("IRQ_STATUS after a first packet on channel 0 (%s at %0d)",
+                                                                what, k));
+    check_counters($sformatf("%s at %0d", what, k));
+    clear_counters();
+  endtask
+
+  // core_rst_n alone falls k core cycles after the slave takes a write. A write that the core
+  // applied before the reset is cleared by it, one that the reset caught first completes after
+  // it, and at k = 0 the reset always comes first.
+  task automatic core_write_case(input logic [15:0] address, input logic [31:0] data, input int k, ref int landed);
+    logic [31:0] value;
+    fork
+      axil_write(address, data);
+      begin
+        forever begin
+          @(posedge cfg_clk_out);
+          if (axil_awvalid && axil_awready) begin
+            break;
+          end
+        end
+        if (k > 0) begin
+          wait_core(k);
+        end
+        #(0.1);
+        core_rst_n = 1'b0;
+        u_sink.hold_check = 1'b0;
+        wait_core(20);
+        #(0.1);
+        core_rst_n = 1'b1;
+        u_sink.hold_check = 1'b1;
+      end
+    join
+    group_start();
+    for (int l = 0; l < NUM_LANES; l++) begin
+      env.cursor[l] = 0;
+      env.launch_flush(l, 0);
+    end
+    wait_sweep();
+    group_finish();
+    env.board.core_reset();
+    env.board.lane_reset();
+    reg_read(address, value);
+    if (value == data) begin
+      landed++;
+    end else if (k == 0) begin
+      fail($sformatf("write of %h to %h paused by a core reset right after it was taken reads %h", data, address,
+                     value));
+    end else if (value != 32'h0) begin
+      fail($sformatf("write of %h to %h across a core reset %0d core cycles after it was taken reads %h", data, address,
+                     k, value));
+    end
+    if (address == REG_SCRATCH && value != data) begin
+      fail($sformatf("SCRATCH write across a core reset %0d core cycles after it was taken reads %h, expected %h", k,
+                     value, data));
+    end
+    reconfigure_small();
+    next_three($sformatf("core reset at %0d cycles into a write", k));
+  endtask
+
+  // reset_write: a write that the resets catch has no effect, a core reset alone lets it complete
+  task automatic run_reset_write();
+    int landed;
+    reset_all();
+    configure_block(512, 0);
+    reconfigure_small();
+    next_three("after the first reset");
+    $display("reset_write: core_rst_n and cfg_rst_n together during a write");
+    for (int k = 0; k < 6; k++) begin
+      combined_write_case(QUEUE_BASE + 16'(QUEUE_STRIDE) + 16'(RING_BASE_LOW), 32'hBAAA_81DF, k,
+                          "write to RING_BASE_LOW of queue 1");
+    end
+    for (int k = 0; k < 6; k++) begin
+      combined_write_case(ARBITER_BASE + 16'(TABLE_COMMAND), 32'h12, k, "write of 12 to the arbiter's TABLE_COMMAND");
+    end
+    $display("reset_write: core_rst_n alone during a write");
+    for (int k = 0; k < 6; k++) begin
+      landed = 0;
+      core_write_case(REG_SCRATCH, 32'h5A5A_0000 + 32'(k), k, landed);
+    end
+    landed = 0;
+    for (int k = 0; k < 6; k++) begin
+      core_write_case(QUEUE_BASE + 16'(QUEUE_STRIDE) + 16'(RING_BASE_LOW), 32'h0BAD_C000 + 32'(k << 6), k, landed);
+    end
+    $display("reset_write: a ring write landed after %0d of 6 core resets, the others were applied before them",
+             landed);
   endtask
 
   // verdict

@@ -20,7 +20,7 @@ echo "core_clk period $period ns"
 passed=0
 failed=0
 total_start=$(date +%s.%N)
-for test in ${BENCH_TESTS:-workload latency saturation arbitration filter rings errors config resets lanes drop_flag}; do
+for test in ${BENCH_TESTS:-workload latency saturation arbitration filter rings errors config resets lanes drop_flag fill_mixed reset_write}; do
   start=$(date +%s.%N)
   "$build/obj/loggia_mdi_tb" +test=$test $RUN_EXTRA +period_ns=$period > "$build/$test.log" 2>&1 || true
   end=$(date +%s.%N)
