@@ -536,12 +536,18 @@ scan-sim-fails: $(SCAN_DB) | $(MEASURE_BUILD)
 
 # Four-state run of the RTL through each reset and some bus traffic
 XCHECK_FILES := tests/xcheck/reset_xcheck_tb.sv $(RTL_FILES) sim/kit_cells.v $(MACRO_MODELS)
-XCHECK_LINES := '^(FAIL|X at|read|wrote|ERROR|four-state|power-up|checking|all resets|[a-z_]+ low)'
+XCHECK_TRAFFIC_FILES := $(RTL_FILES) model/mdi_model.sv tests/xcheck/powerup_traffic_tb.sv sim/kit_cells.v \
+  $(MACRO_MODELS)
+XCHECK_LINES := '^(FAIL|X at|read|wrote|ERROR|four-state|power-up|checking|packets|all resets|[a-z_]+ low)'
 
+# The reset check with idle ports, then the power-up sequence with packets
 xcheck: | $(MEASURE_BUILD)
 	@echo "== xcheck"
 	@$(call simulate,reset_xcheck_tb,$(XCHECK_FILES)) > $(MEASURE_BUILD)/xcheck.log 2>&1; \
-	  status=$$?; grep -E $(XCHECK_LINES) $(MEASURE_BUILD)/xcheck.log; exit $$status
+	  status=$$?; grep -E $(XCHECK_LINES) $(MEASURE_BUILD)/xcheck.log; \
+	  $(call simulate,powerup_traffic_tb,$(XCHECK_TRAFFIC_FILES)) \
+	  > $(MEASURE_BUILD)/xcheck_traffic.log 2>&1 || status=1; \
+	  grep -E $(XCHECK_LINES) $(MEASURE_BUILD)/xcheck_traffic.log; exit $$status
 
 xcheck-fails: | $(MEASURE_BUILD)
 	@echo "== xcheck on tests/cases/xcheck_faults.sv, which must fail"
