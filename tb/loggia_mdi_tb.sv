@@ -4349,7 +4349,6 @@ module loggia_mdi_tb;
   // copy B spacing beats behind copy A. On the filling pair the leading lane has lost the fourth
   // packet and sends a unicast frame of the same length in its place, so every beat stays valid.
   task automatic fill_overlap(input int filling_pair, input int losing_lane, input int spacing, ref int lossy);
-    longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
     int aborted [NUM_LANES];
     int aborted_before [NUM_LANES];
     int lengths[$];
@@ -4399,11 +4398,9 @@ module loggia_mdi_tb;
           plan = env.launch(frame, 0, 1'b0);
           env.stream.add_copy(frame, plan.parse, env.board.filter, 1'b0, pair == filling_pair && p == 4);
         end
-        frames_sent[lead]++;
         other = env.copy_packet(frame, trail);
         plan = env.launch(other, 0, 1'b0);
         env.stream.add_copy(other, plan.parse, env.board.filter, 1'b0);
-        frames_sent[trail]++;
       end
       fill_sequence[pair] += 32'd10;
     end
@@ -4442,6 +4439,8 @@ module loggia_mdi_tb;
       end
     end
     if (lost) begin
+      $display("fill_mixed: %s: lanes aborted %p frames, %0d revokes, %0d lines lost", what, aborted, revokes,
+               env.stream.lost_lines);
       lossy++;
     end
     consume_rings();
