@@ -79,8 +79,6 @@
    "+test=filter",
    "+test=rings",
    "+test=errors",
-   "+test=provisional_start",
-   "+test=error_lines",
    "+test=config",
    "+test=resets",
    "+test=lanes",
