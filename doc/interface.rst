@@ -506,8 +506,10 @@ The stash port is a valid/ready interface. A line is transferred on a ``core_clk
 edge at which ``stash_valid`` and ``stash_ready`` are both high. Once ``stash_valid``
 is high, it stays high, and ``stash_addr``, ``stash_data`` and the parity outputs hold,
 until the transfer. ``stash_addr`` is a line address (byte address divided by 64).
-Lines leave in the order in which they were staged. When ``stash_ready`` is held low,
-the staging buffer fills and then drops new lines (counted on their queue).
+Lines leave in the order in which they were staged, except error lines that found their
+ring full (see `Frame errors`_). When ``stash_ready`` is held low, the staging buffer fills
+and then drops new message lines (counted on their queue). Error lines are not dropped
+there (see `Frame errors`_).
 
 Rings
 -----
@@ -520,9 +522,10 @@ lines. The head you write must be below the size.
 
 A line is dropped, and its queue's ``RING_DROPS`` incremented, when its ring is not
 enabled, its size is 0, its ring is full, or its ring state fails its parity check (which
-also sets the injector's error flag). A line whose queue is 8 or above (16 or above in
-the 16-queue derivative) is dropped and counted by the injector as dropped with an
-invalid queue. Each write of a ring's base,
+also sets the injector's error flag). An error line that finds its ring full is not
+dropped but tried again later (see `Frame errors`_). A line whose queue is 8 or above (16
+or above in the 16-queue derivative) is dropped and counted by the injector as dropped
+with an invalid queue. Each write of a ring's base,
 size or control stores a new ring parity. A write to ``RING_SIZE`` sets the tail to 0,
 so disable a ring, set its base and size, write its head to 0 and then enable it.
 
@@ -629,15 +632,36 @@ lane. An error line is a line with length 0, which no message line has.
 A lane sends its error lines in increasing queue order, after every line of the packet
 that left it without the error bit and before any later line of its own. Lines of the
 packet that carry the error bit can come before or after them, and lines of other lanes
-can come between them. An error line is staged, placed and counted like any other line,
-so it is dropped and counted in ``RING_DROPS`` when its ring is disabled, has size 0,
-is full or fails its parity check, or when the staging buffer is full. No error line is
-sent when no line of the packet had left the lane without the error bit.
+can come between them. No error line is sent when no line of the packet had left the lane
+without the error bit.
+
+An error line is never dropped for a full staging buffer or a full ring. While no staging
+slot is free, it waits in its lane, and the lane passes no other line until the error line
+is staged, so a long stall of the stash port can make the lane lose frames (counted as
+aborted). When a slot is free, the error line goes ahead of the other lane of its pair. An error
+line that finds its ring full keeps its staging slot and goes behind every line staged
+so far, and it is tried again each time it comes round, so it is placed once you have
+made room in the ring. Lines staged after it, later lines of its own lane and the other
+feed's copy included, can then reach the ring first, and the error lines of one packet
+can reach their rings out of queue order. While its ring stays full, such an error line
+holds one staging slot and takes one injector decision each time round, and every revoke
+that finds the ring full adds one more. Setting the ring's size to 0 drops them. An
+error line is dropped and counted in ``RING_DROPS`` when its ring is disabled, has size 0
+or fails its parity check.
 
 Discard every line whose descriptor has the error bit. When an error line arrives in a
 ring, also discard the lines of that ring with the same lane, channel and sequence that
 came before it. Keep all other lines, the other feed's copy included. The channel's gap
 flag and the arbiter's revoke counter also show that the sequence was revoked.
+
+Every line of a failed copy that reaches a ring without the error bit is followed in that
+ring by the copy's error line, as long as the ring stays enabled, keeps its size and passes
+its parity check until then, and no core reset comes between. With these rules you then
+keep each message at most once and no line of a failed copy. If you disable a ring, write
+its size, or see the injector's error flag while lines reach it, the lines that it held
+can include lines of a failed copy without their error line. The rules also assume that a
+lane does not pass the same sequence of a channel twice: an error line that waited for
+room can follow a later copy from its own lane, whose lines in that ring it then discards.
 
 Where no other copy comes (it was lost, or it was dropped as shadowed while the failed
 copy was still open), the sequence stays missing in the window and the gap flag is set,

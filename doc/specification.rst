@@ -271,8 +271,13 @@ starts at reset. At the end of each odd cycle it grants one line from the lanes,
 pair first (see `Throughput`_), and takes the lowest free slot for it. The lane holds the
 line through the following even cycle, and the buffer writes it into both macros at that
 cycle's end, the edge at which the lane lets it go. The slot and queue go on an in-order
-list, so lines leave in the order in which they were staged. With no free slot, the line
-is taken and dropped, and the drop is counted on its queue.
+list, so lines leave in the order in which they were staged. With no free slot, a
+message line is taken and dropped, and the drop is counted on its queue. An error line
+(length 0) is never dropped here. It is offered for a grant only while a registered copy
+of the free-slot list has a bit set, which keeps it off the slot search, and it then goes
+ahead of the other lane of its pair. A slot that the copy shows is still free in the odd
+cycle that follows, because slots are taken only at the end of odd cycles. Each entry of
+the in-order list carries a flag that marks an error line.
 
 The lane reset does not reach the staging buffer. Only the core reset clears a lane's
 line register (see `Resets`_), so a lane still holds a granted line at the end of the even
@@ -289,11 +294,15 @@ after it.
 
 The injector decides on the oldest staged line in an even cycle. It checks the queue, the
 ring's enable, size, parity and fullness, and either sends the line or drops it and frees
-the slot. A line that is sent is read from the staging macros in the next odd cycle and
-reaches the stash output registers at the following edge. One line is decided at a time,
-so the next line's full check sees the new tail. The injector decides only while at most
-one line is held between the read and the port, so the two-entry skid buffer in front of
-``stash_ready`` never overflows.
+the slot. An error line whose ring is full keeps its slot instead. The injector registers
+that decision and, in the next even cycle, writes the slot and queue back at the end of
+the in-order list, whose write port stores take only in odd cycles. While its ring stays
+full, the line comes round again and takes one decision each time. A line that is sent
+is read from the staging macros in the next odd cycle and reaches the stash output
+registers at the following edge. One line is decided at a time, so the next line's full
+check sees the new tail. The injector decides only while at most one line is held between
+the read and the port, so the two-entry skid buffer in front of ``stash_ready`` never
+overflows.
 
 Throughput
 ----------
@@ -404,7 +413,8 @@ follow with every packet. Each loss shows in the gap flag, in the missing bit of
 window and in the arbiter's revoke and shadowed counters.
 
 The staging buffer and the line buffers absorb bursts. A stash port held not ready fills
-the 64 staging slots and then drops new lines, counted on their queue.
+the 64 staging slots and then drops new message lines, counted on their queue. An error
+line waits in its lane until a slot is free.
 
 Latency
 -------

@@ -12,6 +12,12 @@ module line_injector
   output logic staged_ready,
   input  logic [SLOT_BITS-1:0] staged_slot,
   input  logic [QUEUE_BITS-1:0] staged_queue,
+  input  logic staged_error,
+
+  // error lines sent back to the staging order
+  output logic requeue_valid,
+  output logic [SLOT_BITS-1:0] requeue_slot,
+  output logic [QUEUE_BITS-1:0] requeue_queue,
 
   // slot read
   output logic read_valid,
@@ -83,6 +89,7 @@ module line_injector
   logic ring_full;
   logic parity_error;
   logic send;
+  logic hold;
 
   assign queue_valid = int'(staged_queue) < NUM_QUEUES;
   assign tail_step = lookup_tail + 1'b1;
@@ -91,9 +98,15 @@ module line_injector
   assign parity_error = parity64(64'({lookup_size, lookup_base})) != lookup_parity;
   assign send = queue_valid && !parity_error && lookup_enable && lookup_size != '0 && !ring_full;
 
+  // An error line that finds its ring full keeps its slot and goes back
+  // to the end of the staging order, so it reaches the ring once the host
+  // has made room. Data lines are dropped as before.
+  assign hold = staged_error && queue_valid && !parity_error && lookup_enable && lookup_size != '0 && ring_full;
+
   // register the decision
   logic invalid_drop;
   logic parity_failed;
+  logic requeue_decided;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -102,12 +115,16 @@ module line_injector
       queue_drop <= 1'b0;
       invalid_drop <= 1'b0;
       parity_failed <= 1'b0;
+      requeue_decided <= 1'b0;
+      requeue_valid <= 1'b0;
     end else begin
       read_valid <= decide && send;
-      free_valid <= decide;
-      queue_drop <= decide && queue_valid && !send;
+      free_valid <= decide && !hold;
+      queue_drop <= decide && queue_valid && !send && !hold;
       invalid_drop <= decide && !queue_valid;
       parity_failed <= decide && queue_valid && parity_error;
+      requeue_decided <= decide && hold;
+      requeue_valid <= requeue_decided;
     end
   end
 
@@ -121,6 +138,10 @@ module line_injector
 
   assign read_slot = decided_slot;
   assign free_slot = decided_slot;
+
+  // requeue in the even cycle after the decision, when no line is stored
+  assign requeue_slot = decided_slot;
+  assign requeue_queue = decided_queue;
 
   // add the line address in the cycle after the decision
   logic [LINE_ADDRESS_BITS-1:0] send_base;

@@ -247,6 +247,10 @@ module loggia_mdi
   logic staged_ready;
   logic [SLOT_BITS-1:0] staged_slot;
   logic [QUEUE_BITS-1:0] staged_queue;
+  logic staged_error;
+  logic requeue_valid;
+  logic [SLOT_BITS-1:0] requeue_slot;
+  logic [QUEUE_BITS-1:0] requeue_queue;
   logic read_valid;
   logic read_ready;
   logic [SLOT_BITS-1:0] read_slot;
@@ -507,6 +511,10 @@ module loggia_mdi
     .staged_ready(staged_ready),
     .staged_slot(staged_slot),
     .staged_queue(staged_queue),
+    .staged_error(staged_error),
+    .requeue_valid(requeue_valid),
+    .requeue_slot(requeue_slot),
+    .requeue_queue(requeue_queue),
     .read_valid(read_valid),
     .read_ready(read_ready),
     .read_slot(read_slot),
@@ -533,6 +541,10 @@ module loggia_mdi
     .staged_ready(staged_ready),
     .staged_slot(staged_slot),
     .staged_queue(staged_queue),
+    .staged_error(staged_error),
+    .requeue_valid(requeue_valid),
+    .requeue_slot(requeue_slot),
+    .requeue_queue(requeue_queue),
     .read_valid(read_valid),
     .read_ready(read_ready),
     .read_slot(read_slot),

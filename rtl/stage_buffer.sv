@@ -19,6 +19,12 @@ module stage_buffer
   input  logic staged_ready,
   output logic [SLOT_BITS-1:0] staged_slot,
   output logic [QUEUE_BITS-1:0] staged_queue,
+  output logic staged_error,
+
+  // error lines sent back behind the staged lines, in even cycles
+  input  logic requeue_valid,
+  input  logic [SLOT_BITS-1:0] requeue_slot,
+  input  logic [QUEUE_BITS-1:0] requeue_queue,
 
   // slot read
   input  logic read_valid,
@@ -44,7 +50,7 @@ module stage_buffer
   output logic irq
 );
 
-  localparam int ORDER_BITS = SLOT_BITS + QUEUE_BITS;
+  localparam int ORDER_BITS = SLOT_BITS + QUEUE_BITS + 1;
   localparam logic [15:0] ADDRESS_STAGED = STAGE_BASE + 16'(UNIT_COUNTER0);
   localparam logic [15:0] ADDRESS_DROPPED = STAGE_BASE + 16'(UNIT_COUNTER0) + 16'h0004;
   localparam logic [15:0] ADDRESS_IN_USE = STAGE_BASE + 16'(UNIT_COUNTER0) + 16'h0008;
@@ -91,14 +97,51 @@ module stage_buffer
     end
   end
 
+  // note a free slot one cycle late, to keep it off the slot search
+  logic some_free;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      some_free <= 1'b1;
+    end else begin
+      some_free <= |slot_free;
+    end
+  end
+
+  // An error line is never dropped here. It waits in its lane while no
+  // slot is free, and goes ahead of its partner's line when one is. A
+  // slot that some_free saw is still free in the odd cycle after it,
+  // because slots are taken only in odd cycles.
+  logic [NUM_LANES-1:0] line_error;
+  logic [NUM_LANES-1:0] error_request;
+  logic [NUM_LANES-1:0] data_request;
+  logic [NUM_LANES-1:0] pick_request;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_error
+    assign line_error[lane] = line_data[lane][DESC_LENGTH_LSB +: 6] == '0;
+  end
+
+  assign error_request = line_valid & line_error & {NUM_LANES{some_free}};
+  assign data_request = line_valid & ~line_error;
+
+  // serve a pair's error line ahead of its data line
+  always_comb begin
+    pick_request = data_request;
+    for (int pair = 0; pair < NUM_LANES / 2; pair++) begin
+      if (error_request[2 * pair +: 2] != '0) begin
+        pick_request[2 * pair +: 2] = error_request[2 * pair +: 2];
+      end
+    end
+  end
+
   // pick a lane pair first
   logic last_pair;
   logic [1:0] last_feed;
   logic [1:0] pick_lane;
   logic pick_found;
 
-  assign pick_found = |line_valid;
-  assign pick_lane = pair_first(line_valid, last_pair, last_feed);
+  assign pick_found = |pick_request;
+  assign pick_lane = pair_first(pick_request, last_pair, last_feed);
 
   // accept one line at the end of each odd cycle
   logic accept;
@@ -259,7 +302,7 @@ module stage_buffer
   assign head_open = !staged_valid || staged_ready;
   assign head_from_ring = head_open && order_count != '0;
   assign head_from_store = head_open && order_count == '0 && store;
-  assign ring_push = store && !head_from_store;
+  assign ring_push = (store && !head_from_store) || requeue_valid;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -283,10 +326,11 @@ module stage_buffer
 
   always_ff @(posedge clock) begin
     if (head_from_ring) begin
-      {staged_slot, staged_queue} <= order_entry[order_read_pointer];
+      {staged_slot, staged_queue, staged_error} <= order_entry[order_read_pointer];
     end else if (head_from_store) begin
       staged_slot <= candidate_slot;
       staged_queue <= line_queue[pick_lane];
+      staged_error <= line_error[pick_lane];
     end
   end
 
@@ -302,7 +346,11 @@ module stage_buffer
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_word <= {candidate_slot, line_queue[pick_lane]};
+      if (requeue_valid) begin
+        entry_word <= {requeue_slot, requeue_queue, 1'b1};
+      end else begin
+        entry_word <= {candidate_slot, line_queue[pick_lane], line_error[pick_lane]};
+      end
     end
 
     assign order_entry[entry] = entry_word;
@@ -377,6 +425,8 @@ module stage_buffer
       assert ((grant & ~line_valid) == '0);
       assert (!free_valid || !slot_free[free_slot]);
       assert (slots_in_use <= (SLOT_BITS + 1)'(STAGE_SLOTS));
+      assert (!requeue_valid || !phase_odd);
+      assert (!drop || line_error[pick_lane] == 1'b0);
     end
   end
 
