@@ -277,7 +277,9 @@ message line is taken and dropped, and the drop is counted on its queue. An erro
 of the free-slot list has a bit set, which keeps it off the slot search, and it then goes
 ahead of the other lane of its pair. A slot that the copy shows is still free in the odd
 cycle that follows, because slots are taken only at the end of odd cycles. Each entry of
-the in-order list carries a flag that marks an error line.
+the in-order list carries a flag that marks an error line. The entry keeps the queue as
+an invalid bit and an index, because the injector only counts a line with an invalid
+queue, so with 8 queues the flag takes no extra bit.
 
 The lane reset does not reach the staging buffer. Only the core reset clears a lane's
 line register (see `Resets`_), so a lane still holds a granted line at the end of the even

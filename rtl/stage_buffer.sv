@@ -50,7 +50,8 @@ module stage_buffer
   output logic irq
 );
 
-  localparam int ORDER_BITS = SLOT_BITS + QUEUE_BITS + 1;
+  localparam int INDEX_BITS = $clog2(NUM_QUEUES);
+  localparam int ORDER_BITS = SLOT_BITS + INDEX_BITS + 2;
   localparam logic [15:0] ADDRESS_STAGED = STAGE_BASE + 16'(UNIT_COUNTER0);
   localparam logic [15:0] ADDRESS_DROPPED = STAGE_BASE + 16'(UNIT_COUNTER0) + 16'h0004;
   localparam logic [15:0] ADDRESS_IN_USE = STAGE_BASE + 16'(UNIT_COUNTER0) + 16'h0008;
@@ -289,8 +290,20 @@ module stage_buffer
     end
   end
 
+  // Keep a queue in an order entry as an invalid bit and an index, which
+  // leaves room for the error flag. The injector only counts a line with
+  // an invalid queue, so such a line leaves the head as queue 31.
+  logic [NUM_LANES-1:0][INDEX_BITS:0] line_entry_queue;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_entry_queue
+    assign line_entry_queue[lane] = {int'(line_queue[lane]) >= NUM_QUEUES, line_queue[lane][INDEX_BITS-1:0]};
+  end
+
   // keep staged lines in order: a head register before a ring
   logic [ORDER_BITS-1:0] order_entry [STAGE_SLOTS];
+  logic [SLOT_BITS-1:0] head_slot;
+  logic [INDEX_BITS:0] head_queue;
+  logic head_error;
   logic [SLOT_BITS-1:0] order_write_pointer;
   logic [SLOT_BITS-1:0] order_read_pointer;
   logic [SLOT_BITS:0] order_count;
@@ -324,9 +337,13 @@ module stage_buffer
     end
   end
 
+  assign {head_slot, head_queue, head_error} = order_entry[order_read_pointer];
+
   always_ff @(posedge clock) begin
     if (head_from_ring) begin
-      {staged_slot, staged_queue, staged_error} <= order_entry[order_read_pointer];
+      staged_slot <= head_slot;
+      staged_queue <= head_queue[INDEX_BITS] ? '1 : QUEUE_BITS'(head_queue[INDEX_BITS-1:0]);
+      staged_error <= head_error;
     end else if (head_from_store) begin
       staged_slot <= candidate_slot;
       staged_queue <= line_queue[pick_lane];
@@ -347,9 +364,9 @@ module stage_buffer
 
     always_ff @(posedge entry_clock) begin
       if (requeue_valid) begin
-        entry_word <= {requeue_slot, requeue_queue, 1'b1};
+        entry_word <= {requeue_slot, 1'b0, requeue_queue[INDEX_BITS-1:0], 1'b1};
       end else begin
-        entry_word <= {candidate_slot, line_queue[pick_lane], line_error[pick_lane]};
+        entry_word <= {candidate_slot, line_entry_queue[pick_lane], line_error[pick_lane]};
       end
     end
 
