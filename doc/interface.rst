@@ -1211,14 +1211,20 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
    * - A ring's tail update against the next line's ring-full check
      - Lines are decided one at a time, so the next check sees the new tail.
    * - A ``RING_HEAD`` write against a ring-full check in the same cycle
-     - The check sees the old head, so the line can be dropped as full.
+     - The check sees the old head, so the line can be dropped as full. An error line
+       is tried again instead (see `Frame errors`_).
+   * - A write of ``RING_CONTROL`` or ``RING_SIZE`` against an error line that waits for
+       room in that ring
+     - The line's next check after the write applies, so the line is dropped if the ring
+       is then disabled or of size 0.
    * - Lanes with a lookup for the filter in the same cycle
      - The filter takes one lookup every second cycle at most. It alternates between the
        pairs, and within a pair between its two lanes, and passes over any that has no
        lookup. The others keep their lookup and are taken later.
    * - Lanes with a line for the staging buffer in the same cycle
-     - One line is written every second cycle, with the lanes served as at the filter.
-       The others keep their line and are taken later.
+     - One line is written every second cycle, with the lanes served as at the filter,
+       except that an error line goes ahead of the other lane of its pair. The others keep
+       their line and are taken later.
    * - A ``mac_rst_n`` against the staging grant of a line
      - The grant is always completed. The staging buffer grants a line at the end of an
        odd cycle and takes it at the end of the next, wherever the reset falls and however

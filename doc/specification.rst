@@ -273,13 +273,12 @@ line through the following even cycle, and the buffer writes it into both macros
 cycle's end, the edge at which the lane lets it go. The slot and queue go on an in-order
 list, so lines leave in the order in which they were staged. With no free slot, a
 message line is taken and dropped, and the drop is counted on its queue. An error line
-(length 0) is never dropped here. It is offered for a grant only while a registered copy
-of the free-slot list has a bit set, which keeps it off the slot search, and it then goes
-ahead of the other lane of its pair. A slot that the copy shows is still free in the odd
-cycle that follows, because slots are taken only at the end of odd cycles. Each entry of
-the in-order list carries a flag that marks an error line. The entry keeps the queue as
-an invalid bit and an index, because the injector only counts a line with an invalid
-queue, so with 8 queues the flag takes no extra bit.
+(length 0) is never dropped here. It is offered for a grant only while the registered
+count of slots in use is below 64, which keeps it off the slot search, and it then goes
+ahead of the other lane of its pair. Each entry of the in-order list carries a flag that
+marks an error line. The entry keeps the queue as an invalid bit and an index, because
+the injector only counts a line with an invalid queue, so with 8 queues the flag takes no
+extra bit.
 
 The lane reset does not reach the staging buffer. Only the core reset clears a lane's
 line register (see `Resets`_), so a lane still holds a granted line at the end of the even

@@ -98,21 +98,10 @@ module stage_buffer
     end
   end
 
-  // note a free slot one cycle late, to keep it off the slot search
-  logic some_free;
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      some_free <= 1'b1;
-    end else begin
-      some_free <= |slot_free;
-    end
-  end
-
   // An error line is never dropped here. It waits in its lane while no
-  // slot is free, and goes ahead of its partner's line when one is. A
-  // slot that some_free saw is still free in the odd cycle after it,
-  // because slots are taken only in odd cycles.
+  // slot is free, and goes ahead of its partner's line when one is. The
+  // test uses the registered count of slots in use, off the slot search.
+  logic some_free;
   logic [NUM_LANES-1:0] line_error;
   logic [NUM_LANES-1:0] error_request;
   logic [NUM_LANES-1:0] data_request;
@@ -384,6 +373,8 @@ module stage_buffer
     end
   end
 
+  assign some_free = !slots_in_use[SLOT_BITS];
+
   // count staged and dropped lines; a write clears
   logic [COUNTER_BITS-1:0] staged_count;
   logic [COUNTER_BITS-1:0] dropped_count;
@@ -444,6 +435,7 @@ module stage_buffer
       assert (slots_in_use <= (SLOT_BITS + 1)'(STAGE_SLOTS));
       assert (!requeue_valid || !phase_odd);
       assert (!drop || line_error[pick_lane] == 1'b0);
+      assert (some_free == (slot_free != '0));
     end
   end
 
