@@ -19,6 +19,12 @@ module stage_buffer
   input  logic staged_ready,
   output logic [SLOT_BITS-1:0] staged_slot,
   output logic [QUEUE_BITS-1:0] staged_queue,
+  output logic staged_error,
+
+  // error lines sent back behind the staged lines, in even cycles
+  input  logic requeue_valid,
+  input  logic [SLOT_BITS-1:0] requeue_slot,
+  input  logic [QUEUE_BITS-1:0] requeue_queue,
 
   // slot read
   input  logic read_valid,
@@ -44,7 +50,8 @@ module stage_buffer
   output logic irq
 );
 
-  localparam int ORDER_BITS = SLOT_BITS + QUEUE_BITS;
+  localparam int INDEX_BITS = $clog2(NUM_QUEUES);
+  localparam int ORDER_BITS = SLOT_BITS + INDEX_BITS + 2;
   localparam logic [15:0] ADDRESS_STAGED = STAGE_BASE + 16'(UNIT_COUNTER0);
   localparam logic [15:0] ADDRESS_DROPPED = STAGE_BASE + 16'(UNIT_COUNTER0) + 16'h0004;
   localparam logic [15:0] ADDRESS_IN_USE = STAGE_BASE + 16'(UNIT_COUNTER0) + 16'h0008;
@@ -91,14 +98,40 @@ module stage_buffer
     end
   end
 
+  // An error line is never dropped here. It waits in its lane while no
+  // slot is free, and goes ahead of its partner's line when one is. The
+  // test uses the registered count of slots in use, off the slot search.
+  logic some_free;
+  logic [NUM_LANES-1:0] line_error;
+  logic [NUM_LANES-1:0] error_request;
+  logic [NUM_LANES-1:0] data_request;
+  logic [NUM_LANES-1:0] pick_request;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_error
+    assign line_error[lane] = line_data[lane][DESC_LENGTH_LSB +: 6] == '0;
+  end
+
+  assign error_request = line_valid & line_error & {NUM_LANES{some_free}};
+  assign data_request = line_valid & ~line_error;
+
+  // serve a pair's error line ahead of its data line
+  always_comb begin
+    pick_request = data_request;
+    for (int pair = 0; pair < NUM_LANES / 2; pair++) begin
+      if (error_request[2 * pair +: 2] != '0) begin
+        pick_request[2 * pair +: 2] = error_request[2 * pair +: 2];
+      end
+    end
+  end
+
   // pick a lane pair first
   logic last_pair;
   logic [1:0] last_feed;
   logic [1:0] pick_lane;
   logic pick_found;
 
-  assign pick_found = |line_valid;
-  assign pick_lane = pair_first(line_valid, last_pair, last_feed);
+  assign pick_found = |pick_request;
+  assign pick_lane = pair_first(pick_request, last_pair, last_feed);
 
   // accept one line at the end of each odd cycle
   logic accept;
@@ -246,8 +279,20 @@ module stage_buffer
     end
   end
 
+  // Keep a queue in an order entry as an invalid bit and an index, which
+  // leaves room for the error flag. The injector only counts a line with
+  // an invalid queue, so such a line leaves the head as queue 31.
+  logic [NUM_LANES-1:0][INDEX_BITS:0] line_entry_queue;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_entry_queue
+    assign line_entry_queue[lane] = {int'(line_queue[lane]) >= NUM_QUEUES, line_queue[lane][INDEX_BITS-1:0]};
+  end
+
   // keep staged lines in order: a head register before a ring
   logic [ORDER_BITS-1:0] order_entry [STAGE_SLOTS];
+  logic [SLOT_BITS-1:0] head_slot;
+  logic [INDEX_BITS:0] head_queue;
+  logic head_error;
   logic [SLOT_BITS-1:0] order_write_pointer;
   logic [SLOT_BITS-1:0] order_read_pointer;
   logic [SLOT_BITS:0] order_count;
@@ -259,7 +304,7 @@ module stage_buffer
   assign head_open = !staged_valid || staged_ready;
   assign head_from_ring = head_open && order_count != '0;
   assign head_from_store = head_open && order_count == '0 && store;
-  assign ring_push = store && !head_from_store;
+  assign ring_push = (store && !head_from_store) || requeue_valid;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -281,12 +326,17 @@ module stage_buffer
     end
   end
 
+  assign {head_slot, head_queue, head_error} = order_entry[order_read_pointer];
+
   always_ff @(posedge clock) begin
     if (head_from_ring) begin
-      {staged_slot, staged_queue} <= order_entry[order_read_pointer];
+      staged_slot <= head_slot;
+      staged_queue <= head_queue[INDEX_BITS] ? '1 : QUEUE_BITS'(head_queue[INDEX_BITS-1:0]);
+      staged_error <= head_error;
     end else if (head_from_store) begin
       staged_slot <= candidate_slot;
       staged_queue <= line_queue[pick_lane];
+      staged_error <= line_error[pick_lane];
     end
   end
 
@@ -302,7 +352,11 @@ module stage_buffer
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_word <= {candidate_slot, line_queue[pick_lane]};
+      if (requeue_valid) begin
+        entry_word <= {requeue_slot, 1'b0, requeue_queue[INDEX_BITS-1:0], 1'b1};
+      end else begin
+        entry_word <= {candidate_slot, line_entry_queue[pick_lane], line_error[pick_lane]};
+      end
     end
 
     assign order_entry[entry] = entry_word;
@@ -318,6 +372,8 @@ module stage_buffer
       slots_in_use <= slots_in_use + (SLOT_BITS + 1)'(store) - (SLOT_BITS + 1)'(free_valid);
     end
   end
+
+  assign some_free = !slots_in_use[SLOT_BITS];
 
   // count staged and dropped lines; a write clears
   logic [COUNTER_BITS-1:0] staged_count;
@@ -377,6 +433,9 @@ module stage_buffer
       assert ((grant & ~line_valid) == '0);
       assert (!free_valid || !slot_free[free_slot]);
       assert (slots_in_use <= (SLOT_BITS + 1)'(STAGE_SLOTS));
+      assert (!requeue_valid || !phase_odd);
+      assert (!drop || line_error[pick_lane] == 1'b0);
+      assert (some_free == (slot_free != '0));
     end
   end
 
