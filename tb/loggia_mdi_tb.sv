@@ -2739,23 +2739,20 @@ module loggia_mdi_tb;
     a = env.packet_with_id(0, session_low, sequence_number, 12, env.id_for_queue(queue), 24);
     a.user_error = 1'b1;
 
+    // Keep both copies and the head write in one group, because the error line that waits
+    // for room reaches the ring only after the head write.
     group_start();
     void'(env.launch(a, 0));
     settle();
-    lines = u_sink.received;
-    group_finish();
     reg_read(at + 16'(RING_TAIL), tail);
     reg_read(at + 16'(RING_DROPS), drops);
     $display("error_lines: %s: tail %0d after copy A, RING_DROPS %0d", what, tail, drops);
     ring_head(queue, int'(tail[15:0]));
 
     // copy B finds room for 10 of its 12 lines
-    group_start();
     void'(env.launch(env.copy_packet(a, 1), 0));
     settle();
-    foreach (u_sink.received[i]) begin
-      lines.push_back(u_sink.received[i]);
-    end
+    lines = u_sink.received;
     group_finish();
     reg_read(at + 16'(RING_DROPS), value);
     $display("error_lines: %s: copy B lost %0d lines to the full ring", what, value - drops);

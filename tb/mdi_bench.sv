@@ -492,7 +492,7 @@ package mdi_bench;
       end
       count_lookups(book, plan);
 
-      // error lines are staged and dropped like any other line
+      // count the error lines that arrived, and allow for one that its ring may drop
       clear_queues(observed, queues);
       foreach (sent[q]) begin
         sent[q] = 1'b0;
