@@ -443,7 +443,7 @@ MACRO_MODELS := sim/fakeram_256x64.v sim/fakeram7_64x256.v
 MEASURE_LINES := '^(PASS|FAIL|NOTE|  |measuring|parasitics|schedule|applying|moved|clock|area|placed|counting|chain|scan|tracing|wrote build|Error)'
 
 .PHONY: path-groups placed-timing global-route-timing final-timing measure measure-fails clock-report clock-report-fails area-report area-report-fails \
-        scan-sim scan-sim-fails xcheck xcheck-fails
+        scan-sim scan-sim-fails xcheck xcheck-netlist xcheck-fails
 
 $(MEASURE_BUILD):
 	@mkdir -p $@
@@ -538,6 +538,20 @@ xcheck: | $(MEASURE_BUILD)
 	  $(call simulate,powerup_traffic_tb,$(XCHECK_TRAFFIC_FILES)) \
 	  > $(MEASURE_BUILD)/xcheck_traffic.log 2>&1 || status=1; \
 	  grep -E $(XCHECK_LINES) $(MEASURE_BUILD)/xcheck_traffic.log; exit $$status
+
+# The power-up sequence with packets on the synthesized netlist. Its gates
+# pass an unknown on where the RTL's if statements take no branch on it,
+# so this run shows unknowns that the RTL run hides.
+XCHECK_NETLIST ?= $(FLOW_BUILD)/synth.v
+XCHECK_NETLIST_FILES := $(filter %/mdi_pkg.sv,$(RTL_FILES)) model/mdi_model.sv tests/xcheck/powerup_traffic_tb.sv \
+  $(MEASURE_BUILD)/xcheck_netlist.v $(KIT_CELL_MODELS) $(MACRO_MODELS)
+
+xcheck-netlist: $(XCHECK_NETLIST) | $(MEASURE_BUILD)
+	@echo "== xcheck-netlist on $(XCHECK_NETLIST)"
+	@sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' $(XCHECK_NETLIST) > $(MEASURE_BUILD)/xcheck_netlist.v
+	@$(call simulate,powerup_traffic_tb,$(SIM_NETLIST_OPTIONS) $(XCHECK_NETLIST_FILES)) \
+	  > $(MEASURE_BUILD)/xcheck_netlist.log 2>&1; \
+	  status=$$?; grep -E $(XCHECK_LINES) $(MEASURE_BUILD)/xcheck_netlist.log; exit $$status
 
 xcheck-fails: | $(MEASURE_BUILD)
 	@echo "== xcheck on tests/cases/xcheck_faults.sv, which must fail"

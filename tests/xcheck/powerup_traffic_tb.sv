@@ -150,10 +150,17 @@ module powerup_traffic_tb;
     end
   end
 
+  // Sample the bus in the step before each cfg_clk_out edge. A netlist's
+  // flops change their outputs in the edge's own step, so a read at the
+  // edge could see the value after it.
+  clocking bus @(posedge cfg_clk_out);
+    input axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid, axil_rdata;
+  endclocking
+
   // Wait for a cfg_clk_out edge, with a time limit
   task automatic cfg_edge(inout int waited);
     fork
-      @(posedge cfg_clk_out);
+      @(bus);
       #(4 * CORE_PERIOD);
     join_any
     disable fork;
@@ -175,15 +182,15 @@ module powerup_traffic_tb;
     axil_bready = 1'b1;
     while (!(address_done && data_done) && waited < TIMEOUT_CYCLES) begin
       cfg_edge(waited);
-      if (axil_awready === 1'b1) address_done = 1'b1;
-      if (axil_wready === 1'b1) data_done = 1'b1;
+      if (bus.axil_awready === 1'b1) address_done = 1'b1;
+      if (bus.axil_wready === 1'b1) data_done = 1'b1;
       #0.2;
       if (address_done) axil_awvalid = 1'b0;
       if (data_done) axil_wvalid = 1'b0;
     end
     while (waited < TIMEOUT_CYCLES) begin
       cfg_edge(waited);
-      if (axil_bvalid === 1'b1) break;
+      if (bus.axil_bvalid === 1'b1) break;
     end
     #0.2;
     axil_bready = 1'b0;
@@ -205,14 +212,14 @@ module powerup_traffic_tb;
     axil_rready = 1'b1;
     while (waited < TIMEOUT_CYCLES) begin
       cfg_edge(waited);
-      if (axil_arready === 1'b1) break;
+      if (bus.axil_arready === 1'b1) break;
     end
     #0.2;
     axil_arvalid = 1'b0;
-    while (waited < TIMEOUT_CYCLES && axil_rvalid !== 1'b1) begin
+    while (waited < TIMEOUT_CYCLES && bus.axil_rvalid !== 1'b1) begin
       cfg_edge(waited);
     end
-    data = axil_rdata;
+    data = bus.axil_rdata;
     #0.2;
     axil_rready = 1'b0;
     if (waited >= TIMEOUT_CYCLES) begin
