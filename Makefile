@@ -665,7 +665,7 @@ equiv-fails: $(FLOW_BUILD)/$(CI_STAGE).odb
 	@grep '^changed' $(EQUIV_BUILD)/gate_swap/write_netlist.log
 	@$(EQUIV_CHECK) $(EQUIV_BUILD)/gate_swap/$(CI_STAGE).v $(EQUIV_BUILD)/gate_swap different
 
-SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck
+SIGNOFF_SCRIPTS += clock-report area-report scan-sim xcheck xcheck-netlist
 
 # Continuous integration
 # The function checks on the sources, then for release 1.1, the 1.25 GHz
