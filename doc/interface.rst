@@ -1193,7 +1193,9 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
        pairs, and within a pair between its two lanes, and passes over any that has no
        lookup. The others keep their lookup and are taken later.
    * - Lanes with a line for the staging buffer in the same cycle
-     - One line is written every second cycle, with the lanes served as at the filter.
+     - One line is written every second cycle, with the pairs served as at the filter.
+       Within a pair, the line of the lane with more messages held behind it (in its two
+       message buffers) goes first, and the two lanes alternate when they hold as many.
        The others keep their line and are taken later.
    * - A ``mac_rst_n`` against the staging grant of a line
      - The grant is always completed. The staging buffer grants a line at the end of an

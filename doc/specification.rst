@@ -268,7 +268,8 @@ Staging buffer and injector
 
 The staging buffer writes on even cycles and reads on odd cycles, from a phase bit that
 starts at reset. At the end of each odd cycle it grants one line from the lanes, served
-pair first (see `Throughput`_), and takes the lowest free slot for it. The lane holds the
+pair first and within the pair by the messages waiting behind each line (see
+`Throughput`_), and takes the lowest free slot for it. The lane holds the
 line through the following even cycle, and the buffer writes it into both macros at that
 cycle's end, the edge at which the lane lets it go. The slot and queue go on an in-order
 list, so lines leave in the order in which they were staged. With no free slot, the line
@@ -306,8 +307,10 @@ message every two core cycles, which is 531.25 million a second, 2% above the fe
 Headers only lower the message rate, so the bound holds for every packet.
 
 The lanes meet at two points, the filter's lookups and the staging buffer's writes, and
-both serve them pair first. Each point alternates between the two pairs, and within a
-pair between its two lanes, and passes over a pair or a lane that has nothing to offer. A
+both serve them pair first. Each point alternates between the two pairs and passes over a
+pair or a lane that has nothing to offer. Within a pair, the filter alternates between the
+two lanes. The staging buffer takes the line of the lane that has more messages in its
+buffers behind the line, and alternates between the two lanes when they have as many. A
 pair that keeps asking therefore gets at least every second lookup and every second
 staging write, 265.6 million a second, whatever the other pair asks. That is more than
 the 260.4 million of one feed of 12-byte messages, so an overlap of both copies on one
@@ -344,10 +347,14 @@ buffering absorbs in that case, with the other pair at full load.
      - 260.4 million messages a second, 3.125 bytes a ns
    * - lookups for each lane while both lanes of the pair ask
      - at least 132.8 million a second, 1.594 bytes a ns
+   * - staging grants for each lane whose two buffers are taken, while both lanes of the
+       pair ask
+     - at least 132.8 million a second, one every 8 core cycles
    * - growth of each lane's backlog
      - 127.6 million messages a second, 1.531 bytes a ns
-   * - room in each lane (16 FIFO beats and the FIFO output register, with both message
-       buffers taken as busy at the start)
+   * - room in the two message buffers and the line register, taken at the start
+     - none
+   * - room in the FIFO (16 beats and the output register)
      - 136 bytes
    * - reads that the full flag may not see yet
      - 24 bytes
@@ -365,12 +372,33 @@ that time the lane is given at most two lookups, each of which frees one message
 and two 12-byte messages span at most three beats. Up to 24 bytes that the lane has
 already read can thus still count as taken, which leaves 112 bytes of room.
 
-The overlap ends when one lane has had its last passed message looked up. Until then the
-two lanes are given lookups in turn, so for every message of the lane that runs out
-first, each lane's backlog grows by at most 11.5 bytes (1.531 bytes a ns for 7.53 ns).
-Longer messages on either lane do not raise that growth. The pair therefore absorbs an
-overlap in which the lane that runs out first passes at most 9 messages, whatever their
-length. For a gap fill, that counts every fill packet that the copy behind passes back to
+A lane's backlog is what waits in its FIFO, and four stages hold it there. The parser
+takes a message out of the FIFO only into a free message buffer. A buffer frees when its
+message moves to the line register, which needs the message's lookup issued and the line
+register empty, or when a miss drops the message. The line register empties when the
+staging buffer takes its line. The FIFO therefore drains only as fast as the lane gets
+both lookups and staging grants, and a lane held at one stage asks nothing of the other:
+with both buffers looked up and its line waiting for a grant, it offers no lookup.
+
+While both lanes of the pair have passed messages coming, the filter gives each of them
+every second lookup of the pair. A lane's parser waits for a grant only while both its
+buffers are taken, and such a lane's line goes ahead of a partner's line with fewer
+messages behind it, or alternates with a partner that has two as well. Neither stage
+therefore serves a lane less often than every 8 core cycles, and each message of one lane
+costs the other one turn of the pair at each stage.
+
+The overlap ends when one lane has had its last passed message looked up. That lane takes
+no new message after it, so its remaining lines (at most the one in its line register and
+the one in its last buffer) go ahead of the other lane's waiting line at most once, when
+both lanes have two messages behind their lines at that last lookup, and that grant is the
+turn of its last message. Every other staging turn of the pair goes to the other lane
+whenever it waits, so from the end of the overlap the other lane gets every lookup and
+every grant of the pair. Until then, for every message of the lane that runs out first,
+each lane's backlog grows by at most 11.5 bytes (1.531 bytes a ns for 7.53 ns). Longer
+messages on either lane do not raise that growth, because a lane with long messages asks
+less often at both stages and leaves the turns to its partner. The pair therefore absorbs
+an overlap in which the lane that runs out first passes at most 9 messages, whatever
+their length. For a gap fill, that counts every fill packet that the copy behind passes back to
 back, not each one alone. The copy behind then reaches packets that have already passed,
 which its parser drops without lookups, so its backlog clears quickly. Nine 12-byte
 messages take 35 ns on the wire, and packet headers only add room.

@@ -241,6 +241,7 @@ module loggia_mdi
   logic [NUM_LANES-1:0][LINE_BITS-1:0] line_data;
   logic [NUM_LANES-1:0][LINE_PARITY_BITS-1:0] line_parity;
   logic [NUM_LANES-1:0][QUEUE_BITS-1:0] line_queue;
+  logic [NUM_LANES-1:0][1:0] buffers_busy;
 
   // staged lines toward the injector
   logic staged_valid;
@@ -299,6 +300,7 @@ module loggia_mdi
     .line_data(line_data[0]),
     .line_parity(line_parity[0]),
     .line_queue(line_queue[0]),
+    .buffers_busy(buffers_busy[0]),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
@@ -346,6 +348,7 @@ module loggia_mdi
     .line_data(line_data[1]),
     .line_parity(line_parity[1]),
     .line_queue(line_queue[1]),
+    .buffers_busy(buffers_busy[1]),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
@@ -393,6 +396,7 @@ module loggia_mdi
     .line_data(line_data[2]),
     .line_parity(line_parity[2]),
     .line_queue(line_queue[2]),
+    .buffers_busy(buffers_busy[2]),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
@@ -440,6 +444,7 @@ module loggia_mdi
     .line_data(line_data[3]),
     .line_parity(line_parity[3]),
     .line_queue(line_queue[3]),
+    .buffers_busy(buffers_busy[3]),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
@@ -503,6 +508,7 @@ module loggia_mdi
     .line_data(line_data),
     .line_parity(line_parity),
     .line_queue(line_queue),
+    .lane_busy(buffers_busy),
     .staged_valid(staged_valid),
     .staged_ready(staged_ready),
     .staged_slot(staged_slot),

@@ -56,7 +56,8 @@ module msg_buffer
   input  logic line_ready,
   output logic [LINE_BITS-1:0] line_data,
   output logic [LINE_PARITY_BITS-1:0] line_parity,
-  output logic [QUEUE_BITS-1:0] line_queue
+  output logic [QUEUE_BITS-1:0] line_queue,
+  output logic [1:0] buffers_busy
 );
 
   localparam int MESSAGE_BITS = 8 * MESSAGE_MAX_BYTES;
@@ -629,6 +630,8 @@ module msg_buffer
       line_parity[2 * DESCRIPTOR_WORD +: 2] <= line_parity[2 * DESCRIPTOR_WORD +: 2] ^ (mark_out ? ERROR_PARITY : 2'b00) ^ ((result_to_out & result_hit) ? queue_parity(result_queue) : 2'b00);
     end
   end
+
+  assign buffers_busy = busy;
 
   assign line_data = assemble(out_message, out_stamp, out_sequence, out_channel, out_length, out_gap, out_error, out_first, out_queue, out_index);
   assign line_queue = out_queue;

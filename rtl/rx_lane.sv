@@ -52,6 +52,7 @@ module rx_lane
   output logic [LINE_BITS-1:0] line_data,
   output logic [LINE_PARITY_BITS-1:0] line_parity,
   output logic [QUEUE_BITS-1:0] line_queue,
+  output logic [1:0] buffers_busy,
 
   // register bus
   input  logic reg_write,
@@ -226,7 +227,8 @@ module rx_lane
     .line_ready(line_ready),
     .line_data(line_data),
     .line_parity(line_parity),
-    .line_queue(line_queue)
+    .line_queue(line_queue),
+    .buffers_busy(buffers_busy)
   );
 
 endmodule

@@ -13,6 +13,7 @@ module stage_buffer
   input  logic [NUM_LANES-1:0][LINE_BITS-1:0] line_data,
   input  logic [NUM_LANES-1:0][LINE_PARITY_BITS-1:0] line_parity,
   input  logic [NUM_LANES-1:0][QUEUE_BITS-1:0] line_queue,
+  input  logic [NUM_LANES-1:0][1:0] lane_busy,
 
   // staged lines in arrival order
   output logic staged_valid,
@@ -109,6 +110,22 @@ module stage_buffer
   assign store = accept && candidate_found;
   assign drop = accept && !candidate_found;
 
+  // Within a pair, serve first the lane that holds more messages in its
+  // buffers, as if its partner had been served last. A lane with both
+  // buffers taken offers no lookup until its line leaves, while a line with
+  // no message behind it can wait at no cost.
+  logic [1:0] feed_served;
+  logic [NUM_LANES-1:0][1:0] behind;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_behind
+    assign behind[lane] = line_valid[lane] ? 2'(lane_busy[lane][0]) + 2'(lane_busy[lane][1]) : 2'd0;
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_feed
+    assign last_feed[pair] = (behind[2 * pair] == behind[2 * pair + 1]) ? feed_served[pair]
+                             : behind[2 * pair] > behind[2 * pair + 1];
+  end
+
   // Register the grant, write slot and drop for the even cycle. A lane
   // reset leaves the lane's line register alone, so every grant completes.
   logic [NUM_LANES-1:0] grant;
@@ -121,13 +138,13 @@ module stage_buffer
       write_enable <= 1'b0;
       drop_valid <= 1'b0;
       last_pair <= 1'b0;
-      last_feed <= '0;
+      feed_served <= '0;
     end else begin
       grant <= '0;
       if (accept) begin
         grant[pick_lane] <= 1'b1;
         last_pair <= pick_lane[1];
-        last_feed[pick_lane[1]] <= pick_lane[0];
+        feed_served[pick_lane[1]] <= pick_lane[0];
       end
       write_enable <= store;
       drop_valid <= drop;
