@@ -375,8 +375,10 @@ finished normally.
 Feed arbitration
 ----------------
 
-When a lane has read the session header it asks the arbiter about the packet's channel
-and sequence, and waits for the verdict before it passes any message. The arbiter keeps
+A lane asks the arbiter about the packet's channel and sequence in the beat that holds
+byte 47 (51 with a VLAN tag), the last byte of the sequence, and waits for the verdict
+before it passes any message. The message count is not waited for, and the header beats
+are the beats up to that one. The arbiter keeps
 one entry per channel (see `Channel table`_) with the expected sequence and a window of
 24 bits, in which bit i set means that sequence expected - 1 - i is missing. With
 d = sequence - expected in 32-bit serial arithmetic (signed), the verdicts are these.
@@ -396,7 +398,7 @@ The first row that matches applies.
      - shadowed
    * - parity error in the entry read
      - error
-     - rewritten as not valid
+     - rewritten as the all-zero entry
      - parity errors
    * - entry not valid
      - pass (provisional)
@@ -467,8 +469,9 @@ A corrupted sequence number, first packet included, therefore never moves the ex
 sequence. While such a packet is open as the first on its channel, the other lane's
 commit that makes the entry valid treats it as a real packet, so it can mark sequences
 missing and set the gap flag. The arbiter counts revokes, and commits that apply a
-jump of 24 or more. A revoke or provisional commit that finds a parity error in the
-entry rewrites it as not valid and counts a parity error.
+jump of 24 or more. A provisional commit, or a revoke of a pass that is not provisional,
+that finds a parity error in the entry rewrites it as the all-zero entry and counts a
+parity error.
 
 The gap bit of a line's descriptor is set on every line of a packet that passed with a
 gap. A window of 24 is the largest A/B skew, in packets per channel, that the block
@@ -633,8 +636,9 @@ recalled, so one sequence can reach a ring twice: first the failed copy's early 
 then the other feed's copy, which passes as a fill.
 
 So that you know which lines to discard, the lane then sends one error line to every
-queue (0 to 7) that took a line of the revoked packet without the error bit from that
-lane. An error line is a line with length 0, which no message line has.
+queue (0 to 7, or 0 to 15 in the 16-queue derivative) that took a line of the revoked
+packet without the error bit from that lane. An error line is a line with length 0,
+which no message line has.
 
 .. list-table::
    :header-rows: 1
@@ -1247,8 +1251,8 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
        packet then clears its own bit, and the sequences between pass as fills. A revoke
        while its sequence is in the window leaves the bit set and sets the gap flag.
    * - A far jump's commit against a packet of the other feed on the same channel
-     - The commit rewrites the entry without reading it, so it undoes what the other
-       packet did to the entry while the far jump was open.
+     - The commit applies the jump to the entry as the other feed's packets left it (see
+       `Feed arbitration`_).
    * - A ``mac_rst_n`` against a packet open in the arbiter
      - The open packet is revoked before any lane request after the reset (see
        `Resets`_). A copy that the other lane offered while the packet was open was
