@@ -845,12 +845,12 @@ taken, the event that counts in "lines dropped while full", and it raises
 byte, the metal revision, goes from 0x01 to 0x02. :doc:`interface` gives the registers
 and the delay to ``axil_irq``.
 
-The change is made in the metal and via layers of release 1.3's layouts, on its spare
-cells, in both grades. The base layers, the pins, the outline and the clock tree stay as
-they are. The RTL, the testbench and the reference model of release 1.3 stay in ``rtl/``,
-``tb/`` and ``model/``. The change is a set of patches in ``eco/eco1/``, which make
-applies to copies in ``build/eco1/src``, and synthesis of the patched copy is the
-reference netlist against which the fixed netlist is checked.
+The flag is in ``rtl/``, and every configuration is laid out with it in all layers.
+Release 1.4 made the change in the metal and via layers of release 1.3's layouts, on
+their spare cells, in both grades, and kept the base layers, the pins, the outline and
+the clock tree. That fix stays in ``eco/eco1/``, outside the build: a set of patches to
+release 1.3's sources, which make applied to copies in ``build/eco1/src``, and the fix
+script described below. It runs at the commit that the README names.
 
 The fix script reads the grade's release 1.3 final database, which make rebuilds and
 checks against the DEF that release 1.3 was signed off on. It finds every net where the
@@ -1021,12 +1021,11 @@ order from release 1.1. Along its edge a pin moves in proportion to the longer c
 onto the next free track, so the pins of each lane stay in that lane's quarter of the
 west edge and the two halves of ``stash_data`` in their halves of the east edge.
 
-The RTL, testbench and model of release 1.3 stay in ``rtl/``, ``tb/`` and ``model/``.
-The derivative's changes are patches in ``q16/``, which make applies to copies in
-``build/q16/src`` after the patches of the fix ``eco1``. Its RTL patch changes only the
+The derivative's changes are patches in ``q16/``, which make applies to copies of
+``rtl/``, ``tb/`` and ``model/`` in ``build/q16/src``. Its RTL patch changes only the
 package's ``NUM_QUEUES`` and ``BLOCK_ID``. Its testbench patch types in 16 queues and the
 identifier, and every run checks them against the package, because a case sized by the
-package would shrink to 8 queues on release 1.4's RTL and pass there. The run
+package would shrink to 8 queues on the 8-queue RTL and pass there. The run
 ``+test=queues16`` names the new queues: the registers of queue 15 at 0x12E0, lines for
 queues 8 to 15, queue 12 on a full ring, 0x1300 unmapped, queues 16 to 31 invalid, and
 back-to-back lines across a full ring. The reference model is unchanged, since it takes
