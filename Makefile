@@ -328,9 +328,8 @@ signoff-run: $(FLOW_BUILD)/final.gds handoff
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
 
 # Sign-off of every configuration: both grades (set bases) and the
-# derivative (q16). The
-# layouts are built side by side, with at most two layout runs at once,
-# and a log is printed when its run ends. The whole sign-off runs then
+# derivative (q16). The layouts are built side by side, with at most two
+# layout runs at once, and a log is printed when its run ends. The whole sign-off runs then
 # follow one at a time, because each takes up to 30 GB, and each runs even
 # when one before it failed. A layout that failed is tried again by its
 # sign-off, which then fails. SIGNOFF_SET chooses the sets.
