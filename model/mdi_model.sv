@@ -981,6 +981,19 @@ package mdi_model;
       return ((tail[queue] + 1) % size[queue]) == head[queue];
     endfunction
 
+    // a full ring holds an error line until there is room
+    function bit full(input int queue);
+      if (queue >= NUM_QUEUES || !enable[queue] || size[queue] == 0 || parity_bad[queue]) begin
+        return 1'b0;
+      end
+      return ((tail[queue] + 1) % size[queue]) == head[queue];
+    endfunction
+
+    // whether the next error line of a queue is dropped
+    function bit dropping_error_line(input int queue);
+      return dropping(queue) && !full(queue);
+    endfunction
+
     function logic [33:0] next_address(input int queue);
       return base[queue] + 34'(tail[queue]);
     endfunction

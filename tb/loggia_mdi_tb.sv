@@ -532,8 +532,8 @@ module loggia_mdi_tb;
   endtask
 
   task automatic ring_head(input int queue, input int head);
+    env.board.write_head(queue, head, core_edges, u_sink.received.size() != 0);
     reg_write(QUEUE_BASE + 16'(queue) * QUEUE_STRIDE + 16'(RING_HEAD), 32'(head));
-    env.board.rings.head[queue] = head;
   endtask
 
   // the host takes every line, so that long runs never fill a ring
@@ -2712,8 +2712,9 @@ module loggia_mdi_tb;
     clear_counters();
   endtask
 
-  // Copy A has a frame error and fills a ring of 10 lines, which drops its last two lines and
-  // its error line. The host then consumes the ring, and copy B fills.
+  // Copy A has a frame error and fills a ring of 10 lines, which drops its last two lines while
+  // its error line waits. The host then consumes the ring, the error line takes the first free
+  // entry, and copy B fills.
   task automatic error_full_ring();
     mdi_frame a;
     logic [6:0] session_low;
@@ -2723,6 +2724,7 @@ module loggia_mdi_tb;
     logic [31:0] drops;
     logic [31:0] value;
     logic [15:0] at;
+    longint start_edge;
     stash_record_t lines[$];
     int queue;
     string what;
@@ -2742,6 +2744,7 @@ module loggia_mdi_tb;
     // Keep both copies and the head write in one group, because the error line that waits
     // for room reaches the ring only after the head write.
     group_start();
+    start_edge = mac_edges;
     void'(env.launch(a, 0));
     settle();
     reg_read(at + 16'(RING_TAIL), tail);
@@ -2749,8 +2752,9 @@ module loggia_mdi_tb;
     $display("error_lines: %s: tail %0d after copy A, RING_DROPS %0d", what, tail, drops);
     ring_head(queue, int'(tail[15:0]));
 
-    // copy B finds room for 10 of its 12 lines
-    void'(env.launch(env.copy_packet(a, 1), 0));
+    // Copy B finds room for 9 of its 12 lines. Its offset is the time since the group started,
+    // because the model orders the frames of a channel by their offsets.
+    void'(env.launch(env.copy_packet(a, 1), int'(mac_edges - start_edge)));
     settle();
     lines = u_sink.received;
     group_finish();

@@ -134,6 +134,11 @@ package mdi_bench;
     int order_margin;
     bit allow_stage_drops;
     bit head_race;
+    int head_queue[$];
+    int head_value[$];
+    longint head_edge[$];
+    bit ring_filled[NUM_QUEUES];
+    bit rings_started;
     frame_plan plans[$];
     int groups;
     int ambiguous;
@@ -154,6 +159,10 @@ package mdi_bench;
       order_margin = 2;
       allow_stage_drops = 1'b0;
       head_race = 1'b0;
+      rings_started = 1'b0;
+      foreach (ring_filled[q]) begin
+        ring_filled[q] = 1'b0;
+      end
       groups = 0;
       ambiguous = 0;
       lines_seen = 0;
@@ -170,7 +179,44 @@ package mdi_bench;
       arbiter_reset();
       filter.sweep();
       rings.reset();
+      head_queue.delete();
+      head_value.delete();
+      head_edge.delete();
       counters.clear();
+    endfunction
+
+    // A head write while stashed lines wait to be checked applies from the write's first core
+    // edge on, so a line that lands while the write is in flight sees the new head.
+    function void write_head(input int queue, input int head, input longint edge_index, input bit lines_waiting);
+      if (!lines_waiting) begin
+        rings.head[queue] = head;
+        return;
+      end
+      head_queue.push_back(queue);
+      head_value.push_back(head);
+      head_edge.push_back(edge_index);
+    endfunction
+
+    function void apply_heads(input longint edge_index);
+      while (head_edge.size() != 0 && head_edge[0] <= edge_index) begin
+        rings.head[head_queue.pop_front()] = head_value.pop_front();
+        void'(head_edge.pop_front());
+      end
+    endfunction
+
+    // rings full at some point of the group, where an error line may have waited for room
+    function void note_full_rings();
+      if (!rings_started) begin
+        foreach (ring_filled[q]) begin
+          ring_filled[q] = rings.full(q);
+        end
+        rings_started = 1'b1;
+      end
+      foreach (ring_filled[q]) begin
+        if (rings.full(q)) begin
+          ring_filled[q] = 1'b1;
+        end
+      end
     endfunction
 
     // lane reset: lane counters cleared; a packet that it cuts is revoked within its group, and
@@ -277,6 +323,8 @@ package mdi_bench;
       logic [511:0] line;
       line = record.data;
       queue = int'(line[DESC_QUEUE_LSB +: 5]);
+      apply_heads(record.edge_index);
+      note_full_rings();
       if (record.parity != line_parity(line)) begin
         fail($sformatf("stash parity %h, line gives %h: %s", record.parity, line_parity(line), describe(line)));
       end
@@ -298,6 +346,7 @@ package mdi_bench;
       if (rings.size[queue] > 0) begin
         rings.advance(queue);
       end
+      note_full_rings();
       counters.injector[INJECTOR_STASHED].value++;
       lines_seen++;
     endfunction
@@ -334,7 +383,8 @@ package mdi_bench;
     endfunction
 
     // error lines of a frame: one for each queue that took a line without the error bit, after
-    // those lines and in queue order, and only after a revoke
+    // those lines and in queue order, and only after a revoke. One that found its ring full can
+    // come later than the queue order.
     function bit error_lines_fit(frame_plan plan, input int verdict, input int ending, stash_record_t observed[$],
                                  input bit report);
       bit queues[NUM_QUEUES];
@@ -378,14 +428,17 @@ package mdi_bench;
           if (report) begin
             fail($sformatf("error line differs: %s", describe(line)));
           end
-        end else if (sent[queue] || queue <= last_queue || !(queues[queue] || may_drop(queue))) begin
+        end else if (sent[queue] || (queue <= last_queue && !ring_filled[queue]) ||
+                     !(queues[queue] || may_drop(queue))) begin
           fits = 1'b0;
           if (report) begin
             fail($sformatf("error line twice, out of queue order or for a queue without a line: %s", describe(line)));
           end
         end else begin
           sent[queue] = 1'b1;
-          last_queue = queue;
+          if (queue > last_queue) begin
+            last_queue = queue;
+          end
         end
       end
       if (last_clear > first_error) begin
@@ -396,7 +449,7 @@ package mdi_bench;
       end
       if (verdict == int'(VERDICT_PASS) && ending == END_REVOKE && strict) begin
         foreach (queues[q]) begin
-          if (queues[q] && !sent[q] && !may_drop(q)) begin
+          if (queues[q] && !sent[q] && !error_line_may_miss(q)) begin
             fits = 1'b0;
             if (report) begin
               fail($sformatf("no error line for queue %0d after the revoke of lane %0d channel %h sequence %0d", q,
@@ -480,6 +533,12 @@ package mdi_bench;
       return allow_stage_drops || rings.dropping(queue) || head_race;
     endfunction
 
+    // An error line waits for a staging slot and for room in its ring, so it is missing only
+    // when its ring drops it or is still full.
+    function bit error_line_may_miss(input int queue);
+      return rings.dropping_error_line(queue) || rings.full(queue) || head_race;
+    endfunction
+
     // count what a resolved frame did
     function void account(counter_book book, frame_plan plan, input int verdict, input bit gap, input int ending,
                           stash_record_t observed[$]);
@@ -492,7 +551,8 @@ package mdi_bench;
       end
       count_lookups(book, plan);
 
-      // count the error lines that arrived, and allow for one that its ring may drop
+      // count the error lines that arrived, and allow for one that its ring may drop or that
+      // still waits for room
       clear_queues(observed, queues);
       foreach (sent[q]) begin
         sent[q] = 1'b0;
@@ -507,10 +567,11 @@ package mdi_bench;
       end
       if (ending == END_REVOKE) begin
         foreach (queues[q]) begin
-          if (!sent[q] && may_drop(q)) begin
+          if (!sent[q] && rings.dropping_error_line(q)) begin
             book.stage[STAGE_STAGED].slack++;
-            book.stage[STAGE_DROPPED].slack++;
             book.drops[q].slack++;
+          end else if (!sent[q] && error_line_may_miss(q)) begin
+            book.stage[STAGE_STAGED].slack++;
           end
         end
       end
@@ -555,6 +616,8 @@ package mdi_bench;
       bit channel_done[TABLE_ENTRIES];
       bit claimed[];
       groups++;
+      note_full_rings();
+      apply_heads(64'sh7FFF_FFFF_FFFF_FFFF);
       claimed = new[observed.size()];
       foreach (channel_done[c]) begin
         channel_done[c] = 1'b0;
@@ -678,9 +741,17 @@ package mdi_bench;
       check_error_order(observed);
       plans.delete();
       race_write = 1'b0;
+      rings_started = 1'b0;
     endfunction
 
-    // a lane sends the error lines of a packet before any line of a later frame of its own
+    function bit may_have_waited(input logic [511:0] line);
+      int queue;
+      queue = int'(line[DESC_QUEUE_LSB +: 5]);
+      return queue < NUM_QUEUES && ring_filled[queue];
+    endfunction
+
+    // A lane sends the error lines of a packet before any line of a later frame of its own. One
+    // that found its ring full can reach it after them.
     function void check_error_order(stash_record_t observed[$]);
       int latest[NUM_LANES];
       foreach (latest[l]) begin
@@ -700,7 +771,7 @@ package mdi_bench;
         if (index < 0) begin
           continue;
         end
-        if (is_error_line(observed[o].data) && index < latest[lane]) begin
+        if (is_error_line(observed[o].data) && index < latest[lane] && !may_have_waited(observed[o].data)) begin
           fail($sformatf("error line after a line of a later frame of its lane: %s", describe(observed[o].data)));
         end
         if (index > latest[lane]) begin
