@@ -17,6 +17,18 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "global route: slow setup [corner_slack slow max], fast hold [corner_slack fast min]"
 
+# Keep the input ports' own buffers through the repairs below, which can
+# otherwise move a load onto a port net, where sign-off wants a buffer
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  lappend port_nets [string map {[ \\[ ] \\]} [$net getName]]
+}
+set_dont_touch [get_nets $port_nets]
+
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
@@ -28,6 +40,7 @@ repair_timing -hold -hold_margin 3 {*}$ROUTE_HOLD_OPTIONS
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch [get_nets $port_nets]
 
 # Buffer each scan input at its port. Delay cells here to mend the
 # shift-mode hold of these paths cost up to 234 ps of setup in func mode,

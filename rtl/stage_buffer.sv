@@ -87,14 +87,18 @@ module stage_buffer
 
   assign slot_available = slot_free | slot_returned;
 
-  // find the lowest free slot
+  // Take a slot returned in this cycle, else the lowest free one. The
+  // search reads only the registered free slots, so the returned slot's
+  // decode stays off it.
   always_comb begin
-    candidate_found = 1'b0;
-    candidate_slot = '0;
-    for (int slot = STAGE_SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_available[slot]) begin
-        candidate_found = 1'b1;
-        candidate_slot = SLOT_BITS'(slot);
+    candidate_found = free_valid;
+    candidate_slot = free_slot;
+    if (!free_valid) begin
+      for (int slot = STAGE_SLOTS - 1; slot >= 0; slot--) begin
+        if (slot_free[slot]) begin
+          candidate_found = 1'b1;
+          candidate_slot = SLOT_BITS'(slot);
+        end
       end
     end
   end
