@@ -1,0 +1,108 @@
+Four RTL mends and release 1.6: bench, layout and sign-off
+=========================================================
+
+Four RTL defects were mended in one change, and every configuration was laid out
+again from the mended RTL in all layers: ``loggia_mdi``, ``loggia_mdi_1250`` and
+``loggia_mdi_q16``. Release 1.4's staging drop flag moved from the fix's patches into
+``rtl/`` (3ce92c8), so the bases carry it in all layers and the metal-only fix
+``eco1`` left the build. Its patches, script and configurations stay in ``eco/`` and
+``signoff/`` and run at commit 7cd0fa1. The bench figures are from ``tb/run.sh`` in
+Verilator, the flow figures from the area and clock reports, and the timing from the
+sign-off command.
+
+Defects and mends
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - defect
+     - mend
+     - bench case, seen on the RTL before the mend
+   * - a sequence between two provisional passes lost without a mark
+     - the commit that makes an entry valid marks the partner lane's open provisional
+       pass behind it and every sequence between (gap flag when one lies between, a far
+       jump's marks at 24 or more); a provisional revoke inside a valid entry's window
+       marks its sequence and sets the gap flag (``rtl/line_arbiter.sv``, the reference
+       model and the protocol models)
+     - ``provisional_start`` in ``+test=arbitration``: 8 cases, 56 errors, for example
+       "sequence s + 1 has no line and is not marked, entry 0c00000041638904" and "s + 1
+       has no other copy and did not pass"
+   * - a gap fill of 9 mixed-length messages losing frames at full rate
+     - within a pair the staging grant goes to the lane with more messages held behind
+       its line; the pairs alternate as before (``rtl/stage_buffer.sv``)
+     - ``fill_mixed`` in ``+test=saturation``: 4 of 36 overlaps lost frames at 941 ps
+       with 8 queues and 5 of 36 with 16 (B 73 and 74 beats behind); none at 800 ps
+   * - error lines lost to a full staging buffer or a full ring
+     - an error line waits in its lane while no slot is free and goes ahead of its
+       partner's line; one that finds its ring full keeps its slot and goes to the end
+       of the staging order (``rtl/stage_buffer.sv``, ``rtl/line_injector.sv``, the
+       reference model)
+     - ``error_lines`` in ``+test=errors``: the host kept messages 0 to 21 twice and 22
+       lines of the failed copy (full staging buffer), messages 0 to 9 twice and 10
+       lines (full ring)
+   * - a register write applied in the core after ``core_rst_n`` and ``cfg_rst_n``
+       together
+     - the core takes ``reg_write`` only while the configuration logic's outputs are
+       enabled, through two core flops (``rtl/loggia_mdi.sv``, ``rtl/cfg_regs.sv``)
+     - ``reset_write`` in ``+test=resets``: "RING_BASE_LOW of queue 1 reads baaa81df,
+       expected 0" and "channel 0 entry reads 0800000000000000" with the resets 0 or 1
+       core cycles after the write was taken
+
+Sign-off's bench takes twelve runs at most, and the derivative already has twelve, so
+each case runs inside the existing run of its subject, with that run's watchdog raised.
+
+The protocol models were run on both rules (``make model``). On the old commit rule the
+message model's guarantee, which now covers every sequence between the lowest with a
+clean copy and the highest applied and checks the window bit, fails after 1,482,393
+states (counterexample M3 of the protocol models). On the mended rule it finds no error
+in 14,452,882 states (252 s), and the pipeline model none in 8,567,944 (215 s). The
+models' five mutants are all caught.
+
+The four-state reset check with packets on the ports passes on the RTL before the mend
+too, because the core units test the unknown ``reg_write`` only in ``if`` statements.
+The same power-up sequence with packets on the synthesized netlist (``make
+xcheck-netlist``, new) failed on the netlist of 3ce92c8, with ``stash_valid`` unknown
+from 2583.9 ns on and none of 24 lines stashed, and passes on the mended netlists of all
+three configurations (about 10 s with synthesis). It is among sign-off's project scripts.
+
+Bench after the mends
+---------------------
+
+At 594fb39, which holds the mended RTL and reference model:
+
+==========================  ===============  ===============  ===============
+run                         941 ps, 8 queues  800 ps, 8 queues  941 ps, 16 queues
+==========================  ===============  ===============  ===============
+runs passed                 11 of 11          11 of 11          12 of 12
+latency (core cycles)       11                11
+lost beats at full rate     0                 0
+message interval (cycles)   2.000
+time of all runs            14.0 s            15.3 s
+==========================  ===============  ===============  ===============
+
+What is not met
+---------------
+
+Defect 2 is mended only in part. ``fill_mixed`` passes with the bench's default seed at
+both periods and on both queue counts, but with other seeds one alignment still loses
+frames at 941 ps: both pairs in step with B 75 beats behind, 1 of 36 overlaps with seed 5
+on 8 queues, and 1 of 36 with each of seeds 4, 5 and 6 on 16 queues. A sweep over 8
+offsets of the other pair and 3 seeds lost 1 of 432 overlaps (3 of 432 before the
+mend); 800 ps lost none before or after. The cause is the filter's own lag: after the
+last fill lookup the backlogged lane waits one pair turn for its next lookup, while its
+line register holds that message, and the specification's derivation does not count
+this lag. The same rule within the pair at the filter cleared every sweep, but made
+``+test=resets`` fail at 800 ps (seeds 1 and 4) on "no MAC reset in a flood that acts 1
+edges after a line of the lane left", whose stimulus assumes one line every 8 edges per
+lane, so it was not taken.
+
+Other weaknesses found: a corrupt first header still open on one lane is taken as a
+real packet by the other lane's first commit and can mark up to 23 sequences missing
+with a false gap flag (the interface states it); an error line that waited for room can
+land after later lines of its own lane, and if that lane passes the same sequence again
+the host's rule discards the good copy's lines in that ring (the interface states it);
+an error line waiting for a staging slot can lose the freed slot to the other pair while
+traffic continues. The identifier stays 0x4D444902 (0x4D445101 in the derivative), so
+software cannot tell release 1.6 from release 1.4 or 1.5 by it.
