@@ -84,9 +84,9 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs | $(LOGS)
 	  || { tail -20 $(LOGS)/synth.log; echo "synth failed, see $(LOGS)/synth.log"; exit 1; }
 	@grep -E 'cells|area|slack' $(FLOW_BUILD)/reports/synth_results.rpt
 
-# Layout stages, each on the checkpoint of the one before. A grade's
-# floorplan also reads the pins of release 1.1 from its abstract.
-FLOORPLAN_INPUTS := $(if $(GRADE),views/$(DESIGN).lef)
+# Layout stages, each on the checkpoint of the one before. The floorplan
+# also reads the pins of release 1.1 from its abstract.
+FLOORPLAN_INPUTS := flow/release_pins.lef flow/floorplan_pins.tcl
 $(eval $(call layout_stage,floorplan,$(FLOW_BUILD)/synth.v $(FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,scan_swap,$(FLOW_BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/scan_swap.odb))

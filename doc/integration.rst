@@ -13,7 +13,7 @@ run ended SIGNOFF PASS, and every project script passed in it. Release 1.3 adds 
 cells to both grades (see `Spare cells`_). Its views come from the layout sources of
 commit e3e0da7, signed off by the run signoff-12, and the figures of the sections before
 `Spare cells`_ were not measured again on its layouts unless a section says so. The
-README gives the figures of every configuration of release 1.5.
+README gives the figures of every configuration of release 1.6 (see `Release 1.6`_).
 
 Hand-off views
 --------------
@@ -825,6 +825,45 @@ take the pins from the derivative's LEF. Software sees queues 8 to 15 as live ri
 tells the derivative apart by ``ID`` bits 31:8. The derivative was signed off by run
 q16-so-1, and its views passed the Liberty check (worst difference 0.70 ps) and the
 abstract check in the same run.
+
+Release 1.6
+-----------
+
+Release 1.6 lays out both grades and the derivative again, in all layers, from the RTL
+with four mends that :doc:`interface` states as rules. The outline, pins, macros and
+their placement, power grid, clocks, budgets and scan ports of each configuration stay
+as in release 1.5, and the LEF pins are the same. The base layers change, so a chip
+takes release 1.6 with a full mask set, and the metal-only fix of release 1.4 does not
+apply to it. The views in ``views/`` are written from the new layouts, with the header
+commit 594fb398f97f. What the chip and its software see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 1.6
+   * - a channel's first packets
+     - the commit that makes an entry valid marks the other lane's open provisional
+       pass behind it, and every sequence between, as missing, so a sequence that
+       neither copy carried shows in the window and the gap flag, and a late copy of it
+       passes as a fill
+   * - staging grant within a pair
+     - the lane with more messages held behind its line goes first
+   * - error lines
+     - never dropped by a full staging buffer or a full ring. An error line waits in its
+       lane for a slot, which stalls that lane, and one that finds its ring full keeps
+       its slot and is tried again after the staging buffer's other lines. Set a ring's
+       size to 0 to release error lines that wait for it. ``RING_DROPS`` and "lines
+       dropped while full" no longer count them
+   * - a register write taken just before ``core_rst_n`` and ``cfg_rst_n`` fall together
+     - never applied, so every register holds its reset value and every channel entry
+       the sweep's
+   * - ``ID`` (0x0000)
+     - 0x4D444902 in both grades and 0x4D445101 in the derivative, as in releases 1.4
+       and 1.5, so software cannot tell release 1.6 apart by it
+   * - spare cells
+     - 72 clusters in both grades and 77 in the derivative, all unused
 
 Not delivered or not checked
 ----------------------------

@@ -38,6 +38,9 @@ set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
 set IO_PLACER_H M4
 set IO_PLACER_V M5
+# Keep the pins of release 1.1, as its abstract has them
+set FLOORPLAN_TCL flow/floorplan_pins.tcl
+set RELEASE_ABSTRACT flow/release_pins.lef
 
 # Routing layers
 set MIN_ROUTING_LAYER M2

@@ -1,10 +1,5 @@
 # Settings of the 1.25 GHz grade
 
-# Floorplan
-# Keep the pins of release 1.1, as its abstract has them
-set FLOORPLAN_TCL flow/floorplan_1250.tcl
-set RELEASE_ABSTRACT views/loggia_mdi.lef
-
 # Detailed placement
 # Keep AO211x2 out of the repairs, since beside an AND2x2 it breaks
 # GATE.ACTIVE.S.4

@@ -5,7 +5,6 @@
 set CORE_ROWS 667
 set CORE_SITES 4334
 set FLOORPLAN_TCL flow/floorplan_q16.tcl
-set RELEASE_ABSTRACT views/loggia_mdi.lef
 
 # Spare cells
 # Release 1.3's density: 72 clusters over 28,328 um2 of free area

@@ -1,9 +1,10 @@
 # Pins of release 1.1
 
-# The pin placer follows the netlist, which synthesis at 800 ps changes,
-# so it would move pins within their edges. Put every signal pin where
-# the abstract of release 1.1 has it instead, so that a top level can
-# take either grade with one floorplan.
+# The pin placer follows the netlist, which every change of the RTL or of
+# the clock period changes, so it would move pins within their edges. Put
+# every signal pin where the abstract of release 1.1 has it instead, so
+# that a top level can take any release of either grade with one
+# floorplan.
 set file [open $RELEASE_ABSTRACT]
 set name ""
 set placed 0
