@@ -45,6 +45,182 @@ which at that commit signs off both grades. The views in ``views/`` at each
 commit are that release's; from release 1.4 the fixed grades' views are the
 ``*_eco1`` files beside the bases'.
 
+Release 1.5
+-----------
+
+The README of release 1.5 (commit 7cd0fa1) gave these targets and results. The derivative
+was signed off at 0ea4cdf. The bases and fixes were last signed off at 3fa90ee and fa459df,
+and were not signed off again at release 1.5's commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ``loggia_mdi``
+     - ``loggia_mdi_1250``
+     - ``loggia_mdi_eco1``
+     - ``loggia_mdi_1250_eco1``
+     - ``loggia_mdi_q16``
+   * - run
+     - signoff-12 (3fa90ee)
+     - signoff-12 (3fa90ee)
+     - signoff-13 (fa459df)
+     - signoff-13 (fa459df)
+     - rel15-q16-2 (0ea4cdf), q16-so-1
+   * - sign-off, ``func`` and ``shift`` at SS and FF: SIGNOFF PASS
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 32 passed
+     - SIGNOFF PASS, 32 passed
+     - SIGNOFF PASS, 31 passed with ``--release``; every project script passed
+   * - metal-only fix (``frozen``): 0 changes
+     - n/a
+     - n/a
+     - 0 changes of 6; cells added, removed, resized, moved 0
+     - the same
+     - n/a
+   * - setup slack, ``func`` SS: >= 0
+     - +9.6 ps
+     - +19.6 ps
+     - +9.6 ps
+     - +19.6 ps
+     - +5.6 ps
+   * - hold slack, ``func`` FF: >= 0
+     - +6.7 ps
+     - +7.9 ps
+     - +6.7 ps
+     - +7.9 ps
+     - +8.0 ps
+   * - hold slack, ``shift`` FF: >= 0
+     - +6.4 ps
+     - +3.4 ps
+     - +6.7 ps
+     - +3.4 ps
+     - +6.2 ps
+   * - uncertainty: setup 28 ps, hold 8 ps
+     - in the SDCs, sdc check passed
+     - the same
+     - the bases' SDCs
+     - the same
+     - in the SDCs, sdc check passed
+   * - insertion delay at SS (``core_clk``, ``mac_clk``, ``cfg_clk``): 350 ps, 420 ps on ``cfg_clk``
+     - 311.5, 237.8, 315.4 ps
+     - 328.2, 250.9, 301.0 ps
+     - 311.6, 237.8, 315.4 ps
+     - 328.2, 250.9, 301.0 ps
+     - 320.0, 267.4, 304.1 ps
+   * - skew in each domain outside the schedule: 80 ps
+     - 29.5, 14.8, 2.7 ps
+     - 38.6, 10.7, 2.1 ps
+     - 29.6, 14.8, 2.7 ps
+     - 38.6, 10.7, 2.1 ps
+     - 36.6, 14.2, 3.8 ps
+   * - scheduled offsets: at most 150 ps, within 20 ps of plan
+     - 11 SRAM taps within 7.2 ps of plan
+     - within 6.1 ps of the grade's plan
+     - taps within 0.1 ps of the base
+     - the same
+     - 12 taps within 4.2 ps of plan
+   * - ``cfg_clk`` registers against ``core_clk``: within 20 ps
+     - +15.2 ps SS, -2.2 ps FF
+     - -5.2 ps SS, -13.5 ps FF
+     - within 0.1 ps of the base
+     - the same
+     - -0.6 ps SS, -12.1 ps FF
+   * - hold buffers: under 10% of cell area
+     - 2.87% (5,395 cells)
+     - 2.62% (4,752 cells)
+     - as the base
+     - the same
+     - 2.47% (4,763 cells)
+   * - SLVT: at most 28% of cells
+     - 3.06%
+     - 6.97%
+     - as the base
+     - the same
+     - 3.42%
+   * - utilization, spares counted: 56% (55% to 57%)
+     - 56.79%
+     - 56.90%
+     - 56.79%
+     - 56.90%
+     - 55.82% (55.54% without spares)
+   * - outline 1.3:1, fixed at RTL freeze
+     - 239.328 x 186.570 um, release 1.1's pins
+     - the same
+     - outline and pins unchanged
+     - the same
+     - die 244.836 x 190.890 um (46,737 um²), pins on release 1.1's edges in its order (dbd36fb)
+   * - signal layers: M1 to M7
+     - M2 to M7
+     - M2 to M7
+     - fix wires on M2 to M7, M1 only under vias
+     - the same
+     - M2 to M7
+   * - static IR drop: 2% per rail
+     - 0.64% (4.01 mV)
+     - 0.75% (4.71 mV)
+     - 0.64%
+     - 0.75%
+     - 0.70% (4.38 mV)
+   * - latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles
+     - 11; 0; 2.000
+     - the same
+     - 11; 0; 2 (eco1-record, ``runs/signoff.csv``)
+     - the same
+     - 11; 0; 2
+   * - coverage: 90%; mutants: 26 of 30, 14 of 20
+     - 99.85%, 99.82%; 28 of 30, 20 of 20
+     - the same
+     - 1377 of 1379 lines, 575 of 576 branches; 29 of 30, 20 of 20
+     - the same RTL
+     - 1377 of 1379 lines, 575 of 576 branches; 29 of 30, 20 of 20
+   * - equivalence: proved
+     - sign-off equiv, rtl and gatesim passed
+     - the same
+     - ``equiv`` and ``rtl`` passed, fixed netlist proved
+     - the same
+     - sign-off equiv, rtl and gatesim passed
+   * - DRC: no class of error beyond release 1.1's
+     - passed, sampled; 101,608 markers
+     - passed; 101,156 markers
+     - passed; 101,708 markers
+     - passed; 101,220 markers
+     - passed; 104,272 markers
+   * - hand-off views, abstract accepted by the NIC top level
+     - Liberty check worst 0.66 ps, abstract check passed; not accepted
+     - worst 0.62 ps; not accepted
+     - release 1.1's LEF pins, worst 0.66 ps; not accepted
+     - worst 0.63 ps; not accepted
+     - Liberty check worst 0.70 ps, abstract check passed; not accepted
+   * - cells: about 50,000 (estimate)
+     - 64,533 synthesized, 78,343 placed
+     - 64,574, 77,674
+     - as the base
+     - the same
+     - 69,417 synthesized, 82,716 placed
+
+Its open items were these:
+
+- The bases and fixes are not yet signed off at the release 1.5 commit
+  (``make signoff SIGNOFF_SET="bases fixes" SIGNOFF_FLAGS=--release`` in a fresh
+  clone, about four hours). Their last runs are signoff-12 (3fa90ee) and
+  signoff-13 (fa459df), and make rebuilds the same DEFs.
+- The derivative's ECO reads the shift hold of three scan-chain heads 1.21 to
+  1.41 ps better than sign-off, against a target of 1 ps, so ``make eco-hold-q16``
+  fails. Its ``func`` endpoints agree within 0.04 ps.
+- T5: beyond the A/B overlap bound a packet can be lost while its other copy
+  is intact. The specification states the loss.
+- Testbench weakness B2 and the mutant survivors 3 and 13 stand.
+- L5: the grade's ``cfg_clk`` row keeps a gap of about 8 ps between the corners.
+- The L7 remainder: on the FIFO paths through ``OA331x1`` the layout tool's timer
+  reads up to 5.9 ps more pessimistic than sign-off.
+- The grade's shift hold at FF is +3.4 ps, less than release 1.2's +6.2 ps.
+- The delay from a drop to ``axil_irq`` in silicon (9 or 10 ``core_clk`` cycles
+  from the read of the frame's last beat) is derived from the structure.
+  Simulation without delays shows 7 or 8, which the bench checks.
+- No NIC top level exists here, and none has accepted the abstract.
+
 Release 1.5: the derivative's closure
 -------------------------------------
 
