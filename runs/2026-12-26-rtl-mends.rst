@@ -82,6 +82,42 @@ message interval (cycles)   2.000
 time of all runs            14.0 s            15.3 s
 ==========================  ===============  ===============  ===============
 
+Layouts
+-------
+
+Each layout run is ``make gds``, ``gds-1250`` and ``gds-q16`` side by side, 11 to 16
+minutes from synthesis, followed by sign-off's ``--only slack,electrical`` on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - run
+     - commit
+     - outcome
+   * - warm-1
+     - 3ce92c8
+     - the base with only the drop flag folded in: setup +37.2 ps, hold +3.9 ps,
+       utilization 56.62%, so the flow closes on this machine
+   * - mends-t1
+     - 527b320
+     - base: ``port_buffers`` failed, "1 ports meet logic with no buffer or pad
+       between: core_rst_n" (repair on the global routes had moved an AND2 onto the
+       port net); 1.25 GHz grade: setup -22.9 ps on 133 endpoints, all on
+       ``u_injector.decided_slot`` to ``u_stage.slot_free``, a ripple of 16 AO331
+       cells behind the decode of the returned slot; derivative: passed
+   * - mends-t2
+     - 594fb39
+     - the staging buffer takes a returned slot before it searches the registered free
+       slots, and the route stage keeps the input ports' buffers through its repairs:
+       setup +20.0, +42.6 and +7.4 ps, hold +6.8, +7.3 and +3.0 ps (base, grade,
+       derivative), both checks passed on all three. But the pin placer, which follows
+       the netlist, had moved 1,196 of the base's 1,296 pins within their edges
+   * - mends-t3
+     - 504a40a
+     - every floorplan places release 1.1's pins from a fixed copy of its abstract; the
+       base LEF equals release 1.5's apart from its header line
+
 What is not met
 ---------------
 
