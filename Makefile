@@ -95,7 +95,7 @@ $(eval $(call layout_stage,stitch,$(FLOW_BUILD)/place.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_BUILD)/stitch.odb $(CORNER_FILES)))
 $(eval $(call layout_stage,cts,$(FLOW_BUILD)/detail_place.odb $(CORNER_FILES)))
 $(eval $(call layout_stage,shift_balance,$(FLOW_BUILD)/cts.odb $(CORNER_FILES) constraints/shift.sdc))
-$(eval $(call layout_stage,route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
+$(eval $(call layout_stage,route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES) flow/route_clock.tcl))
 # Global route alone, beside the routing stage, to judge a layout
 $(eval $(call layout_stage,global_route,$(FLOW_BUILD)/shift_balance.odb $(CORNER_FILES)))
 

@@ -64,6 +64,10 @@ set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
 # band cannot carry
 set ROUTE_HOLD_OPTIONS $HOLD_REPAIR_MISSED_ONLY
 
+# Centre the cfg_clk registers on the core_clk registers across both
+# corners, on the extracted wires
+set ROUTE_CLOCK_TCL flow/route_clock.tcl
+
 # Settings of a speed grade that has its own
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
   source flow/settings_$::env(FLOW_GRADE).tcl

@@ -12,8 +12,3 @@ set DETAIL_PLACE_TIMING_TCL flow/detail_place_1250.tcl
 # Clock tree
 # Drive scan_clk to the clock muxes with cells of its own
 set CTS_TCL flow/cts_1250.tcl
-
-# Routing
-# Centre the cfg_clk registers on the core_clk registers across both
-# corners, on the extracted wires
-set ROUTE_CLOCK_TCL flow/route_clock_1250.tcl

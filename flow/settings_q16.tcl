@@ -9,3 +9,8 @@ set FLOORPLAN_TCL flow/floorplan_q16.tcl
 # Spare cells
 # Release 1.3's density: 72 clusters over 28,328 um2 of free area
 set SPARE_CLUSTERS 77
+
+# Routing
+# Leave the cfg_clk row as the tree builds it, which lies within its limit
+# at both corners (-2.3 ps SS, -12.1 ps FF)
+unset ROUTE_CLOCK_TCL
