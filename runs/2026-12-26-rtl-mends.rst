@@ -116,7 +116,16 @@ minutes from synthesis, followed by sign-off's ``--only slack,electrical`` on ea
    * - mends-t3
      - 504a40a
      - every floorplan places release 1.1's pins from a fixed copy of its abstract; the
-       base LEF equals release 1.5's apart from its header line
+       base LEF equals release 1.5's apart from its header line. Grade: setup +24.0 ps,
+       hold +2.3 ps; derivative: setup +5.4 ps, hold +6.5 ps. The base's clock report
+       failed its ``cfg_clk`` row: "cfg_clk registers +24.9 ps from core_clk, plan +0
+       ps ... more than 20.0 ps from plan" at SS (+3.3 ps at FF), so its whole sign-off,
+       started on this layout, was stopped
+   * - mends-t4
+     - c186af4
+     - the grade's ``cfg_clk`` balance on the routed wires (threshold swaps of the
+       divider, its buffer and the ``cfg_clk`` mux) serves the base too; the derivative,
+       whose row lies within the limit, keeps its layout
 
 What is not met
 ---------------
