@@ -770,7 +770,7 @@ built as a new layout in all layers at 1.0625 GHz (:doc:`specification`, section
 derivative). Its views are those of ``loggia_mdi`` under the name ``loggia_mdi_q16``:
 ``make handoff-q16`` writes them into ``build/handoff_q16/``, and ``views/`` keeps
 ``loggia_mdi_q16.lef``, ``loggia_mdi_q16_slow.lib`` and ``loggia_mdi_q16_fast.lib``,
-whose header names commit fbffb8523da5 of its layout sources. Ports, budgets, clocks,
+whose header names the commit of its layout sources. Ports, budgets, clocks,
 modes, pin layers and the reading of each view are as for ``loggia_mdi``. What differs
 from release 1.4 for the chip:
 
@@ -835,7 +835,7 @@ their placement, power grid, clocks, budgets and scan ports of each configuratio
 as in release 1.5, and the LEF pins are the same. The base layers change, so a chip
 takes release 1.6 with a full mask set, and the metal-only fix of release 1.4 does not
 apply to it. The views in ``views/`` are written from the new layouts, with the header
-commit 594fb398f97f. What the chip and its software see:
+commit c186af459012. What the chip and its software see:
 
 .. list-table::
    :header-rows: 1
