@@ -658,3 +658,69 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-25-q16-closure`
+   * - warm-1
+     - 3ce92c8
+     - final, 1.0625 GHz, drop flag folded in; sign-off slack and electrical passed
+     - +37.2
+     - n/a
+     - +3.9
+     - n/a
+     - n/a
+     - 77,047
+     - n/a
+     - :doc:`2026-12-26-rtl-mends`
+   * - mends-t1
+     - 527b320
+     - final, three configurations; base: electrical failed (port_buffers, core_rst_n); grade: slack failed; derivative: passed
+     - -22.9 (grade)
+     - n/a
+     - +2.8 (grade)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-rtl-mends`
+   * - mends-t2
+     - 594fb39
+     - final, three configurations; slack and electrical passed on all three; pins moved by the pin placer
+     - +20.0, +42.6, +7.4
+     - n/a
+     - +6.8, +7.3, +3.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-rtl-mends`
+   * - mends-t3
+     - 504a40a
+     - final, release 1.1's pins; grade and derivative passed slack and electrical; base's clock report failed its cfg_clk row (+24.9 ps)
+     - +24.0 (grade), +5.4 (derivative)
+     - n/a
+     - +2.3, +6.5
+     - n/a
+     - n/a
+     - 76,571, 83,847
+     - n/a
+     - :doc:`2026-12-26-rtl-mends`
+   * - mends-t4
+     - c186af4
+     - final, base with the cfg_clk balance (+5.3 ps SS, -3.1 ps FF); grade and derivative rebuilt to mends-t3's DEFs
+     - see so16 rows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 77,980
+     - n/a
+     - :doc:`2026-12-26-rtl-mends`
+   * - bench-36
+     - 594fb39
+     - tb/run.sh: 11 of 11 at 941 and at 800 ps, 12 of 12 on the derivative
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-rtl-mends`
