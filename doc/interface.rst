@@ -736,7 +736,9 @@ of passed messages first passes at most the bound in the table, of messages of a
 length. For a gap fill, that is the total of the fill packets that the copy behind passes
 one after another, not each fill packet alone. The pair then needs up to the recovery
 time in the table before the next overlap has the same room. These figures depend on the
-``core_clk`` period, and :doc:`specification` derives them.
+``core_clk`` period, and :doc:`specification` derives them. At 941 ps the bound falls
+short in one alignment: with both pairs in step and copy B 75 beats behind copy A, a fill
+of 9 messages of mixed lengths can still lose a frame.
 
 .. list-table::
    :header-rows: 1

@@ -428,6 +428,14 @@ back, not each one alone. The copy behind then reaches packets that have already
 which its parser drops without lookups, so its backlog clears quickly. Nine 12-byte
 messages take 35 ns on the wire, and packet headers only add room.
 
+The derivation leaves out one lag of the filter. After the last lookup of the lane that
+runs out first, the other lane's next lookup can wait one more turn of the pair while its
+line register holds the message before it, and its FIFO then rises for about 10 more core
+cycles. At 941 ps, with both pairs in step and copy B 75 beats behind copy A, a fill of 9
+messages of mixed lengths therefore still loses a frame in about one overlap in 36 (the
+bench's fill sweep with seeds 4 to 6), so the bound is not met there. At 800 ps no such
+loss was found.
+
 Afterwards the other lane holds up to 112 bytes more than usual, 9.3 messages of 12
 bytes, and the pair works them off at its spare rate, at worst 5.2 million
 messages a second (265.6 less 260.4), so within about 2 µs. A second overlap on the same
