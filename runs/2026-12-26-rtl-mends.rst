@@ -127,6 +127,32 @@ minutes from synthesis, followed by sign-off's ``--only slack,electrical`` on ea
        divider, its buffer and the ``cfg_clk`` mux) serves the base too; the derivative,
        whose row lies within the limit, keeps its layout
 
+Sign-off
+--------
+
+The base's whole run so16-base (``make signoff-one SIGNOFF_FLAGS=--record`` at 99bfec5,
+layout sources of c186af4) ended SIGNOFF PASS, and every project script passed in it, in
+89 min 51 s beside the CI run ci-16:
+
+::
+
+  PASS  slack        39 of 39 items passed, 1045 s
+  PASS  faults       2 of 2 items passed, 2087 s
+  figures: ... power_mw=68.142 period_ns=0.941 setup_slack_ns=0.037264 hold_slack_ns=0.006178 ...
+  SIGNOFF PASS loggia_mdi: 30 passed; not applicable: frozen, antenna, levels, record
+
+Coverage is 1413 of 1415 lines and 586 of 588 branches, and the mutants 29 of 30 and 19
+of 20. The control survivor is new: ``u_arbiter.entry_provisional`` stuck at 0 in
+``revoke_error`` (``rtl/line_arbiter.sv``), which no bench case reaches, since none
+revokes a provisional pass against a corrupted entry. The Liberty check's worst
+difference is 0.61 ps, and the abstract check passed. The grade's and the derivative's
+layouts passed sign-off's slack and electrical checks (quick3 on mends-t3, whose DEFs the
+rebuild at c186af4 reproduced), and ``make eco-hold-q16`` against quick3 found the
+derivative's ECO within 0.09 ps of sign-off in ``func`` and up to 1.44 ps better in
+``shift``, on the receive FIFOs' input registers. Their whole runs were not finished when
+this record was written. CI (ci-16, a fresh clone of 77a14d1 with an empty ``HOME``)
+passed 13 steps of 13 in 27 min 7 s.
+
 What is not met
 ---------------
 

@@ -724,3 +724,36 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-26-rtl-mends`
+   * - so16-base
+     - 99bfec5
+     - whole sign-off of loggia_mdi with --record: SIGNOFF PASS, 30 passed, every project script passed, 89 min 51 s
+     - +37.3
+     - n/a
+     - +6.2
+     - n/a
+     - 0
+     - 77,980
+     - 13,238.1
+     - :doc:`2026-12-26-rtl-mends`
+   * - quick3
+     - 504a40a
+     - sign-off --only slack,electrical on the grade and the derivative: both passed
+     - +24.0, +5.4
+     - n/a
+     - +2.3, +6.5
+     - n/a
+     - n/a
+     - 76,571, 83,847
+     - n/a
+     - :doc:`2026-12-26-rtl-mends`
+   * - ci-16
+     - 77a14d1
+     - fresh clone, empty HOME, bash .ci/run: 13 steps passed, 0 failed, 27 min 7 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-rtl-mends`
