@@ -57,7 +57,7 @@ are the IR figures.
 | equivalence: proved | sign-off equiv, rtl and gatesim passed | placed netlist proved (CI) | placed netlist proved (CI) |
 | DRC: no class of error beyond release 1.1's | passed; 100,884 markers in 15 stock rules | not yet run | not yet run |
 | hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.61 ps, abstract check passed; not accepted | not yet run; not accepted | not yet run; not accepted |
-| cells: about 50,000 (estimate) | 64,881 synthesized, 77,980 placed | 65,031, 76,571 | 70,342, 83,847 |
+| cells: about 50,000 (estimate) | 64,870 synthesized (sign-off), 77,980 placed | 65,031, 76,571 | 70,342, 83,847 |
 
 ## Open items
 
