@@ -2185,6 +2185,101 @@ module loggia_mdi_tb;
     group_finish();
   endtask
 
+  // A revoke of a provisional pass that finds the entry corrupted leaves it as it is and counts
+  // no parity error. The entry is corrupted through the table access while the pass is open, so
+  // the group's model takes the write as landing after the whole group.
+  task automatic provisional_revoke_parity();
+    mdi_frame a;
+    logic [7:0] channel;
+    logic [31:0] sequence_number;
+    logic [63:0] written;
+    logic [63:0] word;
+    logic [31:0] parity_before;
+    logic [31:0] parity_after;
+    channel_state_t state;
+    arbiter_model replay;
+    bit gap;
+    bit open;
+    int waited;
+    $display("errors: provisional pass revoked over a corrupted entry");
+    channel = env.channel_of(0, 7'h59);
+    sequence_number = 32'd70;
+    state = '0;
+    state.expected = sequence_number + 32'd3;
+    state.valid = 1'b1;
+    state.parity_bad = 1'b1;
+    word = entry_word(state);
+    written = {5'b0, word[ENTRY_PROTECTED_BITS-1:0]};
+
+    // start from an entry that is not valid
+    channel_write(channel, 64'h0);
+    reg_read(arbiter_counter_address(ARBITER_PARITY), parity_before);
+
+    // open a provisional pass that ends with tuser, and stage the corrupting write
+    a = env.new_packet(0, 7'h59, sequence_number, 30, 24);
+    a.user_error = 1'b1;
+    reg_write(ARBITER_BASE + 16'(TABLE_ADDRESS), {24'b0, channel});
+    reg_write(ARBITER_BASE + 16'(TABLE_DATA_LOW), written[31:0]);
+    reg_write(ARBITER_BASE + 16'(TABLE_DATA_HIGH), written[63:32]);
+    group_start();
+    void'(env.launch(a, 0));
+
+    // wait for the pass's first line
+    open = 1'b0;
+    waited = 0;
+    while (!open && waited < 4000) begin
+      wait_core(4);
+      waited += 4;
+      foreach (u_sink.received[i]) begin
+        if (u_sink.received[i].data[DESC_CHANNEL_LSB +: 8] == channel &&
+            u_sink.received[i].data[DESC_SEQUENCE_LSB +: 32] == sequence_number) begin
+          open = 1'b1;
+        end
+      end
+    end
+    if (!open) begin
+      fail("provisional revoke over a corrupted entry: no line of the pass reached the stash port");
+    end
+
+    // corrupt the entry while the pass is open
+    env.board.race_write = 1'b1;
+    env.board.race_channel = channel;
+    env.board.race_state = state;
+    table_command(ARBITER_BASE, {27'b0, 1'b1, 2'b0, COMMAND_WRITE});
+    foreach (u_sink.received[i]) begin
+      if (is_error_line(u_sink.received[i].data) && u_sink.received[i].data[DESC_CHANNEL_LSB +: 8] == channel) begin
+        fail("provisional revoke over a corrupted entry: the pass was revoked before the entry was written");
+        break;
+      end
+    end
+    group_finish();
+
+    // the entry reads as written, and no parity error is counted or flagged
+    read_entry(channel, word);
+    if (word != entry_word(state)) begin
+      fail($sformatf("provisional revoke over a corrupted entry: channel %h entry reads %h, expected %h as written",
+                     channel, word, entry_word(state)));
+    end
+    reg_read(arbiter_counter_address(ARBITER_PARITY), parity_after);
+    if (parity_after != parity_before) begin
+      fail($sformatf("provisional revoke over a corrupted entry: arbiter parity errors read %0d, expected %0d",
+                     parity_after, parity_before));
+    end
+    expect_flags(ARBITER_BASE, 32'h0, "arbiter parity flag after a provisional revoke over a corrupted entry");
+
+    // replay the same order in the reference model
+    replay = new();
+    void'(replay.check(0, channel, sequence_number, gap));
+    replay.write_entry(channel, written, 1'b1);
+    replay.revoke(0);
+    if (entry_word(replay.entries[channel]) != entry_word(state) || replay.counters[ARBITER_PARITY] != 0) begin
+      fail($sformatf("provisional revoke over a corrupted entry: the model leaves %h and counts %0d parity errors",
+                     entry_word(replay.entries[channel]), replay.counters[ARBITER_PARITY]));
+    end
+    channel_check(channel, "provisional revoke over a corrupted entry");
+    channel_write(channel, 64'h0);
+  endtask
+
   task automatic run_errors();
     mdi_frame a;
     mdi_frame b;
@@ -2269,6 +2364,7 @@ module loggia_mdi_tb;
     expect_flags(ARBITER_BASE, 32'h1, "arbiter parity flag");
     reg_write(ARBITER_BASE + 16'(UNIT_ERROR), 32'h1);
     expect_flags(ARBITER_BASE, 32'h0, "arbiter parity flag cleared");
+    provisional_revoke_parity();
 
     // filter entry with bad parity, with and without a second way
     $display("errors: filter table parity");
