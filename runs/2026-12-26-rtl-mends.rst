@@ -149,8 +149,15 @@ difference is 0.61 ps, and the abstract check passed. The grade's and the deriva
 layouts passed sign-off's slack and electrical checks (quick3 on mends-t3, whose DEFs the
 rebuild at c186af4 reproduced), and ``make eco-hold-q16`` against quick3 found the
 derivative's ECO within 0.09 ps of sign-off in ``func`` and up to 1.44 ps better in
-``shift``, on the receive FIFOs' input registers. Their whole runs were not finished when
-this record was written. CI (ci-16, a fresh clone of 77a14d1 with an empty ``HOME``)
+``shift``, on the receive FIFOs' input registers. The derivative's whole run so16-q16 (``make signoff-one-q16
+SIGNOFF_FLAGS=--record`` at fb64c60) ended SIGNOFF PASS, 30 passed, with every project
+script passed, in 109 min 21 s: setup +5.4 ps, hold +8.0 ps (``func`` FF) and +6.5 ps
+(``shift`` FF), power 69.4 mW, IR drop 0.70%, DRC 0 violations (105,423 stock markers),
+mutants 28 of 30 (survivors 3 and 13) and 19 of 20 (the same control survivor), Liberty
+check worst 0.71 ps, abstract check passed. The bench case that catches the control
+survivor (f902d6c, in ``+test=errors``) came after both runs: it passes on the RTL and
+fails on the mutant ("channel 59 entry reads 0000000000000000, expected
+1400000000000049 as written"). The grade's whole run was not made in this session. CI (ci-16, a fresh clone of 77a14d1 with an empty ``HOME``)
 passed 13 steps of 13 in 27 min 7 s.
 
 What is not met

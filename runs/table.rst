@@ -757,3 +757,14 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-26-rtl-mends`
+   * - so16-q16
+     - fb64c60
+     - whole sign-off of loggia_mdi_q16 with --record: SIGNOFF PASS, 30 passed, every project script passed, 109 min 21 s
+     - +5.4
+     - n/a
+     - +6.5
+     - n/a
+     - 0
+     - 83,847
+     - 14,067.0
+     - :doc:`2026-12-26-rtl-mends`
