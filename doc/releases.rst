@@ -13,8 +13,8 @@ derivative's first layout, with the changes and open items of each.
      - commit
      - state
    * - 1.6
-     - de9db7f (base signed off)
-     - every configuration laid out again from the RTL with four mends and with release 1.4's drop flag in the RTL; ``loggia_mdi`` signed off by so16-base; the grade and the derivative passed sign-off's slack and electrical checks, their whole runs not yet made at this commit; the fix ``eco1`` retired, runs at 7cd0fa1
+     - eb9b8a2
+     - every configuration laid out again from the RTL with four mends and with release 1.4's drop flag in the RTL; ``loggia_mdi`` signed off by so16-base and ``loggia_mdi_q16`` by so16-q16; the grade passed sign-off's slack, electrical, layout and LVS checks, its DRC and its whole run not finished; the fix ``eco1`` retired, runs at 7cd0fa1
    * - 1.5
      - 0ea4cdf
      - the derivative ``loggia_mdi_q16`` beside the four configurations of releases 1.3 and 1.4; the derivative signed off by q16-so-1 and, with ``--release`` from a fresh clone, by rel15-q16-2; the four others not yet signed off at this commit

@@ -36,8 +36,8 @@ are the IR figures.
 
 | target | `loggia_mdi` | `loggia_mdi_1250` | `loggia_mdi_q16` |
 | --- | --- | --- | --- |
-| run | so16-base (99bfec5, layout sources c186af4) | mends-t3 layout (same DEF at c186af4); whole sign-off not yet run | mends-t3 layout (same DEF at c186af4); whole sign-off so16-q16 running |
-| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; every project script passed | open: slack and electrical passed (quick3) | open: slack and electrical passed (quick3) |
+| run | so16-base (99bfec5, layout sources c186af4) | mends-t3 layout (same DEF at c186af4); whole sign-off not yet run | so16-q16 (fb64c60, layout sources c186af4) |
+| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; every project script passed | open: slack and electrical passed (quick3); layout checks and LVS passed in partial-1250, DRC not finished | SIGNOFF PASS, 30 passed; every project script passed |
 | setup slack, `func` SS: >= 0 | +37.3 ps | +24.0 ps | +5.4 ps |
 | hold slack, `func` FF: >= 0 | +6.2 ps | +2.3 ps | +8.0 ps |
 | hold slack, `shift` FF: >= 0 | +6.2 ps | +2.3 ps | +6.5 ps |
@@ -51,23 +51,26 @@ are the IR figures.
 | utilization, spares counted: 56% (55% to 57%) | 56.81% | 56.81% | 56.12% |
 | outline 1.3:1, fixed at RTL freeze | 239.328 x 186.570 um; LEF equal to release 1.5's but its header | the same | 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.5's but its header |
 | signal layers: M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | not yet run | not yet run |
+| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | passed (partial-1250); figure not read | 0.70% VDD (4.38 mV), 0.66% VSS |
 | latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 (bench at 800 ps) | 11; 0; 2.000 |
-| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1413 of 1415 lines, 586 of 588 branches; 29 of 30, 19 of 20 | the same RTL | not yet run |
-| equivalence: proved | sign-off equiv, rtl and gatesim passed | placed netlist proved (CI) | placed netlist proved (CI) |
-| DRC: no class of error beyond release 1.1's | passed; 100,884 markers in 15 stock rules | not yet run | not yet run |
-| hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.61 ps, abstract check passed; not accepted | not yet run; not accepted | not yet run; not accepted |
+| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1413 of 1415 lines, 586 of 588 branches; 29 of 30, 19 of 20 | the same RTL | 1413 of 1415 lines, 586 of 588 branches; 28 of 30, 19 of 20 |
+| equivalence: proved | sign-off equiv, rtl and gatesim passed | placed netlist proved (CI) | sign-off equiv, rtl and gatesim passed |
+| DRC: no class of error beyond release 1.1's | passed; 100,884 markers in 15 stock rules | not finished in partial-1250 at this commit | passed; 105,423 markers |
+| hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.61 ps, abstract check passed; not accepted | not yet run; not accepted | Liberty check worst 0.71 ps, abstract check passed; not accepted |
 | cells: about 50,000 (estimate) | 64,870 synthesized (sign-off), 77,980 placed | 65,031, 76,571 | 70,342, 83,847 |
 
 ## Open items
 
-- The grade and the derivative are not yet signed off at release 1.6: their
-  layouts passed sign-off's slack and electrical checks (run mends-t3), the
-  derivative's whole run so16-q16 was running when this commit was made, and
-  the grade's follows it (`make signoff-one-1250`, about an hour).
-- A control mutant survives in the arbiter (`rtl/line_arbiter.sv`, the
-  revoke of a provisional pass that finds a parity error in the entry): no
-  bench case revokes a provisional pass against a corrupted entry.
+- The grade is not yet signed off at release 1.6: its layout passed sign-off's
+  slack and electrical checks (run quick3) and, in run partial-1250, its
+  placement, grid, LVS, macro, power, routing and IR checks (its DRC had not
+  ended at this commit), but its whole run (`make signoff-one-1250`, about an
+  hour) was not made.
+- Sign-off's runs of the base and the derivative found a new control mutant
+  survivor in the arbiter (`rtl/line_arbiter.sv`, the revoke of a provisional
+  pass that finds a parity error in the entry). The bench case that catches it
+  (in `+test=errors`, f902d6c) came after those runs, so their mutant figures
+  count it as a survivor; it passes on the RTL and fails on the mutant.
 - Issue 36's second defect is mended in part: the bench's mixed-length gap fill
   at the overlap bound passes with its default seed at both periods and on both
   queue counts, but with seeds 4 to 6 one alignment (both pairs in step, copy B
@@ -101,7 +104,7 @@ are the IR figures.
 | command | what it does | time |
 | --- | --- | --- |
 | `make ci` | the test command, as CI runs it: sign-off's function checks, the other configurations' lock, design and bench checks, then for both grades and the derivative the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off | 27 min 7 s, 13 steps passed (ci-16: fresh clone of 77a14d1, empty `HOME`, beside a sign-off run) |
-| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | about an hour a configuration (so16-base 89 min 51 s beside CI) |
+| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | about an hour a configuration (so16-base 89 min 51 s beside CI, so16-q16 109 min 21 s) |
 | `make signoff-one` (and `-1250`, `-q16`) | one configuration alone | |
 | `make route`, `make finish`, ... | the flow up to a stage, redone when its inputs' content changes; `TARGET-1250` and `TARGET-q16` build the grade or the derivative | |
 | `make placed-timing`, `make global-route-timing`, `make final-timing` | slack of each path group, placed, on global routes or final | |
@@ -142,7 +145,8 @@ pictured in [doc/layout_1250.png](doc/layout_1250.png) and the derivative's in
 
 ## Commit
 
-The base's figures are those of its whole sign-off run so16-base, recorded in
-`runs/signoff.csv` at de9db7f. The grade's and the derivative's timing comes
-from sign-off's slack check on the same DEFs (run mends-t3), and their clock
-and area figures from the project's scripts on them.
+The base's and the derivative's figures are those of their whole sign-off runs
+so16-base and so16-q16, recorded in `runs/signoff.csv` at de9db7f and eb9b8a2.
+The grade's timing comes from sign-off's slack check on the same DEF (run
+quick3 on mends-t3), and its clock and area figures from the project's scripts
+on it.
