@@ -768,3 +768,14 @@ without the 9,432 um² of macros.
      - 83,847
      - 14,067.0
      - :doc:`2026-12-26-rtl-mends`
+   * - partial-1250
+     - eb9b8a2
+     - sign-off --only layout,decks on loggia_mdi_1250: placement, grid, LVS, macros, power, routing and IR passed; DRC not ended at landing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not ended
+     - 76,571
+     - n/a
+     - :doc:`2026-12-26-rtl-mends`
