@@ -736,9 +736,7 @@ of passed messages first passes at most the bound in the table, of messages of a
 length. For a gap fill, that is the total of the fill packets that the copy behind passes
 one after another, not each fill packet alone. The pair then needs up to the recovery
 time in the table before the next overlap has the same room. These figures depend on the
-``core_clk`` period, and :doc:`specification` derives them. At 941 ps the bound falls
-short in one alignment: with both pairs in step and copy B 75 beats behind copy A, a fill
-of 9 messages of mixed lengths can still lose a frame.
+``core_clk`` period, and :doc:`specification` derives them.
 
 .. list-table::
    :header-rows: 1
@@ -1280,8 +1278,9 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
        is then disabled or of size 0.
    * - Lanes with a lookup for the filter in the same cycle
      - The filter takes one lookup every second cycle at most. It alternates between the
-       pairs, and within a pair between its two lanes, and passes over any that has no
-       lookup. The others keep their lookup and are taken later.
+       pairs and passes over any that has no lookup. Within a pair, the lookup of the lane
+       with more messages in its two message buffers goes first, and the two lanes
+       alternate when they hold as many. The others keep their lookup and are taken later.
    * - Lanes with a line for the staging buffer in the same cycle
      - One line is written every second cycle, with the pairs served as at the filter.
        Within a pair, an error line goes first. Otherwise the line of the lane with more

@@ -333,9 +333,11 @@ Headers only lower the message rate, so the bound holds for every packet.
 
 The lanes meet at two points, the filter's lookups and the staging buffer's writes, and
 both serve them pair first. Each point alternates between the two pairs and passes over a
-pair or a lane that has nothing to offer. Within a pair, the filter alternates between the
-two lanes. The staging buffer takes the line of the lane that has more messages in its
-buffers behind the line, and alternates between the two lanes when they have as many. A
+pair or a lane that has nothing to offer. Within a pair, both serve first the lane that
+has more messages in its two message buffers, and alternate between the two lanes when
+they have as many. At the filter, a lane with a lookup always holds one, so the rule puts
+a lane whose two buffers are taken, and whose parser therefore waits, ahead of a partner
+with a buffer free. At the staging buffer it counts the messages behind the line. A
 pair that keeps asking therefore gets at least every second lookup and every second
 staging write, 265.6 million a second, whatever the other pair asks. That is more than
 the 260.4 million of one feed of 12-byte messages, so an overlap of both copies on one
@@ -405,12 +407,12 @@ staging buffer takes its line. The FIFO therefore drains only as fast as the lan
 both lookups and staging grants, and a lane held at one stage asks nothing of the other:
 with both buffers looked up and its line waiting for a grant, it offers no lookup.
 
-While both lanes of the pair have passed messages coming, the filter gives each of them
-every second lookup of the pair. A lane's parser waits for a grant only while both its
-buffers are taken, and such a lane's line goes ahead of a partner's line with fewer
-messages behind it, or alternates with a partner that has two as well. Neither stage
-therefore serves a lane less often than every 8 core cycles, and each message of one lane
-costs the other one turn of the pair at each stage.
+A lane's parser waits only while both its buffers are taken. At both stages such a lane
+goes ahead of a partner with a buffer free, and alternates with a partner whose two
+buffers are taken as well. Neither stage therefore serves a waiting lane less often than
+every 8 core cycles, no turn of the pair goes to the partner while the waiting lane could
+have used it to move its parser on, and each message of one lane costs the other one turn
+of the pair at each stage.
 
 The overlap ends when one lane has had its last passed message looked up. That lane takes
 no new message after it, so its remaining lines (at most the one in its line register and
@@ -428,13 +430,11 @@ back, not each one alone. The copy behind then reaches packets that have already
 which its parser drops without lookups, so its backlog clears quickly. Nine 12-byte
 messages take 35 ns on the wire, and packet headers only add room.
 
-The derivation leaves out one lag of the filter. After the last lookup of the lane that
-runs out first, the other lane's next lookup can wait one more turn of the pair while its
-line register holds the message before it, and its FIFO then rises for about 10 more core
-cycles. At 941 ps, with both pairs in step and copy B 75 beats behind copy A, a fill of 9
-messages of mixed lengths therefore still loses a frame in about one overlap in 36 (the
-bench's fill sweep with seeds 4 to 6), so the bound is not met there. At 800 ps no such
-loss was found.
+From the end of the overlap, the other lane's next lookup can wait only while both its
+buffers hold looked-up messages and its line waits for a grant. Before the end, the filter gave the other lane the pair's lookup whenever its
+parser waited and the first lane's did not, so each lookup of the first lane took a turn
+in which the other lane's parser could still move on, which is what the growth of 11.5
+bytes for each message counts.
 
 Afterwards the other lane holds up to 112 bytes more than usual, 9.3 messages of 12
 bytes, and the pair works them off at its spare rate, at worst 5.2 million

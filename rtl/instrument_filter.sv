@@ -12,6 +12,7 @@ module instrument_filter
   output logic [NUM_LANES-1:0] lookup_ready,
   input  logic [NUM_LANES-1:0][31:0] lookup_id,
   input  logic [NUM_LANES-1:0] lookup_tag,
+  input  logic [NUM_LANES-1:0][1:0] lane_busy,
 
   // results
   output logic [NUM_LANES-1:0] result_valid,
@@ -115,8 +116,21 @@ module instrument_filter
   logic accept;
   logic hash_valid;
 
+  logic [LANE_BITS-1:0] turn_lane;
+  logic [NUM_LANES-1:0][1:0] behind;
+
   assign pick_found = |lookup_valid;
-  assign pick_lane = pair_first(lookup_valid, last_pair, last_feed);
+  assign turn_lane = pair_first(lookup_valid, last_pair, last_feed);
+
+  // Within the pair, take the partner's lookup instead when more of its
+  // buffers are taken. A lane with a free buffer keeps parsing meanwhile, while
+  // one with both taken holds its parser until a message moves on.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_behind
+    assign behind[lane] = lookup_valid[lane] ? 2'(lane_busy[lane][0]) + 2'(lane_busy[lane][1]) : 2'd0;
+  end
+
+  assign pick_lane[1] = turn_lane[1];
+  assign pick_lane[0] = turn_lane[0] ^ (behind[{turn_lane[1], ~turn_lane[0]}] > behind[turn_lane]);
 
   // accept a lookup every second cycle at most
   assign accept = pick_found && !hash_valid && !sweep_active;

@@ -505,6 +505,7 @@ module loggia_mdi
     .lookup_ready(lookup_ready),
     .lookup_id(lookup_id),
     .lookup_tag(lookup_tag),
+    .lane_busy(buffers_busy),
     .result_valid(result_valid),
     .result_tag(result_tag),
     .result_hit(result_hit),
