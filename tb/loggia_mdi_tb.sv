@@ -3921,6 +3921,20 @@ module loggia_mdi_tb;
         flood_reset_case(2, p - 1, 1'b0, 1'b1);
       end
     end
+
+    // The filter takes the partner's lookup first while the partner's parser waits, so the
+    // lane's lines do not always leave 8 edges apart and an aimed reset can miss. Aim again, up
+    // to three more times, at each alignment of either family still missed.
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (!grant_phase_seen[0][p]) begin
+          flood_reset_case(2, p - 1, 1'b0, 1'b1);
+        end
+        if (!grant_phase_seen[1][p]) begin
+          flood_reset_case(2, p - 1, 1'b1);
+        end
+      end
+    end
     $display("resets: alignments reached in a flood %0d%0d%0d%0d and in a slow packet %0d%0d%0d%0d, for -1, 0, 1 and 2 edges",
              grant_phase_seen[0][0], grant_phase_seen[0][1], grant_phase_seen[0][2], grant_phase_seen[0][3],
              grant_phase_seen[1][0], grant_phase_seen[1][1], grant_phase_seen[1][2], grant_phase_seen[1][3]);
