@@ -571,12 +571,16 @@ commit 47b05f5, and "planned" where the test does not exist yet.
        resets in a flood, because the lane does not let go of a line every 8 edges from
        the sixth short frame on.
      - minor
-     - None in this change. The run fails loudly, and the testbench of release 1.1
-       failed seeds 3 to 17 at 941 ps. With B4 the eight fixed offsets reach all four
-       alignments at 800 ps with the default seed.
-     - ``+test=resets`` with seeds 1 to 8 at both periods passes; the bench checks of
-       signoff-10 and grade-so-2 ran the default seed
-     - open for other seeds
+     - The run fails loudly, and the testbench of release 1.1 failed seeds 3 to 17 at
+       941 ps. With B4 the eight fixed offsets reach all four alignments at 800 ps with
+       the default seed. The filter's turn of a waiting lane made the lane's lines leave
+       less regularly, so the testbench now aims up to three more resets at each
+       alignment of either family still missed (00bd450); the check that every
+       alignment is reached is unchanged.
+     - ``+test=resets`` with seeds 1 to 17 at both periods passes at 9fe1ebe with 8
+       queues, and seeds 1 to 6 at both periods with 16 (bench runs of the record of
+       the filter's turn); sign-off's bench runs the default seed
+     - tested
    * - B3
      - A timed MAC reset that saw no line of the lane within 64 edges carried on untimed
        and silent, where the watchdog used to fail the run.

@@ -835,7 +835,7 @@ their placement, power grid, clocks, budgets and scan ports of each configuratio
 as in release 1.5, and the LEF pins are the same. The base layers change, so a chip
 takes release 1.6 with a full mask set, and the metal-only fix of release 1.4 does not
 apply to it. The views in ``views/`` are written from the new layouts, with the header
-commit c186af459012. What the chip and its software see:
+commit a6df00050616. What the chip and its software see:
 
 .. list-table::
    :header-rows: 1
@@ -848,8 +848,10 @@ commit c186af459012. What the chip and its software see:
        pass behind it, and every sequence between, as missing, so a sequence that
        neither copy carried shows in the window and the gap flag, and a late copy of it
        passes as a fill
-   * - staging grant within a pair
-     - the lane with more messages held behind its line goes first
+   * - filter lookup and staging grant within a pair
+     - the lane with more messages in its two message buffers goes first, so a gap fill
+       inside the bound that :doc:`interface` gives under Gap fills loses no frame,
+       whatever the message lengths
    * - error lines
      - never dropped by a full staging buffer or a full ring. An error line waits in its
        lane for a slot, which stalls that lane, and one that finds its ring full keeps

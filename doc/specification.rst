@@ -431,10 +431,11 @@ which its parser drops without lookups, so its backlog clears quickly. Nine 12-b
 messages take 35 ns on the wire, and packet headers only add room.
 
 From the end of the overlap, the other lane's next lookup can wait only while both its
-buffers hold looked-up messages and its line waits for a grant. Before the end, the filter gave the other lane the pair's lookup whenever its
-parser waited and the first lane's did not, so each lookup of the first lane took a turn
-in which the other lane's parser could still move on, which is what the growth of 11.5
-bytes for each message counts.
+buffers hold looked-up messages and its line waits for a grant. Before the end, whenever
+the other lane's parser waited and the first lane's did not, the filter gave the pair's
+lookup to the other lane. Each lookup of the first lane therefore took a turn in which
+the other lane's parser could still move on, and the growth of 11.5 bytes a message
+above counts every turn in which the other lane waited.
 
 Afterwards the other lane holds up to 112 bytes more than usual, 9.3 messages of 12
 bytes, and the pair works them off at its spare rate, at worst 5.2 million

@@ -1,0 +1,118 @@
+The filter's turn of a waiting lane: bench, layouts and sign-off of release 1.6
+==============================================================================
+
+Release 1.6's mend of the mixed-length gap fill (issue 36, defect 2) was partial: the
+staging grant within a pair went to the lane with more messages behind its line, but the
+filter still alternated between the two lanes. This change gives the filter the same rule
+within a pair (a6df000), and every configuration was laid out again from it in all layers.
+The bench figures are from the testbench in Verilator, the flow figures from the flow's
+final reports, and the timing from the sign-off command.
+
+Mend
+----
+
+Within a pair, the filter takes the lookup of the lane with more messages in its two
+message buffers, and alternates when both hold as many (``rtl/instrument_filter.sv``, with
+the buffer counts wired from ``rtl/loggia_mdi.sv``). A lane with a lookup always holds a
+message, so the rule puts a lane whose parser waits on two taken buffers ahead of a
+partner with a buffer free. The pair rotation is unchanged, so each pair keeps every
+second lookup. The specification's derivation of the bound counts the rule, and the
+interface no longer states a shortfall.
+
+The same rule had been tried in release 1.6's session and left out because
+``+test=resets`` then failed at 800 ps: "no MAC reset in a flood that acts 0 edges after a
+line of the lane left" (flood alignments 1011). The lane under test no longer lets go of
+a line every 8 edges, since its partner's lookups go first while the partner's parser
+waits, so a single aimed reset can miss its alignment. The testbench now aims up to three
+more resets at each alignment of either family still missed (00bd450). The check that
+every alignment is reached is unchanged. The derivative's testbench patch was made anew
+against the new ``tb/`` (9fe1ebe), with the same changes.
+
+Bench
+-----
+
+``tb/run.sh``'s build of each tree, then every run at both periods and the seed sweeps of
+``+test=saturation`` (which holds ``fill_mixed``, 36 overlaps at each seed) and
+``+test=resets``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - run
+     - 6493c9b (partial mend)
+     - 9fe1ebe, 8 queues
+     - 9fe1ebe, 16 queues
+   * - the 11 runs (12 on 16 queues), default seed, 941 and 800 ps
+     - all passed (release 1.6's bench)
+     - 22 of 22 passed
+     - 24 of 24 passed
+   * - ``fill_mixed``, seed 4, 941 ps
+     - 1 of 36 overlaps lost frames (pair 1 filling, lane 2 lost P, B 75 beats behind:
+       lanes 2 and 3 aborted 2 and 1 frames)
+     - 0 of 36
+     - 0 of 36
+   * - ``fill_mixed``, seeds 1 to 17 at 941 and 800 ps
+     - not run
+     - 0 of 36 at every seed and period
+     - seeds 1 to 6: 0 of 36 at every seed and period
+   * - ``+test=resets``, seeds 1 to 17 at 941 and 800 ps
+     - seeds 1 to 6 passed at both periods
+     - passed at every seed and period, with 2 to 7 aimed resets in a flood
+     - seeds 1 to 6 passed at both periods
+   * - ``+test=resets`` with the filter's rule and without the added aims (a6df000)
+     - n/a
+     - failed at 800 ps with the default seed, and with seeds 2, 3, 4 and 6 at 941 ps
+       and seed 4 at 800 ps
+     - not run
+
+A probe of the partial mend's testbench with 64 more overlaps in ``fill_mixed``, at
+spacings 73 to 76 and with the start delayed by 11, 22, 33 and 44 core cycles, lost none
+with the default seed and 2 of 100 with seed 4. The loss therefore depends on the seed's
+traffic and not only on the MAC clock's phase, and sign-off's bench, which runs the
+default seed, does not reach the case that the partial mend missed. The probe was not
+kept.
+
+Layouts
+-------
+
+``make handoff``, ``handoff-1250`` and ``handoff-q16`` at a6df000, two at a time beside
+other runs, 12 to 15 minutes each from synthesis. The flow's final reports, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - figure
+     - ``loggia_mdi``
+     - ``loggia_mdi_1250``
+     - ``loggia_mdi_q16``
+   * - synthesized cells
+     - 65,166
+     - 65,340
+     - 69,748
+   * - setup at SS, the flow's timer
+     - +22.4 (c186af4: +36.5)
+     - +23.2
+     - +8.2 (c186af4: +9.7)
+   * - hold at FF, the flow's timer
+     - +8.0 (c186af4: +8.1)
+     - +7.3
+     - +6.8 (c186af4: +7.8)
+
+The LEFs of all three equal release 1.5's apart from the header line, and the views in
+``views/`` were written from these layouts (507db94).
+
+Sign-off
+--------
+
+A whole run of the grade on the layout of c186af4 (so17-1250-old, ``make signoff-one-1250
+SIGNOFF_FLAGS=--record`` at 6493c9b) was started first and stopped after 53 minutes, once
+the new RTL had passed the bench, because its layout was no longer the one delivered. Up
+to then 23 checks had passed and none failed, among them DRC (103,568 stock markers),
+bench, coverage and mutants; the project scripts had not begun.
+
+A first whole run of the base on the new layouts was stopped at its ``rebuilt`` check,
+which failed because ``views/`` still held c186af4's views and the handoff header read
+"with uncommitted changes" (a patch's backup file in ``rtl/``). The file was removed, the
+views written and committed (507db94), and the run started again.
