@@ -116,3 +116,30 @@ A first whole run of the base on the new layouts was stopped at its ``rebuilt`` 
 which failed because ``views/`` still held c186af4's views and the handoff header read
 "with uncommitted changes" (a patch's backup file in ``rtl/``). The file was removed, the
 views written and committed (507db94), and the run started again.
+
+The base's whole run so17-base (``make signoff-one SIGNOFF_FLAGS=--record`` at 507db94,
+layout sources of a6df000) ended SIGNOFF PASS, and every project script passed in it, in
+104 minutes, with CI run ci-17 and two ``sram-init`` runs beside it:
+
+::
+
+  PASS  slack        39 of 39 items passed, 1721 s
+  PASS  faults       2 of 2 items passed, 2526 s
+  figures: ... power_mw=68.21 period_ns=0.941 setup_slack_ns=0.022168 hold_slack_ns=0.005275 ...
+  SIGNOFF PASS loggia_mdi: 30 passed; not applicable: frozen, antenna, levels, record
+
+Setup is +22.2 ps (``func`` SS, ``scan_in[1]`` to ``u_cfg.write_strobe[0]``), hold +6.8 ps
+in ``func`` FF and +5.3 ps in ``shift`` FF, against +37.3, +6.2 and +6.2 ps in so16-base.
+Coverage is 1415 of 1417 lines and 588 of 590 branches. The mutants are 29 of 30 (survivor
+13) and 20 of 20: the control survivor of so16-base, the revoke of a provisional pass
+against a corrupted entry, is caught by the bench case of f902d6c. IR drop is 0.64% on
+VDD (4.01 mV) and 0.54% on VSS, power 68.2 mW, and the DRC passed with 102,364 markers in
+15 stock rules. The Liberty check's worst difference is 0.57 ps, and the abstract check
+passed. The clock report: insertion at SS 313.8, 250.6 and 304.7 ps (``core_clk``,
+``mac_clk``, ``cfg_clk``), skew 31.0, 12.1 and 2.4 ps, the 11 SRAM taps within 9.3 ps of
+plan, and the ``cfg_clk`` row +3.6 ps at SS and -2.9 ps at FF. The area report:
+utilization 56.85%, hold buffers 2.59% of cell area (4,891 cells), SLVT 1.90% of cells.
+
+CI (ci-17, a fresh clone of 39f1dd2 with an empty ``HOME``) passed 13 steps of 13 in 31
+min 35 s. ``make sram-init-1250`` and ``make sram-init-q16`` on the new netlists passed
+all four runs each (config and workload, from all-ones and from random SRAM words).

@@ -779,3 +779,69 @@ without the 9,432 um² of macros.
      - 76,571
      - n/a
      - :doc:`2026-12-26-rtl-mends`
+   * - bench-turn
+     - 9fe1ebe
+     - tb/run.sh builds: every run at 941 and 800 ps on 8 and 16 queues passed; fill_mixed 0 of 36 with seeds 1 to 17 (8 queues) and 1 to 6 (16); resets seeds 1 to 17 passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-filter-turn`
+   * - turn-t1
+     - a6df000
+     - final, three configurations, the filter's turn of a waiting lane; the flow's timer
+     - +22.4, +23.2, +8.2
+     - 0
+     - +8.0, +7.3, +6.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-filter-turn`
+   * - so17-1250-old
+     - 6493c9b
+     - whole sign-off of loggia_mdi_1250 on c186af4's layout, stopped after 53 min once the new RTL passed the bench: 23 checks passed, none failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-filter-turn`
+   * - so17-base
+     - 507db94
+     - whole sign-off of loggia_mdi with --record on a6df000's layout: SIGNOFF PASS, 30 passed, every project script passed, 104 min
+     - +22.2
+     - n/a
+     - +5.3
+     - n/a
+     - 0
+     - 77,800
+     - 13,253.9
+     - :doc:`2026-12-26-filter-turn`
+   * - ci-17
+     - 39f1dd2
+     - fresh clone, empty HOME, bash .ci/run: 13 steps passed, 0 failed, 31 min 35 s, beside so17-base
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-filter-turn`
+   * - sram-init-17
+     - 507db94
+     - make sram-init-1250 and sram-init-q16 on a6df000's netlists: 4 of 4 passed each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-filter-turn`
