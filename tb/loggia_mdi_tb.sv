@@ -4299,6 +4299,9 @@ module loggia_mdi_tb;
     end
     fifo_case(0, 24, 12);
     fifo_case(3, 24, 12);
+    // the same on the two other lanes, so that every lane's owed abort is seen at both periods
+    fifo_case(1, 24, 12);
+    fifo_case(2, 24, 12);
   endtask
 
   // -------------------------------------------------------------------------
