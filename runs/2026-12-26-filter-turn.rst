@@ -141,5 +141,40 @@ plan, and the ``cfg_clk`` row +3.6 ps at SS and -2.9 ps at FF. The area report:
 utilization 56.85%, hold buffers 2.59% of cell area (4,891 cells), SLVT 1.90% of cells.
 
 CI (ci-17, a fresh clone of 39f1dd2 with an empty ``HOME``) passed 13 steps of 13 in 31
-min 35 s. ``make sram-init-1250`` and ``make sram-init-q16`` on the new netlists passed
-all four runs each (config and workload, from all-ones and from random SRAM words).
+min 35 s. ``make sram-init``, ``sram-init-1250`` and ``sram-init-q16`` on the new
+netlists passed all four runs each (config and workload, from all-ones and from random
+SRAM words).
+
+The grade's whole run so17-1250 (``make signoff-one-1250 SIGNOFF_FLAGS=--record``,
+started at 39f1dd2, layout sources of a6df000) ended SIGNOFF PASS, and every project
+script passed in it, in 109 minutes:
+
+::
+
+  PASS  slack        39 of 39 items passed, 987 s
+  PASS  faults       2 of 2 items passed, 2486 s
+  figures: ... power_mw=80.016 period_ns=0.8 setup_slack_ns=0.030541 hold_slack_ns=0.005677 ...
+  SIGNOFF PASS loggia_mdi_1250: 30 passed; not applicable: frozen, antenna, levels, record
+
+Setup is +30.5 ps (``func`` SS, ``u_arbiter.store_channel[7]`` to
+``u_arbiter.entry_back``), hold +7.9 ps in ``func`` FF and +5.7 ps in ``shift`` FF.
+Coverage is 1415 of 1417 lines and 588 of 590 branches. The mutants are 28 of 30 and 20
+of 20, with survivors 13 and 25; survivor 25 is new: "rtl/rx_fifo.sv:167:
+u_lane0.u_fifo.mac_reset_n inverted in 'if (!mac_reset_n) begin', in the logic of
+u_lane2.u_fifo.abort_owed", so that lane 2 never holds an owed abort outside its reset.
+IR drop is 0.75% on VDD (4.71 mV) and 0.63% on VSS, power 80.0 mW, and the DRC passed
+with 103,663 markers in 16 stock rules. The Liberty check's worst difference is 0.68 ps,
+and the abstract check passed. The clock report: insertion at SS 328.6, 242.6 and 311.1
+ps, skew 33.2, 12.5 and 2.4 ps, the SRAM taps within 15.3 ps of plan (the arbiter's
+table, -45.3 ps for -30), and the ``cfg_clk`` row -3.3 ps at SS and -10.5 ps at FF. The
+area report: utilization 56.95%, hold buffers 2.41% of cell area (4,568 cells), SLVT
+5.58% of cells.
+
+Survivor 25 got a better test after the run (aa49bc7). The mutation, written into a copy
+of the RTL (lane 2's ``abort_owed`` held at 0 outside its reset and loaded from the abort
+logic inside it), passed all 11 runs at both periods. ``+test=lanes`` ran the FIFO case
+behind a 24-message packet only on lanes 0 and 3; run on lanes 1 and 2 as well, it fails
+on the copy at 800 ps ("lanes: lane 2: 8 frames lost and 6 counted as aborted") and
+passes on the RTL at both periods. At 941 ps the copy still passes, so the mutation would
+survive there if sign-off drew it; so17-base did not draw it. The runs of so17-base and
+so17-1250 had the testbench without these cases.

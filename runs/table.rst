@@ -836,7 +836,7 @@ without the 9,432 um² of macros.
      - :doc:`2026-12-26-filter-turn`
    * - sram-init-17
      - 507db94
-     - make sram-init-1250 and sram-init-q16 on a6df000's netlists: 4 of 4 passed each
+     - make sram-init, sram-init-1250 and sram-init-q16 on a6df000's netlists: 4 of 4 passed each
      - n/a
      - n/a
      - n/a
@@ -844,4 +844,15 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - n/a
+     - :doc:`2026-12-26-filter-turn`
+   * - so17-1250
+     - 39f1dd2
+     - whole sign-off of loggia_mdi_1250 with --record on a6df000's layout: SIGNOFF PASS, 30 passed, every project script passed, 109 min
+     - +30.5
+     - n/a
+     - +5.7
+     - n/a
+     - 0
+     - 78,235
+     - 13,295.7
      - :doc:`2026-12-26-filter-turn`
