@@ -172,9 +172,19 @@ area report: utilization 56.95%, hold buffers 2.41% of cell area (4,568 cells), 
 
 Survivor 25 got a better test after the run (aa49bc7). The mutation, written into a copy
 of the RTL (lane 2's ``abort_owed`` held at 0 outside its reset and loaded from the abort
-logic inside it), passed all 11 runs at both periods. ``+test=lanes`` ran the FIFO case
-behind a 24-message packet only on lanes 0 and 3; run on lanes 1 and 2 as well, it fails
-on the copy at 800 ps ("lanes: lane 2: 8 frames lost and 6 counted as aborted") and
-passes on the RTL at both periods. At 941 ps the copy still passes, so the mutation would
-survive there if sign-off drew it; so17-base did not draw it. The runs of so17-base and
-so17-1250 had the testbench without these cases.
+logic inside it), passed every run at 800 ps, and at 941 ps every run but
+``+test=saturation``, which stopped on an assertion of the RTL in lane 2's parser
+(``rtl/rx_parser.sv`` line 609). ``+test=lanes`` ran the FIFO case behind a 24-message
+packet only on lanes 0 and 3; run on lanes 1 and 2 as well, it fails on the copy at 800 ps
+("lanes: lane 2: 8 frames lost and 6 counted as aborted") and passes on the RTL at both
+periods, on 8 and on 16 queues. At 941 ps the copy still passes ``+test=lanes``; so17-base
+did not draw this mutation. The runs of so17-base and so17-1250 had the testbench without
+these cases.
+The derivative's whole run so17-q16 (``make signoff-one-q16 SIGNOFF_FLAGS=--record``,
+started at 0ec2e6e, layout sources of a6df000) had not ended when this record was
+written. By then 24 checks had passed and none had failed: lock, rebuilt, size,
+structure, placement, design, crossings, equiv, lvs, grid, rtl, bench, parasitics,
+electrical, slack, corners, coverage, macros, power, routing, drc, gatesim, ir and mutants.
+Its timing reports give setup +10.6 ps (``func`` SS), hold +8.0 ps (``func`` FF) and +1.7
+ps (``shift`` FF); the DRC noted 105,351 markers in 15 stock rules, and the mutants check
+survivors 3 and 13.

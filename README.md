@@ -36,47 +36,41 @@ are the IR figures.
 
 | target | `loggia_mdi` | `loggia_mdi_1250` | `loggia_mdi_q16` |
 | --- | --- | --- | --- |
-| run | so16-base (99bfec5, layout sources c186af4) | mends-t3 layout (same DEF at c186af4); whole sign-off not yet run | so16-q16 (fb64c60, layout sources c186af4) |
-| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; every project script passed | open: slack and electrical passed (quick3); layout checks and LVS passed in partial-1250, DRC not finished | SIGNOFF PASS, 30 passed; every project script passed |
-| setup slack, `func` SS: >= 0 | +37.3 ps | +24.0 ps | +5.4 ps |
-| hold slack, `func` FF: >= 0 | +6.2 ps | +2.3 ps | +8.0 ps |
-| hold slack, `shift` FF: >= 0 | +6.2 ps | +2.3 ps | +6.5 ps |
+| run | so17-base (507db94, layout sources a6df000) | so17-1250 (39f1dd2, layout sources a6df000) | so17-q16 (0ec2e6e, layout sources a6df000), running at this commit |
+| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; every project script passed | SIGNOFF PASS, 30 passed; every project script passed | open: so17-q16 not finished at this commit; 24 checks passed so far (lock, rebuilt, size, structure, placement, design, crossings, equiv, lvs, grid, rtl, bench, parasitics, electrical, slack, corners, coverage, macros, power, routing, drc, gatesim, ir, mutants), none failed |
+| setup slack, `func` SS: >= 0 | +22.2 ps | +30.5 ps | +10.6 ps (slack check of so17-q16) |
+| hold slack, `func` FF: >= 0 | +6.8 ps | +7.9 ps | +8.0 ps (the same) |
+| hold slack, `shift` FF: >= 0 | +5.3 ps | +5.7 ps | +1.7 ps (the same) |
 | uncertainty: setup 28 ps, hold 8 ps | in the SDCs | the same | the same |
-| insertion delay at SS (`core_clk`, `mac_clk`, `cfg_clk`): 350 ps, 420 ps on `cfg_clk` | 306.9, 238.6, 303.6 ps | 315.8, 238.6, 300.1 ps | 318.3, 257.7, 301.4 ps |
-| skew in each domain outside the schedule: 80 ps | 27.8, 11.6, 3.7 ps | 33.7, 9.0, 2.1 ps | 36.7, 14.1, 4.1 ps |
-| scheduled offsets: at most 150 ps, within 20 ps of plan | 11 SRAM taps within 9.7 ps of plan | within 4.8 ps | within 9.2 ps |
-| `cfg_clk` registers against `core_clk`: within 20 ps | +5.3 ps SS, -3.1 ps FF | -1.5 ps SS, -5.8 ps FF | -2.3 ps SS, -12.1 ps FF |
-| hold buffers: under 10% of cell area | 2.72% (5,042 cells) | 2.16% (3,829 cells) | 2.48% (4,967 cells) |
-| SLVT: at most 28% of cells | 2.37% | 5.07% | 3.17% |
-| utilization, spares counted: 56% (55% to 57%) | 56.81% | 56.81% | 56.12% |
+| insertion delay at SS (`core_clk`, `mac_clk`, `cfg_clk`): 350 ps, 420 ps on `cfg_clk` | 313.8, 250.6, 304.7 ps | 328.6, 242.6, 311.1 ps | open (so17-q16) |
+| skew in each domain outside the schedule: 80 ps | 31.0, 12.1, 2.4 ps | 33.2, 12.5, 2.4 ps | open (so17-q16) |
+| scheduled offsets: at most 150 ps, within 20 ps of plan | 11 SRAM taps within 9.3 ps of plan | within 15.3 ps | open (so17-q16) |
+| `cfg_clk` registers against `core_clk`: within 20 ps | +3.6 ps SS, -2.9 ps FF | -3.3 ps SS, -10.5 ps FF | open (so17-q16) |
+| hold buffers: under 10% of cell area | 2.59% (4,891 cells) | 2.41% (4,568 cells) | open (so17-q16) |
+| SLVT: at most 28% of cells | 1.90% | 5.58% | open (so17-q16) |
+| utilization, spares counted: 56% (55% to 57%) | 56.85% | 56.95% | open (so17-q16) |
 | outline 1.3:1, fixed at RTL freeze | 239.328 x 186.570 um; LEF equal to release 1.5's but its header | the same | 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.5's but its header |
 | signal layers: M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | passed (partial-1250); figure not read | 0.70% VDD (4.38 mV), 0.66% VSS |
-| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 (bench at 800 ps) | 11; 0; 2.000 |
-| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1413 of 1415 lines, 586 of 588 branches; 29 of 30, 19 of 20 | the same RTL | 1413 of 1415 lines, 586 of 588 branches; 28 of 30, 19 of 20 |
-| equivalence: proved | sign-off equiv, rtl and gatesim passed | placed netlist proved (CI) | sign-off equiv, rtl and gatesim passed |
-| DRC: no class of error beyond release 1.1's | passed; 100,884 markers in 15 stock rules | not finished in partial-1250 at this commit | passed; 105,423 markers |
-| hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.61 ps, abstract check passed; not accepted | not yet run; not accepted | Liberty check worst 0.71 ps, abstract check passed; not accepted |
-| cells: about 50,000 (estimate) | 64,870 synthesized (sign-off), 77,980 placed | 65,031, 76,571 | 70,342, 83,847 |
+| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | 0.75% VDD (4.71 mV), 0.63% VSS | passed in so17-q16; figure not read |
+| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 (bench at 800 ps) | open (so17-q16) |
+| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1415 of 1417 lines, 588 of 590 branches; 29 of 30, 20 of 20 | 1415 of 1417 lines, 588 of 590 branches; 28 of 30, 20 of 20 | coverage and mutants passed in so17-q16 (survivors 3 and 13); figures open |
+| equivalence: proved | sign-off equiv, rtl and gatesim passed | sign-off equiv, rtl and gatesim passed | sign-off equiv, rtl and gatesim passed (so17-q16) |
+| DRC: no class of error beyond release 1.1's | passed; 102,364 markers in 15 stock rules | passed; 103,663 markers in 16 stock rules | passed in so17-q16; 105,351 markers in 15 stock rules |
+| hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.57 ps, abstract check passed; not accepted | Liberty check worst 0.68 ps, abstract check passed; not accepted | open (so17-q16) |
+| cells: about 50,000 (estimate) | 65,155 synthesized (sign-off), 77,800 placed | 65,329, 78,235 | open (so17-q16) |
 
 ## Open items
 
-- The grade is not yet signed off at release 1.6: its layout passed sign-off's
-  slack and electrical checks (run quick3) and, in run partial-1250, its
-  placement, grid, LVS, macro, power, routing and IR checks (its DRC had not
-  ended at this commit), but its whole run (`make signoff-one-1250`, about an
-  hour) was not made.
-- Sign-off's runs of the base and the derivative found a new control mutant
-  survivor in the arbiter (`rtl/line_arbiter.sv`, the revoke of a provisional
-  pass that finds a parity error in the entry). The bench case that catches it
-  (in `+test=errors`, f902d6c) came after those runs, so their mutant figures
-  count it as a survivor; it passes on the RTL and fails on the mutant.
-- Issue 36's second defect is mended in part: the bench's mixed-length gap fill
-  at the overlap bound passes with its default seed at both periods and on both
-  queue counts, but with seeds 4 to 6 one alignment (both pairs in step, copy B
-  75 beats behind) still loses frames at 941 ps, in 1 of 36 overlaps. The
-  filter's own lag after the last fill lookup is not in the specification's
-  derivation. See [runs/2026-12-26-rtl-mends.rst](runs/2026-12-26-rtl-mends.rst).
+- The derivative's whole run so17-q16 (`make signoff-one-q16`, started at 0ec2e6e on the
+  layout of a6df000) had not ended at this commit: 24 of its checks had passed and none
+  failed, slack among them. Its layout of c186af4, without the filter's turn of a waiting
+  lane, was signed off by so16-q16 (SIGNOFF PASS, 30 passed).
+- Issue 36's second defect is mended at the filter and at the staging buffer:
+  the bench's mixed-length gap fill at the overlap bound loses no frame with
+  seeds 1 to 17 at both periods (1 to 6 on 16 queues). The alignment that the
+  partial mend missed (seed 4 at 941 ps) is not reached with the default seed,
+  which is the only one that sign-off's bench runs. See
+  [runs/2026-12-26-filter-turn.rst](runs/2026-12-26-filter-turn.rst).
 - The identifier is that of releases 1.4 and 1.5 (0x4D444902, 0x4D445101 in the
   derivative), so software cannot tell release 1.6 apart by it.
 - The four-state reset check on the RTL does not catch the register-bus defect,
@@ -85,26 +79,30 @@ are the IR figures.
   1.6.
 - The derivative's ECO reads the shift hold of the receive FIFOs' input
   registers up to 1.44 ps better than sign-off, against a target of 1 ps, so
-  `make eco-hold-q16` fails (against mends-t3's sign-off timing). Its `func`
-  endpoints agree within 0.09 ps.
+  `make eco-hold-q16` fails (against mends-t3's sign-off timing; not run again
+  on the new layout).
 - T5: beyond the A/B overlap bound a packet can be lost while its other copy
   is intact. The specification states the loss.
-- Testbench weakness B2 and the mutant survivors stand.
+- Mutant survivor 13 (the `cfg_clk` mux select at the lane reset's test
+  inverter) stands, and 3 in the derivative. Survivor 25 of so17-1250 (lane 2's
+  owed abort held at 0 outside its reset) is caught at 800 ps by the FIFO cases
+  that aa49bc7 added to `+test=lanes` after the run. At 941 ps a copy of the
+  RTL with that mutation passes `+test=lanes` and is stopped only by an RTL
+  assertion in `+test=saturation`.
 - L5: the grade's `cfg_clk` row keeps a gap between the corners.
 - The L7 remainder: on the FIFO paths through `OA331x1` the layout tool's timer
   reads up to 5.9 ps more pessimistic than sign-off.
 - The delay from a drop to `axil_irq` in silicon (9 or 10 `core_clk` cycles
   from the read of the frame's last beat) is derived from the structure.
   Simulation without delays shows 7 or 8, which the bench checks.
-- `make sram-init` was not run on the new netlists.
 - No NIC top level exists here, and none has accepted the abstract.
 
 ## Using the repository
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make ci` | the test command, as CI runs it: sign-off's function checks, the other configurations' lock, design and bench checks, then for both grades and the derivative the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off | 27 min 7 s, 13 steps passed (ci-16: fresh clone of 77a14d1, empty `HOME`, beside a sign-off run) |
-| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | about an hour a configuration (so16-base 89 min 51 s beside CI, so16-q16 109 min 21 s) |
+| `make ci` | the test command, as CI runs it: sign-off's function checks, the other configurations' lock, design and bench checks, then for both grades and the derivative the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off | 31 min 35 s, 13 steps passed (ci-17: fresh clone of 39f1dd2, empty `HOME`, beside a sign-off run) |
+| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | up to two hours a configuration (so17-base 104 min beside CI and other runs, so17-1250 109 min) |
 | `make signoff-one` (and `-1250`, `-q16`) | one configuration alone | |
 | `make route`, `make finish`, ... | the flow up to a stage, redone when its inputs' content changes; `TARGET-1250` and `TARGET-q16` build the grade or the derivative | |
 | `make placed-timing`, `make global-route-timing`, `make final-timing` | slack of each path group, placed, on global routes or final | |
@@ -140,13 +138,16 @@ and the [release history](doc/releases.rst) with the tables and open items of
 earlier releases and of the derivative's first layout. The runs are listed in
 [runs/table.rst](runs/table.rst), beside their records. The grade's layout is
 pictured in [doc/layout_1250.png](doc/layout_1250.png) and the derivative's in
-[doc/layout_q16.png](doc/layout_q16.png). The record of release 1.6 is
-[runs/2026-12-26-rtl-mends.rst](runs/2026-12-26-rtl-mends.rst).
+[doc/layout_q16.png](doc/layout_q16.png). The records of release 1.6 are
+[runs/2026-12-26-rtl-mends.rst](runs/2026-12-26-rtl-mends.rst), for the four
+mends, and [runs/2026-12-26-filter-turn.rst](runs/2026-12-26-filter-turn.rst),
+for the filter's turn of a waiting lane and the layouts and sign-off runs of
+the release.
 
 ## Commit
 
-The base's and the derivative's figures are those of their whole sign-off runs
-so16-base and so16-q16, recorded in `runs/signoff.csv` at de9db7f and eb9b8a2.
-The grade's timing comes from sign-off's slack check on the same DEF (run
-quick3 on mends-t3), and its clock and area figures from the project's scripts
-on it.
+The figures of the bases are those of their whole sign-off runs, recorded in
+`runs/signoff.csv` at db3361c (so17-base) and 0ec2e6e (so17-1250), and of the
+project's scripts in those runs. The derivative's figures come from the checks
+that its run so17-q16 had passed at this commit; `runs/signoff.csv` still holds
+its figures of so16-q16.
