@@ -4302,6 +4302,11 @@ module loggia_mdi_tb;
     // the same on the two other lanes, so that every lane's owed abort is seen at both periods
     fifo_case(1, 24, 12);
     fifo_case(2, 24, 12);
+    // shorter packets, whose FIFO is full when the frames behind them are lost, at both periods
+    for (int l = 0; l < NUM_LANES; l++) begin
+      fifo_case(l, 20, 8);
+      fifo_case(l, 22, 6);
+    end
   endtask
 
   // -------------------------------------------------------------------------
