@@ -180,6 +180,14 @@ packet only on lanes 0 and 3; run on lanes 1 and 2 as well, it fails on the copy
 periods, on 8 and on 16 queues. At 941 ps the copy still passes ``+test=lanes``; so17-base
 did not draw this mutation. The runs of so17-base and so17-1250 had the testbench without
 these cases.
+At 941 ps two more FIFO cases on every lane catch the same copy: a packet of 20 messages
+with 8 short frames behind it, and one of 22 messages with 6, whose FIFO is full when the
+frames behind are lost. On the copy ``+test=lanes`` then fails at 941 ps ("lanes: lane 2:
+3 frames lost and 2 counted as aborted") and at 800 ps, and on the RTL it passes at both
+periods on 8 and on 16 queues, in up to 37 us of its 60 us watchdog. These cases were found by a
+probe of lane 2 over packets of 20 to 30 messages with 4 to 14 frames behind them, on the
+copy at 941 ps.
+
 The derivative's whole run so17-q16 (``make signoff-one-q16 SIGNOFF_FLAGS=--record``,
 started at 0ec2e6e, layout sources of a6df000) had not ended when this record was
 written. By then 24 checks had passed and none had failed: lock, rebuilt, size,

@@ -856,3 +856,14 @@ without the 9,432 um² of macros.
      - 78,235
      - 13,295.7
      - :doc:`2026-12-26-filter-turn`
+   * - bench-lanes
+     - 0666acd
+     - tb/run.sh +test=lanes with the FIFO cases of aa49bc7 and 0666acd: RTL passed at 941 and 800 ps on 8 and 16 queues; an RTL copy with survivor 25 failed at both periods
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-26-filter-turn`

@@ -85,10 +85,10 @@ are the IR figures.
   is intact. The specification states the loss.
 - Mutant survivor 13 (the `cfg_clk` mux select at the lane reset's test
   inverter) stands, and 3 in the derivative. Survivor 25 of so17-1250 (lane 2's
-  owed abort held at 0 outside its reset) is caught at 800 ps by the FIFO cases
-  that aa49bc7 added to `+test=lanes` after the run. At 941 ps a copy of the
-  RTL with that mutation passes `+test=lanes` and is stopped only by an RTL
-  assertion in `+test=saturation`.
+  owed abort held at 0 outside its reset) is caught at both periods by the FIFO
+  cases that were added to `+test=lanes` after the run (aa49bc7 and 0666acd),
+  in a copy of the RTL with that mutation; sign-off's mutants check
+  has not been run with them.
 - L5: the grade's `cfg_clk` row keeps a gap between the corners.
 - The L7 remainder: on the FIFO paths through `OA331x1` the layout tool's timer
   reads up to 5.9 ps more pessimistic than sign-off.
