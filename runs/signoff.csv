@@ -71,16 +71,16 @@ loggia_mdi_q16,bench_cycles,19973
 loggia_mdi_q16,bench_latency_cycles,11
 loggia_mdi_q16,bench_lost_beats,0
 loggia_mdi_q16,bench_message_interval_cycles,2
-loggia_mdi_q16,cell_area_um2,14067
+loggia_mdi_q16,cell_area_um2,14098.3
 loggia_mdi_q16,core_area_um2,42147.5
 loggia_mdi_q16,die_area_um2,46736.7
 loggia_mdi_q16,excepted_endpoints,1314
 loggia_mdi_q16,exceptions,17
-loggia_mdi_q16,hold_slack_ns,0.006529
+loggia_mdi_q16,hold_slack_ns,0.001706
 loggia_mdi_q16,max_delays_ns,0.94
 loggia_mdi_q16,period_ns,0.941
-loggia_mdi_q16,power_mw,69.3921
-loggia_mdi_q16,setup_slack_ns,0.005401
-loggia_mdi_q16,synth_cells,70331
+loggia_mdi_q16,power_mw,69.2841
+loggia_mdi_q16,setup_slack_ns,0.010574
+loggia_mdi_q16,synth_cells,69737
 loggia_mdi_q16,timed_endpoints,89915
-loggia_mdi_q16,wire_length_um,658634
+loggia_mdi_q16,wire_length_um,659576
