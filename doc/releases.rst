@@ -13,8 +13,8 @@ derivative's first layout, with the changes and open items of each.
      - commit
      - state
    * - 1.6
-     - layout sources a6df000, figures 0ec2e6e
-     - every configuration laid out again from the RTL with four mends (the filter's and the staging buffer's turn of a waiting lane among them) and with release 1.4's drop flag in the RTL; ``loggia_mdi`` signed off by so17-base and ``loggia_mdi_1250`` by so17-1250; ``loggia_mdi_q16``'s whole run so17-q16 not finished at landing (its layout of c186af4, without the filter's turn, was signed off by so16-q16); the fix ``eco1`` retired, runs at 7cd0fa1
+     - layout sources a6df000, figures dd348ad
+     - every configuration laid out again from the RTL with four mends (the filter's and the staging buffer's turn of a waiting lane among them) and with release 1.4's drop flag in the RTL; ``loggia_mdi`` signed off by so17-base and ``loggia_mdi_1250`` by so17-1250 and ``loggia_mdi_q16`` by so17-q16; the fix ``eco1`` retired, runs at 7cd0fa1
    * - 1.5
      - 0ea4cdf
      - the derivative ``loggia_mdi_q16`` beside the four configurations of releases 1.3 and 1.4; the derivative signed off by q16-so-1 and, with ``--release`` from a fresh clone, by rel15-q16-2; the four others not yet signed off at this commit

@@ -36,35 +36,31 @@ are the IR figures.
 
 | target | `loggia_mdi` | `loggia_mdi_1250` | `loggia_mdi_q16` |
 | --- | --- | --- | --- |
-| run | so17-base (507db94, layout sources a6df000) | so17-1250 (39f1dd2, layout sources a6df000) | so17-q16 (0ec2e6e, layout sources a6df000), running at this commit |
-| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; every project script passed | SIGNOFF PASS, 30 passed; every project script passed | open: so17-q16 not finished at this commit; 24 checks passed so far (lock, rebuilt, size, structure, placement, design, crossings, equiv, lvs, grid, rtl, bench, parasitics, electrical, slack, corners, coverage, macros, power, routing, drc, gatesim, ir, mutants), none failed |
-| setup slack, `func` SS: >= 0 | +22.2 ps | +30.5 ps | +10.6 ps (slack check of so17-q16) |
-| hold slack, `func` FF: >= 0 | +6.8 ps | +7.9 ps | +8.0 ps (the same) |
-| hold slack, `shift` FF: >= 0 | +5.3 ps | +5.7 ps | +1.7 ps (the same) |
+| run | so17-base (507db94, layout sources a6df000) | so17-1250 (39f1dd2, layout sources a6df000) | so17-q16 (0ec2e6e, layout sources a6df000) |
+| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; every project script passed | SIGNOFF PASS, 30 passed; every project script passed | SIGNOFF PASS, 30 passed; every project script passed |
+| setup slack, `func` SS: >= 0 | +22.2 ps | +30.5 ps | +10.6 ps |
+| hold slack, `func` FF: >= 0 | +6.8 ps | +7.9 ps | +8.0 ps |
+| hold slack, `shift` FF: >= 0 | +5.3 ps | +5.7 ps | +1.7 ps |
 | uncertainty: setup 28 ps, hold 8 ps | in the SDCs | the same | the same |
-| insertion delay at SS (`core_clk`, `mac_clk`, `cfg_clk`): 350 ps, 420 ps on `cfg_clk` | 313.8, 250.6, 304.7 ps | 328.6, 242.6, 311.1 ps | open (so17-q16) |
-| skew in each domain outside the schedule: 80 ps | 31.0, 12.1, 2.4 ps | 33.2, 12.5, 2.4 ps | open (so17-q16) |
-| scheduled offsets: at most 150 ps, within 20 ps of plan | 11 SRAM taps within 9.3 ps of plan | within 15.3 ps | open (so17-q16) |
-| `cfg_clk` registers against `core_clk`: within 20 ps | +3.6 ps SS, -2.9 ps FF | -3.3 ps SS, -10.5 ps FF | open (so17-q16) |
-| hold buffers: under 10% of cell area | 2.59% (4,891 cells) | 2.41% (4,568 cells) | open (so17-q16) |
-| SLVT: at most 28% of cells | 1.90% | 5.58% | open (so17-q16) |
-| utilization, spares counted: 56% (55% to 57%) | 56.85% | 56.95% | open (so17-q16) |
+| insertion delay at SS (`core_clk`, `mac_clk`, `cfg_clk`): 350 ps, 420 ps on `cfg_clk` | 313.8, 250.6, 304.7 ps | 328.6, 242.6, 311.1 ps | 321.1, 259.1, 306.3 ps |
+| skew in each domain outside the schedule: 80 ps | 31.0, 12.1, 2.4 ps | 33.2, 12.5, 2.4 ps | 36.7, 14.3, 3.2 ps |
+| scheduled offsets: at most 150 ps, within 20 ps of plan | 11 SRAM taps within 9.3 ps of plan | within 15.3 ps | within 8.4 ps |
+| `cfg_clk` registers against `core_clk`: within 20 ps | +3.6 ps SS, -2.9 ps FF | -3.3 ps SS, -10.5 ps FF | -0.1 ps SS, -11.2 ps FF |
+| hold buffers: under 10% of cell area | 2.59% (4,891 cells) | 2.41% (4,568 cells) | 2.94% (5,764 cells) |
+| SLVT: at most 28% of cells | 1.90% | 5.58% | 2.73% |
+| utilization, spares counted: 56% (55% to 57%) | 56.85% | 56.95% | 56.20% |
 | outline 1.3:1, fixed at RTL freeze | 239.328 x 186.570 um; LEF equal to release 1.5's but its header | the same | 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.5's but its header |
 | signal layers: M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | 0.75% VDD (4.71 mV), 0.63% VSS | passed in so17-q16; figure not read |
-| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 (bench at 800 ps) | open (so17-q16) |
-| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1415 of 1417 lines, 588 of 590 branches; 29 of 30, 20 of 20 | 1415 of 1417 lines, 588 of 590 branches; 28 of 30, 20 of 20 | coverage and mutants passed in so17-q16 (survivors 3 and 13); figures open |
-| equivalence: proved | sign-off equiv, rtl and gatesim passed | sign-off equiv, rtl and gatesim passed | sign-off equiv, rtl and gatesim passed (so17-q16) |
-| DRC: no class of error beyond release 1.1's | passed; 102,364 markers in 15 stock rules | passed; 103,663 markers in 16 stock rules | passed in so17-q16; 105,351 markers in 15 stock rules |
-| hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.57 ps, abstract check passed; not accepted | Liberty check worst 0.68 ps, abstract check passed; not accepted | open (so17-q16) |
-| cells: about 50,000 (estimate) | 65,155 synthesized (sign-off), 77,800 placed | 65,329, 78,235 | open (so17-q16) |
+| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | 0.75% VDD (4.71 mV), 0.63% VSS | 0.70% VDD (4.38 mV), 0.66% VSS |
+| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 (bench at 800 ps) | 11; 0; 2.000 |
+| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1415 of 1417 lines, 588 of 590 branches; 29 of 30, 20 of 20 | 1415 of 1417 lines, 588 of 590 branches; 28 of 30, 20 of 20 | 1415 of 1417 lines, 588 of 590 branches; 28 of 30, 20 of 20 |
+| equivalence: proved | sign-off equiv, rtl and gatesim passed | sign-off equiv, rtl and gatesim passed | sign-off equiv, rtl and gatesim passed |
+| DRC: no class of error beyond release 1.1's | passed; 102,364 markers in 15 stock rules | passed; 103,663 markers in 16 stock rules | passed; 105,351 markers in 15 stock rules |
+| hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.57 ps, abstract check passed; not accepted | Liberty check worst 0.68 ps, abstract check passed; not accepted | Liberty check worst 0.75 ps, abstract check passed; not accepted |
+| cells: about 50,000 (estimate) | 65,155 synthesized (sign-off), 77,800 placed | 65,329, 78,235 | 69,737, 83,950 |
 
 ## Open items
 
-- The derivative's whole run so17-q16 (`make signoff-one-q16`, started at 0ec2e6e on the
-  layout of a6df000) had not ended at this commit: 24 of its checks had passed and none
-  failed, slack among them. Its layout of c186af4, without the filter's turn of a waiting
-  lane, was signed off by so16-q16 (SIGNOFF PASS, 30 passed).
 - Issue 36's second defect is mended at the filter and at the staging buffer:
   the bench's mixed-length gap fill at the overlap bound loses no frame with
   seeds 1 to 17 at both periods (1 to 6 on 16 queues). The alignment that the
@@ -102,7 +98,7 @@ are the IR figures.
 | command | what it does | time |
 | --- | --- | --- |
 | `make ci` | the test command, as CI runs it: sign-off's function checks, the other configurations' lock, design and bench checks, then for both grades and the derivative the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off | 31 min 35 s, 13 steps passed (ci-17: fresh clone of 39f1dd2, empty `HOME`, beside a sign-off run) |
-| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | up to two hours a configuration (so17-base 104 min beside CI and other runs, so17-1250 109 min) |
+| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | up to two hours a configuration (so17-base 104 min beside CI and other runs, so17-1250 109 min, so17-q16 about 154 min) |
 | `make signoff-one` (and `-1250`, `-q16`) | one configuration alone | |
 | `make route`, `make finish`, ... | the flow up to a stage, redone when its inputs' content changes; `TARGET-1250` and `TARGET-q16` build the grade or the derivative | |
 | `make placed-timing`, `make global-route-timing`, `make final-timing` | slack of each path group, placed, on global routes or final | |
@@ -146,8 +142,6 @@ the release.
 
 ## Commit
 
-The figures of the bases are those of their whole sign-off runs, recorded in
-`runs/signoff.csv` at db3361c (so17-base) and 0ec2e6e (so17-1250), and of the
-project's scripts in those runs. The derivative's figures come from the checks
-that its run so17-q16 had passed at this commit; `runs/signoff.csv` still holds
-its figures of so16-q16.
+The figures of each column are those of its whole sign-off run, recorded in
+`runs/signoff.csv` at db3361c (so17-base), 0ec2e6e (so17-1250) and dd348ad
+(so17-q16), and of the project's scripts in that run.
