@@ -189,10 +189,20 @@ probe of lane 2 over packets of 20 to 30 messages with 4 to 14 frames behind the
 copy at 941 ps.
 
 The derivative's whole run so17-q16 (``make signoff-one-q16 SIGNOFF_FLAGS=--record``,
-started at 0ec2e6e, layout sources of a6df000) had not ended when this record was
-written. By then 24 checks had passed and none had failed: lock, rebuilt, size,
-structure, placement, design, crossings, equiv, lvs, grid, rtl, bench, parasitics,
-electrical, slack, corners, coverage, macros, power, routing, drc, gatesim, ir and mutants.
-Its timing reports give setup +10.6 ps (``func`` SS), hold +8.0 ps (``func`` FF) and +1.7
-ps (``shift`` FF); the DRC noted 105,351 markers in 15 stock rules, and the mutants check
-survivors 3 and 13.
+started at 0ec2e6e, layout sources of a6df000) ended SIGNOFF PASS, and every project
+script passed in it, in about 154 minutes:
+
+::
+
+  figures: ... power_mw=69.284 period_ns=0.941 setup_slack_ns=0.010574 hold_slack_ns=0.001706 ...
+  SIGNOFF PASS loggia_mdi_q16: 30 passed; not applicable: frozen, antenna, levels, record
+
+Setup is +10.6 ps (``func`` SS), hold +8.0 ps in ``func`` FF and +1.7 ps in ``shift`` FF.
+Coverage is 1415 of 1417 lines and 588 of 590 branches, the mutants 28 of 30 (survivors 3
+and 13) and 20 of 20. IR drop is 0.70% on VDD (4.38 mV) and 0.66% on VSS, and the DRC
+passed with 105,351 markers in 15 stock rules. The Liberty check's worst difference is
+0.75 ps, and the abstract check passed. The clock report: insertion at SS 321.1, 259.1
+and 306.3 ps, skew 36.7, 14.3 and 3.2 ps, the SRAM taps within 8.4 ps of plan, and the
+``cfg_clk`` row -0.1 ps at SS and -11.2 ps at FF. The area report: utilization 56.20%,
+hold buffers 2.94% of cell area (5,764 cells), SLVT 2.73% of cells. The run had the
+testbench without the FIFO cases of aa49bc7 and 0666acd.

@@ -867,3 +867,14 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-26-filter-turn`
+   * - so17-q16
+     - 0ec2e6e
+     - whole sign-off of loggia_mdi_q16 with --record on a6df000's layout: SIGNOFF PASS, 30 passed, every project script passed, about 154 min
+     - +10.6
+     - n/a
+     - +1.7
+     - n/a
+     - 0
+     - 83,950
+     - 14,098
+     - :doc:`2026-12-26-filter-turn`
