@@ -1154,8 +1154,10 @@ cleared only by ``core_rst_n``.
      - the other units, the tables, the rings and the configuration are kept
    * - ``cfg_rst_n``
      - the configuration registers, which return to 0, so ``CONTROL.enable`` is 0. An
-       AXI4-Lite access that the slave has taken is lost and never answered, so reset the
-       master with ``cfg_rst_n``. One that it has not taken is taken after the release.
+       AXI4-Lite access that the slave has taken is never answered, so reset the master
+       with ``cfg_rst_n``. Whether such a write takes effect in a register or table that
+       ``cfg_rst_n`` does not clear is free. One that the slave has not taken is taken
+       after the release.
      - lanes finish their current frame and then discard frames; tables, rings and
        counters are kept, and lines already accepted still reach the stash port
 
