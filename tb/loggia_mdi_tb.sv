@@ -2452,6 +2452,9 @@ module loggia_mdi_tb;
 
     // run error lines against a full staging buffer and a full ring
     run_error_lines();
+
+    // revokes owed to a ring that its host has stopped reading, at the rated load
+    run_stopped_ring();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2871,6 +2874,307 @@ module loggia_mdi_tb;
     error_with_room();
     error_full_staging();
     error_full_ring();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // a ring that its host has stopped reading
+
+  // lines of one packet of the feeds, each copy's in message order
+  class feed_packet;
+    expected_line lines[NUM_LANES][$];
+    int lead;
+    int lane;
+    int next;
+    int taken;
+
+    function new(input int lead_lane);
+      lead = lead_lane;
+      lane = -1;
+      next = 0;
+      taken = 0;
+    endfunction
+  endclass
+
+  feed_packet feed_packets[logic [39:0]];
+
+  // A line of the feeds must be the next line of its copy with its index, which wraps at 256,
+  // so that lost lines are skipped. Only one copy of a packet may deliver lines.
+  task automatic feed_take(input stash_record_t record);
+    logic [511:0] line;
+    logic [39:0] key;
+    feed_packet packet;
+    int lane;
+    int index;
+    line = record.data;
+    key = {line[DESC_CHANNEL_LSB +: 8], line[DESC_SEQUENCE_LSB +: 32]};
+    lane = int'(line[DESC_LANE_LSB +: 2]);
+    index = int'(line[DESC_INDEX_LSB +: 8]);
+    env.board.check_ring(record);
+    if (!feed_packets.exists(key)) begin
+      fail($sformatf("stopped ring: line of no packet of the feeds: %s", describe(line)));
+      return;
+    end
+    packet = feed_packets[key];
+    if (packet.lines[lane].size() == 0 || (packet.lane >= 0 && packet.lane != lane)) begin
+      fail($sformatf("stopped ring: line of a second copy or of a lane without the packet: %s", describe(line)));
+      return;
+    end
+    packet.lane = lane;
+    while (packet.next < packet.lines[lane].size() && packet.lines[lane][packet.next].index % 256 != index) begin
+      packet.next++;
+    end
+    if (packet.next == packet.lines[lane].size()) begin
+      fail($sformatf("stopped ring: line twice or out of order: %s", describe(line)));
+      return;
+    end
+    if (line != packet.lines[lane][packet.next].line) begin
+      fail($sformatf("stopped ring: line differs\n   seen     %s\n   expected %s", describe(line),
+                     describe(packet.lines[lane][packet.next].line)));
+    end
+    packet.next++;
+    packet.taken++;
+  endtask
+
+  // Each pair carries one feed on a channel of its own, in back-to-back frames of 12-byte
+  // messages whose IDs all go to queues other than the stopped one. Copy B follows copy A by 0
+  // to 3 mac_clk cycles, drawn for each packet, so when the lag falls the lane ahead waits for
+  // the difference.
+  task automatic stopped_ring_feeds(input int stopped, input int count, input int fewest, input int most,
+                                    ref longint frames_sent[NUM_LANES], ref longint packets, ref longint messages);
+    logic [31:0] ids[$];
+    foreach (env.hit_ids[i]) begin
+      if (env.id_queue[env.hit_ids[i]] != stopped) begin
+        ids.push_back(env.hit_ids[i]);
+      end
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [31:0] sequence_number;
+      logic [7:0] channel;
+      int lag;
+      sequence_number = env.rng.next32();
+      channel = env.channel_of(2 * pair, 7'h68);
+      lag = 0;
+      for (int p = 0; p < count; p++) begin
+        mdi_frame copies[2];
+        feed_packet packet;
+        int next_lag;
+        int size;
+        next_lag = env.rng.range(0, 3);
+        if (next_lag > lag) begin
+          lane_feed::push_idle(2 * pair + 1, next_lag - lag);
+        end else if (next_lag < lag) begin
+          lane_feed::push_idle(2 * pair, lag - next_lag);
+        end
+        lag = next_lag;
+        size = env.rng.range(fewest, most);
+        copies[0] = env.new_packet(2 * pair, 7'h68, sequence_number, 0);
+        for (int m = 0; m < size; m++) begin
+          copies[0].messages.push_back(env.make_message(ids[env.rng.range(0, ids.size() - 1)], 12));
+        end
+        copies[1] = env.copy_packet(copies[0], 2 * pair + 1);
+        packet = new(2 * pair);
+        foreach (copies[c]) begin
+          frame_plan plan;
+          plan = env.launch(copies[c], 0, 1'b0);
+          line_predictor::frame_lines(copies[c], plan.parse, env.board.filter, 1'b0, 1'b0,
+                                      packet.lines[copies[c].lane]);
+          frames_sent[copies[c].lane]++;
+        end
+        feed_packets[{channel, sequence_number}] = packet;
+        sequence_number++;
+        packets++;
+        messages += size;
+      end
+    end
+  endtask
+
+  // Ring q holds one line, which fills it, and its host reads no more. Revokes on channels of
+  // their own then owe it error lines while both pairs carry a feed at the rated load for the
+  // other queues. Neither may cost the other queues anything: no line of theirs is lost, and no
+  // staging slot stays in use at idle.
+  task automatic stopped_ring_case(input int revokes, input int count, input int fewest, input int most,
+                                   input string what);
+    longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
+    longint packets;
+    longint messages;
+    logic [33:0] base;
+    logic [15:0] at;
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+    logic [31:0] dropped;
+    logic [31:0] flags;
+    logic [31:0] in_use;
+    logic [31:0] duplicates;
+    logic [31:0] shadowed;
+    logic [31:0] revoked[$];
+    bit returned[];
+    stash_record_t lines[$];
+    int winners [NUM_LANES];
+    int queue;
+    int size;
+    int lost;
+    int error_lines;
+    string held;
+    bit holding;
+    packets = 0;
+    messages = 0;
+    queue = 5;
+    at = QUEUE_BASE + 16'(queue) * QUEUE_STRIDE;
+    $display("stopped_ring: %s", what);
+    reset_all();
+    configure_block(4096, 48);
+    base = env.board.rings.base[queue];
+    size = env.board.rings.size[queue];
+    held = "";
+    holding = 1'b0;
+
+    // fill ring q with one line and stop reading it
+    ring_setup(queue, base, 2);
+    send_one(env.packet_with_id(0, 7'h6F, env.rng.next32(), 1, env.id_for_queue(queue), 24));
+    reg_expect(at + 16'(RING_TAIL), 32'd1, 32'hFFFF, "stopped ring: tail of the full ring");
+
+    // Revoke packets of two lines for ring q, each on a channel of its own. Each packet's
+    // error line for the full ring may be counted in RING_DROPS with its two lines.
+    for (int k = 0; k < revokes; k++) begin
+      mdi_frame a;
+      a = env.packet_with_id(0, 7'h70 + 7'(k), env.rng.next32(), 2, env.id_for_queue(queue), 24);
+      a.user_error = 1'b1;
+      revoked.push_back(a.sequence_number);
+      reg_read(at + 16'(RING_DROPS), drops_before);
+      send_one(a);
+      reg_read(at + 16'(RING_DROPS), drops);
+      reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+      $display("stopped_ring: %s: revoke %0d, RING_DROPS of queue %0d up by %0d, %0d staging slots in use at idle",
+               what, k + 1, queue, drops - drops_before, in_use);
+      if (drops - drops_before < 32'd2 || drops - drops_before > 32'd3) begin
+        fail($sformatf("stopped ring: %s: RING_DROPS of queue %0d up by %0d after revoke %0d, expected its two lines",
+                       what, queue, drops - drops_before, k + 1));
+      end
+      held = {held, $sformatf(" %0d", in_use)};
+      if (in_use != 0) begin
+        holding = 1'b1;
+      end
+    end
+    if (holding) begin
+      fail($sformatf("stopped ring: %s: staging slots in use at idle after each revoke:%s, expected 0", what, held));
+    end
+    expect_count(arbiter_counter_address(ARBITER_REVOKES), revokes, $sformatf("stopped ring: %s: arbiter revokes", what));
+    check_counters($sformatf("stopped ring: %s: revokes", what));
+    clear_counters();
+
+    // both feeds, then every line for the other queues
+    feed_packets.delete();
+    group_start();
+    stopped_ring_feeds(queue, count, fewest, most, frames_sent, packets, messages);
+    settle(80);
+    lines = u_sink.received;
+    u_sink.received.delete();
+    foreach (lines[o]) begin
+      feed_take(lines[o]);
+    end
+
+    // lines lost, and the copies that won
+    lost = 0;
+    foreach (winners[l]) begin
+      winners[l] = 0;
+    end
+    foreach (feed_packets[key]) begin
+      feed_packet packet;
+      packet = feed_packets[key];
+      if (packet.lane >= 0) begin
+        winners[packet.lane]++;
+        lost += packet.lines[packet.lane].size() - packet.taken;
+      end else begin
+        lost += packet.lines[packet.lead].size();
+      end
+    end
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd4, dropped);
+    reg_read(STAGE_BASE + 16'(UNIT_ERROR), flags);
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    $display("stopped_ring: %s: %0d packets, %0d message lines sent, %0d stashed, %0d lost", what, packets, messages,
+             lines.size(), lost);
+    $display("stopped_ring: %s: %0d lines dropped while full, line_dropped %0d, %0d staging slots in use at idle", what,
+             dropped, flags[0], in_use);
+    if (lost != 0) begin
+      fail($sformatf("stopped ring: %s: %0d of %0d lines of the other queues lost", what, lost, messages));
+    end
+    if (dropped != 0 || flags[0]) begin
+      fail($sformatf("stopped ring: %s: %0d lines dropped while full, line_dropped %0d", what, dropped, flags[0]));
+    end
+    if (in_use != 0) begin
+      fail($sformatf("stopped ring: %s: %0d staging slots in use at idle after the feeds", what, in_use));
+    end
+
+    // counters of the feeds
+    for (int l = 0; l < NUM_LANES; l++) begin
+      env.board.counters.lanes[l][LANE_FRAMES].value = int'(frames_sent[l]);
+      env.board.counters.lanes[l][LANE_PASSED].value = winners[l];
+      env.board.counters.lanes[l][LANE_DROPPED].value = int'(frames_sent[l]) - winners[l];
+    end
+    env.board.loose_arbiter = 1'b1;
+    env.board.counters.arbiter[ARBITER_PASSED].value = int'(packets);
+    env.board.counters.arbiter[ARBITER_DUPLICATES].slack = int'(packets);
+    env.board.counters.arbiter[ARBITER_SHADOWED].slack = int'(packets);
+    env.board.counters.filter[FILTER_LOOKUPS].value = int'(messages);
+    env.board.counters.filter[FILTER_HITS].value = int'(messages);
+    env.board.counters.stage[STAGE_STAGED].value = int'(messages);
+    check_counters($sformatf("stopped ring: %s", what));
+    reg_read(arbiter_counter_address(ARBITER_DUPLICATES), duplicates);
+    reg_read(arbiter_counter_address(ARBITER_SHADOWED), shadowed);
+    if (duplicates + shadowed != 32'(packets)) begin
+      fail($sformatf("stopped ring: %s: duplicates %0d and shadowed %0d, expected %0d together", what, duplicates,
+                     shadowed, packets));
+    end
+    env.board.loose_arbiter = 1'b0;
+
+    // Make room in ring q until no error line waits for it. An error line that arrives must be
+    // one of the revoked packets' lines for ring q, once.
+    group_start();
+    returned = new[revokes];
+    error_lines = 0;
+    for (int round = 0; round <= revokes; round++) begin
+      stash_record_t arrived[$];
+      ring_head(queue, env.board.rings.tail[queue]);
+      settle();
+      arrived = u_sink.received;
+      u_sink.received.delete();
+      foreach (arrived[o]) begin
+        logic [511:0] line;
+        int k;
+        line = arrived[o].data;
+        env.board.check_ring(arrived[o]);
+        k = int'(line[DESC_CHANNEL_LSB +: 7]) - 'h70;
+        if (k < 0 || k >= revokes || returned[k] ||
+            !error_line_fits(line, env.channel_of(0, 7'h70 + 7'(k)), revoked[k], 0, queue)) begin
+          fail($sformatf("stopped ring: %s: line after the host made room: %s", what, describe(line)));
+        end else begin
+          returned[k] = 1'b1;
+          error_lines++;
+        end
+      end
+      reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+      if (arrived.size() == 0 && in_use == 0) begin
+        break;
+      end
+    end
+    $display("stopped_ring: %s: %0d error lines reached ring %0d once the host made room, %0d staging slots in use",
+             what, error_lines, queue, in_use);
+    if (in_use != 0) begin
+      fail($sformatf("stopped ring: %s: %0d staging slots in use after the host made room", what, in_use));
+    end
+
+    // ring q as configured, and every flag and counter clear
+    ring_setup(queue, base, size);
+    consume_rings();
+    reg_write(STAGE_BASE + 16'(UNIT_ERROR), 32'h1);
+    clear_flags();
+    clear_counters();
+  endtask
+
+  // revokes owed to a stopped ring, with long frames and then with frames of at most 1,500 bytes
+  task automatic run_stopped_ring();
+    stopped_ring_case(2, 3, 500, 1000, "two revokes, frames of 500 to 1,000 messages");
+    stopped_ring_case(16, 20, 100, 120, "sixteen revokes, frames of 100 to 120 messages");
   endtask
 
   // -------------------------------------------------------------------------
