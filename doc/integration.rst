@@ -853,11 +853,13 @@ commit a6df00050616. What the chip and its software see:
        inside the bound that :doc:`interface` gives under Gap fills loses no frame,
        whatever the message lengths
    * - error lines
-     - never dropped by a full staging buffer or a full ring. An error line waits in its
-       lane for a slot, which stalls that lane, and one that finds its ring full keeps
-       its slot and is tried again after the staging buffer's other lines. Set a ring's
-       size to 0 to release error lines that wait for it. ``RING_DROPS`` and "lines
-       dropped while full" no longer count them
+     - never dropped by a full staging buffer. An error line waits in its lane for a
+       slot, which stalls that lane. One that finds its ring full is written to the
+       ring's free entry at the tail and placed by the next head write that moves the
+       head, and it holds no slot and takes no injector decision meanwhile. A later one
+       for that ring is dropped and counted in ``RING_DROPS`` when its lane has placed no
+       message line there since, and otherwise keeps its slot and is tried again after
+       the staging buffer's other lines. "Lines dropped while full" never counts them
    * - a register write taken just before ``core_rst_n`` and ``cfg_rst_n`` fall together
      - never applied, so every register holds its reset value and every channel entry
        the sweep's

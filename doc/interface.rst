@@ -552,8 +552,8 @@ The stash port is a valid/ready interface. A line is transferred on a ``core_clk
 edge at which ``stash_valid`` and ``stash_ready`` are both high. Once ``stash_valid``
 is high, it stays high, and ``stash_addr``, ``stash_data`` and the parity outputs hold,
 until the transfer. ``stash_addr`` is a line address (byte address divided by 64).
-Lines leave in the order in which they were staged, except error lines that found their
-ring full (see `Frame errors`_). When ``stash_ready`` is held low, the staging buffer fills
+Lines leave in the order in which they were staged, except error lines that were sent
+back behind an error line that waits for their ring (see `Frame errors`_). When ``stash_ready`` is held low, the staging buffer fills
 and then drops new message lines (counted on their queue). Error lines are not dropped
 there (see `Frame errors`_).
 
@@ -564,14 +564,15 @@ Each queue has a ring of ``RING_SIZE`` lines at line address ``RING_BASE``. A li
 queue q goes to ``RING_BASE + RING_TAIL``, after which the tail advances modulo the size.
 ``RING_TAIL`` advances when the injector sends a line toward the stash port, so while
 ``stash_ready`` is low it can count up to two lines that have not been transferred yet.
+An error line that finds its ring full is the exception (see `Frame errors`_).
 The host consumes lines from ``RING_HEAD`` on and writes the new head when it has read
 them. A ring is full when ``(tail + 1) mod size = head``, so it holds at most size - 1
 lines. The head you write must be below the size.
 
 A line is dropped, and its queue's ``RING_DROPS`` incremented, when its ring is not
 enabled, its size is 0, its ring is full, or its ring state fails its parity check (which
-also sets the injector's error flag). An error line that finds its ring full is not
-dropped but tried again later (see `Frame errors`_). A line whose queue is 8 or above (16
+also sets the injector's error flag). An error line that finds its ring full is written to
+the free entry at the tail and placed at your next head write (see `Frame errors`_). A line whose queue is 8 or above (16
 or above in the 16-queue derivative) is dropped and counted by the injector as dropped
 with an invalid queue. Each write of a ring's base,
 size or control stores a new ring parity. A write to ``RING_SIZE`` sets the tail to 0,
@@ -687,16 +688,28 @@ without the error bit.
 An error line is never dropped for a full staging buffer or a full ring. While no staging
 slot is free, it waits in its lane, and the lane passes no other line until the error line
 is staged, so a long stall of the stash port can make the lane lose frames (counted as
-aborted). When a slot is free, the error line goes ahead of the other lane of its pair. An error
-line that finds its ring full keeps its staging slot and goes behind every line staged
-so far, and it is tried again each time it comes round, so it is placed once you have
-made room in the ring. Lines staged after it, later lines of its own lane and the other
-feed's copy included, can then reach the ring first, and the error lines of one packet
-can reach their rings out of queue order. While its ring stays full, such an error line
-holds one staging slot and takes one injector decision each time round, and every revoke
-that finds the ring full adds one more. Setting the ring's size to 0 drops them. An
-error line is dropped and counted in ``RING_DROPS`` when its ring is disabled, has size 0
-or fails its parity check.
+aborted). When a slot is free, the error line goes ahead of the other lane of its pair.
+
+A full ring always leaves the entry at ``RING_TAIL`` free. An error line that finds its
+ring full is written to that entry at once, and ``RING_TAIL`` stays where it is. The line
+then waits for the ring. It holds no staging slot and takes no further injector decision,
+however long you leave the ring full. Your next write of ``RING_HEAD`` with a new value
+places it: ``RING_TAIL`` advances by one, and the error line is the newest line in the
+ring, ahead of every later line for it. While the line waits, the ring counts as full for
+every other line. A write of the ring's base, size or control ends the wait without
+placing the line.
+
+A later error line for a ring that waits is dropped and counted in ``RING_DROPS`` when
+its lane has placed no message line in the ring since that lane's last error line for
+the ring, because its copy then has no line there. Otherwise, which needs lines of two
+lanes' failed copies in the ring when it filled, the error line keeps its staging slot,
+goes behind every line staged so far and is tried again each time it comes round, and it
+is placed once you have made room. While the ring stays full, each such line takes one
+injector decision each time round, at most one for each other lane. Lines staged after it,
+later lines of its own lane and the other feed's copy included, can then reach the ring
+first, and the error lines of one packet can reach their rings out of queue order. An
+error line is also dropped and counted in ``RING_DROPS`` when its ring is disabled, has
+size 0 or fails its parity check.
 
 Discard every line whose descriptor has the error bit. When an error line arrives in a
 ring, also discard the lines of that ring with the same lane, channel and sequence that
@@ -709,8 +722,8 @@ its parity check until then, and no core reset comes between. With these rules y
 keep each message at most once and no line of a failed copy. If you disable a ring, write
 its size, or see the injector's error flag while lines reach it, the lines that it held
 can include lines of a failed copy without their error line. The rules also assume that a
-lane does not pass the same sequence of a channel twice: an error line that waited for
-room can follow a later copy from its own lane, whose lines in that ring it then discards.
+lane does not pass the same sequence of a channel twice: an error line that was sent back
+can follow a later copy from its own lane, whose lines in that ring it then discards.
 
 Where no other copy comes (it was lost, or it was dropped as shadowed while the failed
 copy was still open), the sequence stays missing in the window and the gap flag is set,
@@ -1273,11 +1286,13 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - Lines are decided one at a time, so the next check sees the new tail.
    * - A ``RING_HEAD`` write against a ring-full check in the same cycle
      - The check sees the old head, so the line can be dropped as full. An error line
-       is tried again instead (see `Frame errors`_).
-   * - A write of ``RING_CONTROL`` or ``RING_SIZE`` against an error line that waits for
-       room in that ring
-     - The line's next check after the write applies, so the line is dropped if the ring
-       is then disabled or of size 0.
+       is written to the free entry instead, and the write places it (see
+       `Frame errors`_).
+   * - A write of ``RING_BASE_LOW``, ``RING_BASE_HIGH``, ``RING_CONTROL`` or ``RING_SIZE``
+       against an error line that waits for that ring
+     - The wait ends and the line is not placed. An error line that was sent back is
+       checked again after the write, so it is dropped if the ring is then disabled or of
+       size 0.
    * - Lanes with a lookup for the filter in the same cycle
      - The filter takes one lookup every second cycle at most. It alternates between the
        pairs and passes over any that has no lookup. Within a pair, the lookup of the lane

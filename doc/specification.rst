@@ -310,11 +310,27 @@ error bit, the lane notes its queue at the same edge, and that queue gets an err
 after it.
 
 The injector decides on the oldest staged line in an even cycle. It checks the queue, the
-ring's enable, size, parity and fullness, and either sends the line or drops it and frees
-the slot. An error line whose ring is full keeps its slot instead. The injector registers
-that decision and, in the next even cycle, writes the slot and queue back at the end of
-the in-order list, whose write port stores take only in odd cycles. While its ring stays
-full, the line comes round again and takes one decision each time. A line that is sent
+ring's enable, size, parity and fullness, and either sends the line or drops it, and
+frees the slot. An error line whose ring is full is sent to the entry at the tail, which a
+full ring leaves free, without advancing the tail, and the ring is marked as waiting in the
+next cycle. The next head write that moves the head sets the tail to the head as it was
+before the write, which places the line, because the ring was full. Whether a write moves
+the head is read from the head in the cycle before the write reaches the ring table,
+because the write strobe lasts two core cycles and the line is placed in the first. In
+that first cycle the full check already sees the new head, so no line is marked as
+waiting by a check that missed the write.
+
+While a ring waits, it counts as full, and a further error line for it is read from its
+slot only to learn its lane, which the line gives in the even cycle after the read. The
+injector notes for each lane and queue whether a message line was placed since that
+lane's last error line for the queue was read. A lane sends its error lines after every
+line of its packet that left it without the error bit, and the injector decides lines in
+order, so a copy whose lane placed nothing since has no line in the ring. Such an error
+line is dropped and its slot freed in that even cycle. Otherwise it is written back at the
+end of the in-order list in that even cycle, marked as needed and keeping its slot, since
+the list's write port takes stores only in odd cycles. It comes round and takes one
+decision each time until its ring has room, at most one for each lane but the waiting
+line's. A line that is sent
 is read from the staging macros in the next odd cycle and reaches the stash output
 registers at the following edge. One line is decided at a time, so the next line's full
 check sees the new tail. The injector decides only while at most one line is held between
@@ -329,7 +345,11 @@ filter. The smallest message is 12 bytes, the length prefix included. If every b
 the wire were message bytes, each unique feed would bring 260.4 million messages a
 second, and the two unique feeds 520.8 million. The filter and the injector each take one
 message every two core cycles, which is 531.25 million a second, 2% above the feeds.
-Headers only lower the message rate, so the bound holds for every packet.
+Headers only lower the message rate, so the bound holds for every packet. An error line
+that waits for a full ring takes no injector decision and no staging slot, so a ring that
+its host has stopped reading costs the other queues nothing. The exception is an error
+line sent back behind a waiting one (see `Staging buffer and injector`_), which needs the
+failed copies of two lanes in one ring as it fills. Two such lines use up the 2%.
 
 The lanes meet at two points, the filter's lookups and the staging buffer's writes, and
 both serve them pair first. Each point alternates between the two pairs and passes over a

@@ -953,6 +953,7 @@ package mdi_model;
     bit enable[NUM_QUEUES];
     bit parity_bad[NUM_QUEUES];
     int drops[NUM_QUEUES];
+    bit waiting[NUM_QUEUES];
 
     function new();
       reset();
@@ -967,6 +968,7 @@ package mdi_model;
         enable[q] = 1'b0;
         parity_bad[q] = 1'b0;
         drops[q] = 0;
+        waiting[q] = 1'b0;
       end
     endfunction
 
@@ -978,15 +980,15 @@ package mdi_model;
       if (!enable[queue] || size[queue] == 0 || parity_bad[queue]) begin
         return 1'b1;
       end
-      return ((tail[queue] + 1) % size[queue]) == head[queue];
+      return waiting[queue] || ((tail[queue] + 1) % size[queue]) == head[queue];
     endfunction
 
-    // a full ring holds an error line until there is room
+    // a full ring takes one error line in the entry at its tail, and then waits
     function bit full(input int queue);
       if (queue >= NUM_QUEUES || !enable[queue] || size[queue] == 0 || parity_bad[queue]) begin
         return 1'b0;
       end
-      return ((tail[queue] + 1) % size[queue]) == head[queue];
+      return waiting[queue] || ((tail[queue] + 1) % size[queue]) == head[queue];
     endfunction
 
     // whether the next error line of a queue is dropped
@@ -1000,6 +1002,25 @@ package mdi_model;
 
     function void advance(input int queue);
       tail[queue] = (tail[queue] + 1) % size[queue];
+    endfunction
+
+    // error line written at the tail of a full ring, which keeps its tail
+    function void hold_error_line(input int queue);
+      waiting[queue] = 1'b1;
+    endfunction
+
+    // A head write that moves the head places the waiting error line, so the tail moves on.
+    function void write_head(input int queue, input int value);
+      if (waiting[queue] && value != head[queue]) begin
+        advance(queue);
+        waiting[queue] = 1'b0;
+      end
+      head[queue] = value;
+    endfunction
+
+    // a write of the ring's base, size or control ends the wait and leaves the tail
+    function void end_wait(input int queue);
+      waiting[queue] = 1'b0;
     endfunction
 
     function int free_lines(input int queue);

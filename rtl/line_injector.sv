@@ -13,6 +13,7 @@ module line_injector
   input  logic [SLOT_BITS-1:0] staged_slot,
   input  logic [QUEUE_BITS-1:0] staged_queue,
   input  logic staged_error,
+  input  logic staged_needed,
 
   // error lines sent back to the staging order
   output logic requeue_valid,
@@ -63,6 +64,7 @@ module line_injector
   logic [RING_INDEX_BITS-1:0] lookup_tail;
   logic lookup_enable;
   logic [1:0] lookup_parity;
+  logic lookup_waiting;
   logic [SLOT_BITS-1:0] decided_slot;
   logic [QUEUE_BITS-1:0] decided_queue;
   logic [RING_INDEX_BITS-1:0] advance_tail;
@@ -88,58 +90,111 @@ module line_injector
   logic [RING_INDEX_BITS-1:0] tail_next;
   logic ring_full;
   logic parity_error;
+  logic ring_usable;
   logic send;
-  logic hold;
+  logic spare;
+  logic probe;
 
   assign queue_valid = int'(staged_queue) < NUM_QUEUES;
   assign tail_step = lookup_tail + 1'b1;
   assign tail_next = tail_step == lookup_size ? '0 : tail_step;
   assign ring_full = tail_next == lookup_head;
   assign parity_error = parity64(64'({lookup_size, lookup_base})) != lookup_parity;
-  assign send = queue_valid && !parity_error && lookup_enable && lookup_size != '0 && !ring_full;
+  assign ring_usable = queue_valid && !parity_error && lookup_enable && lookup_size != '0;
+  assign send = ring_usable && !ring_full && !lookup_waiting;
 
-  // An error line that finds its ring full keeps its slot and goes back
-  // to the end of the staging order, so it reaches the ring once the host
-  // has made room. Data lines are dropped as before.
-  assign hold = staged_error && queue_valid && !parity_error && lookup_enable && lookup_size != '0 && ring_full;
+  // An error line that finds its ring full goes at once to the entry at
+  // the tail, which a full ring leaves free, and waits there for the host's
+  // next head write. Behind it the ring counts as full, and a further error
+  // line is read only to learn its lane.
+  assign spare = staged_error && ring_usable && ring_full && !lookup_waiting;
+  assign probe = staged_error && ring_usable && lookup_waiting;
 
   // register the decision
   logic invalid_drop;
   logic parity_failed;
-  logic requeue_decided;
+  logic send_decided;
+  logic spare_decided;
+  logic decided_probe;
+  logic decided_error;
+  logic decided_needed;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
-      free_valid <= 1'b0;
+      send_decided <= 1'b0;
+      spare_decided <= 1'b0;
       queue_drop <= 1'b0;
       invalid_drop <= 1'b0;
       parity_failed <= 1'b0;
-      requeue_decided <= 1'b0;
-      requeue_valid <= 1'b0;
     end else begin
-      read_valid <= decide && send;
-      free_valid <= decide && !hold;
-      queue_drop <= decide && queue_valid && !send && !hold;
+      read_valid <= decide && (send || spare || probe);
+      send_decided <= decide && send;
+      spare_decided <= decide && spare;
+      queue_drop <= decide && queue_valid && !send && !spare && !probe;
       invalid_drop <= decide && !queue_valid;
       parity_failed <= decide && queue_valid && parity_error;
-      requeue_decided <= decide && hold;
-      requeue_valid <= requeue_decided;
     end
   end
 
+  // hold the decision until the next one, through the line's read
   always_ff @(posedge clock) begin
     if (decide) begin
       decided_slot <= staged_slot;
       decided_queue <= staged_queue;
+      decided_probe <= probe;
+      decided_error <= staged_error;
+      decided_needed <= staged_needed;
       advance_tail <= tail_next;
     end
   end
 
+  logic decision_free;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      decision_free <= 1'b0;
+    end else begin
+      decision_free <= decide && !probe;
+    end
+  end
+
   assign read_slot = decided_slot;
+
+  // Note per lane and queue a message line placed since that lane's last
+  // error line for the queue. An error line behind a waiting one is needed
+  // only then, since its copy's lines came before it from its lane. It is
+  // judged as it is read, and goes back to the end of the staging order,
+  // else it is dropped.
+  localparam int INDEX_BITS = $clog2(NUM_QUEUES);
+
+  logic [NUM_LANES-1:0][NUM_QUEUES-1:0] placed;
+  logic [1:0] read_lane;
+  logic [INDEX_BITS-1:0] read_queue;
+  logic read_needed;
+  logic probe_requeue;
+  logic probe_drop;
+
+  assign read_lane = read_data[DESC_LANE_LSB +: 2];
+  assign read_queue = decided_queue[INDEX_BITS-1:0];
+  assign read_needed = decided_needed || placed[read_lane][read_queue];
+  assign probe_requeue = read_data_valid && decided_probe && read_needed;
+  assign probe_drop = read_data_valid && decided_probe && !read_needed;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      placed <= '0;
+    end else if (read_data_valid) begin
+      placed[read_lane][read_queue] <= !decided_error;
+    end
+  end
+
+  // free in odd cycles for decisions and in even ones for dropped probes
+  assign free_valid = decision_free || probe_drop;
   assign free_slot = decided_slot;
 
-  // requeue in the even cycle after the decision, when no line is stored
+  // send needed error lines back in the even cycle, when no line is stored
+  assign requeue_valid = probe_requeue;
   assign requeue_slot = decided_slot;
   assign requeue_queue = decided_queue;
 
@@ -178,10 +233,13 @@ module line_injector
     .lookup_tail(lookup_tail),
     .lookup_enable(lookup_enable),
     .lookup_parity(lookup_parity),
-    .advance_valid(read_valid),
+    .lookup_waiting(lookup_waiting),
+    .wait_set(spare_decided),
+    .wait_queue(decided_queue),
+    .advance_valid(send_decided),
     .advance_queue(decided_queue),
     .advance_tail(advance_tail),
-    .drop_valid({stage_drop_valid, queue_drop}),
+    .drop_valid({stage_drop_valid, queue_drop || probe_drop}),
     .drop_queue({drop_queue, decided_queue}),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -194,7 +252,7 @@ module line_injector
     .clock(clock),
     .reset_n(reset_n),
     .scan_en(scan_en),
-    .load_valid(read_data_valid),
+    .load_valid(read_data_valid && !decided_probe),
     .load_data(read_data),
     .load_parity(read_parity),
     .load_address(line_address),

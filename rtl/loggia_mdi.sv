@@ -265,6 +265,7 @@ module loggia_mdi
   logic [SLOT_BITS-1:0] staged_slot;
   logic [QUEUE_BITS-1:0] staged_queue;
   logic staged_error;
+  logic staged_needed;
   logic requeue_valid;
   logic [SLOT_BITS-1:0] requeue_slot;
   logic [QUEUE_BITS-1:0] requeue_queue;
@@ -535,6 +536,7 @@ module loggia_mdi
     .staged_slot(staged_slot),
     .staged_queue(staged_queue),
     .staged_error(staged_error),
+    .staged_needed(staged_needed),
     .requeue_valid(requeue_valid),
     .requeue_slot(requeue_slot),
     .requeue_queue(requeue_queue),
@@ -565,6 +567,7 @@ module loggia_mdi
     .staged_slot(staged_slot),
     .staged_queue(staged_queue),
     .staged_error(staged_error),
+    .staged_needed(staged_needed),
     .requeue_valid(requeue_valid),
     .requeue_slot(requeue_slot),
     .requeue_queue(requeue_queue),

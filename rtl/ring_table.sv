@@ -14,6 +14,11 @@ module ring_table
   output logic [RING_INDEX_BITS-1:0] lookup_tail,
   output logic lookup_enable,
   output logic [1:0] lookup_parity,
+  output logic lookup_waiting,
+
+  // an error line written to the free entry of a full ring
+  input  logic wait_set,
+  input  logic [QUEUE_BITS-1:0] wait_queue,
 
   // tail after a line is sent
   input  logic advance_valid,
@@ -36,9 +41,12 @@ module ring_table
   logic [RING_INDEX_BITS-1:0] ring_head [NUM_QUEUES];
   logic [RING_INDEX_BITS-1:0] ring_tail [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] ring_enable;
+  logic [NUM_QUEUES-1:0] ring_waiting;
   logic [1:0] ring_parity [NUM_QUEUES];
   logic [COUNTER_BITS-1:0] ring_drops [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] queue_selected;
+  logic [NUM_QUEUES-1:0] head_arriving;
+  logic [NUM_QUEUES-1:0] lookup_selected;
   logic bus_write;
   logic [15:0] bus_address;
   logic [31:0] bus_data;
@@ -57,6 +65,23 @@ module ring_table
     bus_data <= reg_write_data;
   end
 
+  // A write strobe lasts two core cycles. Note whether a head write moves
+  // the head, from the head as read before its first cycle applies.
+  logic bus_first;
+  logic head_moved;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      bus_first <= 1'b0;
+    end else begin
+      bus_first <= reg_write && !bus_write;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    head_moved <= reg_write_data[RING_INDEX_BITS-1:0] != reg_read_data[RING_INDEX_BITS-1:0];
+  end
+
   for (genvar queue = 0; queue < NUM_QUEUES; queue++) begin : g_queue
     localparam logic [15:0] ADDRESS = QUEUE_BASE + 16'(queue) * QUEUE_STRIDE;
 
@@ -73,6 +98,8 @@ module ring_table
     logic [1:0] parity_next;
     logic [1:0] drop_increment;
     logic write_selected;
+    logic wait_start;
+    logic place_waiting;
 
     // decode the queue's registers
     assign queue_selected[queue] = reg_address[15:5] == ADDRESS[15:5];
@@ -85,6 +112,13 @@ module ring_table
     assign write_drops = write_selected && bus_address[4:0] == RING_DROPS;
     assign configure = write_base_low || write_base_high || write_size || write_control;
     assign inject = write_control && bus_data[4];
+
+    // A head write that moves the head places the waiting error line: the
+    // ring was full, so its new tail is the head before the write.
+    assign wait_start = wait_set && wait_queue == QUEUE_BITS'(queue);
+    assign place_waiting = write_head && bus_first && head_moved && (ring_waiting[queue] || wait_start);
+    assign head_arriving[queue] = write_head && bus_first;
+    assign lookup_selected[queue] = lookup_queue == QUEUE_BITS'(queue);
 
     // protect base and size as they are after the write
     always_comb begin
@@ -112,6 +146,7 @@ module ring_table
         ring_head[queue] <= '0;
         ring_tail[queue] <= '0;
         ring_enable[queue] <= 1'b0;
+        ring_waiting[queue] <= 1'b0;
         ring_parity[queue] <= '0;
         ring_drops[queue] <= '0;
       end else begin
@@ -128,9 +163,14 @@ module ring_table
         end
         if (write_size) begin
           ring_tail[queue] <= '0;
+        end else if (place_waiting) begin
+          ring_tail[queue] <= ring_head[queue];
         end else if (advance_valid && advance_queue == QUEUE_BITS'(queue)) begin
           ring_tail[queue] <= advance_tail;
         end
+
+        // a configuration write ends the wait without placing the line
+        ring_waiting[queue] <= (ring_waiting[queue] || wait_start) && !place_waiting && !configure;
         if (write_drops) begin
           ring_drops[queue] <= '0;
         end else begin
@@ -140,7 +180,9 @@ module ring_table
     end
   end
 
-  // select the ring of the line under decision
+  // Select the ring of the line under decision. In a head write's first
+  // cycle the check sees the new head, since that cycle places a waiting
+  // line and a line found full then would wait for the next write.
   always_comb begin
     lookup_base = '0;
     lookup_size = '0;
@@ -148,8 +190,10 @@ module ring_table
     lookup_tail = '0;
     lookup_enable = 1'b0;
     lookup_parity = '0;
+    lookup_waiting = 1'b0;
     for (int queue = 0; queue < NUM_QUEUES; queue++) begin
       if (lookup_queue == QUEUE_BITS'(queue)) begin
+        lookup_waiting = ring_waiting[queue];
         lookup_base = ring_base[queue];
         lookup_size = ring_size[queue];
         lookup_head = ring_head[queue];
@@ -157,6 +201,9 @@ module ring_table
         lookup_enable = ring_enable[queue];
         lookup_parity = ring_parity[queue];
       end
+    end
+    if ((head_arriving & lookup_selected) != '0) begin
+      lookup_head = bus_data[RING_INDEX_BITS-1:0];
     end
   end
 
@@ -184,6 +231,7 @@ module ring_table
     if (reset_n) begin
       for (int queue = 0; queue < NUM_QUEUES; queue++) begin
         assert (ring_size[queue] == '0 || ring_tail[queue] < ring_size[queue]);
+        assert (!(ring_waiting[queue] && advance_valid && advance_queue == QUEUE_BITS'(queue)));
       end
     end
   end

@@ -21,6 +21,7 @@ module stage_buffer
   output logic [SLOT_BITS-1:0] staged_slot,
   output logic [QUEUE_BITS-1:0] staged_queue,
   output logic staged_error,
+  output logic staged_needed,
 
   // error lines sent back behind the staged lines, in even cycles
   input  logic requeue_valid,
@@ -302,7 +303,9 @@ module stage_buffer
 
   // Keep a queue in an order entry as an invalid bit and an index, which
   // leaves room for the error flag. The injector only counts a line with
-  // an invalid queue, so such a line leaves the head as queue 31.
+  // an invalid queue, so such a line leaves the head as queue 31. An error
+  // line always has a valid queue, and in its entry the invalid bit marks
+  // one that was sent back as needed.
   logic [NUM_LANES-1:0][INDEX_BITS:0] line_entry_queue;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_entry_queue
@@ -352,12 +355,14 @@ module stage_buffer
   always_ff @(posedge clock) begin
     if (head_from_ring) begin
       staged_slot <= head_slot;
-      staged_queue <= head_queue[INDEX_BITS] ? '1 : QUEUE_BITS'(head_queue[INDEX_BITS-1:0]);
+      staged_queue <= head_queue[INDEX_BITS] && !head_error ? '1 : QUEUE_BITS'(head_queue[INDEX_BITS-1:0]);
       staged_error <= head_error;
+      staged_needed <= head_queue[INDEX_BITS] && head_error;
     end else if (head_from_store) begin
       staged_slot <= candidate_slot;
       staged_queue <= line_queue[pick_lane];
       staged_error <= line_error[pick_lane];
+      staged_needed <= 1'b0;
     end
   end
 
@@ -374,7 +379,7 @@ module stage_buffer
 
     always_ff @(posedge entry_clock) begin
       if (requeue_valid) begin
-        entry_word <= {requeue_slot, 1'b0, requeue_queue[INDEX_BITS-1:0], 1'b1};
+        entry_word <= {requeue_slot, 1'b1, requeue_queue[INDEX_BITS-1:0], 1'b1};
       end else begin
         entry_word <= {candidate_slot, line_entry_queue[pick_lane], line_error[pick_lane]};
       end
@@ -456,6 +461,7 @@ module stage_buffer
       assert (slots_in_use <= (SLOT_BITS + 1)'(STAGE_SLOTS));
       assert (!requeue_valid || !phase_odd);
       assert (!drop || line_error[pick_lane] == 1'b0);
+      assert (!store || !line_error[pick_lane] || int'(line_queue[pick_lane]) < NUM_QUEUES);
       assert (some_free == (slot_free != '0));
     end
   end

@@ -399,6 +399,7 @@ module loggia_mdi_tb;
   task automatic axil_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                             input int order = 0, input int hold = 0);
     int ticket;
+    env.board.write_ring_register(address, core_edges, u_sink.received.size() != 0);
     ticket = ask_write(address, data, strobe, order, hold);
     while (writes_done < ticket) begin
       @(writes_done);

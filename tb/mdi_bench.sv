@@ -116,6 +116,9 @@ package mdi_bench;
     endfunction
   endclass
 
+  // queued in place of a head value by a write that ends a ring's wait
+  localparam int END_WAIT = -1;
+
   // lines of a group of frames, matched against every outcome timing allows
   class group_board;
     channel_state_t possible[TABLE_ENTRIES][$];
@@ -138,6 +141,7 @@ package mdi_bench;
     int head_value[$];
     longint head_edge[$];
     bit ring_filled[NUM_QUEUES];
+    bit ring_waited[NUM_QUEUES];
     bit rings_started;
     frame_plan plans[$];
     int groups;
@@ -162,6 +166,7 @@ package mdi_bench;
       rings_started = 1'b0;
       foreach (ring_filled[q]) begin
         ring_filled[q] = 1'b0;
+        ring_waited[q] = 1'b0;
       end
       groups = 0;
       ambiguous = 0;
@@ -182,6 +187,9 @@ package mdi_bench;
       head_queue.delete();
       head_value.delete();
       head_edge.delete();
+      foreach (ring_waited[q]) begin
+        ring_waited[q] = 1'b0;
+      end
       counters.clear();
     endfunction
 
@@ -189,7 +197,7 @@ package mdi_bench;
     // edge on, so a line that lands while the write is in flight sees the new head.
     function void write_head(input int queue, input int head, input longint edge_index, input bit lines_waiting);
       if (!lines_waiting) begin
-        rings.head[queue] = head;
+        rings.write_head(queue, head);
         return;
       end
       head_queue.push_back(queue);
@@ -197,9 +205,41 @@ package mdi_bench;
       head_edge.push_back(edge_index);
     endfunction
 
+    // A write of a ring's base, size or control ends the wait of its error line. It is timed as
+    // a head write, and queued with them as the head value END_WAIT.
+    function void write_ring_register(input logic [15:0] address, input longint edge_index, input bit lines_waiting);
+      int offset;
+      int queue;
+      offset = int'(address) - int'(QUEUE_BASE);
+      if (offset < 0 || offset >= NUM_QUEUES * int'(QUEUE_STRIDE)) begin
+        return;
+      end
+      queue = offset / int'(QUEUE_STRIDE);
+      offset = offset % int'(QUEUE_STRIDE);
+      if (offset != int'(RING_BASE_LOW) && offset != int'(RING_BASE_HIGH) && offset != int'(RING_SIZE) &&
+          offset != int'(RING_CONTROL)) begin
+        return;
+      end
+      if (!lines_waiting) begin
+        rings.end_wait(queue);
+        return;
+      end
+      head_queue.push_back(queue);
+      head_value.push_back(END_WAIT);
+      head_edge.push_back(edge_index);
+    endfunction
+
     function void apply_heads(input longint edge_index);
       while (head_edge.size() != 0 && head_edge[0] <= edge_index) begin
-        rings.head[head_queue.pop_front()] = head_value.pop_front();
+        int queue;
+        int value;
+        queue = head_queue.pop_front();
+        value = head_value.pop_front();
+        if (value == END_WAIT) begin
+          rings.end_wait(queue);
+        end else begin
+          rings.write_head(queue, value);
+        end
         void'(head_edge.pop_front());
       end
     endfunction
@@ -215,6 +255,9 @@ package mdi_bench;
       foreach (ring_filled[q]) begin
         if (rings.full(q)) begin
           ring_filled[q] = 1'b1;
+        end
+        if (rings.waiting[q]) begin
+          ring_waited[q] = 1'b1;
         end
       end
     endfunction
@@ -333,6 +376,30 @@ package mdi_bench;
       end
       if (queue >= NUM_QUEUES) begin
         fail($sformatf("line stashed for queue %0d: %s", queue, describe(line)));
+        return;
+      end
+
+      // no line reaches a ring while its error line waits there
+      if (rings.waiting[queue]) begin
+        fail($sformatf("line stashed to queue %0d while an error line waits at tail %0d (head %0d size %0d), address %h: %s",
+                       queue, rings.tail[queue], rings.head[queue], rings.size[queue], record.address,
+                       describe(line)));
+        counters.injector[INJECTOR_STASHED].value++;
+        lines_seen++;
+        return;
+      end
+
+      // An error line that finds its ring full takes the entry at the tail, and the tail stays
+      // until a head write places the line.
+      if (is_error_line(line) && rings.full(queue)) begin
+        if (record.address != rings.next_address(queue)) begin
+          fail($sformatf("stash address %h of an error line to a full ring, expected %h (queue %0d tail %0d): %s",
+                         record.address, rings.next_address(queue), queue, rings.tail[queue], describe(line)));
+        end
+        rings.hold_error_line(queue);
+        note_full_rings();
+        counters.injector[INJECTOR_STASHED].value++;
+        lines_seen++;
         return;
       end
       if (rings.dropping(queue) && !head_race) begin
@@ -533,10 +600,11 @@ package mdi_bench;
       return allow_stage_drops || rings.dropping(queue) || head_race;
     endfunction
 
-    // An error line waits for a staging slot and for room in its ring, so it is missing only
-    // when its ring drops it or is still full.
+    // An error line waits for a staging slot, so it is missing only when its ring drops it or
+    // is still full, or when an error line waited in its ring during the group, which drops it
+    // or sends it round until there is room.
     function bit error_line_may_miss(input int queue);
-      return rings.dropping_error_line(queue) || rings.full(queue) || head_race;
+      return rings.dropping_error_line(queue) || rings.full(queue) || ring_waited[queue] || head_race;
     endfunction
 
     // count what a resolved frame did
@@ -552,7 +620,8 @@ package mdi_bench;
       count_lookups(book, plan);
 
       // count the error lines that arrived, and allow for one that its ring may drop or that
-      // still waits for room
+      // still waits for room. Behind an error line that waits in its ring it is dropped or sent
+      // round, and the lines do not tell which.
       clear_queues(observed, queues);
       foreach (sent[q]) begin
         sent[q] = 1'b0;
@@ -567,7 +636,7 @@ package mdi_bench;
       end
       if (ending == END_REVOKE) begin
         foreach (queues[q]) begin
-          if (!sent[q] && rings.dropping_error_line(q)) begin
+          if (!sent[q] && (rings.dropping_error_line(q) || ring_waited[q])) begin
             book.stage[STAGE_STAGED].slack++;
             book.drops[q].slack++;
           end else if (!sent[q] && error_line_may_miss(q)) begin
@@ -742,6 +811,9 @@ package mdi_bench;
       plans.delete();
       race_write = 1'b0;
       rings_started = 1'b0;
+      foreach (ring_waited[q]) begin
+        ring_waited[q] = rings.waiting[q];
+      end
     endfunction
 
     function bit may_have_waited(input logic [511:0] line);
