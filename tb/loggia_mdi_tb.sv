@@ -2456,6 +2456,9 @@ module loggia_mdi_tb;
 
     // revokes owed to a ring that its host has stopped reading, at the rated load
     run_stopped_ring();
+
+    // error lines of two lanes owed to one full ring
+    run_full_ring_two_lanes();
   endtask
 
   // -------------------------------------------------------------------------
@@ -3176,6 +3179,239 @@ module loggia_mdi_tb;
   task automatic run_stopped_ring();
     stopped_ring_case(2, 3, 500, 1000, "two revokes, frames of 500 to 1,000 messages");
     stopped_ring_case(16, 20, 100, 120, "sixteen revokes, frames of 100 to 120 messages");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // error lines of two lanes owed to one full ring
+
+  // error lines for a queue of one copy, among lines from index first on
+  function automatic int error_lines_from(stash_record_t records[$], input int first, input int queue, input int lane,
+                                          input logic [7:0] channel, input logic [31:0] sequence_number);
+    int count;
+    count = 0;
+    for (int i = first; i < records.size(); i++) begin
+      if (is_error_line(records[i].data) && error_line_fits(records[i].data, channel, sequence_number, lane, queue)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A copy with count messages of 24 bytes for a queue, then misses of 12 bytes that keep the
+  // frame open while its lines reach the ring, and tuser on its last beat.
+  function automatic mdi_frame failing_copy(input int lane, input logic [6:0] session_low,
+                                            input logic [31:0] sequence_number, input int count, input int queue,
+                                            input int misses);
+    mdi_frame frame;
+    frame = env.packet_with_id(lane, session_low, sequence_number, count, env.id_for_queue(queue), 24);
+    for (int m = 0; m < misses; m++) begin
+      frame.messages.push_back(env.make_message(env.pick_miss(), 12));
+    end
+    frame.user_error = 1'b1;
+    return frame;
+  endfunction
+
+  // Copy A of packet X on rx0 and copy A of packet Y on rx2 fail while ring q, which has room
+  // for 3 lines, is full. With both_placed, X has two lines for q and Y one, both frames start
+  // together, and the ring fills with lines of both copies before either is revoked. The
+  // misses after Y's line set which frame ends first, and so whose error line finds the ring
+  // full first (first_lane). Otherwise X has three lines and is revoked alone, and Y starts
+  // after it, so its line finds the ring full. The host then makes room, and the copies B on
+  // rx1 and rx3 fill. The model judges a ring drop by the ring as the group ends, so Y's
+  // dropped line needs a group of its own that ends with the ring full, and an error line that
+  // went round needs the group of its copy.
+  task automatic full_ring_two_lanes(input bit both_placed, input int y_misses, input int first_lane,
+                                     input string what);
+    mdi_frame x;
+    mdi_frame y;
+    logic [7:0] x_channel;
+    logic [7:0] y_channel;
+    logic [33:0] base;
+    logic [15:0] at;
+    logic [31:0] tail;
+    logic [31:0] drops;
+    logic [31:0] drops_after;
+    logic [31:0] in_use;
+    longint start_edge;
+    stash_record_t lines[$];
+    stash_record_t taken[$];
+    int placed[NUM_LANES];
+    int queue;
+    int x_count;
+    int error_count;
+    int waited_lane;
+    int other_lane;
+    int expected_in_use;
+    int expected_drops;
+    int seen;
+    int late_x;
+    int late_y;
+    $display("full_ring_two_lanes: %s", what);
+    reset_all();
+    configure_block(1024, 32);
+    if (env.miss_ids.size() == 0) begin
+      fail($sformatf("full ring, two lanes: %s: no instrument ID misses the filter", what));
+      return;
+    end
+    queue = 6;
+    at = QUEUE_BASE + 16'(queue) * QUEUE_STRIDE;
+    base = env.board.rings.base[queue];
+    ring_setup(queue, base, 4);
+    x_count = both_placed ? 2 : 3;
+    x_channel = env.channel_of(0, 7'h7A);
+    y_channel = env.channel_of(2, 7'h7B);
+    x = failing_copy(0, 7'h7A, env.rng.next32(), x_count, queue, 16);
+    y = failing_copy(2, 7'h7B, env.rng.next32(), 1, queue, y_misses);
+
+    // open both channels, so that the copies B pass as fills
+    send_one(env.packet_with_id(0, 7'h7A, x.sequence_number - 32'd1, 1, env.id_for_queue(queue + 1)));
+    send_one(env.packet_with_id(2, 7'h7B, y.sequence_number - 32'd1, 1, env.id_for_queue(queue + 1)));
+    clear_counters();
+
+    // copies A, in one group with the head writes and the copies B
+    group_start();
+    start_edge = mac_edges;
+    void'(env.launch(x, 0));
+    if (both_placed) begin
+      void'(env.launch(y, 0));
+      settle();
+    end else begin
+      settle();
+      void'(env.launch(y, int'(mac_edges - start_edge)));
+      settle();
+    end
+
+    // lines for q of each lane ahead of the first error line for q, which must be X's or Y's
+    lines = u_sink.received;
+    placed = '{0, 0, 0, 0};
+    error_count = 0;
+    waited_lane = -1;
+    foreach (lines[o]) begin
+      logic [511:0] line;
+      int lane;
+      line = lines[o].data;
+      lane = int'(line[DESC_LANE_LSB +: 2]);
+      if (int'(line[DESC_QUEUE_LSB +: 5]) != queue) begin
+        continue;
+      end
+      if (is_error_line(line)) begin
+        error_count++;
+        if (error_count == 1) begin
+          waited_lane = lane;
+        end
+      end else if (error_count == 0 && !line[DESC_ERROR_BIT]) begin
+        placed[lane]++;
+      end
+    end
+    if ((waited_lane == 0 && error_lines_from(lines, 0, queue, 0, x_channel, x.sequence_number) != 1) ||
+        (waited_lane == 2 && error_lines_from(lines, 0, queue, 2, y_channel, y.sequence_number) != 1)) begin
+      fail($sformatf("full ring, two lanes: %s: the error line for ring %0d is of no failed copy", what, queue));
+    end
+    $display("full_ring_two_lanes: %s: lines of lanes 0 and 2 in ring %0d before an error line: %0d and %0d, then %0d error lines, the first of lane %0d",
+             what, queue, placed[0], placed[2], error_count, waited_lane);
+    if (placed[0] != x_count || placed[2] != (both_placed ? 1 : 0) || placed[1] != 0 || placed[3] != 0) begin
+      fail($sformatf("full ring, two lanes: %s: lanes 0 to 3 placed %0d, %0d, %0d and %0d lines in ring %0d before an error line, expected %0d, 0, %0d and 0",
+                     what, placed[0], placed[1], placed[2], placed[3], queue, x_count, both_placed ? 1 : 0));
+    end
+    if (error_count != 1 || waited_lane != first_lane) begin
+      fail($sformatf("full ring, two lanes: %s: %0d error lines reached ring %0d before the head write, the first of lane %0d, expected one, of lane %0d",
+                     what, error_count, queue, waited_lane, first_lane));
+    end
+    other_lane = (waited_lane == 0) ? 2 : 0;
+
+    // The first error line finds ring q full and waits in its free entry. With both_placed the
+    // other lane has placed a message line in q and has sent no error line for q before, so its
+    // error line keeps its slot and goes round: one slot in use, and no drop. Otherwise lane 2
+    // has placed no line in q, so its error line is dropped and counted with its message line:
+    // no slot in use, and RING_DROPS up by 2.
+    expected_in_use = both_placed ? 1 : 0;
+    expected_drops = both_placed ? 0 : 2;
+    reg_read(at + 16'(RING_DROPS), drops);
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    reg_read(at + 16'(RING_TAIL), tail);
+    $display("full_ring_two_lanes: %s: at idle %0d staging slots in use, RING_DROPS %0d, tail %0d", what, in_use, drops,
+             tail);
+    if (in_use != 32'(expected_in_use)) begin
+      fail($sformatf("full ring, two lanes: %s: %0d staging slots in use at idle, expected %0d", what, in_use,
+                     expected_in_use));
+    end
+    if (drops != 32'(expected_drops)) begin
+      fail($sformatf("full ring, two lanes: %s: RING_DROPS of queue %0d reads %0d at idle, expected %0d", what, queue,
+                     drops, expected_drops));
+    end
+
+    // the host makes room, and the error line that went round must follow
+    if (!both_placed) begin
+      group_finish();
+      taken = lines;
+      group_start();
+      start_edge = mac_edges;
+    end
+    seen = u_sink.received.size();
+    ring_head(queue, int'(tail[15:0]));
+    settle();
+    late_x = error_lines_from(u_sink.received, seen, queue, 0, x_channel, x.sequence_number);
+    late_y = error_lines_from(u_sink.received, seen, queue, 2, y_channel, y.sequence_number);
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    $display("full_ring_two_lanes: %s: after the head write %0d error lines of X and %0d of Y reached ring %0d, %0d staging slots in use",
+             what, late_x, late_y, queue, in_use);
+    if (both_placed && (late_x != (other_lane == 0 ? 1 : 0) || late_y != (other_lane == 2 ? 1 : 0))) begin
+      fail($sformatf("full ring, two lanes: %s: after the head write %0d error lines of X and %0d of Y, expected the one of lane %0d",
+                     what, late_x, late_y, other_lane));
+    end
+    if (!both_placed && (late_x != 0 || late_y != 0)) begin
+      fail($sformatf("full ring, two lanes: %s: %0d error lines of X and %0d of Y after the head write, expected none",
+                     what, late_x, late_y));
+    end
+    if (in_use != 0) begin
+      fail($sformatf("full ring, two lanes: %s: %0d staging slots in use after the head write", what, in_use));
+    end
+
+    // copies B fill, each with room for its lines
+    reg_read(at + 16'(RING_TAIL), tail);
+    ring_head(queue, int'(tail[15:0]));
+    void'(env.launch(env.copy_packet(x, 1), int'(mac_edges - start_edge)));
+    settle();
+    reg_read(at + 16'(RING_TAIL), tail);
+    ring_head(queue, int'(tail[15:0]));
+    void'(env.launch(env.copy_packet(y, 3), int'(mac_edges - start_edge)));
+    settle();
+    foreach (u_sink.received[o]) begin
+      taken.push_back(u_sink.received[o]);
+    end
+    group_finish();
+    reg_read(at + 16'(RING_DROPS), drops_after);
+    if (drops_after != drops) begin
+      fail($sformatf("full ring, two lanes: %s: copies B lost %0d lines to ring %0d", what, drops_after - drops, queue));
+    end
+
+    // Y's error line for q never reaches the ring when its lane placed no line there
+    if (!both_placed && error_lines_from(taken, 0, queue, 2, y_channel, y.sequence_number) != 0) begin
+      fail($sformatf("full ring, two lanes: %s: Y's error line reached ring %0d, expected it dropped", what, queue));
+    end
+
+    // host rules, counters and channels
+    host_keeps(taken, x_channel, x.sequence_number, 0, x_count, 0, {what, ", X"});
+    host_keeps(taken, y_channel, y.sequence_number, 2, 1, 0, {what, ", Y"});
+    expect_count(arbiter_counter_address(ARBITER_REVOKES), 2, {what, ": arbiter revokes"});
+    expect_count(arbiter_counter_address(ARBITER_FILLS), 2, {what, ": arbiter fills"});
+    expect_count(lane_counter_address(0, LANE_FRAME_ERRORS), 1, {what, ": lane 0 frame errors"});
+    expect_count(lane_counter_address(2, LANE_FRAME_ERRORS), 1, {what, ": lane 2 frame errors"});
+    expect_count(lane_counter_address(1, LANE_PASSED), 1, {what, ": lane 1 passed"});
+    expect_count(lane_counter_address(3, LANE_PASSED), 1, {what, ": lane 3 passed"});
+    check_counters(what);
+    channel_check(x_channel, {what, ", X"});
+    channel_check(y_channel, {what, ", Y"});
+    ring_setup(queue, base, 1024);
+    clear_counters();
+  endtask
+
+  // error lines of two lanes for one full ring, with lines of both copies in it, in either order,
+  // and with lines of one
+  task automatic run_full_ring_two_lanes();
+    full_ring_two_lanes(1'b1, 16, 2, "lines of both failed copies in the full ring, Y ends first");
+    full_ring_two_lanes(1'b1, 40, 0, "lines of both failed copies in the full ring, X ends first");
+    full_ring_two_lanes(1'b0, 16, 0, "the second copy's line dropped at the full ring");
   endtask
 
   // -------------------------------------------------------------------------
