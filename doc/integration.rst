@@ -13,7 +13,7 @@ run ended SIGNOFF PASS, and every project script passed in it. Release 1.3 adds 
 cells to both grades (see `Spare cells`_). Its views come from the layout sources of
 commit e3e0da7, signed off by the run signoff-12, and the figures of the sections before
 `Spare cells`_ were not measured again on its layouts unless a section says so. The
-README gives the figures of every configuration of release 1.6 (see `Release 1.6`_).
+README gives the figures of every configuration of release 1.7 (see `Release 1.7`_).
 
 Hand-off views
 --------------
@@ -826,23 +826,24 @@ tells the derivative apart by ``ID`` bits 31:8. The derivative was signed off by
 q16-so-1, and its views passed the Liberty check (worst difference 0.70 ps) and the
 abstract check in the same run.
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 lays out both grades and the derivative again, in all layers, from the RTL
-with four mends that :doc:`interface` states as rules. The outline, pins, macros and
-their placement, power grid, clocks, budgets and scan ports of each configuration stay
-as in release 1.5, and the LEF pins are the same. The base layers change, so a chip
-takes release 1.6 with a full mask set, and the metal-only fix of release 1.4 does not
-apply to it. The views in ``views/`` are written from the new layouts, with the header
-commit a6df00050616. What the chip and its software see:
+Release 1.7 lays out both grades and the derivative again, in all layers, from the RTL
+with the four mends of release 1.6 and a fifth for error lines owed to a full ring, all
+of which :doc:`interface` states as rules. The outline, pins, macros and their
+placement, power grid, clocks, budgets and scan ports of each configuration stay as in
+release 1.5, and the LEF pins are the same. The base layers change, so a chip takes
+release 1.7 with a full mask set, and the metal-only fix of release 1.4 does not apply
+to it. The views in ``views/`` are written from the new layouts, with the header commit
+6dd4a81f50e8. What the chip and its software see:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
-     - release 1.6
+     - release 1.7
    * - a channel's first packets
      - the commit that makes an entry valid marks the other lane's open provisional
        pass behind it, and every sequence between, as missing, so a sequence that
@@ -865,7 +866,7 @@ commit a6df00050616. What the chip and its software see:
        the sweep's
    * - ``ID`` (0x0000)
      - 0x4D444902 in both grades and 0x4D445101 in the derivative, as in releases 1.4
-       and 1.5, so software cannot tell release 1.6 apart by it
+       to 1.6, so software cannot tell release 1.7 apart by it
    * - spare cells
      - 72 clusters in both grades and 77 in the derivative, all unused
 

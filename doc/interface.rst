@@ -700,8 +700,8 @@ every other line. A write of the ring's base, size or control ends the wait with
 placing the line.
 
 A later error line for a ring that waits is dropped and counted in ``RING_DROPS`` when
-its lane has placed no message line in the ring since that lane's last error line for
-the ring, because its copy then has no line there. Otherwise, which needs lines of two
+its lane has placed no message line in the ring since the ring took or judged that lane's
+last error line for it, because its copy then has no line there. Otherwise, which needs lines of two
 lanes' failed copies in the ring when it filled, the error line keeps its staging slot,
 goes behind every line staged so far and is tried again each time it comes round, and it
 is placed once you have made room. While the ring stays full, each such line takes one

@@ -2,7 +2,7 @@ Release history
 ===============
 
 Loggia-MDI is released as one flat block in several configurations, each release from
-a commit of its own. The README gives the targets and results of release 1.6. This
+a commit of its own. The README gives the targets and results of release 1.7. This
 document keeps the tables of the earlier releases as they were signed off and of the
 derivative's first layout, with the changes and open items of each.
 
@@ -12,6 +12,9 @@ derivative's first layout, with the changes and open items of each.
    * - release
      - commit
      - state
+   * - 1.7
+     - layout sources 6dd4a81
+     - every configuration laid out again from the RTL with the mend of error lines owed to a full ring (they wait in the ring's free entry); see the README for what is signed off
    * - 1.6
      - layout sources a6df000, figures dd348ad
      - every configuration laid out again from the RTL with four mends (the filter's and the staging buffer's turn of a waiting lane among them) and with release 1.4's drop flag in the RTL; ``loggia_mdi`` signed off by so17-base and ``loggia_mdi_1250`` by so17-1250 and ``loggia_mdi_q16`` by so17-q16; the fix ``eco1`` retired, runs at 7cd0fa1
@@ -47,6 +50,146 @@ signoff``, which at that commit signs off the 1.0625 GHz layout alone. Release
 which at that commit signs off both grades. The views in ``views/`` at each
 commit are that release's; from release 1.4 the fixed grades' views are the
 ``*_eco1`` files beside the bases'.
+
+Release 1.6
+-----------
+
+The README of release 1.6 (commit 317a508, layout sources a6df000) gave these targets and
+results, each from the whole sign-off run at the head of its column. In it an error line
+that found its ring full kept its staging slot and took one injector decision each time
+round, so a ring that its host had stopped reading, with two or more such lines, cost the
+other queues lines at the rated load. Release 1.7 mends this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ``loggia_mdi``
+     - ``loggia_mdi_1250``
+     - ``loggia_mdi_q16``
+   * - run
+     - so17-base (507db94, layout sources a6df000)
+     - so17-1250 (39f1dd2, layout sources a6df000)
+     - so17-q16 (0ec2e6e, layout sources a6df000)
+   * - sign-off, ``func`` and ``shift`` at SS and FF: SIGNOFF PASS
+     - SIGNOFF PASS, 30 passed; every project script passed
+     - SIGNOFF PASS, 30 passed; every project script passed
+     - SIGNOFF PASS, 30 passed; every project script passed
+   * - setup slack, ``func`` SS: >= 0
+     - +22.2 ps
+     - +30.5 ps
+     - +10.6 ps
+   * - hold slack, ``func`` FF: >= 0
+     - +6.8 ps
+     - +7.9 ps
+     - +8.0 ps
+   * - hold slack, ``shift`` FF: >= 0
+     - +5.3 ps
+     - +5.7 ps
+     - +1.7 ps
+   * - uncertainty: setup 28 ps, hold 8 ps
+     - in the SDCs
+     - the same
+     - the same
+   * - insertion delay at SS (``core_clk``, ``mac_clk``, ``cfg_clk``): 350 ps, 420 ps on ``cfg_clk``
+     - 313.8, 250.6, 304.7 ps
+     - 328.6, 242.6, 311.1 ps
+     - 321.1, 259.1, 306.3 ps
+   * - skew in each domain outside the schedule: 80 ps
+     - 31.0, 12.1, 2.4 ps
+     - 33.2, 12.5, 2.4 ps
+     - 36.7, 14.3, 3.2 ps
+   * - scheduled offsets: at most 150 ps, within 20 ps of plan
+     - 11 SRAM taps within 9.3 ps of plan
+     - within 15.3 ps
+     - within 8.4 ps
+   * - ``cfg_clk`` registers against ``core_clk``: within 20 ps
+     - +3.6 ps SS, -2.9 ps FF
+     - -3.3 ps SS, -10.5 ps FF
+     - -0.1 ps SS, -11.2 ps FF
+   * - hold buffers: under 10% of cell area
+     - 2.59% (4,891 cells)
+     - 2.41% (4,568 cells)
+     - 2.94% (5,764 cells)
+   * - SLVT: at most 28% of cells
+     - 1.90%
+     - 5.58%
+     - 2.73%
+   * - utilization, spares counted: 56% (55% to 57%)
+     - 56.85%
+     - 56.95%
+     - 56.20%
+   * - outline 1.3:1, fixed at RTL freeze
+     - 239.328 x 186.570 um; LEF equal to release 1.5's but its header
+     - the same
+     - 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.5's but its header
+   * - signal layers: M1 to M7
+     - M2 to M7
+     - M2 to M7
+     - M2 to M7
+   * - static IR drop: 2% per rail
+     - 0.64% VDD (4.01 mV), 0.54% VSS
+     - 0.75% VDD (4.71 mV), 0.63% VSS
+     - 0.70% VDD (4.38 mV), 0.66% VSS
+   * - latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles
+     - 11; 0; 2.000
+     - 11; 0; 2.000 (bench at 800 ps)
+     - 11; 0; 2.000
+   * - coverage: 90%; mutants: 26 of 30, 14 of 20
+     - 1415 of 1417 lines, 588 of 590 branches; 29 of 30, 20 of 20
+     - 1415 of 1417 lines, 588 of 590 branches; 28 of 30, 20 of 20
+     - 1415 of 1417 lines, 588 of 590 branches; 28 of 30, 20 of 20
+   * - equivalence: proved
+     - sign-off equiv, rtl and gatesim passed
+     - sign-off equiv, rtl and gatesim passed
+     - sign-off equiv, rtl and gatesim passed
+   * - DRC: no class of error beyond release 1.1's
+     - passed; 102,364 markers in 15 stock rules
+     - passed; 103,663 markers in 16 stock rules
+     - passed; 105,351 markers in 15 stock rules
+   * - hand-off views, abstract accepted by the NIC top level
+     - Liberty check worst 0.57 ps, abstract check passed; not accepted
+     - Liberty check worst 0.68 ps, abstract check passed; not accepted
+     - Liberty check worst 0.75 ps, abstract check passed; not accepted
+   * - cells: about 50,000 (estimate)
+     - 65,155 synthesized (sign-off), 77,800 placed
+     - 65,329, 78,235
+     - 69,737, 83,950
+
+Its open items were:
+
+- Issue 36's second defect is mended at the filter and at the staging buffer:
+  the bench's mixed-length gap fill at the overlap bound loses no frame with
+  seeds 1 to 17 at both periods (1 to 6 on 16 queues). The alignment that the
+  partial mend missed (seed 4 at 941 ps) is not reached with the default seed,
+  which is the only one that sign-off's bench runs. See
+  runs/2026-12-26-filter-turn.rst.
+- The identifier is that of releases 1.4 and 1.5 (0x4D444902, 0x4D445101 in the
+  derivative), so software cannot tell release 1.6 apart by it.
+- The four-state reset check on the RTL does not catch the register-bus defect,
+  which only its run on the synthesized netlist (``make xcheck-netlist``) shows.
+- The release run with ``--release`` from a fresh clone was not made for release
+  1.6.
+- The derivative's ECO reads the shift hold of the receive FIFOs' input
+  registers up to 1.44 ps better than sign-off, against a target of 1 ps, so
+  ``make eco-hold-q16`` fails (against mends-t3's sign-off timing; not run again
+  on the new layout).
+- T5: beyond the A/B overlap bound a packet can be lost while its other copy
+  is intact. The specification states the loss.
+- Mutant survivor 13 (the ``cfg_clk`` mux select at the lane reset's test
+  inverter) stands, and 3 in the derivative. Survivor 25 of so17-1250 (lane 2's
+  owed abort held at 0 outside its reset) is caught at both periods by the FIFO
+  cases that were added to ``+test=lanes`` after the run (aa49bc7 and 0666acd),
+  in a copy of the RTL with that mutation; sign-off's mutants check
+  has not been run with them.
+- L5: the grade's ``cfg_clk`` row keeps a gap between the corners.
+- The L7 remainder: on the FIFO paths through ``OA331x1`` the layout tool's timer
+  reads up to 5.9 ps more pessimistic than sign-off.
+- The delay from a drop to ``axil_irq`` in silicon (9 or 10 ``core_clk`` cycles
+  from the read of the frame's last beat) is derived from the structure.
+  Simulation without delays shows 7 or 8, which the bench checks.
+- No NIC top level exists here, and none has accepted the abstract.
+
 
 Release 1.5
 -----------

@@ -878,3 +878,69 @@ without the 9,432 um² of macros.
      - 83,950
      - 14,098
      - :doc:`2026-12-26-filter-turn`
+   * - bench-41
+     - e99f165 and 6dd4a81
+     - tb/run.sh with the issue case run_stopped_ring: at e99f165 (unmended RTL) +test=errors failed at every run, 6 to 27 lines lost in part A at 941 ps; at 6dd4a81 every run passed at 941 and 800 ps (8 queues) and 941 ps (16 queues), +test=errors also with seeds 2 to 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-waiting-error-lines`
+   * - wait-t1
+     - a first version of 6dd4a81's RTL (the line judged in registers of its own)
+     - final, loggia_mdi and loggia_mdi_1250; the flow's timer; utilization 57.15% and 57.10%
+     - +12.1, -2.2
+     - 0, -4.3
+     - +8.1, +6.5
+     - n/a
+     - n/a
+     - 79,103, n/a
+     - 13,522.9, n/a
+     - :doc:`2026-12-27-waiting-error-lines`
+   * - wait-t2
+     - 6dd4a81
+     - final, three configurations (delivered); the flow's timer; utilization 57.13%, 57.44%, 56.63%
+     - +7.6, +32.6, +17.2
+     - 0
+     - +8.0, +7.9, +6.7
+     - n/a
+     - n/a
+     - 78,949, 80,230, 85,604
+     - 13,517.3, 13,639.1, 14,434.2
+     - :doc:`2026-12-27-waiting-error-lines`
+   * - wait-area
+     - 6dd4a81
+     - final, five trial flows for area, none kept: recovery after the tree's setup repair (base 57.14%), synthesis for area (base 57.08%, grade 57.24%), at high effort (base 57.34%), the grade's placement repair at a 10 ps margin (57.43%)
+     - +18.1, +26.7, +32.3, +4.8, +36.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-waiting-error-lines`
+   * - g1250-timing, q16-timing
+     - e3d649a, cddd659
+     - signoff run --only slack,electrical,corners,parasitics on the delivered layouts of the grade and the derivative: SIGNOFF PARTIAL, 4 of 4 passed each
+     - +32.6, +19.5
+     - 0
+     - +7.4, +3.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-waiting-error-lines`
+   * - ci-18
+     - e3d649a
+     - .ci/run from a fresh clone with an empty HOME, beside so18-base: 13 steps passed, 0 failed, 48 min 47 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-waiting-error-lines`
