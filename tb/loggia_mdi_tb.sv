@@ -2815,9 +2815,9 @@ module loggia_mdi_tb;
     clear_counters();
   endtask
 
-  // Copy A has a frame error and fills a ring of 10 lines, which drops its last two lines while
-  // its error line waits. The host then consumes the ring, the error line takes the first free
-  // entry, and copy B fills.
+  // Copy A has a frame error and fills a ring of 10 lines, which drops its last two lines. Its
+  // error line waits in the free entry at the tail, the host's head write places it, and copy
+  // B fills.
   task automatic error_full_ring();
     mdi_frame a;
     logic [6:0] session_low;
@@ -2845,7 +2845,7 @@ module loggia_mdi_tb;
     a.user_error = 1'b1;
 
     // Keep both copies and the head write in one group, because the error line that waits
-    // for room reaches the ring only after the head write.
+    // in the free entry is placed only by the head write.
     group_start();
     start_edge = mac_edges;
     void'(env.launch(a, 0));
