@@ -154,6 +154,27 @@ therefore an open item.
 Sign-off
 --------
 
+The base's whole run so18-base (``make signoff-one SIGNOFF_FLAGS=--record`` at d9b160c,
+layout sources of 6dd4a81) ended SIGNOFF PASS in 149 minutes, beside CI ci-18 and the
+partial runs below, and the project's area report failed in it:
+
+::
+
+  SIGNOFF PASS loggia_mdi: 30 passed; not applicable: frozen, antenna, levels, record
+  FAIL utilization: 57.13% of the core, target 56% (55% to 57% taken as met)
+  loggia_mdi failed: area-report
+
+Setup is +7.7 ps (``func`` SS), hold +6.2 ps in ``func`` FF and +3.1 ps in ``shift`` FF,
+against +22.2, +6.8 and +5.3 ps in so17-base. Coverage is 1445 of 1447 lines and 598 of
+600 branches. The mutants are 28 of 30 (survivors 3, lane 0's ``open_seen`` held at 0,
+and 13) and 20 of 20. IR drop is 0.64% on VDD (4.01 mV) and 0.54% on VSS, power 68.2 mW,
+and the DRC passed with 102,763 markers in 16 stock rules. The Liberty check's worst
+difference is 0.60 ps, and the abstract check passed. The clock report: insertion at SS
+315.6, 247.9 and 300.8 ps, skew 27.9, 11.9 and 2.3 ps, the 11 SRAM taps within 7.7 ps of
+plan, and the ``cfg_clk`` row -4.4 ps at SS and -10.1 ps at FF. The scan shift, the
+four-state checks and the netlist's power-up with packets passed. The area report gave
+57.13% (hold buffers 2.57%, SLVT 1.98%).
+
 The grade and the derivative were timed on their delivered layouts with ``signoff run
 --only slack,electrical,corners,parasitics`` (g1250-timing and q16-timing, beside the
 base's whole run). Both ended SIGNOFF PARTIAL with the four groups passed:

@@ -944,3 +944,14 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-27-waiting-error-lines`
+   * - so18-base
+     - d9b160c
+     - whole sign-off of loggia_mdi with --record on 6dd4a81's layout: SIGNOFF PASS, 30 passed; the area report failed (57.13%), every other project script passed; 149 min beside CI and partial runs
+     - +7.7
+     - n/a
+     - +3.1
+     - n/a
+     - 0
+     - 78,949
+     - 13,517.3
+     - :doc:`2026-12-27-waiting-error-lines`

@@ -12,18 +12,18 @@ Three configurations are built from one RTL. The bases are two speed grades,
 `loggia_mdi` at 1.0625 GHz (`core_clk` 941 ps) and `loggia_mdi_1250` at 1.25 GHz
 (800 ps), on one outline with release 1.1's pins and 72 clusters of spare cells
 at the same positions. The derivative `loggia_mdi_q16` has 16 queues, on an
-outline of its own at 1.0625 GHz. Release 1.6 lays out all three again in all
-layers from the RTL with four mends (a channel's first packets, gap fills of
-mixed lengths at the overlap bound, error lines at a full staging buffer or
-ring, and the register bus across a combined reset) and with the staging drop
-flag of release 1.4 in the RTL. The metal-only fix of release 1.4 and its
+outline of its own at 1.0625 GHz. Release 1.7 lays out all three again in all
+layers from the RTL of release 1.6 (four mends and the staging drop flag of
+release 1.4) with a fifth mend: an error line owed to a full ring waits in the
+ring's free entry, so a ring that its host has stopped reading costs the other
+queues no injector decision and no staging slot. The metal-only fix of release 1.4 and its
 configurations `loggia_mdi_eco1` and `loggia_mdi_1250_eco1` stay in `eco/` and
 `signoff/`, outside the build and CI, and run at commit 7cd0fa1 (see
 [doc/releases.rst](doc/releases.rst)).
 
 ![Placed layout](doc/layout.png)
 
-*Release 1.6 at 1.0625 GHz: spare clusters in magenta.*
+*Release 1.7 at 1.0625 GHz: spare clusters in magenta.*
 
 ## Targets and results
 
@@ -36,55 +36,72 @@ are the IR figures.
 
 | target | `loggia_mdi` | `loggia_mdi_1250` | `loggia_mdi_q16` |
 | --- | --- | --- | --- |
-| run | so17-base (507db94, layout sources a6df000) | so17-1250 (39f1dd2, layout sources a6df000) | so17-q16 (0ec2e6e, layout sources a6df000) |
-| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; every project script passed | SIGNOFF PASS, 30 passed; every project script passed | SIGNOFF PASS, 30 passed; every project script passed |
-| setup slack, `func` SS: >= 0 | +22.2 ps | +30.5 ps | +10.6 ps |
-| hold slack, `func` FF: >= 0 | +6.8 ps | +7.9 ps | +8.0 ps |
-| hold slack, `shift` FF: >= 0 | +5.3 ps | +5.7 ps | +1.7 ps |
+| run | so18-base (d9b160c, layout sources 6dd4a81) | layout of 6dd4a81: g1250-timing (`--only slack,electrical,corners,parasitics`) and the project's clock and area scripts; no whole sign-off | layout of 6dd4a81: q16-timing (the same groups) and the project's clock and area scripts; no whole sign-off |
+| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; the area report failed (utilization), every other project script passed | SIGNOFF PARTIAL, 4 of 4 groups passed; not signed off | SIGNOFF PARTIAL, 4 of 4 groups passed; not signed off |
+| setup slack, `func` SS: >= 0 | +7.7 ps | +32.6 ps | +19.5 ps |
+| hold slack, `func` FF: >= 0 | +6.2 ps | +7.4 ps | +8.0 ps |
+| hold slack, `shift` FF: >= 0 | +3.1 ps | +7.4 ps | +3.3 ps |
 | uncertainty: setup 28 ps, hold 8 ps | in the SDCs | the same | the same |
-| insertion delay at SS (`core_clk`, `mac_clk`, `cfg_clk`): 350 ps, 420 ps on `cfg_clk` | 313.8, 250.6, 304.7 ps | 328.6, 242.6, 311.1 ps | 321.1, 259.1, 306.3 ps |
-| skew in each domain outside the schedule: 80 ps | 31.0, 12.1, 2.4 ps | 33.2, 12.5, 2.4 ps | 36.7, 14.3, 3.2 ps |
-| scheduled offsets: at most 150 ps, within 20 ps of plan | 11 SRAM taps within 9.3 ps of plan | within 15.3 ps | within 8.4 ps |
-| `cfg_clk` registers against `core_clk`: within 20 ps | +3.6 ps SS, -2.9 ps FF | -3.3 ps SS, -10.5 ps FF | -0.1 ps SS, -11.2 ps FF |
-| hold buffers: under 10% of cell area | 2.59% (4,891 cells) | 2.41% (4,568 cells) | 2.94% (5,764 cells) |
-| SLVT: at most 28% of cells | 1.90% | 5.58% | 2.73% |
-| utilization, spares counted: 56% (55% to 57%) | 56.85% | 56.95% | 56.20% |
-| outline 1.3:1, fixed at RTL freeze | 239.328 x 186.570 um; LEF equal to release 1.5's but its header | the same | 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.5's but its header |
+| insertion delay at SS (`core_clk`, `mac_clk`, `cfg_clk`): 350 ps, 420 ps on `cfg_clk` | 315.6, 247.9, 300.8 ps | 317.6, 243.8, 307.4 ps | 328.5, 249.5, 314.4 ps |
+| skew in each domain outside the schedule: 80 ps | 27.9, 11.9, 2.3 ps | 35.6, 11.1, 2.5 ps | 25.7, 14.6, 2.1 ps |
+| scheduled offsets: at most 150 ps, within 20 ps of plan | 11 SRAM taps within 7.7 ps of plan | 12 scheduled pins within 20 ps of plan | the same |
+| `cfg_clk` registers against `core_clk`: within 20 ps | -4.4 ps SS, -10.1 ps FF | +2.7 ps SS, -8.3 ps FF | -3.8 ps SS, -13.7 ps FF |
+| hold buffers: under 10% of cell area | 2.57% (4,856 cells) | 2.91% (5,617 cells) | 2.63% (5,321 cells) |
+| SLVT: at most 28% of cells | 1.98% | 5.01% | 3.61% |
+| utilization, spares counted: 56% (55% to 57%) | 57.13%, above the band | 57.44%, above the band | 56.63% |
+| outline 1.3:1, fixed at RTL freeze | 239.328 x 186.570 um; LEF equal to release 1.6's but its header | the same | 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.6's but its header |
 | signal layers: M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | 0.75% VDD (4.71 mV), 0.63% VSS | 0.70% VDD (4.38 mV), 0.66% VSS |
-| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 (bench at 800 ps) | 11; 0; 2.000 |
-| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1415 of 1417 lines, 588 of 590 branches; 29 of 30, 20 of 20 | 1415 of 1417 lines, 588 of 590 branches; 28 of 30, 20 of 20 | 1415 of 1417 lines, 588 of 590 branches; 28 of 30, 20 of 20 |
-| equivalence: proved | sign-off equiv, rtl and gatesim passed | sign-off equiv, rtl and gatesim passed | sign-off equiv, rtl and gatesim passed |
-| DRC: no class of error beyond release 1.1's | passed; 102,364 markers in 15 stock rules | passed; 103,663 markers in 16 stock rules | passed; 105,351 markers in 15 stock rules |
-| hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.57 ps, abstract check passed; not accepted | Liberty check worst 0.68 ps, abstract check passed; not accepted | Liberty check worst 0.75 ps, abstract check passed; not accepted |
-| cells: about 50,000 (estimate) | 65,155 synthesized (sign-off), 77,800 placed | 65,329, 78,235 | 69,737, 83,950 |
+| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | not run on this layout | not run on this layout |
+| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 (bench at 800 ps, bench-41) | 11; 0; 2.000 (bench-41) |
+| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1445 of 1447 lines, 598 of 600 branches; 28 of 30, 20 of 20 | not run for this configuration | not run for this configuration |
+| equivalence: proved | sign-off equiv, rtl and gatesim passed | not run on this layout | not run on this layout |
+| DRC: no class of error beyond release 1.1's | passed; 102,763 markers in 16 stock rules | not run on this layout | not run on this layout |
+| hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.60 ps, abstract check passed; not accepted | views written (e3d649a); Liberty and abstract checks not run; not accepted | views written (cddd659); Liberty and abstract checks not run; not accepted |
+| cells: about 50,000 (estimate) | 65,885 synthesized (sign-off), 78,949 placed | 66,264 synthesized (flow), 80,230 placed | 70,950, 85,604 |
 
 ## Open items
 
-- Issue 36's second defect is mended at the filter and at the staging buffer:
-  the bench's mixed-length gap fill at the overlap bound loses no frame with
-  seeds 1 to 17 at both periods (1 to 6 on 16 queues). The alignment that the
-  partial mend missed (seed 4 at 941 ps) is not reached with the default seed,
-  which is the only one that sign-off's bench runs. See
-  [runs/2026-12-26-filter-turn.rst](runs/2026-12-26-filter-turn.rst).
-- The identifier is that of releases 1.4 and 1.5 (0x4D444902, 0x4D445101 in the
-  derivative), so software cannot tell release 1.6 apart by it.
+- Utilization is above the band in both grades: 57.13% in the base and 57.44%
+  in the grade (the derivative 56.63%), so the area report fails in each. The
+  mend of error lines owed to a full ring adds about 60 registers and their
+  logic, and the routed standard-cell area grew by 115 um² in the base and
+  195 um² in the grade, against 60 um² of room. Five trial flows for area
+  (recovery after the tree's repair, synthesis for area, at high effort, the
+  grade's placement margin) left both above 57%. See
+  [runs/2026-12-27-waiting-error-lines.rst](runs/2026-12-27-waiting-error-lines.rst).
+- The grade and the derivative have no whole sign-off run on the layouts of
+  6dd4a81: their timing, electrical, corner and parasitic groups passed
+  (g1250-timing, q16-timing), and IR drop, DRC, equivalence, the Liberty and
+  abstract checks, coverage, mutants and the faults were not run on them.
+- An error line that its lane owes to a full ring for which another lane's error
+  line already waits is sent round as before when its lane placed a message
+  line there since its last error line for it (the failed copies of two lanes
+  in one ring as it fills). Each such line takes one injector decision a round,
+  at most one for each other lane, and two of them use up the injector's 2% at
+  the rated load. The bench shows the case at idle (`run_full_ring_two_lanes`),
+  not at the rated load.
+- The bench does not write a ring's base, size or control while an error line
+  waits for it, and does not check the bound of one line going round for each
+  other lane.
+- Sign-off's bench runs only the default seed, which does not reach the fill
+  alignment that release 1.6's partial mend of gap fills missed (seed 4 does).
+  See [runs/2026-12-26-filter-turn.rst](runs/2026-12-26-filter-turn.rst).
+- The identifier is that of releases 1.4 to 1.6 (0x4D444902, 0x4D445101 in the
+  derivative), so software cannot tell release 1.7 apart by it.
 - The four-state reset check on the RTL does not catch the register-bus defect,
   which only its run on the synthesized netlist (`make xcheck-netlist`) shows.
 - The release run with `--release` from a fresh clone was not made for release
-  1.6.
+  1.7.
 - The derivative's ECO reads the shift hold of the receive FIFOs' input
   registers up to 1.44 ps better than sign-off, against a target of 1 ps, so
   `make eco-hold-q16` fails (against mends-t3's sign-off timing; not run again
   on the new layout).
 - T5: beyond the A/B overlap bound a packet can be lost while its other copy
   is intact. The specification states the loss.
-- Mutant survivor 13 (the `cfg_clk` mux select at the lane reset's test
-  inverter) stands, and 3 in the derivative. Survivor 25 of so17-1250 (lane 2's
-  owed abort held at 0 outside its reset) is caught at both periods by the FIFO
-  cases that were added to `+test=lanes` after the run (aa49bc7 and 0666acd),
-  in a copy of the RTL with that mutation; sign-off's mutants check
-  has not been run with them.
+- Mutant survivors of so18-base: 3 (lane 0's `open_seen` in the message buffer
+  held at 0) and 13 (the `cfg_clk` mux select at the lane reset's test
+  inverter). Survivor 3 was the derivative's in release 1.6, and no test for it
+  was added.
 - L5: the grade's `cfg_clk` row keeps a gap between the corners.
 - The L7 remainder: on the FIFO paths through `OA331x1` the layout tool's timer
   reads up to 5.9 ps more pessimistic than sign-off.
@@ -97,8 +114,8 @@ are the IR figures.
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make ci` | the test command, as CI runs it: sign-off's function checks, the other configurations' lock, design and bench checks, then for both grades and the derivative the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off | 31 min 35 s, 13 steps passed (ci-17: fresh clone of 39f1dd2, empty `HOME`, beside a sign-off run) |
-| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | up to two hours a configuration (so17-base 104 min beside CI and other runs, so17-1250 109 min, so17-q16 about 154 min) |
+| `make ci` | the test command, as CI runs it: sign-off's function checks, the other configurations' lock, design and bench checks, then for both grades and the derivative the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off | 48 min 47 s, 13 steps passed (ci-18: fresh clone of e3d649a, empty `HOME`, beside a sign-off run) |
+| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | up to two hours a configuration (so18-base 149 min beside CI and other runs; so17-1250 109 min and so17-q16 about 154 min in release 1.6) |
 | `make signoff-one` (and `-1250`, `-q16`) | one configuration alone | |
 | `make route`, `make finish`, ... | the flow up to a stage, redone when its inputs' content changes; `TARGET-1250` and `TARGET-q16` build the grade or the derivative | |
 | `make placed-timing`, `make global-route-timing`, `make final-timing` | slack of each path group, placed, on global routes or final | |
@@ -134,14 +151,17 @@ and the [release history](doc/releases.rst) with the tables and open items of
 earlier releases and of the derivative's first layout. The runs are listed in
 [runs/table.rst](runs/table.rst), beside their records. The grade's layout is
 pictured in [doc/layout_1250.png](doc/layout_1250.png) and the derivative's in
-[doc/layout_q16.png](doc/layout_q16.png). The records of release 1.6 are
-[runs/2026-12-26-rtl-mends.rst](runs/2026-12-26-rtl-mends.rst), for the four
-mends, and [runs/2026-12-26-filter-turn.rst](runs/2026-12-26-filter-turn.rst),
-for the filter's turn of a waiting lane and the layouts and sign-off runs of
-the release.
+[doc/layout_q16.png](doc/layout_q16.png). The record of release 1.7 is
+[runs/2026-12-27-waiting-error-lines.rst](runs/2026-12-27-waiting-error-lines.rst),
+for the mend of error lines owed to a full ring and the layouts and sign-off
+runs of the release. Those of release 1.6 are
+[runs/2026-12-26-rtl-mends.rst](runs/2026-12-26-rtl-mends.rst) and
+[runs/2026-12-26-filter-turn.rst](runs/2026-12-26-filter-turn.rst).
 
 ## Commit
 
-The figures of each column are those of its whole sign-off run, recorded in
-`runs/signoff.csv` at db3361c (so17-base), 0ec2e6e (so17-1250) and dd348ad
-(so17-q16), and of the project's scripts in that run.
+The figures of the base's column are those of its whole sign-off run so18-base
+(`make signoff-one SIGNOFF_FLAGS=--record` at d9b160c), recorded in
+`runs/signoff.csv` at 655a8b2, and of the project's
+scripts in that run. Those of the grade and the derivative come from the runs
+named in their columns.
