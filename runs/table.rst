@@ -955,3 +955,14 @@ without the 9,432 um² of macros.
      - 78,949
      - 13,517.3
      - :doc:`2026-12-27-waiting-error-lines`
+   * - q16-crossings
+     - fc19e9d
+     - signoff run --only crossings on the derivative's delivered layout: SIGNOFF PARTIAL, 6 of 6 items passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-waiting-error-lines`

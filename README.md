@@ -100,8 +100,14 @@ are the IR figures.
   is intact. The specification states the loss.
 - Mutant survivors of so18-base: 3 (lane 0's `open_seen` in the message buffer
   held at 0) and 13 (the `cfg_clk` mux select at the lane reset's test
-  inverter). Survivor 3 was the derivative's in release 1.6, and no test for it
-  was added.
+  inverter). No bench case catches survivor 3, and none was added: the parser
+  and the buffer take the lane reset from the same flop, so `open_seen` only
+  acts in the second cycle of a reset, when nothing that it feeds can change.
+  A k-induction proof (depth 4) of the buffer against the mutant, under four
+  assumptions on the parser that were checked in simulation only, found every
+  output equal; that proof is not in the repository. The comment above
+  `open_seen` still speaks of an asynchronous reset that the hand-over flops
+  have since removed.
 - L5: the grade's `cfg_clk` row keeps a gap between the corners.
 - The L7 remainder: on the FIFO paths through `OA331x1` the layout tool's timer
   reads up to 5.9 ps more pessimistic than sign-off.
