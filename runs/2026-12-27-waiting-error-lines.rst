@@ -211,8 +211,8 @@ parser and the message buffer take the lane reset from one hand-over flop, so
 ``open_seen`` acts only in a reset's second cycle. By then the line register is marked,
 the owed queues are cleared, and the only buffer still without the error bit is one that
 started at the reset's first edge, which the same edge abandons. A monitor on a copy of
-the RTL found 62 to 81 such cycles in each ``+test=resets`` run (seeds 1 to 9 at both
-periods), with 7 to 16 unmarked buffers, each dropped and none transferred. The mutant
+the RTL found 62 to 81 such cycles in each ``+test=resets`` run (seeds 1 to 5 at 941 ps,
+seeds 1 and 6 to 9 at 800 ps), with 7 to 16 unmarked buffers, each dropped and none transferred. The mutant
 passed ``+test=resets`` and ``+test=lanes`` at both periods. A k-induction proof (depth
 4) of the buffer against the mutant, under four assumptions on the parser, found every
 output equal. The assumptions were checked in simulation over every test, and the proof
