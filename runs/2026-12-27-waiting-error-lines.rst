@@ -217,3 +217,7 @@ passed ``+test=resets`` and ``+test=lanes`` at both periods. A k-induction proof
 4) of the buffer against the mutant, under four assumptions on the parser, found every
 output equal. The assumptions were checked in simulation over every test, and the proof
 and the monitor were not kept.
+
+``make sram-init`` on the base's final netlist passed 4 of 4 (config and workload, from
+all-ones and from random SRAM contents, 9 sweeps checked each; 41 minutes to build the
+bench beside a sign-off run). It was not run on the grade's or the derivative's netlist.

@@ -966,3 +966,14 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-27-waiting-error-lines`
+   * - sram-init-18
+     - 8a0a54f
+     - make sram-init on loggia_mdi's final netlist of 6dd4a81: 4 of 4 passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-waiting-error-lines`
