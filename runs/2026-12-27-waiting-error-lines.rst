@@ -221,3 +221,31 @@ and the monitor were not kept.
 ``make sram-init`` on the base's final netlist passed 4 of 4 (config and workload, from
 all-ones and from random SRAM contents, 9 sweeps checked each; 41 minutes to build the
 bench beside a sign-off run). It was not run on the grade's or the derivative's netlist.
+
+The grade's whole run so18-1250 (``make signoff-one-1250 SIGNOFF_FLAGS=--record``) was
+first started at 8a0a54f and stopped after its crossings check failed (4 minutes in):
+
+::
+
+  FAIL  crossings    4 of 6 items passed, 265 s
+        fail unlisted/func: 1 crossings with no [[crossing]] entry: u_lane3.u_fifo.in_data[41] (mac_clk) to scan_out[0] (core_clk)
+
+The layout ends a ``mac_clk`` scan chain on a FIFO input register, where release 1.6's
+ended on the FIFO words that the configuration listed. The entry now takes any
+receive-FIFO flop at a chain's end (fc19e9d), and ``--only crossings`` with it passed 6
+of 6 before the run was started again at fc19e9d. In that run crossings passed, and the
+clocks check failed:
+
+::
+
+  FAIL  clocks       13 of 16 items passed, 4790 s
+        fail port_skew/func/SS/core_clk: 0.24728 ns (at most 0.04), u_cfg_divider.divided$_DFF_P_/CLK at 0.05885, mean 0.3061; 1 of 576 port registers over
+
+The stitching ends the grade's chain 13 on the ``cfg_clk`` divider flop, which the tree
+clocks beside the ``core_clk`` port, early by plan, and the scan output then makes it a
+port register. The stitch script ends no chain on a synchronizer's first stage, and it
+needs the same rule for the divider flop. Neither the base's nor the derivative's chains
+end on it. That fix needs a new layout of the grade and was not made in this session.
+Every other check of so18-1250 that had ended by this record passed (29, with DRC at
+103,200 stock markers in 16 rules, and the mutants at 28 of 30 with survivors 3 and 13).
+Its faults check and the project's scripts had not ended.

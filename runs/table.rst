@@ -977,3 +977,14 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-27-waiting-error-lines`
+   * - so18-1250
+     - 8a0a54f, then fc19e9d
+     - whole sign-off of loggia_mdi_1250 on 6dd4a81's layout: the first start failed crossings (a chain ending on u_lane3.u_fifo.in_data[41], unlisted) and was stopped; the second failed clocks (port skew 247 ps, chain 13 ending on the cfg_clk divider flop), 29 checks passed, faults and scripts not ended at this row
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-waiting-error-lines`

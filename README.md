@@ -36,8 +36,8 @@ are the IR figures.
 
 | target | `loggia_mdi` | `loggia_mdi_1250` | `loggia_mdi_q16` |
 | --- | --- | --- | --- |
-| run | so18-base (d9b160c, layout sources 6dd4a81) | layout of 6dd4a81: g1250-timing (`--only slack,electrical,corners,parasitics`) and the project's clock and area scripts; no whole sign-off | layout of 6dd4a81: q16-timing (the same groups) and the project's clock and area scripts; no whole sign-off |
-| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; the area report failed (utilization), every other project script passed | SIGNOFF PARTIAL, 4 of 4 groups passed; not signed off | SIGNOFF PARTIAL, 4 of 4 groups passed; not signed off |
+| run | so18-base (d9b160c, layout sources 6dd4a81) | so18-1250 (fc19e9d, layout sources 6dd4a81), still running at this commit; g1250-timing (`--only slack,electrical,corners,parasitics`) and the project's clock and area scripts | layout of 6dd4a81: q16-timing (the same groups) and the project's clock and area scripts; no whole sign-off |
+| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; the area report failed (utilization), every other project script passed | not signed off: so18-1250's clocks check failed (port skew of `core_clk`, 247 ps against 40 ps: scan chain 13 ends on the `cfg_clk` divider flop, clocked early beside the port); 29 checks passed; faults and the project scripts not finished at this commit | SIGNOFF PARTIAL, 4 of 4 groups passed; not signed off |
 | setup slack, `func` SS: >= 0 | +7.7 ps | +32.6 ps | +19.5 ps |
 | hold slack, `func` FF: >= 0 | +6.2 ps | +7.4 ps | +8.0 ps |
 | hold slack, `shift` FF: >= 0 | +3.1 ps | +7.4 ps | +3.3 ps |
@@ -51,11 +51,11 @@ are the IR figures.
 | utilization, spares counted: 56% (55% to 57%) | 57.13%, above the band | 57.44%, above the band | 56.63% |
 | outline 1.3:1, fixed at RTL freeze | 239.328 x 186.570 um; LEF equal to release 1.6's but its header | the same | 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.6's but its header |
 | signal layers: M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | not run on this layout | not run on this layout |
+| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | passed in so18-1250 (figure not read at this commit) | not run on this layout |
 | latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 (bench at 800 ps, bench-41) | 11; 0; 2.000 (bench-41) |
-| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1445 of 1447 lines, 598 of 600 branches; 28 of 30, 20 of 20 | not run for this configuration | not run for this configuration |
-| equivalence: proved | sign-off equiv, rtl and gatesim passed | not run on this layout | not run on this layout |
-| DRC: no class of error beyond release 1.1's | passed; 102,763 markers in 16 stock rules | not run on this layout | not run on this layout |
+| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1445 of 1447 lines, 598 of 600 branches; 28 of 30, 20 of 20 | passed in so18-1250; 28 of 30 (survivors 3 and 13) | not run for this configuration |
+| equivalence: proved | sign-off equiv, rtl and gatesim passed | so18-1250's equiv, rtl and gatesim passed | not run on this layout |
+| DRC: no class of error beyond release 1.1's | passed; 102,763 markers in 16 stock rules | passed in so18-1250; 103,200 markers in 16 stock rules | not run on this layout |
 | hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.60 ps, abstract check passed; not accepted | views written (e3d649a); Liberty and abstract checks not run; not accepted | views written (cddd659); Liberty and abstract checks not run; not accepted |
 | cells: about 50,000 (estimate) | 65,885 synthesized (sign-off), 78,949 placed | 66,264 synthesized (flow), 80,230 placed | 70,950, 85,604 |
 
@@ -69,10 +69,19 @@ are the IR figures.
   (recovery after the tree's repair, synthesis for area, at high effort, the
   grade's placement margin) left both above 57%. See
   [runs/2026-12-27-waiting-error-lines.rst](runs/2026-12-27-waiting-error-lines.rst).
-- The grade and the derivative have no whole sign-off run on the layouts of
-  6dd4a81: their timing, electrical, corner and parasitic groups passed
-  (g1250-timing, q16-timing), and IR drop, DRC, equivalence, the Liberty and
-  abstract checks, coverage, mutants and the faults were not run on them.
+- The grade is not signed off. In its whole run so18-1250 the clocks check
+  failed on the port skew of `core_clk` (247 ps at SS against 40 ps): the
+  layout's scan stitching ends chain 13 on `u_cfg_divider.divided`, whose clock
+  is scheduled early beside the `core_clk` port, and the scan output makes it a
+  port register. Every other check that had ended passed. The stitching ends no
+  chain on a synchronizer's first stage, and it must end none on the divider
+  flop either, which needs a new layout of the grade and a new run. The run's
+  first start failed its crossings check on a chain that ends on a receive-FIFO
+  flop, which the grade's configuration now lists (fc19e9d).
+- The derivative has no whole sign-off run on its layout of 6dd4a81: its timing,
+  electrical, corner, parasitic and crossing groups passed (q16-timing,
+  q16-crossings), and IR drop, DRC, equivalence, the clocks, the Liberty and
+  abstract checks, coverage, mutants and the faults were not run on it.
 - An error line that its lane owes to a full ring for which another lane's error
   line already waits is sent round as before when its lane placed a message
   line there since its last error line for it (the failed copies of two lanes
