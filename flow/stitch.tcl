@@ -81,6 +81,41 @@ proc gated {inst} {
   return 0
 }
 
+# A flop that may not end a chain
+proc chain_end_barred {inst} {
+  set name [$inst getName]
+  return [expr {[string match *stage1* $name] || [string match u_cfg_divider.* $name]}]
+}
+
+# Keep the flops of each clock branch together along a chain. A scan hop
+# between two clock gates' branches sees their skew in shift mode, and
+# needs hold buffers for it far more often than a hop within one branch.
+# The branches keep the order of their flops' mean place along the snake,
+# and the flops of each branch keep the snake's order.
+proc group_by_branch {order} {
+  set branches {}
+  set rank 0
+  foreach inst $order {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] [list $rank $inst]
+    incr rank
+  }
+  set keyed {}
+  dict for {name members} $branches {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] $name $members]
+  }
+  set grouped {}
+  foreach branch [lsort -real -index 0 [lsort -index 1 $keyed]] {
+    foreach member [lindex $branch 2] {
+      lappend grouped [lindex $member 1]
+    }
+  }
+  return $grouped
+}
+
 # Cut each domain into strips from west to east, one chain a strip
 set band [dbu 5.0]
 set chains {}
@@ -91,7 +126,7 @@ dict for {domain flops} $domains {
   for {set i 0} {$i < $share} {incr i} {
     set first [expr {$i * $count / $share}]
     set last [expr {($i + 1) * $count / $share - 1}]
-    set order [snake [lrange $flops $first $last] $band]
+    set order [group_by_branch [snake [lrange $flops $first $last] $band]]
 
     # Start every chain on a flop of an ungated clock branch. Gated branches
     # land late, and the hold of the scan input into such a flop in shift
@@ -106,10 +141,12 @@ dict for {domain flops} $domains {
       }
     }
 
-    # End no chain on a synchronizer's first stage
-    if {[string match *stage1* [[lindex $order end] getName]]} {
+    # End no chain on a synchronizer's first stage, nor on the cfg_clk
+    # divider flop: the tree clocks that flop early, ahead of the divided
+    # clock, and the scan output port would make it a port register
+    if {[chain_end_barred [lindex $order end]]} {
       for {set j [expr {[llength $order] - 2}]} {$j >= 0} {incr j -1} {
-        if {![string match *stage1* [[lindex $order $j] getName]]} {
+        if {![chain_end_barred [lindex $order $j]]} {
           set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
           break
         }
