@@ -120,6 +120,55 @@ set added [expr {$round == 1 ? 0 : 1000}]
 # Start the incremental global route ahead of any change
 global_route -start_incremental
 set changed {}
+set rewired {}
+
+# A register pin that the first round mended and whose setup slack on the
+# routed cells is under zero gives back the cells next to it, one by one,
+# until its setup is met again, so that the mend below takes its hold again
+# on the routed wires. The first round's setup reserve did not cover a
+# chain of three cells at the end of a scan input's 80 um wire, whose setup
+# came out 14 ps lower than measured.
+if {$round == 2} {
+  set mended {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_hold_* [$inst getName]]} {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && ![string match eco_hold_* [$load getName]] && [[$load getMaster] isSequential]} {
+          lappend mended [list $load [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  set report [open $reports/eco.rpt a]
+  foreach entry $mended {
+    lassign $entry load terminal
+    set pin [get_pins [$load getName]/$terminal]
+    set iterm [$load findITerm $terminal]
+    set given {}
+    set setup [setup_slack $pin func]
+    while {$setup ne "" && $setup < 0} {
+      set driver [[driver_iterm [$iterm getNet]] getInst]
+      if {![string match eco_hold_* [$driver getName]]} {
+        break
+      }
+      set output_net [$iterm getNet]
+      set input_net [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $input_net
+      [$driver findITerm A] disconnect
+      lappend given [[$driver getMaster] getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output_net
+      lappend rewired $input_net
+      set setup [setup_slack $pin func]
+    }
+    if {[llength $given]} {
+      puts $report "given back [$load getName]/$terminal: $given, setup $setup"
+    }
+  }
+  close $report
+}
 
 # Mend the last hold misses of both modes with delay cells next to the
 # register pin. Each cell is chosen from its estimated slow-corner delay,
@@ -301,6 +350,11 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+}
+foreach net $rewired {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental

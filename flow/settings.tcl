@@ -64,6 +64,13 @@ set CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
 # band cannot carry
 set ROUTE_HOLD_OPTIONS $HOLD_REPAIR_MISSED_ONLY
 
+# Clock balance in shift mode: its hold repair also pads the ends that
+# meet its margin narrowly. Without that padding the shift-mode hold of
+# the receive FIFOs' input registers and of the stash skid words fell
+# under the margin on the routed wires at about 1,400 ends, which the ECO
+# then mended with larger cells.
+set SHIFT_HOLD_OPTIONS {}
+
 # Centre the cfg_clk registers on the core_clk registers across both
 # corners, on the extracted wires
 set ROUTE_CLOCK_TCL flow/route_clock.tcl

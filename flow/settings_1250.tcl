@@ -12,3 +12,9 @@ set DETAIL_PLACE_TIMING_TCL flow/detail_place_1250.tcl
 # Clock tree
 # Drive scan_clk to the clock muxes with cells of its own
 set CTS_TCL flow/cts_1250.tcl
+
+# Clock balance in shift mode
+# Its hold repair mends only the ends under its margin. The ECO times on
+# sign-off's extraction and mends the few ends that routing takes under
+# it, and the padding of ends that met the margin cost utilization.
+set SHIFT_HOLD_OPTIONS $HOLD_REPAIR_MISSED_ONLY

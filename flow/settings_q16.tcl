@@ -14,3 +14,9 @@ set SPARE_CLUSTERS 77
 # Leave the cfg_clk row as the tree builds it, which lies within its limit
 # at both corners (-2.3 ps SS, -12.1 ps FF)
 unset ROUTE_CLOCK_TCL
+
+# Clock balance in shift mode
+# Its hold repair mends only the ends under its margin. The ECO times on
+# sign-off's extraction and mends the few ends that routing takes under
+# it, and the padding of ends that met the margin cost utilization.
+set SHIFT_HOLD_OPTIONS $HOLD_REPAIR_MISSED_ONLY

@@ -70,7 +70,8 @@ close $report
 # Repair hold in shift mode, where the ports' minimum delays count from
 # the mean arrival. The reset ports' buffer trees stay as they are: their
 # bound in functional mode leaves no room for delay, and in shift the
-# resets are held by the tester.
+# resets are held by the tester. Whether the repair also pads the ends
+# that meet its margin is a setting of each configuration.
 set kept {}
 foreach port {core_rst_n mac_rst_n cfg_rst_n} {
   set queue [list [[$block findBTerm $port] getNet]]
@@ -92,7 +93,7 @@ foreach port {core_rst_n mac_rst_n cfg_rst_n} {
 foreach name $kept {
   set_dont_touch [get_nets $name]
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$SHIFT_HOLD_OPTIONS
 foreach name $kept {
   unset_dont_touch [get_nets $name]
 }
