@@ -66,9 +66,9 @@ reason = "FIFO words, read only at entries that the synchronized write pointer s
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane*.u_fifo.g_entry[*].word", "u_lane*.u_fifo.g_stamp[*].word"]
+from = ["u_lane*.u_fifo.*"]
 to = ["scan_out"]
-reason = "the last flop of a mac_clk scan chain drives its scan_out port, which is read only in shift mode"
+reason = "the last flop of a mac_clk scan chain, in a lane's receive FIFO, drives its scan_out port, which is read only in shift mode; which FIFO flop ends a chain follows the placement"
 
 [[crossing]]
 scheme = "reset"
