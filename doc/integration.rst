@@ -461,7 +461,7 @@ are not in the chains.
      - 1,336
    * - ``core_clk``
      - 2 to 10, 13
-     - 1,369 or 1,370
+     - 1,375 or 1,376
    * - ``cfg_clk``
      - 1
      - 216
@@ -681,9 +681,8 @@ filter taps lie at -94.6 to -99.0 ps, the table at -38.4 ps and the two staging 
 1.1 (filter taps -59.0 to -63.6 ps, table -27.2 ps, staging taps -50.9 and -57.9 ps).
 
 The scan ports and the chains' domains and lengths are those of release 1.1, but chains
-are stitched after placement, so each grade's flops lie in their own order. In the grade,
-chain 13 is a ``mac_clk`` chain and chain 14 a ``core_clk`` chain, the other way round
-from release 1.1. Generate patterns from the netlist of the grade that you take.
+are stitched after placement, so each grade's flops lie in their own order. Generate
+patterns from the netlist of the grade that you take.
 
 The grade's SRAM powers in the IR budget are 2.36 and 3.53 mW, scaled from those of
 release 1.1 with the clock.
@@ -814,7 +813,7 @@ from release 1.4 for the chip:
      - the same pitch over the larger die, 376 points as before
    * - scan
      - 16 chains, one domain each
-     - 16 chains, one domain each, of other lengths (21,468 flops, up to 1,458 a chain)
+     - 16 chains, one domain each, of other lengths (21,630 flops, up to 1,670 a chain)
    * - clocks at SS, insertion on ``core_clk``, ``mac_clk``, ``cfg_clk``
      - 311.5, 237.8, 315.4 ps (release 1.3)
      - 320.0, 267.4, 304.1 ps; ``cfg_clk`` registers -0.6 ps (SS) and -12.1 ps (FF)
