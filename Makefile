@@ -401,9 +401,9 @@ check-floorplan: $(FLOW_BUILD)/stitch.odb | $(LOGS)
 	@$(call run_check,scripts/check_floorplan.tcl,check_floorplan,); exit $$status
 
 # The floorplan's faults, moved spare cells, a swapped spare, a spare flop in
-# use, an untied spare input and a chain that ends on the cfg_clk divider
-# flop, each a case of its own
-FLOORPLAN_CASES := faults spare_moved spare_swapped spare_used spare_untied chain_end
+# use, an untied spare input, and a chain that ends on the cfg_clk divider
+# flop or on a Gray pointer register, each a case of its own
+FLOORPLAN_CASES := faults spare_moved spare_swapped spare_used spare_untied chain_end chain_end_gray
 check-floorplan-fails: $(FLOW_BUILD)/stitch.odb | $(LOGS)
 	@for case in $(FLOORPLAN_CASES); do \
 	  echo "== check-floorplan on tests/cases/floorplan_$$case.tcl, which must fail"; \

@@ -81,10 +81,13 @@ proc gated {inst} {
   return 0
 }
 
-# A flop that may not end a chain
+# A flop that may not end a chain: a synchronizer's first stage, the
+# cfg_clk divider's flop, and a receive FIFO's Gray pointer register, whose
+# output may reach only the other domain's synchronizer
 proc chain_end_barred {inst} {
   set name [$inst getName]
-  return [expr {[string match *stage1* $name] || [string match u_cfg_divider.* $name]}]
+  return [expr {[string match *stage1* $name] || [string match u_cfg_divider.* $name]
+                || [string match *.u_fifo.*_gray* $name]}]
 }
 
 # Keep the flops of each clock branch together along a chain. A scan hop
@@ -141,9 +144,9 @@ dict for {domain flops} $domains {
       }
     }
 
-    # End no chain on a synchronizer's first stage, nor on the cfg_clk
-    # divider flop: the tree clocks that flop early, ahead of the divided
-    # clock, and the scan output port would make it a port register
+    # End no chain on a flop that chain_end_barred names. The tree clocks
+    # the divider flop early, ahead of the divided clock, and the scan
+    # output port would make it a port register.
     if {[chain_end_barred [lindex $order end]]} {
       for {set j [expr {[llength $order] - 2}]} {$j >= 0} {incr j -1} {
         if {![chain_end_barred [lindex $order $j]]} {

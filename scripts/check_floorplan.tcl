@@ -362,6 +362,9 @@ for {set i 0} {$i < 16} {incr i} {
   if {$last ne "" && [string match u_cfg_divider.* [$last getName]]} {
     lappend faults "chain $i ends on the cfg_clk divider flop [$last getName]"
   }
+  if {$last ne "" && [string match *.u_fifo.*_gray* [$last getName]]} {
+    lappend faults "chain $i ends on a receive FIFO's Gray pointer register [$last getName]"
+  }
   lappend summary "$i:[lindex $domains 0]:$length"
 }
 if {$chained != $scan_flops} {
