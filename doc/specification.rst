@@ -774,9 +774,10 @@ the same path leaves room for. Along a chain the flops of each clock branch stay
 together, in the order of the strip, and the branches follow one another by their flops'
 mean place in it: a scan hop from one clock gate's branch to another's sees the skew
 between them in shift mode and needs hold buffers for it far more often than a hop
-within one branch. No chain ends on a synchronizer's first stage, nor on the ``cfg_clk``
-divider's flop, which the tree clocks ahead of the divided clock: as the last flop of a
-chain it would drive a ``scan_out`` port. In test mode the reset synchronizers are bypassed, so
+within one branch. No chain ends on a synchronizer's first stage, on the ``cfg_clk``
+divider's flop, which the tree clocks ahead of the divided clock, or on a receive FIFO's
+Gray pointer register, whose output may reach only the other domain's synchronizer: the
+last flop of a chain drives a ``scan_out`` port. In test mode the reset synchronizers are bypassed, so
 the reset ports control every reset during test, and every clock gate is transparent
 while ``scan_en`` is high.
 
