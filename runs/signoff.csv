@@ -20,19 +20,19 @@ loggia_mdi_1250,bench_cycles,20992
 loggia_mdi_1250,bench_latency_cycles,11
 loggia_mdi_1250,bench_lost_beats,0
 loggia_mdi_1250,bench_message_interval_cycles,2
-loggia_mdi_1250,cell_area_um2,13295.7
+loggia_mdi_1250,cell_area_um2,13312.3
 loggia_mdi_1250,core_area_um2,40168.4
 loggia_mdi_1250,die_area_um2,44651.4
 loggia_mdi_1250,excepted_endpoints,1314
 loggia_mdi_1250,exceptions,17
-loggia_mdi_1250,hold_slack_ns,0.005677
+loggia_mdi_1250,hold_slack_ns,0.006139
 loggia_mdi_1250,max_delays_ns,0.8
 loggia_mdi_1250,period_ns,0.8
-loggia_mdi_1250,power_mw,80.0162
-loggia_mdi_1250,setup_slack_ns,0.030541
-loggia_mdi_1250,synth_cells,65329
-loggia_mdi_1250,timed_endpoints,86171
-loggia_mdi_1250,wire_length_um,631235
+loggia_mdi_1250,power_mw,80.2936
+loggia_mdi_1250,setup_slack_ns,0.034483
+loggia_mdi_1250,synth_cells,66253
+loggia_mdi_1250,timed_endpoints,86355
+loggia_mdi_1250,wire_length_um,648874
 loggia_mdi_1250_eco1,bench_cycles,20992
 loggia_mdi_1250_eco1,bench_latency_cycles,11
 loggia_mdi_1250_eco1,bench_lost_beats,0
