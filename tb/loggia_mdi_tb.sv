@@ -399,7 +399,7 @@ module loggia_mdi_tb;
   task automatic axil_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
                             input int order = 0, input int hold = 0);
     int ticket;
-    env.board.write_ring_register(address, core_edges, u_sink.received.size() != 0);
+    env.board.write_ring_register(address, data, strobe, core_edges, u_sink.received.size() != 0);
     ticket = ask_write(address, data, strobe, order, hold);
     while (writes_done < ticket) begin
       @(writes_done);
@@ -2459,6 +2459,12 @@ module loggia_mdi_tb;
 
     // error lines of two lanes owed to one full ring
     run_full_ring_two_lanes();
+
+    // a ring's base, size or control written while an error line waits for it
+    run_waiting_ring_write();
+
+    // at most one error line going round for each other lane
+    round_bound();
   endtask
 
   // -------------------------------------------------------------------------
@@ -3412,6 +3418,351 @@ module loggia_mdi_tb;
     full_ring_two_lanes(1'b1, 16, 2, "lines of both failed copies in the full ring, Y ends first");
     full_ring_two_lanes(1'b1, 40, 0, "lines of both failed copies in the full ring, X ends first");
     full_ring_two_lanes(1'b0, 16, 0, "the second copy's line dropped at the full ring");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // a ring's base, size or control written while an error line waits for it
+
+  // write a ring's base, size or control, and follow the write in the model
+  task automatic ring_register_write(input int queue, input logic [4:0] offset, input logic [31:0] value);
+    reg_write(QUEUE_BASE + 16'(queue) * QUEUE_STRIDE + 16'(offset), value);
+    case (offset)
+      RING_BASE_LOW: env.board.rings.base[queue][31:0] = value;
+      RING_BASE_HIGH: env.board.rings.base[queue][33:32] = value[1:0];
+      RING_SIZE: begin
+        env.board.rings.size[queue] = int'(value[15:0]);
+        env.board.rings.tail[queue] = 0;
+      end
+      RING_CONTROL: env.board.rings.enable[queue] = value[0];
+      default: fail($sformatf("ring register write at offset %h, which holds no configuration", offset));
+    endcase
+    env.board.rings.parity_bad[queue] = offset == RING_CONTROL && value[4];
+  endtask
+
+  // Copy A of packet X on rx0 fails with 8 lines for ring q of 8 entries, so 7 fill the ring,
+  // the last is dropped and X's error line waits in entry 7. The host then writes the ring's
+  // base, size or control, and writes its head as after reading one line (to 0 after a size
+  // write). A write of the base or size, or one that disables the ring, ends the wait without
+  // placing the line, and neither write may move the tail. A control write that keeps the
+  // ring enabled leaves the line waiting, and the head write places it. A clean packet for
+  // every queue and copy A of packet Z, with two lines for q, then follow on rx2, and each
+  // line finds the ring as its head and tail stand: Z's error line waits again where the ring
+  // is full once more, and is dropped where it is disabled. The host reads everything, and
+  // the copies B on rx1 and rx3 fill into a ring of 1,024 lines. A base write moves the base
+  // by value lines.
+  task automatic waiting_ring_write(input logic [4:0] offset, input logic [31:0] value, input string what);
+    mdi_frame x;
+    mdi_frame z;
+    logic [7:0] x_channel;
+    logic [7:0] z_channel;
+    logic [33:0] base;
+    logic [15:0] at;
+    logic [31:0] tail;
+    logic [31:0] drops;
+    logic [31:0] drops_before;
+    logic [31:0] in_use;
+    stash_record_t taken[$];
+    stash_record_t first[$];
+    int queue;
+    int count;
+    int head;
+    int tail_kept;
+    int tail_after_traffic;
+    int tail_after_read;
+    int expected_z;
+    int expected_drops;
+    logic [31:0] written;
+    bit sized;
+    bit disabled;
+    bit kept;
+    $display("waiting_ring_write: %s", what);
+    reset_all();
+    configure_block(1024, 32);
+    if (env.miss_ids.size() == 0) begin
+      fail($sformatf("waiting ring write: %s: no instrument ID misses the filter", what));
+      return;
+    end
+    queue = 3;
+    at = QUEUE_BASE + 16'(queue) * QUEUE_STRIDE;
+    base = env.board.rings.base[queue];
+    sized = offset == RING_SIZE;
+    disabled = offset == RING_CONTROL && !value[0];
+    kept = offset == RING_CONTROL && value[0] && !value[4];
+    ring_setup(queue, base, 8);
+    x_channel = env.channel_of(0, 7'h2D);
+    z_channel = env.channel_of(2, 7'h2E);
+    x = failing_copy(0, 7'h2D, env.rng.next32(), 8, queue, 16);
+    z = failing_copy(2, 7'h2E, env.rng.next32(), 2, queue, 16);
+
+    // open both channels, so that the copies B pass as fills
+    send_one(env.packet_with_id(0, 7'h2D, x.sequence_number - 32'd1, 1, env.id_for_queue(queue + 1)));
+    send_one(env.packet_with_id(2, 7'h2E, z.sequence_number - 32'd1, 1, env.id_for_queue(queue + 1)));
+    clear_counters();
+
+    // copy A of X fills ring q, and its error line goes to the free entry 7
+    group_start();
+    void'(env.launch(x, 0));
+    settle();
+    count = 0;
+    foreach (u_sink.received[o]) begin
+      if (error_line_fits(u_sink.received[o].data, x_channel, x.sequence_number, 0, queue)) begin
+        count++;
+        if (u_sink.received[o].address != base + 34'd7) begin
+          fail($sformatf("waiting ring write: %s: X's error line went to %h, expected entry 7 at %h", what,
+                         u_sink.received[o].address, base + 34'd7));
+        end
+      end
+    end
+    first = u_sink.received;
+    group_finish();
+    reg_read(at + 16'(RING_TAIL), tail);
+    reg_read(at + 16'(RING_DROPS), drops);
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    $display("waiting_ring_write: %s: X's error lines at the full ring %0d, tail %0d, RING_DROPS %0d, %0d staging slots in use",
+             what, count, tail, drops, in_use);
+    if (count != 1 || tail != 32'd7 || drops != 32'd1 || in_use != 0 || !env.board.rings.waiting[queue]) begin
+      fail($sformatf("waiting ring write: %s: %0d error lines of X, tail %0d, RING_DROPS %0d, %0d slots in use, model waiting %0d; expected one line waiting at tail 7, 1 drop and no slot",
+                     what, count, tail, drops, in_use, env.board.rings.waiting[queue]));
+    end
+
+    // The write ends the wait and leaves the tail, which a size write sets to 0, and the head
+    // write that follows then places nothing; or the write keeps the ring enabled, and the head
+    // write places the line, which sets the tail to the head before it.
+    written = (offset == RING_BASE_LOW) ? base[31:0] + value : value;
+    ring_register_write(queue, offset, written);
+    tail_kept = sized ? 0 : 7;
+    reg_read(at + 16'(RING_TAIL), tail);
+    if (tail != 32'(tail_kept)) begin
+      fail($sformatf("waiting ring write: %s: RING_TAIL reads %0d after the write, expected %0d", what, tail,
+                     tail_kept));
+    end
+    head = sized ? 0 : 1;
+    ring_head(queue, head);
+    reg_read(at + 16'(RING_TAIL), tail);
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    $display("waiting_ring_write: %s: tail %0d after the head write to %0d, %0d staging slots in use", what, tail, head,
+             in_use);
+    if (kept && tail != 32'd0) begin
+      fail($sformatf("waiting ring write: %s: RING_TAIL reads %0d after the head write to %0d, expected 0, as it places the waiting line",
+                     what, tail, head));
+    end else if (!kept && tail != 32'(tail_kept)) begin
+      fail($sformatf("waiting ring write: %s: RING_TAIL reads %0d after the head write to %0d, expected %0d, as no line waits",
+                     what, tail, head, tail_kept));
+    end
+    if (in_use != 0) begin
+      fail($sformatf("waiting ring write: %s: %0d staging slots in use after the write", what, in_use));
+    end
+
+    // Later lines on rx2: a clean packet for every queue, then copy A of Z. After a base write
+    // the clean line takes entry 7 and fills the ring again, Z's lines are dropped and its
+    // error line waits in entry 0. After a control write that kept the ring enabled, X's
+    // placed line filled the ring, so the clean line is dropped too. A disabled ring drops all
+    // of them. After a size write the ring is empty and takes every line.
+    reg_read(at + 16'(RING_DROPS), drops_before);
+    group_start();
+    void'(env.launch(packet_to_every_queue(2, 7'h2F, env.rng.next32()), 0));
+    void'(env.launch(z, 0));
+    settle();
+    taken = u_sink.received;
+    group_finish();
+    count = error_lines_from(taken, 0, queue, 2, z_channel, z.sequence_number);
+    expected_z = disabled ? 0 : 1;
+    expected_drops = sized ? 0 : (disabled ? 4 : (kept ? 3 : 2));
+    tail_after_traffic = sized ? 4 : (disabled ? 7 : 0);
+    reg_read(at + 16'(RING_TAIL), tail);
+    reg_read(at + 16'(RING_DROPS), drops);
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    $display("waiting_ring_write: %s: after the later lines %0d error lines of Z, tail %0d, RING_DROPS up by %0d, %0d staging slots in use",
+             what, count, tail, drops - drops_before, in_use);
+    if (count != expected_z) begin
+      fail($sformatf("waiting ring write: %s: %0d error lines of Z reached ring %0d, expected %0d", what, count, queue,
+                     expected_z));
+    end
+    if (tail != 32'(tail_after_traffic) || drops - drops_before != 32'(expected_drops)) begin
+      fail($sformatf("waiting ring write: %s: tail %0d and RING_DROPS up by %0d after the later lines, expected %0d and %0d",
+                     what, tail, drops - drops_before, tail_after_traffic, expected_drops));
+    end
+    if (in_use != 0) begin
+      fail($sformatf("waiting ring write: %s: %0d staging slots in use at idle after the later lines", what, in_use));
+    end
+    check_counters({what, ": later lines"});
+
+    // the host enables the ring again and reads every line, which places Z's waiting line
+    if (disabled) begin
+      ring_register_write(queue, RING_CONTROL, 32'h1);
+    end
+    group_start();
+    ring_head(queue, env.board.rings.tail[queue]);
+    tail_after_read = (sized || disabled) ? tail_after_traffic : 1;
+    reg_read(at + 16'(RING_TAIL), tail);
+    if (tail != 32'(tail_after_read)) begin
+      fail($sformatf("waiting ring write: %s: RING_TAIL reads %0d after the host read the ring, expected %0d", what, tail,
+                     tail_after_read));
+    end
+
+    // copies B fill into a ring of 1,024 lines
+    ring_setup(queue, base, 1024);
+    void'(env.launch(env.copy_packet(x, 1), 0));
+    void'(env.launch(env.copy_packet(z, 3), 0));
+    settle();
+    foreach (u_sink.received[o]) begin
+      taken.push_back(u_sink.received[o]);
+    end
+    group_finish();
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    if (in_use != 0) begin
+      fail($sformatf("waiting ring write: %s: %0d staging slots in use at idle after the copies B", what, in_use));
+    end
+
+    // X's error line was placed only where the ring was kept enabled, so the host rules hold
+    // for X there, and for Z in every case
+    if (kept) begin
+      stash_record_t every[$];
+      every = first;
+      foreach (taken[o]) begin
+        every.push_back(taken[o]);
+      end
+      host_keeps(every, x_channel, x.sequence_number, 0, 8, 0, {what, ", X"});
+    end
+    host_keeps(taken, z_channel, z.sequence_number, 2, 2, 0, {what, ", Z"});
+    expect_count(arbiter_counter_address(ARBITER_REVOKES), 2, {what, ": arbiter revokes"});
+    expect_count(arbiter_counter_address(ARBITER_FILLS), 2, {what, ": arbiter fills"});
+    check_counters(what);
+    channel_check(x_channel, {what, ", X"});
+    channel_check(z_channel, {what, ", Z"});
+    clear_counters();
+  endtask
+
+  // one case for each register whose write ends the wait, and a control write that does not
+  task automatic run_waiting_ring_write();
+    waiting_ring_write(RING_SIZE, 32'd12, "RING_SIZE written to 12");
+    waiting_ring_write(RING_BASE_LOW, 32'd512, "RING_BASE_LOW moved by 512 lines");
+    waiting_ring_write(RING_CONTROL, 32'h0, "RING_CONTROL written to 0");
+    waiting_ring_write(RING_CONTROL, 32'h1, "RING_CONTROL written to 1, the ring kept enabled");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // error lines that go round for a ring that another lane's error line waits for
+
+  // Ring q has room for 4 lines, and a clean packet on each lane fills it with one line each.
+  // Copy A of a packet with one line for q then fails on rx0, and its error line waits in the
+  // free entry. Failed copies on rx1 to rx3 follow, and each lane has placed a message line in
+  // q since its last error line for it, so each error line goes round: one for each other
+  // lane. A second failed copy on every lane owes q an error line too, but no lane has placed
+  // a message line there since, so each is dropped, and the three slots at idle must stay
+  // three. The host's head write then places the waiting line and makes room for the three.
+  task automatic round_bound();
+    mdi_frame first[NUM_LANES];
+    mdi_frame second[NUM_LANES];
+    logic [33:0] base;
+    logic [15:0] at;
+    logic [31:0] tail;
+    logic [31:0] drops;
+    logic [31:0] in_use;
+    longint start_edge;
+    int queue;
+    int seen;
+    int waiting_lines;
+    int late_first[NUM_LANES];
+    int late_second[NUM_LANES];
+    string what;
+    what = "one error line going round for each other lane";
+    $display("round_bound: %s", what);
+    reset_all();
+    configure_block(1024, 32);
+    if (env.miss_ids.size() == 0) begin
+      fail("round bound: no instrument ID misses the filter");
+      return;
+    end
+    queue = 4;
+    at = QUEUE_BASE + 16'(queue) * QUEUE_STRIDE;
+    base = env.board.rings.base[queue];
+    ring_setup(queue, base, 5);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      first[l] = failing_copy(l, 7'h34 + 7'(l), env.rng.next32(), 1, queue, 16);
+      second[l] = failing_copy(l, 7'h38 + 7'(l), env.rng.next32(), 1, queue, 16);
+    end
+
+    // one clean line of each lane fills ring q
+    group_start();
+    for (int l = 0; l < NUM_LANES; l++) begin
+      void'(env.launch(env.packet_with_id(l, 7'h30 + 7'(l), env.rng.next32(), 1, env.id_for_queue(queue), 24), 0));
+    end
+    group_finish();
+    reg_read(at + 16'(RING_TAIL), tail);
+    if (tail != 32'd4) begin
+      fail($sformatf("round bound: RING_TAIL reads %0d after the clean lines, expected 4, a full ring", tail));
+    end
+    clear_counters();
+
+    // rx0's error line waits, then those of rx1 to rx3 go round
+    group_start();
+    start_edge = mac_edges;
+    void'(env.launch(first[0], 0));
+    settle();
+    waiting_lines = error_lines_from(u_sink.received, 0, queue, 0, env.channel_of(0, 7'h34), first[0].sequence_number);
+    for (int l = 1; l < NUM_LANES; l++) begin
+      void'(env.launch(first[l], int'(mac_edges - start_edge)));
+    end
+    settle();
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    $display("round_bound: rx0's error lines at the full ring %0d, then %0d staging slots in use at idle", waiting_lines,
+             in_use);
+    if (waiting_lines != 1) begin
+      fail($sformatf("round bound: %0d error lines of rx0's failed copy reached ring %0d, expected the one that waits",
+                     waiting_lines, queue));
+    end
+    if (in_use != 32'(NUM_LANES - 1)) begin
+      fail($sformatf("round bound: %0d staging slots in use at idle after the first failed copies, expected %0d", in_use,
+                     NUM_LANES - 1));
+    end
+
+    // the second failed copies add no line going round
+    for (int l = 0; l < NUM_LANES; l++) begin
+      void'(env.launch(second[l], int'(mac_edges - start_edge)));
+    end
+    settle();
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    reg_read(at + 16'(RING_DROPS), drops);
+    $display("round_bound: after the second failed copies %0d staging slots in use at idle, RING_DROPS %0d", in_use, drops);
+    if (in_use != 32'(NUM_LANES - 1)) begin
+      fail($sformatf("round bound: %0d error lines go round for ring %0d at idle, expected at most one for each lane but rx0, %0d",
+                     in_use, queue, NUM_LANES - 1));
+    end
+    if (drops != 32'(3 * NUM_LANES)) begin
+      fail($sformatf("round bound: RING_DROPS of queue %0d reads %0d, expected %0d: the message lines of every failed copy and the second copies' error lines",
+                     queue, drops, 3 * NUM_LANES));
+    end
+
+    // the host's head write places rx0's line and makes room for the three
+    seen = u_sink.received.size();
+    ring_head(queue, 4);
+    settle();
+    for (int l = 0; l < NUM_LANES; l++) begin
+      late_first[l] = error_lines_from(u_sink.received, seen, queue, l, env.channel_of(l, 7'h34 + 7'(l)),
+                                       first[l].sequence_number);
+      late_second[l] = error_lines_from(u_sink.received, 0, queue, l, env.channel_of(l, 7'h38 + 7'(l)),
+                                        second[l].sequence_number);
+    end
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    reg_read(at + 16'(RING_TAIL), tail);
+    $display("round_bound: error lines of the first copies after the head write %p, of the second copies %p, tail %0d, %0d staging slots in use",
+             late_first, late_second, tail, in_use);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (late_first[l] != (l == 0 ? 0 : 1) || late_second[l] != 0) begin
+        fail($sformatf("round bound: rx%0d's error lines after the head write: %0d of its first failed copy and %0d of its second, expected %0d and 0",
+                       l, late_first[l], late_second[l], l == 0 ? 0 : 1));
+      end
+    end
+    if (tail != 32'd3 || in_use != 0) begin
+      fail($sformatf("round bound: tail %0d and %0d staging slots in use after the head write, expected 3 and none", tail,
+                     in_use));
+    end
+    group_finish();
+    expect_count(arbiter_counter_address(ARBITER_REVOKES), 2 * NUM_LANES, "round bound: arbiter revokes");
+    check_counters(what);
+    ring_setup(queue, base, 1024);
+    clear_counters();
   endtask
 
   // -------------------------------------------------------------------------

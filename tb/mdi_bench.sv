@@ -205,19 +205,28 @@ package mdi_bench;
       head_edge.push_back(edge_index);
     endfunction
 
-    // A write of a ring's base, size or control ends the wait of its error line. It is timed as
-    // a head write, and queued with them as the head value END_WAIT.
-    function void write_ring_register(input logic [15:0] address, input longint edge_index, input bit lines_waiting);
+    // A write of a ring's base or size, or a control write that disables the ring or stores its
+    // parity inverted, ends the wait of its error line; a control write that keeps the ring
+    // enabled does not. A write with no strobe writes nothing, and one with some strobes merges
+    // the control register's byte 0 (enable, and bit 4 reading 0) when its strobe is clear. It
+    // is timed as a head write, and queued with them as the head value END_WAIT.
+    function void write_ring_register(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                      input longint edge_index, input bit lines_waiting);
       int offset;
       int queue;
+      logic [7:0] control;
       offset = int'(address) - int'(QUEUE_BASE);
-      if (offset < 0 || offset >= NUM_QUEUES * int'(QUEUE_STRIDE)) begin
+      if (offset < 0 || offset >= NUM_QUEUES * int'(QUEUE_STRIDE) || strobe == 4'h0) begin
         return;
       end
       queue = offset / int'(QUEUE_STRIDE);
       offset = offset % int'(QUEUE_STRIDE);
       if (offset != int'(RING_BASE_LOW) && offset != int'(RING_BASE_HIGH) && offset != int'(RING_SIZE) &&
           offset != int'(RING_CONTROL)) begin
+        return;
+      end
+      control = strobe[0] ? data[7:0] : {7'd0, rings.enable[queue]};
+      if (offset == int'(RING_CONTROL) && control[0] && !control[4]) begin
         return;
       end
       if (!lines_waiting) begin
