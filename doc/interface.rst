@@ -696,8 +696,9 @@ then waits for the ring. It holds no staging slot and takes no further injector 
 however long you leave the ring full. Your next write of ``RING_HEAD`` with a new value
 places it: ``RING_TAIL`` advances by one, and the error line is the newest line in the
 ring, ahead of every later line for it. While the line waits, the ring counts as full for
-every other line. A write of the ring's base, size or control ends the wait without
-placing the line.
+every other line. A write of the ring's base or size, or a write of ``RING_CONTROL`` that
+disables the ring or stores its parity inverted, ends the wait without placing the line.
+A write of ``RING_CONTROL`` that keeps the ring enabled leaves the line waiting.
 
 A later error line for a ring that waits is dropped and counted in ``RING_DROPS`` when
 its lane has placed no message line in the ring since the ring took or judged that lane's
@@ -717,11 +718,11 @@ came before it. Keep all other lines, the other feed's copy included. The channe
 flag and the arbiter's revoke counter also show that the sequence was revoked.
 
 Every line of a failed copy that reaches a ring without the error bit is followed in that
-ring by the copy's error line, as long as the ring stays enabled, keeps its size and passes
-its parity check until then, and no core reset comes between. With these rules you then
-keep each message at most once and no line of a failed copy. If you disable a ring, write
-its size, or see the injector's error flag while lines reach it, the lines that it held
-can include lines of a failed copy without their error line. The rules also assume that a
+ring by the copy's error line, as long as the ring stays enabled, keeps its base and size
+and passes its parity check until then, and no core reset comes between. With these rules
+you then keep each message at most once and no line of a failed copy. If you disable a
+ring, write its base or size, or see the injector's error flag while lines reach it, the
+lines that it held can include lines of a failed copy without their error line. The rules also assume that a
 lane does not pass the same sequence of a channel twice: an error line that was sent back
 can follow a later copy from its own lane, whose lines in that ring it then discards.
 
@@ -1290,9 +1291,10 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
        `Frame errors`_).
    * - A write of ``RING_BASE_LOW``, ``RING_BASE_HIGH``, ``RING_CONTROL`` or ``RING_SIZE``
        against an error line that waits for that ring
-     - The wait ends and the line is not placed. An error line that was sent back is
-       checked again after the write, so it is dropped if the ring is then disabled or of
-       size 0.
+     - The wait ends and the line is not placed, unless the write is of ``RING_CONTROL``
+       and keeps the ring enabled with its parity, which leaves the line waiting. An error
+       line that was sent back is checked again after the write, so it is dropped if the
+       ring is then disabled or of size 0.
    * - Lanes with a lookup for the filter in the same cycle
      - The filter takes one lookup every second cycle at most. It alternates between the
        pairs and passes over any that has no lookup. Within a pair, the lookup of the lane

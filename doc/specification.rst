@@ -318,7 +318,9 @@ before the write, which places the line, because the ring was full. Whether a wr
 the head is read from the head in the cycle before the write reaches the ring table,
 because the write strobe lasts two core cycles and the line is placed in the first. In
 that first cycle the full check already sees the new head, so no line is marked as
-waiting by a check that missed the write.
+waiting by a check that missed the write. A write of the ring's base or size, or a write of
+its control that disables it or stores its parity inverted, ends the wait without placing
+the line; a control write that keeps the ring enabled leaves it waiting.
 
 While a ring waits, it counts as full, and a further error line for it is read from its
 slot only to learn its lane, which the line gives in the even cycle after the read. The

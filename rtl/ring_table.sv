@@ -92,6 +92,7 @@ module ring_table
     logic write_control;
     logic write_drops;
     logic configure;
+    logic ends_wait;
     logic inject;
     logic [LINE_ADDRESS_BITS-1:0] base_next;
     logic [RING_INDEX_BITS-1:0] size_next;
@@ -112,6 +113,11 @@ module ring_table
     assign write_drops = write_selected && bus_address[4:0] == RING_DROPS;
     assign configure = write_base_low || write_base_high || write_size || write_control;
     assign inject = write_control && bus_data[4];
+
+    // A write of the base or size, or a control write that disables the ring
+    // or stores its parity inverted, ends the wait without placing the line.
+    // A control write that keeps the ring enabled leaves the line waiting.
+    assign ends_wait = write_base_low || write_base_high || write_size || (write_control && (!bus_data[0] || bus_data[4]));
 
     // A head write that moves the head places the waiting error line: the
     // ring was full, so its new tail is the head before the write.
@@ -169,8 +175,7 @@ module ring_table
           ring_tail[queue] <= advance_tail;
         end
 
-        // a configuration write ends the wait without placing the line
-        ring_waiting[queue] <= (ring_waiting[queue] || wait_start) && !place_waiting && !configure;
+        ring_waiting[queue] <= (ring_waiting[queue] || wait_start) && !place_waiting && !ends_wait;
         if (write_drops) begin
           ring_drops[queue] <= '0;
         end else begin
