@@ -457,10 +457,10 @@ are not in the chains.
      - chains
      - flops per chain
    * - ``mac_clk``
-     - 0, 11, 12, 14, 15
+     - 0, 11, 12, 13, 15
      - 1,336
    * - ``core_clk``
-     - 2 to 10, 13
+     - 2 to 10, 14
      - 1,375 or 1,376
    * - ``cfg_clk``
      - 1
@@ -680,9 +680,11 @@ filter taps lie at -94.6 to -99.0 ps, the table at -38.4 ps and the two staging 
 -97.8 and -94.6 ps, each within 20 ps of its plan. At FF the offsets shrink as in release
 1.1 (filter taps -59.0 to -63.6 ps, table -27.2 ps, staging taps -50.9 and -57.9 ps).
 
-The scan ports and the chains' domains and lengths are those of release 1.1, but chains
-are stitched after placement, so each grade's flops lie in their own order. Generate
-patterns from the netlist of the grade that you take.
+The scan ports and the chains' lengths are those of ``loggia_mdi``, but chains are
+stitched after placement, so each grade's flops lie in their own order, and the domains of
+chains 13 and 14 follow the placement: in the grade of release 1.7, chain 13 is a
+``core_clk`` chain and chain 14 a ``mac_clk`` chain, the other way round from
+``loggia_mdi``. Generate patterns from the netlist of the grade that you take.
 
 The grade's SRAM powers in the IR budget are 2.36 and 3.53 mW, scaled from those of
 release 1.1 with the clock.
@@ -835,7 +837,7 @@ placement, power grid, clocks, budgets and scan ports of each configuration stay
 release 1.5, and the LEF pins are the same. The base layers change, so a chip takes
 release 1.7 with a full mask set, and the metal-only fix of release 1.4 does not apply
 to it. The views in ``views/`` are written from the new layouts, with the header commit
-6dd4a81f50e8. What the chip and its software see:
+ba9120ea61ff. What the chip and its software see:
 
 .. list-table::
    :header-rows: 1
@@ -856,7 +858,9 @@ to it. The views in ``views/`` are written from the new layouts, with the header
      - never dropped by a full staging buffer. An error line waits in its lane for a
        slot, which stalls that lane. One that finds its ring full is written to the
        ring's free entry at the tail and placed by the next head write that moves the
-       head, and it holds no slot and takes no injector decision meanwhile. A later one
+       head, and it holds no slot and takes no injector decision meanwhile. A write of the
+       ring's base or size, or a control write that disables it, ends the wait without
+       placing the line; a control write that keeps it enabled does not. A later one
        for that ring is dropped and counted in ``RING_DROPS`` when its lane has placed no
        message line there since, and otherwise keeps its slot and is tried again after
        the staging buffer's other lines. "Lines dropped while full" never counts them
