@@ -988,3 +988,113 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-27-waiting-error-lines`
+   * - scan-t1
+     - edc53f6 and the shift-mode repair change
+     - final, base and grade, from the clock balance in shift mode: that repair pads no end that meets its margin
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57.11%, 57.30% utilization
+     - :doc:`2026-12-27-scan-branches`
+   * - scan-t2
+     - edc53f6 and the changes of 7f44dfc and scan-t1
+     - final, all three: stitching by clock branch, the divider end rule, scan-t1's repair
+     - +1.4, +30.0, +24.5
+     - 0
+     - +6.0, +7.6, +8.0 (func FF)
+     - 8 tracks (grade)
+     - 0
+     - 77,705, 77,126, 82,700
+     - 57.07%, 56.99%, 56.19% utilization
+     - :doc:`2026-12-27-scan-branches`
+   * - scan-t3
+     - edc53f6 and 7f44dfc
+     - final, base and grade: stitching by clock branch and the end rule alone
+     - -4.2 (base, head of chain 9), +24.9
+     - n/a
+     - +8.9, +7.9
+     - n/a
+     - 0
+     - n/a
+     - 56.83%, 57.07% utilization
+     - :doc:`2026-12-27-scan-branches`
+   * - scan-t4
+     - edc53f6, 7f44dfc and the ECO's give-back
+     - final, base: scan-t3 with the ECO's give-back; the base's layout of afcb294 is this one
+     - +13.8
+     - 0
+     - +8.9 func FF, +1.64 shift FF (ECO report)
+     - 4 tracks
+     - 0
+     - 76,662
+     - 13,396.4 (56.83%)
+     - :doc:`2026-12-27-scan-branches`
+   * - q19-cross
+     - 0235b40
+     - signoff run --only crossings on the derivative's layout of afcb294: SIGNOFF FAIL, u_lane2.u_fifo.write_gray[2] reaches scan_out[13]
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-scan-branches`
+   * - b19-timing
+     - 0235b40
+     - signoff run --only slack,electrical,corners,parasitics on the base's layout of afcb294: SIGNOFF PARTIAL, 4 of 4 passed
+     - +14.3
+     - 0
+     - +8.0 func FF, +1.3 shift FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-scan-branches`
+   * - q19-cross2, q19-timing
+     - 05de3e9
+     - signoff run --only crossings, then --only slack,electrical,corners,parasitics,clocks on the derivative's layout of 829b77b: SIGNOFF PARTIAL, 1 of 1 and 5 of 5 passed
+     - +6.0
+     - 0
+     - +8.3 func FF, +3.1 shift FF
+     - 7 tracks
+     - 0
+     - 82,611
+     - 14,255.1 (56.20%)
+     - :doc:`2026-12-27-scan-branches`
+   * - so19-1250
+     - 166fac9
+     - whole sign-off of loggia_mdi_1250 on its layout of afcb294 (the RTL of 6dd4a81), make signoff-one-1250 SIGNOFF_FLAGS=--record: SIGNOFF PASS, 30 passed, every project script passed, 113 min with the scripts
+     - +34.5
+     - 0
+     - +8.1 func FF, +7.3 shift FF
+     - 8 tracks
+     - 0, 103,823 stock markers
+     - 77,126
+     - 13,460.6 (56.99%)
+     - :doc:`2026-12-27-scan-branches`
+   * - ctl-bench
+     - abe7c61, ba9120e
+     - testbench: waiting_ring_write and round_bound in +test=errors; the kept-enabled control write fails on the RTL of 6dd4a81 and passes on ba9120e, with every run at 941 and 800 ps and the derivative's +test=errors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-control-write`
+   * - layout-20
+     - ba9120e
+     - final, all three from synthesis
+     - +13.4, +15.0, +5.1
+     - 0
+     - +8.4, +8.1, +7.9 (func FF)
+     - 3, 8, 4 tracks
+     - 0
+     - 76,818, 76,778, 83,246
+     - 13,383.8 (56.80%), 13,427.0 (56.91%), 14,283.5 (56.27%)
+     - :doc:`2026-12-27-control-write`
