@@ -97,3 +97,43 @@ All three were laid out again from synthesis, with the flow of 829b77b.
 
 The chains' domains follow the placement: in the base chain 13 is now a ``mac_clk`` chain
 and chain 14 a ``core_clk`` chain, the grade's the other way round.
+
+Sign-off
+--------
+
+The grade's and the derivative's layouts of ba9120e were timed with ``signoff run --only
+slack,electrical,corners,parasitics,clocks,crossings`` (g20-partial, q20-partial); both
+ended SIGNOFF PARTIAL with the six groups passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``loggia_mdi_1250`` (g20-partial)
+     - ``loggia_mdi_q16`` (q20-partial)
+   * - setup, ``func`` SS
+     - +14.2 ps
+     - +6.1 ps
+   * - hold, ``func`` FF / ``shift`` FF
+     - +8.2 / +8.2 ps
+     - +8.1 / +5.5 ps
+   * - clock report at SS: insertion, skew
+     - 322.6, 251.7, 314.8 ps; 29.7, 13.5, 3.8 ps
+     - 321.7, 246.5, 316.4 ps; 34.7, 16.4, 4.9 ps
+   * - ``cfg_clk`` row, SS and FF
+     - +3.5, -6.2 ps
+     - +9.0, -7.6 ps
+
+Neither has a whole run on these layouts: IR drop, DRC, equivalence, the bench,
+coverage, mutants, the faults and the Liberty and abstract checks were not run on them.
+
+CI ci-19 (``.ci/run`` from a fresh clone of 4965ca5 with an empty ``HOME``, beside the
+base's sign-off and q20-partial) passed 13 steps of 13 in 60 min 40 s, with the new
+floorplan cases found in all three configurations.
+
+The base's whole run so20-base (``make signoff-one SIGNOFF_FLAGS=--record``) was killed in
+its first start by the kernel's out-of-memory killer, beside CI and q20-partial: the
+sign-off command held 12.9 GB when the machine's 47 GB ran out, after 8 checks had
+passed. Its second start ran with CI's and q20-partial's processes given a higher
+out-of-memory score.

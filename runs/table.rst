@@ -1098,3 +1098,36 @@ without the 9,432 um² of macros.
      - 76,818, 76,778, 83,246
      - 13,383.8 (56.80%), 13,427.0 (56.91%), 14,283.5 (56.27%)
      - :doc:`2026-12-27-control-write`
+   * - g20-partial, q20-partial
+     - 96b5943, 4965ca5
+     - signoff run --only slack,electrical,corners,parasitics,clocks,crossings on the layouts of ba9120e of the grade and the derivative: SIGNOFF PARTIAL, 6 of 6 passed each
+     - +14.2, +6.1
+     - 0
+     - +8.2, +8.1 func FF; +8.2, +5.5 shift FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-control-write`
+   * - ci-19
+     - 4965ca5
+     - .ci/run from a fresh clone with an empty HOME, beside so20-base and q20-partial: 13 steps passed, 0 failed, 60 min 40 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-control-write`
+   * - so20-base (first start)
+     - 4965ca5
+     - whole sign-off of loggia_mdi on its layout of ba9120e: the sign-off command was killed by the kernel's out-of-memory killer (12.9 GB resident) beside CI ci-19 and q20-partial, after 8 checks had passed; the project scripts then ran and passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-27-control-write`

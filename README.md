@@ -16,7 +16,10 @@ outline of its own at 1.0625 GHz. Release 1.7 lays out all three again in all
 layers from the RTL of release 1.6 (four mends and the staging drop flag of
 release 1.4) with a fifth mend: an error line owed to a full ring waits in the
 ring's free entry, so a ring that its host has stopped reading costs the other
-queues no injector decision and no staging slot. The metal-only fix of release 1.4 and its
+queues no injector decision and no staging slot, and a control write that keeps
+the ring enabled leaves it waiting. The scan chains keep the flops of each
+clock branch together, which takes both grades back into the utilization band.
+The metal-only fix of release 1.4 and its
 configurations `loggia_mdi_eco1` and `loggia_mdi_1250_eco1` stay in `eco/` and
 `signoff/`, outside the build and CI, and run at commit 7cd0fa1 (see
 [doc/releases.rst](doc/releases.rst)).
@@ -36,52 +39,50 @@ are the IR figures.
 
 | target | `loggia_mdi` | `loggia_mdi_1250` | `loggia_mdi_q16` |
 | --- | --- | --- | --- |
-| run | so18-base (d9b160c, layout sources 6dd4a81) | so18-1250 (fc19e9d, layout sources 6dd4a81), still running at this commit; g1250-timing (`--only slack,electrical,corners,parasitics`) and the project's clock and area scripts | layout of 6dd4a81: q16-timing (the same groups) and the project's clock and area scripts; no whole sign-off |
-| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; the area report failed (utilization), every other project script passed | not signed off: so18-1250's clocks check failed (port skew of `core_clk`, 247 ps against 40 ps: scan chain 13 ends on the `cfg_clk` divider flop, clocked early beside the port); 29 checks passed; faults and the project scripts not finished at this commit | SIGNOFF PARTIAL, 4 of 4 groups passed; not signed off |
-| setup slack, `func` SS: >= 0 | +7.7 ps | +32.6 ps | +19.5 ps |
-| hold slack, `func` FF: >= 0 | +6.2 ps | +7.4 ps | +8.0 ps |
-| hold slack, `shift` FF: >= 0 | +3.1 ps | +7.4 ps | +3.3 ps |
+| run | so20-base: `make signoff-one SIGNOFF_FLAGS=--record` started at f15de12 (layout sources ba9120e), still running at this commit; figures marked (flow) are the flow's own | layout of ba9120e: g20-partial (`signoff run --only slack,electrical,corners,parasitics,clocks,crossings`) and the project's clock and area scripts; the whole run so19-1250 on the layout of afcb294 (the RTL of 6dd4a81) | layout of ba9120e: q20-partial (the same groups) and the project's clock and area scripts; no whole sign-off |
+| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | not yet signed off: so20-base had passed 29 checks (slack, clocks, DRC, bench, coverage, mutants, equiv, gatesim and IR among them), and its faults check and the project scripts had not ended at this commit | not signed off at ba9120e: SIGNOFF PARTIAL, 6 of 6 groups passed; so19-1250 ended SIGNOFF PASS (30 passed, every project script passed) on the layout of afcb294 | not signed off: SIGNOFF PARTIAL, 6 of 6 groups passed (q20-partial) |
+| setup slack, `func` SS: >= 0 | slack check passed; +13.4 ps (flow) | +14.2 ps | +6.1 ps |
+| hold slack, `func` FF: >= 0 | passed; +8.4 ps (flow) | +8.2 ps | +8.1 ps |
+| hold slack, `shift` FF: >= 0 | passed; +6.2 ps (flow, ECO report) | +8.2 ps | +5.5 ps |
 | uncertainty: setup 28 ps, hold 8 ps | in the SDCs | the same | the same |
-| insertion delay at SS (`core_clk`, `mac_clk`, `cfg_clk`): 350 ps, 420 ps on `cfg_clk` | 315.6, 247.9, 300.8 ps | 317.6, 243.8, 307.4 ps | 328.5, 249.5, 314.4 ps |
-| skew in each domain outside the schedule: 80 ps | 27.9, 11.9, 2.3 ps | 35.6, 11.1, 2.5 ps | 25.7, 14.6, 2.1 ps |
-| scheduled offsets: at most 150 ps, within 20 ps of plan | 11 SRAM taps within 7.7 ps of plan | 12 scheduled pins within 20 ps of plan | the same |
-| `cfg_clk` registers against `core_clk`: within 20 ps | -4.4 ps SS, -10.1 ps FF | +2.7 ps SS, -8.3 ps FF | -3.8 ps SS, -13.7 ps FF |
-| hold buffers: under 10% of cell area | 2.57% (4,856 cells) | 2.91% (5,617 cells) | 2.63% (5,321 cells) |
-| SLVT: at most 28% of cells | 1.98% | 5.01% | 3.61% |
-| utilization, spares counted: 56% (55% to 57%) | 57.13%, above the band | 57.44%, above the band | 56.63% |
+| insertion delay at SS (`core_clk`, `mac_clk`, `cfg_clk`): 350 ps, 420 ps on `cfg_clk` | 319.3, 245.9, 314.6 ps | 322.6, 251.7, 314.8 ps | 321.7, 246.5, 316.4 ps |
+| skew in each domain outside the schedule: 80 ps | 29.2, 12.2, 2.2 ps | 29.7, 13.5, 3.8 ps | 34.7, 16.4, 4.9 ps |
+| scheduled offsets: at most 150 ps, within 20 ps of plan | 11 SRAM taps within 9.5 ps of plan | 12 scheduled pins within 20 ps of plan | the same |
+| `cfg_clk` registers against `core_clk`: within 20 ps | +6.6 ps SS, -10.6 ps FF | +3.5 ps SS, -6.2 ps FF | +9.0 ps SS, -7.6 ps FF |
+| hold buffers: under 10% of cell area | 1.50% (2,411 cells) | 1.42% (2,392 cells) | 1.29% (2,241 cells) |
+| SLVT: at most 28% of cells | 3.30% | 5.68% | 2.42% |
+| utilization, spares counted: 56% (55% to 57%) | 56.80% | 56.91% | 56.27% |
 | outline 1.3:1, fixed at RTL freeze | 239.328 x 186.570 um; LEF equal to release 1.6's but its header | the same | 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.6's but its header |
 | signal layers: M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop: 2% per rail | 0.64% VDD (4.01 mV), 0.54% VSS | passed in so18-1250 (figure not read at this commit) | not run on this layout |
-| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 (bench at 800 ps, bench-41) | 11; 0; 2.000 (bench-41) |
-| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1445 of 1447 lines, 598 of 600 branches; 28 of 30, 20 of 20 | passed in so18-1250; 28 of 30 (survivors 3 and 13) | not run for this configuration |
-| equivalence: proved | sign-off equiv, rtl and gatesim passed | so18-1250's equiv, rtl and gatesim passed | not run on this layout |
-| DRC: no class of error beyond release 1.1's | passed; 102,763 markers in 16 stock rules | passed in so18-1250; 103,200 markers in 16 stock rules | not run on this layout |
-| hand-off views, abstract accepted by the NIC top level | Liberty check worst 0.60 ps, abstract check passed; not accepted | views written (e3d649a); Liberty and abstract checks not run; not accepted | views written (cddd659); Liberty and abstract checks not run; not accepted |
-| cells: about 50,000 (estimate) | 65,885 synthesized (sign-off), 78,949 placed | 66,264 synthesized (flow), 80,230 placed | 70,950, 85,604 |
+| static IR drop: 2% per rail | passed in so20-base (figure not read at this commit) | not run on this layout (0.75% VDD in so19-1250) | not run on this layout |
+| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | bench passed in so20-base (figures not read at this commit); every run of the bench passed at 941 ps (ctl-bench) | 11; 0; 2.000 in so19-1250; at ba9120e every run of the bench passed at 800 ps (ctl-bench) | every run of `+test=errors` passed at ba9120e (ctl-bench); the whole bench not run at this commit |
+| coverage: 90%; mutants: 26 of 30, 14 of 20 | coverage and mutants passed in so20-base (figures not read at this commit) | not run on this RTL; 28 of 30 and all of the control set in so19-1250 | not run for this configuration |
+| equivalence: proved | so20-base's equiv, rtl and gatesim passed | not run on this layout; so19-1250's equiv, rtl and gatesim passed | not run on this layout |
+| DRC: no class of error beyond release 1.1's | passed in so20-base | not run on this layout; so19-1250 passed with 103,823 stock markers | not run on this layout |
+| hand-off views, abstract accepted by the NIC top level | views written (96b5943); in the project scripts of so20-base's first start on this layout, Liberty check worst 0.65 ps and abstract check passed; not accepted | views written (96b5943); Liberty and abstract checks not run on this layout (so19-1250: worst 0.59 ps, passed); not accepted | views written (96b5943); Liberty and abstract checks not run; not accepted |
+| cells: about 50,000 (estimate) | 65,824 synthesized (flow), 76,818 placed | 66,002 synthesized (flow), 76,778 placed | 72,048, 83,246 |
 
 ## Open items
 
-- Utilization is above the band in both grades: 57.13% in the base and 57.44%
-  in the grade (the derivative 56.63%), so the area report fails in each. The
-  mend of error lines owed to a full ring adds about 60 registers and their
-  logic, and the routed standard-cell area grew by 115 um² in the base and
-  195 um² in the grade, against 60 um² of room. Five trial flows for area
-  (recovery after the tree's repair, synthesis for area, at high effort, the
-  grade's placement margin) left both above 57%. See
-  [runs/2026-12-27-waiting-error-lines.rst](runs/2026-12-27-waiting-error-lines.rst).
-- The grade is not signed off. In its whole run so18-1250 the clocks check
-  failed on the port skew of `core_clk` (247 ps at SS against 40 ps): the
-  layout's scan stitching ends chain 13 on `u_cfg_divider.divided`, whose clock
-  is scheduled early beside the `core_clk` port, and the scan output makes it a
-  port register. Every other check that had ended passed. The stitching ends no
-  chain on a synchronizer's first stage, and it must end none on the divider
-  flop either, which needs a new layout of the grade and a new run. The run's
-  first start failed its crossings check on a chain that ends on a receive-FIFO
-  flop, which the grade's configuration now lists (fc19e9d).
-- The derivative has no whole sign-off run on its layout of 6dd4a81: its timing,
-  electrical, corner, parasitic and crossing groups passed (q16-timing,
-  q16-crossings), and IR drop, DRC, equivalence, the clocks, the Liberty and
-  abstract checks, coverage, mutants and the faults were not run on it.
+- The base is not signed off at this commit. Its whole run so20-base on the
+  layout of ba9120e had passed 29 checks, and its faults check and the
+  project scripts were still running. Its first start was killed by the
+  kernel's out-of-memory killer beside CI and a partial run, after 8 checks had
+  passed.
+- The grade and the derivative have no whole sign-off run on their layouts of
+  ba9120e. The grade's timing, electrical, corner, parasitic, clock and
+  crossing groups passed on it (g20-partial), and the same groups of the
+  derivative's (q20-partial); IR drop, DRC, equivalence, the bench, coverage, mutants, the faults and the
+  Liberty and abstract checks were not run on either. The grade's whole run
+  so19-1250 ended SIGNOFF PASS on its layout of afcb294, which carries the RTL
+  of 6dd4a81, before the mend of ba9120e.
+- The hold repair of the clock balance in shift mode pads ends that meet its
+  margin in the base and pads none in the grade and the derivative. The choice
+  rests on trial flows (scan-t2, scan-t3 in
+  [runs/2026-12-27-scan-branches.rst](runs/2026-12-27-scan-branches.rst)):
+  without the padding the base's ECO mended about 1,400 shift-mode ends with
+  larger cells. Why those ends fall under the margin on the base's routed
+  wires and not on the grade's was not traced.
 - An error line that its lane owes to a full ring for which another lane's error
   line already waits is sent round as before when its lane placed a message
   line there since its last error line for it (the failed copies of two lanes
@@ -89,9 +90,16 @@ are the IR figures.
   at most one for each other lane, and two of them use up the injector's 2% at
   the rated load. The bench shows the case at idle (`run_full_ring_two_lanes`),
   not at the rated load.
-- The bench does not write a ring's base, size or control while an error line
-  waits for it, and does not check the bound of one line going round for each
-  other lane.
+- A write of a ring's base while its error line waits ends the wait without
+  placing the line, as a size write or a disable does, since the line was
+  written at the old base; release 1.6 placed such a line at the new base. The
+  interface's promise under Frame errors names the base write, and its order of
+  a ring's setup disables the ring first.
+- The bench writes a ring's base, size and control while an error line waits
+  for it (`waiting_ring_write`) and counts the error lines that go round at
+  idle, one for each other lane (`round_bound`), but does not count their
+  injector decisions each time round, and no case lands such a write while an
+  error line that was sent back is on its way round.
 - Sign-off's bench runs only the default seed, which does not reach the fill
   alignment that release 1.6's partial mend of gap fills missed (seed 4 does).
   See [runs/2026-12-26-filter-turn.rst](runs/2026-12-26-filter-turn.rst).
@@ -129,7 +137,7 @@ are the IR figures.
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make ci` | the test command, as CI runs it: sign-off's function checks, the other configurations' lock, design and bench checks, then for both grades and the derivative the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off | 48 min 47 s, 13 steps passed (ci-18: fresh clone of e3d649a, empty `HOME`, beside a sign-off run) |
+| `make ci` | the test command, as CI runs it: sign-off's function checks, the other configurations' lock, design and bench checks, then for both grades and the derivative the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off | 60 min 40 s, 13 steps passed (ci-19: fresh clone of 4965ca5, empty `HOME`, beside a sign-off run) |
 | `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | up to two hours a configuration (so18-base 149 min beside CI and other runs; so17-1250 109 min and so17-q16 about 154 min in release 1.6) |
 | `make signoff-one` (and `-1250`, `-q16`) | one configuration alone | |
 | `make route`, `make finish`, ... | the flow up to a stage, redone when its inputs' content changes; `TARGET-1250` and `TARGET-q16` build the grade or the derivative | |
@@ -166,17 +174,22 @@ and the [release history](doc/releases.rst) with the tables and open items of
 earlier releases and of the derivative's first layout. The runs are listed in
 [runs/table.rst](runs/table.rst), beside their records. The grade's layout is
 pictured in [doc/layout_1250.png](doc/layout_1250.png) and the derivative's in
-[doc/layout_q16.png](doc/layout_q16.png). The record of release 1.7 is
+[doc/layout_q16.png](doc/layout_q16.png). The records of release 1.7 are
 [runs/2026-12-27-waiting-error-lines.rst](runs/2026-12-27-waiting-error-lines.rst),
-for the mend of error lines owed to a full ring and the layouts and sign-off
-runs of the release. Those of release 1.6 are
+for the mend of error lines owed to a full ring and its first layouts,
+[runs/2026-12-27-scan-branches.rst](runs/2026-12-27-scan-branches.rst), for the
+scan chains by clock branch, the chain ends and the utilization band, and
+[runs/2026-12-27-control-write.rst](runs/2026-12-27-control-write.rst), for the
+control write that ended an error line's wait and the layouts of the release. Those of release 1.6 are
 [runs/2026-12-26-rtl-mends.rst](runs/2026-12-26-rtl-mends.rst) and
 [runs/2026-12-26-filter-turn.rst](runs/2026-12-26-filter-turn.rst).
 
 ## Commit
 
-The figures of the base's column are those of its whole sign-off run so18-base
-(`make signoff-one SIGNOFF_FLAGS=--record` at d9b160c), recorded in
-`runs/signoff.csv` at 655a8b2, and of the project's
-scripts in that run. Those of the grade and the derivative come from the runs
-named in their columns.
+The base's column comes from its whole sign-off run so20-base (`make
+signoff-one SIGNOFF_FLAGS=--record`, started at f15de12 on the layout sources
+of ba9120e), which was still running at this commit, so its figures are not yet
+in `runs/signoff.csv`; the clock, area and view figures come from the project's
+scripts of its first start on the same layout, and the timing from the flow. Those of the grade and the derivative come from
+the runs named in their columns, on their layouts of ba9120e, and from the
+project's clock and area scripts on those layouts.
