@@ -3,19 +3,19 @@ loggia_mdi,bench_cycles,18838
 loggia_mdi,bench_latency_cycles,11
 loggia_mdi,bench_lost_beats,0
 loggia_mdi,bench_message_interval_cycles,2
-loggia_mdi,cell_area_um2,13369
+loggia_mdi,cell_area_um2,13235.5
 loggia_mdi,core_area_um2,40168.4
 loggia_mdi,die_area_um2,44651.4
 loggia_mdi,excepted_endpoints,1314
 loggia_mdi,exceptions,17
-loggia_mdi,hold_slack_ns,0.003131
+loggia_mdi,hold_slack_ns,0.005353
 loggia_mdi,max_delays_ns,0.94
 loggia_mdi,period_ns,0.941
-loggia_mdi,power_mw,68.2335
-loggia_mdi,setup_slack_ns,0.007724
-loggia_mdi,synth_cells,65885
+loggia_mdi,power_mw,68.4085
+loggia_mdi,setup_slack_ns,0.01568
+loggia_mdi,synth_cells,65813
 loggia_mdi,timed_endpoints,86355
-loggia_mdi,wire_length_um,621922
+loggia_mdi,wire_length_um,639102
 loggia_mdi_1250,bench_cycles,20992
 loggia_mdi_1250,bench_latency_cycles,11
 loggia_mdi_1250,bench_lost_beats,0
