@@ -14,7 +14,7 @@ derivative's first layout, with the changes and open items of each.
      - state
    * - 1.7
      - layout sources ba9120e
-     - every configuration laid out again from the RTL with the mend of error lines owed to a full ring (they wait in the ring's free entry, and a control write that keeps the ring enabled leaves them waiting), with scan chains kept by clock branch; see the README for what is signed off
+     - every configuration laid out again from the RTL with the mend of error lines owed to a full ring (they wait in the ring's free entry, and a control write that keeps the ring enabled leaves them waiting), with scan chains kept by clock branch; ``loggia_mdi`` signed off by so20-base; the grade and the derivative timed by partial runs, not signed off
    * - 1.6
      - layout sources a6df000, figures dd348ad
      - every configuration laid out again from the RTL with four mends (the filter's and the staging buffer's turn of a waiting lane among them) and with release 1.4's drop flag in the RTL; ``loggia_mdi`` signed off by so17-base and ``loggia_mdi_1250`` by so17-1250 and ``loggia_mdi_q16`` by so17-q16; the fix ``eco1`` retired, runs at 7cd0fa1

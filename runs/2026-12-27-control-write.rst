@@ -135,5 +135,22 @@ floorplan cases found in all three configurations.
 The base's whole run so20-base (``make signoff-one SIGNOFF_FLAGS=--record``) was killed in
 its first start by the kernel's out-of-memory killer, beside CI and q20-partial: the
 sign-off command held 12.9 GB when the machine's 47 GB ran out, after 8 checks had
-passed. Its second start ran with CI's and q20-partial's processes given a higher
-out-of-memory score.
+passed. Its second start, with CI's and q20-partial's processes given a higher
+out-of-memory score, ended SIGNOFF PASS in 173 minutes, and every project script passed
+in it:
+
+::
+
+  PASS  faults       2 of 2 items passed, 4952 s
+  SIGNOFF PASS loggia_mdi: 30 passed; not applicable: frozen, antenna, levels, record
+  loggia_mdi passed the sign-off command and every script
+
+Setup is +15.7 ps (``func`` SS), hold +7.5 ps in ``func`` FF and +5.4 ps in ``shift`` FF.
+IR drop is 0.64% on VDD (4.01 mV), power 68.4 mW, and the DRC passed with 101,870 markers
+in the stock rules. Coverage is 1445 of 1447 lines and 598 of 600 branches. The mutants are
+29 of 30 (survivor 13; mutant 3, lane 0's ``open_seen`` held at 0, proved equivalent by the
+check) and 20 of 20. The Liberty check's worst difference is 0.65 ps, and the abstract
+check passed. The clock report: insertion at SS 319.3, 245.9 and 314.6 ps, skew 29.2, 12.2
+and 2.2 ps, the 11 SRAM taps within 9.5 ps of plan, and the ``cfg_clk`` row +6.6 ps at SS
+and -10.6 ps at FF. The area report gave 56.80%. The figures are in ``runs/signoff.csv``
+at 0a9f2c6.

@@ -1131,3 +1131,14 @@ without the 9,432 um² of macros.
      - n/a
      - n/a
      - :doc:`2026-12-27-control-write`
+   * - so20-base
+     - f15de12
+     - whole sign-off of loggia_mdi on its layout of ba9120e, second start (make signoff-one SIGNOFF_FLAGS=--record): SIGNOFF PASS, 30 passed, every project script passed, 173 min beside CI and partial runs
+     - +15.7
+     - 0
+     - +7.5 func FF, +5.4 shift FF
+     - 3 tracks
+     - 0, 101,870 stock markers
+     - 76,818
+     - 13,383.8 (56.80%)
+     - :doc:`2026-12-27-control-write`

@@ -39,11 +39,11 @@ are the IR figures.
 
 | target | `loggia_mdi` | `loggia_mdi_1250` | `loggia_mdi_q16` |
 | --- | --- | --- | --- |
-| run | so20-base: `make signoff-one SIGNOFF_FLAGS=--record` started at f15de12 (layout sources ba9120e), still running at this commit; figures marked (flow) are the flow's own | layout of ba9120e: g20-partial (`signoff run --only slack,electrical,corners,parasitics,clocks,crossings`) and the project's clock and area scripts; the whole run so19-1250 on the layout of afcb294 (the RTL of 6dd4a81) | layout of ba9120e: q20-partial (the same groups) and the project's clock and area scripts; no whole sign-off |
-| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | not yet signed off: so20-base had passed 29 checks (slack, clocks, DRC, bench, coverage, mutants, equiv, gatesim and IR among them), and its faults check and the project scripts had not ended at this commit | not signed off at ba9120e: SIGNOFF PARTIAL, 6 of 6 groups passed; so19-1250 ended SIGNOFF PASS (30 passed, every project script passed) on the layout of afcb294 | not signed off: SIGNOFF PARTIAL, 6 of 6 groups passed (q20-partial) |
-| setup slack, `func` SS: >= 0 | slack check passed; +13.4 ps (flow) | +14.2 ps | +6.1 ps |
-| hold slack, `func` FF: >= 0 | passed; +8.4 ps (flow) | +8.2 ps | +8.1 ps |
-| hold slack, `shift` FF: >= 0 | passed; +6.2 ps (flow, ECO report) | +8.2 ps | +5.5 ps |
+| run | so20-base: `make signoff-one SIGNOFF_FLAGS=--record` started at f15de12 (layout sources ba9120e) | layout of ba9120e: g20-partial (`signoff run --only slack,electrical,corners,parasitics,clocks,crossings`) and the project's clock and area scripts; the whole run so19-1250 on the layout of afcb294 (the RTL of 6dd4a81) | layout of ba9120e: q20-partial (the same groups) and the project's clock and area scripts; no whole sign-off |
+| sign-off, `func` and `shift` at SS and FF: SIGNOFF PASS | SIGNOFF PASS, 30 passed; every project script passed | not signed off at ba9120e: SIGNOFF PARTIAL, 6 of 6 groups passed; so19-1250 ended SIGNOFF PASS (30 passed, every project script passed) on the layout of afcb294 | not signed off: SIGNOFF PARTIAL, 6 of 6 groups passed (q20-partial) |
+| setup slack, `func` SS: >= 0 | +15.7 ps | +14.2 ps | +6.1 ps |
+| hold slack, `func` FF: >= 0 | +7.5 ps | +8.2 ps | +8.1 ps |
+| hold slack, `shift` FF: >= 0 | +5.4 ps | +8.2 ps | +5.5 ps |
 | uncertainty: setup 28 ps, hold 8 ps | in the SDCs | the same | the same |
 | insertion delay at SS (`core_clk`, `mac_clk`, `cfg_clk`): 350 ps, 420 ps on `cfg_clk` | 319.3, 245.9, 314.6 ps | 322.6, 251.7, 314.8 ps | 321.7, 246.5, 316.4 ps |
 | skew in each domain outside the schedule: 80 ps | 29.2, 12.2, 2.2 ps | 29.7, 13.5, 3.8 ps | 34.7, 16.4, 4.9 ps |
@@ -54,21 +54,16 @@ are the IR figures.
 | utilization, spares counted: 56% (55% to 57%) | 56.80% | 56.91% | 56.27% |
 | outline 1.3:1, fixed at RTL freeze | 239.328 x 186.570 um; LEF equal to release 1.6's but its header | the same | 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.6's but its header |
 | signal layers: M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop: 2% per rail | passed in so20-base (figure not read at this commit) | not run on this layout (0.75% VDD in so19-1250) | not run on this layout |
-| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | bench passed in so20-base (figures not read at this commit); every run of the bench passed at 941 ps (ctl-bench) | 11; 0; 2.000 in so19-1250; at ba9120e every run of the bench passed at 800 ps (ctl-bench) | every run of `+test=errors` passed at ba9120e (ctl-bench); the whole bench not run at this commit |
-| coverage: 90%; mutants: 26 of 30, 14 of 20 | coverage and mutants passed in so20-base (figures not read at this commit) | not run on this RTL; 28 of 30 and all of the control set in so19-1250 | not run for this configuration |
-| equivalence: proved | so20-base's equiv, rtl and gatesim passed | not run on this layout; so19-1250's equiv, rtl and gatesim passed | not run on this layout |
-| DRC: no class of error beyond release 1.1's | passed in so20-base | not run on this layout; so19-1250 passed with 103,823 stock markers | not run on this layout |
-| hand-off views, abstract accepted by the NIC top level | views written (96b5943); in the project scripts of so20-base's first start on this layout, Liberty check worst 0.65 ps and abstract check passed; not accepted | views written (96b5943); Liberty and abstract checks not run on this layout (so19-1250: worst 0.59 ps, passed); not accepted | views written (96b5943); Liberty and abstract checks not run; not accepted |
-| cells: about 50,000 (estimate) | 65,824 synthesized (flow), 76,818 placed | 66,002 synthesized (flow), 76,778 placed | 72,048, 83,246 |
+| static IR drop: 2% per rail | 0.64% VDD (4.01 mV) | not run on this layout (0.75% VDD in so19-1250) | not run on this layout |
+| latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval: at most 2.0 cycles | 11; 0; 2.000 | 11; 0; 2.000 in so19-1250; at ba9120e every run of the bench passed at 800 ps (ctl-bench) | every run of `+test=errors` passed at ba9120e (ctl-bench); the whole bench not run at this commit |
+| coverage: 90%; mutants: 26 of 30, 14 of 20 | 1445 of 1447 lines, 598 of 600 branches; 29 of 30 (survivor 13; mutant 3 proved equivalent), 20 of 20 | not run on this RTL; 28 of 30 and all of the control set in so19-1250 | not run for this configuration |
+| equivalence: proved | sign-off equiv, rtl and gatesim passed | not run on this layout; so19-1250's equiv, rtl and gatesim passed | not run on this layout |
+| DRC: no class of error beyond release 1.1's | passed; 101,870 markers in the stock rules | not run on this layout; so19-1250 passed with 103,823 stock markers | not run on this layout |
+| hand-off views, abstract accepted by the NIC top level | views written (96b5943); Liberty check worst 0.65 ps, abstract check passed; not accepted | views written (96b5943); Liberty and abstract checks not run on this layout (so19-1250: worst 0.59 ps, passed); not accepted | views written (96b5943); Liberty and abstract checks not run; not accepted |
+| cells: about 50,000 (estimate) | 65,813 synthesized (sign-off), 76,818 placed | 66,002 synthesized (flow), 76,778 placed | 72,048, 83,246 |
 
 ## Open items
 
-- The base is not signed off at this commit. Its whole run so20-base on the
-  layout of ba9120e had passed 29 checks, and its faults check and the
-  project scripts were still running. Its first start was killed by the
-  kernel's out-of-memory killer beside CI and a partial run, after 8 checks had
-  passed.
 - The grade and the derivative have no whole sign-off run on their layouts of
   ba9120e. The grade's timing, electrical, corner, parasitic, clock and
   crossing groups passed on it (g20-partial), and the same groups of the
@@ -115,14 +110,10 @@ are the IR figures.
   on the new layout).
 - T5: beyond the A/B overlap bound a packet can be lost while its other copy
   is intact. The specification states the loss.
-- Mutant survivors of so18-base: 3 (lane 0's `open_seen` in the message buffer
-  held at 0) and 13 (the `cfg_clk` mux select at the lane reset's test
-  inverter). No bench case catches survivor 3, and none was added: the parser
-  and the buffer take the lane reset from the same flop, so `open_seen` only
-  acts in the second cycle of a reset, when nothing that it feeds can change.
-  A k-induction proof (depth 4) of the buffer against the mutant, under four
-  assumptions on the parser that were checked in simulation only, found every
-  output equal; that proof is not in the repository. The comment above
+- Mutant survivor of so20-base: 13 (the `cfg_clk` mux select at the lane
+  reset's test inverter). Mutant 3 (lane 0's `open_seen` in the message buffer
+  held at 0), a survivor of so18-base, was proved equivalent by the sign-off's
+  mutants check in so20-base; no bench case catches it. The comment above
   `open_seen` still speaks of an asynchronous reset that the hand-over flops
   have since removed.
 - L5: the grade's `cfg_clk` row keeps a gap between the corners.
@@ -138,7 +129,7 @@ are the IR figures.
 | command | what it does | time |
 | --- | --- | --- |
 | `make ci` | the test command, as CI runs it: sign-off's function checks, the other configurations' lock, design and bench checks, then for both grades and the derivative the flow through placement with its floorplan and scan checks, the equivalence check of the placed netlist and the early sign-off | 60 min 40 s, 13 steps passed (ci-19: fresh clone of 4965ca5, empty `HOME`, beside a sign-off run) |
-| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | up to two hours a configuration (so18-base 149 min beside CI and other runs; so17-1250 109 min and so17-q16 about 154 min in release 1.6) |
+| `make signoff` | every configuration in `SIGNOFF_SET` (sets `bases` and `q16`, both by default) to GDS and views, then the sign-off run and the project's measurement scripts on each, with a verdict each | up to three hours a configuration (so20-base 173 min beside CI and partial runs, so19-1250 113 min; so17-q16 about 154 min in release 1.6) |
 | `make signoff-one` (and `-1250`, `-q16`) | one configuration alone | |
 | `make route`, `make finish`, ... | the flow up to a stage, redone when its inputs' content changes; `TARGET-1250` and `TARGET-q16` build the grade or the derivative | |
 | `make placed-timing`, `make global-route-timing`, `make final-timing` | slack of each path group, placed, on global routes or final | |
@@ -186,10 +177,9 @@ control write that ended an error line's wait and the layouts of the release. Th
 
 ## Commit
 
-The base's column comes from its whole sign-off run so20-base (`make
-signoff-one SIGNOFF_FLAGS=--record`, started at f15de12 on the layout sources
-of ba9120e), which was still running at this commit, so its figures are not yet
-in `runs/signoff.csv`; the clock, area and view figures come from the project's
-scripts of its first start on the same layout, and the timing from the flow. Those of the grade and the derivative come from
+The figures of the base's column are those of its whole sign-off run
+so20-base (`make signoff-one SIGNOFF_FLAGS=--record`, started at f15de12 on the
+layout sources of ba9120e), recorded in `runs/signoff.csv` at 0a9f2c6, and of
+the project's scripts in that run. Those of the grade and the derivative come from
 the runs named in their columns, on their layouts of ba9120e, and from the
 project's clock and area scripts on those layouts.
