@@ -923,7 +923,7 @@ module loggia_mdi_tb;
       "workload": return 40000.0;
       "saturation": return 230000.0;
       "arbitration": return 160000.0;
-      "errors": return 160000.0;
+      "errors": return 260000.0;
       "resets": return 270000.0;
       "lanes": return 60000.0;
       default: return 80000.0;
@@ -2288,6 +2288,17 @@ module loggia_mdi_tb;
     logic [4:0] queue;
     int bad_ways;
     int way;
+    string only;
+
+    // +errors_only=NAME runs one case of the owed error lines alone
+    if ($value$plusargs("errors_only=%s", only)) begin
+      case (only)
+        "owed_ring_load": owed_ring_load();
+        "owed_ring_order": owed_ring_order();
+        default: fail($sformatf("no case %s in the errors run", only));
+      endcase
+      return;
+    end
     reset_all();
     configure_block(1024, 32);
 
@@ -2465,6 +2476,10 @@ module loggia_mdi_tb;
 
     // at most one error line going round for each other lane
     round_bound();
+
+    // error lines owed to a full ring at the rated load, and behind a waiting one
+    owed_ring_load();
+    owed_ring_order();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2950,7 +2965,8 @@ module loggia_mdi_tb;
   // to 3 mac_clk cycles, drawn for each packet, so when the lag falls the lane ahead waits for
   // the difference.
   task automatic stopped_ring_feeds(input int stopped, input int count, input int fewest, input int most,
-                                    ref longint frames_sent[NUM_LANES], ref longint packets, ref longint messages);
+                                    ref longint frames_sent[NUM_LANES], ref longint packets, ref longint messages,
+                                    input logic [6:0] session_low = 7'h68);
     logic [31:0] ids[$];
     foreach (env.hit_ids[i]) begin
       if (env.id_queue[env.hit_ids[i]] != stopped) begin
@@ -2962,7 +2978,7 @@ module loggia_mdi_tb;
       logic [7:0] channel;
       int lag;
       sequence_number = env.rng.next32();
-      channel = env.channel_of(2 * pair, 7'h68);
+      channel = env.channel_of(2 * pair, session_low);
       lag = 0;
       for (int p = 0; p < count; p++) begin
         mdi_frame copies[2];
@@ -2977,7 +2993,7 @@ module loggia_mdi_tb;
         end
         lag = next_lag;
         size = env.rng.range(fewest, most);
-        copies[0] = env.new_packet(2 * pair, 7'h68, sequence_number, 0);
+        copies[0] = env.new_packet(2 * pair, session_low, sequence_number, 0);
         for (int m = 0; m < size; m++) begin
           copies[0].messages.push_back(env.make_message(ids[env.rng.range(0, ids.size() - 1)], 12));
         end
@@ -3762,6 +3778,617 @@ module loggia_mdi_tb;
     expect_count(arbiter_counter_address(ARBITER_REVOKES), 2 * NUM_LANES, "round bound: arbiter revokes");
     check_counters(what);
     ring_setup(queue, base, 1024);
+    clear_counters();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // error lines owed to a full ring
+
+  // staging slots in use, lines dropped while full and the line_dropped flag
+  task automatic stage_state(output logic [31:0] in_use, output logic [31:0] dropped, output logic [31:0] flags);
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd8, in_use);
+    reg_read(STAGE_BASE + 16'(UNIT_COUNTER0) + 16'd4, dropped);
+    reg_read(STAGE_BASE + 16'(UNIT_ERROR), flags);
+  endtask
+
+  // Ring q has room for 4 lines, and a clean line of each lane fills it. Lane w's next packet
+  // on its channel fails with one line for q, so its error line waits in the free entry. Each
+  // other lane's next packet then fails the same way, and since that lane placed a line in q,
+  // its error line is owed to q. After each owed line both pairs carry a redundant feed for the
+  // other queues at the rated load, which must lose nothing however many lines are owed. The
+  // host's head write then places the waiting line and makes room for every owed one.
+  task automatic owed_ring_load();
+    logic [33:0] base;
+    logic [15:0] at;
+    logic [31:0] tail;
+    logic [31:0] drops;
+    logic [31:0] drops_before;
+    logic [31:0] in_use;
+    logic [31:0] dropped;
+    logic [31:0] flags;
+    logic [31:0] duplicates;
+    logic [31:0] shadowed;
+    logic [31:0] sequence_numbers[NUM_LANES];
+    logic [7:0] channels[NUM_LANES];
+    stash_record_t lines[$];
+    stash_record_t arrived[$];
+    int order[NUM_LANES];
+    int late[NUM_LANES];
+    int queue;
+    int size;
+    int owed;
+    string held;
+    string what;
+    what = "error lines owed to a full ring at the rated load";
+    $display("owed_ring_load: %s", what);
+    reset_all();
+    configure_block(4096, 48);
+    if (env.miss_ids.size() == 0) begin
+      fail("owed ring load: no instrument ID misses the filter");
+      return;
+    end
+    queue = 5;
+    at = QUEUE_BASE + 16'(queue) * QUEUE_STRIDE;
+    base = env.board.rings.base[queue];
+    size = env.board.rings.size[queue];
+    ring_setup(queue, base, 5);
+
+    // draw the order in which the lanes fail
+    order = '{0, 1, 2, 3};
+    for (int i = NUM_LANES - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = env.rng.range(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    $display("owed_ring_load: ring %0d of 5 entries, lanes fail in the order %p", queue, order);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      channels[l] = env.channel_of(l, 7'h44 + 7'(l));
+      sequence_numbers[l] = env.rng.next32();
+    end
+
+    // fill ring q with one clean line of each lane
+    group_start();
+    for (int l = 0; l < NUM_LANES; l++) begin
+      void'(env.launch(env.packet_with_id(l, 7'h44 + 7'(l), sequence_numbers[l], 1, env.id_for_queue(queue), 24), 0));
+      sequence_numbers[l]++;
+    end
+    group_finish();
+    reg_read(at + 16'(RING_TAIL), tail);
+    if (tail != 32'd4) begin
+      fail($sformatf("owed ring load: RING_TAIL reads %0d after the clean lines, expected 4, a full ring", tail));
+    end
+    clear_counters();
+
+    held = "";
+    for (int k = 0; k < NUM_LANES; k++) begin
+      mdi_frame failed;
+      int lane;
+      int count;
+      lane = order[k];
+
+      // fail the lane's next packet, whose line for q is dropped
+      failed = failing_copy(lane, 7'h44 + 7'(lane), sequence_numbers[lane], 1, queue, 6);
+      reg_read(at + 16'(RING_DROPS), drops_before);
+      group_start();
+      void'(env.launch(failed, 0));
+      settle();
+      lines = u_sink.received;
+      group_finish();
+      count = error_lines_from(lines, 0, queue, lane, channels[lane], failed.sequence_number);
+      reg_read(at + 16'(RING_TAIL), tail);
+      reg_read(at + 16'(RING_DROPS), drops);
+      stage_state(in_use, dropped, flags);
+      held = {held, $sformatf(" %0d", in_use)};
+      $display("owed_ring_load: rx%0d fails, %0d of its error lines reach ring %0d, tail %0d, RING_DROPS up by %0d, %0d staging slots in use at idle",
+               lane, count, queue, tail, drops - drops_before, in_use);
+      if (count != (k == 0 ? 1 : 0)) begin
+        fail($sformatf("owed ring load: %0d error lines of rx%0d reached ring %0d before the head write, expected %0d",
+                       count, lane, queue, k == 0 ? 1 : 0));
+      end
+      if (tail != 32'd4 || drops - drops_before != 32'd1) begin
+        fail($sformatf("owed ring load: tail %0d and RING_DROPS up by %0d after rx%0d fails, expected 4 and its message line",
+                       tail, drops - drops_before, lane));
+      end
+      if (in_use != 32'(k)) begin
+        fail($sformatf("owed ring load: %0d staging slots in use at idle with %0d error lines owed to ring %0d, expected %0d",
+                       in_use, k, queue, k));
+      end
+      check_counters($sformatf("owed ring load: rx%0d fails", lane));
+      sequence_numbers[lane]++;
+      clear_counters();
+      if (k == 0) begin
+        continue;
+      end
+
+      // both pairs carry a feed for the other queues, and nothing of it may be lost
+      begin
+        longint frames_sent [NUM_LANES] = '{0, 0, 0, 0};
+        longint packets;
+        longint messages;
+        int winners [NUM_LANES];
+        int lost;
+        owed = k;
+        packets = 0;
+        messages = 0;
+        feed_packets.delete();
+        group_start();
+        stopped_ring_feeds(queue, 3, 500, 1000, frames_sent, packets, messages, 7'h48 + 7'(k));
+        settle(80);
+        lines = u_sink.received;
+        u_sink.received.delete();
+        foreach (lines[o]) begin
+          feed_take(lines[o]);
+        end
+        lost = 0;
+        foreach (winners[l]) begin
+          winners[l] = 0;
+        end
+        foreach (feed_packets[key]) begin
+          feed_packet packet;
+          packet = feed_packets[key];
+          if (packet.lane >= 0) begin
+            winners[packet.lane]++;
+            lost += packet.lines[packet.lane].size() - packet.taken;
+          end else begin
+            lost += packet.lines[packet.lead].size();
+          end
+        end
+        stage_state(in_use, dropped, flags);
+        $display("owed_ring_load: %0d owed: %0d packets, %0d message lines sent, %0d stashed, %0d lost", owed, packets,
+                 messages, lines.size(), lost);
+        $display("owed_ring_load: %0d owed: %0d lines dropped while full, line_dropped %0d, %0d staging slots in use at idle",
+                 owed, dropped, flags[0], in_use);
+        $display("FIGURE owed_ring_lost_%0d %0d", owed, lost);
+        if (lost != 0) begin
+          fail($sformatf("owed ring load: %0d error lines owed to ring %0d: %0d of %0d lines of the other queues lost", owed,
+                         queue, lost, messages));
+        end
+        if (dropped != 0 || flags[0]) begin
+          fail($sformatf("owed ring load: %0d error lines owed to ring %0d: %0d lines dropped while full, line_dropped %0d",
+                         owed, queue, dropped, flags[0]));
+        end
+
+        // counters of the feeds
+        for (int l = 0; l < NUM_LANES; l++) begin
+          env.board.counters.lanes[l][LANE_FRAMES].value = int'(frames_sent[l]);
+          env.board.counters.lanes[l][LANE_PASSED].value = winners[l];
+          env.board.counters.lanes[l][LANE_DROPPED].value = int'(frames_sent[l]) - winners[l];
+        end
+        env.board.loose_arbiter = 1'b1;
+        env.board.counters.arbiter[ARBITER_PASSED].value = int'(packets);
+        env.board.counters.arbiter[ARBITER_DUPLICATES].slack = int'(packets);
+        env.board.counters.arbiter[ARBITER_SHADOWED].slack = int'(packets);
+        env.board.counters.filter[FILTER_LOOKUPS].value = int'(messages);
+        env.board.counters.filter[FILTER_HITS].value = int'(messages);
+        env.board.counters.stage[STAGE_STAGED].value = int'(messages);
+        check_counters($sformatf("owed ring load: feeds with %0d owed", owed));
+        reg_read(arbiter_counter_address(ARBITER_DUPLICATES), duplicates);
+        reg_read(arbiter_counter_address(ARBITER_SHADOWED), shadowed);
+        if (duplicates + shadowed != 32'(packets)) begin
+          fail($sformatf("owed ring load: %0d owed: duplicates %0d and shadowed %0d, expected %0d together", owed,
+                         duplicates, shadowed, packets));
+        end
+        env.board.loose_arbiter = 1'b0;
+        reg_write(STAGE_BASE + 16'(UNIT_ERROR), 32'h1);
+        clear_counters();
+      end
+    end
+    if (held != " 0 1 2 3") begin
+      fail($sformatf("owed ring load: staging slots in use at idle after each failed copy:%s, expected 0 1 2 3", held));
+    end
+
+    // the host has read entries 0 to 3, which places the waiting line and leaves room for three
+    group_start();
+    ring_head(queue, 4);
+    settle();
+    arrived = u_sink.received;
+    u_sink.received.delete();
+    foreach (late[l]) begin
+      late[l] = 0;
+    end
+    foreach (arrived[o]) begin
+      logic [511:0] line;
+      int lane;
+      bit owed_line;
+      line = arrived[o].data;
+      lane = int'(line[DESC_LANE_LSB +: 2]);
+      env.board.check_ring(arrived[o]);
+      owed_line = 1'b0;
+      for (int k = 1; k < NUM_LANES; k++) begin
+        if (order[k] == lane && error_line_fits(line, channels[lane], sequence_numbers[lane] - 32'd1, lane, queue)) begin
+          owed_line = 1'b1;
+        end
+      end
+      if (owed_line) begin
+        late[lane]++;
+      end else begin
+        fail($sformatf("owed ring load: line after the head write that no lane owed: %s", describe(line)));
+      end
+    end
+    reg_read(at + 16'(RING_TAIL), tail);
+    stage_state(in_use, dropped, flags);
+    $display("owed_ring_load: after the head write error lines of rx0 to rx3 %p reached ring %0d, tail %0d, %0d staging slots in use",
+             late, queue, tail, in_use);
+    for (int k = 0; k < NUM_LANES; k++) begin
+      if (late[order[k]] != (k == 0 ? 0 : 1)) begin
+        fail($sformatf("owed ring load: %0d error lines of rx%0d after the head write, expected %0d", late[order[k]],
+                       order[k], k == 0 ? 0 : 1));
+      end
+    end
+    if (tail != 32'd3 || in_use != 0) begin
+      fail($sformatf("owed ring load: tail %0d and %0d staging slots in use after the head write, expected 3 and none",
+                     tail, in_use));
+    end
+
+    // ring q as configured, and every flag and counter clear
+    ring_setup(queue, base, size);
+    consume_rings();
+    reg_write(STAGE_BASE + 16'(UNIT_ERROR), 32'h1);
+    clear_flags();
+    clear_counters();
+  endtask
+
+  // a failed packet copy, by lane, channel and sequence
+  typedef struct {
+    int lane;
+    logic [7:0] channel;
+    logic [31:0] sequence_number;
+  } failed_copy_t;
+
+  function automatic bit of_failed_copy(input logic [511:0] line, failed_copy_t failed[$]);
+    foreach (failed[f]) begin
+      if (int'(line[DESC_LANE_LSB +: 2]) == failed[f].lane && line[DESC_CHANNEL_LSB +: 8] == failed[f].channel &&
+          line[DESC_SEQUENCE_LSB +: 32] == failed[f].sequence_number) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Hold the lines that reached the rings to the error line rule and the discard rules of the
+  // interface, with no allowance: every line of a failed copy that reached a ring without the
+  // error bit is followed in that ring by its copy's error line, and the host keeps each
+  // message at most once and no line of a failed copy.
+  task automatic strict_discard(stash_record_t lines[$], failed_copy_t failed[$], input string what);
+    logic [511:0] kept[NUM_QUEUES][$];
+    int copies[logic [47:0]];
+    int unfollowed;
+    int twice;
+    int failed_kept;
+    int kept_count;
+    unfollowed = 0;
+    twice = 0;
+    failed_kept = 0;
+    kept_count = 0;
+    foreach (lines[o]) begin
+      logic [511:0] line;
+      int queue;
+      bit followed;
+      line = lines[o].data;
+      queue = int'(line[DESC_QUEUE_LSB +: 5]);
+      if (queue >= NUM_QUEUES) begin
+        continue;
+      end
+
+      // a failed copy's line without the error bit needs its error line later in its ring
+      if (!is_error_line(line) && !line[DESC_ERROR_BIT] && of_failed_copy(line, failed)) begin
+        followed = 1'b0;
+        for (int later = o + 1; later < lines.size(); later++) begin
+          if (is_error_line(lines[later].data) &&
+              error_line_fits(lines[later].data, line[DESC_CHANNEL_LSB +: 8], line[DESC_SEQUENCE_LSB +: 32],
+                              int'(line[DESC_LANE_LSB +: 2]), queue)) begin
+            followed = 1'b1;
+          end
+        end
+        if (!followed) begin
+          unfollowed++;
+          fail($sformatf("%s: line of a failed copy in ring %0d without its error line after it: %s", what, queue,
+                         describe(line)));
+        end
+      end
+
+      // discard rules
+      if (is_error_line(line)) begin
+        logic [511:0] left[$];
+        foreach (kept[queue][i]) begin
+          logic [511:0] earlier;
+          earlier = kept[queue][i];
+          if (earlier[DESC_LANE_LSB +: 2] != line[DESC_LANE_LSB +: 2] ||
+              earlier[DESC_CHANNEL_LSB +: 8] != line[DESC_CHANNEL_LSB +: 8] ||
+              earlier[DESC_SEQUENCE_LSB +: 32] != line[DESC_SEQUENCE_LSB +: 32]) begin
+            left.push_back(earlier);
+          end
+        end
+        kept[queue] = left;
+      end else if (!line[DESC_ERROR_BIT]) begin
+        kept[queue].push_back(line);
+      end
+    end
+
+    // what the host keeps
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      foreach (kept[q][i]) begin
+        logic [511:0] line;
+        logic [47:0] key;
+        line = kept[q][i];
+        key = {line[DESC_CHANNEL_LSB +: 8], line[DESC_SEQUENCE_LSB +: 32], line[DESC_INDEX_LSB +: 8]};
+        kept_count++;
+        if (of_failed_copy(line, failed)) begin
+          failed_kept++;
+          fail($sformatf("%s: the host keeps a line of a failed copy in ring %0d: %s", what, q, describe(line)));
+        end
+        if (copies.exists(key)) begin
+          copies[key]++;
+          twice++;
+          fail($sformatf("%s: the host keeps a message twice in ring %0d: %s", what, q, describe(line)));
+        end else begin
+          copies[key] = 1;
+        end
+      end
+    end
+    $display("owed_ring_order: %s: the host keeps %0d lines, %0d of them repeats, %0d of failed copies; %0d lines of failed copies without their error line after them",
+             what, kept_count, twice, failed_kept, unfollowed);
+  endtask
+
+  // Ring q (queue 2) has room for 2 lines, filled by clean lines of rx0 and rx3. rx3's next
+  // packet on its channel fails, and its error line E3 waits in entry 2. With stash_ready low,
+  // rx2's two lines for ring r (queue 5) fill the stash output, and rx0 sends packet C0, which
+  // fails with a line for q, then packet C, which fails after lines for r, q and r.
+  // stash_ready rises for exactly two transfers 40 core cycles after C's fourteenth message is
+  // read, so C0's error line is judged behind E3 after C's lines for q were staged. The host
+  // then frees one entry, and 60 core cycles after C's last beat stash_ready stays high. The
+  // host reads the ring, C's other copy on rx1 fills, and the host reads until no line is
+  // left. The lines must keep the error line rule and the discard rules without any allowance.
+  task automatic owed_ring_order();
+    mdi_frame clean;
+    mdi_frame waiting_copy;
+    mdi_frame short_copy;
+    mdi_frame long_copy;
+    mdi_frame fill_copy;
+    failed_copy_t failed[$];
+    failed_copy_t item;
+    logic [33:0] full_base;
+    logic [15:0] at;
+    logic [31:0] tail;
+    logic [31:0] drops;
+    logic [31:0] drops_before;
+    logic [31:0] in_use;
+    logic [31:0] dropped;
+    logic [31:0] flags;
+    logic [31:0] long_sequence;
+    logic [31:0] full_id;
+    logic [31:0] other_id;
+    logic [7:0] long_channel;
+    stash_record_t lines[$];
+    longint start_edge;
+    longint fourteenth_edge;
+    longint last_edge;
+    longint handshakes;
+    longint head_done_edge;
+    int full_queue;
+    int other_queue;
+    int full_size;
+    int fourteenth_beat;
+    int bytes;
+    int long_lines;
+    int long_error_lines;
+    string what;
+    what = "an error line owed behind a waiting one, against a later copy of its lane";
+    $display("owed_ring_order: %s", what);
+    reset_all();
+    configure_block(1024, 32);
+    if (env.miss_ids.size() == 0) begin
+      fail("owed ring order: no instrument ID misses the filter");
+      return;
+    end
+    full_queue = 2;
+    other_queue = 5;
+    at = QUEUE_BASE + 16'(full_queue) * QUEUE_STRIDE;
+    full_base = env.board.rings.base[full_queue];
+    full_size = env.board.rings.size[full_queue];
+    full_id = env.id_for_queue(full_queue);
+    other_id = env.id_for_queue(other_queue);
+    long_channel = env.channel_of(0, 7'h13);
+    long_sequence = env.rng.next32();
+
+    // open C's channel, so that the other copy passes as a fill
+    send_one(env.packet_with_id(0, 7'h13, long_sequence - 32'd1, 1, env.id_for_queue(other_queue + 1)));
+    ring_setup(full_queue, full_base, 3);
+    clear_counters();
+
+    // clean lines of rx0 and rx3 fill ring q
+    group_start();
+    start_edge = mac_edges;
+    void'(env.launch(env.packet_with_id(0, 7'h11, env.rng.next32(), 1, full_id, 12), 0));
+    clean = env.packet_with_id(3, 7'h14, env.rng.next32(), 1, full_id, 12);
+    void'(env.launch(clean, 0));
+    settle();
+    reg_read(at + 16'(RING_TAIL), tail);
+    $display("owed_ring_order: ring %0d of 3 entries, tail %0d after the clean lines of rx0 and rx3", full_queue, tail);
+    if (tail != 32'd2) begin
+      fail($sformatf("owed ring order: RING_TAIL reads %0d after the clean lines, expected 2, a full ring", tail));
+    end
+
+    // rx3's next packet fails, and E3 waits in entry 2
+    waiting_copy = failing_copy(3, 7'h14, clean.sequence_number + 32'd1, 1, full_queue, 8);
+    item.lane = 3;
+    item.channel = env.channel_of(3, 7'h14);
+    item.sequence_number = waiting_copy.sequence_number;
+    failed.push_back(item);
+    void'(env.launch(waiting_copy, int'(mac_edges - start_edge)));
+    settle();
+    reg_read(at + 16'(RING_TAIL), tail);
+    stage_state(in_use, dropped, flags);
+    $display("owed_ring_order: E3 at the full ring: %0d error lines, tail %0d, %0d staging slots in use",
+             error_lines_from(u_sink.received, 0, full_queue, 3, item.channel, waiting_copy.sequence_number), tail,
+             in_use);
+    if (error_lines_from(u_sink.received, 0, full_queue, 3, item.channel, waiting_copy.sequence_number) != 1 ||
+        tail != 32'd2 || in_use != 0) begin
+      fail("owed ring order: E3 did not go to the free entry of the full ring, or a slot stays in use");
+    end
+    lines = u_sink.received;
+    group_finish();
+
+    // rx2's two lines for ring r fill the stash output while stash_ready is low
+    group_start();
+    start_edge = mac_edges;
+    u_sink.ready_mode = 2;
+    wait_core(2);
+    void'(env.launch(env.packet_with_id(2, 7'h15, env.rng.next32(), 2, other_id, 12), 0));
+    while (!u_port2.idle()) begin
+      wait_core(1);
+    end
+    wait_core(60);
+    stage_state(in_use, dropped, flags);
+    $display("owed_ring_order: stash_ready low, stash_valid %0d, %0d staging slots in use", stash_valid, in_use);
+
+    // C0 and C on rx0
+    short_copy = failing_copy(0, 7'h12, env.rng.next32(), 1, full_queue, 8);
+    item.lane = 0;
+    item.channel = env.channel_of(0, 7'h12);
+    item.sequence_number = short_copy.sequence_number;
+    failed.push_back(item);
+    long_copy = env.new_packet(0, 7'h13, long_sequence, 0);
+    for (int m = 0; m < 38; m++) begin
+      long_copy.messages.push_back(env.make_message((m == 6 || m == 7) ? full_id : other_id, 12));
+    end
+    for (int m = 0; m < 8; m++) begin
+      long_copy.messages.push_back(env.make_message(env.pick_miss(), 12));
+    end
+    long_copy.user_error = 1'b1;
+    item.lane = 0;
+    item.channel = long_channel;
+    item.sequence_number = long_sequence;
+    failed.push_back(item);
+    void'(env.launch(short_copy, int'(mac_edges - start_edge)));
+    void'(env.launch(long_copy, 0));
+
+    // the beat that completes C's fourteenth message
+    bytes = ETHERNET_BYTES + IP_BYTES + UDP_BYTES + SESSION_BYTES + (long_copy.vlan ? VLAN_BYTES : 0);
+    for (int m = 0; m < 14; m++) begin
+      bytes += long_copy.messages[m].length;
+    end
+    fourteenth_beat = (bytes - 1) / 8;
+    while (read_edge(long_copy, fourteenth_beat) < 0) begin
+      wait_core(1);
+    end
+    fourteenth_edge = read_edge(long_copy, fourteenth_beat);
+    while (core_edges < fourteenth_edge + 40) begin
+      wait_core(1);
+    end
+
+    // exactly two transfers
+    handshakes = u_sink.handshakes;
+    u_sink.ready_mode = 0;
+    while (u_sink.handshakes < handshakes + 2) begin
+      @(u_sink.handshakes);
+    end
+    u_sink.ready_mode = 2;
+    $display("owed_ring_order: stash_ready high from core edge %0d, C's fourteenth message read at %0d, for the lines %s and %s",
+             fourteenth_edge + 40, fourteenth_edge, describe(u_sink.received[u_sink.received.size() - 2].data),
+             describe(u_sink.received[u_sink.received.size() - 1].data));
+
+    // the host has read entries 0 and 1
+    ring_head(full_queue, 2);
+    head_done_edge = core_edges;
+
+    // stash_ready high 60 core cycles after C's last beat
+    while (read_edge(long_copy, long_copy.beat_count() - 1) < 0) begin
+      wait_core(1);
+    end
+    last_edge = read_edge(long_copy, long_copy.beat_count() - 1);
+    if (head_done_edge > last_edge + 60) begin
+      fail($sformatf("owed ring order: the head write ended at core edge %0d, after the time for stash_ready, %0d",
+                     head_done_edge, last_edge + 60));
+    end
+    while (core_edges < last_edge + 60) begin
+      wait_core(1);
+    end
+    if (u_sink.handshakes != handshakes + 2) begin
+      fail($sformatf("owed ring order: %0d transfers while stash_ready was to be raised for two",
+                     u_sink.handshakes - handshakes));
+    end
+    u_sink.ready_mode = 0;
+    settle();
+    reg_read(at + 16'(RING_TAIL), tail);
+    reg_read(at + 16'(RING_DROPS), drops);
+    stage_state(in_use, dropped, flags);
+    long_lines = 0;
+    long_error_lines = error_lines_from(u_sink.received, 0, full_queue, 0, long_channel, long_sequence);
+    foreach (u_sink.received[o]) begin
+      logic [511:0] line;
+      line = u_sink.received[o].data;
+      if (!is_error_line(line) && int'(line[DESC_QUEUE_LSB +: 5]) == full_queue && line[DESC_LANE_LSB +: 2] == 2'd0 &&
+          line[DESC_CHANNEL_LSB +: 8] == long_channel && line[DESC_SEQUENCE_LSB +: 32] == long_sequence) begin
+        long_lines++;
+      end
+    end
+    $display("owed_ring_order: stash_ready high: %0d lines of C and %0d of its error lines in ring %0d, tail %0d, RING_DROPS %0d, %0d staging slots in use",
+             long_lines, long_error_lines, full_queue, tail, drops, in_use);
+
+    // the host reads ring q, and C's other copy fills
+    ring_head(full_queue, int'(tail[15:0]));
+    settle();
+    reg_read(at + 16'(RING_DROPS), drops_before);
+    fill_copy = env.copy_packet(long_copy, 1);
+    fill_copy.user_error = 1'b0;
+    void'(env.launch(fill_copy, int'(mac_edges - start_edge)));
+    settle();
+    reg_read(at + 16'(RING_DROPS), drops);
+    $display("owed_ring_order: C's other copy lost %0d lines to ring %0d", drops - drops_before, full_queue);
+
+    // The model judges a ring drop by the ring as the group ends, so the group ends with ring
+    // q full. The host then reads until no line is left, and a line that arrives must be an
+    // error line of a failed copy for ring q.
+    foreach (u_sink.received[o]) begin
+      lines.push_back(u_sink.received[o]);
+    end
+    group_finish();
+    group_start();
+    for (int round = 0; round < 4; round++) begin
+      stash_record_t arrived[$];
+      reg_read(at + 16'(RING_TAIL), tail);
+      ring_head(full_queue, int'(tail[15:0]));
+      settle();
+      arrived = u_sink.received;
+      u_sink.received.delete();
+      foreach (arrived[o]) begin
+        logic [511:0] line;
+        line = arrived[o].data;
+        env.board.check_ring(arrived[o]);
+        lines.push_back(arrived[o]);
+        if (!is_error_line(line) || int'(line[DESC_QUEUE_LSB +: 5]) != full_queue || !of_failed_copy(line, failed)) begin
+          fail($sformatf("owed ring order: line after the host read ring %0d: %s", full_queue, describe(line)));
+        end
+      end
+      stage_state(in_use, dropped, flags);
+      $display("owed_ring_order: host read %0d: %0d lines arrived, %0d staging slots in use", round + 1, arrived.size(),
+               in_use);
+      if (arrived.size() == 0 && in_use == 0) begin
+        break;
+      end
+    end
+    reg_read(at + 16'(RING_DROPS), drops);
+    stage_state(in_use, dropped, flags);
+    $display("owed_ring_order: %0d lines in the case, RING_DROPS of ring %0d %0d, %0d staging slots in use at the end",
+             lines.size(), full_queue, drops, in_use);
+    if (in_use != 0) begin
+      fail($sformatf("owed ring order: %0d staging slots in use after the host read every line", in_use));
+    end
+
+    // list ring q, then the rules without allowance
+    foreach (lines[o]) begin
+      if (int'(lines[o].data[DESC_QUEUE_LSB +: 5]) == full_queue) begin
+        $display("owed_ring_order: ring %0d entry %0d: %s", full_queue, lines[o].address - full_base,
+                 describe(lines[o].data));
+      end
+    end
+    strict_discard(lines, failed, "owed ring order");
+    check_counters(what);
+    ring_setup(full_queue, full_base, full_size);
     clear_counters();
   endtask
 
