@@ -862,8 +862,9 @@ ba9120ea61ff. What the chip and its software see:
        ring's base or size, or a control write that disables it, ends the wait without
        placing the line; a control write that keeps it enabled does not. A later one
        for that ring is dropped and counted in ``RING_DROPS`` when its lane has placed no
-       message line there since, and otherwise keeps its slot and is tried again after
-       the staging buffer's other lines. "Lines dropped while full" never counts them
+       message line there since, and otherwise keeps its slot and is held, taking no
+       injector decision until the wait ends. The held lines then go ahead of every other
+       line for that ring. "Lines dropped while full" never counts them
    * - a register write taken just before ``core_rst_n`` and ``cfg_rst_n`` fall together
      - never applied, so every register holds its reset value and every channel entry
        the sweep's

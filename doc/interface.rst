@@ -552,8 +552,9 @@ The stash port is a valid/ready interface. A line is transferred on a ``core_clk
 edge at which ``stash_valid`` and ``stash_ready`` are both high. Once ``stash_valid``
 is high, it stays high, and ``stash_addr``, ``stash_data`` and the parity outputs hold,
 until the transfer. ``stash_addr`` is a line address (byte address divided by 64).
-Lines leave in the order in which they were staged, except error lines that were sent
-back behind an error line that waits for their ring (see `Frame errors`_). When ``stash_ready`` is held low, the staging buffer fills
+Lines leave in the order in which they were staged, except error lines that were held
+behind an error line that waits for their ring (see `Frame errors`_). When
+``stash_ready`` is held low, the staging buffer fills
 and then drops new message lines (counted on their queue). Error lines are not dropped
 there (see `Frame errors`_).
 
@@ -698,19 +699,24 @@ places it: ``RING_TAIL`` advances by one, and the error line is the newest line 
 ring, ahead of every later line for it. While the line waits, the ring counts as full for
 every other line. A write of the ring's base or size, or a write of ``RING_CONTROL`` that
 disables the ring or stores its parity inverted, ends the wait without placing the line.
-A write of ``RING_CONTROL`` that keeps the ring enabled leaves the line waiting.
+The line has then been counted as stashed, and ``RING_DROPS`` does not count it. A write of
+``RING_CONTROL`` that keeps the ring enabled leaves the line waiting.
 
-A later error line for a ring that waits is dropped and counted in ``RING_DROPS`` when
-its lane has placed no message line in the ring since the ring took or judged that lane's
-last error line for it, because its copy then has no line there. Otherwise, which needs lines of two
-lanes' failed copies in the ring when it filled, the error line keeps its staging slot,
-goes behind every line staged so far and is tried again each time it comes round, and it
-is placed once you have made room. While the ring stays full, each such line takes one
-injector decision each time round, at most one for each other lane. Lines staged after it,
-later lines of its own lane and the other feed's copy included, can then reach the ring
-first, and the error lines of one packet can reach their rings out of queue order. An
-error line is also dropped and counted in ``RING_DROPS`` when its ring is disabled, has
-size 0 or fails its parity check.
+A later error line for a ring that waits, or that holds error lines as below, is never
+written to the free entry. It is dropped and counted in ``RING_DROPS`` when its lane has
+placed no message line in the ring since the injector last sent, wrote to the free entry,
+held or dropped an error line of that lane for it in this way, because its copy then has
+no line there. An error line dropped because its ring is disabled, has size 0 or fails its
+parity check does not count here. Otherwise the error line keeps its staging slot and is
+held, at most one for each lane and ring and none from the waiting line's lane, and it
+takes no injector decision while the ring waits, however long you leave it full. When the
+wait ends, the held lines go ahead of every other line. Each is placed while the ring has
+room, and the first that finds it full is written to the free entry and waits as above. A
+ring that holds lines counts as full for every other message line until it has taken them,
+so no line staged after a held error line reaches that ring before it. The error lines of
+one packet can still reach their rings out of queue order. An error line is also dropped
+and counted in ``RING_DROPS`` when its ring is disabled, has size 0 or fails its parity
+check.
 
 Discard every line whose descriptor has the error bit. When an error line arrives in a
 ring, also discard the lines of that ring with the same lane, channel and sequence that
@@ -722,9 +728,7 @@ ring by the copy's error line, as long as the ring stays enabled, keeps its base
 and passes its parity check until then, and no core reset comes between. With these rules
 you then keep each message at most once and no line of a failed copy. If you disable a
 ring, write its base or size, or see the injector's error flag while lines reach it, the
-lines that it held can include lines of a failed copy without their error line. The rules also assume that a
-lane does not pass the same sequence of a channel twice: an error line that was sent back
-can follow a later copy from its own lane, whose lines in that ring it then discards.
+lines that it held can include lines of a failed copy without their error line.
 
 Where no other copy comes (it was lost, or it was dropped as shadowed while the failed
 copy was still open), the sequence stays missing in the window and the gap flag is set,
@@ -1285,16 +1289,27 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
        order is free within the cycles of the write.
    * - A ring's tail update against the next line's ring-full check
      - Lines are decided one at a time, so the next check sees the new tail.
-   * - A ``RING_HEAD`` write against a ring-full check in the same cycle
+   * - A ``RING_HEAD`` write against a ring-full check in the cycle in which the write is
+       on the register bus
      - The check sees the old head, so the line can be dropped as full. An error line
        is written to the free entry instead, and the write places it (see
        `Frame errors`_).
+   * - A write that ends a wait against an error line that the injector has taken for
+       that ring but not yet judged
+     - The error line is held or dropped as if the ring still waited (see
+       `Frame errors`_), and the line that the injector takes next for the ring is
+       treated in the same way: a message line is dropped as full, and an error line is
+       held or dropped. A run of error lines for the ring carries this on to the line
+       after the run. Each such line takes one decision.
    * - A write of ``RING_BASE_LOW``, ``RING_BASE_HIGH``, ``RING_CONTROL`` or ``RING_SIZE``
        against an error line that waits for that ring
      - The wait ends and the line is not placed, unless the write is of ``RING_CONTROL``
-       and keeps the ring enabled with its parity, which leaves the line waiting. An error
-       line that was sent back is checked again after the write, so it is dropped if the
-       ring is then disabled or of size 0.
+       and keeps the ring enabled with its parity, which leaves the line waiting. Error
+       lines held behind it are decided once the wait has ended, so they are dropped if
+       the ring is then disabled or of size 0.
+   * - Held error lines against the oldest staged line at the injector
+     - A held line whose ring no longer waits goes first. Of several, the lowest queue
+       goes first, and within a queue the line held last.
    * - Lanes with a lookup for the filter in the same cycle
      - The filter takes one lookup every second cycle at most. It alternates between the
        pairs and passes over any that has no lookup. Within a pair, the lookup of the lane

@@ -322,22 +322,33 @@ waiting by a check that missed the write. A write of the ring's base or size, or
 its control that disables it or stores its parity inverted, ends the wait without placing
 the line; a control write that keeps the ring enabled leaves it waiting.
 
-While a ring waits, it counts as full, and a further error line for it is read from its
-slot only to learn its lane, which the line gives in the even cycle after the read. The
-injector notes for each lane and queue whether a message line was placed since that
-lane's last error line for the queue was read. A lane sends its error lines after every
-line of its packet that left it without the error bit, and the injector decides lines in
-order, so a copy whose lane placed nothing since has no line in the ring. Such an error
-line is dropped and its slot freed in that even cycle. Otherwise it is written back at the
-end of the in-order list in that even cycle, marked as needed and keeping its slot, since
-the list's write port takes stores only in odd cycles. It comes round and takes one
-decision each time until its ring has room, at most one for each lane but the waiting
-line's. A line that is sent
-is read from the staging macros in the next odd cycle and reaches the stash output
-registers at the following edge. One line is decided at a time, so the next line's full
-check sees the new tail. The injector decides only while at most one line is held between
-the read and the port, so the two-entry skid buffer in front of ``stash_ready`` never
-overflows.
+While a ring waits, it counts as full. A further error line for it is not sent to the free
+entry but read from its slot only to learn its lane, which the line gives in the even
+cycle after the read. The injector notes for each lane and queue whether a message line
+was placed since it first read that lane's last error line for the queue. A lane sends its
+error lines after every line of its packet that left it without the error bit, and the
+injector decides message lines in order, so a copy whose lane placed nothing since has no
+line in the ring. Such an error line is dropped and its slot freed in that even cycle.
+Otherwise the line is held. It keeps its slot, which the injector stores in one of three
+registers for the queue, and it takes no further decision while the ring waits. A ring
+that holds lines is treated as one that waits, for every line from the in-order list: a
+message line for it is dropped as full, and an error line for it is read and held or
+dropped in the same way. Its held lines therefore stay ahead of every later line for it.
+The same holds for the line decided while an error line for the ring is judged, since that
+error line can be held. A lane therefore holds at most one line for a queue, since its
+note is clear until the ring has taken every held line, and no lane holds one for a ring
+behind its own waiting line, which leaves at most three held lines for a ring. Once the
+ring no longer waits, the injector offers its held lines back one at a time, lowest queue
+first and the newest first within a queue, ahead of the in-order list, and decides each
+like an error line of its own, so one that finds the ring waiting again is held again. It
+passes over a ring that an error line has just been sent to wait for. A held line offered
+back leaves the note alone, because it is decided out of its lane's order.
+
+A line that is sent is read from the staging macros in the next odd cycle and reaches the
+stash output registers at the following edge. One line is decided at a time, so the next
+line's full check sees the new tail. The injector decides only while at most one line is
+held between the read and the port, so the two-entry skid buffer in front of
+``stash_ready`` never overflows.
 
 Throughput
 ----------
@@ -348,10 +359,14 @@ the wire were message bytes, each unique feed would bring 260.4 million messages
 second, and the two unique feeds 520.8 million. The filter and the injector each take one
 message every two core cycles, which is 531.25 million a second, 2% above the feeds.
 Headers only lower the message rate, so the bound holds for every packet. An error line
-that waits for a full ring takes no injector decision and no staging slot, so a ring that
-its host has stopped reading costs the other queues nothing. The exception is an error
-line sent back behind a waiting one (see `Staging buffer and injector`_), which needs the
-failed copies of two lanes in one ring as it fills. Two such lines use up the 2%.
+that waits for a full ring takes no injector decision and no staging slot, and one held
+behind it keeps its slot but takes no decision until the wait ends. A ring that its host
+has stopped reading therefore takes no decision from the other queues, however many error
+lines are owed to it and for however long, and its held lines keep at most three staging
+slots (one for each lane but the waiting line's). With every ring stopped that is 24 of
+the 64 slots, or 48 in the 16-queue derivative, which leaves 40 or 16 for the other
+queues. Above 16 queues this was not measured, and at 22 queues and more the held lines of
+stopped rings can take every slot.
 
 The lanes meet at two points, the filter's lookups and the staging buffer's writes, and
 both serve them pair first. Each point alternates between the two pairs and passes over a

@@ -15,10 +15,11 @@ module line_injector
   input  logic staged_error,
   input  logic staged_needed,
 
-  // error lines sent back to the staging order
-  output logic requeue_valid,
-  output logic [SLOT_BITS-1:0] requeue_slot,
-  output logic [QUEUE_BITS-1:0] requeue_queue,
+  // error lines held for a waiting ring, offered ahead of the staged lines
+  output logic drain_valid,
+  input  logic drain_taken,
+  output logic [SLOT_BITS-1:0] drain_slot,
+  output logic [QUEUE_BITS-1:0] drain_queue,
 
   // slot read
   output logic read_valid,
@@ -65,6 +66,7 @@ module line_injector
   logic lookup_enable;
   logic [1:0] lookup_parity;
   logic lookup_waiting;
+  logic [NUM_QUEUES-1:0] ring_waiting;
   logic [SLOT_BITS-1:0] decided_slot;
   logic [QUEUE_BITS-1:0] decided_queue;
   logic [RING_INDEX_BITS-1:0] advance_tail;
@@ -85,10 +87,15 @@ module line_injector
   assign decide = staged_valid && staged_ready;
 
   // check the ring of the line at the head
+  localparam int INDEX_BITS = $clog2(NUM_QUEUES);
+
   logic queue_valid;
+  logic [INDEX_BITS-1:0] staged_index;
+  logic [NUM_QUEUES-1:0] owed;
   logic [RING_INDEX_BITS-1:0] tail_step;
   logic [RING_INDEX_BITS-1:0] tail_next;
   logic ring_full;
+  logic ring_blocked;
   logic parity_error;
   logic ring_usable;
   logic send;
@@ -96,19 +103,28 @@ module line_injector
   logic probe;
 
   assign queue_valid = int'(staged_queue) < NUM_QUEUES;
+  assign staged_index = staged_queue[INDEX_BITS-1:0];
   assign tail_step = lookup_tail + 1'b1;
   assign tail_next = tail_step == lookup_size ? '0 : tail_step;
   assign ring_full = tail_next == lookup_head;
   assign parity_error = parity64(64'({lookup_size, lookup_base})) != lookup_parity;
   assign ring_usable = queue_valid && !parity_error && lookup_enable && lookup_size != '0;
-  assign send = ring_usable && !ring_full && !lookup_waiting;
+
+  // A ring that waits, or that holds error lines, counts as full for every
+  // staged line. So does a ring whose error line is judged in this cycle,
+  // since the line can be held at its end. A held line offered back sees
+  // only the wait.
+  logic judging;
+
+  assign ring_blocked = lookup_waiting || ((owed[staged_index] || judging) && !staged_needed);
+  assign send = ring_usable && !ring_full && !ring_blocked;
 
   // An error line that finds its ring full goes at once to the entry at
   // the tail, which a full ring leaves free, and waits there for the host's
-  // next head write. Behind it the ring counts as full, and a further error
-  // line is read only to learn its lane.
-  assign spare = staged_error && ring_usable && ring_full && !lookup_waiting;
-  assign probe = staged_error && ring_usable && lookup_waiting;
+  // next head write. Behind it a further error line is read only to learn
+  // its lane.
+  assign spare = staged_error && ring_usable && ring_full && !ring_blocked;
+  assign probe = staged_error && ring_usable && ring_blocked;
 
   // register the decision
   logic invalid_drop;
@@ -149,6 +165,8 @@ module line_injector
     end
   end
 
+  assign judging = read_data_valid && decided_probe && decided_queue == staged_queue;
+
   logic decision_free;
 
   always_ff @(posedge clock) begin
@@ -161,30 +179,29 @@ module line_injector
 
   assign read_slot = decided_slot;
 
-  // Note per lane and queue a message line placed since that lane's last
-  // error line for the queue. An error line behind a waiting one is needed
-  // only then, since its copy's lines came before it from its lane. It is
-  // judged as it is read, and goes back to the end of the staging order,
-  // else it is dropped.
-  localparam int INDEX_BITS = $clog2(NUM_QUEUES);
-
+  // Note per lane and queue a message line placed since the first read of
+  // that lane's last error line for the queue. An error line read behind a
+  // waiting one is needed only then, since its copy's lines came before it
+  // from its lane. A needed line keeps its slot and is held, else it is
+  // dropped. A held line offered back is needed by then, and its reads
+  // leave the note alone, because they come out of the lane's order.
   logic [NUM_LANES-1:0][NUM_QUEUES-1:0] placed;
   logic [1:0] read_lane;
   logic [INDEX_BITS-1:0] read_queue;
   logic read_needed;
-  logic probe_requeue;
+  logic probe_hold;
   logic probe_drop;
 
   assign read_lane = read_data[DESC_LANE_LSB +: 2];
   assign read_queue = decided_queue[INDEX_BITS-1:0];
   assign read_needed = decided_needed || placed[read_lane][read_queue];
-  assign probe_requeue = read_data_valid && decided_probe && read_needed;
+  assign probe_hold = read_data_valid && decided_probe && read_needed;
   assign probe_drop = read_data_valid && decided_probe && !read_needed;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       placed <= '0;
-    end else if (read_data_valid) begin
+    end else if (read_data_valid && !decided_needed) begin
       placed[read_lane][read_queue] <= !decided_error;
     end
   end
@@ -193,10 +210,72 @@ module line_injector
   assign free_valid = decision_free || probe_drop;
   assign free_slot = decided_slot;
 
-  // send needed error lines back in the even cycle, when no line is stored
-  assign requeue_valid = probe_requeue;
-  assign requeue_slot = decided_slot;
-  assign requeue_queue = decided_queue;
+  // Hold needed error lines, up to three for each queue, the most for a
+  // ring behind a waiting line of the fourth lane. A line offered back and
+  // one held in the same cycle share the entry at the top.
+  localparam int HOLD_DEPTH = NUM_LANES - 1;
+
+  logic [NUM_QUEUES-1:0][1:0] held_count;
+  logic [SLOT_BITS-1:0] held_slot [NUM_QUEUES][HOLD_DEPTH];
+  logic [INDEX_BITS-1:0] drain_index;
+  logic drain_same;
+  logic [1:0] hold_entry;
+
+  assign drain_same = drain_taken && drain_index == read_queue;
+  assign hold_entry = held_count[read_queue] - 2'(drain_same);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      held_count <= '0;
+    end else begin
+      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+        held_count[queue] <= held_count[queue] + 2'(probe_hold && read_queue == INDEX_BITS'(queue))
+                             - 2'(drain_taken && drain_index == INDEX_BITS'(queue));
+      end
+    end
+  end
+
+  for (genvar queue = 0; queue < NUM_QUEUES; queue++) begin : g_held
+    assign owed[queue] = held_count[queue] != '0;
+
+    for (genvar entry = 0; entry < HOLD_DEPTH; entry++) begin : g_entry
+      logic entry_clock;
+      logic [SLOT_BITS-1:0] entry_slot;
+
+      clock_gate u_gate (
+        .clock(clock),
+        .enable(probe_hold && read_queue == INDEX_BITS'(queue) && hold_entry == 2'(entry)),
+        .test_enable(scan_en),
+        .gated_clock(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_slot <= decided_slot;
+      end
+
+      assign held_slot[queue][entry] = entry_slot;
+    end
+  end
+
+  // Offer back the newest held line of the lowest queue whose ring no
+  // longer waits. A ring that an error line has just been sent to wait for
+  // is passed over, since its line would only be held again.
+  logic drain_found;
+
+  always_comb begin
+    drain_found = 1'b0;
+    drain_index = '0;
+    for (int queue = NUM_QUEUES - 1; queue >= 0; queue--) begin
+      if (owed[queue] && !ring_waiting[queue] && !(spare_decided && read_queue == INDEX_BITS'(queue))) begin
+        drain_found = 1'b1;
+        drain_index = INDEX_BITS'(queue);
+      end
+    end
+  end
+
+  assign drain_valid = drain_found;
+  assign drain_queue = QUEUE_BITS'(drain_index);
+  assign drain_slot = held_slot[drain_index][held_count[drain_index] - 2'd1];
 
   // add the line address in the cycle after the decision
   logic [LINE_ADDRESS_BITS-1:0] send_base;
@@ -234,6 +313,7 @@ module line_injector
     .lookup_enable(lookup_enable),
     .lookup_parity(lookup_parity),
     .lookup_waiting(lookup_waiting),
+    .waiting(ring_waiting),
     .wait_set(spare_decided),
     .wait_queue(decided_queue),
     .advance_valid(send_decided),
@@ -315,10 +395,12 @@ module line_injector
     endcase
   end
 
-  // reads are taken in the cycle they are offered
+  // reads are taken in the cycle they are offered, and a queue holds
+  // three lines at most
   always_ff @(posedge clock) begin
     if (reset_n) begin
       assert (!read_valid || read_ready);
+      assert (!probe_hold || held_count[read_queue] < 2'(HOLD_DEPTH) || drain_same);
     end
   end
 

@@ -266,9 +266,10 @@ module loggia_mdi
   logic [QUEUE_BITS-1:0] staged_queue;
   logic staged_error;
   logic staged_needed;
-  logic requeue_valid;
-  logic [SLOT_BITS-1:0] requeue_slot;
-  logic [QUEUE_BITS-1:0] requeue_queue;
+  logic drain_valid;
+  logic drain_taken;
+  logic [SLOT_BITS-1:0] drain_slot;
+  logic [QUEUE_BITS-1:0] drain_queue;
   logic read_valid;
   logic read_ready;
   logic [SLOT_BITS-1:0] read_slot;
@@ -537,9 +538,10 @@ module loggia_mdi
     .staged_queue(staged_queue),
     .staged_error(staged_error),
     .staged_needed(staged_needed),
-    .requeue_valid(requeue_valid),
-    .requeue_slot(requeue_slot),
-    .requeue_queue(requeue_queue),
+    .drain_valid(drain_valid),
+    .drain_taken(drain_taken),
+    .drain_slot(drain_slot),
+    .drain_queue(drain_queue),
     .read_valid(read_valid),
     .read_ready(read_ready),
     .read_slot(read_slot),
@@ -568,9 +570,10 @@ module loggia_mdi
     .staged_queue(staged_queue),
     .staged_error(staged_error),
     .staged_needed(staged_needed),
-    .requeue_valid(requeue_valid),
-    .requeue_slot(requeue_slot),
-    .requeue_queue(requeue_queue),
+    .drain_valid(drain_valid),
+    .drain_taken(drain_taken),
+    .drain_slot(drain_slot),
+    .drain_queue(drain_queue),
     .read_valid(read_valid),
     .read_ready(read_ready),
     .read_slot(read_slot),

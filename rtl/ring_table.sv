@@ -16,6 +16,9 @@ module ring_table
   output logic [1:0] lookup_parity,
   output logic lookup_waiting,
 
+  // rings that wait for a head write
+  output logic [NUM_QUEUES-1:0] waiting,
+
   // an error line written to the free entry of a full ring
   input  logic wait_set,
   input  logic [QUEUE_BITS-1:0] wait_queue,
@@ -211,6 +214,8 @@ module ring_table
       lookup_head = bus_data[RING_INDEX_BITS-1:0];
     end
   end
+
+  assign waiting = ring_waiting;
 
   // read the registers
   always_comb begin

@@ -23,10 +23,11 @@ module stage_buffer
   output logic staged_error,
   output logic staged_needed,
 
-  // error lines sent back behind the staged lines, in even cycles
-  input  logic requeue_valid,
-  input  logic [SLOT_BITS-1:0] requeue_slot,
-  input  logic [QUEUE_BITS-1:0] requeue_queue,
+  // held error lines offered ahead of the staged lines
+  input  logic drain_valid,
+  output logic drain_taken,
+  input  logic [SLOT_BITS-1:0] drain_slot,
+  input  logic [QUEUE_BITS-1:0] drain_queue,
 
   // slot read
   input  logic read_valid,
@@ -303,16 +304,15 @@ module stage_buffer
 
   // Keep a queue in an order entry as an invalid bit and an index, which
   // leaves room for the error flag. The injector only counts a line with
-  // an invalid queue, so such a line leaves the head as queue 31. An error
-  // line always has a valid queue, and in its entry the invalid bit marks
-  // one that was sent back as needed.
+  // an invalid queue, so such a line leaves the head as queue 31.
   logic [NUM_LANES-1:0][INDEX_BITS:0] line_entry_queue;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_entry_queue
     assign line_entry_queue[lane] = {int'(line_queue[lane]) >= NUM_QUEUES, line_queue[lane][INDEX_BITS-1:0]};
   end
 
-  // keep staged lines in order: a head register before a ring
+  // Keep staged lines in order: a head register before a ring. A held
+  // error line offered back takes the head ahead of them.
   logic [ORDER_BITS-1:0] order_entry [STAGE_SLOTS];
   logic [SLOT_BITS-1:0] head_slot;
   logic [INDEX_BITS:0] head_queue;
@@ -321,14 +321,17 @@ module stage_buffer
   logic [SLOT_BITS-1:0] order_read_pointer;
   logic [SLOT_BITS:0] order_count;
   logic head_open;
+  logic head_from_drain;
   logic head_from_ring;
   logic head_from_store;
   logic ring_push;
 
   assign head_open = !staged_valid || staged_ready;
-  assign head_from_ring = head_open && order_count != '0;
-  assign head_from_store = head_open && order_count == '0 && store;
-  assign ring_push = (store && !head_from_store) || requeue_valid;
+  assign head_from_drain = head_open && drain_valid;
+  assign head_from_ring = head_open && !drain_valid && order_count != '0;
+  assign head_from_store = head_open && !drain_valid && order_count == '0 && store;
+  assign ring_push = store && !head_from_store;
+  assign drain_taken = head_from_drain;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -338,7 +341,7 @@ module stage_buffer
       order_count <= '0;
     end else begin
       if (head_open) begin
-        staged_valid <= head_from_ring || head_from_store;
+        staged_valid <= head_from_drain || head_from_ring || head_from_store;
       end
       if (ring_push) begin
         order_write_pointer <= order_write_pointer + 1'b1;
@@ -355,14 +358,19 @@ module stage_buffer
   always_ff @(posedge clock) begin
     if (head_from_ring) begin
       staged_slot <= head_slot;
-      staged_queue <= head_queue[INDEX_BITS] && !head_error ? '1 : QUEUE_BITS'(head_queue[INDEX_BITS-1:0]);
+      staged_queue <= head_queue[INDEX_BITS] ? '1 : QUEUE_BITS'(head_queue[INDEX_BITS-1:0]);
       staged_error <= head_error;
-      staged_needed <= head_queue[INDEX_BITS] && head_error;
+      staged_needed <= 1'b0;
     end else if (head_from_store) begin
       staged_slot <= candidate_slot;
       staged_queue <= line_queue[pick_lane];
       staged_error <= line_error[pick_lane];
       staged_needed <= 1'b0;
+    end else if (head_from_drain) begin
+      staged_slot <= drain_slot;
+      staged_queue <= drain_queue;
+      staged_error <= 1'b1;
+      staged_needed <= 1'b1;
     end
   end
 
@@ -378,11 +386,7 @@ module stage_buffer
     );
 
     always_ff @(posedge entry_clock) begin
-      if (requeue_valid) begin
-        entry_word <= {requeue_slot, 1'b1, requeue_queue[INDEX_BITS-1:0], 1'b1};
-      end else begin
-        entry_word <= {candidate_slot, line_entry_queue[pick_lane], line_error[pick_lane]};
-      end
+      entry_word <= {candidate_slot, line_entry_queue[pick_lane], line_error[pick_lane]};
     end
 
     assign order_entry[entry] = entry_word;
@@ -459,7 +463,6 @@ module stage_buffer
       assert ((grant & ~line_valid) == '0);
       assert (!free_valid || !slot_free[free_slot]);
       assert (slots_in_use <= (SLOT_BITS + 1)'(STAGE_SLOTS));
-      assert (!requeue_valid || !phase_odd);
       assert (!drop || line_error[pick_lane] == 1'b0);
       assert (!store || !line_error[pick_lane] || int'(line_queue[pick_lane]) < NUM_QUEUES);
       assert (some_free == (slot_free != '0));

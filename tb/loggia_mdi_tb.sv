@@ -2474,7 +2474,7 @@ module loggia_mdi_tb;
     // a ring's base, size or control written while an error line waits for it
     run_waiting_ring_write();
 
-    // at most one error line going round for each other lane
+    // at most one error line held for each other lane
     round_bound();
 
     // error lines owed to a full ring at the rated load, and behind a waiting one
@@ -3241,7 +3241,7 @@ module loggia_mdi_tb;
   // after it, so its line finds the ring full. The host then makes room, and the copies B on
   // rx1 and rx3 fill. The model judges a ring drop by the ring as the group ends, so Y's
   // dropped line needs a group of its own that ends with the ring full, and an error line that
-  // went round needs the group of its copy.
+  // was held needs the group of its copy.
   task automatic full_ring_two_lanes(input bit both_placed, input int y_misses, input int first_lane,
                                      input string what);
     mdi_frame x;
@@ -3343,7 +3343,7 @@ module loggia_mdi_tb;
 
     // The first error line finds ring q full and waits in its free entry. With both_placed the
     // other lane has placed a message line in q and has sent no error line for q before, so its
-    // error line keeps its slot and goes round: one slot in use, and no drop. Otherwise lane 2
+    // error line keeps its slot and is held: one slot in use, and no drop. Otherwise lane 2
     // has placed no line in q, so its error line is dropped and counted with its message line:
     // no slot in use, and RING_DROPS up by 2.
     expected_in_use = both_placed ? 1 : 0;
@@ -3362,7 +3362,7 @@ module loggia_mdi_tb;
                      drops, expected_drops));
     end
 
-    // the host makes room, and the error line that went round must follow
+    // the host makes room, and the error line that was held must follow
     if (!both_placed) begin
       group_finish();
       taken = lines;
@@ -3658,12 +3658,12 @@ module loggia_mdi_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // error lines that go round for a ring that another lane's error line waits for
+  // error lines held for a ring that another lane's error line waits for
 
   // Ring q has room for 4 lines, and a clean packet on each lane fills it with one line each.
   // Copy A of a packet with one line for q then fails on rx0, and its error line waits in the
   // free entry. Failed copies on rx1 to rx3 follow, and each lane has placed a message line in
-  // q since its last error line for it, so each error line goes round: one for each other
+  // q since its last error line for it, so each error line is held: one for each other
   // lane. A second failed copy on every lane owes q an error line too, but no lane has placed
   // a message line there since, so each is dropped, and the three slots at idle must stay
   // three. The host's head write then places the waiting line and makes room for the three.
@@ -3682,7 +3682,7 @@ module loggia_mdi_tb;
     int late_first[NUM_LANES];
     int late_second[NUM_LANES];
     string what;
-    what = "one error line going round for each other lane";
+    what = "one error line held for each other lane";
     $display("round_bound: %s", what);
     reset_all();
     configure_block(1024, 32);
@@ -3711,7 +3711,7 @@ module loggia_mdi_tb;
     end
     clear_counters();
 
-    // rx0's error line waits, then those of rx1 to rx3 go round
+    // rx0's error line waits, then those of rx1 to rx3 are held
     group_start();
     start_edge = mac_edges;
     void'(env.launch(first[0], 0));
@@ -3733,7 +3733,7 @@ module loggia_mdi_tb;
                      NUM_LANES - 1));
     end
 
-    // the second failed copies add no line going round
+    // the second failed copies add no held line
     for (int l = 0; l < NUM_LANES; l++) begin
       void'(env.launch(second[l], int'(mac_edges - start_edge)));
     end
@@ -3742,7 +3742,7 @@ module loggia_mdi_tb;
     reg_read(at + 16'(RING_DROPS), drops);
     $display("round_bound: after the second failed copies %0d staging slots in use at idle, RING_DROPS %0d", in_use, drops);
     if (in_use != 32'(NUM_LANES - 1)) begin
-      fail($sformatf("round bound: %0d error lines go round for ring %0d at idle, expected at most one for each lane but rx0, %0d",
+      fail($sformatf("round bound: %0d error lines held for ring %0d at idle, expected at most one for each lane but rx0, %0d",
                      in_use, queue, NUM_LANES - 1));
     end
     if (drops != 32'(3 * NUM_LANES)) begin
