@@ -918,3 +918,82 @@ project's sources and records. The layout record is
        and the outline comes from its placement.
      - the sizing record's correction; the derivative's first synthesis (f5a53f0)
      - fixed
+
+
+Error lines held behind a waiting one
+-------------------------------------
+
+These rows come from two reviews of the changed rule for error lines owed to a ring whose
+free entry already holds a waiting error line (held in registers instead of sent round
+the in-order list). Each reader had only the requirements, the specification and the
+interface. The run record is ``runs/2026-12-28-held-error-lines.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 27 23 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+     - status
+   * - H1
+     - A ring holds lines, no longer waits and is full. The next error line for it finds
+       the ring full, so by the rule for a full ring it is written to the free entry and
+       waits. The ring was not full in the placing sense, so the next head write sets the
+       tail to the head before it and skips entries.
+     - major
+     - The plan now says that a ring with held lines is treated as one that waits for
+       every line from the in-order list: an error line for it is read and held or
+       dropped, never written to the free entry. The RTL did so from the start.
+     - no case lands an error line between the end of a wait and the offer of the held
+       lines
+     - fixed in the plan, not tested
+   * - H2
+     - An error line for a waiting ring is taken, the host's head write ends the wait in
+       the next cycle, and the line taken next for that ring is still treated as for a
+       waiting ring, so a message line is dropped as full although the ring has room. A
+       run of error lines carries this on.
+     - minor
+     - Stated in the interface (Requests that meet). Deciding on the judged line's outcome
+       would put the staging read data on the decision path, and stalling one decision
+       costs a decision in the same race.
+     - no case times a head write against a judged error line
+     - stated, not tested
+   * - H3
+     - The row on a ``RING_HEAD`` write against a ring-full check spoke of "the same cycle",
+       while the specification says that the write's first cycle in the ring table sees the
+       new head.
+     - minor
+     - The row names the cycle in which the write is on the register bus.
+     - no case times a head write against a decision
+     - stated
+   * - H4
+     - Which error lines clear a lane's note was given twice, as the first read in the
+       specification and as the first decision in the interface. An error line dropped for
+       a disabled ring is decided but not read, so the two give different ``RING_DROPS``.
+     - minor
+     - The interface names the outcomes that clear the note (sent, written to the free
+       entry, held or dropped behind a waiting line) and excludes drops for a disabled
+       ring, size 0 or a parity failure, as the RTL reads only the first four.
+     - no case disables a ring between a lane's placed line and its error line
+     - stated, not tested
+   * - H5
+     - The held lines of a stopped ring keep up to three staging slots, so at 22 queues
+       and more the stopped rings can hold every slot, and the accepted range of 8 to 24
+       queues does not carry the rule.
+     - minor
+     - The specification gives the slots kept at 8 and 16 queues (24 and 48 of 64) and
+       says that above 16 queues the bound was not measured. No configuration above 16
+       queues is built.
+     - ``+test=errors`` "owed_ring_load" (one ring with three held lines, 8 and 16 queues)
+     - open for more than 16 queues
+   * - H6
+     - A base, size or control write that ends a wait without placing the line left the
+       line's counts unstated.
+     - minor
+     - The interface says that the line was counted as stashed and that ``RING_DROPS``
+       does not count it.
+     - ``+test=errors`` "waiting_ring_write"
+     - stated
