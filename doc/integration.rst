@@ -457,11 +457,11 @@ are not in the chains.
      - chains
      - flops per chain
    * - ``mac_clk``
-     - 0, 11, 12, 13, 15
+     - 0, 11, 12, 14, 15
      - 1,336
    * - ``core_clk``
-     - 2 to 10, 14
-     - 1,375 or 1,376
+     - 2 to 10, 13
+     - 1,391 or 1,392
    * - ``cfg_clk``
      - 1
      - 216
@@ -682,9 +682,10 @@ filter taps lie at -94.6 to -99.0 ps, the table at -38.4 ps and the two staging 
 
 The scan ports and the chains' lengths are those of ``loggia_mdi``, but chains are
 stitched after placement, so each grade's flops lie in their own order, and the domains of
-chains 13 and 14 follow the placement: in the grade of release 1.7, chain 13 is a
-``core_clk`` chain and chain 14 a ``mac_clk`` chain, the other way round from
-``loggia_mdi``. Generate patterns from the netlist of the grade that you take.
+chains 13 and 14 follow the placement. In release 1.8 both grades have the same domain in
+each chain (13 a ``core_clk`` chain, 14 a ``mac_clk`` chain), which release 1.7 had the
+other way round in the grade. Generate patterns from the netlist of the grade that you
+take.
 
 The grade's SRAM powers in the IR budget are 2.36 and 3.53 mW, scaled from those of
 release 1.1 with the clock.
@@ -815,7 +816,7 @@ from release 1.4 for the chip:
      - the same pitch over the larger die, 376 points as before
    * - scan
      - 16 chains, one domain each
-     - 16 chains, one domain each, of other lengths (21,630 flops, up to 1,670 a chain)
+     - 16 chains, one domain each, of other lengths (21,950 flops, up to 1,670 a chain)
    * - clocks at SS, insertion on ``core_clk``, ``mac_clk``, ``cfg_clk``
      - 311.5, 237.8, 315.4 ps (release 1.3)
      - 320.0, 267.4, 304.1 ps; ``cfg_clk`` registers -0.6 ps (SS) and -12.1 ps (FF)
@@ -826,6 +827,39 @@ take the pins from the derivative's LEF. Software sees queues 8 to 15 as live ri
 tells the derivative apart by ``ID`` bits 31:8. The derivative was signed off by run
 q16-so-1, and its views passed the Liberty check (worst difference 0.70 ps) and the
 abstract check in the same run.
+
+Release 1.8
+-----------
+
+Release 1.8 lays out both grades and the derivative again, in all layers, from the RTL of
+release 1.7 with one mend for error lines held behind a waiting one, which
+:doc:`interface` states under Frame errors. The outline, pins, macros and their
+placement, power grid, clocks, budgets and scan ports of each configuration stay as in
+release 1.5, and the LEF pins are the same. The base layers change, so a chip takes
+release 1.8 with a full mask set. The views in ``views/`` are written from the new
+layouts, with the header commit 184f406e5abe. What the chip and its software see
+differently from release 1.7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 1.8
+   * - an error line for a ring whose free entry holds a waiting error line
+     - dropped and counted in ``RING_DROPS`` when its lane placed no message line in the
+       ring since its last error line for it, else held: it keeps its staging slot,
+       takes no injector decision until the wait ends, and then goes ahead of every
+       other line for that ring. A ring that holds lines counts as full for its other
+       lines, and at most three lines are held for a ring
+   * - staging slots in use
+     - include the held lines, up to three for each stopped ring
+   * - scan chains
+     - 1,391 or 1,392 flops in each ``core_clk`` chain of both grades; chain 13 is a
+       ``core_clk`` chain and 14 a ``mac_clk`` chain in both (see `Scan`_). The
+       derivative has 21,950 flops in its chains
+   * - ``ID`` (0x0000)
+     - unchanged from release 1.7, so software cannot tell the releases apart by it
 
 Release 1.7
 -----------

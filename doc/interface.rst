@@ -704,19 +704,19 @@ The line has then been counted as stashed, and ``RING_DROPS`` does not count it.
 
 A later error line for a ring that waits, or that holds error lines as below, is never
 written to the free entry. It is dropped and counted in ``RING_DROPS`` when its lane has
-placed no message line in the ring since the injector last sent, wrote to the free entry,
-held or dropped an error line of that lane for it in this way, because its copy then has
-no line there. An error line dropped because its ring is disabled, has size 0 or fails its
-parity check does not count here. Otherwise the error line keeps its staging slot and is
-held, at most one for each lane and ring and none from the waiting line's lane, and it
-takes no injector decision while the ring waits, however long you leave it full. When the
-wait ends, the held lines go ahead of every other line. Each is placed while the ring has
-room, and the first that finds it full is written to the free entry and waits as above. A
-ring that holds lines counts as full for every other message line until it has taken them,
-so no line staged after a held error line reaches that ring before it. The error lines of
-one packet can still reach their rings out of queue order. An error line is also dropped
-and counted in ``RING_DROPS`` when its ring is disabled, has size 0 or fails its parity
-check.
+placed no message line in the ring since the last error line of that lane for it that the
+injector sent, wrote to the free entry, or held or dropped behind a waiting line, because
+its copy then has no line there. An error line dropped because its ring is disabled, has
+size 0 or fails its parity check does not count here. Otherwise the error line keeps its
+staging slot and is held, at most one for each lane and ring and none from the waiting
+line's lane, and it takes no injector decision while the ring waits, however long you
+leave it full. When the wait ends, the held lines go ahead of every other line. Each is
+placed while the ring has room, and the first that finds it full is written to the free
+entry and waits as above. A ring that holds lines counts as full for every other message
+line until it has taken them, so no line staged after a held error line reaches that ring
+before it. The error lines of one packet can still reach their rings out of queue order.
+An error line is also dropped and counted in ``RING_DROPS`` when its ring is disabled, has
+size 0 or fails its parity check.
 
 Discard every line whose descriptor has the error bit. When an error line arrives in a
 ring, also discard the lines of that ring with the same lane, channel and sequence that
