@@ -267,6 +267,36 @@ foreach pin $core_pins {
   }
 }
 set core_mean [mean $core_arrivals]
+
+# Where the configuration asks for it, follow the core_clk mean through
+# the trim on a sample of the registers, since a larger near buffer on the
+# net above the trunk also loads the registers' tree
+set sample_pins {}
+if {[info exists ECO_TAP_FOLLOW] && $ECO_TAP_FOLLOW} {
+  foreach pin $core_pins {
+    set master [get_property [get_property [$pin instance] liberty_cell] name]
+    if {[string match fakeram* $master] || [string match ICG* $master] || [string match u_cfg_divider.* [get_full_name $pin]]} {
+      continue
+    }
+    if {[incr sampled] % 32 == 0} {
+      lappend sample_pins $pin
+    }
+  }
+}
+proc core_shift {pins start} {
+  if {![llength $pins]} {
+    return 0.0
+  }
+  set values {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin func_slow]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  return [expr {[mean $values] - $start}]
+}
+set sample_start [core_shift $sample_pins 0.0]
 set near_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set far_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set trimmed {}
@@ -279,7 +309,7 @@ foreach row [read_schedule] {
       continue
     }
     set pin [get_pins $name/clk]
-    set target [expr {$core_mean + $offset}]
+    set target [expr {$core_mean + [core_shift $sample_pins $sample_start] + $offset}]
     set before [expr {[clock_arrival $pin func_slow] - $target}]
     if {abs($before) <= 10.0} {
       continue
@@ -303,6 +333,7 @@ foreach row [read_schedule] {
         $near swapMaster [[ord::get_db] findMaster $near_size]
         foreach far_size $far_sizes {
           $far swapMaster [[ord::get_db] findMaster $far_size]
+          set target [expr {$core_mean + [core_shift $sample_pins $sample_start] + $offset}]
           set error [expr {[clock_arrival $pin func_slow] - $target}]
           if {$best eq "" || abs($error) < abs([lindex $best 0])} {
             set best [list $error $near_size $far_size $net]
@@ -326,6 +357,11 @@ foreach row [read_schedule] {
 }
 close $report
 puts "tap buffers trimmed: [llength $trimmed]"
+
+# Balance cfg_clk again where the trim follows the core_clk mean
+if {[llength $sample_pins] && [llength $trimmed]} {
+  source $ROUTE_CLOCK_TCL
+}
 }
 set changed [concat $changed $trimmed]
 

@@ -18,3 +18,10 @@ set CTS_TCL flow/cts_1250.tcl
 # sign-off's extraction and mends the few ends that routing takes under
 # it, and the padding of ends that met the margin cost utilization.
 set SHIFT_HOLD_OPTIONS $HOLD_REPAIR_MISSED_ONLY
+
+# ECO
+# Follow the core_clk mean through the tap trim, and balance cfg_clk again
+# after it. The trim's larger near buffers on the net above the tap trunk
+# delayed every core_clk register by 26 ps at SS, which left the cfg_clk
+# row 22 ps early and one tap 27 ps early.
+set ECO_TAP_FOLLOW 1
