@@ -2,7 +2,7 @@ Release history
 ===============
 
 Loggia-MDI is released as one flat block in several configurations, each release from
-a commit of its own. The README gives the targets and results of release 1.7. This
+a commit of its own. The README gives the targets and results of release 1.8. This
 document keeps the tables of the earlier releases as they were signed off and of the
 derivative's first layout, with the changes and open items of each.
 
@@ -12,6 +12,9 @@ derivative's first layout, with the changes and open items of each.
    * - release
      - commit
      - state
+   * - 1.8
+     - layout sources 184f406
+     - every configuration laid out again from the RTL with error lines held behind a waiting one (no injector decision until the wait ends); ``loggia_mdi`` in its whole run so21-base, not finished at this commit; the grade and the derivative timed by partial runs, not signed off; both grades above the utilization band, and the grade's clock schedule missed at two rows
    * - 1.7
      - layout sources ba9120e
      - every configuration laid out again from the RTL with the mend of error lines owed to a full ring (they wait in the ring's free entry, and a control write that keeps the ring enabled leaves them waiting), with scan chains kept by clock branch; ``loggia_mdi`` signed off by so20-base; the grade and the derivative timed by partial runs, not signed off
@@ -50,6 +53,186 @@ signoff``, which at that commit signs off the 1.0625 GHz layout alone. Release
 which at that commit signs off both grades. The views in ``views/`` at each
 commit are that release's; from release 1.4 the fixed grades' views are the
 ``*_eco1`` files beside the bases'.
+
+Release 1.7
+-----------
+
+The README of release 1.7 (commit 0080027, layout sources ba9120e) gave these targets and
+results, each from the run at the head of its column. In it an error line owed to a ring
+behind a waiting one went back to the end of the in-order list and took one injector
+decision each time round, and reading it again could clear its lane's note, so that a
+later copy's error line was dropped. Release 1.8 mends both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ``loggia_mdi``
+     - ``loggia_mdi_1250``
+     - ``loggia_mdi_q16``
+   * - run
+     - so20-base: ``make signoff-one SIGNOFF_FLAGS=--record`` started at f15de12 (layout
+       sources ba9120e)
+     - layout of ba9120e: g20-partial (``signoff run --only
+       slack,electrical,corners,parasitics,clocks,crossings``) and the project's clock and
+       area scripts; the whole run so19-1250 on the layout of afcb294 (the RTL of 6dd4a81)
+     - layout of ba9120e: q20-partial (the same groups) and the project's clock and area
+       scripts; no whole sign-off
+   * - sign-off, ``func`` and ``shift`` at SS and FF: SIGNOFF PASS
+     - SIGNOFF PASS, 30 passed; every project script passed
+     - not signed off at ba9120e: SIGNOFF PARTIAL, 6 of 6 groups passed; so19-1250 ended
+       SIGNOFF PASS (30 passed, every project script passed) on the layout of afcb294
+     - not signed off: SIGNOFF PARTIAL, 6 of 6 groups passed (q20-partial)
+   * - setup slack, ``func`` SS: >= 0
+     - +15.7 ps
+     - +14.2 ps
+     - +6.1 ps
+   * - hold slack, ``func`` FF: >= 0
+     - +7.5 ps
+     - +8.2 ps
+     - +8.1 ps
+   * - hold slack, ``shift`` FF: >= 0
+     - +5.4 ps
+     - +8.2 ps
+     - +5.5 ps
+   * - uncertainty: setup 28 ps, hold 8 ps
+     - in the SDCs
+     - the same
+     - the same
+   * - insertion delay at SS (``core_clk``, ``mac_clk``, ``cfg_clk``): 350 ps, 420 ps on
+       ``cfg_clk``
+     - 319.3, 245.9, 314.6 ps
+     - 322.6, 251.7, 314.8 ps
+     - 321.7, 246.5, 316.4 ps
+   * - skew in each domain outside the schedule: 80 ps
+     - 29.2, 12.2, 2.2 ps
+     - 29.7, 13.5, 3.8 ps
+     - 34.7, 16.4, 4.9 ps
+   * - scheduled offsets: at most 150 ps, within 20 ps of plan
+     - 11 SRAM taps within 9.5 ps of plan
+     - 12 scheduled pins within 20 ps of plan
+     - the same
+   * - ``cfg_clk`` registers against ``core_clk``: within 20 ps
+     - +6.6 ps SS, -10.6 ps FF
+     - +3.5 ps SS, -6.2 ps FF
+     - +9.0 ps SS, -7.6 ps FF
+   * - hold buffers: under 10% of cell area
+     - 1.50% (2,411 cells)
+     - 1.42% (2,392 cells)
+     - 1.29% (2,241 cells)
+   * - SLVT: at most 28% of cells
+     - 3.30%
+     - 5.68%
+     - 2.42%
+   * - utilization, spares counted: 56% (55% to 57%)
+     - 56.80%
+     - 56.91%
+     - 56.27%
+   * - outline 1.3:1, fixed at RTL freeze
+     - 239.328 x 186.570 um; LEF equal to release 1.6's but its header
+     - the same
+     - 244.836 x 190.890 um (46,737 um²); LEF equal to release 1.6's but its header
+   * - signal layers: M1 to M7
+     - M2 to M7
+     - M2 to M7
+     - M2 to M7
+   * - static IR drop: 2% per rail
+     - 0.64% VDD (4.01 mV)
+     - not run on this layout (0.75% VDD in so19-1250)
+     - not run on this layout
+   * - latency: at most 12 core cycles; lost beats, four ports at full rate: 0; interval:
+       at most 2.0 cycles
+     - 11; 0; 2.000
+     - 11; 0; 2.000 in so19-1250; at ba9120e every run of the bench passed at 800 ps (ctl-
+       bench)
+     - every run of ``+test=errors`` passed at ba9120e (ctl-bench); the whole bench not run
+       at this commit
+   * - coverage: 90%; mutants: 26 of 30, 14 of 20
+     - 1445 of 1447 lines, 598 of 600 branches; 29 of 30 (survivor 13; mutant 3 proved
+       equivalent), 20 of 20
+     - not run on this RTL; 28 of 30 and all of the control set in so19-1250
+     - not run for this configuration
+   * - equivalence: proved
+     - sign-off equiv, rtl and gatesim passed
+     - not run on this layout; so19-1250's equiv, rtl and gatesim passed
+     - not run on this layout
+   * - DRC: no class of error beyond release 1.1's
+     - passed; 101,870 markers in the stock rules
+     - not run on this layout; so19-1250 passed with 103,823 stock markers
+     - not run on this layout
+   * - hand-off views, abstract accepted by the NIC top level
+     - views written (96b5943); Liberty check worst 0.65 ps, abstract check passed; not
+       accepted
+     - views written (96b5943); Liberty and abstract checks not run on this layout
+       (so19-1250: worst 0.59 ps, passed); not accepted
+     - views written (96b5943); Liberty and abstract checks not run; not accepted
+   * - cells: about 50,000 (estimate)
+     - 65,813 synthesized (sign-off), 76,818 placed
+     - 66,002 synthesized (flow), 76,778 placed
+     - 72,048, 83,246
+
+Its open items were:
+
+- The grade and the derivative have no whole sign-off run on their layouts of
+  ba9120e. The grade's timing, electrical, corner, parasitic, clock and
+  crossing groups passed on it (g20-partial), and the same groups of the
+  derivative's (q20-partial); IR drop, DRC, equivalence, the bench, coverage, mutants, the faults and the
+  Liberty and abstract checks were not run on either. The grade's whole run
+  so19-1250 ended SIGNOFF PASS on its layout of afcb294, which carries the RTL
+  of 6dd4a81, before the mend of ba9120e.
+- The hold repair of the clock balance in shift mode pads ends that meet its
+  margin in the base and pads none in the grade and the derivative. The choice
+  rests on trial flows (scan-t2, scan-t3 in
+  runs/2026-12-27-scan-branches.rst):
+  without the padding the base's ECO mended about 1,400 shift-mode ends with
+  larger cells. Why those ends fall under the margin on the base's routed
+  wires and not on the grade's was not traced.
+- An error line that its lane owes to a full ring for which another lane's error
+  line already waits is sent round as before when its lane placed a message
+  line there since its last error line for it (the failed copies of two lanes
+  in one ring as it fills). Each such line takes one injector decision a round,
+  at most one for each other lane, and two of them use up the injector's 2% at
+  the rated load. The bench shows the case at idle (``run_full_ring_two_lanes``),
+  not at the rated load.
+- A write of a ring's base while its error line waits ends the wait without
+  placing the line, as a size write or a disable does, since the line was
+  written at the old base; release 1.6 placed such a line at the new base. The
+  interface's promise under Frame errors names the base write, and its order of
+  a ring's setup disables the ring first.
+- The bench writes a ring's base, size and control while an error line waits
+  for it (``waiting_ring_write``) and counts the error lines that go round at
+  idle, one for each other lane (``round_bound``), but does not count their
+  injector decisions each time round, and no case lands such a write while an
+  error line that was sent back is on its way round.
+- Sign-off's bench runs only the default seed, which does not reach the fill
+  alignment that release 1.6's partial mend of gap fills missed (seed 4 does).
+  See runs/2026-12-26-filter-turn.rst.
+- The identifier is that of releases 1.4 to 1.6 (0x4D444902, 0x4D445101 in the
+  derivative), so software cannot tell release 1.7 apart by it.
+- The four-state reset check on the RTL does not catch the register-bus defect,
+  which only its run on the synthesized netlist (``make xcheck-netlist``) shows.
+- The release run with ``--release`` from a fresh clone was not made for release
+  1.7.
+- The derivative's ECO reads the shift hold of the receive FIFOs' input
+  registers up to 1.44 ps better than sign-off, against a target of 1 ps, so
+  ``make eco-hold-q16`` fails (against mends-t3's sign-off timing; not run again
+  on the new layout).
+- T5: beyond the A/B overlap bound a packet can be lost while its other copy
+  is intact. The specification states the loss.
+- Mutant survivor of so20-base: 13 (the ``cfg_clk`` mux select at the lane
+  reset's test inverter). Mutant 3 (lane 0's ``open_seen`` in the message buffer
+  held at 0), a survivor of so18-base, was proved equivalent by the sign-off's
+  mutants check in so20-base; no bench case catches it. The comment above
+  ``open_seen`` still speaks of an asynchronous reset that the hand-over flops
+  have since removed.
+- L5: the grade's ``cfg_clk`` row keeps a gap between the corners.
+- The L7 remainder: on the FIFO paths through ``OA331x1`` the layout tool's timer
+  reads up to 5.9 ps more pessimistic than sign-off.
+- The delay from a drop to ``axil_irq`` in silicon (9 or 10 ``core_clk`` cycles
+  from the read of the frame's last beat) is derived from the structure.
+  Simulation without delays shows 7 or 8, which the bench checks.
+- No NIC top level exists here, and none has accepted the abstract.
+
 
 Release 1.6
 -----------

@@ -1142,3 +1142,80 @@ without the 9,432 um² of macros.
      - 76,818
      - 13,383.8 (56.80%)
      - :doc:`2026-12-27-control-write`
+   * - held-bench
+     - 367520d, 184f406
+     - testbench: owed_ring_load and owed_ring_order in +test=errors fail on the RTL of 0080027 (6 to 13 and 59 to 77 lines of the other queues lost with two and three owed lines; a failed copy's line without its error line) and pass on 184f406 at seeds 1 to 4 with 8 and 16 queues; every run passes at 941 and 800 ps and in the derivative
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-28-held-error-lines`
+   * - layout-21
+     - 184f406
+     - final, all three from synthesis
+     - +5.7, +24.2, +4.2
+     - 0
+     - +9.5, +8.7, +8.0 (func FF)
+     - 1, 3, 4 tracks
+     - 0
+     - 77,469, 77,435, 83,836
+     - 13,513.8 (57.12%), 13,539.2 (57.19%), 14,491.4 (56.76%)
+     - :doc:`2026-12-28-held-error-lines`
+   * - g21-partial, q21-partial
+     - 184f406
+     - signoff run --only slack,electrical,corners,parasitics,clocks,crossings on the layouts of 184f406 of the grade and the derivative: SIGNOFF PARTIAL, 6 of 6 passed each
+     - +29.8, +2.9
+     - 0
+     - +7.7, +8.2 func FF; +2.8, +8.2 shift FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-28-held-error-lines`
+   * - so21-base (first start)
+     - d1c3cbc
+     - whole sign-off of loggia_mdi on its layout of 184f406: stopped after its first eight checks, since its rebuilt check failed: the committed views were still those of ba9120e
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-28-held-error-lines`
+   * - eco-t1
+     - d2b3c2d (trial on a copy)
+     - the grade's ECO and finishing stages with the tap trim that follows the core_clk mean and the cfg_clk balance after it; the same final database as the grade's layout of d2b3c2d
+     - +19.8
+     - 0
+     - +7.7 (func FF)
+     - n/a
+     - 0
+     - 77,406
+     - 13,536.7 (57.18%)
+     - :doc:`2026-12-28-held-error-lines`
+   * - g22-partial
+     - ca1911f
+     - signoff run --only slack,electrical,corners,parasitics,clocks,crossings on the grade's layout of d2b3c2d: SIGNOFF PARTIAL, 6 of 6 passed
+     - +25.2
+     - 0
+     - +3.8 func FF, +2.8 shift FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-28-held-error-lines`
+   * - so21-base
+     - 17ea9b5
+     - whole sign-off of loggia_mdi on its layout of 184f406, second start (make signoff-one SIGNOFF_FLAGS=--record): 29 checks passed when this row was written, faults and record still running; the project scripts beside it passed but for the area report (57.12%)
+     - +7.5
+     - 0
+     - +14.4 func FF, +7.9 shift FF
+     - 1 track
+     - 0, 102,941 stock markers
+     - 77,469
+     - 13,513.8 (57.12%)
+     - :doc:`2026-12-28-held-error-lines`
