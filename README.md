@@ -32,7 +32,8 @@ and run at commit 7cd0fa1 (see [doc/releases.rst](doc/releases.rst)).
 Timing targets are at SS, 0.63 V and 100 C with OCV, hold also at FF, as the
 requirements set them. A figure comes from the run at the head of its column
 unless its cell names another; the clock, area and utilization figures come from
-the project's scripts in that run. Paths that touch an SRAM are timed on the
+the project's scripts in that run (for `loggia_mdi` in this release, beside it on the
+same layout). Paths that touch an SRAM are timed on the
 SRAMs' typical-only views with a 10% derate, so their slack is an estimate, as
 are the IR figures.
 
